@@ -1,0 +1,445 @@
+Moonstone-TL interface
+======================
+
+Moonstone-TL connects one USB4 logical layer (east edge) to the router's switch fabric (west edge).
+Every port, format and register that a user or a testbench can see is defined here.
+Times are in core cycles (1.0 ns) unless a clock is named.
+
+Clocks and phase
+----------------
+
+The block receives ``clk_core`` and makes ``clk_div2`` and ``clk_div4`` itself.
+Both divided clocks rise on ``clk_core`` rising edges.
+The integrator's fabric and control-port logic run on clocks of the same frequency and phase, which it derives from ``div_phase``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - description
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - 1.0 GHz core clock
+   * - ``rst_div_n``
+     - in
+     - 1
+     - clk_core
+     - divider reset, active low, synchronous
+   * - ``rst_core_n``
+     - in
+     - 1
+     - clk_core
+     - core reset, active low, synchronous
+   * - ``div_phase``
+     - out
+     - 2
+     - clk_core
+     - 0 in the core cycle that begins with a ``clk_div4`` rising edge, then 1, 2 and 3
+
+``clk_div2`` rises at the start of the cycles with ``div_phase`` 0 and 2.
+``clk_div4`` rises at the start of the cycles with ``div_phase`` 0.
+A fabric-side or control-side model in a testbench therefore clocks itself on the ``clk_core`` edges that end a cycle with ``div_phase`` 3 (fabric) or with ``div_phase`` 1 or 3 (control port).
+
+Logical-layer ports
+-------------------
+
+Both directions move one 16-byte slot per transfer.
+A transfer happens on a ``clk_core`` rising edge with valid and ready high.
+Dword *i* of a slot is ``data[32*i+31:32*i]``, and dword 0 is first in stream order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``ll_tx_data``
+     - out
+     - 128
+     - transmit slot
+   * - ``ll_tx_fill``
+     - out
+     - 4
+     - bit *i* high: dword *i* is fill and its data is zero
+   * - ``ll_tx_head``
+     - out
+     - 4
+     - bit *i* high: dword *i* is a packet header
+   * - ``ll_tx_valid``
+     - out
+     - 1
+     - a slot is offered
+   * - ``ll_tx_ready``
+     - in
+     - 1
+     - the logical layer takes the slot
+   * - ``ll_rx_data``
+     - in
+     - 128
+     - receive slot
+   * - ``ll_rx_fill``
+     - in
+     - 4
+     - fill marks, as for transmit
+   * - ``ll_rx_head``
+     - in
+     - 4
+     - header marks, as for transmit
+   * - ``ll_rx_valid``
+     - in
+     - 1
+     - a slot is offered
+   * - ``ll_rx_ready``
+     - out
+     - 1
+     - the block takes the slot
+
+``ll_tx_valid`` is high in every cycle from the end of reset until the next reset, because fill is sent whenever no packet is ready.
+An offered slot is held unchanged while ``ll_tx_ready`` is low.
+``ll_tx_ready`` may change in any cycle, and no slot is lost or repeated.
+
+``ll_rx_ready`` is a register output.
+It is low in reset, and it drops for a cycle when a slot holds more packet starts than the block takes in one cycle (one data packet and one credit-grant packet).
+``ll_rx_valid`` and ``ll_rx_ready`` feed only registers.
+
+Framing
+~~~~~~~
+
+Every dword of the slot stream is a header, a payload dword or fill.
+A dword never has both marks.
+A packet is its header followed at once by its payload dwords, with no fill or other packet between them.
+One slot may end one packet, hold whole packets and start another.
+Any number of fill dwords may stand between packets.
+A receiver that loses a packet's boundary finds the next one at the next dword marked as a header.
+
+Packet header
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 31:28
+     - PDF
+     - protocol-defined field, carried unchanged
+   * - 27:17
+     - HopID
+     - path identifier
+   * - 16:8
+     - Length
+     - payload length in bytes, 0 to 256
+   * - 7:0
+     - HEC
+     - CRC-8 of bits 31:8
+
+The widths of PDF, HopID and HEC and the HEC generator follow the USB4 transport layer.
+The length field is nine bits wide, one more than USB4's, so that every length from 0 to 256 bytes has its own code, and the field order is this block's own.
+HEC is the CRC with generator x^8 + x^2 + x + 1, initial value 0, no reflection and no final inversion, computed over header bits 31 down to 8 in that order.
+For example, header bits 31:8 of 0x001010 (PDF 0, HopID 8, length 16) give HEC 0x27, so the header is 0x00101027.
+Lengths from 257 to 511 are illegal, and a received header that carries one is treated as a HEC error.
+
+A payload of *n* bytes takes ceil(*n*/4) dwords.
+Byte *k* of the payload is bits ``8*(k%4)+7 : 8*(k%4)`` of payload dword ``k/4``.
+Pad bytes in the last dword are carried unchanged from the fabric, which must drive them as zero.
+
+Credit-grant packet
+~~~~~~~~~~~~~~~~~~~
+
+Link credit is returned in band by grant packets on the reserved HopID 0x7FF.
+A grant packet has PDF 0, length 8 and two payload dwords, so it is always three dwords long.
+It carries the counts of one group of four paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dword
+     - bits
+     - field
+   * - 0
+     - 7:0, 15:8, 23:16, 31:24
+     - cumulative count of paths 4*g, 4*g+1, 4*g+2 and 4*g+3
+   * - 1
+     - 7:0
+     - group *g*
+   * - 1
+     - 23:8
+     - zero
+   * - 1
+     - 31:24
+     - check code
+
+The check code is the same CRC-8 over the seven bytes before it, taken in payload byte order (dword 0 bits 7:0 first), each byte from its most significant bit.
+A grant whose HEC or check code fails is dropped and counted, and a later grant repairs its loss, since the counts are cumulative.
+Counts of paths at or above NUM_PATHS are sent as zero and ignored on receipt.
+HopID 0x7FF must not be given to a path.
+
+Link credit
+-----------
+
+Credit is counted per path in units of 128 bytes.
+A packet of *n* payload bytes costs ``max(1, ceil(n/128))`` credits, so one or two.
+Each direction's receive pool holds 128 credits, which is one descriptor and two blocks per credit.
+
+The receiver of a path keeps a cumulative count *G* of the credits that it has granted (modulo 256) and the number *O* of granted credits that are not yet freed.
+Right after reset both are 0, and the receiver grants credit until *O* reaches the path's receive allocation.
+When a packet is handed to the fabric its cost is freed (*O* falls), and credit is granted again only while *O* stays below the allocation and the sum of *O* over all paths stays at or below 128.
+A lower allocation therefore takes effect as credits are freed, and a higher one only from freed credits, so granted plus stored credits never exceed the pool, even when software moves allocation between paths in traffic.
+
+The sender of a path keeps the last count *G* received for it and its own cumulative count *U* of credits spent (modulo 256).
+It may send a packet of cost *c* only if ``(G - U) mod 256`` is at least *c*.
+Both counts are 0 after reset, so a path sends nothing until the first grant arrives.
+
+Grant packets are sent by these rules, in this order.
+
+#. A group whose count changed since it was last sent is pending. Pending groups are sent in rotation, each as soon as a grant start is free, beside data if need be.
+#. A group that changed within the last 4,096 cycles is sent again at least every 256 cycles, beside data if need be. This repairs a lost last grant when no fill is left in the stream.
+#. With nothing pending, every group is sent in rotation in place of fill.
+
+The packer starts at most one grant packet and one data packet in a slot.
+
+Credit round trip
+~~~~~~~~~~~~~~~~~
+
+The derivation and the allocation that full rate needs are in the specification, in its section on credits.
+
+Fabric ports
+------------
+
+All fabric ports are on ``clk_div4``.
+A beat is 512 bits, made of four 128-bit lanes (lane *l* is ``data[128*l+127:128*l]``), each of four dwords (dword *d* of lane *l* is ``data[128*l+32*d+31:128*l+32*d]``).
+Stream order is lane 0 dword 0 first and lane 3 dword 3 last, then the next beat.
+The beat carries payload dwords only, and the header fields travel in each lane's sideband.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - fabric reset, active low, synchronous to ``clk_div4``
+   * - ``fab_tx_data``
+     - in
+     - 512
+     - transmit beat from the fabric
+   * - ``fab_tx_valid``
+     - in
+     - 1
+     - a beat is offered
+   * - ``fab_tx_ready``
+     - out
+     - 1
+     - the block takes the beat
+   * - ``fab_tx_start``
+     - in
+     - 4
+     - bit *l*: a packet starts in lane *l*
+   * - ``fab_tx_offset``
+     - in
+     - 8
+     - bits 2l+1:2l, the dword in lane *l* where that packet's payload starts
+   * - ``fab_tx_hopid``
+     - in
+     - 44
+     - bits 11l+10:11l, the packet's HopID
+   * - ``fab_tx_length``
+     - in
+     - 36
+     - bits 9l+8:9l, the packet's payload length in bytes
+   * - ``fab_tx_pdf``
+     - in
+     - 16
+     - bits 4l+3:4l, the packet's PDF
+   * - ``fab_tx_credit_valid``
+     - out
+     - 4
+     - bit *r*: credit return *r* is valid in this ``clk_div4`` cycle
+   * - ``fab_tx_credit_hopid``
+     - out
+     - 44
+     - bits 11r+10:11r, the HopID of return *r*
+   * - ``fab_tx_credit_count``
+     - out
+     - 32
+     - bits 8r+7:8r, the number of credits returned, 1 to 128
+   * - ``fab_rx_data``
+     - out
+     - 512
+     - receive beat to the fabric
+   * - ``fab_rx_valid``
+     - out
+     - 1
+     - a beat is offered
+   * - ``fab_rx_ready``
+     - in
+     - 1
+     - the fabric takes the beat
+   * - ``fab_rx_start``, ``fab_rx_offset``, ``fab_rx_hopid``, ``fab_rx_length``, ``fab_rx_pdf``
+     - out
+     - 4, 8, 44, 36, 16
+     - sideband, as for transmit
+
+A beat transfers on a ``clk_div4`` rising edge with valid and ready high, and an offered receive beat is held unchanged until it is taken.
+
+A packet of *n* bytes occupies ceil(*n*/4) consecutive dwords of the stream from its start, and may run on into later beats.
+A lane starts at most one packet.
+A packet's start lies at or after the end of the previous packet's payload, so dwords between packets are unused and are ignored.
+A packet of length 0 occupies no dword but still takes its lane's start.
+On receive the block starts every packet in a new lane at dword 0 of that lane, or at the dword after the previous packet ends if that lane has no start yet.
+
+Fabric credit
+~~~~~~~~~~~~~
+
+The fabric may send a packet on a path only with credit for it, counted as for the link (one or two credits a packet).
+The block returns credit on the credit ports, up to four returns in a ``clk_div4`` cycle, each for one HopID, so a stalled path never holds back another.
+The fabric adds a return to its count on the edge that ends the cycle, and a packet in the same beat must not rely on it.
+The block returns each path's transmit allocation after reset, and after that the cost of each packet once the packer has read it from the pool, within the same limits as the link's grants (a lower allocation withholds freed credit, and a higher one is returned only from freed credit).
+A packet whose HopID matches no enabled path is dropped and counted, and no credit is returned for it.
+
+AXI4-Lite control port
+----------------------
+
+The control port is an AXI4-Lite slave with a 12-bit address and 32-bit data on ``clk_div2``.
+Its ports are ``axil_aresetn``, ``axil_awaddr[11:0]``, ``axil_awvalid``, ``axil_awready``, ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``, ``axil_wvalid``, ``axil_wready``, ``axil_bresp[1:0]``, ``axil_bvalid``, ``axil_bready``, ``axil_araddr[11:0]``, ``axil_arvalid``, ``axil_arready``, ``axil_rdata[31:0]``, ``axil_rresp[1:0]``, ``axil_rvalid`` and ``axil_rready``.
+Protection bits are not used, and only whole 32-bit writes are meaningful (a write with any strobe low still writes the whole register).
+
+The slave serves one access at a time.
+A write needs its address and data, which may come in either order or together.
+When a read and a write are both waiting in the same cycle, the write is served first and the read returns the value after the write.
+The response is OKAY (0) for a mapped register, DECERR (3) for an unmapped address, and SLVERR (2) for any access while the core domain is in reset.
+A write that answers SLVERR or DECERR changes nothing.
+
+Register map
+~~~~~~~~~~~~
+
+Path registers exist for paths 0 to NUM_PATHS-1, and the addresses of higher paths are unmapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D540100
+     - block identifier and version 1.0
+   * - 0x004
+     - PARAM
+     - RO
+     - NUM_PATHS
+     - 7:0 number of paths
+   * - 0x008
+     - CTRL
+     - RW
+     - 0x3
+     - 0 transmit enable, 1 receive enable
+   * - 0x010
+     - HEC_ERRORS
+     - RO, write clears
+     - 0
+     - 15:0 headers dropped for a failed HEC or an illegal length, saturating
+   * - 0x014
+     - GRANT_ERRORS
+     - RO, write clears
+     - 0
+     - 15:0 grant packets dropped for a failed check code, saturating
+   * - 0x018
+     - DROPS
+     - RO, write clears
+     - 0
+     - 15:0 received packets dropped for an unknown or disabled HopID, 31:16 the same for fabric packets
+   * - 0x01C
+     - POOL
+     - RO
+     - 
+     - 8:0 free transmit blocks, 24:16 free receive blocks
+   * - 0x100 + 4p
+     - PATH_CFG[p]
+     - RW
+     - HopID 8+p, enabled
+     - 10:0 HopID, 16 enable, 17 count reset (write 1, reads 0)
+   * - 0x200 + 4p
+     - PATH_ALLOC[p]
+     - RW
+     - floor(128/NUM_PATHS) in both fields
+     - 7:0 transmit (fabric) allocation, 15:8 receive (link) allocation, each 0 to 128
+   * - 0x300 + 4p
+     - PATH_LINK[p]
+     - RO
+     - 0
+     - 7:0 spent count *U*, 15:8 last received count *G*, 23:16 own granted count *G*, 31:24 own outstanding *O*
+
+CTRL bit 0 low stops new data packets on the link (grant packets still flow), and bit 1 low stops the block from taking receive slots.
+A packet already started is finished in both cases.
+Software keeps each allocation field's sum over all paths at or below 128, and the hardware's rules above protect the pools when it moves credit in traffic.
+
+A path is disabled by clearing its enable bit.
+The bit is read when a packet's header is checked on receive, when its first lane arrives from the fabric, and when the scheduler grants it, so a packet already started is finished and stored packets of a disabled path wait in the pool.
+A count reset clears the path's *U*, received *G*, own *G* and *O* at once.
+It is used only with the path disabled and idle at both ends of the link, in this order: disable at both ends, wait until PATH_LINK shows *O* equal to 0 at the receiver or the path has been idle for 10 us, write the count reset at both ends, enable at both ends.
+The receiver then grants the allocation again.
+
+Resets
+------
+
+Every flop has a synchronous reset or none.
+While the logic behind a port is in reset, that port accepts nothing and offers nothing: ``ll_tx_valid``, ``ll_rx_ready``, ``fab_tx_ready``, ``fab_rx_valid``, ``fab_tx_credit_valid``, ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - asserted alone
+     - after it ends
+   * - ``rst_div_n``
+     - The whole block is reset. The divided clocks run on for eight core cycles, so that both divided domains sample the reset and drop their outputs, and then stop low. ``div_phase`` holds 0.
+     - The first rising edge of both divided clocks comes two core edges after the edge that samples ``rst_div_n`` high, and ``div_phase`` is 0 in the cycle it starts. Each divided domain leaves reset on its second own edge, and the core domain with it.
+   * - ``rst_core_n``
+     - The core domain is reset: pools, descriptors, credits, counters and registers return to their reset values. The reset is stretched inside to at least four core cycles, so a one-cycle pulse reaches both divided domains, which drop their valid, ready and credit outputs on their next edge. The control port answers SLVERR.
+     - Transmit allocations are returned to the fabric as credit and grant packets give the link partner its receive allocations, both from scratch. The fabric's credit count and the link partner must be reset with it (see the integration notes).
+   * - ``fab_rst_n``
+     - The fabric side of both gearboxes is reset. A transmit packet that has not fully arrived is dropped and its blocks freed. The rest of a receive packet that is partly delivered is dropped and its blocks freed. Link traffic goes on, and complete receive packets wait in the pool.
+     - Each path's fabric credit is returned again, as its transmit allocation less the credit of its packets still stored in the transmit pool.
+   * - ``axil_aresetn``
+     - The AXI4-Lite handshake state is reset, and an access in progress is abandoned without a response. Configuration and traffic are untouched.
+     - The next access is served normally.
+
+After any reset ends, a port accepts its first transfer only by raising its ready, and a transfer offered in the first cycle after reset waits for that ready.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - an AXI4-Lite read and write of one register waiting in the same cycle
+     - the write is served first, and the read returns the new value
+   * - a received grant and a data-packet grant on one path in one cycle
+     - both take effect, and the new count is used from the next cycle
+   * - a fabric credit return and a new packet of the same path in one beat
+     - the packet must already hold credit, and the return counts from the next beat
+   * - two accesses wanting one bank in one cycle
+     - reads win over writes, the older packet's read over the newer's, and the loser retries in the next cycle; nothing is seen at the ports except throughput
+   * - a packet of a path that is being disabled
+     - a packet whose header was checked, or whose first lane arrived, before the enable bit fell is finished
+   * - a count reset and traffic on the same path
+     - not allowed; the outcome is undefined, and the procedure above avoids it
+   * - a grant packet and a data packet wanting one slot
+     - both may start in one slot; a pending grant goes first
