@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it.
+A second set of cases, found by reading the plan and the requirements, was worked through after the first RTL was written.
+Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+The result column says what that test or run showed on the design as it now stands, and names the run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - One packet per 512-bit fabric beat moved 4-byte packets at one per four core cycles and 20-byte payloads at 0.375 slots a cycle.
+     - serious
+     - The fabric beat is dword-packed, each 128-bit lane may start one packet with its own sideband, and up to four fabric credit returns go out a beat.
+     - Bench runs with payloads of 0, 4, 8, 20, 68 and 256 bytes in both directions, and the four throughput figures.
+   * - R2
+     - Fixed per-path rings of 32 segments and 4 credits could not cover the credit round trip, so one path alone reached about 60% of the slot rate at 32 paths.
+     - serious
+     - One shared pool of 256 blocks and 128 descriptors a direction, credit in units of 128 bytes, per-path allocations in registers, and the round trip derived in the specification.
+     - Bench run with one path alone at full rate.
+   * - R3
+     - Grants sent only ahead of data stopped one-way traffic after two packets, and each grant took the packer's only start in a cycle.
+     - serious
+     - Grants go out in place of fill without waiting, one grant packet carries four paths' cumulative counts, and the packer starts one grant beside one data packet.
+     - Bench runs with one-way traffic and full duplex with short packets.
+   * - R4
+     - Back-to-back 24-byte packets need 4/3 segment writes a cycle, and one write a cycle stalled the unpacker at 0.75 slots a cycle.
+     - serious
+     - Writers retire two segments a cycle to different banks, and the writer rotates each packet's start bank.
+     - Bench runs with back-to-back 24-byte packets and two paths alternating.
+   * - R5
+     - With a registered ready the slot output register lost a slot in the first stall cycle, and bank data went unknown while the packer was frozen.
+     - serious
+     - A skid register after the slot output register and a holding register on each bank's read data.
+     - Bench run with random ``ll_tx_ready`` stalls and every slot checked.
+   * - R6
+     - ``rst_core_n`` stopped the dividers with fabric outputs still high, and an AXI read accepted before the reset was never answered.
+     - serious
+     - ``rst_div_n`` alone controls the dividers, the divided clocks run through the other resets, the core reset reaches each divided domain through a register, and the control port answers SLVERR.
+     - Bench run with each reset alone in mid-traffic and an access in the first cycle after each reset ends.
+   * - R7
+     - After ``fab_rst_n`` the block returned every path's full credit although its pool still held unsent packets.
+     - serious
+     - Only the credit that each path's allocation leaves free is returned.
+     - Bench run with ``fab_rst_n`` alone while a path without link credit holds stored packets.
+   * - R8
+     - After a HEC error the unpacker waited for a fill dword, which never comes under full traffic.
+     - serious
+     - A header mark on each dword, resynchronisation at the next marked header, cumulative grants and a path count reset at both ends.
+     - Bench run with HEC errors injected mid-slot under full traffic, and the credit model with lost packets and grants.
+   * - R9
+     - M5 and M7 are both vertical in ASAP7, so M7 straps met M5 straps only where stacked, and the banks have no cell rails.
+     - serious
+     - Horizontal M6 straps joined to M5 and M7 at every crossing, sparse over the banks.
+     - The flow's check for unconnected supplies at the floorplan, and the sign-off grid and drop checks.
+   * - R10
+     - The packer was counted as four cycles from the bank read, but its table gives five.
+     - minor
+     - Five cycles, two spare.
+     - Packer latency measured in simulation.
+   * - R11
+     - A standard-cell area of 7,600 um2 implied less than one BUFx2 per non-flop cell.
+     - minor
+     - About 8,500 um2, a core of about 166 by 216 um.
+     - Area measured at the first synthesis.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - A path whose last grant is lost while it has no credit left waits forever, because no later grant follows.
+     - serious
+     - A group whose count changed within the last 4,096 cycles is sent again at least every 256 cycles, beside data if need be, and every group is sent in place of fill.
+     - Bench run that drops the last grant of a path with no credit; credit model with a lost grant.
+   * - C2
+     - Moving allocation between paths in traffic lets granted plus stored credit exceed the pool, because the registers' sum does not bound outstanding credit.
+     - serious
+     - A lower allocation withholds freed credit, and a higher one is granted only from freed credit, with the sum of outstanding credit held at or below 128 in both directions.
+     - Bench run that moves allocation in traffic and checks the grants sent; credit model with allocation moved.
+   * - C3
+     - ``rst_core_n`` alone clears one end's counts while the link partner and the fabric keep theirs.
+     - serious
+     - The reset table requires the link partner and the fabric's credit count for this port to be reset with ``rst_core_n``, and the block starts from zero counts. The block cannot enforce this, so it is an integration rule.
+     - Integration notes; bench run of ``rst_core_n`` alone with both neighbours reset.
+   * - C4
+     - A corrupted count in a grant packet is accepted, because the HEC covers only the header.
+     - serious
+     - A check code over the grant payload, and the grant is dropped and counted when it fails.
+     - Bench run with a corrupted check code and a later repair by refresh.
+   * - C5
+     - With the divided clocks stopped by ``rst_div_n`` their ready outputs stay high, and a short ``rst_core_n`` pulse can fall between two clk_div4 edges.
+     - serious
+     - The divided clocks run for eight core cycles after ``rst_div_n`` is sampled, and ``rst_core_n`` is stretched to four core cycles inside.
+     - Bench runs with each reset alone and with a one-cycle ``rst_core_n`` pulse.
+   * - C6
+     - A fixed block-to-bank mapping with a first-in first-out free list gathers one path's free blocks in one bank, and the other path falls to 0.83 packets a cycle.
+     - serious
+     - The writer chooses each packet's start bank (the bank after the previous packet's last segment) and stores it in the descriptor.
+     - Bench run with one-block and three-block packets on two paths.

@@ -1,0 +1,270 @@
+Moonstone-TL specification
+==========================
+
+Moonstone-TL is the USB4 v2 transport layer of one router port.
+On transmit it takes tunneled packets from the switch fabric, holds them in segment buffers and packs them into 16-byte slots for the logical layer.
+On receive it finds the packets in the slot stream, checks their headers and hands them to the fabric.
+The block is one flat level, ``moonstone_tl``, in ASAP7, with a 1.0 GHz core clock and two on-block dividers.
+Ports, formats, registers and reset behaviour are defined in the interface document (*Moonstone-TL interface*), which this specification does not repeat.
+
+Data flow
+---------
+
+The transmit direction runs west to east and the receive direction east to west.
+Both directions meet the fabric at the west edge on ``clk_div4`` and the logical layer at the east edge on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - transmit gearbox
+     - ``mtl_gearbox_tx``
+     - clk_div4 in, clk_core out
+     - registers each 512-bit fabric beat with its lane sideband and hands it to the core as four 128-bit lanes, one a core cycle
+   * - receive gearbox
+     - ``mtl_gearbox_rx``
+     - clk_core in, clk_div4 out
+     - collects four lanes into a 512-bit holding register that the fabric side captures on the next clk_div4 edge
+   * - transmit buffer manager
+     - ``mtl_bufmgr_tx``
+     - clk_core
+     - maps HopID to path, splits the fabric stream into packets, realigns each payload to its blocks, writes the descriptor, keeps per-path lists, returns fabric credit
+   * - receive buffer manager
+     - ``mtl_bufmgr_rx``
+     - clk_core
+     - owns the receive pool and descriptors, drains complete packets into fabric lanes, frees link credit
+   * - scheduler
+     - ``mtl_scheduler``
+     - clk_core
+     - per-path credit counts, eligibility, round-robin grant of whole packets, grant-packet generation, registers
+   * - control port
+     - ``mtl_axil_slave``
+     - clk_div2
+     - AXI4-Lite slave reaching the scheduler's registers
+   * - packer
+     - ``mtl_packer``
+     - clk_core
+     - reads granted packets from the banks, inserts header and HEC, merges packets into slots, inserts grants and fill
+   * - unpacker
+     - ``mtl_unpacker``
+     - clk_core
+     - tracks packet boundaries, checks HEC, strips fill, diverts grants, realigns payload to blocks and stores it
+   * - clock and reset unit
+     - ``mtl_clkgen``
+     - all
+     - dividers, scan clock muxes, resets by domain
+
+Every cell that is not inferred stands behind a wrapper: ``mtl_sram_sp256x128``, ``mtl_sram_2p128x64``, ``mtl_clock_gate`` and ``mtl_clock_mux``.
+Each gearbox converts width and rate in one register stage, as the generic converter of *Capturing the interaction of the communication, memory and I/O subsystems in memory-centric industrial MPSoC platforms* (section 3.1, STBus platform component models) combines clock-domain crossing and data-width conversion in one instance to save latency and area.
+Because the divided clocks are made from the core clock and rise on its edges, the gearboxes need no synchroniser, and every crossing is a timed single-cycle path qualified by ``div_phase``.
+
+Memories and buffer pool
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - count
+     - macro
+     - size (um)
+     - ports
+   * - segment-buffer bank, 256 x 128
+     - 4 per direction
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - one read or write a cycle, pins on the left edge on M4
+   * - descriptor queue, 128 x 64
+     - 1 per direction
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - one write port and one read port, both on clk_core
+
+A segment is one 16-byte bank word, the size of a slot.
+Each direction's pool holds 256 blocks of 64 bytes, and block *b* is address *b* in all four banks.
+Payload segment *i* of a packet lies in bank (*s* + *i*) mod 4 at the address of block *i*/4, where *s* is the packet's start bank.
+The writer chooses *s* as the bank after the previous packet's last segment and records it in the descriptor.
+Segments written by one writer therefore rotate through the banks whatever the block numbers are, so a mix of one-block and three-block packets cannot gather the free blocks of one bank.
+A packet takes one block for each started 64 bytes of payload, up to four, and a header-only packet takes none.
+
+A descriptor holds the fields below, and the 128 descriptors of a direction are a shared pool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0, 15:8, 23:16, 31:24
+     - blocks 0 to 3
+   * - 37:32
+     - path (63 marks a truncated receive packet whose blocks are freed without delivery)
+   * - 39:38
+     - start bank
+   * - 48:40
+     - length in bytes
+   * - 59:49
+     - HopID
+   * - 63:60
+     - PDF
+
+A bank serves one access a cycle, and reads win over writes.
+With one slot a cycle of 24-byte packets (seven dwords, two segments each) a direction needs 4/3 segment reads and 4/3 segment writes a cycle, so each writer can retire two segments a cycle to different banks and keeps a small backlog.
+The macros' output is unknown after a cycle without access, so every reader captures read data in the cycle after the read into a holding register.
+The kit's Liberty for both macros is typical only, so timing derates them by 10%, and figures that rest on them are estimates.
+
+Throughput
+----------
+
+A packet of *n* payload bytes takes 1 + ceil(*n*/4) dwords on the link.
+A 256-byte packet is 65 dwords, so four of them fill 65 slots exactly and the sustained rate is 16.25 cycles a packet.
+At one slot a cycle every packet of 16 bytes or more takes at least 1.25 slots, so the slot rate binds.
+Shorter packets take at most four dwords, and the one data-packet start that the packer and unpacker allow in a slot binds, so they move at one packet a cycle.
+On the fabric side a beat carries four lane starts every four core cycles, which is the same packet rate, and 16 dwords every four cycles, which matches the slot rate.
+
+Credits
+-------
+
+Credit is counted per path in units of 128 bytes, and a packet costs one credit for each started 128 bytes of payload and at least one.
+Each direction's receive pool is 128 credits, which is one descriptor and two blocks per credit, so no mix of packets within the granted credit can exhaust either.
+The rules by which credit is granted, spent and moved between paths are in the interface document (*Link credit* and *Fabric credit*).
+
+Credit round trip
+~~~~~~~~~~~~~~~~~
+
+A credit spent on a packet returns to its sender after the terms below, in core cycles.
+The figures come from the pipeline depths of this specification and are estimates until the testbench measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - cycles
+   * - grant to the first slot at the transmit port (scheduler, descriptor read, packer pipeline)
+     - 10
+   * - the packet's own slots (256 bytes)
+     - 16
+   * - link to the partner (each way)
+     - *L*
+   * - partner's unpacker to stored packet
+     - 5
+   * - partner's drain to the fabric (256 bytes), with the fabric ready
+     - 24
+   * - freed credit to a grant packet in the partner's slot stream
+     - 10
+   * - grant packet to the sender's credit count
+     - 5
+
+The round trip is about 70 + 2 *L* cycles.
+At full rate a path spends two credits every 16.25 cycles with 256-byte packets, so it needs about (70 + 2 *L*) / 8 credits (18 for *L* = 40).
+With short packets it spends one credit a cycle, so it needs about 70 + 2 *L* credits, and one path alone reaches full rate with short packets only while *L* stays under about 29 cycles, because the pool holds 128 credits.
+The reset allocation of floor(128/NUM_PATHS) credits (4 at 32 paths) serves many paths at once, and software gives one busy path more.
+
+Pipelines and latency
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - packer
+     - unpacker
+   * - 0
+     - grant, descriptor and header with HEC
+     - slot input register at the east edge
+   * - 1
+     - slot plan and bank read issued
+     - boundary tracking and HEC check
+   * - 2
+     - bank access
+     - payload rotation to block alignment
+   * - 3
+     - read data captured
+     - segment write registers and bank write
+   * - 4
+     - dword rotation
+     - descriptor write at packet end
+   * - 5
+     - merge, grant and fill, slot output register
+     - 
+
+The packer takes five cycles from the cycle in which a bank read is issued to the slot output register, against the specification's limit of seven.
+Each unit's own section below gives its exact pipeline.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup uncertainty
+     - insertion limit
+   * - clk_core
+     - pin on the south edge
+     - 1.0 ns
+     - 30 ps
+     - 350 ps
+   * - clk_div2
+     - divider flop in ``mtl_clkgen``
+     - 2.0 ns
+     - 60 ps
+     - 420 ps
+   * - clk_div4
+     - divider flop in ``mtl_clkgen``
+     - 4.0 ns
+     - 120 ps
+     - 420 ps
+   * - scan_clk
+     - pin on the south edge, shift mode only
+     - 10.0 ns
+     - 300 ps
+     - none
+
+Hold uncertainty is 10 ps on every clock.
+The dividers are flops clocked by the root of the core tree, and the constraints name the generated clocks on the scan-mux outputs after them.
+In functional mode (``func``) scan_mode and scan_en are 0 and the three functional clocks are timed together with no false path between them.
+In shift mode (``shift``) scan_mode and scan_en are 1, the muxes at the root of each tree select scan_clk, and every flop, the dividers included, shifts on scan_clk.
+There are 16 scan chains, and a chain never leaves its clock tree.
+Clock gates are the kit's ICG cells with their test enable on scan_en, and bank and queue enables are held off while scan_en is high.
+
+The divided trees are balanced against the core tree at the registers that pass data between the domains, to at most 80 ps and 30 ps as the working target.
+Tens of picoseconds of skew there decide setup on one side of the gearbox crossing and hold on the other, because over a thousand fabric bits meet the core clock.
+
+Floorplan
+---------
+
+The outline follows from the measured area at 56% utilization, a 1.3:1 rectangle with the long side west, and is fixed at RTL freeze.
+Utilization is standard-cell and macro area over core area on the netlist that enters global placement.
+The transmit banks stand flush with the north edge and the receive banks flush with the south edge, each set in two facing pairs that share one channel for their port logic.
+The gearboxes' crossing flops sit in a west band of about 30 um beside their pins, and the banks start east of it.
+The middle band holds the buffer managers' control, both descriptor queues, the scheduler state, the clock root and the dividers.
+The packer, the scheduler's grant logic and the unpacker sit along the east edge beside the logical-layer pins.
+The fabric pins (about 1,300) are on the west edge on M4 and M6 in bit order, transmit in the north half and receive in the south half.
+Clock, reset, control and scan pins are on the south edge, and the clock and reset pins enter through the gap between the two south bank pairs.
+
+The grid has rails on M1 and M2, vertical straps on M5, horizontal straps on M6 joined to M5 and M7 at every crossing, and vertical top straps on M7, which are the block's supply pins.
+M5 straps cross every macro to reach its M4 supply pins, and the M6 straps over the banks are sparse because M6 is the only horizontal signal layer there.
+Signals use M2 to M7.
+The flow's own document gives the measured sizes and the scripts (*Moonstone-TL layout flow*).
+
+Sizing
+------
+
+NUM_PATHS is the sizing parameter, 32 by default and allowed from 24 to 48.
+Path tables, credit counts, allocations, descriptor prefetch, per-path lists and round-robin arbiters scale with it, and the pools do not.
+It is set once after the first synthesis to bring the design nearest 50,000 cells.
+
+Units
+-----
+
+.. include:: units/packer.rst
+.. include:: units/unpacker.rst
+.. include:: units/transmit_path.rst
+.. include:: units/receive_path.rst
+.. include:: units/scheduler.rst
+.. include:: units/clocking.rst
