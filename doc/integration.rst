@@ -1,0 +1,37 @@
+Integration notes
+=================
+
+These notes are for the router top that instantiates three copies of ``moonstone_tl``, one for each USB4 port.
+
+Clocks
+------
+
+Each copy takes ``clk_core`` from the router PLL through one pin and makes its own ``clk_div2`` and ``clk_div4``.
+The fabric logic and the control-port master of that port must run on clocks of the same frequency that rise on the same ``clk_core`` edges as the block's divided clocks.
+The block gives their phase on ``div_phase``, which is 0 in the core cycle that begins with a ``clk_div4`` rising edge.
+After ``rst_div_n`` ends, the first divided edges come two core edges after the edge that samples it high, so a top that releases the dividers of all ports on one edge gets the same phase in every port.
+The block's fabric and control ports are timed against its own divided clocks at their mean arrival at the port registers, so the top's tree for those clocks must be balanced to that arrival (given in the timing views).
+
+Resets
+------
+
+All four resets are synchronous and active low, and the reset table of the interface document gives their effects.
+``rst_core_n`` clears every credit count of the block, so it must be asserted together with a reset of the link partner's transport layer (a link reset) and with a clearing of the fabric's credit counts for this port.
+The block then returns each path's transmit allocation to the fabric and grants each path's receive allocation to the partner from zero.
+``fab_rst_n`` alone needs nothing more, because the block returns the credit that the fabric lost.
+
+Credit configuration
+--------------------
+
+After reset every path holds floor(128/NUM_PATHS) credits in each direction.
+A path that must reach full rate alone needs the allocation that the specification derives from the credit round trip, about 18 credits with 256-byte packets and a link delay of 40 cycles each way.
+Software moves allocation with the PATH_ALLOC registers, keeping each field's sum at or below 128, and the block applies a change as credit is freed.
+A path that lost credit to HEC errors is recovered with the count-reset procedure of the interface document, at both ends.
+
+Physical
+--------
+
+The block's supply pins are its vertical M7 straps, and the top joins them from above.
+The specification allows 3% static drop per rail for the whole chip, and the block's own drop counts against it, so the top's budget is 3% less the block's figure in the hand-off report.
+Pins are on the edges the interface groups name, in the block's own order given by its LEF.
+Hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of both modes) are built by ``make handoff``.
