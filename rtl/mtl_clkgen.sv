@@ -26,4 +26,136 @@ module mtl_clkgen (
   output logic        core_in_reset_div2
 );
 
+  // scan_en has no function here, the divider flops shift like any other
+  logic unused_scan_en;
+  assign unused_scan_en = scan_en;
+
+  mtl_clock_mux u_mux_core (
+    .clk_func (clk_core),
+    .clk_scan (scan_clk),
+    .select   (scan_mode),
+    .clk_out  (clk_core_root)
+  );
+
+  // divider sequencer
+  logic [8:0] div_low_history;
+  logic       div_stopped;
+  logic       div_first_lap;
+  logic [1:0] phase;
+  logic [1:0] phase_next;
+  logic       div2_clock;
+  logic       div4_clock;
+  logic       history_all_low;
+  logic       start_now;
+
+  assign history_all_low = &div_low_history;
+  assign start_now = div_stopped && (div_low_history[1:0] == 2'b00);
+  assign phase_next = phase + 2'd1;
+
+  always_ff @(posedge clk_core_root) begin
+    div_low_history <= {div_low_history[7:0], ~rst_div_n};
+  end
+
+  // the sequencer needs no reset of its own because nine low samples of rst_div_n set every register
+  always_ff @(posedge clk_core_root) begin
+    if (start_now) begin
+      div_stopped <= 1'b0;
+      phase <= 2'd0;
+      div2_clock <= 1'b1;
+      div4_clock <= 1'b1;
+    end else if (div_stopped || history_all_low) begin
+      div_stopped <= 1'b1;
+      phase <= 2'd0;
+      div2_clock <= 1'b0;
+      div4_clock <= 1'b0;
+    end else begin
+      phase <= phase_next;
+      div2_clock <= ~phase_next[0];
+      div4_clock <= ~phase_next[1];
+    end
+  end
+
+  always_ff @(posedge clk_core_root) begin
+    if (div_stopped) begin
+      div_first_lap <= 1'b1;
+    end else if (phase == 2'd3) begin
+      div_first_lap <= 1'b0;
+    end
+  end
+
+  assign div_phase = phase;
+
+  mtl_clock_mux u_mux_div2 (
+    .clk_func (div2_clock),
+    .clk_scan (scan_clk),
+    .select   (scan_mode),
+    .clk_out  (clk_div2_root)
+  );
+
+  mtl_clock_mux u_mux_div4 (
+    .clk_func (div4_clock),
+    .clk_scan (scan_clk),
+    .select   (scan_mode),
+    .clk_out  (clk_div4_root)
+  );
+
+  // core reset stretch
+  logic [1:0] reset_hold;
+  logic       divider_reset_next;
+  logic       block_reset_next;
+  logic       core_reset_next;
+  logic       divider_reset;
+  logic       block_reset;
+
+  // rst_div_n loads the count too, so that it is known after power-up
+  always_ff @(posedge clk_core_root) begin
+    if (~rst_core_n || ~rst_div_n) begin
+      reset_hold <= 2'd3;
+    end else if (reset_hold != 2'd0) begin
+      reset_hold <= reset_hold - 2'd1;
+    end
+  end
+
+  // the divided domains leave reset one lap before the core domain, on their second edge
+  assign divider_reset_next = ~rst_div_n || div_stopped || (div_low_history[2:0] != 3'd0);
+  assign block_reset_next = divider_reset_next || ~rst_core_n || (reset_hold != 2'd0);
+  assign core_reset_next = block_reset_next || (div_first_lap && (phase != 2'd3));
+
+  always_ff @(posedge clk_core_root) begin
+    core_reset <= core_reset_next;
+  end
+
+  // resets bound for the divided domains change only on edges into phase 1 or 3, where no divided
+  // clock rises, so a divided flop sees them stable for a whole core cycle and a zero-delay
+  // simulation samples them as the silicon does
+  logic core_reset_cross;
+
+  always_ff @(posedge clk_core_root) begin
+    if (~phase[0]) begin
+      divider_reset <= divider_reset_next;
+      block_reset <= block_reset_next;
+      core_reset_cross <= core_reset_next;
+    end
+  end
+
+  // divided domains
+  always_ff @(posedge clk_div2_root) begin
+    div2_reset <= block_reset;
+    // the control port stays up through a core reset, to answer SLVERR
+    axil_reset <= divider_reset || ~axil_aresetn;
+    core_in_reset_div2 <= core_reset_cross;
+  end
+
+  logic fab_reset_seen;
+
+  always_ff @(posedge clk_div4_root) begin
+    div4_reset <= block_reset;
+    fab_reset_div4 <= block_reset || ~fab_rst_n;
+    fab_reset_seen <= ~fab_rst_n;
+  end
+
+  always_ff @(posedge clk_core_root) begin
+    fab_reset_core <= fab_reset_seen || core_reset_next;
+  end
+
 endmodule

@@ -55,4 +55,506 @@ module mtl_scheduler
   output logic                        reg_decerr
 );
 
+  localparam int INDEX_W = $clog2(NUM_PATHS);
+  localparam logic [7:0] ALLOC_RESET = 8'(POOL_CREDITS / NUM_PATHS);
+  localparam logic [31:0] ID_VALUE = 32'h4D54_0100;
+
+  // register access pipeline
+  logic              access_armed;
+  logic              access_busy;
+  logic              access_start;
+  logic              stage_decode;
+  logic              stage_read;
+  logic              access_write;
+  logic [11:2]       access_addr;
+  logic [17:0]       access_wdata;
+  logic              unused_access_bits;
+
+  // byte offset and upper write bits have no function
+  assign unused_access_bits = ^{reg_addr[1:0], reg_wdata[31:18]};
+
+  assign access_start = access_armed && reg_req && ~access_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_armed <= 1'b0;
+      access_busy <= 1'b0;
+      stage_decode <= 1'b0;
+      stage_read <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      if (~reg_req) begin
+        access_armed <= 1'b1;
+      end
+      stage_decode <= access_start;
+      stage_read <= stage_decode;
+      if (access_start) begin
+        access_busy <= 1'b1;
+      end else if (reg_ack && ~reg_req) begin
+        access_busy <= 1'b0;
+      end
+      if (stage_read) begin
+        reg_ack <= 1'b1;
+      end else if (~reg_req) begin
+        reg_ack <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_start) begin
+      access_write <= reg_write;
+      access_addr <= reg_addr[11:2];
+      access_wdata <= reg_wdata[17:0];
+    end
+  end
+
+  // address decode, bits 1:0 ignored
+  logic [5:0]            access_word;
+  logic [5:0]            access_path_wide;
+  logic [INDEX_W-1:0]    access_path;
+  logic                  access_path_valid;
+  logic                  sel_id;
+  logic                  sel_param;
+  logic                  sel_ctrl;
+  logic                  sel_hec;
+  logic                  sel_grant;
+  logic                  sel_drops;
+  logic                  sel_pool;
+  logic                  sel_cfg;
+  logic                  sel_alloc;
+  logic                  sel_link;
+  logic                  sel_any;
+  logic [NUM_PATHS-1:0]  access_onehot;
+  logic                  write_now;
+
+  assign access_word = access_addr[7:2];
+  assign access_path_wide = access_addr[7:2];
+  assign access_path = access_path_wide[INDEX_W-1:0];
+  assign access_path_valid = (access_path_wide < 6'(NUM_PATHS));
+  assign sel_id = (access_addr[11:8] == 4'h0) && (access_word == 6'h00);
+  assign sel_param = (access_addr[11:8] == 4'h0) && (access_word == 6'h01);
+  assign sel_ctrl = (access_addr[11:8] == 4'h0) && (access_word == 6'h02);
+  assign sel_hec = (access_addr[11:8] == 4'h0) && (access_word == 6'h04);
+  assign sel_grant = (access_addr[11:8] == 4'h0) && (access_word == 6'h05);
+  assign sel_drops = (access_addr[11:8] == 4'h0) && (access_word == 6'h06);
+  assign sel_pool = (access_addr[11:8] == 4'h0) && (access_word == 6'h07);
+  assign sel_cfg = (access_addr[11:8] == 4'h1) && access_path_valid;
+  assign sel_alloc = (access_addr[11:8] == 4'h2) && access_path_valid;
+  assign sel_link = (access_addr[11:8] == 4'h3) && access_path_valid;
+  assign sel_any = sel_id || sel_param || sel_ctrl || sel_hec || sel_grant || sel_drops || sel_pool || sel_cfg || sel_alloc || sel_link;
+  assign write_now = stage_decode && access_write;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      access_onehot[p] = (access_path_wide == 6'(p));
+    end
+  end
+
+  // register writes land at the end of the decode stage
+  logic                  write_ctrl;
+  logic                  clear_hec;
+  logic                  clear_grant;
+  logic                  clear_drops;
+  logic [NUM_PATHS-1:0]  write_cfg;
+  logic [NUM_PATHS-1:0]  write_alloc;
+  logic [NUM_PATHS-1:0]  count_reset;
+  logic [NUM_PATHS-1:0][7:0] rx_alloc;
+
+  assign write_ctrl = write_now && sel_ctrl;
+  assign clear_hec = write_now && sel_hec;
+  assign clear_grant = write_now && sel_grant;
+  assign clear_drops = write_now && sel_drops;
+  assign write_cfg = {NUM_PATHS{write_now && sel_cfg}} & access_onehot;
+  assign write_alloc = {NUM_PATHS{write_now && sel_alloc}} & access_onehot;
+  assign count_reset = write_cfg & {NUM_PATHS{access_wdata[17]}};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tx_enable <= 1'b1;
+      rx_enable <= 1'b1;
+    end else if (write_ctrl) begin
+      tx_enable <= access_wdata[0];
+      rx_enable <= access_wdata[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      if (reset) begin
+        path_hopid[p] <= 11'(8 + p);
+        path_enable[p] <= 1'b1;
+        tx_alloc[p] <= ALLOC_RESET;
+        rx_alloc[p] <= ALLOC_RESET;
+      end else begin
+        if (write_cfg[p]) begin
+          path_hopid[p] <= access_wdata[10:0];
+          path_enable[p] <= access_wdata[16];
+        end
+        if (write_alloc[p]) begin
+          tx_alloc[p] <= access_wdata[7:0];
+          rx_alloc[p] <= access_wdata[15:8];
+        end
+      end
+    end
+  end
+
+  // status counters, a write clears and the event of that cycle still counts
+  logic [15:0] hec_count;
+  logic [15:0] grant_error_count;
+  logic [15:0] rx_drop_count;
+  logic [15:0] fab_drop_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hec_count <= '0;
+      grant_error_count <= '0;
+      rx_drop_count <= '0;
+      fab_drop_count <= '0;
+    end else begin
+      if (clear_hec) begin
+        hec_count <= 16'(hec_error);
+      end else if (hec_error && hec_count != 16'hFFFF) begin
+        hec_count <= hec_count + 16'd1;
+      end
+      if (clear_grant) begin
+        grant_error_count <= 16'(grant_error);
+      end else if (grant_error && grant_error_count != 16'hFFFF) begin
+        grant_error_count <= grant_error_count + 16'd1;
+      end
+      if (clear_drops) begin
+        rx_drop_count <= 16'(rx_drop);
+        fab_drop_count <= 16'(fab_drop);
+      end else begin
+        if (rx_drop && rx_drop_count != 16'hFFFF) begin
+          rx_drop_count <= rx_drop_count + 16'd1;
+        end
+        if (fab_drop && fab_drop_count != 16'hFFFF) begin
+          fab_drop_count <= fab_drop_count + 16'd1;
+        end
+      end
+    end
+  end
+
+  // both engines pause while a write lands, so that no pick uses a value from before it
+  logic write_pause;
+  logic write_pause_late;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pause_late <= 1'b0;
+    end else begin
+      write_pause_late <= write_now;
+    end
+  end
+
+  assign write_pause = write_now || write_pause_late;
+
+  // transmit credit
+  logic [NUM_PATHS-1:0][7:0] spent;
+  logic [NUM_PATHS-1:0][7:0] received;
+  logic [NUM_PATHS-1:0][7:0] spent_next;
+  logic [NUM_PATHS-1:0]      eligible;
+  logic [NUM_PATHS-1:0]      fits_one_more;
+  logic [NUM_PATHS-1:0]      fits_two_more;
+  logic [NUM_PATHS-1:0]      tx_last;
+  logic [NUM_PATHS-1:0]      tx_request;
+  logic [NUM_PATHS-1:0]      tx_pick;
+  logic [INDEX_W-1:0]        tx_pick_index;
+  logic                      tx_pick_any;
+  logic                      tx_allowed;
+  logic                      room;
+
+  // eligibility register, with the fit of a following packet for the bypass
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      logic [7:0] avail;
+      logic       at_least_1;
+      logic       at_least_2;
+      logic       at_least_3;
+      logic       at_least_4;
+      logic       open;
+      avail = received[p] - spent[p];
+      at_least_1 = (avail != 8'd0);
+      at_least_2 = (avail[7:1] != 7'd0);
+      at_least_3 = (avail[7:2] != 6'd0) || (avail[1:0] == 2'd3);
+      at_least_4 = (avail[7:2] != 6'd0);
+      open = path_enable[p] && tx_enable;
+      if (reset) begin
+        eligible[p] <= 1'b0;
+        fits_one_more[p] <= 1'b0;
+        fits_two_more[p] <= 1'b0;
+      end else if (head_cost[p][1]) begin
+        eligible[p] <= open && head_valid[p] && at_least_2;
+        fits_one_more[p] <= open && at_least_3;
+        fits_two_more[p] <= open && at_least_4;
+      end else begin
+        eligible[p] <= open && head_valid[p] && at_least_1;
+        fits_one_more[p] <= open && at_least_2;
+        fits_two_more[p] <= open && at_least_3;
+      end
+    end
+  end
+
+  // the path granted last shows its next head in this cycle and has its cost deducted already
+  always_comb begin
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      if (tx_last[p]) begin
+        tx_request[p] = head_valid[p] && (head_cost[p][1] ? fits_two_more[p] : fits_one_more[p]);
+      end else begin
+        tx_request[p] = eligible[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      room <= 1'b0;
+    end else begin
+      room <= pkt_room;
+    end
+  end
+
+  assign tx_allowed = room && ~write_pause;
+
+  mtl_scheduler_arbiter #(
+    .WIDTH (NUM_PATHS)
+  ) u_tx_arbiter (
+    .clk         (clk),
+    .reset       (reset),
+    .request     (tx_request),
+    .advance     (tx_allowed),
+    .grant       (tx_pick),
+    .grant_index (tx_pick_index),
+    .grant_any   (tx_pick_any)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sched_grant <= 1'b0;
+      sched_path <= '0;
+      tx_last <= '0;
+    end else begin
+      sched_grant <= tx_allowed && tx_pick_any;
+      sched_path <= PATH_W'(tx_pick_index);
+      tx_last <= tx_allowed ? tx_pick : '0;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      spent_next[p] = spent[p] + (head_cost[p][1] ? 8'd2 : 8'd1);
+    end
+  end
+
+  // received grants cover four paths each
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      if (reset || count_reset[p]) begin
+        spent[p] <= 8'd0;
+        received[p] <= 8'd0;
+      end else begin
+        if (tx_allowed && tx_pick[p]) begin
+          spent[p] <= spent_next[p];
+        end
+        if (rgrant_valid && rgrant_group == 4'(p / 4)) begin
+          received[p] <= rgrant_counts[8 * (p % 4) +: 8];
+        end
+      end
+    end
+  end
+
+  // receive credit
+  logic                      free_valid;
+  logic [PATH_W-1:0]         free_path;
+  logic [1:0]                free_cost;
+  logic [NUM_PATHS-1:0]      free_hit;
+  logic [NUM_PATHS-1:0][7:0] granted;
+  logic [NUM_PATHS-1:0][7:0] outstanding;
+  logic [NUM_PATHS-1:0]      wants_one;
+  logic [NUM_PATHS-1:0]      wants_two;
+  logic [NUM_PATHS-1:0]      rx_last;
+  logic [NUM_PATHS-1:0]      rx_request;
+  logic [NUM_PATHS-1:0]      rx_pick;
+  logic [INDEX_W-1:0]        rx_pick_index;
+  logic                      rx_pick_any;
+  logic                      rx_allowed;
+  logic                      rx_step;
+  logic [7:0]                outstanding_total;
+  logic [7:0]                total_less_free;
+  logic [7:0]                cleared_credit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= rfree_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_path <= rfree_path;
+    free_cost <= rfree_cost;
+  end
+
+  always_comb begin
+    free_hit = '0;
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      free_hit[p] = free_valid && (free_path == PATH_W'(p)) && ~count_reset[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      if (reset) begin
+        wants_one[p] <= 1'b0;
+        wants_two[p] <= 1'b0;
+      end else begin
+        wants_one[p] <= (outstanding[p] < rx_alloc[p]);
+        wants_two[p] <= (9'(outstanding[p]) + 9'd1 < 9'(rx_alloc[p]));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      rx_request[p] = rx_last[p] ? wants_two[p] : wants_one[p];
+    end
+  end
+
+  // one credit a cycle, and never more than the pool outstanding over all paths
+  assign rx_allowed = (outstanding_total < 8'(POOL_CREDITS)) && ~write_pause;
+
+  mtl_scheduler_arbiter #(
+    .WIDTH (NUM_PATHS)
+  ) u_rx_arbiter (
+    .clk         (clk),
+    .reset       (reset),
+    .request     (rx_request),
+    .advance     (rx_allowed),
+    .grant       (rx_pick),
+    .grant_index (rx_pick_index),
+    .grant_any   (rx_pick_any)
+  );
+
+  logic unused_rx_pick_index;
+  assign unused_rx_pick_index = ^rx_pick_index;
+
+  assign rx_step = rx_allowed && rx_pick_any;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rx_last <= '0;
+    end else begin
+      rx_last <= rx_allowed ? rx_pick : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      logic [7:0] after_free;
+      after_free = free_hit[p] ? outstanding[p] - 8'(free_cost) : outstanding[p];
+      if (reset || count_reset[p]) begin
+        granted[p] <= 8'd0;
+        outstanding[p] <= 8'd0;
+      end else if (rx_allowed && rx_pick[p]) begin
+        granted[p] <= granted[p] + 8'd1;
+        outstanding[p] <= after_free + 8'd1;
+      end else begin
+        outstanding[p] <= after_free;
+      end
+    end
+  end
+
+  // a count reset takes its path's outstanding credit off the total one cycle later
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cleared_credit <= 8'd0;
+    end else begin
+      cleared_credit <= '0;
+      for (int p = 0; p < NUM_PATHS; p++) begin
+        if (count_reset[p]) begin
+          cleared_credit <= outstanding[p];
+        end
+      end
+    end
+  end
+
+  assign total_less_free = outstanding_total - cleared_credit - ((free_valid && free_hit != '0) ? 8'(free_cost) : 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      outstanding_total <= 8'd0;
+    end else begin
+      outstanding_total <= total_less_free + 8'(rx_step);
+    end
+  end
+
+  // grant packets
+  mtl_scheduler_grants #(
+    .NUM_PATHS (NUM_PATHS)
+  ) u_grants (
+    .clk          (clk),
+    .reset        (reset),
+    .granted      (granted),
+    .granted_step (rx_allowed ? rx_pick : '0),
+    .gpkt_valid   (gpkt_valid),
+    .gpkt_urgent  (gpkt_urgent),
+    .gpkt_data    (gpkt_data),
+    .gpkt_take    (gpkt_take)
+  );
+
+  // register reads, path row first
+  logic [10:0] row_hopid;
+  logic        row_enable;
+  logic [15:0] row_alloc;
+  logic [31:0] row_link;
+  logic        read_id;
+  logic        read_param;
+  logic        read_ctrl;
+  logic        read_hec;
+  logic        read_grant;
+  logic        read_drops;
+  logic        read_pool;
+  logic        read_cfg;
+  logic        read_alloc;
+  logic        read_link;
+  logic        read_decerr;
+
+  always_ff @(posedge clk) begin
+    if (stage_decode) begin
+      row_hopid <= path_hopid[access_path];
+      row_enable <= path_enable[access_path];
+      row_alloc <= {rx_alloc[access_path], tx_alloc[access_path]};
+      row_link <= {outstanding[access_path], granted[access_path], received[access_path], spent[access_path]};
+      read_id <= sel_id;
+      read_param <= sel_param;
+      read_ctrl <= sel_ctrl;
+      read_hec <= sel_hec;
+      read_grant <= sel_grant;
+      read_drops <= sel_drops;
+      read_pool <= sel_pool;
+      read_cfg <= sel_cfg;
+      read_alloc <= sel_alloc;
+      read_link <= sel_link;
+      read_decerr <= ~sel_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_read) begin
+      reg_decerr <= read_decerr;
+      reg_rdata <= ({32{read_id}} & ID_VALUE)
+                 | ({32{read_param}} & 32'(NUM_PATHS))
+                 | ({32{read_ctrl}} & {30'd0, rx_enable, tx_enable})
+                 | ({32{read_hec}} & {16'd0, hec_count})
+                 | ({32{read_grant}} & {16'd0, grant_error_count})
+                 | ({32{read_drops}} & {fab_drop_count, rx_drop_count})
+                 | ({32{read_pool}} & {7'd0, rx_free_blocks, 7'd0, tx_free_blocks})
+                 | ({32{read_cfg}} & {15'd0, row_enable, 5'd0, row_hopid})
+                 | ({32{read_alloc}} & {16'd0, row_alloc})
+                 | ({32{read_link}} & row_link);
+    end
+  end
+
 endmodule

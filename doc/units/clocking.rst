@@ -1,0 +1,209 @@
+Clock and reset unit
+~~~~~~~~~~~~~~~~~~~~
+
+``mtl_clkgen`` holds the scan clock muxes at the three tree roots, the divide-by-2 and divide-by-4 flops, the divider sequencer and the reset registers of every domain.
+Every flop in it has a synchronous reset or none.
+
+Clock muxes
+^^^^^^^^^^^
+
+Each root is an ``mtl_clock_mux``, built from kit cells so that the constraints can find it by name.
+The select drives an ``INVx1_ASAP7_75t_R`` (``u_select_inv``), and an ``AO22x2_ASAP7_75t_R`` (``u_out``) passes ``clk_func`` while the select is low and ``clk_scan`` while it is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - functional input
+     - output
+   * - ``u_mux_core``
+     - ``clk_core``
+     - ``clk_core_root``
+   * - ``u_mux_div2``
+     - divide-by-2 flop
+     - ``clk_div2_root``
+   * - ``u_mux_div4``
+     - divide-by-4 flop
+     - ``clk_div4_root``
+
+All three muxes select on ``scan_mode``, so in shift mode every flop runs on ``scan_clk``, the divider flops included.
+The divider flops are clocked by ``clk_core_root`` and drive nothing but their mux, because the generated clocks are defined on the mux outputs.
+``scan_en`` has no function in the unit.
+
+Dividers
+^^^^^^^^
+
+A 2-bit phase register counts the core cycles of a ``clk_div4`` period and is the ``div_phase`` output.
+The divider flops load the inverted bits of the next phase, so both divided clocks rise on the core edge that starts phase 0, ``clk_div2`` rises again on the edge that starts phase 2, and both fall on core edges.
+
+The sequencer keeps the last nine samples of ``rst_div_n``.
+Once all nine are low, the divider flops and the phase are held at 0, so the divided clocks keep running for the eight core edges after the edge that first samples ``rst_div_n`` low and stop low from the ninth.
+When the stopped sequencer sees two high samples, it restarts both clocks at phase 0.
+The sequencer has no reset of its own because nine low samples of ``rst_div_n`` set every one of its registers.
+``rst_div_n`` must therefore be held low for at least nine core cycles at power-up, and a shorter pulse resets the block with the clocks running.
+
+Reset registers
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - clock
+     - high while
+   * - ``core_reset``
+     - core
+     - ``rst_div_n`` is low or the clocks are stopped, until the end of the first ``clk_div4`` period after a restart, and for four cycles from each low sample of ``rst_core_n``
+   * - ``div2_reset``
+     - clk_div2
+     - the block reset, sampled on ``clk_div2``
+   * - ``div4_reset``
+     - clk_div4
+     - the block reset, sampled on ``clk_div4``
+   * - ``fab_reset_div4``
+     - clk_div4
+     - the block reset or ``fab_rst_n`` low, sampled on ``clk_div4``
+   * - ``fab_reset_core``
+     - core
+     - ``core_reset``, or ``fab_rst_n`` as registered on ``clk_div4``
+   * - ``axil_reset``
+     - clk_div2
+     - the divider reset or ``axil_aresetn`` low, sampled on ``clk_div2``
+   * - ``core_in_reset_div2``
+     - clk_div2
+     - ``core_reset``, sampled on ``clk_div2``
+
+The block reset is ``core_reset`` without the last lap after a restart, so the divided domains leave reset one ``clk_div4`` period before the core domain.
+``axil_reset`` leaves out the core reset, because the control port must stay up to answer SLVERR while the core domain is in reset.
+
+The block reset, the divider reset and the copy of ``core_reset`` that ``core_in_reset_div2`` samples are registers that change only on core edges into phase 1 or 3, where no divided clock rises.
+Each divided flop therefore sees them stable for a whole core cycle around its edge.
+In a zero-delay simulation a flop on a divided clock sees the new value of a core register that changes on the same edge, because the divided clock is itself a register output, so this rule also keeps the simulation equal to the silicon.
+The divided-domain reset registers are unknown in a four-state simulation from power-up until the first divided edge after release, since the clocks do not run from an unknown state.
+
+Release of ``rst_div_n``
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Cycle *n* begins with core edge *r* + *n*, where edge *r* is the first to sample ``rst_div_n`` high after the clocks have stopped.
+A value in the table is the one that holds during the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - ``clk_div4``
+     - 0
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+     - 0
+   * - ``clk_div2``
+     - 0
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+   * - ``div_phase``
+     - 0
+     - 0
+     - 0
+     - 1
+     - 2
+     - 3
+     - 0
+     - 1
+     - 2
+   * - block reset (internal)
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``div2_reset``, ``axil_reset``
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``div4_reset``, ``fab_reset_div4``
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+   * - ``core_reset``, ``fab_reset_core``
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+   * - ``core_in_reset_div2``
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+
+Both divided clocks first rise at edge *r* + 2, in the cycle with ``div_phase`` 0.
+The ``clk_div2`` domain leaves reset on its second edge (*r* + 4) and the ``clk_div4`` domain on its second edge (*r* + 6).
+The core domain leaves reset with the ``clk_div4`` domain, so the first core cycle out of reset opens a fabric beat.
+The control port answers SLVERR until ``core_in_reset_div2`` falls at *r* + 8.
+The values assume ``fab_rst_n`` and ``axil_aresetn`` high.
+
+Assertion of ``rst_div_n``
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Let edge *a* be the first to sample ``rst_div_n`` low.
+``core_reset`` is high from cycle *a*, and the block reset from cycle *a* or *a* + 1.
+The divided clocks run on unchanged through edge *a* + 8 and are low from edge *a* + 9, with ``div_phase`` 0.
+Edges *a* + 1 to *a* + 8 hold exactly two ``clk_div4`` edges and four ``clk_div2`` edges, all after the block reset rises, so the first raises each divided reset and the second resets the registers behind it before the clocks stop.
+
+Core reset
+^^^^^^^^^^
+
+One low sample of ``rst_core_n`` at edge *c* holds ``core_reset`` high in cycles *c* to *c* + 3, and a longer one holds it for three cycles after the last low sample.
+The block reset is high for four cycles too, starting at edge *c* or *c* + 1, so at least one ``clk_div4`` edge and two ``clk_div2`` edges sample it and the divided domains drop their valid, ready and credit outputs on their next edge.
+The divided clocks keep running through ``rst_core_n``, ``fab_rst_n`` and ``axil_aresetn``.
+
+Verification
+^^^^^^^^^^^^
+
+``make unit-clkgen`` runs the testbench ``clkgen_tb``.
+It checks the release table above cycle by cycle, after power-up and after an assertion of ``rst_div_n`` in each of the four phases, the eight running cycles and the stop, one-cycle ``rst_core_n`` pulses in each phase, ``fab_rst_n`` and ``axil_aresetn`` alone, and the roots and dividers in shift mode.
