@@ -413,7 +413,7 @@ While the logic behind a port is in reset, that port accepts nothing and offers 
      - The core domain is reset: pools, descriptors, credits, counters and registers return to their reset values. The reset is stretched inside to at least four core cycles, so a one-cycle pulse reaches both divided domains, which drop their valid, ready and credit outputs on their next edge. The control port answers SLVERR.
      - Transmit allocations are returned to the fabric as credit and grant packets give the link partner its receive allocations, both from scratch. The fabric's credit count and the link partner must be reset with it (see the integration notes).
    * - ``fab_rst_n``
-     - The fabric side of both gearboxes is reset. A transmit packet that has not fully arrived is dropped and its blocks freed. The rest of a receive packet that is partly delivered is dropped and its blocks freed. Link traffic goes on, and complete receive packets wait in the pool.
+     - The fabric side of both gearboxes is reset. A transmit packet that has not fully arrived is dropped and its blocks freed. Receive packets are kept: the rest of a packet that the fabric had begun to take is sent after the reset as dwords without a start, which the fabric ignores, and complete packets wait in the pool. Link traffic goes on.
      - Each path's fabric credit is returned again, as its transmit allocation less the credit of its packets still stored in the transmit pool.
    * - ``axil_aresetn``
      - The AXI4-Lite handshake state is reset, and an access in progress is abandoned without a response. Configuration and traffic are untouched.
