@@ -36,4 +36,152 @@ module mtl_gearbox_tx (
   output logic              credit_take
 );
 
+  // lane entries are data, start, offset, HopID, length and PDF
+  localparam int LANE_W = 155;
+  localparam int DEPTH = 6;
+  localparam int PTR_W = 3;
+
+  // core side fifo state, read by the ready register below
+  logic [PTR_W-1:0] lane_count;
+  logic [2:0]       pending;
+
+  // any reset behind the fabric ports
+  logic hold;
+
+  assign hold = div4_reset | fab_reset_div4 | core_reset | fab_reset_core;
+
+  // fabric beat register
+  logic                    ready_q;
+  logic                    beat_load;
+  logic                    beat_new;
+  logic                    beat_clk;
+  logic [3:0][LANE_W-1:0]  beat_lane;
+
+  assign fab_tx_ready = ready_q & ~div4_reset & ~fab_reset_div4;
+  assign beat_load = fab_tx_valid & fab_tx_ready;
+
+  mtl_clock_gate u_beat_gate (
+    .clk         (clk_div4),
+    .enable      (beat_load),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      beat_lane[lane] <= {fab_tx_pdf[4*lane +: 4],
+                          fab_tx_length[9*lane +: 9],
+                          fab_tx_hopid[11*lane +: 11],
+                          fab_tx_offset[2*lane +: 2],
+                          fab_tx_start[lane],
+                          fab_tx_data[128*lane +: 128]};
+    end
+  end
+
+  // the ready for the next fabric cycle is taken from the core state of the
+  // last core cycle (phase 3), and it must leave room for every lane still in the
+  // beat register plus, if a beat is taken at this edge, four more, because all
+  // of them are copied before the following edge can overwrite the register.
+  logic [3:0] committed;
+
+  assign committed = {1'b0, lane_count} + {1'b0, pending} + (beat_load ? 4'd4 : 4'd0);
+
+  always_ff @(posedge clk_div4) begin
+    if (hold) begin
+      ready_q <= 1'b0;
+      beat_new <= 1'b0;
+    end else begin
+      ready_q <= committed <= 4'(DEPTH);
+      beat_new <= beat_load;
+    end
+  end
+
+  // lane copy into the core fifo
+  logic                        core_clear;
+  logic [2:0]                  pending_now;
+  logic [1:0]                  copy_lane;
+  logic                        copy;
+  logic                        pop;
+  logic [PTR_W-1:0]            write_ptr;
+  logic [PTR_W-1:0]            read_ptr;
+  logic [DEPTH-1:0]            entry_clk;
+  logic [DEPTH-1:0][LANE_W-1:0] entry;
+
+  assign core_clear = core_reset | fab_reset_core;
+  assign pending_now = (div_phase == 2'd0 && beat_new) ? 3'd4 : pending;
+  assign copy_lane = 2'(3'd4 - pending_now);
+  assign copy = pending_now != 3'd0 && lane_count != PTR_W'(DEPTH);
+  assign pop = lane_valid & lane_ready;
+
+  // entries load only through their clock gates, so the crossing is a lane select
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    mtl_clock_gate u_entry_gate (
+      .clk         (clk_core),
+      .enable      (copy && write_ptr == PTR_W'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[slot])
+    );
+
+    logic [LANE_W-1:0] lane;
+
+    always_ff @(posedge entry_clk[slot]) begin
+      lane <= beat_lane[copy_lane];
+    end
+
+    assign entry[slot] = lane;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
+      pending <= 3'd0;
+      lane_count <= '0;
+      write_ptr <= '0;
+      read_ptr <= '0;
+    end else begin
+      pending <= pending_now - (copy ? 3'd1 : 3'd0);
+      lane_count <= lane_count + (copy ? PTR_W'(1) : PTR_W'(0)) - (pop ? PTR_W'(1) : PTR_W'(0));
+      if (copy) begin
+        write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + PTR_W'(1);
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + PTR_W'(1);
+      end
+    end
+  end
+
+  // lanes to the buffer manager
+  logic [LANE_W-1:0] head;
+
+  assign head = entry[read_ptr];
+  assign lane_valid = lane_count != '0;
+  assign lane_data = head[127:0];
+  assign lane_start = head[128];
+  assign lane_offset = head[130:129];
+  assign lane_hopid = head[141:131];
+  assign lane_length = head[150:142];
+  assign lane_pdf = head[154:151];
+
+  // credit returns are sampled by the fabric edge that ends a phase 3 core
+  // cycle, and the take is raised in that cycle only when the edge will load them,
+  // so the buffer manager commits exactly the returns that reach the fabric.
+  // a return loaded just before a fabric reset is masked at the port, and the
+  // reset gives the path its credit again.
+  logic [3:0] credit_q;
+
+  assign credit_take = div_phase == 2'd3 && !hold;
+  assign fab_tx_credit_valid = credit_q & {4{~div4_reset & ~fab_reset_div4}};
+
+  always_ff @(posedge clk_div4) begin
+    if (hold) begin
+      credit_q <= 4'd0;
+    end else begin
+      credit_q <= credit_valid;
+    end
+  end
+
+  always_ff @(posedge clk_div4) begin
+    fab_tx_credit_hopid <= credit_hopid;
+    fab_tx_credit_count <= credit_count;
+  end
+
 endmodule
