@@ -13,4 +13,4 @@ unit-%:
 	$(call sim_run,$*_tb,$(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) tests/unit/$*_tb.sv,)
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module moonstone_tl $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
+	verilator --lint-only -Wall scripts/lint.vlt -Wno-DECLFILENAME -Wno-MULTITOP -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module moonstone_tl $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)

@@ -82,7 +82,6 @@ module moonstone_tl
   logic clk_div2;
   logic clk_div4;
   logic core_reset;
-  logic div2_reset;
   logic div4_reset;
   logic fab_reset_div4;
   logic fab_reset_core;
@@ -103,7 +102,7 @@ module moonstone_tl
     .clk_div4_root      (clk_div4),
     .div_phase          (div_phase),
     .core_reset         (core_reset),
-    .div2_reset         (div2_reset),
+    .div2_reset         (),
     .div4_reset         (div4_reset),
     .fab_reset_div4     (fab_reset_div4),
     .fab_reset_core     (fab_reset_core),
@@ -115,7 +114,6 @@ module moonstone_tl
   logic [NUM_PATHS-1:0][10:0] path_hopid;
   logic [NUM_PATHS-1:0]       path_enable;
   logic [NUM_PATHS-1:0][7:0]  tx_alloc;
-  logic                       tx_enable;
   logic                       rx_enable;
 
   // transmit gearbox to buffer manager
@@ -207,6 +205,8 @@ module moonstone_tl
   // transmit buffer manager
   logic [NUM_PATHS-1:0]      head_valid;
   logic [NUM_PATHS-1:0][1:0] head_cost;
+  logic [NUM_PATHS-1:0]      head2_valid;
+  logic [NUM_PATHS-1:0][1:0] head2_cost;
   logic                      sched_grant;
   logic [PATH_W-1:0]         sched_path;
   logic                      pkt_valid;
@@ -244,6 +244,8 @@ module moonstone_tl
     .tx_alloc          (tx_alloc),
     .head_valid        (head_valid),
     .head_cost         (head_cost),
+    .head2_valid       (head2_valid),
+    .head2_cost        (head2_cost),
     .sched_grant       (sched_grant),
     .sched_path        (sched_path),
     .pkt_valid         (pkt_valid),
@@ -479,6 +481,8 @@ module moonstone_tl
     .reset          (core_reset),
     .head_valid     (head_valid),
     .head_cost      (head_cost),
+    .head2_valid    (head2_valid),
+    .head2_cost     (head2_cost),
     .pkt_room       (pkt_room),
     .sched_grant    (sched_grant),
     .sched_path     (sched_path),
@@ -495,7 +499,7 @@ module moonstone_tl
     .path_hopid     (path_hopid),
     .path_enable    (path_enable),
     .tx_alloc       (tx_alloc),
-    .tx_enable      (tx_enable),
+    .tx_enable      (),
     .rx_enable      (rx_enable),
     .hec_error      (hec_error),
     .grant_error    (grant_error),

@@ -32,6 +32,8 @@ module mtl_bufmgr_tx
   // per-path head packets for the scheduler
   output logic [NUM_PATHS-1:0]        head_valid,
   output logic [NUM_PATHS-1:0][1:0]   head_cost,
+  output logic [NUM_PATHS-1:0]        head2_valid,
+  output logic [NUM_PATHS-1:0][1:0]   head2_cost,
   input  logic                        sched_grant,
   input  logic [PATH_W-1:0]           sched_path,
 
@@ -559,6 +561,8 @@ module mtl_bufmgr_tx
     .append_double (append_double),
     .head_valid    (head_valid),
     .head_cost     (head_cost),
+    .head2_valid   (head2_valid),
+    .head2_cost    (head2_cost),
     .sched_grant   (sched_grant),
     .sched_path    (sched_path),
     .pkt_valid     (pkt_valid),

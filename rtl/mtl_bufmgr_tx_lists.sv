@@ -15,6 +15,8 @@ module mtl_bufmgr_tx_lists
 
   output logic [NUM_PATHS-1:0]        head_valid,
   output logic [NUM_PATHS-1:0][1:0]   head_cost,
+  output logic [NUM_PATHS-1:0]        head2_valid,
+  output logic [NUM_PATHS-1:0][1:0]   head2_cost,
   input  logic                        sched_grant,
   input  logic [PATH_W-1:0]           sched_path,
 
@@ -36,38 +38,22 @@ module mtl_bufmgr_tx_lists
   logic [NUM_PATHS-1:0]             second_double;
   logic [NUM_PATHS-1:0][DESC_W-1:0] tail;
 
-  // the third entry of a popped path is fetched in the cycle after the pop.
-  // a pop of the same path in that cycle takes the fetched link through the
-  // bypass, so one link lookup sits in each cycle.
-  logic                 fetch_valid;
-  logic [PATH_W-1:0]    fetch_path;
-  logic [DESC_W-1:0]    fetch_index;
-  logic [DESC_W-1:0]    fetched;
-  logic                 fetched_double;
+  // the third entry of the granted path is read in the grant cycle, so both
+  // prefetched entries are registers when the scheduler looks at them next
+  logic [DESC_W-1:0] granted_second;
+  logic [DESC_W-1:0] third;
+  logic              third_double;
 
-  assign fetched = next_desc[fetch_index];
-  assign fetched_double = next_double[fetch_index];
-
-  logic                 fetch_same;
-  logic [DESC_W-1:0]    popped_second;
-  logic                 issue_fetch;
-
-  assign fetch_same = fetch_valid && fetch_path == sched_path;
-  assign popped_second = fetch_same ? fetched : second[sched_path];
-  assign issue_fetch = sched_grant && count[sched_path] >= 8'd3;
+  assign granted_second = second[sched_path];
+  assign third = next_desc[granted_second];
+  assign third_double = next_double[granted_second];
 
   for (genvar path = 0; path < NUM_PATHS; path++) begin : g_path
-    logic       pop;
-    logic       append;
-    logic       refilled;
-    logic [DESC_W-1:0] second_now;
-    logic       second_double_now;
+    logic pop;
+    logic append;
 
     assign pop = sched_grant && sched_path == PATH_W'(path);
     assign append = append_valid && append_path == PATH_W'(path);
-    assign refilled = fetch_valid && fetch_path == PATH_W'(path);
-    assign second_now = refilled ? fetched : second[path];
-    assign second_double_now = refilled ? fetched_double : second_double[path];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -80,13 +66,16 @@ module mtl_bufmgr_tx_lists
     always_ff @(posedge clk) begin
       if (pop) begin
         if (count[path] >= 8'd2) begin
-          first[path] <= second_now;
-          first_double[path] <= second_double_now;
+          first[path] <= second[path];
+          first_double[path] <= second_double[path];
         end else if (append) begin
           first[path] <= append_desc;
           first_double[path] <= append_double;
         end
-        if (count[path] == 8'd2 && append) begin
+        if (count[path] >= 8'd3) begin
+          second[path] <= third;
+          second_double[path] <= third_double;
+        end else if (count[path] == 8'd2 && append) begin
           second[path] <= append_desc;
           second_double[path] <= append_double;
         end
@@ -98,9 +87,6 @@ module mtl_bufmgr_tx_lists
         if (count[path] == 8'd1 && append) begin
           second[path] <= append_desc;
           second_double[path] <= append_double;
-        end else if (refilled) begin
-          second[path] <= fetched;
-          second_double[path] <= fetched_double;
         end
       end
       if (append) begin
@@ -110,6 +96,8 @@ module mtl_bufmgr_tx_lists
 
     assign head_valid[path] = count[path] != 8'd0;
     assign head_cost[path] = first_double[path] ? 2'd2 : 2'd1;
+    assign head2_valid[path] = count[path] >= 8'd2;
+    assign head2_cost[path] = second_double[path] ? 2'd2 : 2'd1;
   end
 
   // link the appended entry behind the tail
@@ -126,17 +114,13 @@ module mtl_bufmgr_tx_lists
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fetch_valid <= 1'b0;
       pkt_valid <= 1'b0;
     end else begin
-      fetch_valid <= issue_fetch;
       pkt_valid <= sched_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    fetch_path <= sched_path;
-    fetch_index <= popped_second;
     pkt_desc <= first[sched_path];
   end
 

@@ -2,8 +2,6 @@ package mtl_pkg;
 
   // sizes
   localparam int PATH_W = 6;
-  localparam int MAX_PATHS = 48;
-  localparam int BLOCK_W = 8;
   localparam int DESC_W = 7;
   localparam int POOL_CREDITS = 128;
   localparam logic [10:0] GRANT_HOPID = 11'h7FF;

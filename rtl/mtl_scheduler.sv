@@ -10,6 +10,8 @@ module mtl_scheduler
   // head packets from the transmit buffer manager
   input  logic [NUM_PATHS-1:0]        head_valid,
   input  logic [NUM_PATHS-1:0][1:0]   head_cost,
+  input  logic [NUM_PATHS-1:0]        head2_valid,
+  input  logic [NUM_PATHS-1:0][1:0]   head2_cost,
   input  logic                        pkt_room,
   output logic                        sched_grant,
   output logic [PATH_W-1:0]           sched_path,
@@ -265,6 +267,18 @@ module mtl_scheduler
   logic                      tx_allowed;
   logic                      room;
 
+  // the buffer manager pops a granted path at the end of the cycle in which it
+  // sees the grant, so until then that path's head is its second entry
+  logic [NUM_PATHS-1:0]      current_valid;
+  logic [NUM_PATHS-1:0][1:0] current_cost;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      current_valid[p] = tx_last[p] ? head2_valid[p] : head_valid[p];
+      current_cost[p] = tx_last[p] ? head2_cost[p] : head_cost[p];
+    end
+  end
+
   // eligibility register, with the fit of a following packet for the bypass
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PATHS; p++) begin
@@ -284,12 +298,12 @@ module mtl_scheduler
         eligible[p] <= 1'b0;
         fits_one_more[p] <= 1'b0;
         fits_two_more[p] <= 1'b0;
-      end else if (head_cost[p][1]) begin
-        eligible[p] <= open && head_valid[p] && at_least_2;
+      end else if (current_cost[p][1]) begin
+        eligible[p] <= open && current_valid[p] && at_least_2;
         fits_one_more[p] <= open && at_least_3;
         fits_two_more[p] <= open && at_least_4;
       end else begin
-        eligible[p] <= open && head_valid[p] && at_least_1;
+        eligible[p] <= open && current_valid[p] && at_least_1;
         fits_one_more[p] <= open && at_least_2;
         fits_two_more[p] <= open && at_least_3;
       end
@@ -300,7 +314,7 @@ module mtl_scheduler
   always_comb begin
     for (int p = 0; p < NUM_PATHS; p++) begin
       if (tx_last[p]) begin
-        tx_request[p] = head_valid[p] && (head_cost[p][1] ? fits_two_more[p] : fits_one_more[p]);
+        tx_request[p] = head2_valid[p] && (head2_cost[p][1] ? fits_two_more[p] : fits_one_more[p]);
       end else begin
         tx_request[p] = eligible[p];
       end
@@ -343,7 +357,7 @@ module mtl_scheduler
 
   always_comb begin
     for (int p = 0; p < NUM_PATHS; p++) begin
-      spent_next[p] = spent[p] + (head_cost[p][1] ? 8'd2 : 8'd1);
+      spent_next[p] = spent[p] + (current_cost[p][1] ? 8'd2 : 8'd1);
     end
   end
 

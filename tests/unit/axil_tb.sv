@@ -107,6 +107,8 @@ module axil_tb;
     .reset          (core_reset),
     .head_valid     ('0),
     .head_cost      ('0),
+    .head2_valid    ('0),
+    .head2_cost     ('0),
     .pkt_room       (1'b0),
     .sched_grant    (sched_grant),
     .sched_path     (sched_path),

@@ -95,6 +95,8 @@ module bufmgr_tx_tb;
   // scheduler and packer side
   logic [NUM_PATHS-1:0]       head_valid;
   logic [NUM_PATHS-1:0][1:0]  head_cost;
+  logic [NUM_PATHS-1:0]       head2_valid;
+  logic [NUM_PATHS-1:0][1:0]  head2_cost;
   logic                       sched_grant = 1'b0;
   logic [PATH_W-1:0]          sched_path = '0;
   logic                       pkt_valid;
@@ -178,6 +180,8 @@ module bufmgr_tx_tb;
     .tx_alloc          (tx_alloc),
     .head_valid        (head_valid),
     .head_cost         (head_cost),
+    .head2_valid       (head2_valid),
+    .head2_cost        (head2_cost),
     .sched_grant       (sched_grant),
     .sched_path        (sched_path),
     .pkt_valid         (pkt_valid),
@@ -720,6 +724,13 @@ module bufmgr_tx_tb;
         oldest = expected[path][in_flight[path]];
         if (int'(head_cost[path]) != cost_of(oldest.length)) begin
           fail($sformatf("path %0d head cost %0d, oldest packet costs %0d", path, head_cost[path], cost_of(oldest.length)));
+        end
+        if (head2_valid[path]) begin
+          if (expected[path].size() <= in_flight[path] + 1) begin
+            fail($sformatf("path %0d shows a second packet that was never sent", path));
+          end else if (int'(head2_cost[path]) != cost_of(expected[path][in_flight[path] + 1].length)) begin
+            fail($sformatf("path %0d second cost %0d, next packet costs %0d", path, head2_cost[path], cost_of(expected[path][in_flight[path] + 1].length)));
+          end
         end
       end
     end

@@ -12,6 +12,8 @@ module scheduler_tb;
 
   logic [NUM_PATHS-1:0]        head_valid = '0;
   logic [NUM_PATHS-1:0][1:0]   head_cost = '0;
+  logic [NUM_PATHS-1:0]        head2_valid = '0;
+  logic [NUM_PATHS-1:0][1:0]   head2_cost = '0;
   logic                        pkt_room = 1'b0;
   logic                        sched_grant;
   logic [PATH_W-1:0]           sched_path;
@@ -51,6 +53,8 @@ module scheduler_tb;
     .reset          (reset),
     .head_valid     (head_valid),
     .head_cost      (head_cost),
+    .head2_valid    (head2_valid),
+    .head2_cost     (head2_cost),
     .pkt_room       (pkt_room),
     .sched_grant    (sched_grant),
     .sched_path     (sched_path),
@@ -148,10 +152,23 @@ module scheduler_tb;
     queue_count[path]++;
   endtask
 
+  // the buffer manager pops a granted path at the end of the grant cycle, so the
+  // path granted in this cycle still shows the granted packet first
+  int popping_path = -1;
+
   task automatic update_heads();
     for (int p = 0; p < NUM_PATHS; p++) begin
-      head_valid[p] = (queue_count[p] > 0);
-      head_cost[p] = (queue_count[p] > 0) ? queue[p][queue_read[p]] : 2'd0;
+      if (p == popping_path) begin
+        head_valid[p] = 1'b1;
+        head_cost[p] = queue[p][(queue_read[p] + QUEUE_DEPTH - 1) % QUEUE_DEPTH];
+        head2_valid[p] = (queue_count[p] > 0);
+        head2_cost[p] = (queue_count[p] > 0) ? queue[p][queue_read[p]] : 2'd0;
+      end else begin
+        head_valid[p] = (queue_count[p] > 0);
+        head_cost[p] = (queue_count[p] > 0) ? queue[p][queue_read[p]] : 2'd0;
+        head2_valid[p] = (queue_count[p] > 1);
+        head2_cost[p] = (queue_count[p] > 1) ? queue[p][(queue_read[p] + 1) % QUEUE_DEPTH] : 2'd0;
+      end
     end
   endtask
 
@@ -164,6 +181,7 @@ module scheduler_tb;
       cycle++;
 
       // transmit grants
+      popping_path = -1;
       if (sched_grant) begin
         int         p;
         logic [1:0] cost;
@@ -181,6 +199,7 @@ module scheduler_tb;
           model_spent[p] = model_spent[p] + 8'(cost);
           queue_read[p] = (queue_read[p] + 1) % QUEUE_DEPTH;
           queue_count[p]--;
+          popping_path = p;
           granted_count[p]++;
           grant_total++;
           if (last_path >= 0 && p == last_path) begin
