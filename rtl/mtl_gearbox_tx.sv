@@ -45,10 +45,10 @@ module mtl_gearbox_tx (
   logic [PTR_W-1:0] lane_count;
   logic [2:0]       pending;
 
-  // any reset behind the fabric ports
+  // resets of the fabric side, as the clk_div4 domain sees them
   logic hold;
 
-  assign hold = div4_reset | fab_reset_div4 | core_reset | fab_reset_core;
+  assign hold = div4_reset | fab_reset_div4;
 
   // fabric beat register
   logic                    ready_q;
@@ -82,9 +82,13 @@ module mtl_gearbox_tx (
   // last core cycle (phase 3), and it must leave room for every lane still in the
   // beat register plus, if a beat is taken at this edge, four more, because all
   // of them are copied before the following edge can overwrite the register.
+  // that state is copied at the end of phase 2 into a register that does not
+  // change on the clk_div4 edge, because the divided clock comes from a flop and
+  // a zero-delay simulation would otherwise let this edge see the next state.
+  logic [3:0] phase3_level;
   logic [3:0] committed;
 
-  assign committed = {1'b0, lane_count} + {1'b0, pending} + (beat_load ? 4'd4 : 4'd0);
+  assign committed = phase3_level + (beat_load ? 4'd4 : 4'd0);
 
   always_ff @(posedge clk_div4) begin
     if (hold) begin
@@ -131,6 +135,20 @@ module mtl_gearbox_tx (
     assign entry[slot] = lane;
   end
 
+  logic [PTR_W-1:0] lane_count_next;
+  logic [2:0]       pending_next;
+
+  assign lane_count_next = lane_count + (copy ? PTR_W'(1) : PTR_W'(0)) - (pop ? PTR_W'(1) : PTR_W'(0));
+  assign pending_next = pending_now - (copy ? 3'd1 : 3'd0);
+
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
+      phase3_level <= 4'd0;
+    end else if (div_phase == 2'd2) begin
+      phase3_level <= {1'b0, lane_count_next} + {1'b0, pending_next};
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
       pending <= 3'd0;
@@ -138,8 +156,8 @@ module mtl_gearbox_tx (
       write_ptr <= '0;
       read_ptr <= '0;
     end else begin
-      pending <= pending_now - (copy ? 3'd1 : 3'd0);
-      lane_count <= lane_count + (copy ? PTR_W'(1) : PTR_W'(0)) - (pop ? PTR_W'(1) : PTR_W'(0));
+      pending <= pending_next;
+      lane_count <= lane_count_next;
       if (copy) begin
         write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + PTR_W'(1);
       end
@@ -161,27 +179,45 @@ module mtl_gearbox_tx (
   assign lane_length = head[150:142];
   assign lane_pdf = head[154:151];
 
-  // credit returns are sampled by the fabric edge that ends a phase 3 core
-  // cycle, and the take is raised in that cycle only when the edge will load them,
-  // so the buffer manager commits exactly the returns that reach the fabric.
-  // a return loaded just before a fabric reset is masked at the port, and the
-  // reset gives the path its credit again.
-  logic [3:0] credit_q;
+  // credit returns are copied at the end of phase 2 into a core register that
+  // holds them across the clk_div4 edge, and the buffer manager commits exactly
+  // that copy at the same edge. a copy loaded while the fabric side is in reset
+  // is masked at the port, and the reset gives the path its credit again.
+  logic [3:0]       credit_held;
+  logic [3:0][10:0] credit_held_hopid;
+  logic [3:0][7:0]  credit_held_count;
+  logic [3:0]       credit_q;
 
-  assign credit_take = div_phase == 2'd3 && !hold;
+  assign credit_take = div_phase == 2'd2 && !core_clear;
+
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
+      credit_held <= 4'd0;
+    end else if (div_phase == 2'd2) begin
+      credit_held <= credit_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (div_phase == 2'd2) begin
+      credit_held_hopid <= credit_hopid;
+      credit_held_count <= credit_count;
+    end
+  end
+
   assign fab_tx_credit_valid = credit_q & {4{~div4_reset & ~fab_reset_div4}};
 
   always_ff @(posedge clk_div4) begin
     if (hold) begin
       credit_q <= 4'd0;
     end else begin
-      credit_q <= credit_valid;
+      credit_q <= credit_held;
     end
   end
 
   always_ff @(posedge clk_div4) begin
-    fab_tx_credit_hopid <= credit_hopid;
-    fab_tx_credit_count <= credit_count;
+    fab_tx_credit_hopid <= credit_held_hopid;
+    fab_tx_credit_count <= credit_held_count;
   end
 
 endmodule

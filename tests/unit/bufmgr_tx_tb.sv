@@ -14,7 +14,8 @@ module bufmgr_tx_tb;
     logic [31:0] words[$];
   endclass
 
-  // clocks: the fabric clock rises with every fourth core edge
+  // clocks: the fabric clock comes from a flop on the core clock, as in the
+  // clock unit, so it rises one delta after the core edge it shares
   logic       clk_core = 1'b0;
   logic       clk_div4 = 1'b0;
   logic [1:0] div_phase = 2'd0;
@@ -26,14 +27,17 @@ module bufmgr_tx_tb;
       #1;
       edge_count = (edge_count + 1) % 4;
       clk_core = 1'b1;
-      if (edge_count == 0) begin
-        clk_div4 = 1'b1;
-      end
-      if (edge_count == 2) begin
-        clk_div4 = 1'b0;
-      end
       #1;
       clk_core = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (edge_count == 0) begin
+      clk_div4 <= 1'b1;
+    end
+    if (edge_count == 2) begin
+      clk_div4 <= 1'b0;
     end
   end
 
