@@ -25,11 +25,9 @@ The grant takes two cycles.
 
 A path is eligible when ``head_valid``, its enable bit and CTRL bit 0 are set and (*G* - *U*) mod 256 is at least ``head_cost``.
 One path can be granted in consecutive cycles, so the path granted on the last edge bypasses its stale ``eligible`` bit.
-For that path the pick uses ``head_valid`` and ``head_cost`` of the current cycle with the fit flags registered in cycle 0, which already allow for the cost just deducted.
-
-The transmit buffer manager must present the packet after the granted one in the cycle in which ``sched_grant`` is high, so ``head_valid`` and ``head_cost`` of the granted path may depend on ``sched_grant`` and ``sched_path``.
+The transmit buffer manager pops a granted path on the edge that ends the cycle in which ``sched_grant`` is high, so in that cycle the packet after the granted one is its second entry (``head2_valid``, ``head2_cost``).
+For the path granted last the pick uses that second entry with the fit flags registered in cycle 0, which already allow for the cost just deducted, and the eligibility register and the deduction use it too.
 Apart from that, a head changes only when ``head_valid`` rises.
-A head shown one cycle later than this would be granted twice.
 
 The arbiter keeps a mask of the requesters above the last one served, takes the lowest masked request, and the lowest request of all when no masked one is left.
 Both searches are log-depth prefix ORs, and the mask for the next cycle falls out of the same prefix.

@@ -17,7 +17,8 @@ Each FIFO entry loads through its own clock gate, and its input is a 4:1 lane se
 The FIFO head drives the ``lane_*`` outputs, and a lane is taken when ``lane_valid`` and ``lane_ready`` are both high.
 
 ``fab_tx_ready`` is the output of a ``clk_div4`` register, gated low while ``div4_reset`` or ``fab_reset_div4`` is asserted.
-The register samples the core state of the phase 3 cycle.
+The register samples the core state of the phase 3 cycle, which is copied at the end of phase 2 into a register that does not change on the ``clk_div4`` edge.
+The divided clocks come from flops on the core clock, so in a zero-delay simulation a ``clk_div4`` flop would otherwise see the new value of a core register that changes on the edge they share, while the silicon sees the old one.
 A beat accepted at the next edge overwrites the beat register one fabric cycle later, so every lane that is then in the beat register must have been copied by that edge even if the buffer manager takes nothing.
 With *n* entries in the FIFO and *p* lanes of the beat register not yet copied in the phase 3 cycle, ready is raised for the next fabric cycle when
 
@@ -27,9 +28,8 @@ where *a* is 1 if a beat is accepted at this edge.
 At full rate the phase 3 cycle holds one lane in the FIFO and one lane pending, which gives the depth of six.
 No beat is ever lost, and a stall of the buffer manager only lowers ``fab_tx_ready``.
 
-The credit returns are loaded into ``fab_tx_credit_*`` on every ``clk_div4`` edge, so each return is valid for exactly one fabric cycle.
-``credit_take`` is high in the phase 3 cycle whenever no reset is asserted, which is exactly when the edge that ends that cycle loads the set.
-The buffer manager commits a set only on ``credit_take``.
+The credit returns are copied at the end of phase 2 into core registers that hold them across the ``clk_div4`` edge, and loaded into ``fab_tx_credit_*`` on that edge, so each return is valid for exactly one fabric cycle.
+``credit_take`` is high in the phase 2 cycle whenever the core side is out of reset, and the buffer manager commits exactly the set that is copied at its end.
 A return loaded at the edge on which a fabric reset starts is masked at the port, and the reset returns that credit again.
 
 Lane interface
@@ -65,7 +65,7 @@ Lane interface
    * - ``credit_take``
      - gearbox to buffer manager
      - 1
-     - the set is loaded into the fabric registers at the end of this cycle
+     - the set is copied toward the fabric registers at the end of this cycle
 
 Packet splitting
 ^^^^^^^^^^^^^^^^
@@ -105,9 +105,9 @@ In the next cycle the index is appended to its path's list.
 Every descriptor has a link register holding the next descriptor of its list and whether that one costs two credits.
 Every path keeps its packet count, its first two descriptors with their costs, and its tail.
 ``head_valid`` is a nonzero count and ``head_cost`` is the cost of the first descriptor.
-A grant registers the first descriptor on ``pkt_valid`` and ``pkt_desc`` and moves the second one up.
-When the list holds three or more packets, the link of the new second one is read in the next cycle.
-A grant of the same path in that cycle takes the link as it is read, so a path can be granted on every cycle with one link lookup a cycle.
+``head2_valid`` (two or more packets) and ``head2_cost`` give the second descriptor in the same way.
+A grant is served on the edge that ends the cycle in which ``sched_grant`` is high: the first descriptor is registered on ``pkt_valid`` and ``pkt_desc``, the second one moves up, and the link of the second one, read in that same cycle, becomes the new second.
+All four head outputs are therefore registers, and the scheduler uses the second entry for the path it granted on the last edge, so a path can be granted on every cycle with one link lookup a cycle.
 
 Pools
 ^^^^^
@@ -147,12 +147,12 @@ The path lookup is a 32-way compare of 11 bits and a priority encode before the 
 The splitter's pass logic (remaining-dword compare, segment window select, block and bank addresses) is the longest core path of the unit and is the first to check after synthesis.
 ``lane_ready`` is combinational from the splitter's state and the registered room flags, and it ends at the gearbox's read pointer.
 The pools' search is a prefix OR of eight levels.
-The path-list pop is a 32:1 select and a 128:1 link read in parallel, followed by a 2:1 bypass.
+The path-list pop is a 32:1 select of the granted path's second entry followed by a 128:1 link read.
 
 Unit testbench
 ^^^^^^^^^^^^^^
 
-``make unit-bufmgr_tx`` runs ``tests/unit/bufmgr_tx_tb.sv`` with both units, a clock-unit stand-in (``clk_div4`` rising on every fourth core edge with ``div_phase``), four bank models and the descriptor queue.
+``make unit-bufmgr_tx`` runs ``tests/unit/bufmgr_tx_tb.sv`` with both units, a clock-unit stand-in (``clk_div4`` made by a flop on every fourth core edge, as the clock unit makes it, with ``div_phase``), four bank models and the descriptor queue.
 The fabric model sends random packets of 0 to 256 bytes on several paths, only with credit, with random gaps and offsets and some packets of unknown or disabled HopIDs.
 A packer model reads each granted descriptor and its segments back, checks them against what was sent, and frees them.
 Random scheduler gaps and reads on all banks stall the writes.
