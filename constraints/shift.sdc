@@ -1,0 +1,42 @@
+# times in ps, loads in fF
+
+# scan_clk
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# shift mode
+# the root muxes pass scan_clk to every flop, the dividers included, and every flop takes its scan input.
+set_case_analysis 1 [get_ports scan_mode]
+# same reason as scan_mode
+set_case_analysis 1 [get_ports scan_en]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the banks and descriptor queues have a typical Liberty view only, so they take 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# every port
+set scan_edge [at_mean_arrival scan_clk]
+set test_inputs [all_inputs -no_clocks]
+set test_outputs [all_outputs]
+set_input_delay {*}$scan_edge -max 3000 $test_inputs
+set_input_delay {*}$scan_edge -min 0 $test_inputs
+set_output_delay {*}$scan_edge -max 3000 $test_outputs
+set_output_delay {*}$scan_edge -min 0 $test_outputs

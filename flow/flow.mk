@@ -1,0 +1,110 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLOW_LIB_FILES := $(foreach vt,RVT LVT SLVT, \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CELL_LIBS := $(SLOW_LIB_FILES)
+MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+FLOW_RTL := rtl/mtl_pkg.sv $(filter-out rtl/mtl_pkg.sv,$(sort $(wildcard rtl/*.sv))) macros/fakeram_256x128.v macros/fakeregfile_128x64.v
+FLOW_SDC := constraints/func.sdc
+FLOW_SETTINGS ?= flow/settings.tcl
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+STAMP_DIR := build/stamps
+
+export PLATFORM_DIR CELL_LIBS FLOW_SETTINGS
+export FLOW_RESULTS = $(abspath $(FLOW_DIR))
+export NETLIST = $(abspath $(SYNTH_DIR)/moonstone_tl.v)
+export SDC = $(abspath $(FLOW_SDC))
+
+# a stamp holds the hash of its inputs and is rewritten only when that hash changes, so a stage
+# runs again when the content of an input changes and not when only its date does.
+define hash_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $^ | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+.PHONY: synth floorplan pins grid scan global stitch place
+
+synth: $(SYNTH_DIR)/moonstone_tl.v
+floorplan: $(FLOW_DIR)/2_macros.odb
+pins: $(FLOW_DIR)/3_pins.odb
+grid: $(FLOW_DIR)/4_grid.odb
+scan: $(FLOW_DIR)/5_scan.odb
+global: $(FLOW_DIR)/6_global.odb
+stitch: $(FLOW_DIR)/7_stitch.odb
+place: $(FLOW_DIR)/8_placed.odb
+
+$(STAMP_DIR)/synth.hash: $(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) $(CELL_LIBS) $(MACRO_LIBS)
+	$(hash_stamp)
+
+$(SYNTH_DIR)/moonstone_tl.v: $(STAMP_DIR)/synth.hash
+	@mkdir -p $(SYNTH_DIR)
+	$(call synth_run,$(SYNTH_DIR),moonstone_tl,$(FLOW_RTL),$(FLOW_SDC))
+
+# stages: hash of the stage's script, the settings and the previous stage's result
+FLOW_COMMON := flow/open.tcl $(FLOW_SETTINGS)
+
+$(STAMP_DIR)/1_floorplan.hash: flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/moonstone_tl.v
+	$(hash_stamp)
+$(STAMP_DIR)/2_macros.hash: flow/macros.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb
+	$(hash_stamp)
+$(STAMP_DIR)/3_pins.hash: flow/pins.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_macros.odb
+	$(hash_stamp)
+$(STAMP_DIR)/4_grid.hash: flow/grid.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_pins.odb
+	$(hash_stamp)
+$(STAMP_DIR)/5_scan.hash: flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_grid.odb
+	$(hash_stamp)
+$(STAMP_DIR)/6_global.hash: flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_scan.odb
+	$(hash_stamp)
+$(STAMP_DIR)/7_stitch.hash: flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_global.odb
+	$(hash_stamp)
+$(STAMP_DIR)/8_placed.hash: flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/7_stitch.odb
+	$(hash_stamp)
+
+$(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.hash
+	@mkdir -p $(FLOW_DIR)/logs
+	$(call pnr_run,flow/floorplan.tcl,$(FLOW_DIR)/logs/1_floorplan.log)
+$(FLOW_DIR)/2_macros.odb: $(STAMP_DIR)/2_macros.hash
+	$(call pnr_run,flow/macros.tcl,$(FLOW_DIR)/logs/2_macros.log)
+$(FLOW_DIR)/3_pins.odb: $(STAMP_DIR)/3_pins.hash
+	$(call pnr_run,flow/pins.tcl,$(FLOW_DIR)/logs/3_pins.log)
+$(FLOW_DIR)/4_grid.odb: $(STAMP_DIR)/4_grid.hash
+	$(call pnr_run,flow/grid.tcl,$(FLOW_DIR)/logs/4_grid.log)
+$(FLOW_DIR)/5_scan.odb: $(STAMP_DIR)/5_scan.hash
+	$(call pnr_run,flow/scan_swap.tcl,$(FLOW_DIR)/logs/5_scan.log)
+$(FLOW_DIR)/6_global.odb: $(STAMP_DIR)/6_global.hash
+	$(call pnr_run,flow/global_place.tcl,$(FLOW_DIR)/logs/6_global.log)
+$(FLOW_DIR)/7_stitch.odb: $(STAMP_DIR)/7_stitch.hash
+	$(call pnr_run,flow/scan_stitch.tcl,$(FLOW_DIR)/logs/7_stitch.log)
+$(FLOW_DIR)/8_placed.odb: $(STAMP_DIR)/8_placed.hash
+	$(call pnr_run,flow/place.tcl,$(FLOW_DIR)/logs/8_placed.log)
+
+# checks and views of the placed layout
+.PHONY: check-floorplan check-floorplan-cases picture early
+
+check-floorplan: $(FLOW_DIR)/8_placed.odb
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/8_placed.def --entry $(FLOW_DIR)/5_scan.def --settings $(FLOW_SETTINGS)
+
+# the good case must pass and the moved macro must fail
+check-floorplan-cases:
+	python3 tests/cases/floorplan/make_cases.py
+	python3 scripts/check_floorplan.py tests/cases/floorplan/good.def --settings tests/cases/floorplan/settings.tcl
+	! python3 scripts/check_floorplan.py tests/cases/floorplan/moved_macro.def --settings tests/cases/floorplan/settings.tcl
+
+picture: doc/layout_placed.png
+# OpenROAD leaves standard cells out of a picture coarser than about 0.25 um a pixel, so it is drawn
+# at that scale and then shrunk to stay small in the repository.
+doc/layout_placed.png: $(FLOW_DIR)/8_placed.odb flow/picture.tcl
+	PICTURE_DEF=$(abspath $(FLOW_DIR)/8_placed.def) PICTURE_FILE=$(abspath $(FLOW_DIR)/layout_placed.png) \
+		$(call picture_run,flow/picture.tcl,$(FLOW_DIR)/logs/picture.log)
+	convert $(FLOW_DIR)/layout_placed.png -resize 60% -colors 48 $@
+
+early: $(FLOW_DIR)/8_placed.odb
+	signoff run signoff/moonstone_tl.toml --early $(FLOW_DIR)/8_placed.def --out build/signoff/early

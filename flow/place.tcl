@@ -1,0 +1,27 @@
+source [file dirname [info script]]/open.tcl
+read_db $results/7_stitch.odb
+read_sdc $env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $results/reports
+
+# placement with the chains in
+global_placement -density $place_density -skip_io -timing_driven
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# placed timing, ideal clocks
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    > $results/reports/placed_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $results/reports/placed_hold.rpt
+report_checks -path_delay max -group_path_count 100000 -format end > $results/reports/placed_endpoints.rpt
+report_wns > $results/reports/placed_summary.rpt
+report_tns >> $results/reports/placed_summary.rpt
+report_worst_slack -min >> $results/reports/placed_summary.rpt
+report_design_area >> $results/reports/placed_summary.rpt
+
+write_db $results/8_placed.odb
+write_def $results/8_placed.def

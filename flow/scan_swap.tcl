@@ -1,0 +1,42 @@
+source [file dirname [info script]]/open.tcl
+read_db $results/4_grid.odb
+
+# the layout tool has no scan commands, so every DFFHQN becomes the SDFH of the same drive and Vt by hand.
+# SE goes to scan_en now, and SI is joined when the chains are stitched after the first placement.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+    error "scan swap: no net scan_en"
+}
+set swapped 0
+foreach inst [$block getInsts] {
+    set old_master [$inst getMaster]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$old_master getName] -> drive vt]} continue
+    set new_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$new_master eq "NULL"} {
+        error "scan swap: no SDFHx${drive}_ASAP7_75t_$vt"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $new_master $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$inst findITerm $pin] connect $net
+        }
+    }
+    [$inst findITerm SE] connect $scan_enable
+    incr swapped
+}
+puts "scan swap: $swapped flops"
+if {!$swapped} {
+    error "scan swap: no DFFHQN in the netlist"
+}
+global_connect
+
+write_db $results/5_scan.odb
+write_def $results/5_scan.def

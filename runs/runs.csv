@@ -1,0 +1,6 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+bank_channel_rows,detailed placement,,,,0.099,,
+partial_rtl_placement,detailed placement,-0.424,-334.3,-0.007,0.099,,27312
+full_rtl_first,detailed placement,-0.448,-439.8,-0.011,0.099,,26449
+full_rtl_second,detailed placement,-0.406,-409.4,-0.011,0.100,,26409
+full_rtl_placement,detailed placement,-0.535,-554.9,-0.007,0.099,,26444

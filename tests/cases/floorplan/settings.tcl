@@ -1,0 +1,42 @@
+# floorplan
+set utilization 0.3218
+set aspect_ratio 1.3
+set die_margin 1.08
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_halo 1.08
+set row_min_width 14.0
+
+# macros
+set bank_master fakeram_256x128
+set queue_master fakeregfile_128x64
+set west_band 30.0
+set pair_channel 17.28
+set clock_gap 17.28
+set macro_halo 1.08
+
+# pins
+set fabric_layers {M4 M6}
+set east_layers {M4 M6}
+set south_layers {M5 M7}
+
+# power grid
+set m5_pitch 5.4
+set m6_pitch 5.4
+set m6_bank_pitch 21.6
+set m7_pitch 10.8
+
+# scan
+set scan_chains 16
+set scan_strip 5.4
+
+# placement
+# the tiny x1p and xp cells crowd pin access, and DFFHQx4 has no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4_* *DFFASRHQN* *ICG*}
+set place_density 0.62
+set threads 8
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
