@@ -30,74 +30,100 @@ module mtl_bufmgr_tx_lists
   logic [DESCS-1:0][DESC_W-1:0] next_desc;
   logic [DESCS-1:0]             next_double;
 
-  // per path: length, first two entries and tail
-  logic [NUM_PATHS-1:0][7:0]        count;
-  logic [NUM_PATHS-1:0][DESC_W-1:0] first;
-  logic [NUM_PATHS-1:0]             first_double;
-  logic [NUM_PATHS-1:0][DESC_W-1:0] second;
-  logic [NUM_PATHS-1:0]             second_double;
-  logic [NUM_PATHS-1:0][DESC_W-1:0] tail;
+  // per path: length, tail, and a window of the first three entries
+  logic [NUM_PATHS-1:0][7:0]           count;
+  logic [NUM_PATHS-1:0][DESC_W-1:0]    tail;
+  logic [NUM_PATHS-1:0][2:0][DESC_W-1:0] window;
+  logic [NUM_PATHS-1:0][2:0]           window_double;
 
-  // the third entry of the granted path is read in the grant cycle, so both
-  // prefetched entries are registers when the scheduler looks at them next
-  logic [DESC_W-1:0] granted_second;
-  logic [DESC_W-1:0] third;
-  logic              third_double;
+  // link fetch: a pop of a path with four or more packets registers the index of
+  // its third entry, and the link read in the next cycle refills the window. a
+  // pop of the same path in that cycle fetches from the link just read, so one
+  // link read sits in each cycle and a path can be popped on every cycle.
+  logic                 fetch_valid;
+  logic [PATH_W-1:0]    fetch_path;
+  logic [DESC_W-1:0]    fetch_index;
+  logic [DESC_W-1:0]    fetched;
+  logic                 fetched_double;
+  logic                 fetch_same;
 
-  assign granted_second = second[sched_path];
-  assign third = next_desc[granted_second];
-  assign third_double = next_double[granted_second];
+  assign fetched = next_desc[fetch_index];
+  assign fetched_double = next_double[fetch_index];
+  assign fetch_same = fetch_valid && fetch_path == sched_path;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= sched_grant && count[sched_path] >= 8'd4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_path <= sched_path;
+    fetch_index <= fetch_same ? fetched : window[sched_path][2];
+  end
 
   for (genvar path = 0; path < NUM_PATHS; path++) begin : g_path
     logic pop;
     logic append;
+    logic fill;
+    logic [7:0] remaining;
+    logic [2:0][DESC_W-1:0] ordered;
+    logic [2:0]             ordered_double;
+    logic [2:0][DESC_W-1:0] shifted;
+    logic [2:0]             shifted_double;
 
     assign pop = sched_grant && sched_path == PATH_W'(path);
     assign append = append_valid && append_path == PATH_W'(path);
+    assign fill = fetch_valid && fetch_path == PATH_W'(path);
+    assign remaining = count[path] - (pop ? 8'd1 : 8'd0);
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        count[path] <= 8'd0;
-      end else begin
-        count[path] <= count[path] + (append ? 8'd1 : 8'd0) - (pop ? 8'd1 : 8'd0);
+    // the entry in flight is always the third one
+    always_comb begin
+      ordered = window[path];
+      ordered_double = window_double[path];
+      if (fill) begin
+        ordered[2] = fetched;
+        ordered_double[2] = fetched_double;
+      end
+    end
+
+    always_comb begin
+      shifted = ordered;
+      shifted_double = ordered_double;
+      if (pop) begin
+        shifted[0] = ordered[1];
+        shifted[1] = ordered[2];
+        shifted_double[0] = ordered_double[1];
+        shifted_double[1] = ordered_double[2];
+      end
+      if (append && remaining < 8'd3) begin
+        shifted[remaining[1:0]] = append_desc;
+        shifted_double[remaining[1:0]] = append_double;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (pop) begin
-        if (count[path] >= 8'd2) begin
-          first[path] <= second[path];
-          first_double[path] <= second_double[path];
-        end else if (append) begin
-          first[path] <= append_desc;
-          first_double[path] <= append_double;
-        end
-        if (count[path] >= 8'd3) begin
-          second[path] <= third;
-          second_double[path] <= third_double;
-        end else if (count[path] == 8'd2 && append) begin
-          second[path] <= append_desc;
-          second_double[path] <= append_double;
-        end
-      end else begin
-        if (count[path] == 8'd0 && append) begin
-          first[path] <= append_desc;
-          first_double[path] <= append_double;
-        end
-        if (count[path] == 8'd1 && append) begin
-          second[path] <= append_desc;
-          second_double[path] <= append_double;
-        end
-      end
+      window[path] <= shifted;
+      window_double[path] <= shifted_double;
       if (append) begin
         tail[path] <= append_desc;
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        count[path] <= 8'd0;
+      end else begin
+        count[path] <= remaining + (append ? 8'd1 : 8'd0);
+      end
+    end
+
     assign head_valid[path] = count[path] != 8'd0;
-    assign head_cost[path] = first_double[path] ? 2'd2 : 2'd1;
+    assign head_cost[path] = window_double[path][0] ? 2'd2 : 2'd1;
     assign head2_valid[path] = count[path] >= 8'd2;
-    assign head2_cost[path] = second_double[path] ? 2'd2 : 2'd1;
+    assign head2_cost[path] = window_double[path][1] ? 2'd2 : 2'd1;
   end
 
   // link the appended entry behind the tail
@@ -121,7 +147,7 @@ module mtl_bufmgr_tx_lists
   end
 
   always_ff @(posedge clk) begin
-    pkt_desc <= first[sched_path];
+    pkt_desc <= window[sched_path][0];
   end
 
 endmodule

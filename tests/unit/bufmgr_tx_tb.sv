@@ -258,6 +258,7 @@ module bufmgr_tx_tb;
   int path_count = 8;
   bit grants_on = 1'b1;
   int grant_percent = 100;
+  int grant_window = 3;
   int dummy_read_percent = 0;
   logic [NUM_PATHS-1:0] held_paths = '0;
 
@@ -741,7 +742,7 @@ module bufmgr_tx_tb;
 
     // grant one head packet a cycle, as the link has room
     sched_grant = 1'b0;
-    if (grants_on && link_debt < 8 && unknown_grants < 3 && $urandom_range(99, 0) < grant_percent) begin
+    if (grants_on && link_debt < 8 && unknown_grants < grant_window && $urandom_range(99, 0) < grant_percent) begin
       for (int step = 0; step < NUM_PATHS; step++) begin
         int path;
         path = (grant_pointer + step) % NUM_PATHS;
@@ -929,12 +930,14 @@ module bufmgr_tx_tb;
     drop_percent = 0;
     path_count = 1;
     fabric_on = 1'b1;
+    grant_window = 8;
     repeat (20) begin
       held_paths = 32'h1;
       wait_cycles(60);
       held_paths = '0;
       wait_cycles(20);
     end
+    grant_window = 3;
     quiesce("one path");
 
     // allocation moved between paths in traffic
@@ -1005,6 +1008,31 @@ module bufmgr_tx_tb;
     // throughput
     measure("256", 256, 8, 1000);
     measure("short", 12, 30, 1200);
+
+    // one path popped on consecutive cycles from a list longer than its window,
+    // after seven paths hand their allocation over to it
+    for (int path = 1; path < 8; path++) begin
+      set_alloc(path, 0);
+    end
+    set_alloc(0, 32);
+    first_path = 0;
+    path_count = 8;
+    min_length = 0;
+    max_length = 8;
+    gap_percent = 0;
+    drop_percent = 0;
+    fabric_on = 1'b1;
+    wait_cycles(1000);
+    path_count = 1;
+    grant_window = 8;
+    repeat (20) begin
+      held_paths = 32'h1;
+      wait_cycles(60);
+      held_paths = '0;
+      wait_cycles(40);
+    end
+    grant_window = 3;
+    quiesce("long list");
 
     if (errors != 0) begin
       $fatal(1, "%0d errors", errors);
