@@ -1,6 +1,7 @@
 include tools/tools.mk
+include flow/flow.mk
 
-BUILD ?= build
+
 RTL_FILES := rtl/mtl_pkg.sv $(filter-out rtl/mtl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS := macros/fakeram_256x128.v macros/fakeregfile_128x64.v
 CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)

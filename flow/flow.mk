@@ -1,7 +1,7 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SLOW_LIB_FILES := $(foreach vt,RVT LVT SLVT, \
+SLOW_LIB_FILES := $(foreach vt,LVT RVT SLVT, \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -13,11 +13,13 @@ MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/N
 FLOW_RTL := rtl/mtl_pkg.sv $(filter-out rtl/mtl_pkg.sv,$(sort $(wildcard rtl/*.sv))) macros/fakeram_256x128.v macros/fakeregfile_128x64.v
 FLOW_SDC := constraints/func.sdc
 FLOW_SETTINGS ?= flow/settings.tcl
-SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
-STAMP_DIR := build/stamps
+BUILD ?= build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+STAMP_DIR := $(BUILD)/stamps
 
-export PLATFORM_DIR CELL_LIBS FLOW_SETTINGS
+FLOW_THREADS ?= 8
+export PLATFORM_DIR CELL_LIBS FLOW_SETTINGS FLOW_THREADS
 export FLOW_RESULTS = $(abspath $(FLOW_DIR))
 export NETLIST = $(abspath $(SYNTH_DIR)/moonstone_tl.v)
 export SDC = $(abspath $(FLOW_SDC))
@@ -107,4 +109,4 @@ doc/layout_placed.png: $(FLOW_DIR)/8_placed.odb flow/picture.tcl
 	convert $(FLOW_DIR)/layout_placed.png -resize 60% -colors 48 $@
 
 early: $(FLOW_DIR)/8_placed.odb
-	signoff run signoff/moonstone_tl.toml --early $(FLOW_DIR)/8_placed.def --out build/signoff/early
+	signoff run signoff/moonstone_tl.toml --early $(FLOW_DIR)/8_placed.def --out $(BUILD)/signoff/early

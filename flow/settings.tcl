@@ -35,7 +35,7 @@ set scan_strip 5.4
 # the tiny x1p and xp cells crowd pin access, and DFFHQx4 has no scan twin.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4_* *DFFASRHQN* *ICG*}
 set place_density 0.62
-set threads 8
+set threads $::env(FLOW_THREADS)
 
 # routing
 set signal_layers M2-M7

@@ -1,7 +1,7 @@
 module moonstone_tl
   import mtl_pkg::*;
 #(
-  parameter int NUM_PATHS = 32
+  parameter int NUM_PATHS = 24
 )
 (
   // clocks, resets and phase
