@@ -71,36 +71,38 @@ module mtl_bufmgr_tx
   localparam int WAIT_W = $clog2(QUEUE_DEPTH + 1);
   localparam int PUBLISH_DEPTH = 4;
 
-  // segment window: dword i of the previous lane, then of this lane
+  // segment window: dword i of the previous lane, then of this lane. a kept
+  // dword never lies past the window, so its position is not checked.
   function automatic logic [127:0] extract(input logic [255:0] window,
                                            input logic [2:0] first,
-                                           input logic [2:0] count);
-    logic [3:0] position;
+                                           input logic [3:0] keep);
+    logic [2:0] position;
     extract = '0;
     for (int word = 0; word < 4; word++) begin
-      position = {1'b0, first} + 4'(word);
-      if (3'(word) < count && position <= 4'd7) begin
-        extract[32*word +: 32] = window[32*position[2:0] +: 32];
+      position = first + 3'(word);
+      if (keep[word]) begin
+        extract[32*word +: 32] = window[32*position +: 32];
       end
     end
   endfunction
 
+  function automatic logic [3:0] dword_mask(input logic [2:0] count);
+    dword_mask = (count >= 3'd4) ? 4'hF : 4'((5'd1 << count) - 5'd1);
+  endfunction
+
   // path lookup on arrival
   logic [NUM_PATHS-1:0] hit;
-  logic                 lookup_match;
-  logic [PATH_W-1:0]    lookup_path;
+  logic [6:0]           lane_dwords;
+  logic                 lane_fits;
 
   always_comb begin
-    lookup_match = 1'b0;
-    lookup_path = '0;
-    for (int path = NUM_PATHS - 1; path >= 0; path--) begin
+    for (int path = 0; path < NUM_PATHS; path++) begin
       hit[path] = path_enable[path] && path_hopid[path] == lane_hopid;
-      if (hit[path]) begin
-        lookup_match = 1'b1;
-        lookup_path = PATH_W'(path);
-      end
     end
   end
+
+  assign lane_dwords = payload_dwords(lane_length);
+  assign lane_fits = {5'd0, lane_offset} + lane_dwords <= 7'd4;
 
   // lane register
   logic              s1_valid;
@@ -110,9 +112,13 @@ module mtl_bufmgr_tx
   logic [10:0]       s1_hopid;
   logic [8:0]        s1_length;
   logic [3:0]        s1_pdf;
+  logic [NUM_PATHS-1:0] s1_hit;
   logic [PATH_W-1:0] s1_path;
   logic              s1_match;
   logic [6:0]        s1_dwords;
+  logic              s1_fits;
+  logic              s1_wide;
+  logic [3:0]        s1_keep;
   logic              s1_double;
   logic [1:0]        s1_segments;
   logic              lane_take;
@@ -139,19 +145,40 @@ module mtl_bufmgr_tx
       s1_hopid <= lane_hopid;
       s1_length <= lane_length;
       s1_pdf <= lane_pdf;
-      s1_path <= lookup_path;
-      s1_match <= lookup_match;
-      s1_dwords <= payload_dwords(lane_length);
+      s1_hit <= hit;
+      s1_match <= |hit;
+      s1_dwords <= lane_dwords;
+      s1_fits <= lane_fits;
+      s1_keep <= dword_mask(lane_dwords[2:0]);
+      s1_wide <= lane_dwords != 7'd0 && (lane_fits || lane_offset == 2'd0);
       s1_double <= credit_cost(lane_length) == 2'd2;
       s1_segments <= 2'((lane_length + 9'd15) >> 4);
     end
   end
 
-  // open packet
+  // lowest matching path
+  always_comb begin
+    s1_path = '0;
+    for (int path = NUM_PATHS - 1; path >= 0; path--) begin
+      if (s1_hit[path]) begin
+        s1_path = PATH_W'(path);
+      end
+    end
+  end
+
+  // open packet, with the setup of its next pass kept in registers
   logic              open;
+  logic              open_write;
   logic              open_drop;
   logic [1:0]        open_align;
   logic [6:0]        open_left;
+  logic              open_ends;
+  logic [2:0]        open_take;
+  logic              open_two;
+  logic              open_need;
+  logic [3:0]        open_keep0;
+  logic [3:0]        open_keep1;
+  logic [2:0]        open_used;
   logic [4:0]        open_segment;
   logic [1:0]        open_bank;
   logic [3:0][7:0]   open_blocks;
@@ -174,10 +201,6 @@ module mtl_bufmgr_tx
   logic              split;
   logic              b_go;
   logic [1:0]        write_count;
-  logic [2:0]        first0;
-  logic [2:0]        count0;
-  logic [2:0]        first1;
-  logic [2:0]        count1;
   logic [3:0]        segment_base;
   logic [1:0]        bank_base;
   logic [3:0][7:0]   blocks_base;
@@ -188,44 +211,27 @@ module mtl_bufmgr_tx
   logic              complete;
   logic              a_complete;
   logic [3:0]        b_room;
+  logic              a_write;
+  logic              b_write;
 
   always_comb begin
     a_active = open;
-    a_take = (open_left >= 7'd4) ? 3'd4 : open_left[2:0];
-    a_ends = open_left <= 7'd4;
-    b_fits = {5'd0, s1_offset} + s1_dwords <= 7'd4;
+    a_take = open_take;
+    a_ends = open_ends;
+    b_fits = s1_fits;
     b_start = s1_start && (!a_active || a_ends);
     b_bad = s1_start && a_active && !a_ends;
     split = a_active && a_ends && s1_start && b_fits;
     b_go = b_start && !split;
     b_room = 4'd4 - {2'd0, s1_offset};
+    a_write = open_write;
+    b_write = b_go && s1_match && s1_wide;
 
     write_count = 2'd0;
-    first0 = 3'd4;
-    count0 = 3'd4;
-    first1 = 3'd4;
-    count1 = 3'd4;
-    if (a_active && !open_drop) begin
+    if (a_write) begin
+      write_count = open_two ? 2'd2 : 2'd1;
+    end else if (b_write) begin
       write_count = 2'd1;
-      if (open_align == 2'd0) begin
-        count0 = a_take;
-      end else begin
-        first0 = {1'b0, open_align};
-        count0 = 3'd4 - {1'b0, open_align} + ((a_take < {1'b0, open_align}) ? a_take : {1'b0, open_align});
-        if (a_ends && a_take > {1'b0, open_align}) begin
-          write_count = 2'd2;
-          first1 = 3'd4 + {1'b0, open_align};
-          count1 = a_take - {1'b0, open_align};
-        end
-      end
-    end else if (b_go && s1_match && s1_dwords != 7'd0) begin
-      if (b_fits) begin
-        write_count = 2'd1;
-        first0 = 3'd4 + {1'b0, s1_offset};
-        count0 = s1_dwords[2:0];
-      end else if (s1_offset == 2'd0) begin
-        write_count = 2'd1;
-      end
     end
 
     segment_base = a_active ? open_segment[3:0] : 4'd0;
@@ -234,11 +240,12 @@ module mtl_bufmgr_tx
     segment1 = segment_base + 4'd1;
     new_block0 = write_count != 2'd0 && segment_base[1:0] == 2'd0;
     new_block1 = write_count == 2'd2 && segment1[1:0] == 2'd0;
-    need_block = new_block0 || new_block1;
+    need_block = a_write ? open_need : b_write && (!a_active || open_segment[1:0] == 2'd0);
 
     a_complete = a_active && a_ends && !open_drop;
     complete = a_complete || (b_go && b_fits && s1_match);
   end
+
 
   // the pass runs when every resource it may touch has room
   logic               bank_room;
@@ -249,6 +256,68 @@ module mtl_bufmgr_tx
 
   assign pass = s1_valid && !fab_reset && bank_room && publish_room && (!need_block || block_avail);
   assign consume = pass && !split;
+
+  // open state after this edge. the setup of the pass that follows is worked out
+  // for a continued and for a new packet from registers alone, and the pass only
+  // chooses between them.
+  function automatic logic [16:0] setup(input logic [6:0] left,
+                                       input logic [4:0] segment,
+                                       input logic [1:0] align);
+    logic       ends;
+    logic [2:0] take;
+    logic       two;
+    logic       need;
+    logic [3:0] keep0;
+    logic [3:0] keep1;
+    logic [2:0] used;
+    ends = left <= 7'd4;
+    take = ends ? left[2:0] : 3'd4;
+    two = align != 2'd0 && ends && take > {1'b0, align};
+    need = segment[1:0] == 2'd0 || (two && segment[1:0] == 2'd3);
+    if (align == 2'd0) begin
+      keep0 = dword_mask(take);
+    end else begin
+      keep0 = dword_mask(3'd4 - {1'b0, align} + ((take < {1'b0, align}) ? take : {1'b0, align}));
+    end
+    keep1 = dword_mask(take - {1'b0, align});
+    used = 3'((segment + 5'd3) >> 2);
+    if (used > 3'd4) begin
+      used = 3'd4;
+    end
+    setup = {ends, take, two, need, keep0, keep1, used};
+  endfunction
+
+  logic [6:0]        left_continued;
+  logic [4:0]        segment_continued;
+  logic [6:0]        left_started;
+  logic [4:0]        segment_started;
+  logic [16:0]       setup_continued;
+  logic [16:0]       setup_started;
+  logic              continue_open;
+  logic              start_open;
+
+  assign left_continued = open_left - {4'd0, a_take};
+  assign segment_continued = open_segment + (!a_write ? 5'd0 : open_two ? 5'd2 : 5'd1);
+  assign left_started = s1_dwords - 7'(b_room);
+  assign segment_started = (!a_active && s1_match && s1_wide) ? 5'd1 : 5'd0;
+  assign setup_continued = setup(left_continued, segment_continued, open_align);
+  assign setup_started = setup(left_started, segment_started, s1_offset);
+  assign start_open = pass && b_go && !b_fits;
+  assign continue_open = pass && a_active && !start_open;
+
+  always_ff @(posedge clk) begin
+    if (start_open) begin
+      open_left <= left_started;
+      open_segment <= segment_started;
+      open_align <= s1_offset;
+      open_drop <= !s1_match;
+      {open_ends, open_take, open_two, open_need, open_keep0, open_keep1, open_used} <= setup_started;
+    end else if (continue_open) begin
+      open_left <= left_continued;
+      open_segment <= segment_continued;
+      {open_ends, open_take, open_two, open_need, open_keep0, open_keep1, open_used} <= setup_continued;
+    end
+  end
 
   // blocks of this pass
   logic [7:0]         address0;
@@ -263,21 +332,24 @@ module mtl_bufmgr_tx
     if (new_block1) begin
       blocks_after[segment1[3:2]] = block_index;
     end
-    address0 = blocks_after[segment_base[3:2]];
-    address1 = blocks_after[segment1[3:2]];
+    address0 = new_block0 ? block_index : blocks_base[segment_base[3:2]];
+    address1 = (new_block0 || new_block1) ? block_index : blocks_base[segment1[3:2]];
   end
 
   // open packet update
   always_ff @(posedge clk) begin
     if (reset || fab_reset) begin
       open <= 1'b0;
+      open_write <= 1'b0;
       rotation <= 2'd0;
     end else if (pass) begin
       if (a_active && a_ends) begin
         open <= 1'b0;
+        open_write <= 1'b0;
       end
       if (b_go) begin
         open <= !b_fits;
+        open_write <= !b_fits && s1_match;
         if (s1_match) begin
           rotation <= rotation + s1_segments;
         end
@@ -288,16 +360,10 @@ module mtl_bufmgr_tx
   always_ff @(posedge clk) begin
     if (pass) begin
       if (a_active) begin
-        open_left <= open_left - {4'd0, a_take};
-        open_segment <= open_segment + {3'd0, write_count};
         open_bank <= open_bank + write_count;
         open_blocks <= blocks_after;
       end
       if (b_go && !b_fits) begin
-        open_drop <= !s1_match;
-        open_align <= s1_offset;
-        open_left <= s1_dwords - 7'(b_room);
-        open_segment <= a_active ? 5'd0 : {3'd0, write_count};
         open_bank <= a_active ? rotation : rotation + write_count;
         open_blocks <= a_active ? '0 : blocks_after;
         open_start_bank <= rotation;
@@ -347,33 +413,45 @@ module mtl_bufmgr_tx
   logic [3:0][7:0]          write_addr;
   logic [3:0][127:0]        write_data;
   logic [3:0][WAIT_W-1:0]   queue_count;
+  logic [3:0][WAIT_W-1:0]   queue_kept;
+  logic [3:0]               write_due;
 
   assign window = {s1_data, carry};
-  assign segment_data0 = extract(window, first0, count0);
-  assign segment_data1 = extract(window, first1, count1);
+  // the dword selects come from registers alone, so only a_write picks the segment
+  logic [127:0]             continued_data0;
+  logic [127:0]             started_data0;
+
+  assign continued_data0 = extract(window, {open_align == 2'd0, open_align}, open_keep0);
+  assign started_data0 = s1_fits ? extract(window, {1'b1, s1_offset}, s1_keep) : s1_data;
+  assign segment_data0 = a_write ? continued_data0 : started_data0;
+  assign segment_data1 = extract(window, {1'b1, open_align}, open_keep1);
   assign bank0 = bank_base;
   assign bank1 = bank_base + 2'd1;
 
+  // the segment selects leave out pass, which only enables the push
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic push0;
-    logic push1;
+    logic due0;
+    logic due1;
 
-    assign push0 = pass && write_count != 2'd0 && bank0 == 2'(bank);
-    assign push1 = pass && write_count == 2'd2 && bank1 == 2'(bank);
+    assign due0 = write_count != 2'd0 && bank0 == 2'(bank);
+    assign due1 = write_count == 2'd2 && bank1 == 2'(bank);
+    assign write_due[bank] = due0 || due1;
 
     mtl_bufmgr_tx_write_queue #(
       .DEPTH (QUEUE_DEPTH)
     ) u_queue (
       .clk        (clk),
       .reset      (reset),
-      .push       (push0 || push1),
-      .push_addr  (push1 ? address1 : address0),
-      .push_data  (push1 ? segment_data1 : segment_data0),
+      .push       (pass && write_due[bank]),
+      .load       (write_due[bank]),
+      .push_addr  (due1 ? address1 : address0),
+      .push_data  (due1 ? segment_data1 : segment_data0),
       .read_busy  (bank_rd_en[bank]),
       .write_en   (write_en[bank]),
       .write_addr (write_addr[bank]),
       .write_data (write_data[bank]),
-      .count_next (queue_count[bank])
+      .count_next (queue_count[bank]),
+      .count_kept (queue_kept[bank])
     );
 
     assign bank_ce[bank] = bank_rd_en[bank] || write_en[bank];
@@ -395,7 +473,9 @@ module mtl_bufmgr_tx
     end
   end
 
-  // finished packets wait here until their segment writes have retired
+  // finished packets wait here until their segment writes have retired. the
+  // count of an entry is built from the writes this pass is to make, because a push
+  // into the queue implies the pass.
   logic [63:0]   complete_desc;
   logic          complete_double;
 
@@ -462,7 +542,9 @@ module mtl_bufmgr_tx
     if (publish_push) begin
       publish_desc[publish_tail] <= complete_desc;
       publish_double[publish_tail] <= complete_double;
-      publish_wait[publish_tail] <= queue_count;
+      for (int bank = 0; bank < 4; bank++) begin
+        publish_wait[publish_tail][bank] <= queue_kept[bank] + (write_due[bank] ? WAIT_W'(1) : WAIT_W'(0));
+      end
     end
   end
 
@@ -517,21 +599,28 @@ module mtl_bufmgr_tx
     .free_index (block_port_index)
   );
 
-  // free block count for status
-  logic [3:0] block_returns;
+  // free block count for status, with the take applied last
+  logic [2:0] freed_blocks;
+  logic [2:0] aborted_blocks;
+  logic [3:0] returned_blocks;
+  logic [8:0] count_less;
+  logic [8:0] count_returned;
+  logic [8:0] count_taken;
 
-  always_comb begin
-    block_returns = '0;
-    for (int port = 0; port < 8; port++) begin
-      block_returns = block_returns + (block_ports[port] ? 4'd1 : 4'd0);
-    end
-  end
+  assign freed_blocks = !free_valid ? 3'd0 : (free_nblocks > 3'd4) ? 3'd4 : free_nblocks;
+  assign aborted_blocks = abort ? open_used : 3'd0;
+  assign returned_blocks = {1'b0, freed_blocks} + {1'b0, aborted_blocks};
+  assign count_less = free_blocks_count - 9'd1;
+  assign count_returned = free_blocks_count + 9'(returned_blocks);
+  assign count_taken = count_less + 9'(returned_blocks);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       free_blocks_count <= 9'd256;
+    end else if (pass && need_block) begin
+      free_blocks_count <= count_taken;
     end else begin
-      free_blocks_count <= free_blocks_count + 9'(block_returns) - ((pass && need_block) ? 9'd1 : 9'd0);
+      free_blocks_count <= count_returned;
     end
   end
 
@@ -569,12 +658,25 @@ module mtl_bufmgr_tx
     .pkt_desc      (pkt_desc)
   );
 
-  // fabric credit
-  logic [PATH_W-1:0] stored_path;
-  logic [1:0]        stored_cost;
+  // fabric credit. a stored packet reaches the counts one cycle late, which no
+  // return can see, because the stored credit is read only under a fabric reset
+  // and no packet finishes while that reset is asserted.
+  logic [NUM_PATHS-1:0] stored_hit;
+  logic [1:0]           stored_cost;
 
-  assign stored_path = complete_desc[D_PATH +: PATH_W];
-  assign stored_cost = complete_double ? 2'd2 : 2'd1;
+  always_ff @(posedge clk) begin
+    for (int path = 0; path < NUM_PATHS; path++) begin
+      if (reset) begin
+        stored_hit[path] <= 1'b0;
+      end else begin
+        stored_hit[path] <= publish_push && complete_desc[D_PATH +: PATH_W] == PATH_W'(path);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stored_cost <= complete_double ? 2'd2 : 2'd1;
+  end
 
   mtl_bufmgr_tx_credit #(
     .NUM_PATHS (NUM_PATHS)
@@ -584,8 +686,7 @@ module mtl_bufmgr_tx
     .fab_reset    (fab_reset),
     .path_hopid   (path_hopid),
     .tx_alloc     (tx_alloc),
-    .stored_valid (publish_push),
-    .stored_path  (stored_path),
+    .stored_hit   (stored_hit),
     .stored_cost  (stored_cost),
     .free_valid   (free_valid),
     .free_path    (free_path),

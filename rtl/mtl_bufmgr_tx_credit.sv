@@ -12,8 +12,7 @@ module mtl_bufmgr_tx_credit
   input  logic [NUM_PATHS-1:0][7:0]   tx_alloc,
 
   // packets stored and packets freed
-  input  logic                        stored_valid,
-  input  logic [PATH_W-1:0]           stored_path,
+  input  logic [NUM_PATHS-1:0]        stored_hit,
   input  logic [1:0]                  stored_cost,
   input  logic                        free_valid,
   input  logic [PATH_W-1:0]           free_path,
@@ -29,22 +28,14 @@ module mtl_bufmgr_tx_credit
   // given to the fabric and not freed, and held by stored packets
   logic [NUM_PATHS-1:0][7:0] outstanding;
   logic [NUM_PATHS-1:0][7:0] stored;
-  logic [8:0]                outstanding_sum;
   logic [8:0]                stored_sum;
 
-  // return set
+  // return set, the paths in it, and the pool credit left after the outstanding
+  // credit and the set
   logic [3:0]                slot_valid;
   logic [3:0][PATH_W-1:0]    slot_path;
-  logic [8:0]                slot_sum;
-
-  always_comb begin
-    slot_sum = '0;
-    for (int slot = 0; slot < 4; slot++) begin
-      if (slot_valid[slot]) begin
-        slot_sum = slot_sum + {1'b0, credit_count[slot]};
-      end
-    end
-  end
+  logic [NUM_PATHS-1:0]      in_set;
+  logic [8:0]                room;
 
   // outstanding and stored credit per path
   logic [NUM_PATHS-1:0][7:0] stored_next;
@@ -54,7 +45,7 @@ module mtl_bufmgr_tx_credit
   logic [8:0]                stored_sum_next;
 
   assign freed_sum = free_valid ? {7'd0, free_cost} : 9'd0;
-  assign stored_sum_next = stored_sum - freed_sum + (stored_valid ? {7'd0, stored_cost} : 9'd0);
+  assign stored_sum_next = stored_sum - freed_sum + ((|stored_hit) ? {7'd0, stored_cost} : 9'd0);
 
   always_comb begin
     for (int path = 0; path < NUM_PATHS; path++) begin
@@ -62,16 +53,15 @@ module mtl_bufmgr_tx_credit
       logic [7:0] freed;
 
       given = 8'd0;
-      just_taken[path] = 1'b0;
+      just_taken[path] = credit_take && in_set[path];
       for (int slot = 0; slot < 4; slot++) begin
         if (credit_take && slot_valid[slot] && slot_path[slot] == PATH_W'(path)) begin
           given = credit_count[slot];
-          just_taken[path] = 1'b1;
         end
       end
       freed = (free_valid && free_path == PATH_W'(path)) ? {6'd0, free_cost} : 8'd0;
       stored_next[path] = stored[path] - freed
-                          + ((stored_valid && stored_path == PATH_W'(path)) ? {6'd0, stored_cost} : 8'd0);
+                          + (stored_hit[path] ? {6'd0, stored_cost} : 8'd0);
       outstanding_next[path] = outstanding[path] + given - freed;
     end
   end
@@ -81,7 +71,6 @@ module mtl_bufmgr_tx_credit
       stored <= '0;
       outstanding <= '0;
       stored_sum <= '0;
-      outstanding_sum <= '0;
     end else begin
       stored <= stored_next;
       if (fab_reset) begin
@@ -90,11 +79,6 @@ module mtl_bufmgr_tx_credit
         outstanding <= outstanding_next;
       end
       stored_sum <= stored_sum_next;
-      if (fab_reset) begin
-        outstanding_sum <= stored_sum_next;
-      end else begin
-        outstanding_sum <= outstanding_sum + (credit_take ? slot_sum : 9'd0) - freed_sum;
-      end
     end
   end
 
@@ -123,52 +107,72 @@ module mtl_bufmgr_tx_credit
     end
   end
 
-  // round-robin pick of one path a cycle
-  logic [NUM_PATHS-1:0] in_set;
+  // round-robin pick of one path a cycle, one-hot. the pointer is kept as the
+  // mask of the paths at or above it.
   logic [NUM_PATHS-1:0] request;
-  logic [PATH_W-1:0]    pointer;
+  logic [NUM_PATHS-1:0] upper;
+  logic [NUM_PATHS-1:0] pointer_mask;
+  logic [NUM_PATHS-1:0] request_prefix;
+  logic [NUM_PATHS-1:0] upper_prefix;
+  logic [NUM_PATHS-1:0] pick_onehot;
+  logic [NUM_PATHS-1:0] pick_above;
   logic                 pick_valid;
   logic [PATH_W-1:0]    pick;
+  logic [7:0]           pick_want;
+  logic [10:0]          pick_hopid;
+
+  assign request = want_valid & ~in_set & ~taken_mask;
+  assign upper = request & pointer_mask;
 
   always_comb begin
-    for (int path = 0; path < NUM_PATHS; path++) begin
-      in_set[path] = 1'b0;
-      for (int slot = 0; slot < 4; slot++) begin
-        if (slot_valid[slot] && slot_path[slot] == PATH_W'(path)) begin
-          in_set[path] = 1'b1;
-        end
-      end
+    request_prefix = request;
+    upper_prefix = upper;
+    for (int step = 1; step < NUM_PATHS; step = step * 2) begin
+      request_prefix = request_prefix | (request_prefix << step);
+      upper_prefix = upper_prefix | (upper_prefix << step);
     end
-    request = want_valid & ~in_set & ~taken_mask;
+    pick_valid = request_prefix[NUM_PATHS-1];
+    if (upper_prefix[NUM_PATHS-1]) begin
+      pick_onehot = upper & ~(upper_prefix << 1);
+    end else begin
+      pick_onehot = request & ~(request_prefix << 1);
+    end
+    pick_above = pick_onehot << 1;
+    for (int step = 1; step < NUM_PATHS; step = step * 2) begin
+      pick_above = pick_above | (pick_above << step);
+    end
   end
 
   always_comb begin
-    pick_valid = 1'b0;
     pick = '0;
-    for (int path = NUM_PATHS - 1; path >= 0; path--) begin
-      if (request[path]) begin
-        pick_valid = 1'b1;
-        pick = PATH_W'(path);
-      end
-    end
-    for (int path = NUM_PATHS - 1; path >= 0; path--) begin
-      if (request[path] && PATH_W'(path) >= pointer) begin
-        pick = PATH_W'(path);
+    pick_want = '0;
+    pick_hopid = '0;
+    for (int path = 0; path < NUM_PATHS; path++) begin
+      if (pick_onehot[path]) begin
+        pick = pick | PATH_W'(path);
+        pick_want = pick_want | want[path];
+        pick_hopid = pick_hopid | path_hopid[path];
       end
     end
   end
 
   // count limited by the pool
-  logic [8:0] room;
   logic [7:0] amount;
   logic       build;
+  logic       building;
   logic [3:0] kept;
   logic [1:0] fill;
+  logic       want_over;
+  logic [8:0] room_freed;
+  logic [8:0] room_left;
 
-  assign room = 9'd128 - outstanding_sum - slot_sum;
-  assign amount = ({1'b0, want[pick]} > room) ? room[7:0] : want[pick];
+  assign want_over = {1'b0, pick_want} > room;
+  assign amount = want_over ? room[7:0] : pick_want;
   assign build = pick_valid && !room[8] && room != 9'd0 && !fab_reset && !quiet;
   assign kept = credit_take ? 4'd0 : slot_valid;
+  assign building = build && !kept[fill];
+  assign room_freed = room + freed_sum;
+  assign room_left = room_freed - {1'b0, pick_want};
 
   always_comb begin
     fill = 2'd3;
@@ -182,20 +186,38 @@ module mtl_bufmgr_tx_credit
   always_ff @(posedge clk) begin
     if (reset || fab_reset) begin
       slot_valid <= 4'd0;
-      pointer <= '0;
+      in_set <= '0;
+      pointer_mask <= '1;
     end else begin
       slot_valid <= kept;
-      if (build && !kept[fill]) begin
+      in_set <= credit_take ? '0 : in_set;
+      if (building) begin
         slot_valid[fill] <= 1'b1;
-        pointer <= (pick == PATH_W'(NUM_PATHS - 1)) ? '0 : pick + PATH_W'(1);
+        in_set <= (credit_take ? '0 : in_set) | pick_onehot;
+        pointer_mask <= pick_above;
       end
     end
   end
 
+  // a take moves the set into the outstanding credit, which leaves the room as it is
   always_ff @(posedge clk) begin
-    if (build && !kept[fill]) begin
+    if (reset) begin
+      room <= 9'd128;
+    end else if (fab_reset) begin
+      room <= 9'd128 - stored_sum_next;
+    end else if (building && want_over) begin
+      room <= freed_sum;
+    end else if (building) begin
+      room <= room_left;
+    end else begin
+      room <= room_freed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (building) begin
       slot_path[fill] <= pick;
-      credit_hopid[fill] <= path_hopid[pick];
+      credit_hopid[fill] <= pick_hopid;
       credit_count[fill] <= amount;
     end
   end

@@ -40,50 +40,72 @@ module mtl_bufmgr_tx_lists
   // its third entry, and the link read in the next cycle refills the window. a
   // pop of the same path in that cycle fetches from the link just read, so one
   // link read sits in each cycle and a path can be popped on every cycle.
-  logic                 fetch_valid;
-  logic [PATH_W-1:0]    fetch_path;
-  logic [DESC_W-1:0]    fetch_index;
-  logic [DESC_W-1:0]    fetched;
-  logic                 fetched_double;
-  logic                 fetch_same;
+  // the index is held predecoded in two one-hot halves, because the read and the
+  // index itself form a loop through one register.
+  localparam int GROUPS = DESCS / 8;
 
-  assign fetched = next_desc[fetch_index];
-  assign fetched_double = next_double[fetch_index];
-  assign fetch_same = fetch_valid && fetch_path == sched_path;
+  logic [NUM_PATHS-1:0]           fill;
+  logic [NUM_PATHS-1:0]           pop;
+  logic [GROUPS-1:0]              fetch_high;
+  logic [7:0]                     fetch_low;
+  logic [GROUPS-1:0][DESC_W:0]    group_link;
+  logic [DESC_W:0]                fetched_link;
+  logic [DESC_W-1:0]              fetched;
+  logic                           fetched_double;
+  logic                           fetch_same;
+  logic [DESC_W-1:0]              fetch_next;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      fetch_valid <= 1'b0;
-    end else begin
-      fetch_valid <= sched_grant && count[sched_path] >= 8'd4;
+  always_comb begin
+    fetched_link = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_link[group] = '0;
+      for (int low = 0; low < 8; low++) begin
+        group_link[group] = group_link[group]
+                            | ({(DESC_W + 1){fetch_low[low]}} & {next_double[8 * group + low], next_desc[8 * group + low]});
+      end
+      fetched_link = fetched_link | ({(DESC_W + 1){fetch_high[group]}} & group_link[group]);
     end
   end
 
+  assign fetched = fetched_link[DESC_W-1:0];
+  assign fetched_double = fetched_link[DESC_W];
+  assign fetch_same = |(fill & pop);
+  assign fetch_next = fetch_same ? fetched : window[sched_path][2];
+
   always_ff @(posedge clk) begin
-    fetch_path <= sched_path;
-    fetch_index <= fetch_same ? fetched : window[sched_path][2];
+    for (int group = 0; group < GROUPS; group++) begin
+      fetch_high[group] <= fetch_next[DESC_W-1:3] == (DESC_W - 3)'(group);
+    end
+    for (int low = 0; low < 8; low++) begin
+      fetch_low[low] <= fetch_next[2:0] == 3'(low);
+    end
   end
 
   for (genvar path = 0; path < NUM_PATHS; path++) begin : g_path
-    logic pop;
     logic append;
-    logic fill;
     logic [7:0] remaining;
     logic [2:0][DESC_W-1:0] ordered;
     logic [2:0]             ordered_double;
     logic [2:0][DESC_W-1:0] shifted;
     logic [2:0]             shifted_double;
 
-    assign pop = sched_grant && sched_path == PATH_W'(path);
+    assign pop[path] = sched_grant && sched_path == PATH_W'(path);
     assign append = append_valid && append_path == PATH_W'(path);
-    assign fill = fetch_valid && fetch_path == PATH_W'(path);
-    assign remaining = count[path] - (pop ? 8'd1 : 8'd0);
+    assign remaining = count[path] - (pop[path] ? 8'd1 : 8'd0);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        fill[path] <= 1'b0;
+      end else begin
+        fill[path] <= pop[path] && count[path] >= 8'd4;
+      end
+    end
 
     // the entry in flight is always the third one
     always_comb begin
       ordered = window[path];
       ordered_double = window_double[path];
-      if (fill) begin
+      if (fill[path]) begin
         ordered[2] = fetched;
         ordered_double[2] = fetched_double;
       end
@@ -92,7 +114,7 @@ module mtl_bufmgr_tx_lists
     always_comb begin
       shifted = ordered;
       shifted_double = ordered_double;
-      if (pop) begin
+      if (pop[path]) begin
         shifted[0] = ordered[1];
         shifted[1] = ordered[2];
         shifted_double[0] = ordered_double[1];
@@ -126,15 +148,31 @@ module mtl_bufmgr_tx_lists
     assign head2_cost[path] = window_double[path][1] ? 2'd2 : 2'd1;
   end
 
-  // link the appended entry behind the tail
-  logic append_linked;
-
-  assign append_linked = append_valid && count[append_path] != 8'd0;
+  // link the appended entry behind the tail. the link is written a cycle after
+  // the append, which is still before the first fetch that can read it.
+  logic              link_valid;
+  logic [DESC_W-1:0] link_addr;
+  logic [DESC_W-1:0] link_desc;
+  logic              link_double;
 
   always_ff @(posedge clk) begin
-    if (append_linked) begin
-      next_desc[tail[append_path]] <= append_desc;
-      next_double[tail[append_path]] <= append_double;
+    if (reset) begin
+      link_valid <= 1'b0;
+    end else begin
+      link_valid <= append_valid && count[append_path] != 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_addr <= tail[append_path];
+    link_desc <= append_desc;
+    link_double <= append_double;
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_valid) begin
+      next_desc[link_addr] <= link_desc;
+      next_double[link_addr] <= link_double;
     end
   end
 

@@ -24,28 +24,53 @@ module mtl_bufmgr_tx_pool #(
   assign avail = ready_valid[0];
   assign index = ready_index[0];
 
-  // lowest free entry by a prefix or
-  logic [SIZE-1:0]    prefix;
-  logic [SIZE-1:0]    lowest;
-  logic [INDEX_W-1:0] lowest_index;
-  logic               found;
+  // lowest free entry in two levels: the lowest entry of every group of 16 and
+  // the lowest group with a free entry are found side by side
+  localparam int GROUPS = SIZE / 16;
+  localparam int GROUP_W = INDEX_W - 4;
+
+  logic [GROUPS-1:0]           group_free;
+  logic [GROUPS-1:0]           group_prefix;
+  logic [GROUPS-1:0]           group_first;
+  logic [GROUPS-1:0][15:0]     group_prefix_entry;
+  logic [GROUPS-1:0][15:0]     group_lowest;
+  logic [GROUPS-1:0][3:0]      group_index;
+  logic [SIZE-1:0]             lowest;
+  logic [INDEX_W-1:0]          lowest_index;
+  logic                        found;
 
   always_comb begin
-    prefix = free_map;
-    for (int step = 1; step < SIZE; step = step * 2) begin
-      prefix = prefix | (prefix << step);
+    for (int group = 0; group < GROUPS; group++) begin
+      group_free[group] = |free_map[16 * group +: 16];
+      group_prefix_entry[group] = free_map[16 * group +: 16];
+      for (int step = 1; step < 16; step = step * 2) begin
+        group_prefix_entry[group] = group_prefix_entry[group] | (group_prefix_entry[group] << step);
+      end
+      group_lowest[group] = free_map[16 * group +: 16] & ~(group_prefix_entry[group] << 1);
+      group_index[group] = '0;
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        for (int entry = 0; entry < 16; entry++) begin
+          if (entry[bit_index]) begin
+            group_index[group][bit_index] = group_index[group][bit_index] | group_lowest[group][entry];
+          end
+        end
+      end
     end
-    lowest = free_map & ~(prefix << 1);
-    found = prefix[SIZE-1];
+
+    group_prefix = group_free;
+    for (int step = 1; step < GROUPS; step = step * 2) begin
+      group_prefix = group_prefix | (group_prefix << step);
+    end
+    group_first = group_free & ~(group_prefix << 1);
+    found = group_prefix[GROUPS-1];
   end
 
   always_comb begin
     lowest_index = '0;
-    for (int bit_index = 0; bit_index < INDEX_W; bit_index++) begin
-      for (int entry = 0; entry < SIZE; entry++) begin
-        if (entry[bit_index]) begin
-          lowest_index[bit_index] = lowest_index[bit_index] | lowest[entry];
-        end
+    for (int group = 0; group < GROUPS; group++) begin
+      lowest[16 * group +: 16] = group_first[group] ? group_lowest[group] : 16'd0;
+      if (group_first[group]) begin
+        lowest_index = lowest_index | {GROUP_W'(group), group_index[group]};
       end
     end
   end

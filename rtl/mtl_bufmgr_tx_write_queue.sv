@@ -6,6 +6,7 @@ module mtl_bufmgr_tx_write_queue #(
   input  logic                      reset,
 
   input  logic                      push,
+  input  logic                      load,
   input  logic [7:0]                push_addr,
   input  logic [127:0]              push_data,
 
@@ -15,7 +16,8 @@ module mtl_bufmgr_tx_write_queue #(
   output logic [7:0]                write_addr,
   output logic [127:0]              write_data,
 
-  output logic [$clog2(DEPTH+1)-1:0] count_next
+  output logic [$clog2(DEPTH+1)-1:0] count_next,
+  output logic [$clog2(DEPTH+1)-1:0] count_kept
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
@@ -30,7 +32,8 @@ module mtl_bufmgr_tx_write_queue #(
   assign write_en = count != '0 && !read_busy;
   assign write_addr = addr[head];
   assign write_data = data[head];
-  assign count_next = count + (push ? COUNT_W'(1) : COUNT_W'(0)) - (write_en ? COUNT_W'(1) : COUNT_W'(0));
+  assign count_kept = count - (write_en ? COUNT_W'(1) : COUNT_W'(0));
+  assign count_next = count_kept + (push ? COUNT_W'(1) : COUNT_W'(0));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -48,8 +51,10 @@ module mtl_bufmgr_tx_write_queue #(
     end
   end
 
+  // the free tail entry is loaded whenever a push is due, and a push itself
+  // only moves the tail. this keeps the pass off the enables of the data flops.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (load && count != COUNT_W'(DEPTH)) begin
       addr[tail] <= push_addr;
       data[tail] <= push_data;
     end

@@ -107,7 +107,7 @@ module mtl_gearbox_tx (
   logic                        copy;
   logic                        pop;
   logic [PTR_W-1:0]            write_ptr;
-  logic [PTR_W-1:0]            read_ptr;
+  logic [DEPTH-1:0]            read_select;
   logic [DEPTH-1:0]            entry_clk;
   logic [DEPTH-1:0][LANE_W-1:0] entry;
 
@@ -154,7 +154,7 @@ module mtl_gearbox_tx (
       pending <= 3'd0;
       lane_count <= '0;
       write_ptr <= '0;
-      read_ptr <= '0;
+      read_select <= DEPTH'(1);
     end else begin
       pending <= pending_next;
       lane_count <= lane_count_next;
@@ -162,15 +162,21 @@ module mtl_gearbox_tx (
         write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + PTR_W'(1);
       end
       if (pop) begin
-        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + PTR_W'(1);
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
     end
   end
 
-  // lanes to the buffer manager
+  // lanes to the buffer manager, selected by a one-hot read pointer
   logic [LANE_W-1:0] head;
 
-  assign head = entry[read_ptr];
+  always_comb begin
+    head = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      head = head | ({LANE_W{read_select[slot]}} & entry[slot]);
+    end
+  end
+
   assign lane_valid = lane_count != '0;
   assign lane_data = head[127:0];
   assign lane_start = head[128];

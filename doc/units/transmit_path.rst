@@ -14,7 +14,7 @@ An accepted beat is loaded into the beat register through a clock gate on ``clk_
 The core side copies one lane a cycle from the beat register into a lane FIFO of six entries.
 Each FIFO entry loads through its own clock gate, and its input is a 4:1 lane select of the beat register, so the crossing is a register-to-register transfer with no other logic.
 ``div_phase`` qualifies the capture: in the phase 0 cycle a new beat sets four lanes pending, and lanes are copied in order while the FIFO has room.
-The FIFO head drives the ``lane_*`` outputs, and a lane is taken when ``lane_valid`` and ``lane_ready`` are both high.
+The FIFO head, selected by a one-hot read pointer, drives the ``lane_*`` outputs, and a lane is taken when ``lane_valid`` and ``lane_ready`` are both high.
 
 ``fab_tx_ready`` is the output of a ``clk_div4`` register, gated low while ``div4_reset`` or ``fab_reset_div4`` is asserted.
 The register samples the core state of the phase 3 cycle, which is copied at the end of phase 2 into a register that does not change on the ``clk_div4`` edge.
@@ -72,6 +72,7 @@ Packet splitting
 
 A lane taken from the gearbox is held in the lane register.
 The HopID of a starting packet is compared with every enabled ``path_hopid`` as the lane is taken, so ``path_enable`` is read when the packet's first lane arrives.
+The match vector is registered with the lane, and the lowest matching path is encoded behind the register.
 A packet without a match is followed through the stream but stores nothing, and ``fab_drop`` is asserted for one cycle.
 
 The splitter keeps one open packet, with its remaining dwords, its dword alignment (the offset of its start) and the previous lane as a carry.
@@ -84,11 +85,14 @@ The streams of interest (256-byte packets and packets of at most 16 bytes) never
 The start bank of a packet is the bank after the last segment of the previous stored packet, so consecutive packets start in different banks.
 A block is taken from the block pool when segment 4 *k* is written, one block at most a pass.
 A pass waits while a bank's write queue is full, while the publish queue is full or while it needs a block and none is offered.
+The open packet's registers also hold the setup of its next pass (whether the lane ends it, how many dwords it takes, one or two segments, whether a block is needed and the dword masks of both segments).
+The setup is computed for a continued packet and for a starting one from registers alone, and the pass only selects between them.
 
 Bank writes
 ^^^^^^^^^^^
 
 Each bank has a write queue of two segments.
+The free tail entry is loaded whenever the splitter has a segment due for that bank, and a push, which needs the pass, only advances the tail.
 ``bank_rd_en`` and ``bank_rd_addr`` come from registers in the packer, and a bank with a read in a cycle performs that read.
 Otherwise the bank writes the head of its queue.
 Up to four segment writes retire in one cycle, one a bank, against the 4/3 a cycle that back-to-back 24-byte packets need.
@@ -103,17 +107,19 @@ Publishing takes a descriptor index from the descriptor pool and writes the word
 In the next cycle the index is appended to its path's list.
 
 Every descriptor has a link register holding the next descriptor of its list and whether that one costs two credits.
+A link is written in the cycle after its append, which is still before the first fetch that can read it.
 Every path keeps its packet count, its first two descriptors with their costs, and its tail.
 ``head_valid`` is a nonzero count and ``head_cost`` is the cost of the first descriptor.
 ``head2_valid`` (two or more packets) and ``head2_cost`` give the second descriptor in the same way.
 A grant is served on the edge that ends the cycle in which ``sched_grant`` is high: the first descriptor is registered on ``pkt_valid`` and ``pkt_desc``, the second one moves up, and the link of the second one, read in that same cycle, becomes the new second.
 All four head outputs are therefore registers, and the scheduler uses the second entry for the path it granted on the last edge, so a path can be granted on every cycle with one link lookup a cycle.
+The fetch index is held as two one-hot fields (groups of eight descriptors, and the descriptor in its group), because the link read and the next index form a loop through one register.
 
 Pools
 ^^^^^
 
 Blocks (256) and descriptors (128) each have a free map in flops.
-The lowest free entry is found with a prefix OR and moved into a two-entry prefetch queue, one a cycle.
+The lowest free entry is found in two levels, the lowest entry of every group of 16 side by side with the lowest group that has one, and moved into a two-entry prefetch queue, one a cycle.
 Freed entries return through the packer's free interface, and the blocks of a packet dropped by a fabric reset return through a second set of four ports.
 ``free_blocks_count`` counts the free blocks, prefetched ones included.
 
@@ -121,12 +127,14 @@ Fabric credit
 ^^^^^^^^^^^^^
 
 For every path the buffer manager keeps the outstanding credit *O* (returned to the fabric and not yet freed) and the stored credit *S* (finished packets not yet freed), with their sums.
-A finished packet adds its cost to *S*, and a free from the packer takes it from both.
+A finished packet adds its cost to *S* one cycle after it finishes, and a free from the packer takes it from both.
+*S* is read only while a fabric reset is asserted, and no packet finishes then, so the delay is never visible.
 Each path may receive ``tx_alloc`` minus *O*, provided the sum of *O* over all paths stays at or below 128.
 The same rule returns every allocation after reset, withholds freed credit from a path whose allocation has been lowered, and returns a raised allocation only from credit freed elsewhere.
 
 A return set of four slots is built one slot a cycle.
 Each cycle one path with credit to return is picked in round-robin order from the paths that are not in the set, and its slot gets the smaller of its returnable credit and what the pool limit leaves after the slots already built.
+That remainder (128 less *O* and the set) is kept in a register, together with a flag for every path in the set and the round-robin pointer as a mask of the paths at or above it, and the pick is one-hot.
 The returnable credit is registered a cycle behind *O*, so the paths of the set just taken are left out for one cycle.
 On ``credit_take`` the set is added to *O* and cleared.
 
@@ -143,11 +151,12 @@ Each path then receives its allocation less the credit of its stored packets.
 Timing
 ^^^^^^
 
-The path lookup is a 32-way compare of 11 bits and a priority encode before the lane register.
-The splitter's pass logic (remaining-dword compare, segment window select, block and bank addresses) is the longest core path of the unit and is the first to check after synthesis.
+The path lookup is a 32-way compare of 11 bits before the lane register.
+The splitter's pass depends only on registered flags of the lane and of the open packet, and the segment selects and masks come from registers, so the pass reaches the write queues only as a push enable.
+The publish queue builds each entry's write counts from the segments the pass is to write, without the pass itself.
 ``lane_ready`` is combinational from the splitter's state and the registered room flags, and it ends at the gearbox's read pointer.
-The pools' search is a prefix OR of eight levels.
-The path-list pop is a 32:1 select of the granted path's second entry followed by a 128:1 link read.
+The pools' search is a prefix OR of four levels over each group of 16 and over the groups.
+The path-list pop is a 32:1 select of the granted path's third entry into the predecoded fetch index, and the link read is a two-level one-hot select.
 
 Unit testbench
 ^^^^^^^^^^^^^^
