@@ -85,7 +85,13 @@ module mtl_bufmgr_rx
   assign dq_wdata = desc_data;
   assign dq_raddr = read_pointer;
   assign dq_re = (queued != 8'd0) && (desc_count + 3'(read_pending) <= 3'd2);
-  assign queued_next = queued + 8'(desc_push) - 8'(dq_re);
+  always_comb begin
+    case ({desc_push, dq_re})
+      2'b10: queued_next = queued + 8'd1;
+      2'b01: queued_next = queued - 8'd1;
+      default: queued_next = queued;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -99,7 +105,8 @@ module mtl_bufmgr_rx
       read_pointer <= read_pointer + DESC_W'(dq_re);
       queued <= queued_next;
       read_pending <= dq_re;
-      desc_room <= queued_next <= 8'd126;
+      desc_room <= (queued <= 8'd125) || ((queued == 8'd126) && !(desc_push && !dq_re))
+                   || ((queued == 8'd127) && dq_re && !desc_push);
     end
   end
 
@@ -256,17 +263,15 @@ module mtl_bufmgr_rx
   logic                    credit_push;
   logic                    credit_pop;
   logic [4:0]              handed;
-  logic [15:0]             credit_crossed;
+  logic [4:0]              head_lane;
+  logic [4:0]              head_distance;
 
-  // every entry is compared, and the head pointer picks one bit
-  always_comb begin
-    for (int e = 0; e < 16; e++) begin
-      credit_crossed[e] = (5'(handed - credit_lane[e]) != 5'd0) && (5'(handed - credit_lane[e]) <= 5'd16);
-    end
-  end
+  // the head's lane is picked before the compare, so that handed drives one subtractor
+  assign head_lane = credit_lane[credit_head];
+  assign head_distance = handed - head_lane;
 
   assign credit_push = issue && !cur_truncated && item_last;
-  assign credit_pop = (credit_count != 5'd0) && credit_crossed[credit_head];
+  assign credit_pop = (credit_count != 5'd0) && (head_distance != 5'd0) && (head_distance <= 5'd16);
 
   always_ff @(posedge clk) begin
     if (credit_push) begin
@@ -512,6 +517,25 @@ module mtl_bufmgr_rx
     end
   end
 
+  // one-hot copy of out_lane[2:0], which selects the 128-bit lane without a decoder
+  logic [7:0]   out_select;
+  logic [127:0] out_data;
+
+  always_comb begin
+    out_data = '0;
+    for (int j = 0; j < 8; j++) begin
+      out_data = out_data | (buffer_data[j] & {128{out_select[j]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_select <= 8'd1;
+    end else if (lane_load) begin
+      out_select <= {out_select[6:0], out_select[7]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_lane <= 5'd0;
@@ -538,7 +562,7 @@ module mtl_bufmgr_rx
 
   always_ff @(posedge clk) begin
     if (lane_load) begin
-      lane_data <= buffer_data[out_lane[2:0]];
+      lane_data <= out_data;
       lane_start <= buffer_start[out_lane[2:0]];
       lane_offset <= buffer_offset[out_lane[2:0]];
       lane_hopid <= buffer_hopid[out_lane[2:0]];

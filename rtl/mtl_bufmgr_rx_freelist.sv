@@ -17,36 +17,48 @@ module mtl_bufmgr_rx_freelist (
   // core cycle or more on the link
   logic [255:0]     free_map;
 
-  // lowest set bit, in sixteen groups of sixteen
-  logic [15:0]      group_any;
-  logic [15:0][3:0] group_first;
-  logic [3:0]       first_group;
-  logic             pick_valid;
-  logic [7:0]       pick;
+  // lowest set bit, in sixteen groups of sixteen, one-hot
+  logic [15:0]       group_any;
+  logic [15:0]       group_lowest;
+  logic [15:0][15:0] bit_lowest;
+  logic [255:0]      pick_hot;
+  logic              pick_valid;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
       group_any[g] = |free_map[16 * g +: 16];
-      group_first[g] = 4'd0;
-      for (int i = 15; i >= 0; i--) begin
-        if (free_map[16 * g + i]) begin
-          group_first[g] = 4'(i);
-        end
-      end
     end
-  end
-
-  always_comb begin
-    first_group = 4'd0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
-        first_group = 4'(g);
+    for (int g = 0; g < 16; g++) begin
+      group_lowest[g] = group_any[g] & ~|(group_any & ((16'd1 << g) - 16'd1));
+      for (int i = 0; i < 16; i++) begin
+        bit_lowest[g][i] = free_map[16 * g + i] & ~|(free_map[16 * g +: 16] & ((16'd1 << i) - 16'd1));
+        pick_hot[16 * g + i] = group_lowest[g] & bit_lowest[g][i];
       end
     end
   end
 
   assign pick_valid = |group_any;
-  assign pick = {first_group, group_first[first_group]};
+
+  // the same bit as a block number
+  logic [3:0]       first_group;
+  logic [15:0][3:0] group_first;
+  logic [3:0]       first_bit;
+  logic [7:0]       pick;
+
+  always_comb begin
+    first_group = 4'd0;
+    first_bit = 4'd0;
+    for (int g = 0; g < 16; g++) begin
+      group_first[g] = 4'd0;
+      for (int i = 0; i < 16; i++) begin
+        group_first[g] = group_first[g] | (bit_lowest[g][i] ? 4'(i) : 4'd0);
+      end
+      first_group = first_group | (group_lowest[g] ? 4'(g) : 4'd0);
+      first_bit = first_bit | (group_lowest[g] ? group_first[g] : 4'd0);
+    end
+  end
+
+  assign pick = {first_group, first_bit};
 
   // the picked block waits in a staging register, which keeps the search off the offer path
   logic             stage_valid;
@@ -57,28 +69,40 @@ module mtl_bufmgr_rx_freelist (
   // offer queue
   logic [3:0][7:0]  offer;
   logic [2:0]       offer_count;
-  logic [1:0]       taken;
-  logic [2:0]       kept;
+  logic [1:0]       offer_avail;
   logic [5:0][7:0]  offer_wide;
-  logic [3:0][7:0]  offer_next;
 
-  assign taken = {1'b0, blk_take[0]} + {1'b0, blk_take[1]};
-  assign kept = offer_count - {1'b0, taken};
   assign stage_used = stage_valid && (offer_count != 3'd4);
   assign restage = pick_valid && (!stage_valid || stage_used);
   assign offer_wide = {16'd0, offer};
 
+  // the queue after taking none, one or two offers is built from registers, and the takes
+  // only select among the three, because they arrive late from the unpacker's stall
+  logic [2:0][3:0][7:0] offer_after;
+  logic [2:0][2:0]      count_after;
+  logic [2:0][8:0]      free_after;
+
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      offer_next[i] = offer_wide[i + int'(taken)];
-      if (3'(i) == kept) begin
-        offer_next[i] = stage_block;
+    for (int t = 0; t < 3; t++) begin
+      for (int i = 0; i < 4; i++) begin
+        offer_after[t][i] = offer_wide[i + t];
+        if (3'(i) == offer_count - 3'(t)) begin
+          offer_after[t][i] = stage_block;
+        end
       end
+      count_after[t] = offer_count - 3'(t) + 3'(stage_used);
+      free_after[t] = free_count + 9'(free_valid) - 9'(t);
     end
   end
 
+  logic [1:0] taken;
+  logic [2:0] count_next;
+
+  assign taken = (blk_take == 2'b11) ? 2'd2 : 2'(|blk_take);
+  assign count_next = count_after[taken];
+
   always_ff @(posedge clk) begin
-    offer <= offer_next;
+    offer <= offer_after[taken];
     if (restage) begin
       stage_block <= pick;
     end
@@ -87,15 +111,16 @@ module mtl_bufmgr_rx_freelist (
   always_ff @(posedge clk) begin
     if (reset) begin
       offer_count <= 3'd0;
+      offer_avail <= 2'b00;
       stage_valid <= 1'b0;
     end else begin
-      offer_count <= kept + 3'(stage_used);
+      offer_count <= count_next;
+      offer_avail <= {count_next > 3'd1, count_next != 3'd0};
       stage_valid <= restage || (stage_valid && !stage_used);
     end
   end
 
-  assign blk_avail[0] = offer_count != 3'd0;
-  assign blk_avail[1] = offer_count > 3'd1;
+  assign blk_avail = offer_avail;
   assign blk_id[0] = offer[0];
   assign blk_id[1] = offer[1];
 
@@ -107,7 +132,7 @@ module mtl_bufmgr_rx_freelist (
       for (int b = 0; b < 256; b++) begin
         if (free_valid && (free_block == 8'(b))) begin
           free_map[b] <= 1'b1;
-        end else if (restage && (pick == 8'(b))) begin
+        end else if (restage && pick_hot[b]) begin
           free_map[b] <= 1'b0;
         end
       end
@@ -118,7 +143,7 @@ module mtl_bufmgr_rx_freelist (
     if (reset) begin
       free_count <= 9'd256;
     end else begin
-      free_count <= free_count + 9'(free_valid) - 9'(taken);
+      free_count <= free_after[taken];
     end
   end
 

@@ -69,10 +69,14 @@ module mtl_unpacker
   logic          pass_g_trunc;
   logic [1:0]    pass_cont;
   logic [1:0]    pass_errors;
+  logic [3:0]    pass_match;
+  logic [3:0][5:0]  pass_path;
   logic          pass_take;
   logic          pass_hold;
 
-  mtl_unpacker_front u_front (
+  mtl_unpacker_front #(
+    .NUM_PATHS (NUM_PATHS)
+  ) u_front (
     .clk           (clk),
     .reset         (reset),
     .ll_rx_data    (ll_rx_data),
@@ -81,6 +85,8 @@ module mtl_unpacker
     .ll_rx_valid   (ll_rx_valid),
     .ll_rx_ready   (ll_rx_ready),
     .rx_enable     (rx_enable),
+    .path_hopid    (path_hopid),
+    .path_enable   (path_enable),
     .pass_hold     (pass_hold),
     .pass_take     (pass_take),
     .pass_valid    (pass_valid),
@@ -102,11 +108,14 @@ module mtl_unpacker
     .pass_g_done   (pass_g_done),
     .pass_g_trunc  (pass_g_trunc),
     .pass_cont     (pass_cont),
-    .pass_errors   (pass_errors)
+    .pass_errors   (pass_errors),
+    .pass_match    (pass_match),
+    .pass_path     (pass_path)
   );
 
   // store stage and bank queues
   logic [3:0]         wr_full;
+  logic [3:0]         wr_offer;
   logic [3:0]         wr_valid;
   logic [3:0][7:0]    wr_addr;
   logic [3:0][127:0]  wr_data;
@@ -114,9 +123,7 @@ module mtl_unpacker
   logic [1:0]         query_tag;
   logic [3:0]         tag_pending;
 
-  mtl_unpacker_store #(
-    .NUM_PATHS (NUM_PATHS)
-  ) u_store (
+  mtl_unpacker_store u_store (
     .clk           (clk),
     .reset         (reset),
     .pass_valid    (pass_valid),
@@ -139,10 +146,10 @@ module mtl_unpacker
     .pass_g_trunc  (pass_g_trunc),
     .pass_cont     (pass_cont),
     .pass_errors   (pass_errors),
+    .pass_match    (pass_match),
+    .pass_path     (pass_path),
     .pass_take     (pass_take),
     .pass_hold     (pass_hold),
-    .path_hopid    (path_hopid),
-    .path_enable   (path_enable),
     .blk_avail     (blk_avail),
     .blk_id        (blk_id),
     .blk_take      (blk_take),
@@ -150,6 +157,7 @@ module mtl_unpacker
     .desc_push     (desc_push),
     .desc_data     (desc_data),
     .wr_full       (wr_full),
+    .wr_offer      (wr_offer),
     .wr_valid      (wr_valid),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
@@ -168,6 +176,7 @@ module mtl_unpacker
     mtl_unpacker_bankq u_queue (
       .clk         (clk),
       .reset       (reset),
+      .wr_offer    (wr_offer[b]),
       .wr_valid    (wr_valid[b]),
       .wr_addr     (wr_addr[b]),
       .wr_data     (wr_data[b]),

@@ -2,7 +2,8 @@ module mtl_unpacker_bankq (
   input  logic          clk,
   input  logic          reset,
 
-  // segment writes from the store stage
+  // segment writes from the store stage, offered before the stall is known
+  input  logic          wr_offer,
   input  logic          wr_valid,
   input  logic [7:0]    wr_addr,
   input  logic [127:0]  wr_data,
@@ -43,7 +44,17 @@ module mtl_unpacker_bankq (
   assign back_moves = issue & back_valid;
   assign load_head = wr_valid & ~head_stays & ~back_moves;
   assign load_back = wr_valid & (head_stays | back_moves);
-  assign wr_full = back_valid & ~issue;
+
+  // the data registers take an offered write wherever it would land, whether or not the store
+  // stage stalls, so that the stall does not reach their enables; the valid bits alone wait for it
+  logic load_head_data;
+  logic load_back_data;
+
+  assign load_head_data = wr_offer & ~head_stays & ~back_moves;
+  assign load_back_data = wr_offer & (head_stays | back_moves) & (~back_valid | issue);
+  // full while the second entry is taken, even in a cycle that issues the first, so that the
+  // store stage's stall does not wait on the buffer manager's read enable
+  assign wr_full = back_valid;
   assign tag_pending = (head_stays & (head_tag == query_tag)) | (back_valid & (back_tag == query_tag));
 
   always_ff @(posedge clk) begin
@@ -61,12 +72,12 @@ module mtl_unpacker_bankq (
       head_addr <= back_addr;
       head_data <= back_data;
       head_tag <= back_tag;
-    end else if (load_head) begin
+    end else if (load_head_data) begin
       head_addr <= wr_addr;
       head_data <= wr_data;
       head_tag <= wr_tag;
     end
-    if (load_back) begin
+    if (load_back_data) begin
       back_addr <= wr_addr;
       back_data <= wr_data;
       back_tag <= wr_tag;

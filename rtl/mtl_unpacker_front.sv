@@ -1,8 +1,11 @@
 module mtl_unpacker_front
   import mtl_pkg::*;
+#(
+  parameter int NUM_PATHS = 32
+)
 (
-  input  logic          clk,
-  input  logic          reset,
+  input  logic                        clk,
+  input  logic                        reset,
 
   // logical layer
   input  logic [127:0]  ll_rx_data,
@@ -12,6 +15,8 @@ module mtl_unpacker_front
   output logic          ll_rx_ready,
 
   input  logic          rx_enable,
+  input  logic [NUM_PATHS-1:0][10:0]  path_hopid,
+  input  logic [NUM_PATHS-1:0]        path_enable,
   input  logic          pass_hold,
   input  logic          pass_take,
 
@@ -35,7 +40,9 @@ module mtl_unpacker_front
   output logic          pass_g_done,
   output logic          pass_g_trunc,
   output logic [1:0]    pass_cont,
-  output logic [1:0]    pass_errors
+  output logic [1:0]    pass_errors,
+  output logic [3:0]    pass_match,
+  output logic [3:0][5:0]  pass_path
 );
 
   localparam logic [1:0] CONT_NONE = 2'd0;
@@ -80,12 +87,15 @@ module mtl_unpacker_front
   // decoded slot
   logic               d1_valid;
   logic [127:0]       d1_data;
-  logic [3:0]         d1_head;
-  logic [3:0]         d1_fill;
+  logic [3:0][2:0]    d1_first_head;
+  logic [3:0][2:0]    d1_next_mark;
+  logic [2:0]         d1_first_mark;
   logic [3:0]         d1_grant;
   logic [3:0]         d1_ok;
   logic [3:0][2:0]    d1_end;
   logic [3:0][6:0]    d1_rem;
+  logic [3:0]         d1_match;
+  logic [3:0][5:0]    d1_path;
   logic               d1_load;
 
   // parsed slot
@@ -93,6 +103,8 @@ module mtl_unpacker_front
   logic [127:0]       s1_data;
   logic [2:0]         s1_first_mark;
   parse_t [3:0]       s1_parse;
+  logic [3:0]         s1_match;
+  logic [3:0][5:0]    s1_path;
   logic               s1_load;
   logic               s1_done;
 
@@ -177,6 +189,56 @@ module mtl_unpacker_front
     end
   end
 
+  // header and mark positions of the slot, which depend on the marks alone
+  logic [3:0]       decode_mark;
+  logic [3:0][2:0]  decode_first_head;
+  logic [3:0][2:0]  decode_next_mark;
+  logic [2:0]       decode_first_mark;
+
+  assign decode_mark = queue_head[0] | queue_fill[0];
+
+  always_comb begin
+    decode_first_mark = 3'd4;
+    for (int p = 3; p >= 0; p--) begin
+      if (decode_mark[p]) begin
+        decode_first_mark = 3'(p);
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      decode_first_head[p] = 3'd4;
+      for (int q = 3; q >= p; q--) begin
+        if (queue_head[0][q]) begin
+          decode_first_head[p] = 3'(q);
+        end
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      decode_next_mark[j] = 3'd4;
+      for (int p = 3; p > j; p--) begin
+        if (decode_mark[p]) begin
+          decode_next_mark[j] = 3'(p);
+        end
+      end
+    end
+  end
+
+  // path match of every dword, lowest enabled path wins
+  logic [3:0]       match_any;
+  logic [3:0][5:0]  match_path;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      match_any[j] = 1'b0;
+      match_path[j] = '0;
+      for (int p = NUM_PATHS - 1; p >= 0; p--) begin
+        if (path_enable[p] && path_hopid[p] == dword[j][27:17]) begin
+          match_any[j] = 1'b1;
+          match_path[j] = 6'(p);
+        end
+      end
+    end
+  end
+
   assign d1_load = queue_valid[0] & (~d1_valid | s1_load);
   assign queue_pop = d1_load;
 
@@ -193,19 +255,21 @@ module mtl_unpacker_front
   always_ff @(posedge clk) begin
     if (d1_load) begin
       d1_data <= queue_data[0];
-      d1_head <= queue_head[0];
-      d1_fill <= queue_fill[0] & ~queue_head[0];
+      d1_first_head <= decode_first_head;
+      d1_next_mark <= decode_next_mark;
+      d1_first_mark <= decode_first_mark;
       for (int j = 0; j < 4; j++) begin
         d1_grant[j] <= dword[j][27:17] == GRANT_HOPID;
       end
       d1_ok <= decode_ok;
       d1_end <= decode_end;
       d1_rem <= decode_rem;
+      d1_match <= match_any;
+      d1_path <= match_path;
     end
   end
 
   // slot parse
-  logic [3:0]       mark;
   logic [7:0][2:0]  first_head;
   logic [3:0][2:0]  next_mark;
   logic [3:0][2:0]  stop;
@@ -213,24 +277,12 @@ module mtl_unpacker_front
   logic [3:0]       done;
   parse_t [3:0]     parse;
 
-  assign mark = d1_head | d1_fill;
-
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      first_head[p] = 3'd4;
-      for (int q = 3; q >= p; q--) begin
-        if (d1_head[q]) begin
-          first_head[p] = 3'(q);
-        end
-      end
+      first_head[p] = (p < 4) ? d1_first_head[p[1:0]] : 3'd4;
     end
+    next_mark = d1_next_mark;
     for (int j = 0; j < 4; j++) begin
-      next_mark[j] = 3'd4;
-      for (int p = 3; p > j; p--) begin
-        if (mark[p]) begin
-          next_mark[j] = 3'(p);
-        end
-      end
       trunc[j] = d1_ok[j] & ~next_mark[j][2] & (next_mark[j] < d1_end[j]);
       done[j] = trunc[j] | (d1_end[j] <= 3'd4);
       if (trunc[j]) begin
@@ -327,17 +379,6 @@ module mtl_unpacker_front
     end
   end
 
-  logic [2:0] first_mark;
-
-  always_comb begin
-    first_mark = 3'd4;
-    for (int p = 3; p >= 0; p--) begin
-      if (mark[p]) begin
-        first_mark = 3'(p);
-      end
-    end
-  end
-
   assign s1_load = d1_valid & (~s1_valid | s1_done);
 
   always_ff @(posedge clk) begin
@@ -353,8 +394,10 @@ module mtl_unpacker_front
   always_ff @(posedge clk) begin
     if (s1_load) begin
       s1_data <= d1_data;
-      s1_first_mark <= first_mark;
+      s1_first_mark <= d1_first_mark;
       s1_parse <= parse;
+      s1_match <= d1_match;
+      s1_path <= d1_path;
     end
   end
 
@@ -450,6 +493,8 @@ module mtl_unpacker_front
         pass_cont <= CONT_NONE;
       end
       pass_errors <= 2'(c_trunc) + (fresh ? chosen.errors : 2'd0);
+      pass_match <= s1_match;
+      pass_path <= s1_path;
     end
   end
 

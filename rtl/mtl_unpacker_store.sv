@@ -1,8 +1,5 @@
 module mtl_unpacker_store
   import mtl_pkg::*;
-#(
-  parameter int NUM_PATHS = 32
-)
 (
   input  logic                        clk,
   input  logic                        reset,
@@ -28,11 +25,10 @@ module mtl_unpacker_store
   input  logic                        pass_g_trunc,
   input  logic [1:0]                  pass_cont,
   input  logic [1:0]                  pass_errors,
+  input  logic [3:0]                  pass_match,
+  input  logic [3:0][5:0]             pass_path,
   output logic                        pass_take,
   output logic                        pass_hold,
-
-  input  logic [NUM_PATHS-1:0][10:0]  path_hopid,
-  input  logic [NUM_PATHS-1:0]        path_enable,
 
   // free blocks and descriptors
   input  logic [1:0]                  blk_avail,
@@ -44,6 +40,7 @@ module mtl_unpacker_store
 
   // segment writes into the bank queues
   input  logic [3:0]                  wr_full,
+  output logic [3:0]                  wr_offer,
   output logic [3:0]                  wr_valid,
   output logic [3:0][7:0]             wr_addr,
   output logic [3:0][127:0]           wr_data,
@@ -68,41 +65,28 @@ module mtl_unpacker_store
   localparam logic [1:0] KIND_GRANT = 2'd2;
   localparam logic [5:0] PATH_TRUNCATED = 6'h3F;
 
-  // path match
+  // path of the data start, matched per dword in the decode stage
   logic [31:8]          match_header;
   logic [8:0]           grant_length;
-  logic [NUM_PATHS-1:0] match_hit;
   logic                 match_any;
   logic [5:0]           match_path;
 
   assign match_header = pass_data[32*pass_n_pos + 8 +: 24];
   assign grant_length = pass_data[32*pass_g_pos + 8 +: 9];
-
-  always_comb begin
-    match_any = 1'b0;
-    match_path = '0;
-    for (int p = NUM_PATHS - 1; p >= 0; p--) begin
-      match_hit[p] = path_enable[p] & (path_hopid[p] == match_header[27:17]);
-      if (match_hit[p]) begin
-        match_any = 1'b1;
-        match_path = 6'(p);
-      end
-    end
-  end
+  assign match_any = pass_match[pass_n_pos];
+  assign match_path = pass_path[pass_n_pos];
 
   // write stage register
   logic          q_valid;
   logic [127:0]  q_data;
   logic          q_c_active;
-  logic [2:0]    q_c_end;
+  logic [1:0]    q_c_end;
   logic          q_c_done;
   logic          q_c_trunc;
   logic          q_n_valid;
   logic          q_n_ok;
   logic [1:0]    q_n_pos;
-  logic [2:0]    q_n_end;
   logic          q_n_done;
-  logic          q_n_trunc;
   logic          q_n_match;
   logic [5:0]    q_n_path;
   logic [3:0]    q_n_pdf;
@@ -120,6 +104,100 @@ module mtl_unpacker_store
   logic          stall;
   logic          advance;
 
+  // write decisions of the pass, made as it is loaded
+  logic          q_c_store;
+  logic [2:0]    q_c_sum;
+  logic          q_c_full;
+  logic          q_c_write1;
+  logic          q_c_new1;
+  logic          q_c_need;
+  logic          q_n_keep;
+  logic [1:0]    q_n_count;
+  logic          q_n_write;
+  logic [1:0]    q_n_bank;
+  logic [3:0]    q_bank_c1;
+  logic [3:0]    q_bank_c2;
+  logic [3:0]    q_bank_n;
+  logic          q_block_one;
+  logic          q_block_two;
+
+  // open packet
+  logic [1:0]       ctx_kind;
+  logic [1:0]       ctx_tag;
+  logic [1:0]       ctx_fill;
+  logic [3:0]       ctx_seg;
+  logic [2:0][31:0] ctx_acc;
+  logic [7:0]       ctx_block;
+  logic [1:0]       ctx_grant_count;
+  logic [31:0]      ctx_grant_word;
+  logic             ctx_grant_length8;
+  logic [1:0]       next_bank;
+
+  // open packet as the next pass finds it
+  // The write stage loads only when it is empty or advancing, so this state does not depend on the stall.
+  logic [1:0] q_kind_next;
+  logic [1:0] q_fill_next;
+  logic [1:0] q_seg_next;
+  logic [1:0] q_bank_next;
+  logic [1:0] kind_after;
+  logic [1:0] fill_after;
+  logic [1:0] seg_after;
+  logic [1:0] bank_after;
+
+  assign kind_after = q_valid ? q_kind_next : ctx_kind;
+  assign fill_after = q_valid ? q_fill_next : ctx_fill;
+  assign seg_after = q_valid ? q_seg_next : ctx_seg[1:0];
+  assign bank_after = q_valid ? q_bank_next : next_bank;
+
+  // decisions for the incoming pass
+  logic       p_c_store;
+  logic [2:0] p_c_sum;
+  logic       p_c_full;
+  logic       p_c_write1;
+  logic       p_c_write2;
+  logic       p_c_new1;
+  logic       p_c_new2;
+  logic       p_n_keep;
+  logic [1:0] p_n_count;
+  logic       p_n_write;
+  logic [1:0] p_n_bank;
+
+  assign p_c_store = pass_c_active & (kind_after == KIND_STORE);
+  assign p_c_sum = 3'(fill_after) + pass_c_end;
+  assign p_c_full = p_c_sum >= 3'd4;
+  assign p_c_write1 = p_c_store & ~pass_c_trunc & (p_c_full | (pass_c_done & (p_c_sum != 3'd0)));
+  assign p_c_write2 = p_c_store & ~pass_c_trunc & pass_c_done & (p_c_sum > 3'd4);
+  assign p_c_new1 = p_c_write1 & (seg_after == 2'd0);
+  assign p_c_new2 = p_c_write2 & (seg_after == 2'd3);
+  assign p_n_keep = pass_n_valid & pass_n_ok & match_any & ~pass_n_trunc;
+  assign p_n_count = 2'(pass_n_end - 3'(pass_n_pos) - 3'd1);
+  assign p_n_write = p_n_keep & pass_n_done & (p_n_count != 2'd0);
+  assign p_n_bank = bank_after + 2'(p_c_write1) + 2'(p_c_write2);
+
+  // open packet after the incoming pass
+  logic [1:0] p_kind_next;
+  logic [1:0] p_fill_next;
+  logic [1:0] p_seg_next;
+
+  always_comb begin
+    case (pass_cont)
+      CONT_C: p_kind_next = kind_after;
+      CONT_N: p_kind_next = p_n_keep ? KIND_STORE : KIND_NONE;
+      CONT_G: p_kind_next = pass_g_ok ? KIND_GRANT : KIND_NONE;
+      default: p_kind_next = KIND_NONE;
+    endcase
+    if (pass_cont == CONT_N) begin
+      p_fill_next = p_n_count;
+      p_seg_next = 2'd0;
+    end else if (p_c_store) begin
+      p_fill_next = p_c_sum[1:0];
+      p_seg_next = seg_after + 2'(p_c_full);
+    end else begin
+      p_fill_next = fill_after;
+      p_seg_next = seg_after;
+    end
+  end
+
   assign pass_take = ~q_valid | ~stall;
   assign advance = q_valid & ~stall;
 
@@ -135,15 +213,13 @@ module mtl_unpacker_store
     if (pass_take) begin
       q_data <= pass_data;
       q_c_active <= pass_c_active;
-      q_c_end <= pass_c_end;
+      q_c_end <= pass_c_end[1:0];
       q_c_done <= pass_c_done;
       q_c_trunc <= pass_c_trunc;
       q_n_valid <= pass_n_valid;
       q_n_ok <= pass_n_ok;
       q_n_pos <= pass_n_pos;
-      q_n_end <= pass_n_end;
       q_n_done <= pass_n_done;
-      q_n_trunc <= pass_n_trunc;
       q_n_match <= match_any;
       q_n_path <= match_path;
       q_n_pdf <= match_header[31:28];
@@ -158,20 +234,29 @@ module mtl_unpacker_store
       q_g_length8 <= grant_length == 9'd8;
       q_cont <= pass_cont;
       q_errors <= pass_errors;
+      q_c_store <= p_c_store;
+      q_c_sum <= p_c_sum;
+      q_c_full <= p_c_full;
+      q_c_write1 <= p_c_write1;
+      q_c_new1 <= p_c_new1;
+      q_c_need <= p_c_new1 | p_c_new2;
+      q_n_keep <= p_n_keep;
+      q_n_count <= p_n_count;
+      q_n_write <= p_n_write;
+      q_n_bank <= p_n_bank;
+      q_kind_next <= p_kind_next;
+      q_fill_next <= p_fill_next;
+      q_seg_next <= p_seg_next;
+      q_bank_next <= p_n_bank + 2'(p_n_write);
+      q_block_one <= p_c_new1 | p_c_new2 | p_n_write;
+      q_block_two <= (p_c_new1 | p_c_new2) & p_n_write;
+      for (int b = 0; b < 4; b++) begin
+        q_bank_c1[b] <= p_c_write1 & (bank_after == 2'(b));
+        q_bank_c2[b] <= p_c_write2 & (2'(bank_after + 2'd1) == 2'(b));
+        q_bank_n[b] <= p_n_write & (p_n_bank == 2'(b));
+      end
     end
   end
-
-  // open packet
-  logic [1:0]       ctx_kind;
-  logic [1:0]       ctx_tag;
-  logic [1:0]       ctx_fill;
-  logic [3:0]       ctx_seg;
-  logic [2:0][31:0] ctx_acc;
-  logic [7:0]       ctx_block;
-  logic [1:0]       ctx_grant_count;
-  logic [31:0]      ctx_grant_word;
-  logic             ctx_grant_length8;
-  logic [1:0]       next_bank;
 
   // descriptor table, pushed in arrival order
   logic [3:0]        table_busy;
@@ -189,31 +274,15 @@ module mtl_unpacker_store
   // realign the open packet
   logic [3:0][31:0] c_rot;
   logic [3:0][31:0] c_acc;
-  logic             c_store;
-  logic [2:0]       c_sum;
-  logic             c_full;
-  logic             c_write1;
-  logic             c_write2;
-  logic             c_new1;
-  logic             c_new2;
-  logic             c_need;
   logic [7:0]       c_addr1;
   logic [7:0]       c_addr2;
   logic [127:0]     c_data1;
   logic [127:0]     c_data2;
   logic [1:0]       c_block_index;
 
-  assign c_store = q_c_active & (ctx_kind == KIND_STORE);
-  assign c_sum = 3'(ctx_fill) + q_c_end;
-  assign c_full = c_sum >= 3'd4;
-  assign c_write1 = c_store & ~q_c_trunc & (c_full | (q_c_done & (c_sum != 3'd0)));
-  assign c_write2 = c_store & ~q_c_trunc & q_c_done & (c_sum > 3'd4);
-  assign c_new1 = c_write1 & (ctx_seg[1:0] == 2'd0);
-  assign c_new2 = c_write2 & (ctx_seg[1:0] == 2'd3);
-  assign c_need = c_new1 | c_new2;
   assign c_addr1 = (ctx_seg[1:0] == 2'd0) ? blk_id[0] : ctx_block;
   assign c_addr2 = (ctx_seg[1:0] == 2'd3) ? blk_id[0] : c_addr1;
-  assign c_block_index = c_new1 ? ctx_seg[3:2] : 2'(ctx_seg[3:2] + 2'd1);
+  assign c_block_index = q_c_new1 ? ctx_seg[3:2] : 2'(ctx_seg[3:2] + 2'd1);
 
   assign c_acc = {32'd0, ctx_acc};
 
@@ -222,58 +291,43 @@ module mtl_unpacker_store
       c_rot[l] = word[2'(unsigned'(l)) - ctx_fill];
       if (l < int'(ctx_fill)) begin
         c_data1[32*l +: 32] = c_acc[l];
-      end else if (l < int'(c_sum)) begin
+      end else if (l < int'(q_c_sum)) begin
         c_data1[32*l +: 32] = c_rot[l];
       end else begin
         c_data1[32*l +: 32] = '0;
       end
-      c_data2[32*l +: 32] = (l + 4 < int'(c_sum)) ? c_rot[l] : '0;
+      c_data2[32*l +: 32] = (l + 4 < int'(q_c_sum)) ? c_rot[l] : '0;
     end
   end
 
   // realign a new packet
   logic [3:0][31:0] n_rot;
-  logic             n_store;
-  logic             n_keep;
-  logic [1:0]       n_count;
-  logic             n_write;
   logic [127:0]     n_data;
   logic [7:0]       n_addr;
-  logic [1:0]       n_bank;
-  logic [1:0]       c_writes;
 
-  assign n_store = q_n_valid & q_n_ok & q_n_match;
-  assign n_keep = n_store & ~q_n_trunc;
-  assign n_count = 2'(q_n_end - 3'(q_n_pos) - 3'd1);
-  assign n_write = n_keep & q_n_done & (n_count != 2'd0);
-  assign n_addr = c_need ? blk_id[1] : blk_id[0];
-  assign c_writes = 2'(c_write1) + 2'(c_write2);
-  assign n_bank = next_bank + c_writes;
+  assign n_addr = q_c_need ? blk_id[1] : blk_id[0];
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       n_rot[l] = word[2'(unsigned'(l)) + q_n_pos + 2'd1];
-      n_data[32*l +: 32] = (l < int'(n_count)) ? n_rot[l] : '0;
+      n_data[32*l +: 32] = (l < int'(q_n_count)) ? n_rot[l] : '0;
     end
   end
 
   // bank selection, every write of one pass goes to a different bank
   logic [3:0] bank_want;
 
+  assign bank_want = q_bank_c1 | q_bank_c2 | q_bank_n;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_want[b] = 1'b0;
       wr_addr[b] = c_addr1;
       wr_data[b] = c_data1;
       wr_tag[b] = ctx_tag;
-      if (c_write1 && next_bank == 2'(b)) begin
-        bank_want[b] = 1'b1;
-      end else if (c_write2 && 2'(next_bank + 2'd1) == 2'(b)) begin
-        bank_want[b] = 1'b1;
+      if (q_bank_c2[b]) begin
         wr_addr[b] = c_addr2;
         wr_data[b] = c_data2;
-      end else if (n_write && n_bank == 2'(b)) begin
-        bank_want[b] = 1'b1;
+      end else if (q_bank_n[b]) begin
         wr_addr[b] = n_addr;
         wr_data[b] = n_data;
         wr_tag[b] = table_tail;
@@ -282,20 +336,19 @@ module mtl_unpacker_store
   end
 
   // stall
-  logic [1:0] blocks_needed;
-  logic       block_stall;
-  logic       bank_stall;
-  logic       table_stall;
+  logic block_stall;
+  logic bank_stall;
+  logic table_stall;
 
-  assign blocks_needed = 2'(c_need) + 2'(n_write);
-  assign block_stall = ((blocks_needed != 2'd0) & ~blk_avail[0]) | ((blocks_needed == 2'd2) & ~blk_avail[1]);
+  assign block_stall = (q_block_one & ~blk_avail[0]) | (q_block_two & ~blk_avail[1]);
   assign bank_stall = |(bank_want & wr_full);
-  assign table_stall = n_keep & (table_count[2] | ~desc_room);
+  assign table_stall = q_n_keep & (table_count[2] | ~desc_room);
   assign stall = q_valid & (block_stall | bank_stall | table_stall);
 
+  assign wr_offer = q_valid ? bank_want : 4'd0;
   assign wr_valid = advance ? bank_want : 4'd0;
-  assign blk_take[0] = advance & (blocks_needed != 2'd0);
-  assign blk_take[1] = advance & (blocks_needed == 2'd2);
+  assign blk_take[0] = advance & q_block_one;
+  assign blk_take[1] = advance & q_block_two;
 
   // open packet update
   always_ff @(posedge clk) begin
@@ -303,34 +356,28 @@ module mtl_unpacker_store
       ctx_kind <= KIND_NONE;
       next_bank <= '0;
     end else if (advance) begin
-      next_bank <= n_bank + 2'(n_write);
-      case (q_cont)
-        CONT_C: ctx_kind <= ctx_kind;
-        CONT_N: ctx_kind <= n_keep ? KIND_STORE : KIND_NONE;
-        CONT_G: ctx_kind <= q_g_ok ? KIND_GRANT : KIND_NONE;
-        default: ctx_kind <= KIND_NONE;
-      endcase
+      ctx_kind <= kind_after;
+      next_bank <= bank_after;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
+      ctx_fill <= fill_after;
       if (q_cont == CONT_N) begin
         ctx_tag <= table_tail;
-        ctx_fill <= n_count;
         ctx_seg <= '0;
         for (int l = 0; l < 3; l++) begin
           ctx_acc[l] <= n_rot[l];
         end
-      end else if (c_store) begin
-        ctx_fill <= c_sum[1:0];
-        ctx_seg <= ctx_seg + 4'(c_full);
+      end else if (q_c_store) begin
+        ctx_seg <= ctx_seg + 4'(q_c_full);
         for (int l = 0; l < 3; l++) begin
-          if (c_full || l >= int'(ctx_fill)) begin
+          if (q_c_full || l >= int'(ctx_fill)) begin
             ctx_acc[l] <= c_rot[l];
           end
         end
-        if (c_write1) begin
+        if (q_c_write1) begin
           ctx_block <= c_addr1;
         end
       end
@@ -419,6 +466,8 @@ module mtl_unpacker_store
 
   // grant check
   // The check code closes the CRC, so a good grant leaves a zero remainder over all eight bytes.
+  // Each remainder bit is taken as the parity of a fixed set of payload bits, to avoid the
+  // 64-step serial chain that the bitwise form synthesizes to.
   logic        check_valid;
   logic        check_length8;
   logic [7:0]  check_remainder;
@@ -436,6 +485,32 @@ module mtl_unpacker_store
     return crc;
   endfunction
 
+  function automatic logic [7:0][63:0] remainder_masks();
+    logic [7:0][63:0] masks;
+    logic [7:0]       column;
+    masks = '0;
+    for (int i = 0; i < 64; i++) begin
+      column = grant_remainder(64'd1 << i);
+      for (int k = 0; k < 8; k++) begin
+        masks[k][i] = column[k];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [7:0][63:0] REMAINDER_MASK = remainder_masks();
+
+  logic [63:0] check_payload;
+  logic [7:0]  remainder;
+
+  assign check_payload = {grant_q_word1[0], grant_q_word0[0]};
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      remainder[k] = ^(check_payload & REMAINDER_MASK[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       check_valid <= 1'b0;
@@ -446,7 +521,7 @@ module mtl_unpacker_store
 
   always_ff @(posedge clk) begin
     check_length8 <= grant_q_length8[0];
-    check_remainder <= grant_remainder({grant_q_word1[0], grant_q_word0[0]});
+    check_remainder <= remainder;
     check_group <= grant_q_word1[0][3:0];
     check_counts <= grant_q_word0[0];
   end
@@ -490,15 +565,27 @@ module mtl_unpacker_store
   logic              table_alloc;
   logic [63:0]       new_desc;
 
+  // one-hot copy of table_head for the entry selects, which keeps the 64-bit descriptor mux
+  // off the binary pointer
+  logic [3:0]        head_select;
+  logic [63:0]       head_desc;
+
+  always_comb begin
+    head_desc = '0;
+    for (int e = 0; e < 4; e++) begin
+      head_desc = head_desc | (table_desc[e] & {64{head_select[e]}});
+    end
+  end
+
   assign query_tag = table_head;
-  assign head_ready = table_busy[table_head] & table_ended[table_head] & ~|tag_pending;
-  assign table_alloc = advance & n_keep;
+  assign head_ready = |(table_busy & table_ended & head_select) & ~|tag_pending;
+  assign table_alloc = advance & q_n_keep;
 
   always_comb begin
     new_desc = '0;
-    new_desc[D_BLOCK0 +: 8] = n_write ? n_addr : 8'd0;
+    new_desc[D_BLOCK0 +: 8] = q_n_write ? n_addr : 8'd0;
     new_desc[D_PATH +: 6] = q_n_path;
-    new_desc[D_START_BANK +: 2] = n_bank;
+    new_desc[D_START_BANK +: 2] = q_n_bank;
     new_desc[D_LENGTH +: 9] = q_n_length;
     new_desc[D_HOPID +: 11] = q_n_hopid;
     new_desc[D_PDF +: 4] = q_n_pdf;
@@ -508,12 +595,14 @@ module mtl_unpacker_store
     if (reset) begin
       table_busy <= '0;
       table_head <= '0;
+      head_select <= 4'd1;
       table_tail <= '0;
       table_count <= '0;
     end else begin
       if (head_ready) begin
         table_busy[table_head] <= 1'b0;
         table_head <= table_head + 2'd1;
+        head_select <= {head_select[2:0], head_select[3]};
       end
       if (table_alloc) begin
         table_busy[table_tail] <= 1'b1;
@@ -531,8 +620,8 @@ module mtl_unpacker_store
       table_push[table_tail] <= 1'b1;
       table_desc[table_tail] <= new_desc;
     end
-    if (advance && c_store) begin
-      if (c_need) begin
+    if (advance && q_c_store) begin
+      if (q_c_need) begin
         table_desc[ctx_tag][D_BLOCK0 + 8*c_block_index +: 8] <= blk_id[0];
       end
       if (q_c_done) begin
@@ -550,13 +639,13 @@ module mtl_unpacker_store
     if (reset) begin
       desc_push <= 1'b0;
     end else begin
-      desc_push <= head_ready & table_push[table_head];
+      desc_push <= head_ready & |(table_push & head_select);
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_ready) begin
-      desc_data <= table_desc[table_head];
+      desc_data <= head_desc;
     end
   end
 

@@ -13,8 +13,9 @@ Receive pool
 The pool is 256 blocks of 64 bytes, and block *b* is address *b* in all four banks.
 A 256-bit free map in flops marks every block that is free and not yet offered, and it is all ones after reset.
 Each cycle the lowest set bit is moved to a staging register, and from there to a four-entry offer queue.
-The first two entries of the queue are the offers ``blk_avail[k]`` and ``blk_id[k]``.
+The first two entries of the queue are the offers ``blk_avail[k]`` and ``blk_id[k]``, and both come straight from registers.
 The unpacker takes offer 0 before offer 1, and the queue shows the next offers in the following cycle.
+The queue, its count and ``free_blocks_count`` are each prepared for none, one and two takes, and ``blk_take`` only selects among them, because it arrives late in the cycle from the unpacker's stall.
 
 One block a cycle leaves the map.
 This is enough because every packet of one block or more takes at least one core cycle on the link, and the queue absorbs the two takes of a cycle in which a packet's blocks come together.

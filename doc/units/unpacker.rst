@@ -22,7 +22,7 @@ Each stage holds while the stage after it is full and stalled, so the cycles bel
      - slot taken from the port
    * - 1
      - decoded slot
-     - HEC and length check of every dword, grant HopID compare, payload end of each header
+     - HEC and length check of every dword, grant HopID compare, path match of every dword, payload end of each header
    * - 2
      - parsed slot
      - the slot parsed from each of its four dword positions with no packet open
@@ -31,7 +31,7 @@ Each stage holds while the stage after it is full and stalled, so the cycles bel
      - boundary loop
    * - 4
      - write stage
-     - HopID to path match
+     - path of the data start, bank, block and descriptor needs of the pass
    * - 5
      - bank queues, descriptor table, grant queue
      - realignment, block take, segment writes, descriptor fields
@@ -120,7 +120,8 @@ The check code is tested as a zero CRC remainder over all eight payload bytes, w
 Allocation and bank writes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The path match compares the HopID of the pass's data start with every enabled ``path_hopid`` entry, and the lowest matching path wins.
+The path match compares the HopID field of every dword of a slot with every enabled ``path_hopid`` entry as the slot is decoded, and the lowest matching path wins.
+A data start takes the result of its own dword, so ``path_enable`` and ``path_hopid`` are read in the cycle in which its HEC is checked.
 Payload segment *i* of a stored packet goes to bank (*s* + *i*) mod 4 at the address of its block *i*/4.
 The start bank *s* is the bank after the last segment written by the unit, so consecutive packets start in rotating banks.
 A segment is written when its four dwords have arrived, or at the packet's end with the unused dwords zero.
@@ -131,6 +132,11 @@ A pass writes at most three segments (two of the open packet and the first of a 
 Each bank has a queue of two writes.
 A bank serves the buffer manager's read in every cycle with ``bank_rd_en`` high and otherwise the oldest queued write, so up to four writes retire in a cycle.
 The write stage stalls, and the stall reaches ``ll_rx_ready``, when an offer that it needs is missing, when a bank queue it writes is full, or when a new data packet finds ``desc_room`` low or the descriptor table full.
+A bank queue counts as full while it holds two writes, even in a cycle in which it issues one, so the stall does not wait on ``bank_rd_en``.
+
+The banks, blocks and descriptor entry that a pass needs are decided as the pass is loaded into the write stage, from the open packet's state as the pass will find it.
+That state does not depend on the stall, because the write stage is loaded only when it is empty or advancing.
+The stall is therefore formed from registers, the offers, the bank queues and ``desc_room``.
 
 Descriptors
 ^^^^^^^^^^^
