@@ -116,10 +116,22 @@ module mtl_clkgen (
     end
   end
 
-  // the divided domains leave reset one lap before the core domain, on their second edge
-  assign divider_reset_next = ~rst_div_n || div_stopped || (div_low_history[2:0] != 3'd0);
-  assign block_reset_next = divider_reset_next || ~rst_core_n || (reset_hold != 2'd0);
-  assign core_reset_next = block_reset_next || (div_first_lap && (phase != 2'd3));
+  // The divided domains leave reset one lap before the core domain, on their
+  // second edge. The terms held in registers are gathered first and the reset
+  // pins join them in the last gate, because the pins arrive late in the cycle.
+  logic divider_held;
+  logic block_held;
+  logic core_held;
+  logic pins_low;
+
+  assign divider_held = div_stopped || (div_low_history[2:0] != 3'd0);
+  assign block_held = divider_held || (reset_hold != 2'd0);
+  assign core_held = block_held || (div_first_lap && (phase != 2'd3));
+  assign pins_low = ~rst_div_n || ~rst_core_n;
+
+  assign divider_reset_next = ~rst_div_n || divider_held;
+  assign block_reset_next = pins_low || block_held;
+  assign core_reset_next = pins_low || core_held;
 
   always_ff @(posedge clk_core_root) begin
     core_reset <= core_reset_next;

@@ -61,7 +61,9 @@ module mtl_packer
   logic                  next_valid;
   logic [31:0]           next_header;
   logic [1:0]            next_bank;
+  logic [1:0]            next_bank_after;
   logic [4:0]            next_segments;
+  logic [4:0]            next_segments_after;
   logic                  next_has_segment;
   logic [1:0]            next_words;
   logic [3:0][6:0]       next_remaining;
@@ -74,27 +76,29 @@ module mtl_packer
   assign start_now = advance && start;
 
   mtl_packer_desc u_desc (
-    .clk              (clk),
-    .reset            (reset),
-    .pkt_valid        (pkt_valid),
-    .pkt_desc         (pkt_desc),
-    .pkt_room         (pkt_room),
-    .dq_re            (dq_re),
-    .dq_raddr         (dq_raddr),
-    .dq_rdata         (dq_rdata),
-    .start            (start_now),
-    .next_valid       (next_valid),
-    .next_header      (next_header),
-    .next_bank        (next_bank),
-    .next_segments    (next_segments),
-    .next_has_segment (next_has_segment),
-    .next_words       (next_words),
-    .next_remaining   (next_remaining),
-    .next_blocks      (next_blocks),
-    .next_desc        (next_desc),
-    .next_path        (next_path),
-    .next_cost        (next_cost),
-    .next_nblocks     (next_nblocks)
+    .clk                 (clk),
+    .reset               (reset),
+    .pkt_valid           (pkt_valid),
+    .pkt_desc            (pkt_desc),
+    .pkt_room            (pkt_room),
+    .dq_re               (dq_re),
+    .dq_raddr            (dq_raddr),
+    .dq_rdata            (dq_rdata),
+    .start               (start_now),
+    .next_valid          (next_valid),
+    .next_header         (next_header),
+    .next_bank           (next_bank),
+    .next_bank_after     (next_bank_after),
+    .next_segments       (next_segments),
+    .next_segments_after (next_segments_after),
+    .next_has_segment    (next_has_segment),
+    .next_words          (next_words),
+    .next_remaining      (next_remaining),
+    .next_blocks         (next_blocks),
+    .next_desc           (next_desc),
+    .next_path           (next_path),
+    .next_cost           (next_cost),
+    .next_nblocks        (next_nblocks)
   );
 
   // packet in progress on the slot stream
@@ -113,6 +117,9 @@ module mtl_packer
 
   // offset loop
   logic                  slot_free;
+  logic                  slot_free_next;
+  logic                  last_slot;
+  logic [3:0]            next_fits;
   logic [1:0]            slot_pos;
   logic [2:0]            carry_len;
   logic                  active_read;
@@ -127,7 +134,6 @@ module mtl_packer
   // segment of the packet before it is moved to dword 3, so its first
   // segment is read one slot later.
   always_comb begin
-    slot_free = (remaining[6:2] == 5'd0);
     slot_pos = remaining[1:0];
     carry_len = slot_free ? {1'b0, slot_pos} : 3'd4;
     active_read = (active_left != 5'd0);
@@ -148,11 +154,27 @@ module mtl_packer
     end
   end
 
+  // slot_free is kept in its own register, worked out from terms ready early in the cycle
+  always_comb begin
+    last_slot = (remaining[6:2] == 5'd1);
+    for (int x = 0; x < 4; x++) begin
+      next_fits[x] = (next_remaining[x][6:2] == 5'd0);
+    end
+    if (~slot_free) begin
+      slot_free_next = last_slot;
+    end else if (start) begin
+      slot_free_next = next_fits[start_pos];
+    end else begin
+      slot_free_next = 1'b1;
+    end
+  end
+
   assign gpkt_take = advance && take_grant;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       remaining <= 7'd0;
+      slot_free <= 1'b1;
       tail_grant <= 1'b0;
       active_stream <= 1'b1;
       active_rotation <= 2'd0;
@@ -161,6 +183,7 @@ module mtl_packer
       active_left <= 5'd0;
     end else if (advance) begin
       remaining <= remaining_next;
+      slot_free <= slot_free_next;
       if (slot_free) begin
         tail_grant <= take_grant && ~start;
       end
@@ -168,8 +191,8 @@ module mtl_packer
         active_stream <= next_stream;
         active_rotation <= start_pos + 2'd1;
         active_index <= {3'd0, next_read};
-        active_bank <= next_bank + {1'b0, next_read};
-        active_left <= next_segments - {4'd0, next_read};
+        active_bank <= next_read ? next_bank_after : next_bank;
+        active_left <= next_read ? next_segments_after : next_segments;
       end else if (active_read) begin
         active_index <= active_index + 4'd1;
         active_bank <= active_bank + 2'd1;
@@ -276,11 +299,10 @@ module mtl_packer
     end
   end
 
+  // the address is used only with bank_rd_en, so it loads without the late read request
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (advance && read_request[b]) begin
-        bank_rd_addr[b] <= read_addr[b];
-      end
+    if (advance) begin
+      bank_rd_addr <= read_addr;
     end
   end
 

@@ -19,7 +19,9 @@ module mtl_packer_desc
   output logic                  next_valid,
   output logic [31:0]           next_header,
   output logic [1:0]            next_bank,
+  output logic [1:0]            next_bank_after,
   output logic [4:0]            next_segments,
+  output logic [4:0]            next_segments_after,
   output logic                  next_has_segment,
   output logic [1:0]            next_words,
   output logic [3:0][6:0]       next_remaining,
@@ -167,12 +169,16 @@ module mtl_packer_desc
     end
   end
 
-  // dwords left for the following slots when the header lands on dword x
+  // Dwords left for the following slots when the header lands on dword x.
+  // The bank and segment count after a first read are registered too, so the
+  // late read flag of the plan only selects them.
   always_ff @(posedge clk) begin
     if (take_head) begin
       next_header <= make_header(head[D_PDF +: 4], head[D_HOPID +: 11], length);
       next_bank <= head[D_START_BANK +: 2];
+      next_bank_after <= head[D_START_BANK +: 2] + 2'd1;
       next_segments <= 5'((length + 9'd15) >> 4);
+      next_segments_after <= 5'((length + 9'd15) >> 4) - 5'd1;
       next_has_segment <= (length != 9'd0);
       next_words <= (words > 7'd3) ? 2'd3 : words[1:0];
       for (int x = 0; x < 4; x++) begin

@@ -29,13 +29,14 @@ module mtl_packer_free #(
   assign pushed = {1'b0, push_first} + {1'b0, push_second};
   assign pop = (ready != 3'd0);
 
+  // The two entries after the last record are written in every cycle and
+  // only the pointer follows the pushes, because the push flags come late
+  // from the slot plan. With three records waiting the second entry holds
+  // the oldest, but at most two of them arrived on the last edge, so that one
+  // is ready and is popped on the same edge.
   always_ff @(posedge clk) begin
-    if (push_first) begin
-      queue[write_ptr] <= first;
-    end
-    if (push_second) begin
-      queue[write_ptr + 2'd1] <= second;
-    end
+    queue[write_ptr] <= first;
+    queue[write_ptr + 2'd1] <= second;
   end
 
   always_ff @(posedge clk) begin

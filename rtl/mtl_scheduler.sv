@@ -103,18 +103,23 @@ module mtl_scheduler
     end
   end
 
+  // the path of a request is also kept one-hot, for the row reads and the write strobes
+  logic [NUM_PATHS-1:0]  access_onehot;
+
   always_ff @(posedge clk) begin
     if (access_start) begin
       access_write <= reg_write;
       access_addr <= reg_addr[11:2];
       access_wdata <= reg_wdata[17:0];
+      for (int p = 0; p < NUM_PATHS; p++) begin
+        access_onehot[p] <= (reg_addr[7:2] == 6'(p));
+      end
     end
   end
 
   // address decode, bits 1:0 ignored
   logic [5:0]            access_word;
   logic [5:0]            access_path_wide;
-  logic [INDEX_W-1:0]    access_path;
   logic                  access_path_valid;
   logic                  sel_id;
   logic                  sel_param;
@@ -127,12 +132,10 @@ module mtl_scheduler
   logic                  sel_alloc;
   logic                  sel_link;
   logic                  sel_any;
-  logic [NUM_PATHS-1:0]  access_onehot;
   logic                  write_now;
 
   assign access_word = access_addr[7:2];
   assign access_path_wide = access_addr[7:2];
-  assign access_path = access_path_wide[INDEX_W-1:0];
   assign access_path_valid = (access_path_wide < 6'(NUM_PATHS));
   assign sel_id = (access_addr[11:8] == 4'h0) && (access_word == 6'h00);
   assign sel_param = (access_addr[11:8] == 4'h0) && (access_word == 6'h01);
@@ -147,13 +150,10 @@ module mtl_scheduler
   assign sel_any = sel_id || sel_param || sel_ctrl || sel_hec || sel_grant || sel_drops || sel_pool || sel_cfg || sel_alloc || sel_link;
   assign write_now = stage_decode && access_write;
 
-  always_comb begin
-    for (int p = 0; p < NUM_PATHS; p++) begin
-      access_onehot[p] = (access_path_wide == 6'(p));
-    end
-  end
-
-  // register writes land at the end of the decode stage
+  // Register writes are decoded into strobes at the end of the decode stage
+  // and land one cycle later, because a count reset reaches every counter of
+  // its path and the decode in front of it does not fit the same cycle.
+  logic                  write_land;
   logic                  write_ctrl;
   logic                  clear_hec;
   logic                  clear_grant;
@@ -163,13 +163,27 @@ module mtl_scheduler
   logic [NUM_PATHS-1:0]  count_reset;
   logic [NUM_PATHS-1:0][7:0] rx_alloc;
 
-  assign write_ctrl = write_now && sel_ctrl;
-  assign clear_hec = write_now && sel_hec;
-  assign clear_grant = write_now && sel_grant;
-  assign clear_drops = write_now && sel_drops;
-  assign write_cfg = {NUM_PATHS{write_now && sel_cfg}} & access_onehot;
-  assign write_alloc = {NUM_PATHS{write_now && sel_alloc}} & access_onehot;
-  assign count_reset = write_cfg & {NUM_PATHS{access_wdata[17]}};
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_land <= 1'b0;
+      write_ctrl <= 1'b0;
+      clear_hec <= 1'b0;
+      clear_grant <= 1'b0;
+      clear_drops <= 1'b0;
+      write_cfg <= '0;
+      write_alloc <= '0;
+      count_reset <= '0;
+    end else begin
+      write_land <= write_now;
+      write_ctrl <= write_now && sel_ctrl;
+      clear_hec <= write_now && sel_hec;
+      clear_grant <= write_now && sel_grant;
+      clear_drops <= write_now && sel_drops;
+      write_cfg <= {NUM_PATHS{write_now && sel_cfg}} & access_onehot;
+      write_alloc <= {NUM_PATHS{write_now && sel_alloc}} & access_onehot;
+      count_reset <= {NUM_PATHS{write_now && sel_cfg && access_wdata[17]}} & access_onehot;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -246,16 +260,16 @@ module mtl_scheduler
     if (reset) begin
       write_pause_late <= 1'b0;
     end else begin
-      write_pause_late <= write_now;
+      write_pause_late <= write_land;
     end
   end
 
-  assign write_pause = write_now || write_pause_late;
+  assign write_pause = write_land || write_pause_late;
 
   // transmit credit
   logic [NUM_PATHS-1:0][7:0] spent;
   logic [NUM_PATHS-1:0][7:0] received;
-  logic [NUM_PATHS-1:0][7:0] spent_next;
+  logic                      last_cost_two;
   logic [NUM_PATHS-1:0]      eligible;
   logic [NUM_PATHS-1:0]      fits_one_more;
   logic [NUM_PATHS-1:0]      fits_two_more;
@@ -279,7 +293,9 @@ module mtl_scheduler
     end
   end
 
-  // eligibility register, with the fit of a following packet for the bypass
+  // Eligibility register, with the fit of a following packet for the bypass.
+  // The deduction of a grant reaches spent one edge after the pick, so the
+  // path granted last has the cost of that grant taken off here as well.
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PATHS; p++) begin
       logic [7:0] avail;
@@ -288,7 +304,7 @@ module mtl_scheduler
       logic       at_least_3;
       logic       at_least_4;
       logic       open;
-      avail = received[p] - spent[p];
+      avail = received[p] - spent[p] - ((tx_last[p] && last_cost_two) ? 8'd2 : 8'(tx_last[p]));
       at_least_1 = (avail != 8'd0);
       at_least_2 = (avail[7:1] != 7'd0);
       at_least_3 = (avail[7:2] != 6'd0) || (avail[1:0] == 2'd3);
@@ -310,16 +326,25 @@ module mtl_scheduler
     end
   end
 
-  // the path granted last shows its next head in this cycle and has its cost deducted already
+  // The arbiter's mask starts above the path granted last, so that path wins
+  // only when no other path requests. It is therefore left out of the
+  // arbiter, and its own request, which waits for head2_valid from the buffer
+  // manager, only decides whether it is granted again when the arbiter finds
+  // nothing.
+  logic [NUM_PATHS-1:0]      last_fits;
+  logic                      last_request;
+  logic [NUM_PATHS-1:0]      other_pick;
+  logic [INDEX_W-1:0]        other_index;
+  logic                      other_any;
+
   always_comb begin
     for (int p = 0; p < NUM_PATHS; p++) begin
-      if (tx_last[p]) begin
-        tx_request[p] = head2_valid[p] && (head2_cost[p][1] ? fits_two_more[p] : fits_one_more[p]);
-      end else begin
-        tx_request[p] = eligible[p];
-      end
+      last_fits[p] = head2_valid[p] && (head2_cost[p][1] ? fits_two_more[p] : fits_one_more[p]);
     end
   end
+
+  assign tx_request = eligible & ~tx_last;
+  assign last_request = |(tx_last & last_fits);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -338,26 +363,35 @@ module mtl_scheduler
     .reset       (reset),
     .request     (tx_request),
     .advance     (tx_allowed),
-    .grant       (tx_pick),
-    .grant_index (tx_pick_index),
-    .grant_any   (tx_pick_any)
+    .grant       (other_pick),
+    .grant_index (other_index),
+    .grant_any   (other_any)
   );
+
+  // sched_path still holds the index of the path granted last
+  assign tx_pick = other_any ? other_pick : (tx_last & {NUM_PATHS{last_request}});
+  assign tx_pick_any = other_any || last_request;
+  assign tx_pick_index = other_index | ({INDEX_W{~other_any && last_request}} & sched_path[INDEX_W-1:0]);
+
+  logic [NUM_PATHS-1:0] cost_two;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      cost_two[p] = current_cost[p][1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       sched_grant <= 1'b0;
       sched_path <= '0;
       tx_last <= '0;
+      last_cost_two <= 1'b0;
     end else begin
       sched_grant <= tx_allowed && tx_pick_any;
       sched_path <= PATH_W'(tx_pick_index);
       tx_last <= tx_allowed ? tx_pick : '0;
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < NUM_PATHS; p++) begin
-      spent_next[p] = spent[p] + (current_cost[p][1] ? 8'd2 : 8'd1);
+      last_cost_two <= |(tx_pick & cost_two);
     end
   end
 
@@ -368,8 +402,8 @@ module mtl_scheduler
         spent[p] <= 8'd0;
         received[p] <= 8'd0;
       end else begin
-        if (tx_allowed && tx_pick[p]) begin
-          spent[p] <= spent_next[p];
+        if (tx_last[p]) begin
+          spent[p] <= spent[p] + (last_cost_two ? 8'd2 : 8'd1);
         end
         if (rgrant_valid && rgrant_group == 4'(p / 4)) begin
           received[p] <= rgrant_counts[8 * (p % 4) +: 8];
@@ -380,7 +414,7 @@ module mtl_scheduler
 
   // receive credit
   logic                      free_valid;
-  logic [PATH_W-1:0]         free_path;
+  logic [NUM_PATHS-1:0]      free_onehot;
   logic [1:0]                free_cost;
   logic [NUM_PATHS-1:0]      free_hit;
   logic [NUM_PATHS-1:0][7:0] granted;
@@ -393,7 +427,7 @@ module mtl_scheduler
   logic [INDEX_W-1:0]        rx_pick_index;
   logic                      rx_pick_any;
   logic                      rx_allowed;
-  logic                      rx_step;
+  logic                      rx_last_any;
   logic [7:0]                outstanding_total;
   logic [7:0]                total_less_free;
   logic [7:0]                cleared_credit;
@@ -406,17 +440,15 @@ module mtl_scheduler
     end
   end
 
+  // the freed path is registered one-hot, so the counters see no compare
   always_ff @(posedge clk) begin
-    free_path <= rfree_path;
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      free_onehot[p] <= (rfree_path == PATH_W'(p));
+    end
     free_cost <= rfree_cost;
   end
 
-  always_comb begin
-    free_hit = '0;
-    for (int p = 0; p < NUM_PATHS; p++) begin
-      free_hit[p] = free_valid && (free_path == PATH_W'(p)) && ~count_reset[p];
-    end
-  end
+  assign free_hit = {NUM_PATHS{free_valid}} & free_onehot & ~count_reset;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PATHS; p++) begin
@@ -424,20 +456,22 @@ module mtl_scheduler
         wants_one[p] <= 1'b0;
         wants_two[p] <= 1'b0;
       end else begin
-        wants_one[p] <= (outstanding[p] < rx_alloc[p]);
-        wants_two[p] <= (9'(outstanding[p]) + 9'd1 < 9'(rx_alloc[p]));
+        wants_one[p] <= (9'(outstanding[p]) + 9'(rx_last[p]) < 9'(rx_alloc[p]));
+        wants_two[p] <= (9'(outstanding[p]) + 9'(rx_last[p]) + 9'd1 < 9'(rx_alloc[p]));
       end
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < NUM_PATHS; p++) begin
-      rx_request[p] = rx_last[p] ? wants_two[p] : wants_one[p];
-    end
-  end
+  // the path served last is left out of the arbiter, as on the transmit side
+  logic                      rx_last_request;
+  logic [NUM_PATHS-1:0]      rx_other_pick;
+  logic                      rx_other_any;
+
+  assign rx_request = wants_one & ~rx_last;
+  assign rx_last_request = |(rx_last & wants_two);
 
   // one credit a cycle, and never more than the pool outstanding over all paths
-  assign rx_allowed = (outstanding_total < 8'(POOL_CREDITS)) && ~write_pause;
+  assign rx_allowed = (9'(outstanding_total) + 9'(rx_last_any) < 9'(POOL_CREDITS)) && ~write_pause;
 
   mtl_scheduler_arbiter #(
     .WIDTH (NUM_PATHS)
@@ -446,52 +480,55 @@ module mtl_scheduler
     .reset       (reset),
     .request     (rx_request),
     .advance     (rx_allowed),
-    .grant       (rx_pick),
+    .grant       (rx_other_pick),
     .grant_index (rx_pick_index),
-    .grant_any   (rx_pick_any)
+    .grant_any   (rx_other_any)
   );
+
+  assign rx_pick = rx_other_any ? rx_other_pick : (rx_last & {NUM_PATHS{rx_last_request}});
+  assign rx_pick_any = rx_other_any || rx_last_request;
 
   logic unused_rx_pick_index;
   assign unused_rx_pick_index = ^rx_pick_index;
 
-  assign rx_step = rx_allowed && rx_pick_any;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       rx_last <= '0;
+      rx_last_any <= 1'b0;
     end else begin
       rx_last <= rx_allowed ? rx_pick : '0;
+      rx_last_any <= rx_allowed && rx_pick_any;
     end
   end
 
+  // G, O and the sum take a credit one edge after its pick, from rx_last, so
+  // the pick only has to reach rx_last. Until then the credit is counted in
+  // by the want flags, the pool limit and the count reset.
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PATHS; p++) begin
-      logic [7:0] after_free;
-      after_free = free_hit[p] ? outstanding[p] - 8'(free_cost) : outstanding[p];
+      logic [7:0] change;
+      change = free_hit[p] ? 8'(rx_last[p]) - 8'(free_cost) : 8'(rx_last[p]);
       if (reset || count_reset[p]) begin
         granted[p] <= 8'd0;
         outstanding[p] <= 8'd0;
-      end else if (rx_allowed && rx_pick[p]) begin
-        granted[p] <= granted[p] + 8'd1;
-        outstanding[p] <= after_free + 8'd1;
       end else begin
-        outstanding[p] <= after_free;
+        granted[p] <= granted[p] + 8'(rx_last[p]);
+        outstanding[p] <= outstanding[p] + change;
       end
     end
   end
 
-  // a count reset takes its path's outstanding credit off the total one cycle later
+  // A count reset takes its path's outstanding credit off the total one cycle
+  // later. The register has no reset of its own, because count_reset is
+  // cleared by reset, so it reads zero from the second cycle of a core reset
+  // on, and the core reset is kept off the select network.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      cleared_credit <= 8'd0;
-    end else begin
-      cleared_credit <= '0;
-      for (int p = 0; p < NUM_PATHS; p++) begin
-        if (count_reset[p]) begin
-          cleared_credit <= outstanding[p];
-        end
-      end
+    logic [7:0] cleared;
+    cleared = '0;
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      cleared = cleared | ({8{count_reset[p]}} & outstanding[p]);
     end
+    cleared_credit <= cleared + 8'(|(count_reset & rx_last));
   end
 
   assign total_less_free = outstanding_total - cleared_credit - ((free_valid && free_hit != '0) ? 8'(free_cost) : 8'd0);
@@ -500,7 +537,7 @@ module mtl_scheduler
     if (reset) begin
       outstanding_total <= 8'd0;
     end else begin
-      outstanding_total <= total_less_free + 8'(rx_step);
+      outstanding_total <= total_less_free + 8'(rx_last_any);
     end
   end
 
@@ -511,7 +548,7 @@ module mtl_scheduler
     .clk          (clk),
     .reset        (reset),
     .granted      (granted),
-    .granted_step (rx_allowed ? rx_pick : '0),
+    .granted_step (rx_last),
     .gpkt_valid   (gpkt_valid),
     .gpkt_urgent  (gpkt_urgent),
     .gpkt_data    (gpkt_data),
@@ -535,12 +572,30 @@ module mtl_scheduler
   logic        read_link;
   logic        read_decerr;
 
+  logic [10:0] path_hopid_row;
+  logic        path_enable_row;
+  logic [15:0] path_alloc_row;
+  logic [31:0] path_link_row;
+
+  always_comb begin
+    path_hopid_row = '0;
+    path_enable_row = 1'b0;
+    path_alloc_row = '0;
+    path_link_row = '0;
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      path_hopid_row = path_hopid_row | ({11{access_onehot[p]}} & path_hopid[p]);
+      path_enable_row = path_enable_row | (access_onehot[p] & path_enable[p]);
+      path_alloc_row = path_alloc_row | ({16{access_onehot[p]}} & {rx_alloc[p], tx_alloc[p]});
+      path_link_row = path_link_row | ({32{access_onehot[p]}} & {outstanding[p], granted[p], received[p], spent[p]});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stage_decode) begin
-      row_hopid <= path_hopid[access_path];
-      row_enable <= path_enable[access_path];
-      row_alloc <= {rx_alloc[access_path], tx_alloc[access_path]};
-      row_link <= {outstanding[access_path], granted[access_path], received[access_path], spent[access_path]};
+      row_hopid <= path_hopid_row;
+      row_enable <= path_enable_row;
+      row_alloc <= path_alloc_row;
+      row_link <= path_link_row;
       read_id <= sel_id;
       read_param <= sel_param;
       read_ctrl <= sel_ctrl;

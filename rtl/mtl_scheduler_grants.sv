@@ -22,6 +22,19 @@ module mtl_scheduler_grants
   localparam int GROUP_INDEX_W = $clog2(NUM_GROUPS);
   localparam logic [4:0] RECENT_TICKS = 5'd17;
 
+  // columns of the check code, one data bit at a time
+  function automatic logic [7:0][55:0] check_masks();
+    logic [7:0] column;
+    for (int i = 0; i < 56; i++) begin
+      column = grant_check(56'(1) << i);
+      for (int j = 0; j < 8; j++) begin
+        check_masks[j][i] = column[j];
+      end
+    end
+  endfunction
+
+  localparam logic [7:0][55:0] CHECK_MASKS = check_masks();
+
   // counts padded to whole groups
   logic [4*NUM_GROUPS-1:0][7:0] counts;
   logic [NUM_GROUPS-1:0]        group_step;
@@ -160,13 +173,22 @@ module mtl_scheduler_grants
     end
   end
 
+  logic [GROUP_INDEX_W-1:0]      next_group;
+  logic [NUM_GROUPS-1:0]         cand_select;
+
+  assign next_group = urgent_any ? urgent_index : rotation;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cand_urgent <= 1'b0;
       cand_group <= '0;
+      cand_select <= NUM_GROUPS'(1);
     end else begin
       cand_urgent <= urgent_any;
-      cand_group <= urgent_any ? urgent_index : rotation;
+      cand_group <= next_group;
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        cand_select[g] <= (next_group == GROUP_INDEX_W'(g));
+      end
     end
   end
 
@@ -182,9 +204,25 @@ module mtl_scheduler_grants
   // offer register
   logic [31:0] cand_counts;
   logic [7:0]  cand_group_byte;
+  logic [55:0] cand_checked;
+  logic [7:0]  cand_check;
 
-  assign cand_counts = {counts[4 * cand_group + 3], counts[4 * cand_group + 2], counts[4 * cand_group + 1], counts[4 * cand_group]};
+  always_comb begin
+    cand_counts = '0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      cand_counts = cand_counts | ({32{cand_select[g]}} & {counts[4 * g + 3], counts[4 * g + 2], counts[4 * g + 1], counts[4 * g]});
+    end
+  end
+
   assign cand_group_byte = 8'(cand_group);
+  assign cand_checked = {16'd0, cand_group_byte, cand_counts};
+
+  // each check bit is the parity of a fixed set of data bits, written out so that it maps to a tree
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      cand_check[j] = ^(cand_checked & CHECK_MASKS[j]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -202,7 +240,7 @@ module mtl_scheduler_grants
     if (load) begin
       gpkt_data[31:0] <= make_header(4'd0, GRANT_HOPID, 9'd8);
       gpkt_data[63:32] <= cand_counts;
-      gpkt_data[95:64] <= {grant_check({16'd0, cand_group_byte, cand_counts}), 16'd0, cand_group_byte};
+      gpkt_data[95:64] <= {cand_check, 16'd0, cand_group_byte};
     end
   end
 

@@ -39,7 +39,7 @@ Ports
    * - ``bank_rd_en``, ``bank_rd_addr``
      - out
      - 4, 4 x 8
-     - registered, one segment read per bank, served by the buffer manager ahead of its writes
+     - registered, one segment read per bank, served by the buffer manager ahead of its writes, and ``bank_rd_addr`` is valid only with ``bank_rd_en``
    * - ``bank_rdata``
      - in
      - 4 x 128
@@ -111,7 +111,9 @@ Otherwise the slot is free from the first dword after them, and the plan decides
 #. A new data packet whose first segment shares a bank with the last segment of the packet before it starts at dword 3 instead, so that its first segment is read one slot later.
 
 At most one data packet and one grant packet start in a slot.
-The next packet's dwords left for the following slots, for each of the four start dwords, are registered a cycle ahead from its length, so the loop itself is a compare, a 4:1 select and a 5-bit decrement.
+The next packet's dwords left for the following slots, for each of the four start dwords, are registered a cycle ahead from its length, so the loop itself is a 4:1 select and a 5-bit decrement.
+Whether the next slot is free is kept in a register of its own, selected from compares on the registered counts, so every decision of the plan starts from a register.
+The next packet's bank and segment count after its first read are registered as well, and the late read decision only selects them.
 
 A packet of *w* payload dwords that starts on dword *x* uses dwords *x* to *x* + *w* of the stream, so its payload segments are rotated by (*x* + 1) mod 4.
 Its segment *i* lands in the slot that follows the start slot by *i*, or by *i* + 1 when *x* is 3.
@@ -160,6 +162,8 @@ Free reports
 
 A packet is done when the plan issues its last read, or when it starts if it reads nothing.
 Up to two packets can finish in one plan cycle, the packet in progress and a short one that starts, and they enter a four-entry queue in packet order.
+The two entries after the last record are written in every cycle and only the write pointer follows the finishing packets.
+With three records waiting the second of these entries holds the oldest record, which is then ready and leaves on the same edge, because at most two records arrived on the edge before.
 A record leaves the queue two cycles after its last read was issued, once the read data is in a holding entry, and ``free_valid`` is high in the cycle after that, one record a cycle.
 In any run of *n* cycles at most *n* + 1 packets finish, so at most three records wait at once.
 
@@ -216,17 +220,17 @@ Its state is listed below, with the registers that have a reset.
      - valid
      - the oldest descriptor not yet in the next-packet register
    * - next packet
-     - 121
+     - 128
      - valid
-     - header with HEC, first bank, segment count, payload dwords up to three, dwords left for each start dword, blocks, index, path, cost and block count
+     - header with HEC, first bank and the bank after it, segment count and the count after the first read, payload dwords up to three, dwords left for each start dword, blocks, index, path, cost and block count
    * - custody count, ``pkt_room``
      - 4, 1
      - yes
      - packets held, counted from ``pkt_valid``
    * - offset state
-     - 7, 1
+     - 7, 1, 1
      - yes
-     - dwords left of the packet in progress, and whether it is a grant
+     - dwords left of the packet in progress, whether the slot is free, and whether the packet is a grant
    * - packet in progress
      - 14, 50
      - control fields

@@ -21,16 +21,21 @@ The grant takes two cycles.
    * - 0
      - per path, *G* - *U* is compared with the head cost and registered as ``eligible``, together with two flags that say whether one more packet of cost 1 or 2 would still fit after this one
    * - 1
-     - the pick: the round-robin arbiter chooses one path among the eligible ones when ``pkt_room`` was high in cycle 0, and *U* of that path grows by its head cost on the edge that ends the cycle, together with the registered outputs ``sched_grant`` and ``sched_path``
+     - the pick: the round-robin arbiter chooses one path among the eligible ones when ``pkt_room`` was high in cycle 0, and the registered outputs ``sched_grant`` and ``sched_path`` load on the edge that ends the cycle, together with the path and cost of the grant
+   * - 2
+     - *U* of the granted path grows by the cost of the grant
 
 A path is eligible when ``head_valid``, its enable bit and CTRL bit 0 are set and (*G* - *U*) mod 256 is at least ``head_cost``.
 One path can be granted in consecutive cycles, so the path granted on the last edge bypasses its stale ``eligible`` bit.
 The transmit buffer manager pops a granted path on the edge that ends the cycle in which ``sched_grant`` is high, so in that cycle the packet after the granted one is its second entry (``head2_valid``, ``head2_cost``).
-For the path granted last the pick uses that second entry with the fit flags registered in cycle 0, which already allow for the cost just deducted, and the eligibility register and the deduction use it too.
+For the path granted last the pick uses that second entry with the fit flags registered in cycle 0, which already allow for the cost just granted, and the eligibility register uses it too.
+Because *U* takes the cost one edge after the pick, the eligibility compare of the path granted last subtracts the cost of that grant as well.
 Apart from that, a head changes only when ``head_valid`` rises.
 
 The arbiter keeps a mask of the requesters above the last one served, takes the lowest masked request, and the lowest request of all when no masked one is left.
 Both searches are log-depth prefix ORs, and the mask for the next cycle falls out of the same prefix.
+The path granted last is therefore served again only when no other path requests.
+It is left out of the arbiter, and its own request, which needs ``head2_valid`` of the same cycle, only decides whether it is granted when the arbiter finds no other path.
 With every path eligible the grants rotate through the paths in order, and a path alone with credit is granted once a cycle.
 
 Receive credit
@@ -41,7 +46,8 @@ A free from the receive buffer manager is registered, and lowers *O* of its path
 
 The grant engine gives one credit a cycle.
 Per path, ``O < rx_alloc`` and ``O + 1 < rx_alloc`` are registered, and the second is used for the path that was served on the last edge, for the same reason as on the transmit side.
-A second round-robin arbiter picks one path among those below their allocation while the sum is below 128, and *G* and *O* of that path and the sum grow by one.
+A second round-robin arbiter picks one path among those below their allocation while the sum is below 128, and *G* and *O* of that path and the sum grow by one on the edge after the pick.
+Until then the credit in flight is added in the want flags of its path, in the limit of 128 and in the credit that a count reset takes off the sum.
 A lower allocation is therefore met by withholding freed credit, a higher one is served only from credit that others free, and the sum never exceeds the pool.
 One credit a cycle matches the fastest rate at which the link can free credit (one short packet a cycle).
 After reset the engine grants every path its allocation, 128 credits in 128 cycles at the reset allocations.
@@ -92,9 +98,9 @@ Both clocks are synchronous, and the handshake is timed as ordinary paths.
    * - 0
      - ``reg_req`` seen, request registered
    * - 1
-     - address decode, write to the register, path row of PATH_CFG, PATH_ALLOC and PATH_LINK registered
+     - address decode, write strobes and path row of PATH_CFG, PATH_ALLOC and PATH_LINK registered
    * - 2
-     - read data and DECERR registered
+     - write to the register, read data and DECERR registered
    * - 3
      - ``reg_ack`` high
 
@@ -144,6 +150,8 @@ Every grant is checked against the model's credit, enable, head and room, every 
      - 958 grants, in strict rotation, 29 or 30 a path
    * - one path frees two credits
      - exactly two credits granted back
+   * - one path alone with its allocation raised by three and room in the pool
+     - exactly three credits granted, in consecutive cycles
    * - random traffic, credit, enables and allocations (up to 128 a path), 30 rounds
      - about 3,200 grants, peak of 128 credits outstanding, every invariant held
    * - count reset
@@ -153,7 +161,7 @@ Every grant is checked against the model's credit, enable, head and room, every 
    * - nothing pending, every non-urgent offer taken
      - groups taken in rotation
    * - registers
-     - reset values, read-back, DECERR at five unmapped addresses, counters, clear and saturation
+     - reset values, read-back of PATH_CFG, PATH_ALLOC with unequal halves and CTRL, DECERR at five unmapped addresses, counters, clear and saturation
 
 A trial synthesis of the scheduler alone at the slow corner gave about 14,000 cells, 2,622 of them flops, and met 1.0 GHz by an estimate without layout, with the path from ``head_valid`` through the pick to *U* among the longest.
 The testbench was run with 32 paths only.

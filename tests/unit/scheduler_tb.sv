@@ -459,6 +459,10 @@ module scheduler_tb;
     expect_read(12'h01C, {7'd0, rx_free_blocks, 7'd0, tx_free_blocks}, "POOL");
     expect_read(12'h100 + 12'(4 * 7), 32'h0001_0000 | 32'(8 + 7), "PATH_CFG[7]");
     expect_read(12'h200 + 12'(4 * (NUM_PATHS - 1)), {16'd0, 8'(POOL_CREDITS / NUM_PATHS), 8'(POOL_CREDITS / NUM_PATHS)}, "PATH_ALLOC[last]");
+    reg_write_word(12'h20C, {16'd0, 8'(POOL_CREDITS / NUM_PATHS), 8'h5A});
+    expect_read(12'h20C, {16'd0, 8'(POOL_CREDITS / NUM_PATHS), 8'h5A}, "PATH_ALLOC[3] after write");
+    check(tx_alloc[3] == 8'h5A, "PATH_ALLOC[3] output");
+    reg_write_word(12'h20C, {16'd0, 8'(POOL_CREDITS / NUM_PATHS), 8'(POOL_CREDITS / NUM_PATHS)});
     for (int a = 0; a < 5; a++) begin
       logic [11:0] unmapped [5];
       unmapped = '{12'h00C, 12'h020, 12'h100 + 12'(4 * NUM_PATHS), 12'h400, 12'hFFC};
@@ -566,6 +570,25 @@ module scheduler_tb;
       check(dut.granted[11] == before_refill + 8'd2, $sformatf("path 11 granted %0d after freeing two", dut.granted[11] - before_refill));
       check(dut.outstanding[11] == 8'(POOL_CREDITS / NUM_PATHS), $sformatf("path 11 holds %0d credits after the refill", dut.outstanding[11]));
     end
+
+    // one path alone below its allocation with room left in the pool: credit up to the allocation and no more
+    reg_write_word(12'h230, {16'd0, 8'd0, 8'(POOL_CREDITS / NUM_PATHS)});
+    manual_free_path = 12;
+    manual_free_cost = 2'd2;
+    repeat (2) @(negedge clk);
+    manual_free_path = 12;
+    manual_free_cost = 2'd2;
+    repeat (4) @(negedge clk);
+    begin
+      logic [7:0] before_raise;
+      before_raise = dut.granted[11];
+      reg_write_word(12'h22C, {16'd0, 8'(POOL_CREDITS / NUM_PATHS + 3), 8'(POOL_CREDITS / NUM_PATHS)});
+      repeat (12) @(negedge clk);
+      check(dut.granted[11] == before_raise + 8'd3, $sformatf("path 11 granted %0d up to a raised allocation", dut.granted[11] - before_raise));
+      check(dut.outstanding[11] == 8'(POOL_CREDITS / NUM_PATHS + 3), $sformatf("path 11 holds %0d credits at a raised allocation", dut.outstanding[11]));
+    end
+    reg_write_word(12'h22C, {16'd0, 8'(POOL_CREDITS / NUM_PATHS), 8'(POOL_CREDITS / NUM_PATHS)});
+    reg_write_word(12'h230, {16'd0, 8'(POOL_CREDITS / NUM_PATHS), 8'(POOL_CREDITS / NUM_PATHS)});
 
     // every path eligible: strict rotation
     grant_all(64);
