@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include model/model.mk
 
 
 RTL_FILES := rtl/mtl_pkg.sv $(filter-out rtl/mtl_pkg.sv,$(sort $(wildcard rtl/*.sv)))

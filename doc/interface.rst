@@ -391,8 +391,19 @@ Software keeps each allocation field's sum over all paths at or below 128, and t
 A path is disabled by clearing its enable bit.
 The bit is read when a packet's header is checked on receive, when its first lane arrives from the fabric, and when the scheduler grants it, so a packet already started is finished and stored packets of a disabled path wait in the pool.
 A count reset clears the path's *U*, received *G*, own *G* and *O* at once.
-It is used only with the path disabled and idle at both ends of the link, in this order: disable at both ends, wait until PATH_LINK shows *O* equal to 0 at the receiver or the path has been idle for 10 us, write the count reset at both ends, enable at both ends.
+It is used only with the path disabled and idle at both ends of the link, in this order:
+
+#. disable the path at both ends;
+#. wait 10 us with the fabric taking packets, so that no packet of the path is left in either receive pool;
+#. write the count reset at the receiving end;
+#. wait 10 us, so that every grant packet sent before it has arrived or been dropped;
+#. write the count reset at the sending end;
+#. enable the path at both ends.
+
 The receiver then grants the allocation again.
+Written in another order, a grant packet from before the reset can give the sending end credit that the receiving end no longer counts.
+A packet that arrives for a disabled path is dropped and counted in DROPS, and its credit stays outstanding until this procedure.
+An enabled path's receive allocation must be 0 or at least 2, because an allocation of 1 can never cover a packet of more than 128 bytes.
 
 Resets
 ------
