@@ -10,6 +10,9 @@ global_placement -density $place_density -skip_io -timing_driven
 estimate_parasitics -placement
 repair_design
 detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split" -setup_margin $place_setup_margin
+detailed_placement
 check_placement
 estimate_parasitics -placement
 
@@ -25,3 +28,4 @@ report_design_area >> $results/reports/placed_summary.rpt
 
 write_db $results/8_placed.odb
 write_def $results/8_placed.def
+write_verilog -remove_cells {TAPCELL*} $results/8_placed.v

@@ -35,6 +35,8 @@ set scan_strip 5.4
 # the tiny x1p and xp cells crowd pin access, and DFFHQx4 has no scan twin.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4_* *DFFASRHQN* *ICG*}
 set place_density 0.62
+# setup repair at placement aims above zero, because the tree and routing take some back
+set place_setup_margin 20
 set threads $::env(FLOW_THREADS)
 
 # routing

@@ -4,3 +4,5 @@ partial_rtl_placement,detailed placement,-0.424,-334.3,-0.007,0.099,,27312
 full_rtl_first,detailed placement,-0.448,-439.8,-0.011,0.099,,26449
 full_rtl_second,detailed placement,-0.406,-409.4,-0.011,0.100,,26409
 full_rtl_placement,detailed placement,-0.535,-554.9,-0.007,0.099,,26444
+timing_changes_no_repair,detailed placement,-0.128,-26.3,-0.007,,,25691
+placement_repair,detailed placement,0.042,0.0,-0.007,,,26150
