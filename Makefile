@@ -16,3 +16,30 @@ unit-%:
 
 lint:
 	verilator --lint-only -Wall scripts/lint.vlt -Wno-DECLFILENAME -Wno-MULTITOP -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module moonstone_tl $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
+
+# sign-off checks that need only the sources, and the early check of the placed layout
+SIGNOFF_CONFIG := signoff/moonstone_tl.toml
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+.PHONY: bench model-tests
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/bench
+
+model-tests:
+	python3 -m pytest -q model
+
+# continuous integration: every step runs, and the last line counts them
+CI_STEPS := model-tests unit bench place equiv early check-floorplan check-floorplan-cases
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci step $$step: passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci step $$step: FAILED"; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -16,6 +16,12 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# every endpoint constrained, every register clocked, no loop
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $results/reports/placed_check_setup.rpt
+if {[file size $results/reports/placed_check_setup.rpt] > 0} {
+    error "placement: the constraints leave paths unchecked, see reports/placed_check_setup.rpt"
+}
+
 # placed timing, ideal clocks
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     > $results/reports/placed_setup.rpt
