@@ -35,7 +35,7 @@ module mtl_packer_desc
   // eight packets in custody: six in the queue, the head and the next packet
   localparam int DEPTH = 8;
   localparam int QUEUE_DEPTH = DEPTH - 2;
-  localparam int ROOM_MARGIN = 3;
+  localparam int ROOM_MARGIN = 4;
 
   // descriptor read in the cycle after the grant
   logic                 read_valid;
@@ -131,9 +131,11 @@ module mtl_packer_desc
     end
   end
 
-  // Packets are counted from pkt_valid until the plan starts them. Room is
-  // dropped while fewer than three places are left, because up to three
-  // grants can still be on their way when it falls.
+  // Packets are counted from pkt_valid until the plan starts them. A packet
+  // arrives three cycles after the room that let it be granted (the
+  // scheduler registers the room, picks, and registers the grant, and the
+  // buffer manager registers the descriptor), so room is dropped while fewer
+  // than four places are left.
   logic [3:0] held;
   logic [3:0] held_after_grant;
 

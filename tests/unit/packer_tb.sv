@@ -184,6 +184,8 @@ module packer_tb;
   // grant handshake
   logic         grant_next;
   int           grant_next_id;
+  logic         grant_shown;
+  int           grant_shown_id;
   bit           room_seen;
 
   function automatic void fail(input string message);
@@ -570,17 +572,20 @@ module packer_tb;
       dq_wdata <= desc_shadow[pk_desc[desc_write_id[0]]];
     end
 
-    // room in cycle t allows a grant in t+1 and pkt_valid in t+2
-    pkt_valid <= !reset && grant_next;
-    if (!reset && grant_next) begin
-      pkt_desc <= DESC_W'(pk_desc[grant_next_id]);
-      pk_granted[grant_next_id] = 1'b1;
-      sent_ids.push_back(grant_next_id);
-      free_ids.push_back(grant_next_id);
+    // room in cycle t is registered by the scheduler, which picks in t+1 and
+    // shows the grant in t+2, so pkt_valid comes in t+3
+    pkt_valid <= !reset && grant_shown;
+    if (!reset && grant_shown) begin
+      pkt_desc <= DESC_W'(pk_desc[grant_shown_id]);
+      pk_granted[grant_shown_id] = 1'b1;
+      sent_ids.push_back(grant_shown_id);
+      free_ids.push_back(grant_shown_id);
       if (record_phase) begin
-        phase_ids.push_back(grant_next_id);
+        phase_ids.push_back(grant_shown_id);
       end
     end
+    grant_shown <= !reset && grant_next;
+    grant_shown_id <= grant_next_id;
     room_seen = !reset && (pkt_room === 1'b1);
     grant_next <= 1'b0;
     if (room_seen && !hold && ready_ids.size() > 0) begin
