@@ -153,9 +153,11 @@ Descriptors and room
 The queue head is registered, and the next-packet register takes its header and sizes from it.
 
 The unit holds at most eight packets, counted from ``pkt_valid`` until the plan starts them: six in the queue, the head and the next packet.
-``pkt_room`` is low in cycle *t* + 1 when fewer than three of the eight places are left after the edge at the end of cycle *t*.
-Up to three packets can be granted that the count does not yet hold (the grants allowed by ``pkt_room`` in cycles *t* - 1, *t* and *t* + 1), so the queue never overflows.
-A packet is held for four cycles from its ``pkt_valid`` to its start, and four plus the three places of the margin fit in eight, so one packet a cycle keeps ``pkt_room`` high.
+``pkt_room`` is low in cycle *t* + 1 when fewer than four of the eight places are left after the edge at the end of cycle *t*.
+A packet's ``pkt_valid`` comes three cycles after the ``pkt_room`` that allowed it, because the scheduler registers the room, picks in the next cycle and registers its grant, and the transmit buffer manager registers the descriptor.
+Up to four packets can therefore arrive that the count does not yet hold (those allowed by ``pkt_room`` in cycles *t* - 2 to *t* + 1), so the queue never overflows.
+A margin of three, as first built, let the queue overflow during a run of short packets in the top-level testbench.
+A packet is held for four cycles from its ``pkt_valid`` to its start, and with one packet a cycle the count stays at four, so ``pkt_room`` stays high.
 
 Free reports
 ------------
