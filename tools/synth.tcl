@@ -33,7 +33,7 @@ foreach clock {clk_core clk_div2 clk_div4} {
     }
 }
 
-synthesize -effort medium
+synthesize -effort medium -stages $results/stages
 
 report_results > $results/results.txt
 report_cell_usage > $results/cell_usage.txt

@@ -24,3 +24,10 @@ pnr_run = $(PNR) -exit $(1) > $(2) 2>&1
 
 # layout picture: $(call picture_run,SCRIPT,LOG)
 picture_run = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(1) > $(2) 2>&1
+
+# equivalence of the placed netlist with the rtl
+.PHONY: equiv
+equiv: place
+	python3 tools/equiv.py --top moonstone_tl --netlist $(FLOW_DIR)/8_placed.v --stages $(SYNTH_DIR)/stages \
+	    --work $(BUILD)/equiv $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) --threads $(FLOW_THREADS) \
+	    $(filter %.sv,$(FLOW_RTL))
