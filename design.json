@@ -67,10 +67,26 @@
       "tb/moonstone_tl_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/hec_vectors.hex",
+      "tests/cases/grant_vectors.hex",
+      "tests/cases/pack_single.hex",
+      "tests/cases/pack_dense.hex",
+      "tests/cases/hec_stream.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sizes",
+      "+test=short",
+      "+test=stalls",
+      "+test=resets",
+      "+test=fab_reset",
+      "+test=hec",
+      "+test=axil",
+      "+test=grants",
+      "+test=realloc",
+      "+test=banks"
     ]
   },
   "spec": "doc/spec.rst",
