@@ -1,0 +1,2382 @@
+`timescale 1ns / 1ps
+
+module moonstone_tl_tb;
+  import mtl_tb_pkg::*;
+
+  // run settings
+  real period_ns = 1.0;
+  string test_name = "workload";
+  int link_delay = 8;
+  int watchdog_cycles = 200000;
+  string step = "start";
+
+  // clock
+  logic clk_core = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // design under test
+  logic         rst_div_n = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic [1:0]   div_phase;
+  logic         scan_clk = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic [127:0] ll_tx_data;
+  logic [3:0]   ll_tx_fill;
+  logic [3:0]   ll_tx_head;
+  logic         ll_tx_valid;
+  logic         ll_tx_ready = 1'b0;
+  logic [127:0] ll_rx_data = '0;
+  logic [3:0]   ll_rx_fill = '0;
+  logic [3:0]   ll_rx_head = '0;
+  logic         ll_rx_valid = 1'b0;
+  logic         ll_rx_ready;
+  logic         fab_rst_n = 1'b0;
+  logic [511:0] fab_tx_data = '0;
+  logic         fab_tx_valid = 1'b0;
+  logic         fab_tx_ready;
+  logic [3:0]   fab_tx_start = '0;
+  logic [7:0]   fab_tx_offset = '0;
+  logic [43:0]  fab_tx_hopid = '0;
+  logic [35:0]  fab_tx_length = '0;
+  logic [15:0]  fab_tx_pdf = '0;
+  logic [3:0]   fab_tx_credit_valid;
+  logic [43:0]  fab_tx_credit_hopid;
+  logic [31:0]  fab_tx_credit_count;
+  logic [511:0] fab_rx_data;
+  logic         fab_rx_valid;
+  logic         fab_rx_ready = 1'b0;
+  logic [3:0]   fab_rx_start;
+  logic [7:0]   fab_rx_offset;
+  logic [43:0]  fab_rx_hopid;
+  logic [35:0]  fab_rx_length;
+  logic [15:0]  fab_rx_pdf;
+  logic         axil_aresetn = 1'b0;
+  logic [11:0]  axil_awaddr = '0;
+  logic         axil_awvalid = 1'b0;
+  logic         axil_awready;
+  logic [31:0]  axil_wdata = '0;
+  logic [3:0]   axil_wstrb = '0;
+  logic         axil_wvalid = 1'b0;
+  logic         axil_wready;
+  logic [1:0]   axil_bresp;
+  logic         axil_bvalid;
+  logic         axil_bready = 1'b0;
+  logic [11:0]  axil_araddr = '0;
+  logic         axil_arvalid = 1'b0;
+  logic         axil_arready;
+  logic [31:0]  axil_rdata;
+  logic [1:0]   axil_rresp;
+  logic         axil_rvalid;
+  logic         axil_rready = 1'b0;
+
+  moonstone_tl dut (.*);
+
+  // values for the next cycle, applied at the falling edge
+  logic         d_rst_div_n = 1'b0;
+  logic         d_rst_core_n = 1'b0;
+  logic         d_fab_rst_n = 1'b0;
+  logic         d_axil_aresetn = 1'b0;
+  logic         d_ll_tx_ready = 1'b0;
+  logic [127:0] d_ll_rx_data = '0;
+  logic [3:0]   d_ll_rx_fill = '0;
+  logic [3:0]   d_ll_rx_head = '0;
+  logic         d_ll_rx_valid = 1'b0;
+  logic [511:0] d_fab_tx_data = '0;
+  logic         d_fab_tx_valid = 1'b0;
+  logic [3:0]   d_fab_tx_start = '0;
+  logic [7:0]   d_fab_tx_offset = '0;
+  logic [43:0]  d_fab_tx_hopid = '0;
+  logic [35:0]  d_fab_tx_length = '0;
+  logic [15:0]  d_fab_tx_pdf = '0;
+  logic         d_fab_rx_ready = 1'b0;
+  logic [11:0]  d_axil_awaddr = '0;
+  logic         d_axil_awvalid = 1'b0;
+  logic [31:0]  d_axil_wdata = '0;
+  logic [3:0]   d_axil_wstrb = '0;
+  logic         d_axil_wvalid = 1'b0;
+  logic         d_axil_bready = 1'b0;
+  logic [11:0]  d_axil_araddr = '0;
+  logic         d_axil_arvalid = 1'b0;
+  logic         d_axil_rready = 1'b0;
+
+  always @(negedge clk_core) begin
+    rst_div_n = d_rst_div_n;
+    rst_core_n = d_rst_core_n;
+    fab_rst_n = d_fab_rst_n;
+    axil_aresetn = d_axil_aresetn;
+    ll_tx_ready = d_ll_tx_ready;
+    ll_rx_data = d_ll_rx_data;
+    ll_rx_fill = d_ll_rx_fill;
+    ll_rx_head = d_ll_rx_head;
+    ll_rx_valid = d_ll_rx_valid;
+    fab_tx_data = d_fab_tx_data;
+    fab_tx_valid = d_fab_tx_valid;
+    fab_tx_start = d_fab_tx_start;
+    fab_tx_offset = d_fab_tx_offset;
+    fab_tx_hopid = d_fab_tx_hopid;
+    fab_tx_length = d_fab_tx_length;
+    fab_tx_pdf = d_fab_tx_pdf;
+    fab_rx_ready = d_fab_rx_ready;
+    axil_awaddr = d_axil_awaddr;
+    axil_awvalid = d_axil_awvalid;
+    axil_wdata = d_axil_wdata;
+    axil_wstrb = d_axil_wstrb;
+    axil_wvalid = d_axil_wvalid;
+    axil_bready = d_axil_bready;
+    axil_araddr = d_axil_araddr;
+    axil_arvalid = d_axil_arvalid;
+    axil_rready = d_axil_rready;
+  end
+
+  // errors and verdict
+  int error_count = 0;
+  int cycle = 0;
+  event cycle_done;
+
+  function automatic void error(string message);
+    if (finished) return;
+    error_count++;
+    if (error_count <= 30) $display("ERROR cycle %0d [%s]: %s", cycle, step, message);
+    if (error_count == 31) $display("ERROR further errors not printed");
+  endfunction
+
+  bit finished = 1'b0;
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("bench: %0d transmit and %0d receive packets checked, longest grant refresh gap %0d cycles", tx_packets, rx_packets, refresh_gap_max);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $finish;
+  endfunction
+
+  function automatic void fail_now(string message);
+    error(message);
+    finish_run();
+  endfunction
+
+  // configuration as the bench knows it
+  int num_paths = 32;
+  int num_groups = 8;
+  int path_of_hop[2048];
+  logic [10:0] hop_of_path[MAX_PATHS];
+  int blk_tx_alloc[MAX_PATHS];
+  int blk_rx_alloc[MAX_PATHS];
+  int tx_alloc_max[MAX_PATHS];
+  bit blk_tx_enable = 1'b1;
+
+  // traffic sources and expected packets
+  mtl_packet fab_src[MAX_PATHS][$];
+  mtl_packet lp_src[MAX_PATHS][$];
+  mtl_packet fab_src_raw[$];
+  mtl_packet lp_src_raw[$];
+  mtl_packet exp_tx[MAX_PATHS][$];
+  mtl_packet exp_rx[MAX_PATHS][$];
+  int tx_packets = 0;
+  int rx_packets = 0;
+  int tx_dropped = 0;
+  int rx_dropped = 0;
+  packet_time_t tx_times[$];
+  packet_time_t rx_times[$];
+  bit record_times = 1'b0;
+
+  // reset history, bit 0 is this edge
+  logic [15:0] core_rst_hist = '0;
+  logic [15:0] div_rst_hist = '0;
+  logic [15:0] core_start_hist = '0;
+  logic [1:0] fab_rst_ticks = '0;
+  logic [1:0] axil_rst_ticks = '0;
+  int ax_grace = 0;
+  bit checks_on = 1'b0;
+  bit tx_up = 1'b0;
+  logic [1:0] phase_seen = '0;
+
+  // ------------------------------------------------------------------
+  // link partner, receiving the block's transmit stream
+  // ------------------------------------------------------------------
+
+  int tx_stall_pct = 0;
+  bit tx_hold = 1'b0;
+  int link_quiet_until = 0;
+  bit tx_prev_stall = 1'b0;
+  logic [135:0] tx_prev_slot = '0;
+  int tx_remaining = 0;
+  logic [31:0] tx_header = '0;
+  logic [31:0] tx_words[$];
+  int tx_hdr_cycle = 0;
+  int tx_hdr_dword = 0;
+  int tx_grant_dwords = 0;
+  int tx_data_dwords = 0;
+  int tx_slots = 0;
+  int tx_stall_cycles = 0;
+  int tx_spent[MAX_PATHS];
+  int lp_delivered[MAX_PATHS];
+  logic [7:0] lp_delivered_last[MAX_PATHS];
+
+  // grants the block sends for its receive direction
+  logic [7:0] blk_grant_last[MAX_PATHS];
+  int blk_granted[MAX_PATHS];
+  int blk_group_changed[MAX_GROUPS];
+  int blk_group_sent[MAX_GROUPS];
+  int blk_group_stall_base[MAX_GROUPS];
+  bit blk_group_late[MAX_GROUPS];
+  int blk_last_change = 0;
+  int refresh_gap_max = 0;
+  int blk_drop_group = -1;
+  int blk_dropped_at = -1;
+  int rx_done_cost[MAX_PATHS];
+  int pool_slack = 8;
+  int refresh_slack = 16;
+
+  // link partner as receiver: its own grants to the block
+  int lp_alloc[MAX_PATHS];
+  int lp_granted[MAX_PATHS];
+  int lp_out[MAX_PATHS];
+  credit_event_t lp_frees[$];
+  int lp_changed[MAX_GROUPS];
+  int lp_sent[MAX_GROUPS];
+  bit lp_pending[MAX_GROUPS];
+  int lp_pend_ptr = 0;
+  int lp_rot = 0;
+  int lp_last_change = 0;
+  bit lp_fill_grants = 1'b1;
+  int lp_fault_group = -1;
+  int lp_fault_kind = 0;
+  int lp_fault_cycle = -1;
+
+  // link partner as sender on ll_rx
+  logic [7:0] lp_recv_g[MAX_PATHS];
+  logic [7:0] lp_spent[MAX_PATHS];
+  grant_event_t lp_grant_queue[$];
+  stream_dword_t lp_stream[$];
+  stream_dword_t lp_slot[4];
+  bit lp_offered = 1'b0;
+  bit lp_hold = 1'b0;
+  int lp_gap_pct = 0;
+  int lp_start_limit = 1;
+  int lp_rr = 0;
+  int lp_inject_hec = 0;
+  int lp_injected = 0;
+  bit lp_send_enable = 1'b1;
+  logic [135:0] lp_replay[$];
+  int rx_grant_dwords = 0;
+  int rx_slots = 0;
+
+  function automatic void lp_mark_group(int path);
+    int group = path / 4;
+    lp_pending[group] = 1'b1;
+    lp_changed[group] = cycle;
+    lp_last_change = cycle;
+  endfunction
+
+  function automatic void lp_regrant();
+    int used = 0;
+    for (int p = 0; p < num_paths; p++) used += lp_out[p];
+    for (int p = 0; p < num_paths; p++) begin
+      int amount = lp_alloc[p] - lp_out[p];
+      if (amount > POOL_CREDITS - used) amount = POOL_CREDITS - used;
+      if (amount > 0) begin
+        lp_out[p] += amount;
+        lp_granted[p] += amount;
+        used += amount;
+        lp_mark_group(p);
+      end
+    end
+  endfunction
+
+  function automatic void apply_block_grant(int group, logic [31:0] counts);
+    for (int i = 0; i < 4; i++) begin
+      int path = 4 * group + i;
+      if (path < num_paths) lp_recv_g[path] = counts[8*i +: 8];
+    end
+  endfunction
+
+  function automatic void finish_tx_packet();
+    logic [10:0] hopid = tx_header[27:17];
+    int length = int'(tx_header[16:8]);
+    logic [3:0] pdf = tx_header[31:28];
+    if (hopid == GRANT_HOPID) begin
+      take_block_grant();
+      return;
+    end
+    if (path_of_hop[hopid] < 0) begin
+      error($sformatf("ll_tx carries a packet with HopID 0x%0h of no path", hopid));
+      return;
+    end
+    begin
+      int path = path_of_hop[hopid];
+      int cost = credit_cost(length);
+      string diff;
+      tx_spent[path] += cost;
+      if (tx_spent[path] > lp_delivered[path])
+        error($sformatf("path %0d sent %0d credits on ll_tx but was granted only %0d", path, tx_spent[path], lp_delivered[path]));
+      while (exp_tx[path].size() > 0 && exp_tx[path][0].may_drop &&
+             packet_diff(exp_tx[path][0], hopid, pdf, length, tx_words) != "") begin
+        void'(exp_tx[path].pop_front());
+        tx_dropped++;
+      end
+      if (exp_tx[path].size() == 0) begin
+        error($sformatf("unexpected packet on ll_tx, path %0d, HopID 0x%0h length %0d", path, hopid, length));
+      end else begin
+        int found;
+        diff = packet_diff(exp_tx[path][0], hopid, pdf, length, tx_words);
+        found = diff == "" ? 0 : queue_index(exp_tx[path], hopid, pdf, length, tx_words);
+        if (diff != "")
+          error($sformatf("ll_tx path %0d packet %0d: %s (%s)", path, tx_packets, diff,
+                          found > 0 ? $sformatf("it is awaited packet %0d of the path", found) : "it matches no awaited packet"));
+        exp_tx[path].delete(found > 0 ? found : 0);
+      end
+      tx_packets++;
+      emerged_cost[path] += cost;
+      lp_frees.push_back('{due: cycle + link_delay, path: path, cost: cost});
+      if (record_times)
+        tx_times.push_back('{hdr_cycle: tx_hdr_cycle, hdr_dword: tx_hdr_dword, end_cycle: cycle, length: length,
+                             grant_dwords_before: 0, grant_dwords_after: tx_grant_dwords});
+    end
+  endfunction
+
+  function automatic void take_block_grant();
+    int group;
+    bit changed = 1'b0;
+    logic [7:0] check;
+    if (tx_header[31:28] != 0 || tx_header[16:8] != 9'd8) begin
+      error($sformatf("grant packet header 0x%08h has the wrong PDF or length", tx_header));
+      return;
+    end
+    check = grant_check(tx_words[0], tx_words[1][23:0]);
+    if (check != tx_words[1][31:24]) error($sformatf("grant check code 0x%02h, expected 0x%02h", tx_words[1][31:24], check));
+    if (tx_words[1][23:8] != 0) error("grant dword 1 bits 23:8 are not zero");
+    group = int'(tx_words[1][7:0]);
+    if (group >= num_groups) begin
+      error($sformatf("grant for group %0d of %0d", group, num_groups));
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      int path = 4 * group + i;
+      logic [7:0] count = tx_words[0][8*i +: 8];
+      if (path >= num_paths) begin
+        if (count != 0) error($sformatf("grant count of path %0d above NUM_PATHS is %0d", path, count));
+      end else if (int'(8'(count - blk_grant_last[path])) > POOL_CREDITS) begin
+        error($sformatf("grant count of path %0d moves back from %0d to %0d", path, blk_grant_last[path], count));
+        blk_grant_last[path] = count;
+      end else if (count != blk_grant_last[path]) begin
+        blk_granted[path] += int'(8'(count - blk_grant_last[path]));
+        blk_grant_last[path] = count;
+        changed = 1'b1;
+      end
+    end
+    if (changed) begin
+      blk_group_changed[group] = cycle;
+      blk_last_change = cycle;
+    end
+    if (blk_group_changed[group] >= 0 && !changed && cycle - blk_group_changed[group] < REFRESH_WINDOW - 300) begin
+      int gap = cycle - blk_group_sent[group] - (tx_stall_cycles - blk_group_stall_base[group]);
+      if (gap > refresh_gap_max) refresh_gap_max = gap;
+    end
+    blk_group_sent[group] = cycle;
+    blk_group_stall_base[group] = tx_stall_cycles;
+    blk_group_late[group] = 1'b0;
+    check_rx_pool();
+    if (blk_drop_group == group && changed) begin
+      blk_drop_group = -1;
+      blk_dropped_at = cycle;
+      return;
+    end
+    lp_grant_queue.push_back('{due: cycle + link_delay, group: group, counts: tx_words[0]});
+  endfunction
+
+  bit rx_pool_over = 1'b0;
+  bit pool_check_on = 1'b1;
+
+  // where a wrong packet stands in the awaited queue, to tell reordering from damage
+  function automatic int queue_index(input mtl_packet queue[$], input logic [10:0] hopid, input logic [3:0] pdf,
+                                     input int length, input logic [31:0] words[$]);
+    foreach (queue[i]) if (packet_diff(queue[i], hopid, pdf, length, words) == "") return i;
+    return -1;
+  endfunction
+
+  function automatic void check_rx_pool();
+    int held = 0;
+    string detail = "";
+    for (int p = 0; p < num_paths; p++) begin
+      held += blk_granted[p] - rx_done_cost[p];
+      if (blk_granted[p] - rx_done_cost[p] > 0) detail = {detail, $sformatf(" %0d:%0d", p, blk_granted[p] - rx_done_cost[p])};
+    end
+    if (pool_check_on && held > POOL_CREDITS + pool_slack && !rx_pool_over)
+      error($sformatf("the block has granted %0d receive credits that the fabric has not taken (path:credits%s)", held, detail));
+    rx_pool_over = held > POOL_CREDITS + pool_slack;
+  endfunction
+
+  function automatic void take_tx_dword(logic [31:0] word, bit fill, bit head, int index);
+    if (head) begin
+      if (tx_remaining > 0) error("ll_tx header inside a packet");
+      tx_remaining = 0;
+      if (!header_ok(word)) begin
+        error($sformatf("ll_tx header 0x%08h fails its HEC or length", word));
+        return;
+      end
+      tx_header = word;
+      tx_words.delete();
+      tx_remaining = payload_dwords(int'(word[16:8]));
+      tx_hdr_cycle = cycle;
+      tx_hdr_dword = index;
+      if (word[27:17] == GRANT_HOPID) tx_grant_dwords++;
+      else tx_data_dwords++;
+      if (tx_remaining == 0) finish_tx_packet();
+    end else if (fill) begin
+      if (tx_remaining > 0) error("ll_tx fill inside a packet");
+      tx_remaining = 0;
+    end else begin
+      if (tx_remaining == 0) begin
+        error($sformatf("ll_tx payload dword 0x%08h outside a packet", word));
+        return;
+      end
+      if (tx_header[27:17] == GRANT_HOPID) tx_grant_dwords++;
+      else tx_data_dwords++;
+      tx_words.push_back(word);
+      tx_remaining--;
+      if (tx_remaining == 0) finish_tx_packet();
+    end
+  endfunction
+
+  function automatic void monitor_ll_tx();
+    logic [135:0] slot = {ll_tx_head, ll_tx_fill, ll_tx_data};
+    bit in_reset = |core_rst_hist[8:0];
+    if (in_reset) tx_up = 1'b0;
+    if (checks_on && ll_tx_valid) begin
+      for (int i = 0; i < 4; i++) begin
+        if (ll_tx_fill[i] && ll_tx_head[i]) error($sformatf("ll_tx dword %0d has both marks", i));
+        if (ll_tx_fill[i] && ll_tx_data[32*i +: 32] != 0) error($sformatf("ll_tx fill dword %0d is not zero", i));
+      end
+      if (tx_prev_stall && slot != tx_prev_slot) error("ll_tx slot changed while ll_tx_ready was low");
+      if (!in_reset) tx_up = 1'b1;
+    end
+    if (checks_on && tx_up && !ll_tx_valid && !in_reset) begin
+      error("ll_tx_valid fell outside reset");
+      tx_up = 1'b0;
+    end
+    if (checks_on && ll_tx_valid && ll_tx_ready && cycle >= link_quiet_until) begin
+      tx_slots++;
+      for (int i = 0; i < 4; i++) take_tx_dword(ll_tx_data[32*i +: 32], ll_tx_fill[i], ll_tx_head[i], i);
+    end
+    if (ll_tx_valid && !ll_tx_ready) tx_stall_cycles++;
+    tx_prev_stall = ll_tx_valid && !ll_tx_ready;
+    tx_prev_slot = slot;
+    d_ll_tx_ready = !tx_hold && (tx_stall_pct == 0 || $urandom_range(99) >= tx_stall_pct);
+  endfunction
+
+  // refresh rule, checked against the grants seen on ll_tx
+  function automatic void check_refresh();
+    if (!checks_on) return;
+    for (int g = 0; g < num_groups; g++) begin
+      int since_change = cycle - blk_group_changed[g];
+      int waited = cycle - blk_group_sent[g] - (tx_stall_cycles - blk_group_stall_base[g]);
+      if (blk_group_changed[g] >= 0 && since_change < REFRESH_WINDOW - 300 && !blk_group_late[g] &&
+          waited > REFRESH_PERIOD + refresh_slack) begin
+        error($sformatf("grant group %0d changed %0d cycles ago and was not sent for %0d cycles", g, since_change, waited));
+        blk_group_late[g] = 1'b1;
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // link partner, sending on ll_rx
+  // ------------------------------------------------------------------
+
+  function automatic int lp_pick_grant();
+    for (int k = 0; k < num_groups; k++) begin
+      int g = (lp_pend_ptr + k) % num_groups;
+      if (lp_pending[g]) begin
+        lp_pend_ptr = (g + 1) % num_groups;
+        return g;
+      end
+    end
+    for (int g = 0; g < num_groups; g++) begin
+      if (lp_changed[g] >= 0 && cycle - lp_changed[g] < REFRESH_WINDOW && cycle - lp_sent[g] >= REFRESH_PERIOD - 56)
+        return g;
+    end
+    return -1;
+  endfunction
+
+  function automatic void lp_push_grant(int group);
+    logic [31:0] counts = '0;
+    logic [31:0] header;
+    logic [31:0] dword1;
+    bit good = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      int path = 4 * group + i;
+      if (path < num_paths) counts[8*i +: 8] = 8'(lp_granted[path]);
+    end
+    header = make_header(4'd0, GRANT_HOPID, 9'd8);
+    dword1 = {grant_check(counts, {16'h0, 8'(group)}), 16'h0, 8'(group)};
+    lp_pending[group] = 1'b0;
+    lp_sent[group] = cycle;
+    if (lp_fault_group == group) begin
+      lp_fault_cycle = cycle;
+      lp_fault_group = -1;
+      good = 1'b0;
+      case (lp_fault_kind)
+        1: return;
+        2: dword1[31:24] = dword1[31:24] ^ 8'h10;
+        default: header = header ^ 32'h1;
+      endcase
+    end
+    lp_stream.push_back('{data: header, fill: 0, head: 1, first_data: 0, last_data: 0, last_grant: 0, good_grant: 0, is_grant: 1, group: group, counts: counts});
+    lp_stream.push_back('{data: counts, fill: 0, head: 0, first_data: 0, last_data: 0, last_grant: 0, good_grant: 0, is_grant: 1, group: group, counts: counts});
+    lp_stream.push_back('{data: dword1, fill: 0, head: 0, first_data: 0, last_data: 0, last_grant: 1, good_grant: good, is_grant: 1, group: group, counts: counts});
+  endfunction
+
+  function automatic bit lp_credit_ok(int path, int cost);
+    return int'(8'(lp_recv_g[path] - lp_spent[path])) >= cost;
+  endfunction
+
+  function automatic int lp_pick_path();
+    for (int k = 0; k < num_paths; k++) begin
+      int p = (lp_rr + k) % num_paths;
+      if (lp_src[p].size() > 0 && lp_credit_ok(p, lp_src[p][0].cost())) begin
+        lp_rr = (p + 1) % num_paths;
+        return p;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void lp_push_packet(mtl_packet pkt, bit expected, int position);
+    logic [31:0] header = pkt.header();
+    if (expected && lp_inject_hec > 0 && position != 0) begin
+      header = header ^ 32'h8;
+      lp_inject_hec--;
+      lp_injected++;
+      expected = 1'b0;
+    end
+    if (expected) exp_rx[pkt.path].push_back(pkt);
+    lp_stream.push_back('{data: header, fill: 0, head: 1, first_data: 1, last_data: pkt.length == 0,
+                          last_grant: 0, good_grant: 0, is_grant: 0, group: 0, counts: 0});
+    foreach (pkt.payload[i])
+      lp_stream.push_back('{data: pkt.payload[i], fill: 0, head: 0, first_data: 0, last_data: i == pkt.payload.size() - 1,
+                            last_grant: 0, good_grant: 0, is_grant: 0, group: 0, counts: 0});
+  endfunction
+
+  function automatic void lp_start_item(int position, ref int data_starts, ref int grant_starts);
+    int group;
+    int path;
+    if (grant_starts == 0) begin
+      group = lp_pick_grant();
+      if (group >= 0) begin
+        grant_starts++;
+        lp_push_grant(group);
+        if (lp_stream.size() > 0) return;
+      end
+    end
+    if (lp_send_enable && (lp_start_limit == 0 || data_starts < lp_start_limit)) begin
+      if (lp_src_raw.size() > 0) begin
+        data_starts++;
+        lp_push_packet(lp_src_raw.pop_front(), 1'b0, position);
+        return;
+      end
+      path = lp_pick_path();
+      if (path >= 0) begin
+        mtl_packet pkt = lp_src[path].pop_front();
+        lp_spent[path] = lp_spent[path] + 8'(pkt.cost());
+        data_starts++;
+        lp_push_packet(pkt, 1'b1, position);
+        return;
+      end
+    end
+    if (grant_starts == 0 && lp_fill_grants && num_groups > 0) begin
+      group = lp_rot;
+      lp_rot = (lp_rot + 1) % num_groups;
+      grant_starts++;
+      lp_push_grant(group);
+      if (lp_stream.size() > 0) return;
+    end
+    lp_stream.push_back('{data: 0, fill: 1, head: 0, first_data: 0, last_data: 0, last_grant: 0, good_grant: 0, is_grant: 0, group: 0, counts: 0});
+  endfunction
+
+  function automatic void lp_build_slot();
+    int data_starts = 0;
+    int grant_starts = 0;
+    if (lp_replay.size() > 0) begin
+      logic [135:0] word = lp_replay.pop_front();
+      for (int i = 0; i < 4; i++)
+        lp_slot[i] = '{data: word[32*i +: 32], fill: word[128 + i], head: word[132 + i], first_data: 0, last_data: 0,
+                       last_grant: 0, good_grant: 0, is_grant: 0, group: 0, counts: 0};
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (lp_stream.size() == 0) lp_start_item(i, data_starts, grant_starts);
+      lp_slot[i] = lp_stream.pop_front();
+    end
+  endfunction
+
+  function automatic void lp_slot_taken();
+    rx_slots++;
+    for (int i = 0; i < 4; i++) begin
+      stream_dword_t d = lp_slot[i];
+      if (d.is_grant) rx_grant_dwords++;
+      if (d.first_data && record_times)
+        rx_times.push_back('{hdr_cycle: cycle, hdr_dword: i, end_cycle: -1, length: int'(d.data[16:8]),
+                             grant_dwords_before: rx_grant_dwords, grant_dwords_after: 0});
+      if (d.last_data && record_times) begin
+        for (int k = rx_times.size() - 1; k >= 0; k--) begin
+          if (rx_times[k].end_cycle < 0) begin
+            rx_times[k].end_cycle = cycle;
+            rx_times[k].grant_dwords_after = rx_grant_dwords;
+            break;
+          end
+        end
+      end
+      if (d.last_grant && d.good_grant) begin
+        for (int k = 0; k < 4; k++) begin
+          int path = 4 * d.group + k;
+          if (path < num_paths) begin
+            lp_delivered[path] += int'(8'(d.counts[8*k +: 8] - lp_delivered_last[path]));
+            lp_delivered_last[path] = d.counts[8*k +: 8];
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void drive_ll_rx();
+    if (checks_on && lp_offered && ll_rx_valid && ll_rx_ready && cycle >= link_quiet_until) begin
+      lp_slot_taken();
+      lp_offered = 1'b0;
+    end
+    if (!lp_offered && !lp_hold && (lp_gap_pct == 0 || $urandom_range(99) >= lp_gap_pct)) begin
+      lp_build_slot();
+      lp_offered = 1'b1;
+    end
+    d_ll_rx_valid = lp_offered && !lp_hold;
+    for (int i = 0; i < 4; i++) begin
+      d_ll_rx_data[32*i +: 32] = lp_slot[i].data;
+      d_ll_rx_fill[i] = lp_slot[i].fill;
+      d_ll_rx_head[i] = lp_slot[i].head;
+    end
+  endfunction
+
+  function automatic void link_partner_events();
+    while (lp_frees.size() > 0 && lp_frees[0].due <= cycle) begin
+      credit_event_t e = lp_frees.pop_front();
+      lp_out[e.path] -= e.cost;
+      if (lp_out[e.path] < 0) error($sformatf("path %0d freed more link credit than was granted", e.path));
+    end
+    lp_regrant();
+    while (lp_grant_queue.size() > 0 && lp_grant_queue[0].due <= cycle) begin
+      grant_event_t e = lp_grant_queue.pop_front();
+      apply_block_grant(e.group, e.counts);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // fabric
+  // ------------------------------------------------------------------
+
+  int fab_credit[MAX_PATHS];
+  int fab_returned[MAX_PATHS];
+  int fab_consumed[MAX_PATHS];
+  int emerged_cost[MAX_PATHS];
+  mtl_packet ftx_cur;
+  int ftx_cur_index = 0;
+  mtl_packet ftx_unfinished[$];
+  mtl_packet ftx_beat_last[$];
+  mtl_packet ftx_prev_beat_last[$];
+  int ftx_rr = 0;
+  int ftx_last_beat_tick = 0;
+  int ftx_gap_pct = 0;
+  bit ftx_offer_empty = 1'b0;
+  bit ftx_offered = 1'b0;
+  bit fab_hold = 1'b0;
+  int fab_quiet_ticks = 0;
+  int fab_ticks = 0;
+  int frx_stall_pct = 0;
+  bit frx_hold = 1'b0;
+  bit frx_prev_stall = 1'b0;
+  logic [635:0] frx_prev_beat = '0;
+  int frx_remaining = 0;
+  logic [10:0] frx_hop = '0;
+  logic [3:0] frx_pdf = '0;
+  int frx_len = 0;
+  logic [31:0] frx_words[$];
+  int frx_beats = 0;
+  int fab_resets = 0;
+
+  function automatic int ftx_pick_path();
+    for (int k = 0; k < num_paths; k++) begin
+      int p = (ftx_rr + k) % num_paths;
+      if (fab_src[p].size() > 0 && fab_credit[p] >= fab_src[p][0].cost()) begin
+        ftx_rr = (p + 1) % num_paths;
+        return p;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void ftx_build_beat();
+    logic [511:0] data;
+    logic [3:0] start = '0;
+    logic [7:0] offset;
+    logic [43:0] hopid;
+    logic [35:0] length;
+    logic [15:0] pdf;
+    int pos = 0;
+    bit any = 1'b0;
+    for (int i = 0; i < 16; i++) data[32*i +: 32] = $urandom;
+    offset = 8'($urandom);
+    hopid = {12'($urandom), $urandom};
+    length = {4'($urandom), $urandom};
+    pdf = 16'($urandom);
+    ftx_beat_last.delete();
+    if (ftx_cur != null) begin
+      while (pos < 16 && ftx_cur_index < ftx_cur.payload.size()) begin
+        data[32*pos +: 32] = ftx_cur.payload[ftx_cur_index];
+        pos++;
+        ftx_cur_index++;
+      end
+      any = 1'b1;
+      if (ftx_cur_index == ftx_cur.payload.size()) begin
+        ftx_beat_last.push_back(ftx_cur);
+        ftx_cur = null;
+      end
+    end
+    while (ftx_cur == null && pos < 16 && !fab_hold) begin
+      mtl_packet pkt;
+      int path;
+      int s;
+      int lane;
+      int index = 0;
+      bit raw = 1'b0;
+      if (ftx_gap_pct != 0 && $urandom_range(99) < ftx_gap_pct) pos += $urandom_range(1, 5);
+      if (pos >= 16) break;
+      path = -1;
+      if (fab_src_raw.size() > 0) raw = 1'b1;
+      else path = ftx_pick_path();
+      if (!raw && path < 0) break;
+      s = pos;
+      lane = s / 4;
+      if (start[lane]) begin
+        lane++;
+        s = 4 * lane;
+      end
+      if (s >= 16) break;
+      if (raw) begin
+        pkt = fab_src_raw.pop_front();
+      end else begin
+        pkt = fab_src[path].pop_front();
+        fab_credit[path] -= pkt.cost();
+        fab_consumed[path] += pkt.cost();
+        exp_tx[path].push_back(pkt);
+      end
+      start[lane] = 1'b1;
+      offset[2*lane +: 2] = 2'(s % 4);
+      hopid[11*lane +: 11] = pkt.hopid;
+      length[9*lane +: 9] = 9'(pkt.length);
+      pdf[4*lane +: 4] = pkt.pdf;
+      ftx_unfinished.push_back(pkt);
+      any = 1'b1;
+      pos = s;
+      while (pos < 16 && index < pkt.payload.size()) begin
+        data[32*pos +: 32] = pkt.payload[index];
+        pos++;
+        index++;
+      end
+      if (index < pkt.payload.size()) begin
+        ftx_cur = pkt;
+        ftx_cur_index = index;
+      end else begin
+        ftx_beat_last.push_back(pkt);
+      end
+    end
+    if (!any && ftx_offer_empty) begin
+      any = 1'b1;
+      start = '0;
+    end
+    ftx_offered = any;
+    d_fab_tx_valid = any;
+    d_fab_tx_data = data;
+    d_fab_tx_start = start;
+    d_fab_tx_offset = offset;
+    d_fab_tx_hopid = hopid;
+    d_fab_tx_length = length;
+    d_fab_tx_pdf = pdf;
+  endfunction
+
+  function automatic void fabric_tx_tick();
+    for (int r = 0; r < 4; r++) begin
+      if (fab_tx_credit_valid[r]) begin
+        logic [10:0] hopid = fab_tx_credit_hopid[11*r +: 11];
+        int count = int'(fab_tx_credit_count[8*r +: 8]);
+        int path = path_of_hop[hopid];
+        if (count < 1 || count > 128) error($sformatf("fabric credit return %0d counts %0d", r, count));
+        if (path < 0) begin
+          error($sformatf("fabric credit return %0d for HopID 0x%0h of no path", r, hopid));
+        end else begin
+          fab_credit[path] += count;
+          fab_returned[path] += count;
+          if (fab_returned[path] - fab_consumed[path] > tx_alloc_max[path])
+            error($sformatf("path %0d holds %0d fabric credits, above its allocation %0d", path,
+                            fab_returned[path] - fab_consumed[path], tx_alloc_max[path]));
+        end
+      end
+    end
+    check_tx_pool();
+    if (ftx_offered && fab_tx_valid && fab_tx_ready) begin
+      ftx_prev_beat_last = ftx_beat_last;
+      ftx_last_beat_tick = fab_ticks;
+      foreach (ftx_beat_last[i]) begin
+        foreach (ftx_unfinished[k]) begin
+          if (ftx_unfinished[k] == ftx_beat_last[i]) begin
+            ftx_unfinished.delete(k);
+            break;
+          end
+        end
+      end
+      if (fab_tx_start == 0) ftx_offer_empty = 1'b0;
+      ftx_offered = 1'b0;
+    end
+    if (!ftx_offered) ftx_build_beat();
+    if (fab_hold) d_fab_tx_valid = 1'b0;
+  endfunction
+
+  bit tx_pool_over = 1'b0;
+
+  function automatic void check_tx_pool();
+    int held = 0;
+    for (int p = 0; p < num_paths; p++) held += fab_returned[p] - emerged_cost[p];
+    if (held > POOL_CREDITS + 16 && !tx_pool_over)
+      error($sformatf("fabric credit and stored transmit packets reach %0d credits", held));
+    tx_pool_over = held > POOL_CREDITS + 16;
+  endfunction
+
+  function automatic void finish_rx_packet();
+    int path = path_of_hop[frx_hop];
+    int found;
+    string diff;
+    if (path < 0) begin
+      error($sformatf("fab_rx delivers HopID 0x%0h of no path", frx_hop));
+      return;
+    end
+    rx_done_cost[path] += credit_cost(frx_len);
+    while (exp_rx[path].size() > 0 && exp_rx[path][0].may_drop &&
+           packet_diff(exp_rx[path][0], frx_hop, frx_pdf, frx_len, frx_words) != "") begin
+      void'(exp_rx[path].pop_front());
+      rx_dropped++;
+    end
+    if (exp_rx[path].size() == 0) begin
+      error($sformatf("unexpected packet on fab_rx, path %0d, length %0d", path, frx_len));
+      return;
+    end
+    diff = packet_diff(exp_rx[path][0], frx_hop, frx_pdf, frx_len, frx_words);
+    found = diff == "" ? 0 : queue_index(exp_rx[path], frx_hop, frx_pdf, frx_len, frx_words);
+    if (diff != "")
+      error($sformatf("fab_rx path %0d packet %0d: %s (%s)", path, rx_packets, diff,
+                      found > 0 ? $sformatf("it is awaited packet %0d of the path", found) : "it matches no awaited packet"));
+    exp_rx[path].delete(found > 0 ? found : 0);
+    rx_packets++;
+  endfunction
+
+  function automatic void parse_rx_beat();
+    int prev_end = -1;
+    bit [3:0] taken = '0;
+    frx_beats++;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int d = 0; d < 4; d++) begin
+        int pos = 4 * lane + d;
+        if (fab_rx_start[lane] && int'(fab_rx_offset[2*lane +: 2]) == d) begin
+          bit placed;
+          if (frx_remaining > 0) error($sformatf("fab_rx packet starts in lane %0d before the previous one ends", lane));
+          if (prev_end >= 0 && prev_end % 4 != 0 && prev_end < 16 && !taken[prev_end / 4]) placed = (pos == prev_end);
+          else placed = (d == 0) && (prev_end < 0 || pos >= prev_end);
+          if (!placed) error($sformatf("fab_rx packet placed at lane %0d dword %0d, previous end %0d", lane, d, prev_end));
+          taken[lane] = 1'b1;
+          frx_hop = fab_rx_hopid[11*lane +: 11];
+          frx_len = int'(fab_rx_length[9*lane +: 9]);
+          frx_pdf = fab_rx_pdf[4*lane +: 4];
+          frx_words.delete();
+          frx_remaining = payload_dwords(frx_len);
+          if (frx_len > 256) begin
+            error($sformatf("fab_rx length %0d", frx_len));
+            frx_remaining = 0;
+          end
+          if (frx_remaining == 0) begin
+            finish_rx_packet();
+            prev_end = pos;
+          end
+        end
+        if (frx_remaining > 0) begin
+          frx_words.push_back(fab_rx_data[32*pos +: 32]);
+          frx_remaining--;
+          if (frx_remaining == 0) begin
+            finish_rx_packet();
+            prev_end = pos + 1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void fabric_rx_tick();
+    logic [635:0] beat = {fab_rx_start, fab_rx_offset, fab_rx_hopid, fab_rx_length, fab_rx_pdf, fab_rx_data};
+    if (checks_on && fab_rx_valid && frx_prev_stall && beat != frx_prev_beat) error("fab_rx beat changed while fab_rx_ready was low");
+    if (fab_rx_valid && fab_rx_ready) parse_rx_beat();
+    frx_prev_stall = fab_rx_valid && !fab_rx_ready;
+    frx_prev_beat = beat;
+    d_fab_rx_ready = !frx_hold && !fab_hold && (frx_stall_pct == 0 || $urandom_range(99) >= frx_stall_pct);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite master on the clk_div2 phase
+  // ------------------------------------------------------------------
+
+  bit ax_go = 1'b0;
+  bit ax_busy = 1'b0;
+  bit ax_done = 1'b0;
+  bit ax_do_write = 1'b0;
+  bit ax_do_read = 1'b0;
+  logic [11:0] ax_waddr = '0;
+  logic [11:0] ax_raddr = '0;
+  logic [31:0] ax_wdata = '0;
+  logic [3:0] ax_wstrb = '0;
+  int ax_order = 0;
+  bit ax_aw_left = 1'b0;
+  bit ax_w_left = 1'b0;
+  bit ax_ar_left = 1'b0;
+  bit ax_b_left = 1'b0;
+  bit ax_r_left = 1'b0;
+  logic [1:0] ax_bresp = '0;
+  logic [1:0] ax_rresp = '0;
+  logic [31:0] ax_rdata = '0;
+  int ax_ticks = 0;
+  int ax_ready_pct = 0;
+  bit ax_timeout = 1'b0;
+
+  function automatic void axil_tick();
+    if (ax_grace > 0) ax_grace--;
+    if (checks_on && ax_grace == 0 && axil_bvalid && !ax_b_left) error("axil_bvalid with no write waiting");
+    if (checks_on && ax_grace == 0 && axil_rvalid && !ax_r_left) error("axil_rvalid with no read waiting");
+    if (axil_bvalid && axil_bready && ax_b_left) begin
+      ax_bresp = axil_bresp;
+      ax_b_left = 1'b0;
+    end
+    if (axil_rvalid && axil_rready && ax_r_left) begin
+      ax_rresp = axil_rresp;
+      ax_rdata = axil_rdata;
+      ax_r_left = 1'b0;
+    end
+    if (axil_awvalid && axil_awready) begin
+      d_axil_awvalid = 1'b0;
+      ax_aw_left = 1'b0;
+    end
+    if (axil_wvalid && axil_wready) begin
+      d_axil_wvalid = 1'b0;
+      ax_w_left = 1'b0;
+    end
+    if (axil_arvalid && axil_arready) begin
+      d_axil_arvalid = 1'b0;
+      ax_ar_left = 1'b0;
+    end
+    if (ax_go && !ax_busy) begin
+      ax_go = 1'b0;
+      ax_busy = 1'b1;
+      ax_ticks = 0;
+      ax_timeout = 1'b0;
+      ax_aw_left = ax_do_write;
+      ax_w_left = ax_do_write;
+      ax_b_left = ax_do_write;
+      ax_ar_left = ax_do_read;
+      ax_r_left = ax_do_read;
+      d_axil_awaddr = ax_waddr;
+      d_axil_wdata = ax_wdata;
+      d_axil_wstrb = ax_wstrb;
+      d_axil_araddr = ax_raddr;
+      d_axil_awvalid = ax_do_write && ax_order != 2;
+      d_axil_wvalid = ax_do_write && ax_order != 1;
+      d_axil_arvalid = ax_do_read;
+    end else if (ax_busy) begin
+      if (ax_order == 1 && !ax_aw_left && ax_w_left) d_axil_wvalid = 1'b1;
+      if (ax_order == 2 && !ax_w_left && ax_aw_left) d_axil_awvalid = 1'b1;
+      ax_ticks++;
+      if (!(ax_aw_left || ax_w_left || ax_ar_left || ax_b_left || ax_r_left)) begin
+        ax_busy = 1'b0;
+        ax_done = 1'b1;
+      end else if (ax_ticks > 300) begin
+        error($sformatf("AXI4-Lite access (write 0x%03h, read 0x%03h) not answered", ax_waddr, ax_raddr));
+        ax_timeout = 1'b1;
+        ax_busy = 1'b0;
+        ax_done = 1'b1;
+        ax_aw_left = 1'b0;
+        ax_w_left = 1'b0;
+        ax_ar_left = 1'b0;
+        ax_b_left = 1'b0;
+        ax_r_left = 1'b0;
+        d_axil_awvalid = 1'b0;
+        d_axil_wvalid = 1'b0;
+        d_axil_arvalid = 1'b0;
+      end
+    end
+    d_axil_bready = ax_ready_pct == 0 || $urandom_range(99) >= ax_ready_pct;
+    d_axil_rready = ax_ready_pct == 0 || $urandom_range(99) >= ax_ready_pct;
+  endfunction
+
+  // abandon the access in progress, as a reset of the port does
+  function automatic void axil_abandon();
+    ax_grace = 3;
+    ax_busy = 1'b0;
+    ax_go = 1'b0;
+    ax_done = 1'b1;
+    ax_aw_left = 1'b0;
+    ax_w_left = 1'b0;
+    ax_ar_left = 1'b0;
+    ax_b_left = 1'b0;
+    ax_r_left = 1'b0;
+    d_axil_awvalid = 1'b0;
+    d_axil_wvalid = 1'b0;
+    d_axil_arvalid = 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // checks of the ports while a reset is in force
+  // ------------------------------------------------------------------
+
+  function automatic void check_reset_levels(bit div4_tick, bit div2_tick);
+    if (!checks_on) return;
+    if (core_rst_hist[2] || |core_start_hist[5:2] || |div_rst_hist[7:2]) begin
+      if (ll_tx_valid) error("ll_tx_valid high while the core domain is in reset");
+      if (ll_rx_ready) error("ll_rx_ready high while the core domain is in reset");
+    end
+    if (&div_rst_hist[10:1]) begin
+      if (div_phase != 0) error("div_phase is not 0 in divider reset");
+      if (fab_tx_ready || fab_rx_valid || fab_tx_credit_valid != 0) error("fabric port active in divider reset");
+      if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid) error("control port active in divider reset");
+    end
+    if (div4_tick) begin
+      if (core_rst_hist[5] || |core_start_hist[8:5] || &fab_rst_ticks) begin
+        if (fab_tx_ready) error("fab_tx_ready high while the logic behind it is in reset");
+        if (fab_rx_valid) error("fab_rx_valid high while the logic behind it is in reset");
+        if (fab_tx_credit_valid != 0) error("fab_tx_credit_valid high while the logic behind it is in reset");
+      end
+    end
+    if (div2_tick) begin
+      if (&axil_rst_ticks || |div_rst_hist[4:3]) begin
+        if (axil_awready || axil_wready || axil_arready) error("control port ready high in reset");
+        if (axil_bvalid || axil_rvalid) error("control port response in reset");
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // every core cycle
+  // ------------------------------------------------------------------
+
+  always @(posedge clk_core) begin
+    bit div4_tick;
+    bit div2_tick;
+    cycle++;
+    phase_seen = div_phase;
+    div4_tick = (div_phase == 2'd3);
+    div2_tick = div_phase[0];
+    core_start_hist = {core_start_hist[14:0], (!rst_core_n || !rst_div_n) && !core_rst_hist[0]};
+    core_rst_hist = {core_rst_hist[14:0], !rst_core_n || !rst_div_n};
+    div_rst_hist = {div_rst_hist[14:0], !rst_div_n};
+    check_reset_levels(div4_tick, div2_tick);
+    monitor_ll_tx();
+    check_refresh();
+    link_partner_events();
+    drive_ll_rx();
+    if (lp_hold) d_ll_rx_valid = 1'b0;
+    if (div4_tick && checks_on) begin
+      fab_ticks++;
+      if (fab_quiet_ticks > 0) begin
+        fab_quiet_ticks--;
+        d_fab_tx_valid = 1'b0;
+        ftx_offered = 1'b0;
+        d_fab_rx_ready = 1'b0;
+      end else begin
+        fabric_tx_tick();
+        fabric_rx_tick();
+      end
+      fab_rst_ticks = {fab_rst_ticks[0], !fab_rst_n};
+    end
+    if (div2_tick && checks_on) begin
+      axil_tick();
+      axil_rst_ticks = {axil_rst_ticks[0], !axil_aresetn};
+    end
+    if (cycle > watchdog_cycles) fail_now($sformatf("watchdog: no verdict after %0d cycles", watchdog_cycles));
+    -> cycle_done;
+  end
+
+  // ------------------------------------------------------------------
+  // sequences
+  // ------------------------------------------------------------------
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic wait_div4_ticks(int count);
+    int target = fab_ticks + count;
+    while (fab_ticks < target) @(cycle_done);
+  endtask
+
+  task automatic wait_div2_tick();
+    @(cycle_done);
+    while (div_phase != 2'd1 && div_phase != 2'd3) @(cycle_done);
+  endtask
+
+  task automatic axi_access(bit do_write, logic [11:0] waddr, logic [31:0] wdata, bit do_read, logic [11:0] raddr,
+                            int order, logic [3:0] strb, output logic [1:0] bresp, output logic [1:0] rresp,
+                            output logic [31:0] rdata);
+    ax_do_write = do_write;
+    ax_do_read = do_read;
+    ax_waddr = waddr;
+    ax_wdata = wdata;
+    ax_wstrb = strb;
+    ax_raddr = raddr;
+    ax_order = order;
+    ax_done = 1'b0;
+    ax_go = 1'b1;
+    while (!ax_done) @(cycle_done);
+    bresp = ax_bresp;
+    rresp = ax_rresp;
+    rdata = ax_rdata;
+  endtask
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, output logic [1:0] resp, input int order = 0,
+                           input logic [3:0] strb = 4'hF);
+    logic [1:0] unused_resp;
+    logic [31:0] unused_data;
+    axi_access(1'b1, addr, data, 1'b0, 12'h0, order, strb, resp, unused_resp, unused_data);
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    logic [1:0] unused_resp;
+    axi_access(1'b0, 12'h0, 32'h0, 1'b1, addr, 0, 4'hF, unused_resp, resp, data);
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, resp);
+    if (resp != RESP_OKAY) error($sformatf("write of 0x%03h answered %0d", addr, resp));
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp != RESP_OKAY) error($sformatf("read of 0x%03h answered %0d", addr, resp));
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (value & mask)) error($sformatf("%s reads 0x%08h, expected 0x%08h under mask 0x%08h", what, data, value, mask));
+  endtask
+
+  // every partner forgets its link and fabric state, as the integration requires on a core reset
+  task automatic reset_partners();
+    lp_stream.delete();
+    lp_replay.delete();
+    lp_frees.delete();
+    lp_grant_queue.delete();
+    lp_offered = 1'b0;
+    lp_pend_ptr = 0;
+    lp_rot = 0;
+    for (int p = 0; p < MAX_PATHS; p++) begin
+      lp_out[p] = 0;
+      lp_granted[p] = 0;
+      lp_recv_g[p] = 0;
+      lp_spent[p] = 0;
+      lp_delivered[p] = 0;
+      lp_delivered_last[p] = 0;
+      tx_spent[p] = 0;
+      blk_grant_last[p] = 0;
+      blk_granted[p] = 0;
+      rx_done_cost[p] = 0;
+      exp_tx[p].delete();
+      exp_rx[p].delete();
+    end
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      lp_pending[g] = 1'b0;
+      lp_changed[g] = -1;
+      lp_sent[g] = 0;
+      blk_group_changed[g] = -1;
+      blk_group_sent[g] = cycle;
+      blk_group_late[g] = 1'b0;
+    end
+    tx_remaining = 0;
+    reset_fabric();
+  endtask
+
+  task automatic reset_fabric();
+    for (int p = 0; p < MAX_PATHS; p++) begin
+      fab_credit[p] = 0;
+      fab_returned[p] = 0;
+      fab_consumed[p] = 0;
+      emerged_cost[p] = 0;
+    end
+    ftx_cur = null;
+    ftx_unfinished.delete();
+    ftx_beat_last.delete();
+    ftx_offered = 1'b0;
+    frx_remaining = 0;
+  endtask
+
+  // the divided clocks must run and div_phase count 0 to 3
+  task automatic wait_divider_running();
+    int seen = 0;
+    for (int i = 0; i < 40; i++) begin
+      @(cycle_done);
+      if (div_phase == 2'd3) seen++;
+    end
+    if (seen == 0) fail_now("div_phase never reaches 3 after divider reset, so the divided clocks are taken as stopped");
+  endtask
+
+  task automatic wait_link_up();
+    int waited = 0;
+    while (!ll_tx_valid) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 300) fail_now("ll_tx_valid does not rise after reset");
+    end
+  endtask
+
+  task automatic set_defaults();
+    for (int p = 0; p < MAX_PATHS; p++) begin
+      blk_tx_alloc[p] = (p < num_paths) ? POOL_CREDITS / num_paths : 0;
+      blk_rx_alloc[p] = blk_tx_alloc[p];
+      tx_alloc_max[p] = blk_tx_alloc[p];
+      hop_of_path[p] = 11'(8 + p);
+    end
+    for (int h = 0; h < 2048; h++) path_of_hop[h] = -1;
+    for (int p = 0; p < num_paths; p++) path_of_hop[8 + p] = p;
+    blk_tx_enable = 1'b1;
+  endtask
+
+  // full reset of every domain, then the link and register reads that every run starts with
+  task automatic bring_up();
+    logic [31:0] data;
+    step = "bring-up";
+    d_rst_div_n = 1'b0;
+    d_rst_core_n = 1'b0;
+    d_fab_rst_n = 1'b0;
+    d_axil_aresetn = 1'b0;
+    d_ll_tx_ready = 1'b1;
+    wait_cycles(16);
+    checks_on = 1'b1;
+    wait_cycles(16);
+    set_defaults();
+    reset_partners();
+    for (int p = 0; p < MAX_PATHS; p++) tx_alloc_max[p] = POOL_CREDITS;
+    d_rst_div_n = 1'b1;
+    d_rst_core_n = 1'b1;
+    d_fab_rst_n = 1'b1;
+    d_axil_aresetn = 1'b1;
+    wait_divider_running();
+    wait_link_up();
+    reg_read(REG_PARAM, data);
+    if (data[7:0] < 24 || data[7:0] > 48) fail_now($sformatf("PARAM reads %0d paths, outside 24 to 48", data[7:0]));
+    num_paths = int'(data[7:0]);
+    num_groups = (num_paths + 3) / 4;
+    set_defaults();
+    for (int p = 0; p < MAX_PATHS; p++) begin
+      if (fab_returned[p] - fab_consumed[p] > tx_alloc_max[p])
+        error($sformatf("path %0d holds %0d fabric credits after reset, above its allocation %0d", p, fab_returned[p] - fab_consumed[p], tx_alloc_max[p]));
+      lp_alloc[p] = blk_tx_alloc[p];
+    end
+    lp_regrant();
+    $display("bench: %0d paths, link delay %0d core cycles, period %0.3f ns", num_paths, link_delay, period_ns);
+  endtask
+
+  // allocations written so that neither field's sum passes the pool on the way
+  task automatic set_allocations(int tx_new[MAX_PATHS], int rx_new[MAX_PATHS]);
+    for (int p = 0; p < num_paths; p++) begin
+      int tx_low = tx_new[p] < blk_tx_alloc[p] ? tx_new[p] : blk_tx_alloc[p];
+      int rx_low = rx_new[p] < blk_rx_alloc[p] ? rx_new[p] : blk_rx_alloc[p];
+      if (tx_low != blk_tx_alloc[p] || rx_low != blk_rx_alloc[p]) begin
+        reg_write(REG_PATH_ALLOC + 12'(4 * p), {16'h0, 8'(rx_low), 8'(tx_low)});
+        blk_tx_alloc[p] = tx_low;
+        blk_rx_alloc[p] = rx_low;
+      end
+    end
+    for (int p = 0; p < num_paths; p++) begin
+      if (tx_new[p] != blk_tx_alloc[p] || rx_new[p] != blk_rx_alloc[p]) begin
+        if (tx_new[p] > tx_alloc_max[p]) tx_alloc_max[p] = tx_new[p];
+        reg_write(REG_PATH_ALLOC + 12'(4 * p), {16'h0, 8'(rx_new[p]), 8'(tx_new[p])});
+        blk_tx_alloc[p] = tx_new[p];
+        blk_rx_alloc[p] = rx_new[p];
+      end
+    end
+  endtask
+
+  // credit that idle paths still hold after their allocation fell is spent with empty packets,
+  // because the pools give it to other paths only once it is freed
+  task automatic spend_stale_credit();
+    wait_cycles(100);
+    for (int p = 0; p < num_paths; p++) begin
+      int extra_tx = fab_credit[p] - blk_tx_alloc[p];
+      int extra_link = int'(8'(lp_recv_g[p] - lp_spent[p])) - blk_rx_alloc[p];
+      if (extra_tx > 0) queue_tx(p, 0, extra_tx);
+      if (extra_link > 0) queue_rx(p, 0, extra_link);
+    end
+    wait_idle(4000);
+  endtask
+
+  // one setting for a list of paths, zero elsewhere, on the block and on the link partner
+  task automatic allocate(int paths[$], int tx_share, int rx_share, int lp_share);
+    int tx_new[MAX_PATHS];
+    int rx_new[MAX_PATHS];
+    for (int p = 0; p < MAX_PATHS; p++) begin
+      tx_new[p] = 0;
+      rx_new[p] = 0;
+      lp_alloc[p] = 0;
+    end
+    foreach (paths[i]) begin
+      tx_new[paths[i]] = tx_share;
+      rx_new[paths[i]] = rx_share;
+      lp_alloc[paths[i]] = lp_share;
+    end
+    set_allocations(tx_new, rx_new);
+    lp_regrant();
+    spend_stale_credit();
+    spend_stale_credit();
+  endtask
+
+  task automatic queue_tx(int path, int length, int count);
+    repeat (count) begin
+      mtl_packet pkt = new(path, hop_of_path[path], length);
+      fab_src[path].push_back(pkt);
+    end
+  endtask
+
+  task automatic queue_rx(int path, int length, int count);
+    repeat (count) begin
+      mtl_packet pkt = new(path, hop_of_path[path], length);
+      lp_src[path].push_back(pkt);
+    end
+  endtask
+
+  function automatic int outstanding();
+    int total = fab_src_raw.size() + lp_src_raw.size() + ftx_unfinished.size();
+    for (int p = 0; p < MAX_PATHS; p++)
+      total += fab_src[p].size() + lp_src[p].size() + exp_tx[p].size() + exp_rx[p].size();
+    return total;
+  endfunction
+
+  task automatic wait_idle(int limit);
+    int waited = 0;
+    while (outstanding() > 0) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        for (int p = 0; p < num_paths; p++) begin
+          if (fab_src[p].size() + exp_tx[p].size() + lp_src[p].size() + exp_rx[p].size() > 0)
+            $display("  path %0d: %0d to send and %0d awaited on transmit, %0d to send and %0d awaited on receive, fabric credit %0d, link credit %0d and %0d (granted %0d)",
+                     p, fab_src[p].size(), exp_tx[p].size(), lp_src[p].size(), exp_rx[p].size(), fab_credit[p],
+                     int'(8'(lp_recv_g[p] - lp_spent[p])), lp_delivered[p] - tx_spent[p], lp_granted[p]);
+        end
+        fail_now($sformatf("traffic did not drain within %0d cycles", limit));
+      end
+    end
+  endtask
+
+  // mean cycles per packet over a window, from the first slot to the last
+  function automatic real window_cycles(ref packet_time_t times[$], input int first, input int count);
+    return real'(times[first + count - 1].end_cycle - times[first].hdr_cycle + 1) / real'(count);
+  endfunction
+
+  function automatic int window_start(ref packet_time_t times[$], input int from_cycle, input int count);
+    for (int i = 0; i + count <= times.size(); i++)
+      if (times[i].hdr_cycle >= from_cycle && times[i].hdr_dword == 0 && times[i + count - 1].end_cycle >= 0) return i;
+    for (int i = 0; i + count <= times.size(); i++)
+      if (times[i].hdr_cycle >= from_cycle && times[i + count - 1].end_cycle >= 0) return i;
+    return -1;
+  endfunction
+
+  // link efficiency: the cycles the packets and grants need at one slot or one data start a cycle, over the cycles taken
+  function automatic real window_efficiency(ref packet_time_t times[$], input int first, input int count, input bit tx);
+    int dwords = 0;
+    int grants;
+    int cycles = times[first + count - 1].end_cycle - times[first].hdr_cycle + 1;
+    real ideal;
+    for (int i = first; i < first + count; i++) dwords += 1 + payload_dwords(times[i].length);
+    if (tx) grants = times[first + count - 1].grant_dwords_after - times[first].grant_dwords_after;
+    else grants = times[first + count - 1].grant_dwords_after - times[first].grant_dwords_before;
+    ideal = real'(dwords + grants) / 4.0;
+    if (ideal < real'(count)) ideal = real'(count);
+    return ideal / real'(cycles);
+  endfunction
+
+  task automatic clear_times();
+    tx_times.delete();
+    rx_times.delete();
+    record_times = 1'b1;
+  endtask
+
+  // rate over the middle of the last phase, checked against a floor
+  task automatic check_rate(string what, bit tx, int skip, real floor_value);
+    int count;
+    int first;
+    real efficiency;
+    real cpp;
+    if (tx) count = tx_times.size() - 2 * skip;
+    else count = rx_times.size() - 2 * skip;
+    if (count < 8) begin
+      error($sformatf("%s: only %0d packets to measure", what, count));
+      return;
+    end
+    first = skip;
+    if (tx) begin
+      efficiency = window_efficiency(tx_times, first, count, 1'b1);
+      cpp = window_cycles(tx_times, first, count);
+    end else begin
+      efficiency = window_efficiency(rx_times, first, count, 1'b0);
+      cpp = window_cycles(rx_times, first, count);
+    end
+    $display("rate %s: %0d packets, %0.3f cycles per packet, %0.3f of the link", what, count, cpp, efficiency);
+    if (efficiency < floor_value) error($sformatf("%s runs at %0.3f of the link, below %0.2f", what, efficiency, floor_value));
+  endtask
+
+  // ------------------------------------------------------------------
+  // vectors from the reference model
+  // ------------------------------------------------------------------
+
+  logic [31:0] vectors[0:16383];
+
+  function automatic void load_vectors(string file);
+    for (int i = 0; i < 16384; i++) vectors[i] = 'x;
+    $readmemh(file, vectors);
+    if ($isunknown(vectors[0])) fail_now($sformatf("%s is missing or empty", file));
+  endfunction
+
+  // one packet from a vector list, starting at its header
+  function automatic mtl_packet vector_packet(inout int index);
+    logic [31:0] header;
+    logic [10:0] hopid;
+    mtl_packet pkt;
+    header = vectors[index];
+    hopid = header[27:17];
+    pkt = new(path_of_hop[hopid], hopid, int'(header[16:8]));
+    pkt.pdf = header[31:28];
+    index++;
+    foreach (pkt.payload[i]) begin
+      pkt.payload[i] = vectors[index];
+      index++;
+    end
+    return pkt;
+  endfunction
+
+  task automatic check_vectors();
+    int count;
+    int index;
+    step = "model vectors";
+    set_defaults();
+
+    // header check
+    load_vectors("tests/cases/hec_vectors.hex");
+    count = int'(vectors[0]);
+    for (int i = 1; i <= count; i++) begin
+      logic [31:0] word = vectors[i];
+      if (make_header(word[31:28], word[27:17], word[16:8]) != word)
+        error($sformatf("bench HEC of header 0x%08h differs from the model", word));
+    end
+
+    // grant check code
+    load_vectors("tests/cases/grant_vectors.hex");
+    count = int'(vectors[0]);
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] dword0 = vectors[1 + 2 * i];
+      logic [31:0] dword1 = vectors[2 + 2 * i];
+      if (grant_check(dword0, dword1[23:0]) != dword1[31:24])
+        error($sformatf("bench grant check code of 0x%08h 0x%08h differs from the model", dword0, dword1));
+    end
+
+    // bench packer and slot parser against the reference packer
+    check_pack_vectors("tests/cases/pack_single.hex");
+    check_pack_vectors("tests/cases/pack_dense.hex");
+    if (error_count > 0) fail_now("the bench disagrees with the reference model");
+  endtask
+
+  task automatic check_pack_vectors(string file);
+    int limit;
+    int packets;
+    int slots;
+    int index;
+    mtl_packet list[$];
+    load_vectors(file);
+    limit = int'(vectors[0]);
+    packets = int'(vectors[1]);
+    slots = int'(vectors[2]);
+    index = 3;
+    repeat (packets) list.push_back(vector_packet(index));
+
+    // packer
+    lp_start_limit = limit;
+    lp_fill_grants = 1'b0;
+    foreach (list[i]) lp_src_raw.push_back(list[i]);
+    for (int n = 0; n < slots; n++) begin
+      lp_build_slot();
+      for (int i = 0; i < 4; i++) begin
+        logic [31:0] marks = vectors[index + 4];
+        if (lp_slot[i].data != vectors[index + i] || lp_slot[i].fill != marks[i] || lp_slot[i].head != marks[4 + i])
+          error($sformatf("%s: bench packer slot %0d dword %0d differs from the model", file, n, i));
+      end
+      index += 5;
+    end
+    if (lp_src_raw.size() != 0 || lp_stream.size() != 0) error($sformatf("%s: bench packer needs more slots than the model", file));
+
+    // parser, with every packet expected in order
+    index -= 5 * slots;
+    foreach (list[i]) begin
+      int path = list[i].path;
+      exp_tx[path].push_back(list[i]);
+    end
+    for (int p = 0; p < MAX_PATHS; p++) lp_delivered[p] = 1 << 20;
+    for (int n = 0; n < slots; n++) begin
+      logic [31:0] marks = vectors[index + 4];
+      for (int i = 0; i < 4; i++) take_tx_dword(vectors[index + i], marks[i], marks[4 + i], i);
+      index += 5;
+    end
+    for (int p = 0; p < MAX_PATHS; p++)
+      if (exp_tx[p].size() != 0) error($sformatf("%s: bench parser missed packets of path %0d", file, p));
+    reset_partners();
+    tx_packets = 0;
+    lp_start_limit = 1;
+    lp_fill_grants = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // building blocks of the runs
+  // ------------------------------------------------------------------
+
+  function automatic int random_length();
+    case ($urandom_range(5))
+      0: return $urandom_range(0, 8);
+      1: return $urandom_range(9, 32);
+      2: return $urandom_range(33, 128);
+      3: return $urandom_range(129, 256);
+      4: return 256;
+      default: return 4 * $urandom_range(0, 64);
+    endcase
+  endfunction
+
+  task automatic queue_mixed(int paths[$], int count);
+    repeat (count) begin
+      queue_tx(paths[$urandom_range(paths.size() - 1)], random_length(), 1);
+      queue_rx(paths[$urandom_range(paths.size() - 1)], random_length(), 1);
+    end
+  endtask
+
+  task automatic measure(bit tx, int length, int window, string figure);
+    int quiet = (tx ? blk_last_change : lp_last_change) + REFRESH_WINDOW + 64;
+    real ideal = (length > 12) ? real'(payload_dwords(length) + 1) / 4.0 : 1.0;
+    int warm = 32;
+    int total;
+    int first;
+    step = figure;
+    if (quiet > cycle) warm += int'(real'(quiet - cycle) / ideal);
+    total = warm + window + 8;
+    clear_times();
+    if (tx) queue_tx(0, length, total);
+    else queue_rx(0, length, total);
+    wait_idle(int'(real'(total) * ideal * 3.0) + 4000);
+    record_times = 1'b0;
+    if (tx) first = window_start(tx_times, quiet, window);
+    else first = window_start(rx_times, quiet, window);
+    if (first < 0) begin
+      error($sformatf("%s: fewer than %0d packets after the refresh window", figure, window));
+      return;
+    end
+    if (tx) $display("FIGURE %s %0.4f", figure, window_cycles(tx_times, first, window));
+    else $display("FIGURE %s %0.4f", figure, window_cycles(rx_times, first, window));
+  endtask
+
+  // a reset of the core or of the whole block, with the partners reset alongside
+  task automatic hold_partners();
+    lp_hold = 1'b1;
+    tx_hold = 1'b1;
+    fab_hold = 1'b1;
+    d_ll_rx_valid = 1'b0;
+    d_ll_tx_ready = 1'b0;
+    d_fab_tx_valid = 1'b0;
+    d_fab_rx_ready = 1'b0;
+    fab_quiet_ticks = 1;
+    link_quiet_until = cycle + 2;
+    reset_partners();
+    set_defaults();
+    for (int p = 0; p < MAX_PATHS; p++) lp_alloc[p] = blk_tx_alloc[p];
+  endtask
+
+  task automatic release_partners();
+    lp_hold = 1'b0;
+    tx_hold = 1'b0;
+    fab_hold = 1'b0;
+    ftx_offer_empty = 1'b1;
+  endtask
+
+  task automatic core_reset(int length, bit divider);
+    if (divider) d_rst_div_n = 1'b0;
+    else d_rst_core_n = 1'b0;
+    hold_partners();
+    wait_cycles(2);
+    release_partners();
+    wait_cycles(length - 2 > 0 ? length - 2 : 0);
+  endtask
+
+  task automatic after_core_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int tries = 0;
+
+    // access in the first cycle after the reset ends
+    axi_read(REG_ID, data, resp);
+    while (resp == RESP_SLVERR && tries < 8) begin
+      axi_read(REG_ID, data, resp);
+      tries++;
+    end
+    if (resp != RESP_OKAY || data != ID_VALUE) error($sformatf("ID after reset reads 0x%08h with response %0d", data, resp));
+    wait_link_up();
+    reg_expect(REG_CTRL, 32'h3, 32'h3, "CTRL after reset");
+    reg_expect(REG_PATH_ALLOC, 32'hFFFF, {16'h0, 8'(POOL_CREDITS / num_paths), 8'(POOL_CREDITS / num_paths)}, "PATH_ALLOC[0] after reset");
+    set_defaults();
+    for (int p = 0; p < MAX_PATHS; p++) lp_alloc[p] = blk_tx_alloc[p];
+    lp_regrant();
+  endtask
+
+  task automatic fabric_reset(int ticks);
+    wait_div4_ticks(1);
+    d_fab_rst_n = 1'b0;
+    fab_hold = 1'b1;
+    d_fab_tx_valid = 1'b0;
+    d_fab_rx_ready = 1'b0;
+    fab_quiet_ticks = 1;
+    fab_resets++;
+
+    // transmit packets not fully sent are lost, and the last beat may be lost in the gearbox
+    foreach (ftx_unfinished[i]) begin
+      mtl_packet pkt = ftx_unfinished[i];
+      if (pkt.path >= 0) begin
+        foreach (exp_tx[pkt.path][k]) begin
+          if (exp_tx[pkt.path][k] == pkt) begin
+            exp_tx[pkt.path].delete(k);
+            break;
+          end
+        end
+      end
+    end
+    if (fab_ticks - ftx_last_beat_tick <= 2) foreach (ftx_prev_beat_last[i]) ftx_prev_beat_last[i].may_drop = 1'b1;
+
+    // the rest of a receive packet partly delivered is dropped, and the gearbox may hold up to a beat
+    if (frx_remaining > 0 && path_of_hop[frx_hop] >= 0) begin
+      void'(exp_rx[path_of_hop[frx_hop]].pop_front());
+      rx_dropped++;
+    end
+    for (int p = 0; p < num_paths; p++)
+      for (int k = 0; k < 4 && k < exp_rx[p].size(); k++) exp_rx[p][k].may_drop = 1'b1;
+    reset_fabric();
+    for (int p = 0; p < MAX_PATHS; p++) tx_alloc_max[p] = blk_tx_alloc[p];
+    wait_div4_ticks(1);
+    fab_hold = 1'b0;
+    ftx_offer_empty = 1'b1;
+    wait_div4_ticks(ticks);
+    d_fab_rst_n = 1'b1;
+  endtask
+
+  task automatic check_counter(logic [11:0] addr, logic [31:0] mask, int expected, string what);
+    reg_expect(addr, mask, expected, what);
+    reg_write(addr, 32'h0);
+    reg_expect(addr, mask, 0, {what, " after a write"});
+  endtask
+
+  // ------------------------------------------------------------------
+  // runs
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    int paths[$] = '{0};
+    watchdog_cycles = 160000;
+    bring_up();
+    step = "allocate";
+    allocate(paths, POOL_CREDITS, POOL_CREDITS, POOL_CREDITS);
+    measure(1'b1, 256, 1000, "tx_cycles_per_packet_256");
+    measure(1'b0, 256, 1000, "rx_cycles_per_packet_256");
+    measure(1'b1, 12, 1000, "tx_cycles_per_packet_short");
+    measure(1'b0, 12, 1000, "rx_cycles_per_packet_short");
+    step = "full duplex";
+    for (int i = 0; i < 100; i++) begin
+      queue_tx(0, 256, 1);
+      queue_rx(0, 256, 1);
+      queue_tx(0, 12, 4);
+      queue_rx(0, 12, 4);
+    end
+    wait_idle(20000);
+  endtask
+
+  task automatic test_sizes();
+    int paths[$] = '{0};
+    int sizes[6] = '{0, 4, 8, 20, 68, 256};
+    int counts[6] = '{300, 300, 300, 250, 120, 60};
+    watchdog_cycles = 40000;
+    bring_up();
+    allocate(paths, POOL_CREDITS, POOL_CREDITS, POOL_CREDITS);
+    foreach (sizes[i]) begin
+      step = $sformatf("%0d bytes", sizes[i]);
+      clear_times();
+      queue_tx(0, sizes[i], counts[i]);
+      queue_rx(0, sizes[i], counts[i]);
+      wait_idle(20000);
+      check_rate($sformatf("transmit %0d bytes", sizes[i]), 1'b1, 8, 0.9);
+      check_rate($sformatf("receive %0d bytes", sizes[i]), 1'b0, 8, 0.9);
+    end
+  endtask
+
+  task automatic test_short();
+    int one[$] = '{0};
+    int two[$] = '{0, 1};
+    watchdog_cycles = 40000;
+    bring_up();
+    allocate(one, POOL_CREDITS, POOL_CREDITS, POOL_CREDITS);
+
+    step = "one-way transmit";
+    clear_times();
+    queue_tx(0, 12, 600);
+    wait_idle(6000);
+    check_rate("one-way transmit 12 bytes", 1'b1, 16, 0.9);
+
+    step = "one-way receive";
+    clear_times();
+    queue_rx(0, 12, 600);
+    wait_idle(6000);
+    check_rate("one-way receive 12 bytes", 1'b0, 16, 0.9);
+
+    step = "full duplex";
+    clear_times();
+    queue_tx(0, 12, 600);
+    queue_rx(0, 12, 600);
+    wait_idle(6000);
+    check_rate("full-duplex transmit 12 bytes", 1'b1, 16, 0.9);
+    check_rate("full-duplex receive 12 bytes", 1'b0, 16, 0.9);
+
+    step = "back-to-back 24 bytes";
+    clear_times();
+    queue_tx(0, 24, 400);
+    queue_rx(0, 24, 400);
+    wait_idle(6000);
+    check_rate("transmit 24 bytes", 1'b1, 16, 0.9);
+    check_rate("receive 24 bytes", 1'b0, 16, 0.9);
+
+    step = "two paths alternating";
+    allocate(two, POOL_CREDITS / 2, POOL_CREDITS / 2, POOL_CREDITS / 2);
+    clear_times();
+    for (int i = 0; i < 200; i++) begin
+      queue_tx(0, 24, 1);
+      queue_tx(1, 24, 1);
+      queue_rx(0, 24, 1);
+      queue_rx(1, 24, 1);
+    end
+    wait_idle(6000);
+    check_rate("transmit 24 bytes on two paths", 1'b1, 16, 0.9);
+    check_rate("receive 24 bytes on two paths", 1'b0, 16, 0.9);
+  endtask
+
+  task automatic test_stalls();
+    int paths[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    watchdog_cycles = 60000;
+    bring_up();
+    allocate(paths, 16, 16, 16);
+    step = "random stalls";
+    tx_stall_pct = 30;
+    frx_stall_pct = 30;
+    ftx_gap_pct = 15;
+    lp_gap_pct = 15;
+    lp_start_limit = 0;
+    ax_ready_pct = 40;
+    queue_mixed(paths, 700);
+    wait_idle(50000);
+    $display("stalls: %0d transmit and %0d receive packets, %0d ll_tx stall cycles", tx_packets, rx_packets, tx_stall_cycles);
+    tx_stall_pct = 0;
+    frx_stall_pct = 0;
+    reg_expect(REG_HEC_ERRORS, 32'hFFFF, 0, "HEC_ERRORS");
+    reg_expect(REG_GRANT_ERRORS, 32'hFFFF, 0, "GRANT_ERRORS");
+    reg_expect(REG_DROPS, 32'hFFFF_FFFF, 0, "DROPS");
+  endtask
+
+  task automatic test_resets();
+    int paths[$] = '{0, 1, 2, 3};
+    logic [31:0] data;
+    logic [1:0] resp;
+    int release_cycle;
+    watchdog_cycles = 60000;
+    bring_up();
+    allocate(paths, 32, 32, 32);
+
+    // core reset in mid-traffic, with accesses that must answer SLVERR
+    step = "rst_core_n";
+    queue_mixed(paths, 150);
+    wait_cycles(800);
+    core_reset(4, 1'b0);
+    axi_read(REG_ID, data, resp);
+    if (resp != RESP_SLVERR) error($sformatf("read in core reset answered %0d", resp));
+    axi_write(REG_PATH_CFG + 12'(4 * (num_paths - 1)), 32'h0, resp);
+    if (resp != RESP_SLVERR) error($sformatf("write in core reset answered %0d", resp));
+    d_rst_core_n = 1'b1;
+    after_core_reset();
+    reg_expect(REG_PATH_CFG + 12'(4 * (num_paths - 1)), 32'h3_07FF, 32'h1_0000 | (8 + num_paths - 1), "PATH_CFG after a write answered SLVERR");
+    allocate(paths, 32, 32, 32);
+    wait_idle(30000);
+
+    // one-cycle core reset pulse
+    step = "rst_core_n pulse";
+    queue_mixed(paths, 100);
+    wait_cycles(700);
+    d_rst_core_n = 1'b0;
+    hold_partners();
+    wait_cycles(1);
+    d_rst_core_n = 1'b1;
+    wait_cycles(1);
+    release_partners();
+    after_core_reset();
+    allocate(paths, 32, 32, 32);
+    wait_idle(30000);
+
+    // fabric reset alone, with link traffic going on
+    step = "fab_rst_n";
+    queue_mixed(paths, 150);
+    wait_cycles(800);
+    fabric_reset(3);
+    wait_idle(30000);
+    if (rx_dropped + tx_dropped > 10) error($sformatf("%0d packets lost to one fabric reset", rx_dropped + tx_dropped));
+
+    // control port reset with a read waiting for its response
+    step = "axil_aresetn";
+    reg_write(REG_PATH_CFG + 12'(4 * (num_paths - 1)), 32'h1_0123);
+    path_of_hop[8 + num_paths - 1] = -1;
+    path_of_hop[11'h123] = num_paths - 1;
+    hop_of_path[num_paths - 1] = 11'h123;
+    queue_mixed(paths, 100);
+    wait_cycles(400);
+    ax_ready_pct = 100;
+    ax_do_write = 1'b0;
+    ax_do_read = 1'b1;
+    ax_raddr = REG_ID;
+    ax_done = 1'b0;
+    ax_go = 1'b1;
+    wait_cycles(24);
+    wait_div2_tick();
+    d_axil_aresetn = 1'b0;
+    axil_abandon();
+    ax_ready_pct = 0;
+    wait_cycles(8);
+    wait_div2_tick();
+    d_axil_aresetn = 1'b1;
+    reg_expect(REG_PATH_CFG + 12'(4 * (num_paths - 1)), 32'h3_07FF, 32'h1_0123, "PATH_CFG after the control port reset");
+    wait_idle(30000);
+
+    // divider reset: the whole block, with the divided clocks restarting in a fixed phase
+    step = "rst_div_n";
+    queue_mixed(paths, 150);
+    wait_cycles(800);
+    core_reset(24, 1'b1);
+    d_rst_div_n = 1'b1;
+    wait_cycles(1);
+    release_cycle = cycle;
+    for (int k = 1; k <= 6; k++) begin
+      wait_cycles(1);
+      if (phase_seen != 2'(k >= 3 ? k - 3 : 0))
+        error($sformatf("div_phase is %0d in cycle %0d after divider reset ends, expected %0d", phase_seen, k - 1, k >= 3 ? k - 3 : 0));
+    end
+    after_core_reset();
+    allocate(paths, 32, 32, 32);
+    wait_idle(30000);
+  endtask
+
+  task automatic test_fab_reset();
+    int one[$] = '{0};
+    int tx_new[MAX_PATHS];
+    int rx_new[MAX_PATHS];
+    logic [31:0] data;
+    int stored = 0;
+    int stored_blocks = 0;
+    watchdog_cycles = 30000;
+    bring_up();
+
+    // path 0 holds transmit packets without link credit, path 1 carries traffic
+    for (int p = 0; p < MAX_PATHS; p++) begin
+      tx_new[p] = 0;
+      rx_new[p] = 0;
+      lp_alloc[p] = 0;
+    end
+    tx_new[0] = 16;
+    rx_new[0] = 16;
+    tx_new[1] = 32;
+    rx_new[1] = 32;
+    lp_alloc[1] = 32;
+    set_allocations(tx_new, rx_new);
+    lp_regrant();
+    spend_stale_credit();
+    step = "use the link credit of path 0";
+    queue_tx(0, 64, int'(8'(lp_granted[0])));
+    queue_tx(1, 256, 20);
+    wait_idle(8000);
+
+    step = "store packets";
+    frx_hold = 1'b1;
+    queue_tx(0, 200, 5);
+    queue_rx(0, 100, 6);
+    wait_cycles(600);
+    for (int p = 0; p < MAX_PATHS; p++) foreach (exp_tx[p][i]) if (p == 0) begin
+      stored += exp_tx[p][i].cost();
+      stored_blocks += (exp_tx[p][i].length + 63) / 64;
+    end
+    if (stored != 10) error($sformatf("path 0 stores %0d credits, expected 10", stored));
+    reg_read(REG_POOL, data);
+    if (data[8:0] != 9'(256 - stored_blocks)) error($sformatf("POOL shows %0d free transmit blocks, expected %0d", data[8:0], 256 - stored_blocks));
+
+    step = "fabric reset";
+    fabric_reset(3);
+    wait_div4_ticks(40);
+    for (int p = 0; p < num_paths; p++) begin
+      int expected = blk_tx_alloc[p] - (p == 0 ? stored : 0);
+      if (fab_returned[p] != expected)
+        error($sformatf("path %0d got %0d fabric credits after fabric reset, expected %0d", p, fab_returned[p], expected));
+    end
+
+    step = "release stored packets";
+    foreach (exp_tx[0][i]) exp_tx[0][i].may_drop = 1'b0;
+    lp_alloc[0] = 16;
+    lp_regrant();
+    frx_hold = 1'b0;
+    wait_idle(8000);
+    if (tx_dropped != 0) error($sformatf("%0d stored transmit packets lost", tx_dropped));
+    wait_div4_ticks(20);
+    if (fab_returned[0] - fab_consumed[0] != blk_tx_alloc[0])
+      error($sformatf("path 0 holds %0d fabric credits at rest, expected %0d", fab_returned[0] - fab_consumed[0], blk_tx_alloc[0]));
+  endtask
+
+  task automatic test_hec();
+    int tx_new[MAX_PATHS];
+    int rx_new[MAX_PATHS];
+    int slots;
+    int packets;
+    int hec_expected;
+    int grant_expected;
+    int spent[2];
+    int index;
+    int lost;
+    logic [31:0] data;
+    watchdog_cycles = 60000;
+    bring_up();
+    for (int p = 0; p < MAX_PATHS; p++) begin
+      tx_new[p] = (p == 2 || p == 3) ? 64 : 0;
+      rx_new[p] = (p == 0 || p == 1) ? 64 : 0;
+      lp_alloc[p] = tx_new[p];
+    end
+    set_allocations(tx_new, rx_new);
+    lp_regrant();
+    spend_stale_credit();
+
+    // the model's stream with damaged headers, under full transmit traffic
+    step = "model stream";
+    load_vectors("tests/cases/hec_stream.hex");
+    slots = int'(vectors[0]);
+    packets = int'(vectors[1]);
+    hec_expected = int'(vectors[2]);
+    grant_expected = int'(vectors[3]);
+    spent[0] = int'(vectors[4]);
+    spent[1] = int'(vectors[5]);
+    queue_tx(2, 256, 60);
+    queue_tx(3, 256, 60);
+    for (int i = 0; i < 2000 && !(lp_credit_ok(0, spent[0]) && lp_credit_ok(1, spent[1])); i++) wait_cycles(1);
+    if (!(lp_credit_ok(0, spent[0]) && lp_credit_ok(1, spent[1]))) fail_now("the block grants too little receive credit for the stream");
+    lp_spent[0] += 8'(spent[0]);
+    lp_spent[1] += 8'(spent[1]);
+    index = 6;
+    for (int n = 0; n < slots; n++) begin
+      lp_replay.push_back({vectors[index + 4][7:0], vectors[index + 3], vectors[index + 2], vectors[index + 1], vectors[index]});
+      index += 5;
+    end
+    repeat (packets) begin
+      mtl_packet pkt = vector_packet(index);
+      exp_rx[pkt.path].push_back(pkt);
+    end
+    wait_idle(20000);
+    check_counter(REG_HEC_ERRORS, 32'hFFFF, hec_expected, "HEC_ERRORS after the model stream");
+    check_counter(REG_GRANT_ERRORS, 32'hFFFF, grant_expected, "GRANT_ERRORS after the model stream");
+    reg_expect(REG_PATH_LINK + 12'(4 * 20), 32'h0000_FF00, {16'h0, 8'(lp_granted[20]), 8'h0}, "PATH_LINK[20] after damaged grants");
+
+    // damage injected by the bench in mid-slot, under traffic in both directions
+    step = "live damage";
+    lp_inject_hec = 4;
+    lp_injected = 0;
+    queue_tx(2, 256, 40);
+    queue_tx(3, 128, 40);
+    for (int i = 0; i < 120; i++) queue_rx(i % 2, random_length() % 129, 1);
+    wait_idle(20000);
+    if (lp_injected != 4) error($sformatf("only %0d headers damaged", lp_injected));
+    check_counter(REG_HEC_ERRORS, 32'hFFFF, lp_injected, "HEC_ERRORS after live damage");
+
+    // count reset of path 0 at both ends gives back the credit that the lost packets held
+    step = "count reset";
+    lost = blk_rx_alloc[0] - int'(8'(lp_recv_g[0] - lp_spent[0]));
+    $display("path 0 has %0d receive credits lost to damaged headers", lost);
+    if (lost <= 0) error("no receive credit of path 0 is held by lost packets");
+    pool_check_on = 1'b0;
+    reg_write(REG_PATH_CFG, 32'h0000_0008);
+    wait_cycles(50);
+    reg_write(REG_PATH_CFG, 32'h0002_0008);
+    wait_cycles(100);
+    lp_spent[0] = 0;
+    lp_recv_g[0] = 0;
+    blk_grant_last[0] = 0;
+    foreach (lp_grant_queue[i]) if (lp_grant_queue[i].group == 0) lp_grant_queue[i].counts[7:0] = 8'h0;
+    reg_write(REG_PATH_CFG, 32'h0001_0008);
+    for (int i = 0; i < 1000 && blk_grant_last[0] != 8'(blk_rx_alloc[0]); i++) wait_cycles(1);
+    if (blk_grant_last[0] != 8'(blk_rx_alloc[0]))
+      error($sformatf("path 0 grant count is %0d after count reset, expected the allocation %0d", blk_grant_last[0], blk_rx_alloc[0]));
+    wait_cycles(2 * link_delay + 20);
+    reg_expect(REG_PATH_LINK, 32'hFFFF_FFFF, {8'(blk_rx_alloc[0]), 8'(blk_rx_alloc[0]), 8'(lp_granted[0]), 8'h0}, "PATH_LINK[0] after count reset");
+    blk_granted[0] = rx_done_cost[0] + blk_rx_alloc[0];
+    pool_check_on = 1'b1;
+    if (!lp_credit_ok(0, blk_rx_alloc[0])) error("path 0 has less than its allocation after count reset");
+    queue_rx(0, 12, 64);
+    wait_idle(4000);
+  endtask
+
+  task automatic test_axil();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [1:0] bresp;
+    logic [31:0] unmapped[$];
+    int last;
+    int drops_link = 0;
+    int drops_fabric = 0;
+    watchdog_cycles = 60000;
+    bring_up();
+    last = num_paths - 1;
+    wait_cycles(400);
+
+    // reset values
+    step = "reset values";
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_expect(REG_PARAM, 32'hFF, num_paths, "PARAM");
+    reg_expect(REG_CTRL, 32'h3, 32'h3, "CTRL");
+    reg_expect(REG_HEC_ERRORS, 32'hFFFF, 0, "HEC_ERRORS");
+    reg_expect(REG_GRANT_ERRORS, 32'hFFFF, 0, "GRANT_ERRORS");
+    reg_expect(REG_DROPS, 32'hFFFF_FFFF, 0, "DROPS");
+    reg_expect(REG_POOL, 32'h01FF_01FF, 32'h0100_0100, "POOL");
+    for (int p = 0; p < num_paths; p++) begin
+      int share = POOL_CREDITS / num_paths;
+      reg_expect(REG_PATH_CFG + 12'(4 * p), 32'h3_07FF, 32'h1_0000 | (8 + p), $sformatf("PATH_CFG[%0d]", p));
+      reg_expect(REG_PATH_ALLOC + 12'(4 * p), 32'hFFFF, {16'h0, 8'(share), 8'(share)}, $sformatf("PATH_ALLOC[%0d]", p));
+      reg_expect(REG_PATH_LINK + 12'(4 * p), 32'hFFFF_FFFF, {8'(share), 8'(share), 8'(lp_granted[p]), 8'h0}, $sformatf("PATH_LINK[%0d]", p));
+    end
+
+    // access types
+    step = "access types";
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_write(REG_PARAM, 32'h0);
+    reg_expect(REG_PARAM, 32'hFF, num_paths, "PARAM after a write");
+    reg_write(REG_POOL, 32'h0);
+    reg_expect(REG_POOL, 32'h01FF_01FF, 32'h0100_0100, "POOL after a write");
+    reg_write(REG_PATH_LINK, 32'h0);
+    reg_expect(REG_PATH_LINK, 32'hFFFF_FFFF, {8'(POOL_CREDITS / num_paths), 8'(POOL_CREDITS / num_paths), 8'(lp_granted[0]), 8'h0}, "PATH_LINK[0] after a write");
+    reg_write(REG_CTRL, 32'h2);
+    reg_expect(REG_CTRL, 32'h3, 32'h2, "CTRL");
+    reg_write(REG_CTRL, 32'h3);
+    reg_write(REG_PATH_ALLOC + 12'(4 * last), 32'h0000_0203);
+    reg_expect(REG_PATH_ALLOC + 12'(4 * last), 32'hFFFF, 32'h0203, "PATH_ALLOC written");
+    reg_write(REG_PATH_ALLOC + 12'(4 * last), {16'h0, 8'(POOL_CREDITS / num_paths), 8'(POOL_CREDITS / num_paths)});
+
+    // write channel orders, strobes and a count reset on an idle disabled path
+    axi_write(REG_PATH_CFG + 12'(4 * last), 32'h0000_0155, resp, 1);
+    reg_expect(REG_PATH_CFG + 12'(4 * last), 32'h3_07FF, 32'h0155, "PATH_CFG written address first");
+    axi_write(REG_PATH_CFG + 12'(4 * last), 32'h0000_02AA, resp, 2);
+    reg_expect(REG_PATH_CFG + 12'(4 * last), 32'h3_07FF, 32'h02AA, "PATH_CFG written data first");
+    axi_write(REG_PATH_CFG + 12'(4 * last), 32'h0002_0333, resp, 0, 4'h1);
+    reg_expect(REG_PATH_CFG + 12'(4 * last), 32'h3_07FF, 32'h0333, "PATH_CFG written with one strobe");
+    ax_ready_pct = 60;
+    axi_access(1'b1, REG_PATH_CFG + 12'(4 * last), 32'h0000_0444, 1'b1, REG_PATH_CFG + 12'(4 * last), 0, 4'hF, bresp, resp, data);
+    if (bresp != RESP_OKAY || resp != RESP_OKAY || data[10:0] != 11'h444)
+      error($sformatf("same-cycle write and read returned 0x%08h with responses %0d and %0d", data, bresp, resp));
+    ax_ready_pct = 0;
+    reg_write(REG_PATH_CFG + 12'(4 * last), 32'h1_0000 | (8 + last));
+
+    // unmapped addresses
+    step = "DECERR";
+    unmapped = '{32'h00C, 32'h020, 32'h0FC, 32'h100 + 4 * num_paths, 32'h1FC, 32'h200 + 4 * num_paths,
+                 32'h300 + 4 * num_paths, 32'h400, 32'hFFC};
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i][11:0], data, resp);
+      if (resp != RESP_DECERR) error($sformatf("read of 0x%03h answered %0d", unmapped[i], resp));
+      axi_write(unmapped[i][11:0], 32'h0, resp);
+      if (resp != RESP_DECERR) error($sformatf("write of 0x%03h answered %0d", unmapped[i], resp));
+    end
+    reg_expect(REG_PATH_CFG + 12'(4 * last), 32'h3_07FF, 32'h1_0000 | (8 + last), "PATH_CFG after unmapped writes");
+
+    // transmit enable
+    step = "CTRL transmit enable";
+    reg_write(REG_CTRL, 32'h2);
+    wait_cycles(100);
+    begin
+      int before_packets = tx_packets;
+      int before_grants = tx_grant_dwords;
+      queue_tx(0, 64, 4);
+      wait_cycles(600);
+      if (tx_packets != before_packets) error("data packets sent with CTRL transmit enable low");
+      if (tx_grant_dwords == before_grants) error("no grant packets sent with CTRL transmit enable low");
+    end
+    reg_write(REG_CTRL, 32'h3);
+    wait_idle(4000);
+
+    // receive enable
+    step = "CTRL receive enable";
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(50);
+    begin
+      int taken = 0;
+      for (int i = 0; i < 200; i++) begin
+        wait_cycles(1);
+        if (ll_rx_ready) taken++;
+      end
+      if (taken != 0) error($sformatf("ll_rx_ready high in %0d cycles with CTRL receive enable low", taken));
+    end
+    reg_write(REG_CTRL, 32'h3);
+    queue_rx(0, 64, 4);
+    wait_idle(4000);
+
+    // drops: unknown and disabled HopIDs from both sides
+    step = "DROPS";
+    begin
+      mtl_packet pkt = new(-1, 11'h600, 20);
+      lp_src_raw.push_back(pkt);
+      drops_link++;
+      pkt = new(-1, 11'h601, 20);
+      fab_src_raw.push_back(pkt);
+      drops_fabric++;
+    end
+    reg_write(REG_PATH_CFG + 12'(4 * 2), 32'h0000_000A);
+    reg_write(REG_PATH_CFG + 12'(4 * 3), 32'h0000_000B);
+    begin
+      mtl_packet pkt = new(-1, 11'h00A, 8);
+      lp_src_raw.push_back(pkt);
+      drops_link++;
+      pkt = new(-1, 11'h00B, 8);
+      fab_src_raw.push_back(pkt);
+      drops_fabric++;
+    end
+    wait_cycles(400);
+    wait_idle(2000);
+    reg_expect(REG_DROPS, 32'hFFFF_FFFF, {16'(drops_fabric), 16'(drops_link)}, "DROPS");
+    reg_write(REG_DROPS, 32'h0);
+    reg_expect(REG_DROPS, 32'hFFFF_FFFF, 0, "DROPS after a write");
+    reg_write(REG_PATH_CFG + 12'(4 * 2), 32'h0001_000A);
+    reg_write(REG_PATH_CFG + 12'(4 * 3), 32'h0001_000B);
+    queue_tx(4, 20, 4);
+    queue_rx(4, 20, 4);
+    wait_idle(4000);
+
+    // core reset: SLVERR, and the write answered SLVERR changes nothing
+    step = "SLVERR";
+    core_reset(4, 1'b0);
+    axi_write(REG_CTRL, 32'h0, resp);
+    if (resp != RESP_SLVERR) error($sformatf("write in core reset answered %0d", resp));
+    axi_read(REG_CTRL, data, resp);
+    if (resp != RESP_SLVERR) error($sformatf("read in core reset answered %0d", resp));
+    d_rst_core_n = 1'b1;
+    after_core_reset();
+  endtask
+
+  task automatic test_grants();
+    int one[$] = '{0};
+    int tx_new[MAX_PATHS];
+    int rx_new[MAX_PATHS];
+    int since;
+    int found;
+    watchdog_cycles = 60000;
+    bring_up();
+    for (int p = 0; p < MAX_PATHS; p++) begin
+      tx_new[p] = 0;
+      rx_new[p] = 0;
+      lp_alloc[p] = 0;
+    end
+    tx_new[0] = 32;
+    rx_new[0] = 4;
+    tx_new[1] = 64;
+    lp_alloc[0] = 4;
+    lp_alloc[1] = 64;
+    set_allocations(tx_new, rx_new);
+    lp_regrant();
+    spend_stale_credit();
+
+    // a grant with a damaged check code is dropped, counted and later repaired
+    step = "damaged check code";
+    queue_tx(0, 64, 80);
+    wait_cycles(300);
+    lp_fault_group = 0;
+    lp_fault_kind = 2;
+    wait_idle(20000);
+    if (lp_fault_group >= 0) error("no grant was damaged");
+    check_counter(REG_GRANT_ERRORS, 32'hFFFF, 1, "GRANT_ERRORS");
+    reg_expect(REG_PATH_LINK, 32'h0000_FF00, {16'h0, 8'(lp_granted[0]), 8'h0}, "PATH_LINK[0] after the repair");
+
+    // a grant lost on ll_rx while the path has no credit is repaired by the refresh
+    step = "grant lost on ll_rx";
+    clear_times();
+    queue_tx(0, 64, 80);
+    wait_cycles(300);
+    lp_fault_group = 0;
+    lp_fault_kind = 1;
+    wait_idle(20000);
+    found = -1;
+    foreach (tx_times[i]) if (found < 0 && tx_times[i].hdr_cycle > lp_fault_cycle + 2 * link_delay + 8) found = tx_times[i].hdr_cycle;
+    since = found - lp_fault_cycle;
+    $display("grant lost on ll_rx at cycle %0d, path 0 sends again after %0d cycles", lp_fault_cycle, since);
+    if (found < 0 || since > REFRESH_PERIOD + 64) error($sformatf("path 0 resumed %0d cycles after a lost grant", since));
+    reg_expect(REG_PATH_LINK, 32'h0000_FF00, {16'h0, 8'(lp_granted[0]), 8'h0}, "PATH_LINK[0] after the refresh");
+
+    // a grant of the block lost on ll_tx, with the transmit stream full of data
+    step = "grant lost on ll_tx";
+    queue_tx(1, 256, 150);
+    wait_cycles(200);
+    clear_times();
+    queue_rx(0, 64, 40);
+    wait_cycles(200);
+    blk_drop_group = 0;
+    wait_idle(20000);
+    if (blk_drop_group >= 0) error("no grant of the block was dropped");
+    found = -1;
+    foreach (rx_times[i]) if (found < 0 && rx_times[i].hdr_cycle > blk_dropped_at + 2 * link_delay + 8) found = rx_times[i].hdr_cycle;
+    since = found - blk_dropped_at;
+    $display("block grant lost at cycle %0d, path 0 receives again after %0d cycles", blk_dropped_at, since);
+    if (found < 0 || since > REFRESH_PERIOD + 64) error($sformatf("path 0 resumed %0d cycles after a lost block grant", since));
+  endtask
+
+  task automatic test_realloc();
+    int tx_new[MAX_PATHS];
+    int rx_new[MAX_PATHS];
+    int granted_before;
+    watchdog_cycles = 60000;
+    bring_up();
+    for (int p = 0; p < MAX_PATHS; p++) begin
+      tx_new[p] = (p == 2 || p == 3) ? 64 : 0;
+      rx_new[p] = (p == 0) ? 128 : 0;
+      lp_alloc[p] = tx_new[p];
+    end
+    set_allocations(tx_new, rx_new);
+    lp_regrant();
+    spend_stale_credit();
+
+    // fill the receive pool on path 0, then give its allocation to path 1
+    step = "move allocation with the pool full";
+    frx_hold = 1'b1;
+    queue_rx(0, 64, 120);
+    queue_rx(1, 64, 160);
+    queue_tx(2, 128, 100);
+    queue_tx(3, 128, 100);
+    wait_cycles(2000);
+    granted_before = blk_granted[1];
+    rx_new[0] = 0;
+    rx_new[1] = 128;
+    set_allocations(tx_new, rx_new);
+    wait_cycles(800);
+    if (blk_granted[1] - granted_before > pool_slack)
+      error($sformatf("path 1 got %0d credits while the pool was full", blk_granted[1] - granted_before));
+    frx_hold = 1'b0;
+    wait_idle(20000);
+
+    // random moves in traffic on four paths, both directions
+    step = "random moves";
+    for (int round = 0; round < 8; round++) begin
+      int cut[3];
+      int a;
+      int b;
+      a = $urandom_range(0, 128);
+      b = $urandom_range(a, 128);
+      for (int p = 0; p < MAX_PATHS; p++) begin
+        tx_new[p] = 0;
+        rx_new[p] = 0;
+      end
+      rx_new[0] = a;
+      rx_new[1] = b - a;
+      rx_new[2] = 128 - b;
+      tx_new[2] = 64 + $urandom_range(0, 32);
+      tx_new[3] = 128 - tx_new[2];
+      set_allocations(tx_new, rx_new);
+      frx_stall_pct = 50;
+      for (int i = 0; i < 30; i++) begin
+        queue_rx(i % 3, random_length(), 1);
+        queue_tx(2 + i % 2, random_length(), 1);
+      end
+      wait_cycles(600);
+    end
+    frx_stall_pct = 0;
+    for (int p = 0; p < MAX_PATHS; p++) rx_new[p] = (p < 3) ? 40 : 0;
+    set_allocations(tx_new, rx_new);
+    wait_idle(30000);
+    spend_stale_credit();
+    queue_rx(0, 64, 30);
+    queue_rx(1, 64, 30);
+    queue_rx(2, 64, 30);
+    wait_idle(4000);
+  endtask
+
+  task automatic test_banks();
+    int two[$] = '{0, 1};
+    watchdog_cycles = 40000;
+    bring_up();
+    allocate(two, POOL_CREDITS / 2, POOL_CREDITS / 2, POOL_CREDITS / 2);
+
+    step = "transmit bank mix";
+    clear_times();
+    queue_tx(0, 64, 300);
+    queue_tx(1, 192, 300);
+    wait_idle(15000);
+    check_rate("transmit one- and three-block packets", 1'b1, 16, 0.95);
+
+    step = "receive bank mix";
+    clear_times();
+    for (int i = 0; i < 300; i++) begin
+      queue_rx(0, 64, 1);
+      queue_rx(1, 192, 1);
+    end
+    wait_idle(15000);
+    check_rate("receive one- and three-block packets", 1'b0, 16, 0.95);
+  endtask
+
+  initial begin
+    for (int p = 0; p < MAX_PATHS; p++) begin
+      lp_alloc[p] = 0;
+      fab_credit[p] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("link_delay=%d", link_delay));
+    void'($value$plusargs("tx_stall=%d", tx_stall_pct));
+    void'($value$plusargs("rx_stall=%d", frx_stall_pct));
+    void'($value$plusargs("fabric_gap=%d", ftx_gap_pct));
+    void'($value$plusargs("link_gap=%d", lp_gap_pct));
+    check_vectors();
+    case (test_name)
+      "workload": test_workload();
+      "sizes": test_sizes();
+      "short": test_short();
+      "stalls": test_stalls();
+      "resets": test_resets();
+      "fab_reset": test_fab_reset();
+      "hec": test_hec();
+      "axil": test_axil();
+      "grants": test_grants();
+      "realloc": test_realloc();
+      "banks": test_banks();
+      default: fail_now($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
