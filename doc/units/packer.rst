@@ -1,5 +1,5 @@
 Packer
-======
+~~~~~~
 
 The packer (``mtl_packer``) takes granted packets from the transmit buffer manager, reads their descriptors and payload segments, and lays them into one 16-byte slot per core cycle for the logical layer.
 A packet is its header, with HEC, followed at once by its payload dwords.
@@ -11,7 +11,7 @@ Packets alternate between two read streams, so a slot can take the end of one pa
 Each stream rotates its segments by the dword offset at which its packet started, and the merge picks every dword of the slot from one of the two streams, the grant words, or fill.
 
 Ports
------
+^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ Ports
      - feeds only the slot output and skid registers
 
 Pipeline
---------
+^^^^^^^^
 
 The table follows one slot.
 Cycle 1 is the plan cycle of the slot, and each row names the registers that load at the end of the cycle.
@@ -100,7 +100,7 @@ The plan, rotate and merge stages move together while the skid register is empty
 Bank access and capture run on whether or not they move, because the bank output is valid for one cycle only.
 
 Slot plan
----------
+^^^^^^^^^
 
 The plan keeps the number of dwords of the packet in progress that still have to be placed, and whether that packet is a grant.
 If four or more are left, the slot belongs to that packet and nothing starts.
@@ -120,7 +120,7 @@ Its segment *i* lands in the slot that follows the start slot by *i*, or by *i* 
 The stream takes one segment in each of those slots.
 
 Reads and bank conflicts
-------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 Payload segment *i* of a packet is read from bank (start bank + *i*) mod 4 at the address of block *i*/4.
 A header-only packet reads nothing.
@@ -139,7 +139,7 @@ It cannot occur when each packet starts in the bank after the last segment of th
 No segment is read before the plan cycle of its slot, so the latency below holds for every segment and the two spare cycles of the limit are left for timing.
 
 Stalls
-------
+^^^^^^
 
 ``ll_tx_ready`` is registered into the skid state, and the pipeline moves only while the skid register is empty.
 A slot made while the port stalls is held in the skid register, and the slot output register takes it when the slot on offer is taken, so no slot is lost or repeated.
@@ -147,7 +147,7 @@ When the pipeline stops, the reads of the two plan cycles before are still on th
 Each stream therefore holds three read segments: the one waiting at the rotate stage and the two that arrive after the stop.
 
 Descriptors and room
---------------------
+^^^^^^^^^^^^^^^^^^^^
 
 ``dq_re`` and ``dq_raddr`` follow ``pkt_valid`` and ``pkt_desc`` in the same cycle, and the descriptor is written into a six-entry queue in the next cycle, straight from the macro output.
 The queue head is registered, and the next-packet register takes its header and sizes from it.
@@ -160,7 +160,7 @@ A margin of three, as first built, let the queue overflow during a run of short 
 A packet is held for four cycles from its ``pkt_valid`` to its start, and with one packet a cycle the count stays at four, so ``pkt_room`` stays high.
 
 Free reports
-------------
+^^^^^^^^^^^^
 
 A packet is done when the plan issues its last read, or when it starts if it reads nothing.
 Up to two packets can finish in one plan cycle, the packet in progress and a short one that starts, and they enter a four-entry queue in packet order.
@@ -170,7 +170,7 @@ A record leaves the queue two cycles after its last read was issued, once the re
 In any run of *n* cycles at most *n* + 1 packets finish, so at most three records wait at once.
 
 Latency
--------
+^^^^^^^
 
 Latency is counted in clock edges, from the edge that raises ``bank_rd_en`` for a segment to the edge that loads its first dword into the slot output register, both included.
 Edges at which the pipeline stands still are not counted.
@@ -194,14 +194,14 @@ Edges at which the pipeline stands still are not counted.
 The latency is five for every segment, against the specification's limit of seven.
 
 Throughput
-----------
+^^^^^^^^^^
 
 Data packets follow each other with no fill while the next one is waiting, unless a clash moves a header or an urgent grant goes between them.
 A stream of 256-byte packets (65 dwords each) therefore takes 16.25 cycles a packet.
 A packet of four dwords or fewer (12 payload bytes or fewer) takes one slot, since only one data packet starts in a slot.
 
 Registers
----------
+^^^^^^^^^
 
 The unit has no registers that software can read or write.
 Its state is listed below, with the registers that have a reset.
@@ -267,7 +267,7 @@ Its state is listed below, with the registers that have a reset.
      - records of finished packets
 
 Verification
-------------
+^^^^^^^^^^^^
 
 The unit testbench (``make unit-packer``) drives the packer with the project's bank and descriptor-queue macro models, where a read wins over the testbench's own writes in each bank.
 A scheduler model grants only after ``pkt_room`` and reuses blocks and descriptors as soon as they are freed.
