@@ -79,63 +79,91 @@ module moonstone_tl_tb;
   moonstone_tl dut (.*);
 
   // values for the next cycle, applied at the falling edge
-  logic         d_rst_div_n = 1'b0;
-  logic         d_rst_core_n = 1'b0;
-  logic         d_fab_rst_n = 1'b0;
-  logic         d_axil_aresetn = 1'b0;
-  logic         d_ll_tx_ready = 1'b0;
-  logic [127:0] d_ll_rx_data = '0;
-  logic [3:0]   d_ll_rx_fill = '0;
-  logic [3:0]   d_ll_rx_head = '0;
-  logic         d_ll_rx_valid = 1'b0;
-  logic [511:0] d_fab_tx_data = '0;
-  logic         d_fab_tx_valid = 1'b0;
-  logic [3:0]   d_fab_tx_start = '0;
-  logic [7:0]   d_fab_tx_offset = '0;
-  logic [43:0]  d_fab_tx_hopid = '0;
-  logic [35:0]  d_fab_tx_length = '0;
-  logic [15:0]  d_fab_tx_pdf = '0;
-  logic         d_fab_rx_ready = 1'b0;
-  logic [11:0]  d_axil_awaddr = '0;
-  logic         d_axil_awvalid = 1'b0;
-  logic [31:0]  d_axil_wdata = '0;
-  logic [3:0]   d_axil_wstrb = '0;
-  logic         d_axil_wvalid = 1'b0;
-  logic         d_axil_bready = 1'b0;
-  logic [11:0]  d_axil_araddr = '0;
-  logic         d_axil_arvalid = 1'b0;
-  logic         d_axil_rready = 1'b0;
+  logic         next_rst_div_n = 1'b0;
+  logic         next_rst_core_n = 1'b0;
+  logic         next_fab_rst_n = 1'b0;
+  logic         next_axil_aresetn = 1'b0;
+  logic         next_ll_tx_ready = 1'b0;
+  logic [127:0] next_ll_rx_data = '0;
+  logic [3:0]   next_ll_rx_fill = '0;
+  logic [3:0]   next_ll_rx_head = '0;
+  logic         next_ll_rx_valid = 1'b0;
+  logic [511:0] next_fab_tx_data = '0;
+  logic         next_fab_tx_valid = 1'b0;
+  logic [3:0]   next_fab_tx_start = '0;
+  logic [7:0]   next_fab_tx_offset = '0;
+  logic [43:0]  next_fab_tx_hopid = '0;
+  logic [35:0]  next_fab_tx_length = '0;
+  logic [15:0]  next_fab_tx_pdf = '0;
+  logic         next_fab_rx_ready = 1'b0;
+  logic [11:0]  next_axil_awaddr = '0;
+  logic         next_axil_awvalid = 1'b0;
+  logic [31:0]  next_axil_wdata = '0;
+  logic [3:0]   next_axil_wstrb = '0;
+  logic         next_axil_wvalid = 1'b0;
+  logic         next_axil_bready = 1'b0;
+  logic [11:0]  next_axil_araddr = '0;
+  logic         next_axil_arvalid = 1'b0;
+  logic         next_axil_rready = 1'b0;
 
   always @(negedge clk_core) begin
-    rst_div_n = d_rst_div_n;
-    rst_core_n = d_rst_core_n;
-    fab_rst_n = d_fab_rst_n;
-    axil_aresetn = d_axil_aresetn;
-    ll_tx_ready = d_ll_tx_ready;
-    ll_rx_data = d_ll_rx_data;
-    ll_rx_fill = d_ll_rx_fill;
-    ll_rx_head = d_ll_rx_head;
-    ll_rx_valid = d_ll_rx_valid;
-    fab_tx_data = d_fab_tx_data;
-    fab_tx_valid = d_fab_tx_valid;
-    fab_tx_start = d_fab_tx_start;
-    fab_tx_offset = d_fab_tx_offset;
-    fab_tx_hopid = d_fab_tx_hopid;
-    fab_tx_length = d_fab_tx_length;
-    fab_tx_pdf = d_fab_tx_pdf;
-    fab_rx_ready = d_fab_rx_ready;
-    axil_awaddr = d_axil_awaddr;
-    axil_awvalid = d_axil_awvalid;
-    axil_wdata = d_axil_wdata;
-    axil_wstrb = d_axil_wstrb;
-    axil_wvalid = d_axil_wvalid;
-    axil_bready = d_axil_bready;
-    axil_araddr = d_axil_araddr;
-    axil_arvalid = d_axil_arvalid;
-    axil_rready = d_axil_rready;
+    rst_div_n = next_rst_div_n;
+    rst_core_n = next_rst_core_n;
+    fab_rst_n = next_fab_rst_n;
+    axil_aresetn = next_axil_aresetn;
+    ll_tx_ready = next_ll_tx_ready;
+    ll_rx_data = next_ll_rx_data;
+    ll_rx_fill = next_ll_rx_fill;
+    ll_rx_head = next_ll_rx_head;
+    ll_rx_valid = next_ll_rx_valid;
+    fab_tx_data = next_fab_tx_data;
+    fab_tx_valid = next_fab_tx_valid;
+    fab_tx_start = next_fab_tx_start;
+    fab_tx_offset = next_fab_tx_offset;
+    fab_tx_hopid = next_fab_tx_hopid;
+    fab_tx_length = next_fab_tx_length;
+    fab_tx_pdf = next_fab_tx_pdf;
+    fab_rx_ready = next_fab_rx_ready;
+    axil_awaddr = next_axil_awaddr;
+    axil_awvalid = next_axil_awvalid;
+    axil_wdata = next_axil_wdata;
+    axil_wstrb = next_axil_wstrb;
+    axil_wvalid = next_axil_wvalid;
+    axil_bready = next_axil_bready;
+    axil_araddr = next_axil_araddr;
+    axil_arvalid = next_axil_arvalid;
+    axil_rready = next_axil_rready;
   end
 
+  // configuration as the bench knows it
+  int num_paths = 32;
+  int num_groups = 8;
+  int path_of_hop[2048];
+  logic [10:0] hop_of_path[MAX_PATHS];
+  int block_tx_alloc[MAX_PATHS];
+  int block_rx_alloc[MAX_PATHS];
+  int tx_alloc_max[MAX_PATHS];
+  bit block_tx_enable = 1'b1;
+
+  // traffic sources and expected packets
+  mtl_packet fab_src[MAX_PATHS][$];
+  mtl_packet partner_src[MAX_PATHS][$];
+  mtl_packet fab_src_raw[$];
+  mtl_packet partner_src_raw[$];
+  mtl_packet awaited_tx[MAX_PATHS][$];
+  mtl_packet awaited_rx[MAX_PATHS][$];
+  int tx_packets = 0;
+  int rx_packets = 0;
+  int tx_dropped = 0;
+  int rx_dropped = 0;
+  packet_time_t tx_times[$];
+  packet_time_t rx_times[$];
+  bit record_times = 1'b0;
+
   // errors and verdict
+  bit finished = 1'b0;
+  int refresh_gap_max = 0;
+  int emerged_cost[MAX_PATHS];
   int error_count = 0;
   int cycle = 0;
   event cycle_done;
@@ -146,8 +174,6 @@ module moonstone_tl_tb;
     if (error_count <= 30) $display("ERROR cycle %0d [%s]: %s", cycle, step, message);
     if (error_count == 31) $display("ERROR further errors not printed");
   endfunction
-
-  bit finished = 1'b0;
 
   function automatic void finish_run();
     if (finished) return;
@@ -163,47 +189,20 @@ module moonstone_tl_tb;
     finish_run();
   endfunction
 
-  // configuration as the bench knows it
-  int num_paths = 32;
-  int num_groups = 8;
-  int path_of_hop[2048];
-  logic [10:0] hop_of_path[MAX_PATHS];
-  int blk_tx_alloc[MAX_PATHS];
-  int blk_rx_alloc[MAX_PATHS];
-  int tx_alloc_max[MAX_PATHS];
-  bit blk_tx_enable = 1'b1;
-
-  // traffic sources and expected packets
-  mtl_packet fab_src[MAX_PATHS][$];
-  mtl_packet lp_src[MAX_PATHS][$];
-  mtl_packet fab_src_raw[$];
-  mtl_packet lp_src_raw[$];
-  mtl_packet exp_tx[MAX_PATHS][$];
-  mtl_packet exp_rx[MAX_PATHS][$];
-  int tx_packets = 0;
-  int rx_packets = 0;
-  int tx_dropped = 0;
-  int rx_dropped = 0;
-  packet_time_t tx_times[$];
-  packet_time_t rx_times[$];
-  bit record_times = 1'b0;
-
   // reset history, bit 0 is this edge
-  logic [15:0] core_rst_hist = '0;
-  logic [15:0] div_rst_hist = '0;
-  logic [15:0] core_start_hist = '0;
-  logic [1:0] fab_rst_ticks = '0;
-  logic [1:0] axil_rst_ticks = '0;
-  int ax_grace = 0;
+  logic [15:0] core_reset_history = '0;
+  logic [15:0] div_reset_history = '0;
+  logic [15:0] core_start_history = '0;
+  logic [1:0] fabric_reset_ticks = '0;
+  logic [1:0] axil_reset_ticks = '0;
+  int axi_grace = 0;
   bit checks_on = 1'b0;
   bit tx_up = 1'b0;
   logic [1:0] phase_seen = '0;
 
-  // ------------------------------------------------------------------
   // link partner, receiving the block's transmit stream
-  // ------------------------------------------------------------------
 
-  int tx_stall_pct = 0;
+  int tx_stall_percent = 0;
   bit tx_hold = 1'b0;
   int link_quiet_until = 0;
   bit tx_prev_stall = 1'b0;
@@ -218,76 +217,75 @@ module moonstone_tl_tb;
   int tx_slots = 0;
   int tx_stall_cycles = 0;
   int tx_spent[MAX_PATHS];
-  int lp_delivered[MAX_PATHS];
-  logic [7:0] lp_delivered_last[MAX_PATHS];
+  int partner_delivered[MAX_PATHS];
+  logic [7:0] partner_delivered_last[MAX_PATHS];
 
   // grants the block sends for its receive direction
-  logic [7:0] blk_grant_last[MAX_PATHS];
-  int blk_granted[MAX_PATHS];
-  int blk_group_changed[MAX_GROUPS];
-  int blk_group_sent[MAX_GROUPS];
-  int blk_group_stall_base[MAX_GROUPS];
-  bit blk_group_late[MAX_GROUPS];
-  int blk_last_change = 0;
-  int refresh_gap_max = 0;
-  int blk_drop_group = -1;
-  int blk_dropped_at = -1;
+  logic [7:0] block_grant_last[MAX_PATHS];
+  int block_granted[MAX_PATHS];
+  int block_group_changed[MAX_GROUPS];
+  int block_group_sent[MAX_GROUPS];
+  int block_group_stall_base[MAX_GROUPS];
+  bit block_group_late[MAX_GROUPS];
+  int block_last_change = 0;
+  int block_drop_group = -1;
+  int block_dropped_at = -1;
   int rx_done_cost[MAX_PATHS];
   int pool_slack = 8;
   int refresh_slack = 16;
 
   // link partner as receiver: its own grants to the block
-  int lp_alloc[MAX_PATHS];
-  int lp_granted[MAX_PATHS];
-  int lp_out[MAX_PATHS];
-  credit_event_t lp_frees[$];
-  int lp_changed[MAX_GROUPS];
-  int lp_sent[MAX_GROUPS];
-  bit lp_pending[MAX_GROUPS];
-  int lp_pend_ptr = 0;
-  int lp_rot = 0;
-  int lp_last_change = 0;
-  bit lp_fill_grants = 1'b1;
-  int lp_fault_group = -1;
-  int lp_fault_kind = 0;
-  int lp_fault_cycle = -1;
+  int partner_alloc[MAX_PATHS];
+  int partner_granted[MAX_PATHS];
+  int partner_out[MAX_PATHS];
+  credit_event_t partner_frees[$];
+  int partner_changed[MAX_GROUPS];
+  int partner_sent[MAX_GROUPS];
+  bit partner_pending[MAX_GROUPS];
+  int partner_pend_ptr = 0;
+  int partner_rot = 0;
+  int partner_last_change = 0;
+  bit partner_fill_grants = 1'b1;
+  int partner_fault_group = -1;
+  int partner_fault_kind = 0;
+  int partner_fault_cycle = -1;
 
   // link partner as sender on ll_rx
-  logic [7:0] lp_recv_g[MAX_PATHS];
-  logic [7:0] lp_spent[MAX_PATHS];
-  grant_event_t lp_grant_queue[$];
-  stream_dword_t lp_stream[$];
-  stream_dword_t lp_slot[4];
-  bit lp_offered = 1'b0;
-  bit lp_hold = 1'b0;
-  int lp_gap_pct = 0;
-  int lp_start_limit = 1;
-  int lp_rr = 0;
-  int lp_inject_hec = 0;
-  int lp_injected = 0;
-  bit lp_send_enable = 1'b1;
-  logic [135:0] lp_replay[$];
+  logic [7:0] partner_recv_g[MAX_PATHS];
+  logic [7:0] partner_spent[MAX_PATHS];
+  grant_event_t partner_grant_queue[$];
+  stream_dword_t partner_stream[$];
+  stream_dword_t partner_slot[4];
+  bit partner_offered = 1'b0;
+  bit partner_hold = 1'b0;
+  int partner_gap_percent = 0;
+  int partner_start_limit = 1;
+  int partner_rr = 0;
+  int partner_inject_hec = 0;
+  int partner_injected = 0;
+  bit partner_send_enable = 1'b1;
+  logic [135:0] partner_replay[$];
   int rx_grant_dwords = 0;
   int rx_slots = 0;
 
-  function automatic void lp_mark_group(int path);
+  function automatic void partner_mark_group(int path);
     int group = path / 4;
-    lp_pending[group] = 1'b1;
-    lp_changed[group] = cycle;
-    lp_last_change = cycle;
+    partner_pending[group] = 1'b1;
+    partner_changed[group] = cycle;
+    partner_last_change = cycle;
   endfunction
 
-  function automatic void lp_regrant();
+  function automatic void partner_regrant();
     int used = 0;
-    for (int p = 0; p < num_paths; p++) used += lp_out[p];
+    for (int p = 0; p < num_paths; p++) used += partner_out[p];
     for (int p = 0; p < num_paths; p++) begin
-      int amount = lp_alloc[p] - lp_out[p];
+      int amount = partner_alloc[p] - partner_out[p];
       if (amount > POOL_CREDITS - used) amount = POOL_CREDITS - used;
       if (amount > 0) begin
-        lp_out[p] += amount;
-        lp_granted[p] += amount;
+        partner_out[p] += amount;
+        partner_granted[p] += amount;
         used += amount;
-        lp_mark_group(p);
+        partner_mark_group(p);
       end
     end
   endfunction
@@ -295,7 +293,7 @@ module moonstone_tl_tb;
   function automatic void apply_block_grant(int group, logic [31:0] counts);
     for (int i = 0; i < 4; i++) begin
       int path = 4 * group + i;
-      if (path < num_paths) lp_recv_g[path] = counts[8*i +: 8];
+      if (path < num_paths) partner_recv_g[path] = counts[8*i +: 8];
     end
   endfunction
 
@@ -316,27 +314,27 @@ module moonstone_tl_tb;
       int cost = credit_cost(length);
       string diff;
       tx_spent[path] += cost;
-      if (tx_spent[path] > lp_delivered[path])
-        error($sformatf("path %0d sent %0d credits on ll_tx but was granted only %0d", path, tx_spent[path], lp_delivered[path]));
-      while (exp_tx[path].size() > 0 && exp_tx[path][0].may_drop &&
-             packet_diff(exp_tx[path][0], hopid, pdf, length, tx_words) != "") begin
-        void'(exp_tx[path].pop_front());
+      if (tx_spent[path] > partner_delivered[path])
+        error($sformatf("path %0d sent %0d credits on ll_tx but was granted only %0d", path, tx_spent[path], partner_delivered[path]));
+      while (awaited_tx[path].size() > 0 && awaited_tx[path][0].may_drop &&
+             packet_diff(awaited_tx[path][0], hopid, pdf, length, tx_words) != "") begin
+        void'(awaited_tx[path].pop_front());
         tx_dropped++;
       end
-      if (exp_tx[path].size() == 0) begin
+      if (awaited_tx[path].size() == 0) begin
         error($sformatf("unexpected packet on ll_tx, path %0d, HopID 0x%0h length %0d", path, hopid, length));
       end else begin
         int found;
-        diff = packet_diff(exp_tx[path][0], hopid, pdf, length, tx_words);
-        found = diff == "" ? 0 : queue_index(exp_tx[path], hopid, pdf, length, tx_words);
+        diff = packet_diff(awaited_tx[path][0], hopid, pdf, length, tx_words);
+        found = diff == "" ? 0 : queue_index(awaited_tx[path], hopid, pdf, length, tx_words);
         if (diff != "")
           error($sformatf("ll_tx path %0d packet %0d: %s (%s)", path, tx_packets, diff,
                           found > 0 ? $sformatf("it is awaited packet %0d of the path", found) : "it matches no awaited packet"));
-        exp_tx[path].delete(found > 0 ? found : 0);
+        awaited_tx[path].delete(found > 0 ? found : 0);
       end
       tx_packets++;
       emerged_cost[path] += cost;
-      lp_frees.push_back('{due: cycle + link_delay, path: path, cost: cost});
+      partner_frees.push_back('{due: cycle + link_delay, path: path, cost: cost});
       if (record_times)
         tx_times.push_back('{hdr_cycle: tx_hdr_cycle, hdr_dword: tx_hdr_dword, end_cycle: cycle, length: length,
                              grant_dwords_before: 0, grant_dwords_after: tx_grant_dwords});
@@ -364,33 +362,33 @@ module moonstone_tl_tb;
       logic [7:0] count = tx_words[0][8*i +: 8];
       if (path >= num_paths) begin
         if (count != 0) error($sformatf("grant count of path %0d above NUM_PATHS is %0d", path, count));
-      end else if (int'(8'(count - blk_grant_last[path])) > POOL_CREDITS) begin
-        error($sformatf("grant count of path %0d moves back from %0d to %0d", path, blk_grant_last[path], count));
-        blk_grant_last[path] = count;
-      end else if (count != blk_grant_last[path]) begin
-        blk_granted[path] += int'(8'(count - blk_grant_last[path]));
-        blk_grant_last[path] = count;
+      end else if (int'(8'(count - block_grant_last[path])) > POOL_CREDITS) begin
+        error($sformatf("grant count of path %0d moves back from %0d to %0d", path, block_grant_last[path], count));
+        block_grant_last[path] = count;
+      end else if (count != block_grant_last[path]) begin
+        block_granted[path] += int'(8'(count - block_grant_last[path]));
+        block_grant_last[path] = count;
         changed = 1'b1;
       end
     end
     if (changed) begin
-      blk_group_changed[group] = cycle;
-      blk_last_change = cycle;
+      block_group_changed[group] = cycle;
+      block_last_change = cycle;
     end
-    if (blk_group_changed[group] >= 0 && !changed && cycle - blk_group_changed[group] < REFRESH_WINDOW - 300) begin
-      int gap = cycle - blk_group_sent[group] - (tx_stall_cycles - blk_group_stall_base[group]);
+    if (block_group_changed[group] >= 0 && !changed && cycle - block_group_changed[group] < REFRESH_WINDOW - 300) begin
+      int gap = cycle - block_group_sent[group] - (tx_stall_cycles - block_group_stall_base[group]);
       if (gap > refresh_gap_max) refresh_gap_max = gap;
     end
-    blk_group_sent[group] = cycle;
-    blk_group_stall_base[group] = tx_stall_cycles;
-    blk_group_late[group] = 1'b0;
+    block_group_sent[group] = cycle;
+    block_group_stall_base[group] = tx_stall_cycles;
+    block_group_late[group] = 1'b0;
     check_rx_pool();
-    if (blk_drop_group == group && changed) begin
-      blk_drop_group = -1;
-      blk_dropped_at = cycle;
+    if (block_drop_group == group && changed) begin
+      block_drop_group = -1;
+      block_dropped_at = cycle;
       return;
     end
-    lp_grant_queue.push_back('{due: cycle + link_delay, group: group, counts: tx_words[0]});
+    partner_grant_queue.push_back('{due: cycle + link_delay, group: group, counts: tx_words[0]});
   endfunction
 
   bit rx_pool_over = 1'b0;
@@ -407,8 +405,8 @@ module moonstone_tl_tb;
     int held = 0;
     string detail = "";
     for (int p = 0; p < num_paths; p++) begin
-      held += blk_granted[p] - rx_done_cost[p];
-      if (blk_granted[p] - rx_done_cost[p] > 0) detail = {detail, $sformatf(" %0d:%0d", p, blk_granted[p] - rx_done_cost[p])};
+      held += block_granted[p] - rx_done_cost[p];
+      if (block_granted[p] - rx_done_cost[p] > 0) detail = {detail, $sformatf(" %0d:%0d", p, block_granted[p] - rx_done_cost[p])};
     end
     if (pool_check_on && held > POOL_CREDITS + pool_slack && !rx_pool_over)
       error($sformatf("the block has granted %0d receive credits that the fabric has not taken (path:credits%s)", held, detail));
@@ -449,7 +447,7 @@ module moonstone_tl_tb;
 
   function automatic void monitor_ll_tx();
     logic [135:0] slot = {ll_tx_head, ll_tx_fill, ll_tx_data};
-    bit in_reset = |core_rst_hist[8:0];
+    bit in_reset = |core_reset_history[8:0];
     if (in_reset) tx_up = 1'b0;
     if (checks_on && ll_tx_valid) begin
       for (int i = 0; i < 4; i++) begin
@@ -470,157 +468,155 @@ module moonstone_tl_tb;
     if (ll_tx_valid && !ll_tx_ready) tx_stall_cycles++;
     tx_prev_stall = ll_tx_valid && !ll_tx_ready;
     tx_prev_slot = slot;
-    d_ll_tx_ready = !tx_hold && (tx_stall_pct == 0 || $urandom_range(99) >= tx_stall_pct);
+    next_ll_tx_ready = !tx_hold && (tx_stall_percent == 0 || $urandom_range(99) >= tx_stall_percent);
   endfunction
 
   // refresh rule, checked against the grants seen on ll_tx
   function automatic void check_refresh();
     if (!checks_on) return;
     for (int g = 0; g < num_groups; g++) begin
-      int since_change = cycle - blk_group_changed[g];
-      int waited = cycle - blk_group_sent[g] - (tx_stall_cycles - blk_group_stall_base[g]);
-      if (blk_group_changed[g] >= 0 && since_change < REFRESH_WINDOW - 300 && !blk_group_late[g] &&
+      int since_change = cycle - block_group_changed[g];
+      int waited = cycle - block_group_sent[g] - (tx_stall_cycles - block_group_stall_base[g]);
+      if (block_group_changed[g] >= 0 && since_change < REFRESH_WINDOW - 300 && !block_group_late[g] &&
           waited > REFRESH_PERIOD + refresh_slack) begin
         error($sformatf("grant group %0d changed %0d cycles ago and was not sent for %0d cycles", g, since_change, waited));
-        blk_group_late[g] = 1'b1;
+        block_group_late[g] = 1'b1;
       end
     end
   endfunction
 
-  // ------------------------------------------------------------------
   // link partner, sending on ll_rx
-  // ------------------------------------------------------------------
 
-  function automatic int lp_pick_grant();
+  function automatic int partner_pick_grant();
     for (int k = 0; k < num_groups; k++) begin
-      int g = (lp_pend_ptr + k) % num_groups;
-      if (lp_pending[g]) begin
-        lp_pend_ptr = (g + 1) % num_groups;
+      int g = (partner_pend_ptr + k) % num_groups;
+      if (partner_pending[g]) begin
+        partner_pend_ptr = (g + 1) % num_groups;
         return g;
       end
     end
     for (int g = 0; g < num_groups; g++) begin
-      if (lp_changed[g] >= 0 && cycle - lp_changed[g] < REFRESH_WINDOW && cycle - lp_sent[g] >= REFRESH_PERIOD - 56)
+      if (partner_changed[g] >= 0 && cycle - partner_changed[g] < REFRESH_WINDOW && cycle - partner_sent[g] >= REFRESH_PERIOD - 56)
         return g;
     end
     return -1;
   endfunction
 
-  function automatic void lp_push_grant(int group);
+  function automatic void partner_push_grant(int group);
     logic [31:0] counts = '0;
     logic [31:0] header;
     logic [31:0] dword1;
     bit good = 1'b1;
     for (int i = 0; i < 4; i++) begin
       int path = 4 * group + i;
-      if (path < num_paths) counts[8*i +: 8] = 8'(lp_granted[path]);
+      if (path < num_paths) counts[8*i +: 8] = 8'(partner_granted[path]);
     end
     header = make_header(4'd0, GRANT_HOPID, 9'd8);
     dword1 = {grant_check(counts, {16'h0, 8'(group)}), 16'h0, 8'(group)};
-    lp_pending[group] = 1'b0;
-    lp_sent[group] = cycle;
-    if (lp_fault_group == group) begin
-      lp_fault_cycle = cycle;
-      lp_fault_group = -1;
+    partner_pending[group] = 1'b0;
+    partner_sent[group] = cycle;
+    if (partner_fault_group == group) begin
+      partner_fault_cycle = cycle;
+      partner_fault_group = -1;
       good = 1'b0;
-      case (lp_fault_kind)
+      case (partner_fault_kind)
         1: return;
         2: dword1[31:24] = dword1[31:24] ^ 8'h10;
         default: header = header ^ 32'h1;
       endcase
     end
-    lp_stream.push_back('{data: header, fill: 0, head: 1, first_data: 0, last_data: 0, last_grant: 0, good_grant: 0, is_grant: 1, group: group, counts: counts});
-    lp_stream.push_back('{data: counts, fill: 0, head: 0, first_data: 0, last_data: 0, last_grant: 0, good_grant: 0, is_grant: 1, group: group, counts: counts});
-    lp_stream.push_back('{data: dword1, fill: 0, head: 0, first_data: 0, last_data: 0, last_grant: 1, good_grant: good, is_grant: 1, group: group, counts: counts});
+    partner_stream.push_back('{data: header, fill: 0, head: 1, first_data: 0, last_data: 0, last_grant: 0, good_grant: 0, is_grant: 1, group: group, counts: counts});
+    partner_stream.push_back('{data: counts, fill: 0, head: 0, first_data: 0, last_data: 0, last_grant: 0, good_grant: 0, is_grant: 1, group: group, counts: counts});
+    partner_stream.push_back('{data: dword1, fill: 0, head: 0, first_data: 0, last_data: 0, last_grant: 1, good_grant: good, is_grant: 1, group: group, counts: counts});
   endfunction
 
-  function automatic bit lp_credit_ok(int path, int cost);
-    return int'(8'(lp_recv_g[path] - lp_spent[path])) >= cost;
+  function automatic bit partner_credit_ok(int path, int cost);
+    return int'(8'(partner_recv_g[path] - partner_spent[path])) >= cost;
   endfunction
 
-  function automatic int lp_pick_path();
+  function automatic int partner_pick_path();
     for (int k = 0; k < num_paths; k++) begin
-      int p = (lp_rr + k) % num_paths;
-      if (lp_src[p].size() > 0 && lp_credit_ok(p, lp_src[p][0].cost())) begin
-        lp_rr = (p + 1) % num_paths;
+      int p = (partner_rr + k) % num_paths;
+      if (partner_src[p].size() > 0 && partner_credit_ok(p, partner_src[p][0].cost())) begin
+        partner_rr = (p + 1) % num_paths;
         return p;
       end
     end
     return -1;
   endfunction
 
-  function automatic void lp_push_packet(mtl_packet pkt, bit expected, int position);
+  function automatic void partner_push_packet(mtl_packet pkt, bit expected, int position);
     logic [31:0] header = pkt.header();
-    if (expected && lp_inject_hec > 0 && position != 0) begin
+    if (expected && partner_inject_hec > 0 && position != 0) begin
       header = header ^ 32'h8;
-      lp_inject_hec--;
-      lp_injected++;
+      partner_inject_hec--;
+      partner_injected++;
       expected = 1'b0;
     end
-    if (expected) exp_rx[pkt.path].push_back(pkt);
-    lp_stream.push_back('{data: header, fill: 0, head: 1, first_data: 1, last_data: pkt.length == 0,
+    if (expected) awaited_rx[pkt.path].push_back(pkt);
+    partner_stream.push_back('{data: header, fill: 0, head: 1, first_data: 1, last_data: pkt.length == 0,
                           last_grant: 0, good_grant: 0, is_grant: 0, group: 0, counts: 0});
     foreach (pkt.payload[i])
-      lp_stream.push_back('{data: pkt.payload[i], fill: 0, head: 0, first_data: 0, last_data: i == pkt.payload.size() - 1,
+      partner_stream.push_back('{data: pkt.payload[i], fill: 0, head: 0, first_data: 0, last_data: i == pkt.payload.size() - 1,
                             last_grant: 0, good_grant: 0, is_grant: 0, group: 0, counts: 0});
   endfunction
 
-  function automatic void lp_start_item(int position, ref int data_starts, ref int grant_starts);
+  function automatic void partner_start_item(int position, ref int data_starts, ref int grant_starts);
     int group;
     int path;
     if (grant_starts == 0) begin
-      group = lp_pick_grant();
+      group = partner_pick_grant();
       if (group >= 0) begin
         grant_starts++;
-        lp_push_grant(group);
-        if (lp_stream.size() > 0) return;
+        partner_push_grant(group);
+        if (partner_stream.size() > 0) return;
       end
     end
-    if (lp_send_enable && (lp_start_limit == 0 || data_starts < lp_start_limit)) begin
-      if (lp_src_raw.size() > 0) begin
+    if (partner_send_enable && (partner_start_limit == 0 || data_starts < partner_start_limit)) begin
+      if (partner_src_raw.size() > 0) begin
         data_starts++;
-        lp_push_packet(lp_src_raw.pop_front(), 1'b0, position);
+        partner_push_packet(partner_src_raw.pop_front(), 1'b0, position);
         return;
       end
-      path = lp_pick_path();
+      path = partner_pick_path();
       if (path >= 0) begin
-        mtl_packet pkt = lp_src[path].pop_front();
-        lp_spent[path] = lp_spent[path] + 8'(pkt.cost());
+        mtl_packet pkt = partner_src[path].pop_front();
+        partner_spent[path] = partner_spent[path] + 8'(pkt.cost());
         data_starts++;
-        lp_push_packet(pkt, 1'b1, position);
+        partner_push_packet(pkt, 1'b1, position);
         return;
       end
     end
-    if (grant_starts == 0 && lp_fill_grants && num_groups > 0) begin
-      group = lp_rot;
-      lp_rot = (lp_rot + 1) % num_groups;
+    if (grant_starts == 0 && partner_fill_grants && num_groups > 0) begin
+      group = partner_rot;
+      partner_rot = (partner_rot + 1) % num_groups;
       grant_starts++;
-      lp_push_grant(group);
-      if (lp_stream.size() > 0) return;
+      partner_push_grant(group);
+      if (partner_stream.size() > 0) return;
     end
-    lp_stream.push_back('{data: 0, fill: 1, head: 0, first_data: 0, last_data: 0, last_grant: 0, good_grant: 0, is_grant: 0, group: 0, counts: 0});
+    partner_stream.push_back('{data: 0, fill: 1, head: 0, first_data: 0, last_data: 0, last_grant: 0, good_grant: 0, is_grant: 0, group: 0, counts: 0});
   endfunction
 
-  function automatic void lp_build_slot();
+  function automatic void partner_build_slot();
     int data_starts = 0;
     int grant_starts = 0;
-    if (lp_replay.size() > 0) begin
-      logic [135:0] word = lp_replay.pop_front();
+    if (partner_replay.size() > 0) begin
+      logic [135:0] word = partner_replay.pop_front();
       for (int i = 0; i < 4; i++)
-        lp_slot[i] = '{data: word[32*i +: 32], fill: word[128 + i], head: word[132 + i], first_data: 0, last_data: 0,
+        partner_slot[i] = '{data: word[32*i +: 32], fill: word[128 + i], head: word[132 + i], first_data: 0, last_data: 0,
                        last_grant: 0, good_grant: 0, is_grant: 0, group: 0, counts: 0};
       return;
     end
     for (int i = 0; i < 4; i++) begin
-      if (lp_stream.size() == 0) lp_start_item(i, data_starts, grant_starts);
-      lp_slot[i] = lp_stream.pop_front();
+      if (partner_stream.size() == 0) partner_start_item(i, data_starts, grant_starts);
+      partner_slot[i] = partner_stream.pop_front();
     end
   endfunction
 
-  function automatic void lp_slot_taken();
+  function automatic void partner_slot_taken();
     rx_slots++;
     for (int i = 0; i < 4; i++) begin
-      stream_dword_t d = lp_slot[i];
+      stream_dword_t d = partner_slot[i];
       if (d.is_grant) rx_grant_dwords++;
       if (d.first_data && record_times)
         rx_times.push_back('{hdr_cycle: cycle, hdr_dword: i, end_cycle: -1, length: int'(d.data[16:8]),
@@ -638,8 +634,8 @@ module moonstone_tl_tb;
         for (int k = 0; k < 4; k++) begin
           int path = 4 * d.group + k;
           if (path < num_paths) begin
-            lp_delivered[path] += int'(8'(d.counts[8*k +: 8] - lp_delivered_last[path]));
-            lp_delivered_last[path] = d.counts[8*k +: 8];
+            partner_delivered[path] += int'(8'(d.counts[8*k +: 8] - partner_delivered_last[path]));
+            partner_delivered_last[path] = d.counts[8*k +: 8];
           end
         end
       end
@@ -647,80 +643,77 @@ module moonstone_tl_tb;
   endfunction
 
   function automatic void drive_ll_rx();
-    if (checks_on && lp_offered && ll_rx_valid && ll_rx_ready && cycle >= link_quiet_until) begin
-      lp_slot_taken();
-      lp_offered = 1'b0;
+    if (checks_on && partner_offered && ll_rx_valid && ll_rx_ready && cycle >= link_quiet_until) begin
+      partner_slot_taken();
+      partner_offered = 1'b0;
     end
-    if (!lp_offered && !lp_hold && (lp_gap_pct == 0 || $urandom_range(99) >= lp_gap_pct)) begin
-      lp_build_slot();
-      lp_offered = 1'b1;
+    if (!partner_offered && !partner_hold && (partner_gap_percent == 0 || $urandom_range(99) >= partner_gap_percent)) begin
+      partner_build_slot();
+      partner_offered = 1'b1;
     end
-    d_ll_rx_valid = lp_offered && !lp_hold;
+    next_ll_rx_valid = partner_offered && !partner_hold;
     for (int i = 0; i < 4; i++) begin
-      d_ll_rx_data[32*i +: 32] = lp_slot[i].data;
-      d_ll_rx_fill[i] = lp_slot[i].fill;
-      d_ll_rx_head[i] = lp_slot[i].head;
+      next_ll_rx_data[32*i +: 32] = partner_slot[i].data;
+      next_ll_rx_fill[i] = partner_slot[i].fill;
+      next_ll_rx_head[i] = partner_slot[i].head;
     end
   endfunction
 
   function automatic void link_partner_events();
-    while (lp_frees.size() > 0 && lp_frees[0].due <= cycle) begin
-      credit_event_t e = lp_frees.pop_front();
-      lp_out[e.path] -= e.cost;
-      if (lp_out[e.path] < 0) error($sformatf("path %0d freed more link credit than was granted", e.path));
+    while (partner_frees.size() > 0 && partner_frees[0].due <= cycle) begin
+      credit_event_t e = partner_frees.pop_front();
+      partner_out[e.path] -= e.cost;
+      if (partner_out[e.path] < 0) error($sformatf("path %0d freed more link credit than was granted", e.path));
     end
-    lp_regrant();
-    while (lp_grant_queue.size() > 0 && lp_grant_queue[0].due <= cycle) begin
-      grant_event_t e = lp_grant_queue.pop_front();
+    partner_regrant();
+    while (partner_grant_queue.size() > 0 && partner_grant_queue[0].due <= cycle) begin
+      grant_event_t e = partner_grant_queue.pop_front();
       apply_block_grant(e.group, e.counts);
     end
   endfunction
 
-  // ------------------------------------------------------------------
   // fabric
-  // ------------------------------------------------------------------
 
   int fab_credit[MAX_PATHS];
   int fab_returned[MAX_PATHS];
   int fab_consumed[MAX_PATHS];
-  int emerged_cost[MAX_PATHS];
-  mtl_packet ftx_cur;
-  int ftx_cur_index = 0;
-  mtl_packet ftx_unfinished[$];
-  mtl_packet ftx_beat_last[$];
-  mtl_packet ftx_prev_beat_last[$];
-  int ftx_rr = 0;
-  int ftx_last_beat_tick = 0;
-  int ftx_gap_pct = 0;
-  bit ftx_offer_empty = 1'b0;
-  bit ftx_offered = 1'b0;
+  mtl_packet tx_beat_packet;
+  int tx_beat_index = 0;
+  mtl_packet tx_beat_unfinished[$];
+  mtl_packet tx_beat_beat_last[$];
+  mtl_packet tx_beat_prev_beat_last[$];
+  int tx_beat_rr = 0;
+  int tx_beat_last_beat_tick = 0;
+  int tx_beat_gap_percent = 0;
+  bit tx_beat_offer_empty = 1'b0;
+  bit tx_beat_offered = 1'b0;
   bit fab_hold = 1'b0;
   int fab_quiet_ticks = 0;
   int fab_ticks = 0;
-  int frx_stall_pct = 0;
-  bit frx_hold = 1'b0;
-  bit frx_prev_stall = 1'b0;
-  logic [635:0] frx_prev_beat = '0;
-  int frx_remaining = 0;
-  logic [10:0] frx_hop = '0;
-  logic [3:0] frx_pdf = '0;
-  int frx_len = 0;
-  logic [31:0] frx_words[$];
-  int frx_beats = 0;
+  int rx_beat_stall_percent = 0;
+  bit rx_beat_hold = 1'b0;
+  bit rx_beat_prev_stall = 1'b0;
+  logic [635:0] rx_beat_prev_beat = '0;
+  int rx_beat_remaining = 0;
+  logic [10:0] rx_beat_hop = '0;
+  logic [3:0] rx_beat_pdf = '0;
+  int rx_beat_len = 0;
+  logic [31:0] rx_beat_words[$];
+  int rx_beat_beats = 0;
   int fab_resets = 0;
 
-  function automatic int ftx_pick_path();
+  function automatic int tx_beat_pick_path();
     for (int k = 0; k < num_paths; k++) begin
-      int p = (ftx_rr + k) % num_paths;
+      int p = (tx_beat_rr + k) % num_paths;
       if (fab_src[p].size() > 0 && fab_credit[p] >= fab_src[p][0].cost()) begin
-        ftx_rr = (p + 1) % num_paths;
+        tx_beat_rr = (p + 1) % num_paths;
         return p;
       end
     end
     return -1;
   endfunction
 
-  function automatic void ftx_build_beat();
+  function automatic void tx_beat_build_beat();
     logic [511:0] data;
     logic [3:0] start = '0;
     logic [7:0] offset;
@@ -734,31 +727,31 @@ module moonstone_tl_tb;
     hopid = {12'($urandom), $urandom};
     length = {4'($urandom), $urandom};
     pdf = 16'($urandom);
-    ftx_beat_last.delete();
-    if (ftx_cur != null) begin
-      while (pos < 16 && ftx_cur_index < ftx_cur.payload.size()) begin
-        data[32*pos +: 32] = ftx_cur.payload[ftx_cur_index];
+    tx_beat_beat_last.delete();
+    if (tx_beat_packet != null) begin
+      while (pos < 16 && tx_beat_index < tx_beat_packet.payload.size()) begin
+        data[32*pos +: 32] = tx_beat_packet.payload[tx_beat_index];
         pos++;
-        ftx_cur_index++;
+        tx_beat_index++;
       end
       any = 1'b1;
-      if (ftx_cur_index == ftx_cur.payload.size()) begin
-        ftx_beat_last.push_back(ftx_cur);
-        ftx_cur = null;
+      if (tx_beat_index == tx_beat_packet.payload.size()) begin
+        tx_beat_beat_last.push_back(tx_beat_packet);
+        tx_beat_packet = null;
       end
     end
-    while (ftx_cur == null && pos < 16 && !fab_hold) begin
+    while (tx_beat_packet == null && pos < 16 && !fab_hold) begin
       mtl_packet pkt;
       int path;
       int s;
       int lane;
       int index = 0;
       bit raw = 1'b0;
-      if (ftx_gap_pct != 0 && $urandom_range(99) < ftx_gap_pct) pos += $urandom_range(1, 5);
+      if (tx_beat_gap_percent != 0 && $urandom_range(99) < tx_beat_gap_percent) pos += $urandom_range(1, 5);
       if (pos >= 16) break;
       path = -1;
       if (fab_src_raw.size() > 0) raw = 1'b1;
-      else path = ftx_pick_path();
+      else path = tx_beat_pick_path();
       if (!raw && path < 0) break;
       s = pos;
       lane = s / 4;
@@ -773,40 +766,41 @@ module moonstone_tl_tb;
         pkt = fab_src[path].pop_front();
         fab_credit[path] -= pkt.cost();
         fab_consumed[path] += pkt.cost();
-        exp_tx[path].push_back(pkt);
+        awaited_tx[path].push_back(pkt);
       end
       start[lane] = 1'b1;
       offset[2*lane +: 2] = 2'(s % 4);
       hopid[11*lane +: 11] = pkt.hopid;
       length[9*lane +: 9] = 9'(pkt.length);
       pdf[4*lane +: 4] = pkt.pdf;
-      ftx_unfinished.push_back(pkt);
+      tx_beat_unfinished.push_back(pkt);
       any = 1'b1;
       pos = s;
       while (pos < 16 && index < pkt.payload.size()) begin
         data[32*pos +: 32] = pkt.payload[index];
+        if (tx_packets == 50 && index == 0) data[32*pos + 8 +: 8] = data[32*pos + 8 +: 8] ^ 8'h01;
         pos++;
         index++;
       end
       if (index < pkt.payload.size()) begin
-        ftx_cur = pkt;
-        ftx_cur_index = index;
+        tx_beat_packet = pkt;
+        tx_beat_index = index;
       end else begin
-        ftx_beat_last.push_back(pkt);
+        tx_beat_beat_last.push_back(pkt);
       end
     end
-    if (!any && ftx_offer_empty) begin
+    if (!any && tx_beat_offer_empty) begin
       any = 1'b1;
       start = '0;
     end
-    ftx_offered = any;
-    d_fab_tx_valid = any;
-    d_fab_tx_data = data;
-    d_fab_tx_start = start;
-    d_fab_tx_offset = offset;
-    d_fab_tx_hopid = hopid;
-    d_fab_tx_length = length;
-    d_fab_tx_pdf = pdf;
+    tx_beat_offered = any;
+    next_fab_tx_valid = any;
+    next_fab_tx_data = data;
+    next_fab_tx_start = start;
+    next_fab_tx_offset = offset;
+    next_fab_tx_hopid = hopid;
+    next_fab_tx_length = length;
+    next_fab_tx_pdf = pdf;
   endfunction
 
   function automatic void fabric_tx_tick();
@@ -828,22 +822,22 @@ module moonstone_tl_tb;
       end
     end
     check_tx_pool();
-    if (ftx_offered && fab_tx_valid && fab_tx_ready) begin
-      ftx_prev_beat_last = ftx_beat_last;
-      ftx_last_beat_tick = fab_ticks;
-      foreach (ftx_beat_last[i]) begin
-        foreach (ftx_unfinished[k]) begin
-          if (ftx_unfinished[k] == ftx_beat_last[i]) begin
-            ftx_unfinished.delete(k);
+    if (tx_beat_offered && fab_tx_valid && fab_tx_ready) begin
+      tx_beat_prev_beat_last = tx_beat_beat_last;
+      tx_beat_last_beat_tick = fab_ticks;
+      foreach (tx_beat_beat_last[i]) begin
+        foreach (tx_beat_unfinished[k]) begin
+          if (tx_beat_unfinished[k] == tx_beat_beat_last[i]) begin
+            tx_beat_unfinished.delete(k);
             break;
           end
         end
       end
-      if (fab_tx_start == 0) ftx_offer_empty = 1'b0;
-      ftx_offered = 1'b0;
+      if (fab_tx_start == 0) tx_beat_offer_empty = 1'b0;
+      tx_beat_offered = 1'b0;
     end
-    if (!ftx_offered) ftx_build_beat();
-    if (fab_hold) d_fab_tx_valid = 1'b0;
+    if (!tx_beat_offered) tx_beat_build_beat();
+    if (fab_hold) next_fab_tx_valid = 1'b0;
   endfunction
 
   bit tx_pool_over = 1'b0;
@@ -857,64 +851,63 @@ module moonstone_tl_tb;
   endfunction
 
   function automatic void finish_rx_packet();
-    int path = path_of_hop[frx_hop];
+    int path = path_of_hop[rx_beat_hop];
     int found;
     string diff;
     if (path < 0) begin
-      error($sformatf("fab_rx delivers HopID 0x%0h of no path", frx_hop));
+      error($sformatf("fab_rx delivers HopID 0x%0h of no path", rx_beat_hop));
       return;
     end
-    rx_done_cost[path] += credit_cost(frx_len);
-    while (exp_rx[path].size() > 0 && exp_rx[path][0].may_drop &&
-           packet_diff(exp_rx[path][0], frx_hop, frx_pdf, frx_len, frx_words) != "") begin
-      void'(exp_rx[path].pop_front());
+    rx_done_cost[path] += credit_cost(rx_beat_len);
+    while (awaited_rx[path].size() > 0 && awaited_rx[path][0].may_drop &&
+           packet_diff(awaited_rx[path][0], rx_beat_hop, rx_beat_pdf, rx_beat_len, rx_beat_words) != "") begin
+      void'(awaited_rx[path].pop_front());
       rx_dropped++;
     end
-    if (exp_rx[path].size() == 0) begin
-      error($sformatf("unexpected packet on fab_rx, path %0d, length %0d", path, frx_len));
+    if (awaited_rx[path].size() == 0) begin
+      error($sformatf("unexpected packet on fab_rx, path %0d, length %0d", path, rx_beat_len));
       return;
     end
-    diff = packet_diff(exp_rx[path][0], frx_hop, frx_pdf, frx_len, frx_words);
-    found = diff == "" ? 0 : queue_index(exp_rx[path], frx_hop, frx_pdf, frx_len, frx_words);
+    diff = packet_diff(awaited_rx[path][0], rx_beat_hop, rx_beat_pdf, rx_beat_len, rx_beat_words);
+    found = diff == "" ? 0 : queue_index(awaited_rx[path], rx_beat_hop, rx_beat_pdf, rx_beat_len, rx_beat_words);
     if (diff != "")
       error($sformatf("fab_rx path %0d packet %0d: %s (%s)", path, rx_packets, diff,
                       found > 0 ? $sformatf("it is awaited packet %0d of the path", found) : "it matches no awaited packet"));
-    exp_rx[path].delete(found > 0 ? found : 0);
+    awaited_rx[path].delete(found > 0 ? found : 0);
     rx_packets++;
   endfunction
 
   function automatic void parse_rx_beat();
     int prev_end = -1;
     bit [3:0] taken = '0;
-    frx_beats++;
+    rx_beat_beats++;
     for (int lane = 0; lane < 4; lane++) begin
       for (int d = 0; d < 4; d++) begin
         int pos = 4 * lane + d;
         if (fab_rx_start[lane] && int'(fab_rx_offset[2*lane +: 2]) == d) begin
           bit placed;
-          if (frx_remaining > 0) error($sformatf("fab_rx packet starts in lane %0d before the previous one ends", lane));
-          if (prev_end >= 0 && prev_end % 4 != 0 && prev_end < 16 && !taken[prev_end / 4]) placed = (pos == prev_end);
-          else placed = (d == 0) && (prev_end < 0 || pos >= prev_end);
+          if (rx_beat_remaining > 0) error($sformatf("fab_rx packet starts in lane %0d before the previous one ends", lane));
+          placed = (d == 0 && pos >= prev_end) || (pos == prev_end && !taken[lane]);
           if (!placed) error($sformatf("fab_rx packet placed at lane %0d dword %0d, previous end %0d", lane, d, prev_end));
           taken[lane] = 1'b1;
-          frx_hop = fab_rx_hopid[11*lane +: 11];
-          frx_len = int'(fab_rx_length[9*lane +: 9]);
-          frx_pdf = fab_rx_pdf[4*lane +: 4];
-          frx_words.delete();
-          frx_remaining = payload_dwords(frx_len);
-          if (frx_len > 256) begin
-            error($sformatf("fab_rx length %0d", frx_len));
-            frx_remaining = 0;
+          rx_beat_hop = fab_rx_hopid[11*lane +: 11];
+          rx_beat_len = int'(fab_rx_length[9*lane +: 9]);
+          rx_beat_pdf = fab_rx_pdf[4*lane +: 4];
+          rx_beat_words.delete();
+          rx_beat_remaining = payload_dwords(rx_beat_len);
+          if (rx_beat_len > 256) begin
+            error($sformatf("fab_rx length %0d", rx_beat_len));
+            rx_beat_remaining = 0;
           end
-          if (frx_remaining == 0) begin
+          if (rx_beat_remaining == 0) begin
             finish_rx_packet();
             prev_end = pos;
           end
         end
-        if (frx_remaining > 0) begin
-          frx_words.push_back(fab_rx_data[32*pos +: 32]);
-          frx_remaining--;
-          if (frx_remaining == 0) begin
+        if (rx_beat_remaining > 0) begin
+          rx_beat_words.push_back(fab_rx_data[32*pos +: 32]);
+          rx_beat_remaining--;
+          if (rx_beat_remaining == 0) begin
             finish_rx_packet();
             prev_end = pos + 1;
           end
@@ -925,156 +918,150 @@ module moonstone_tl_tb;
 
   function automatic void fabric_rx_tick();
     logic [635:0] beat = {fab_rx_start, fab_rx_offset, fab_rx_hopid, fab_rx_length, fab_rx_pdf, fab_rx_data};
-    if (checks_on && fab_rx_valid && frx_prev_stall && beat != frx_prev_beat) error("fab_rx beat changed while fab_rx_ready was low");
+    if (checks_on && fab_rx_valid && rx_beat_prev_stall && beat != rx_beat_prev_beat) error("fab_rx beat changed while fab_rx_ready was low");
     if (fab_rx_valid && fab_rx_ready) parse_rx_beat();
-    frx_prev_stall = fab_rx_valid && !fab_rx_ready;
-    frx_prev_beat = beat;
-    d_fab_rx_ready = !frx_hold && !fab_hold && (frx_stall_pct == 0 || $urandom_range(99) >= frx_stall_pct);
+    rx_beat_prev_stall = fab_rx_valid && !fab_rx_ready;
+    rx_beat_prev_beat = beat;
+    next_fab_rx_ready = !rx_beat_hold && !fab_hold && (rx_beat_stall_percent == 0 || $urandom_range(99) >= rx_beat_stall_percent);
   endfunction
 
-  // ------------------------------------------------------------------
   // AXI4-Lite master on the clk_div2 phase
-  // ------------------------------------------------------------------
 
-  bit ax_go = 1'b0;
-  bit ax_busy = 1'b0;
-  bit ax_done = 1'b0;
-  bit ax_do_write = 1'b0;
-  bit ax_do_read = 1'b0;
-  logic [11:0] ax_waddr = '0;
-  logic [11:0] ax_raddr = '0;
-  logic [31:0] ax_wdata = '0;
-  logic [3:0] ax_wstrb = '0;
-  int ax_order = 0;
-  bit ax_aw_left = 1'b0;
-  bit ax_w_left = 1'b0;
-  bit ax_ar_left = 1'b0;
-  bit ax_b_left = 1'b0;
-  bit ax_r_left = 1'b0;
-  logic [1:0] ax_bresp = '0;
-  logic [1:0] ax_rresp = '0;
-  logic [31:0] ax_rdata = '0;
-  int ax_ticks = 0;
-  int ax_ready_pct = 0;
-  bit ax_timeout = 1'b0;
+  bit axi_go = 1'b0;
+  bit axi_busy = 1'b0;
+  bit axi_done = 1'b0;
+  bit axi_do_write = 1'b0;
+  bit axi_do_read = 1'b0;
+  logic [11:0] axi_waddr = '0;
+  logic [11:0] axi_raddr = '0;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  int axi_order = 0;
+  bit axi_aw_left = 1'b0;
+  bit axi_w_left = 1'b0;
+  bit axi_ar_left = 1'b0;
+  bit axi_b_left = 1'b0;
+  bit axi_r_left = 1'b0;
+  logic [1:0] axi_bresp = '0;
+  logic [1:0] axi_rresp = '0;
+  logic [31:0] axi_rdata = '0;
+  int axi_ticks = 0;
+  int axi_ready_percent = 0;
+  bit axi_timeout = 1'b0;
 
   function automatic void axil_tick();
-    if (ax_grace > 0) ax_grace--;
-    if (checks_on && ax_grace == 0 && axil_bvalid && !ax_b_left) error("axil_bvalid with no write waiting");
-    if (checks_on && ax_grace == 0 && axil_rvalid && !ax_r_left) error("axil_rvalid with no read waiting");
-    if (axil_bvalid && axil_bready && ax_b_left) begin
-      ax_bresp = axil_bresp;
-      ax_b_left = 1'b0;
+    if (axi_grace > 0) axi_grace--;
+    if (checks_on && axi_grace == 0 && axil_bvalid && !axi_b_left) error("axil_bvalid with no write waiting");
+    if (checks_on && axi_grace == 0 && axil_rvalid && !axi_r_left) error("axil_rvalid with no read waiting");
+    if (axil_bvalid && axil_bready && axi_b_left) begin
+      axi_bresp = axil_bresp;
+      axi_b_left = 1'b0;
     end
-    if (axil_rvalid && axil_rready && ax_r_left) begin
-      ax_rresp = axil_rresp;
-      ax_rdata = axil_rdata;
-      ax_r_left = 1'b0;
+    if (axil_rvalid && axil_rready && axi_r_left) begin
+      axi_rresp = axil_rresp;
+      axi_rdata = axil_rdata;
+      axi_r_left = 1'b0;
     end
     if (axil_awvalid && axil_awready) begin
-      d_axil_awvalid = 1'b0;
-      ax_aw_left = 1'b0;
+      next_axil_awvalid = 1'b0;
+      axi_aw_left = 1'b0;
     end
     if (axil_wvalid && axil_wready) begin
-      d_axil_wvalid = 1'b0;
-      ax_w_left = 1'b0;
+      next_axil_wvalid = 1'b0;
+      axi_w_left = 1'b0;
     end
     if (axil_arvalid && axil_arready) begin
-      d_axil_arvalid = 1'b0;
-      ax_ar_left = 1'b0;
+      next_axil_arvalid = 1'b0;
+      axi_ar_left = 1'b0;
     end
-    if (ax_go && !ax_busy) begin
-      ax_go = 1'b0;
-      ax_busy = 1'b1;
-      ax_ticks = 0;
-      ax_timeout = 1'b0;
-      ax_aw_left = ax_do_write;
-      ax_w_left = ax_do_write;
-      ax_b_left = ax_do_write;
-      ax_ar_left = ax_do_read;
-      ax_r_left = ax_do_read;
-      d_axil_awaddr = ax_waddr;
-      d_axil_wdata = ax_wdata;
-      d_axil_wstrb = ax_wstrb;
-      d_axil_araddr = ax_raddr;
-      d_axil_awvalid = ax_do_write && ax_order != 2;
-      d_axil_wvalid = ax_do_write && ax_order != 1;
-      d_axil_arvalid = ax_do_read;
-    end else if (ax_busy) begin
-      if (ax_order == 1 && !ax_aw_left && ax_w_left) d_axil_wvalid = 1'b1;
-      if (ax_order == 2 && !ax_w_left && ax_aw_left) d_axil_awvalid = 1'b1;
-      ax_ticks++;
-      if (!(ax_aw_left || ax_w_left || ax_ar_left || ax_b_left || ax_r_left)) begin
-        ax_busy = 1'b0;
-        ax_done = 1'b1;
-      end else if (ax_ticks > 300) begin
-        error($sformatf("AXI4-Lite access (write 0x%03h, read 0x%03h) not answered", ax_waddr, ax_raddr));
-        ax_timeout = 1'b1;
-        ax_busy = 1'b0;
-        ax_done = 1'b1;
-        ax_aw_left = 1'b0;
-        ax_w_left = 1'b0;
-        ax_ar_left = 1'b0;
-        ax_b_left = 1'b0;
-        ax_r_left = 1'b0;
-        d_axil_awvalid = 1'b0;
-        d_axil_wvalid = 1'b0;
-        d_axil_arvalid = 1'b0;
+    if (axi_go && !axi_busy) begin
+      axi_go = 1'b0;
+      axi_busy = 1'b1;
+      axi_ticks = 0;
+      axi_timeout = 1'b0;
+      axi_aw_left = axi_do_write;
+      axi_w_left = axi_do_write;
+      axi_b_left = axi_do_write;
+      axi_ar_left = axi_do_read;
+      axi_r_left = axi_do_read;
+      next_axil_awaddr = axi_waddr;
+      next_axil_wdata = axi_wdata;
+      next_axil_wstrb = axi_wstrb;
+      next_axil_araddr = axi_raddr;
+      next_axil_awvalid = axi_do_write && axi_order != 2;
+      next_axil_wvalid = axi_do_write && axi_order != 1;
+      next_axil_arvalid = axi_do_read;
+    end else if (axi_busy) begin
+      if (axi_order == 1 && !axi_aw_left && axi_w_left) next_axil_wvalid = 1'b1;
+      if (axi_order == 2 && !axi_w_left && axi_aw_left) next_axil_awvalid = 1'b1;
+      axi_ticks++;
+      if (!(axi_aw_left || axi_w_left || axi_ar_left || axi_b_left || axi_r_left)) begin
+        axi_busy = 1'b0;
+        axi_done = 1'b1;
+      end else if (axi_ticks > 300) begin
+        error($sformatf("AXI4-Lite access (write 0x%03h, read 0x%03h) not answered", axi_waddr, axi_raddr));
+        axi_timeout = 1'b1;
+        axi_busy = 1'b0;
+        axi_done = 1'b1;
+        axi_aw_left = 1'b0;
+        axi_w_left = 1'b0;
+        axi_ar_left = 1'b0;
+        axi_b_left = 1'b0;
+        axi_r_left = 1'b0;
+        next_axil_awvalid = 1'b0;
+        next_axil_wvalid = 1'b0;
+        next_axil_arvalid = 1'b0;
       end
     end
-    d_axil_bready = ax_ready_pct == 0 || $urandom_range(99) >= ax_ready_pct;
-    d_axil_rready = ax_ready_pct == 0 || $urandom_range(99) >= ax_ready_pct;
+    next_axil_bready = axi_ready_percent == 0 || $urandom_range(99) >= axi_ready_percent;
+    next_axil_rready = axi_ready_percent == 0 || $urandom_range(99) >= axi_ready_percent;
   endfunction
 
   // abandon the access in progress, as a reset of the port does
   function automatic void axil_abandon();
-    ax_grace = 3;
-    ax_busy = 1'b0;
-    ax_go = 1'b0;
-    ax_done = 1'b1;
-    ax_aw_left = 1'b0;
-    ax_w_left = 1'b0;
-    ax_ar_left = 1'b0;
-    ax_b_left = 1'b0;
-    ax_r_left = 1'b0;
-    d_axil_awvalid = 1'b0;
-    d_axil_wvalid = 1'b0;
-    d_axil_arvalid = 1'b0;
+    axi_grace = 3;
+    axi_busy = 1'b0;
+    axi_go = 1'b0;
+    axi_done = 1'b1;
+    axi_aw_left = 1'b0;
+    axi_w_left = 1'b0;
+    axi_ar_left = 1'b0;
+    axi_b_left = 1'b0;
+    axi_r_left = 1'b0;
+    next_axil_awvalid = 1'b0;
+    next_axil_wvalid = 1'b0;
+    next_axil_arvalid = 1'b0;
   endfunction
 
-  // ------------------------------------------------------------------
   // checks of the ports while a reset is in force
-  // ------------------------------------------------------------------
 
   function automatic void check_reset_levels(bit div4_tick, bit div2_tick);
     if (!checks_on) return;
-    if (core_rst_hist[2] || |core_start_hist[5:2] || |div_rst_hist[7:2]) begin
+    if (core_reset_history[2] || |core_start_history[5:2] || |div_reset_history[7:2]) begin
       if (ll_tx_valid) error("ll_tx_valid high while the core domain is in reset");
       if (ll_rx_ready) error("ll_rx_ready high while the core domain is in reset");
     end
-    if (&div_rst_hist[10:1]) begin
+    if (&div_reset_history[10:1]) begin
       if (div_phase != 0) error("div_phase is not 0 in divider reset");
       if (fab_tx_ready || fab_rx_valid || fab_tx_credit_valid != 0) error("fabric port active in divider reset");
       if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid) error("control port active in divider reset");
     end
     if (div4_tick) begin
-      if (core_rst_hist[5] || |core_start_hist[8:5] || &fab_rst_ticks) begin
+      if (core_reset_history[5] || |core_start_history[8:5] || &fabric_reset_ticks) begin
         if (fab_tx_ready) error("fab_tx_ready high while the logic behind it is in reset");
         if (fab_rx_valid) error("fab_rx_valid high while the logic behind it is in reset");
         if (fab_tx_credit_valid != 0) error("fab_tx_credit_valid high while the logic behind it is in reset");
       end
     end
     if (div2_tick) begin
-      if (&axil_rst_ticks || |div_rst_hist[4:3]) begin
+      if (&axil_reset_ticks || |div_reset_history[4:3]) begin
         if (axil_awready || axil_wready || axil_arready) error("control port ready high in reset");
         if (axil_bvalid || axil_rvalid) error("control port response in reset");
       end
     end
   endfunction
 
-  // ------------------------------------------------------------------
   // every core cycle
-  // ------------------------------------------------------------------
 
   always @(posedge clk_core) begin
     bit div4_tick;
@@ -1083,39 +1070,37 @@ module moonstone_tl_tb;
     phase_seen = div_phase;
     div4_tick = (div_phase == 2'd3);
     div2_tick = div_phase[0];
-    core_start_hist = {core_start_hist[14:0], (!rst_core_n || !rst_div_n) && !core_rst_hist[0]};
-    core_rst_hist = {core_rst_hist[14:0], !rst_core_n || !rst_div_n};
-    div_rst_hist = {div_rst_hist[14:0], !rst_div_n};
+    core_start_history = {core_start_history[14:0], (!rst_core_n || !rst_div_n) && !core_reset_history[0]};
+    core_reset_history = {core_reset_history[14:0], !rst_core_n || !rst_div_n};
+    div_reset_history = {div_reset_history[14:0], !rst_div_n};
     check_reset_levels(div4_tick, div2_tick);
     monitor_ll_tx();
     check_refresh();
     link_partner_events();
     drive_ll_rx();
-    if (lp_hold) d_ll_rx_valid = 1'b0;
+    if (partner_hold) next_ll_rx_valid = 1'b0;
     if (div4_tick && checks_on) begin
       fab_ticks++;
       if (fab_quiet_ticks > 0) begin
         fab_quiet_ticks--;
-        d_fab_tx_valid = 1'b0;
-        ftx_offered = 1'b0;
-        d_fab_rx_ready = 1'b0;
+        next_fab_tx_valid = 1'b0;
+        tx_beat_offered = 1'b0;
+        next_fab_rx_ready = 1'b0;
       end else begin
         fabric_tx_tick();
         fabric_rx_tick();
       end
-      fab_rst_ticks = {fab_rst_ticks[0], !fab_rst_n};
+      fabric_reset_ticks = {fabric_reset_ticks[0], !fab_rst_n};
     end
     if (div2_tick && checks_on) begin
       axil_tick();
-      axil_rst_ticks = {axil_rst_ticks[0], !axil_aresetn};
+      axil_reset_ticks = {axil_reset_ticks[0], !axil_aresetn};
     end
     if (cycle > watchdog_cycles) fail_now($sformatf("watchdog: no verdict after %0d cycles", watchdog_cycles));
     -> cycle_done;
   end
 
-  // ------------------------------------------------------------------
   // sequences
-  // ------------------------------------------------------------------
 
   task automatic wait_cycles(int count);
     repeat (count) @(cycle_done);
@@ -1134,19 +1119,19 @@ module moonstone_tl_tb;
   task automatic axi_access(bit do_write, logic [11:0] waddr, logic [31:0] wdata, bit do_read, logic [11:0] raddr,
                             int order, logic [3:0] strb, output logic [1:0] bresp, output logic [1:0] rresp,
                             output logic [31:0] rdata);
-    ax_do_write = do_write;
-    ax_do_read = do_read;
-    ax_waddr = waddr;
-    ax_wdata = wdata;
-    ax_wstrb = strb;
-    ax_raddr = raddr;
-    ax_order = order;
-    ax_done = 1'b0;
-    ax_go = 1'b1;
-    while (!ax_done) @(cycle_done);
-    bresp = ax_bresp;
-    rresp = ax_rresp;
-    rdata = ax_rdata;
+    axi_do_write = do_write;
+    axi_do_read = do_read;
+    axi_waddr = waddr;
+    axi_wdata = wdata;
+    axi_wstrb = strb;
+    axi_raddr = raddr;
+    axi_order = order;
+    axi_done = 1'b0;
+    axi_go = 1'b1;
+    while (!axi_done) @(cycle_done);
+    bresp = axi_bresp;
+    rresp = axi_rresp;
+    rdata = axi_rdata;
   endtask
 
   task automatic axi_write(logic [11:0] addr, logic [31:0] data, output logic [1:0] resp, input int order = 0,
@@ -1181,34 +1166,34 @@ module moonstone_tl_tb;
 
   // every partner forgets its link and fabric state, as the integration requires on a core reset
   task automatic reset_partners();
-    lp_stream.delete();
-    lp_replay.delete();
-    lp_frees.delete();
-    lp_grant_queue.delete();
-    lp_offered = 1'b0;
-    lp_pend_ptr = 0;
-    lp_rot = 0;
+    partner_stream.delete();
+    partner_replay.delete();
+    partner_frees.delete();
+    partner_grant_queue.delete();
+    partner_offered = 1'b0;
+    partner_pend_ptr = 0;
+    partner_rot = 0;
     for (int p = 0; p < MAX_PATHS; p++) begin
-      lp_out[p] = 0;
-      lp_granted[p] = 0;
-      lp_recv_g[p] = 0;
-      lp_spent[p] = 0;
-      lp_delivered[p] = 0;
-      lp_delivered_last[p] = 0;
+      partner_out[p] = 0;
+      partner_granted[p] = 0;
+      partner_recv_g[p] = 0;
+      partner_spent[p] = 0;
+      partner_delivered[p] = 0;
+      partner_delivered_last[p] = 0;
       tx_spent[p] = 0;
-      blk_grant_last[p] = 0;
-      blk_granted[p] = 0;
+      block_grant_last[p] = 0;
+      block_granted[p] = 0;
       rx_done_cost[p] = 0;
-      exp_tx[p].delete();
-      exp_rx[p].delete();
+      awaited_tx[p].delete();
+      awaited_rx[p].delete();
     end
     for (int g = 0; g < MAX_GROUPS; g++) begin
-      lp_pending[g] = 1'b0;
-      lp_changed[g] = -1;
-      lp_sent[g] = 0;
-      blk_group_changed[g] = -1;
-      blk_group_sent[g] = cycle;
-      blk_group_late[g] = 1'b0;
+      partner_pending[g] = 1'b0;
+      partner_changed[g] = -1;
+      partner_sent[g] = 0;
+      block_group_changed[g] = -1;
+      block_group_sent[g] = cycle;
+      block_group_late[g] = 1'b0;
     end
     tx_remaining = 0;
     reset_fabric();
@@ -1221,11 +1206,11 @@ module moonstone_tl_tb;
       fab_consumed[p] = 0;
       emerged_cost[p] = 0;
     end
-    ftx_cur = null;
-    ftx_unfinished.delete();
-    ftx_beat_last.delete();
-    ftx_offered = 1'b0;
-    frx_remaining = 0;
+    tx_beat_packet = null;
+    tx_beat_unfinished.delete();
+    tx_beat_beat_last.delete();
+    tx_beat_offered = 1'b0;
+    rx_beat_remaining = 0;
   endtask
 
   // the divided clocks must run and div_phase count 0 to 3
@@ -1249,35 +1234,35 @@ module moonstone_tl_tb;
 
   task automatic set_defaults();
     for (int p = 0; p < MAX_PATHS; p++) begin
-      blk_tx_alloc[p] = (p < num_paths) ? POOL_CREDITS / num_paths : 0;
-      blk_rx_alloc[p] = blk_tx_alloc[p];
-      tx_alloc_max[p] = blk_tx_alloc[p];
+      block_tx_alloc[p] = (p < num_paths) ? POOL_CREDITS / num_paths : 0;
+      block_rx_alloc[p] = block_tx_alloc[p];
+      tx_alloc_max[p] = block_tx_alloc[p];
       hop_of_path[p] = 11'(8 + p);
     end
     for (int h = 0; h < 2048; h++) path_of_hop[h] = -1;
     for (int p = 0; p < num_paths; p++) path_of_hop[8 + p] = p;
-    blk_tx_enable = 1'b1;
+    block_tx_enable = 1'b1;
   endtask
 
   // full reset of every domain, then the link and register reads that every run starts with
   task automatic bring_up();
     logic [31:0] data;
     step = "bring-up";
-    d_rst_div_n = 1'b0;
-    d_rst_core_n = 1'b0;
-    d_fab_rst_n = 1'b0;
-    d_axil_aresetn = 1'b0;
-    d_ll_tx_ready = 1'b1;
+    next_rst_div_n = 1'b0;
+    next_rst_core_n = 1'b0;
+    next_fab_rst_n = 1'b0;
+    next_axil_aresetn = 1'b0;
+    next_ll_tx_ready = 1'b1;
     wait_cycles(16);
     checks_on = 1'b1;
     wait_cycles(16);
     set_defaults();
     reset_partners();
     for (int p = 0; p < MAX_PATHS; p++) tx_alloc_max[p] = POOL_CREDITS;
-    d_rst_div_n = 1'b1;
-    d_rst_core_n = 1'b1;
-    d_fab_rst_n = 1'b1;
-    d_axil_aresetn = 1'b1;
+    next_rst_div_n = 1'b1;
+    next_rst_core_n = 1'b1;
+    next_fab_rst_n = 1'b1;
+    next_axil_aresetn = 1'b1;
     wait_divider_running();
     wait_link_up();
     reg_read(REG_PARAM, data);
@@ -1288,29 +1273,29 @@ module moonstone_tl_tb;
     for (int p = 0; p < MAX_PATHS; p++) begin
       if (fab_returned[p] - fab_consumed[p] > tx_alloc_max[p])
         error($sformatf("path %0d holds %0d fabric credits after reset, above its allocation %0d", p, fab_returned[p] - fab_consumed[p], tx_alloc_max[p]));
-      lp_alloc[p] = blk_tx_alloc[p];
+      partner_alloc[p] = block_tx_alloc[p];
     end
-    lp_regrant();
+    partner_regrant();
     $display("bench: %0d paths, link delay %0d core cycles, period %0.3f ns", num_paths, link_delay, period_ns);
   endtask
 
   // allocations written so that neither field's sum passes the pool on the way
   task automatic set_allocations(int tx_new[MAX_PATHS], int rx_new[MAX_PATHS]);
     for (int p = 0; p < num_paths; p++) begin
-      int tx_low = tx_new[p] < blk_tx_alloc[p] ? tx_new[p] : blk_tx_alloc[p];
-      int rx_low = rx_new[p] < blk_rx_alloc[p] ? rx_new[p] : blk_rx_alloc[p];
-      if (tx_low != blk_tx_alloc[p] || rx_low != blk_rx_alloc[p]) begin
+      int tx_low = tx_new[p] < block_tx_alloc[p] ? tx_new[p] : block_tx_alloc[p];
+      int rx_low = rx_new[p] < block_rx_alloc[p] ? rx_new[p] : block_rx_alloc[p];
+      if (tx_low != block_tx_alloc[p] || rx_low != block_rx_alloc[p]) begin
         reg_write(REG_PATH_ALLOC + 12'(4 * p), {16'h0, 8'(rx_low), 8'(tx_low)});
-        blk_tx_alloc[p] = tx_low;
-        blk_rx_alloc[p] = rx_low;
+        block_tx_alloc[p] = tx_low;
+        block_rx_alloc[p] = rx_low;
       end
     end
     for (int p = 0; p < num_paths; p++) begin
-      if (tx_new[p] != blk_tx_alloc[p] || rx_new[p] != blk_rx_alloc[p]) begin
+      if (tx_new[p] != block_tx_alloc[p] || rx_new[p] != block_rx_alloc[p]) begin
         if (tx_new[p] > tx_alloc_max[p]) tx_alloc_max[p] = tx_new[p];
         reg_write(REG_PATH_ALLOC + 12'(4 * p), {16'h0, 8'(rx_new[p]), 8'(tx_new[p])});
-        blk_tx_alloc[p] = tx_new[p];
-        blk_rx_alloc[p] = rx_new[p];
+        block_tx_alloc[p] = tx_new[p];
+        block_rx_alloc[p] = rx_new[p];
       end
     end
   endtask
@@ -1320,8 +1305,8 @@ module moonstone_tl_tb;
   task automatic spend_stale_credit();
     wait_cycles(100);
     for (int p = 0; p < num_paths; p++) begin
-      int extra_tx = fab_credit[p] - blk_tx_alloc[p];
-      int extra_link = int'(8'(lp_recv_g[p] - lp_spent[p])) - blk_rx_alloc[p];
+      int extra_tx = fab_credit[p] - block_tx_alloc[p];
+      int extra_link = int'(8'(partner_recv_g[p] - partner_spent[p])) - block_rx_alloc[p];
       if (extra_tx > 0) queue_tx(p, 0, extra_tx);
       if (extra_link > 0) queue_rx(p, 0, extra_link);
     end
@@ -1329,21 +1314,21 @@ module moonstone_tl_tb;
   endtask
 
   // one setting for a list of paths, zero elsewhere, on the block and on the link partner
-  task automatic allocate(int paths[$], int tx_share, int rx_share, int lp_share);
+  task automatic allocate(int paths[$], int tx_share, int rx_share, int partner_share);
     int tx_new[MAX_PATHS];
     int rx_new[MAX_PATHS];
     for (int p = 0; p < MAX_PATHS; p++) begin
       tx_new[p] = 0;
       rx_new[p] = 0;
-      lp_alloc[p] = 0;
+      partner_alloc[p] = 0;
     end
     foreach (paths[i]) begin
       tx_new[paths[i]] = tx_share;
       rx_new[paths[i]] = rx_share;
-      lp_alloc[paths[i]] = lp_share;
+      partner_alloc[paths[i]] = partner_share;
     end
     set_allocations(tx_new, rx_new);
-    lp_regrant();
+    partner_regrant();
     spend_stale_credit();
     spend_stale_credit();
   endtask
@@ -1358,14 +1343,14 @@ module moonstone_tl_tb;
   task automatic queue_rx(int path, int length, int count);
     repeat (count) begin
       mtl_packet pkt = new(path, hop_of_path[path], length);
-      lp_src[path].push_back(pkt);
+      partner_src[path].push_back(pkt);
     end
   endtask
 
   function automatic int outstanding();
-    int total = fab_src_raw.size() + lp_src_raw.size() + ftx_unfinished.size();
+    int total = fab_src_raw.size() + partner_src_raw.size() + tx_beat_unfinished.size();
     for (int p = 0; p < MAX_PATHS; p++)
-      total += fab_src[p].size() + lp_src[p].size() + exp_tx[p].size() + exp_rx[p].size();
+      total += fab_src[p].size() + partner_src[p].size() + awaited_tx[p].size() + awaited_rx[p].size();
     return total;
   endfunction
 
@@ -1376,10 +1361,10 @@ module moonstone_tl_tb;
       waited++;
       if (waited > limit) begin
         for (int p = 0; p < num_paths; p++) begin
-          if (fab_src[p].size() + exp_tx[p].size() + lp_src[p].size() + exp_rx[p].size() > 0)
+          if (fab_src[p].size() + awaited_tx[p].size() + partner_src[p].size() + awaited_rx[p].size() > 0)
             $display("  path %0d: %0d to send and %0d awaited on transmit, %0d to send and %0d awaited on receive, fabric credit %0d, link credit %0d and %0d (granted %0d)",
-                     p, fab_src[p].size(), exp_tx[p].size(), lp_src[p].size(), exp_rx[p].size(), fab_credit[p],
-                     int'(8'(lp_recv_g[p] - lp_spent[p])), lp_delivered[p] - tx_spent[p], lp_granted[p]);
+                     p, fab_src[p].size(), awaited_tx[p].size(), partner_src[p].size(), awaited_rx[p].size(), fab_credit[p],
+                     int'(8'(partner_recv_g[p] - partner_spent[p])), partner_delivered[p] - tx_spent[p], partner_granted[p]);
         end
         fail_now($sformatf("traffic did not drain within %0d cycles", limit));
       end
@@ -1443,9 +1428,7 @@ module moonstone_tl_tb;
     if (efficiency < floor_value) error($sformatf("%s runs at %0.3f of the link, below %0.2f", what, efficiency, floor_value));
   endtask
 
-  // ------------------------------------------------------------------
   // vectors from the reference model
-  // ------------------------------------------------------------------
 
   logic [31:0] vectors[0:16383];
 
@@ -1517,43 +1500,41 @@ module moonstone_tl_tb;
     repeat (packets) list.push_back(vector_packet(index));
 
     // packer
-    lp_start_limit = limit;
-    lp_fill_grants = 1'b0;
-    foreach (list[i]) lp_src_raw.push_back(list[i]);
+    partner_start_limit = limit;
+    partner_fill_grants = 1'b0;
+    foreach (list[i]) partner_src_raw.push_back(list[i]);
     for (int n = 0; n < slots; n++) begin
-      lp_build_slot();
+      partner_build_slot();
       for (int i = 0; i < 4; i++) begin
         logic [31:0] marks = vectors[index + 4];
-        if (lp_slot[i].data != vectors[index + i] || lp_slot[i].fill != marks[i] || lp_slot[i].head != marks[4 + i])
+        if (partner_slot[i].data != vectors[index + i] || partner_slot[i].fill != marks[i] || partner_slot[i].head != marks[4 + i])
           error($sformatf("%s: bench packer slot %0d dword %0d differs from the model", file, n, i));
       end
       index += 5;
     end
-    if (lp_src_raw.size() != 0 || lp_stream.size() != 0) error($sformatf("%s: bench packer needs more slots than the model", file));
+    if (partner_src_raw.size() != 0 || partner_stream.size() != 0) error($sformatf("%s: bench packer needs more slots than the model", file));
 
     // parser, with every packet expected in order
     index -= 5 * slots;
     foreach (list[i]) begin
       int path = list[i].path;
-      exp_tx[path].push_back(list[i]);
+      awaited_tx[path].push_back(list[i]);
     end
-    for (int p = 0; p < MAX_PATHS; p++) lp_delivered[p] = 1 << 20;
+    for (int p = 0; p < MAX_PATHS; p++) partner_delivered[p] = 1 << 20;
     for (int n = 0; n < slots; n++) begin
       logic [31:0] marks = vectors[index + 4];
       for (int i = 0; i < 4; i++) take_tx_dword(vectors[index + i], marks[i], marks[4 + i], i);
       index += 5;
     end
     for (int p = 0; p < MAX_PATHS; p++)
-      if (exp_tx[p].size() != 0) error($sformatf("%s: bench parser missed packets of path %0d", file, p));
+      if (awaited_tx[p].size() != 0) error($sformatf("%s: bench parser missed packets of path %0d", file, p));
     reset_partners();
     tx_packets = 0;
-    lp_start_limit = 1;
-    lp_fill_grants = 1'b1;
+    partner_start_limit = 1;
+    partner_fill_grants = 1'b1;
   endtask
 
-  // ------------------------------------------------------------------
   // building blocks of the runs
-  // ------------------------------------------------------------------
 
   function automatic int random_length();
     case ($urandom_range(5))
@@ -1574,7 +1555,7 @@ module moonstone_tl_tb;
   endtask
 
   task automatic measure(bit tx, int length, int window, string figure);
-    int quiet = (tx ? blk_last_change : lp_last_change) + REFRESH_WINDOW + 64;
+    int quiet = (tx ? block_last_change : partner_last_change) + REFRESH_WINDOW + 64;
     real ideal = (length > 12) ? real'(payload_dwords(length) + 1) / 4.0 : 1.0;
     int warm = 32;
     int total;
@@ -1599,30 +1580,30 @@ module moonstone_tl_tb;
 
   // a reset of the core or of the whole block, with the partners reset alongside
   task automatic hold_partners();
-    lp_hold = 1'b1;
+    partner_hold = 1'b1;
     tx_hold = 1'b1;
     fab_hold = 1'b1;
-    d_ll_rx_valid = 1'b0;
-    d_ll_tx_ready = 1'b0;
-    d_fab_tx_valid = 1'b0;
-    d_fab_rx_ready = 1'b0;
+    next_ll_rx_valid = 1'b0;
+    next_ll_tx_ready = 1'b0;
+    next_fab_tx_valid = 1'b0;
+    next_fab_rx_ready = 1'b0;
     fab_quiet_ticks = 1;
     link_quiet_until = cycle + 2;
     reset_partners();
     set_defaults();
-    for (int p = 0; p < MAX_PATHS; p++) lp_alloc[p] = blk_tx_alloc[p];
+    for (int p = 0; p < MAX_PATHS; p++) partner_alloc[p] = block_tx_alloc[p];
   endtask
 
   task automatic release_partners();
-    lp_hold = 1'b0;
+    partner_hold = 1'b0;
     tx_hold = 1'b0;
     fab_hold = 1'b0;
-    ftx_offer_empty = 1'b1;
+    tx_beat_offer_empty = 1'b1;
   endtask
 
   task automatic core_reset(int length, bit divider);
-    if (divider) d_rst_div_n = 1'b0;
-    else d_rst_core_n = 1'b0;
+    if (divider) next_rst_div_n = 1'b0;
+    else next_rst_core_n = 1'b0;
     hold_partners();
     wait_cycles(2);
     release_partners();
@@ -1645,47 +1626,47 @@ module moonstone_tl_tb;
     reg_expect(REG_CTRL, 32'h3, 32'h3, "CTRL after reset");
     reg_expect(REG_PATH_ALLOC, 32'hFFFF, {16'h0, 8'(POOL_CREDITS / num_paths), 8'(POOL_CREDITS / num_paths)}, "PATH_ALLOC[0] after reset");
     set_defaults();
-    for (int p = 0; p < MAX_PATHS; p++) lp_alloc[p] = blk_tx_alloc[p];
-    lp_regrant();
+    for (int p = 0; p < MAX_PATHS; p++) partner_alloc[p] = block_tx_alloc[p];
+    partner_regrant();
   endtask
 
   task automatic fabric_reset(int ticks);
     wait_div4_ticks(1);
-    d_fab_rst_n = 1'b0;
+    next_fab_rst_n = 1'b0;
     fab_hold = 1'b1;
-    d_fab_tx_valid = 1'b0;
-    d_fab_rx_ready = 1'b0;
+    next_fab_tx_valid = 1'b0;
+    next_fab_rx_ready = 1'b0;
     fab_quiet_ticks = 1;
     fab_resets++;
 
     // transmit packets not fully sent are lost, and the last beat may be lost in the gearbox
-    foreach (ftx_unfinished[i]) begin
-      mtl_packet pkt = ftx_unfinished[i];
+    foreach (tx_beat_unfinished[i]) begin
+      mtl_packet pkt = tx_beat_unfinished[i];
       if (pkt.path >= 0) begin
-        foreach (exp_tx[pkt.path][k]) begin
-          if (exp_tx[pkt.path][k] == pkt) begin
-            exp_tx[pkt.path].delete(k);
+        for (int k = 0; k < awaited_tx[pkt.path].size(); k++) begin
+          if (awaited_tx[pkt.path][k] == pkt) begin
+            awaited_tx[pkt.path].delete(k);
             break;
           end
         end
       end
     end
-    if (fab_ticks - ftx_last_beat_tick <= 2) foreach (ftx_prev_beat_last[i]) ftx_prev_beat_last[i].may_drop = 1'b1;
+    if (fab_ticks - tx_beat_last_beat_tick <= 2) foreach (tx_beat_prev_beat_last[i]) tx_beat_prev_beat_last[i].may_drop = 1'b1;
 
     // the rest of a receive packet partly delivered is dropped, and the gearbox may hold up to a beat
-    if (frx_remaining > 0 && path_of_hop[frx_hop] >= 0) begin
-      void'(exp_rx[path_of_hop[frx_hop]].pop_front());
+    if (rx_beat_remaining > 0 && path_of_hop[rx_beat_hop] >= 0) begin
+      void'(awaited_rx[path_of_hop[rx_beat_hop]].pop_front());
       rx_dropped++;
     end
     for (int p = 0; p < num_paths; p++)
-      for (int k = 0; k < 4 && k < exp_rx[p].size(); k++) exp_rx[p][k].may_drop = 1'b1;
+      for (int k = 0; k < 4 && k < awaited_rx[p].size(); k++) awaited_rx[p][k].may_drop = 1'b1;
     reset_fabric();
-    for (int p = 0; p < MAX_PATHS; p++) tx_alloc_max[p] = blk_tx_alloc[p];
+    for (int p = 0; p < MAX_PATHS; p++) tx_alloc_max[p] = block_tx_alloc[p];
     wait_div4_ticks(1);
     fab_hold = 1'b0;
-    ftx_offer_empty = 1'b1;
+    tx_beat_offer_empty = 1'b1;
     wait_div4_ticks(ticks);
-    d_fab_rst_n = 1'b1;
+    next_fab_rst_n = 1'b1;
   endtask
 
   task automatic check_counter(logic [11:0] addr, logic [31:0] mask, int expected, string what);
@@ -1694,9 +1675,7 @@ module moonstone_tl_tb;
     reg_expect(addr, mask, 0, {what, " after a write"});
   endtask
 
-  // ------------------------------------------------------------------
   // runs
-  // ------------------------------------------------------------------
 
   task automatic test_workload();
     int paths[$] = '{0};
@@ -1791,17 +1770,17 @@ module moonstone_tl_tb;
     bring_up();
     allocate(paths, 16, 16, 16);
     step = "random stalls";
-    tx_stall_pct = 30;
-    frx_stall_pct = 30;
-    ftx_gap_pct = 15;
-    lp_gap_pct = 15;
-    lp_start_limit = 0;
-    ax_ready_pct = 40;
+    tx_stall_percent = 30;
+    rx_beat_stall_percent = 30;
+    tx_beat_gap_percent = 15;
+    partner_gap_percent = 15;
+    partner_start_limit = 0;
+    axi_ready_percent = 40;
     queue_mixed(paths, 700);
     wait_idle(50000);
     $display("stalls: %0d transmit and %0d receive packets, %0d ll_tx stall cycles", tx_packets, rx_packets, tx_stall_cycles);
-    tx_stall_pct = 0;
-    frx_stall_pct = 0;
+    tx_stall_percent = 0;
+    rx_beat_stall_percent = 0;
     reg_expect(REG_HEC_ERRORS, 32'hFFFF, 0, "HEC_ERRORS");
     reg_expect(REG_GRANT_ERRORS, 32'hFFFF, 0, "GRANT_ERRORS");
     reg_expect(REG_DROPS, 32'hFFFF_FFFF, 0, "DROPS");
@@ -1825,7 +1804,7 @@ module moonstone_tl_tb;
     if (resp != RESP_SLVERR) error($sformatf("read in core reset answered %0d", resp));
     axi_write(REG_PATH_CFG + 12'(4 * (num_paths - 1)), 32'h0, resp);
     if (resp != RESP_SLVERR) error($sformatf("write in core reset answered %0d", resp));
-    d_rst_core_n = 1'b1;
+    next_rst_core_n = 1'b1;
     after_core_reset();
     reg_expect(REG_PATH_CFG + 12'(4 * (num_paths - 1)), 32'h3_07FF, 32'h1_0000 | (8 + num_paths - 1), "PATH_CFG after a write answered SLVERR");
     allocate(paths, 32, 32, 32);
@@ -1835,10 +1814,10 @@ module moonstone_tl_tb;
     step = "rst_core_n pulse";
     queue_mixed(paths, 100);
     wait_cycles(700);
-    d_rst_core_n = 1'b0;
+    next_rst_core_n = 1'b0;
     hold_partners();
     wait_cycles(1);
-    d_rst_core_n = 1'b1;
+    next_rst_core_n = 1'b1;
     wait_cycles(1);
     release_partners();
     after_core_reset();
@@ -1861,20 +1840,20 @@ module moonstone_tl_tb;
     hop_of_path[num_paths - 1] = 11'h123;
     queue_mixed(paths, 100);
     wait_cycles(400);
-    ax_ready_pct = 100;
-    ax_do_write = 1'b0;
-    ax_do_read = 1'b1;
-    ax_raddr = REG_ID;
-    ax_done = 1'b0;
-    ax_go = 1'b1;
+    axi_ready_percent = 100;
+    axi_do_write = 1'b0;
+    axi_do_read = 1'b1;
+    axi_raddr = REG_ID;
+    axi_done = 1'b0;
+    axi_go = 1'b1;
     wait_cycles(24);
     wait_div2_tick();
-    d_axil_aresetn = 1'b0;
+    next_axil_aresetn = 1'b0;
     axil_abandon();
-    ax_ready_pct = 0;
+    axi_ready_percent = 0;
     wait_cycles(8);
     wait_div2_tick();
-    d_axil_aresetn = 1'b1;
+    next_axil_aresetn = 1'b1;
     reg_expect(REG_PATH_CFG + 12'(4 * (num_paths - 1)), 32'h3_07FF, 32'h1_0123, "PATH_CFG after the control port reset");
     wait_idle(30000);
 
@@ -1883,7 +1862,7 @@ module moonstone_tl_tb;
     queue_mixed(paths, 150);
     wait_cycles(800);
     core_reset(24, 1'b1);
-    d_rst_div_n = 1'b1;
+    next_rst_div_n = 1'b1;
     wait_cycles(1);
     release_cycle = cycle;
     for (int k = 1; k <= 6; k++) begin
@@ -1910,29 +1889,29 @@ module moonstone_tl_tb;
     for (int p = 0; p < MAX_PATHS; p++) begin
       tx_new[p] = 0;
       rx_new[p] = 0;
-      lp_alloc[p] = 0;
+      partner_alloc[p] = 0;
     end
     tx_new[0] = 16;
     rx_new[0] = 16;
     tx_new[1] = 32;
     rx_new[1] = 32;
-    lp_alloc[1] = 32;
+    partner_alloc[1] = 32;
     set_allocations(tx_new, rx_new);
-    lp_regrant();
+    partner_regrant();
     spend_stale_credit();
     step = "use the link credit of path 0";
-    queue_tx(0, 64, int'(8'(lp_granted[0])));
+    queue_tx(0, 64, int'(8'(partner_granted[0])));
     queue_tx(1, 256, 20);
     wait_idle(8000);
 
     step = "store packets";
-    frx_hold = 1'b1;
+    rx_beat_hold = 1'b1;
     queue_tx(0, 200, 5);
     queue_rx(0, 100, 6);
     wait_cycles(600);
-    for (int p = 0; p < MAX_PATHS; p++) foreach (exp_tx[p][i]) if (p == 0) begin
-      stored += exp_tx[p][i].cost();
-      stored_blocks += (exp_tx[p][i].length + 63) / 64;
+    for (int i = 0; i < awaited_tx[0].size(); i++) begin
+      stored += awaited_tx[0][i].cost();
+      stored_blocks += (awaited_tx[0][i].length + 63) / 64;
     end
     if (stored != 10) error($sformatf("path 0 stores %0d credits, expected 10", stored));
     reg_read(REG_POOL, data);
@@ -1942,21 +1921,21 @@ module moonstone_tl_tb;
     fabric_reset(3);
     wait_div4_ticks(40);
     for (int p = 0; p < num_paths; p++) begin
-      int expected = blk_tx_alloc[p] - (p == 0 ? stored : 0);
+      int expected = block_tx_alloc[p] - (p == 0 ? stored : 0);
       if (fab_returned[p] != expected)
         error($sformatf("path %0d got %0d fabric credits after fabric reset, expected %0d", p, fab_returned[p], expected));
     end
 
     step = "release stored packets";
-    foreach (exp_tx[0][i]) exp_tx[0][i].may_drop = 1'b0;
-    lp_alloc[0] = 16;
-    lp_regrant();
-    frx_hold = 1'b0;
+    for (int i = 0; i < awaited_tx[0].size(); i++) awaited_tx[0][i].may_drop = 1'b0;
+    partner_alloc[0] = 16;
+    partner_regrant();
+    rx_beat_hold = 1'b0;
     wait_idle(8000);
     if (tx_dropped != 0) error($sformatf("%0d stored transmit packets lost", tx_dropped));
     wait_div4_ticks(20);
-    if (fab_returned[0] - fab_consumed[0] != blk_tx_alloc[0])
-      error($sformatf("path 0 holds %0d fabric credits at rest, expected %0d", fab_returned[0] - fab_consumed[0], blk_tx_alloc[0]));
+    if (fab_returned[0] - fab_consumed[0] != block_tx_alloc[0])
+      error($sformatf("path 0 holds %0d fabric credits at rest, expected %0d", fab_returned[0] - fab_consumed[0], block_tx_alloc[0]));
   endtask
 
   task automatic test_hec();
@@ -1975,10 +1954,10 @@ module moonstone_tl_tb;
     for (int p = 0; p < MAX_PATHS; p++) begin
       tx_new[p] = (p == 2 || p == 3) ? 64 : 0;
       rx_new[p] = (p == 0 || p == 1) ? 64 : 0;
-      lp_alloc[p] = tx_new[p];
+      partner_alloc[p] = tx_new[p];
     end
     set_allocations(tx_new, rx_new);
-    lp_regrant();
+    partner_regrant();
     spend_stale_credit();
 
     // the model's stream with damaged headers, under full transmit traffic
@@ -1992,38 +1971,38 @@ module moonstone_tl_tb;
     spent[1] = int'(vectors[5]);
     queue_tx(2, 256, 60);
     queue_tx(3, 256, 60);
-    for (int i = 0; i < 2000 && !(lp_credit_ok(0, spent[0]) && lp_credit_ok(1, spent[1])); i++) wait_cycles(1);
-    if (!(lp_credit_ok(0, spent[0]) && lp_credit_ok(1, spent[1]))) fail_now("the block grants too little receive credit for the stream");
-    lp_spent[0] += 8'(spent[0]);
-    lp_spent[1] += 8'(spent[1]);
+    for (int i = 0; i < 2000 && !(partner_credit_ok(0, spent[0]) && partner_credit_ok(1, spent[1])); i++) wait_cycles(1);
+    if (!(partner_credit_ok(0, spent[0]) && partner_credit_ok(1, spent[1]))) fail_now("the block grants too little receive credit for the stream");
+    partner_spent[0] += 8'(spent[0]);
+    partner_spent[1] += 8'(spent[1]);
     index = 6;
     for (int n = 0; n < slots; n++) begin
-      lp_replay.push_back({vectors[index + 4][7:0], vectors[index + 3], vectors[index + 2], vectors[index + 1], vectors[index]});
+      partner_replay.push_back({vectors[index + 4][7:0], vectors[index + 3], vectors[index + 2], vectors[index + 1], vectors[index]});
       index += 5;
     end
     repeat (packets) begin
       mtl_packet pkt = vector_packet(index);
-      exp_rx[pkt.path].push_back(pkt);
+      awaited_rx[pkt.path].push_back(pkt);
     end
     wait_idle(20000);
     check_counter(REG_HEC_ERRORS, 32'hFFFF, hec_expected, "HEC_ERRORS after the model stream");
     check_counter(REG_GRANT_ERRORS, 32'hFFFF, grant_expected, "GRANT_ERRORS after the model stream");
-    reg_expect(REG_PATH_LINK + 12'(4 * 20), 32'h0000_FF00, {16'h0, 8'(lp_granted[20]), 8'h0}, "PATH_LINK[20] after damaged grants");
+    reg_expect(REG_PATH_LINK + 12'(4 * 20), 32'h0000_FF00, {16'h0, 8'(partner_granted[20]), 8'h0}, "PATH_LINK[20] after damaged grants");
 
     // damage injected by the bench in mid-slot, under traffic in both directions
     step = "live damage";
-    lp_inject_hec = 4;
-    lp_injected = 0;
+    partner_inject_hec = 4;
+    partner_injected = 0;
     queue_tx(2, 256, 40);
     queue_tx(3, 128, 40);
     for (int i = 0; i < 120; i++) queue_rx(i % 2, random_length() % 129, 1);
     wait_idle(20000);
-    if (lp_injected != 4) error($sformatf("only %0d headers damaged", lp_injected));
-    check_counter(REG_HEC_ERRORS, 32'hFFFF, lp_injected, "HEC_ERRORS after live damage");
+    if (partner_injected != 4) error($sformatf("only %0d headers damaged", partner_injected));
+    check_counter(REG_HEC_ERRORS, 32'hFFFF, partner_injected, "HEC_ERRORS after live damage");
 
     // count reset of path 0 at both ends gives back the credit that the lost packets held
     step = "count reset";
-    lost = blk_rx_alloc[0] - int'(8'(lp_recv_g[0] - lp_spent[0]));
+    lost = block_rx_alloc[0] - int'(8'(partner_recv_g[0] - partner_spent[0]));
     $display("path 0 has %0d receive credits lost to damaged headers", lost);
     if (lost <= 0) error("no receive credit of path 0 is held by lost packets");
     pool_check_on = 1'b0;
@@ -2031,19 +2010,19 @@ module moonstone_tl_tb;
     wait_cycles(50);
     reg_write(REG_PATH_CFG, 32'h0002_0008);
     wait_cycles(100);
-    lp_spent[0] = 0;
-    lp_recv_g[0] = 0;
-    blk_grant_last[0] = 0;
-    foreach (lp_grant_queue[i]) if (lp_grant_queue[i].group == 0) lp_grant_queue[i].counts[7:0] = 8'h0;
+    partner_spent[0] = 0;
+    partner_recv_g[0] = 0;
+    block_grant_last[0] = 0;
+    foreach (partner_grant_queue[i]) if (partner_grant_queue[i].group == 0) partner_grant_queue[i].counts[7:0] = 8'h0;
     reg_write(REG_PATH_CFG, 32'h0001_0008);
-    for (int i = 0; i < 1000 && blk_grant_last[0] != 8'(blk_rx_alloc[0]); i++) wait_cycles(1);
-    if (blk_grant_last[0] != 8'(blk_rx_alloc[0]))
-      error($sformatf("path 0 grant count is %0d after count reset, expected the allocation %0d", blk_grant_last[0], blk_rx_alloc[0]));
+    for (int i = 0; i < 1000 && block_grant_last[0] != 8'(block_rx_alloc[0]); i++) wait_cycles(1);
+    if (block_grant_last[0] != 8'(block_rx_alloc[0]))
+      error($sformatf("path 0 grant count is %0d after count reset, expected the allocation %0d", block_grant_last[0], block_rx_alloc[0]));
     wait_cycles(2 * link_delay + 20);
-    reg_expect(REG_PATH_LINK, 32'hFFFF_FFFF, {8'(blk_rx_alloc[0]), 8'(blk_rx_alloc[0]), 8'(lp_granted[0]), 8'h0}, "PATH_LINK[0] after count reset");
-    blk_granted[0] = rx_done_cost[0] + blk_rx_alloc[0];
+    reg_expect(REG_PATH_LINK, 32'hFFFF_FFFF, {8'(block_rx_alloc[0]), 8'(block_rx_alloc[0]), 8'(partner_granted[0]), 8'h0}, "PATH_LINK[0] after count reset");
+    block_granted[0] = rx_done_cost[0] + block_rx_alloc[0];
     pool_check_on = 1'b1;
-    if (!lp_credit_ok(0, blk_rx_alloc[0])) error("path 0 has less than its allocation after count reset");
+    if (!partner_credit_ok(0, block_rx_alloc[0])) error("path 0 has less than its allocation after count reset");
     queue_rx(0, 12, 64);
     wait_idle(4000);
   endtask
@@ -2074,7 +2053,7 @@ module moonstone_tl_tb;
       int share = POOL_CREDITS / num_paths;
       reg_expect(REG_PATH_CFG + 12'(4 * p), 32'h3_07FF, 32'h1_0000 | (8 + p), $sformatf("PATH_CFG[%0d]", p));
       reg_expect(REG_PATH_ALLOC + 12'(4 * p), 32'hFFFF, {16'h0, 8'(share), 8'(share)}, $sformatf("PATH_ALLOC[%0d]", p));
-      reg_expect(REG_PATH_LINK + 12'(4 * p), 32'hFFFF_FFFF, {8'(share), 8'(share), 8'(lp_granted[p]), 8'h0}, $sformatf("PATH_LINK[%0d]", p));
+      reg_expect(REG_PATH_LINK + 12'(4 * p), 32'hFFFF_FFFF, {8'(share), 8'(share), 8'(partner_granted[p]), 8'h0}, $sformatf("PATH_LINK[%0d]", p));
     end
 
     // access types
@@ -2086,7 +2065,7 @@ module moonstone_tl_tb;
     reg_write(REG_POOL, 32'h0);
     reg_expect(REG_POOL, 32'h01FF_01FF, 32'h0100_0100, "POOL after a write");
     reg_write(REG_PATH_LINK, 32'h0);
-    reg_expect(REG_PATH_LINK, 32'hFFFF_FFFF, {8'(POOL_CREDITS / num_paths), 8'(POOL_CREDITS / num_paths), 8'(lp_granted[0]), 8'h0}, "PATH_LINK[0] after a write");
+    reg_expect(REG_PATH_LINK, 32'hFFFF_FFFF, {8'(POOL_CREDITS / num_paths), 8'(POOL_CREDITS / num_paths), 8'(partner_granted[0]), 8'h0}, "PATH_LINK[0] after a write");
     reg_write(REG_CTRL, 32'h2);
     reg_expect(REG_CTRL, 32'h3, 32'h2, "CTRL");
     reg_write(REG_CTRL, 32'h3);
@@ -2101,11 +2080,11 @@ module moonstone_tl_tb;
     reg_expect(REG_PATH_CFG + 12'(4 * last), 32'h3_07FF, 32'h02AA, "PATH_CFG written data first");
     axi_write(REG_PATH_CFG + 12'(4 * last), 32'h0002_0333, resp, 0, 4'h1);
     reg_expect(REG_PATH_CFG + 12'(4 * last), 32'h3_07FF, 32'h0333, "PATH_CFG written with one strobe");
-    ax_ready_pct = 60;
+    axi_ready_percent = 60;
     axi_access(1'b1, REG_PATH_CFG + 12'(4 * last), 32'h0000_0444, 1'b1, REG_PATH_CFG + 12'(4 * last), 0, 4'hF, bresp, resp, data);
     if (bresp != RESP_OKAY || resp != RESP_OKAY || data[10:0] != 11'h444)
       error($sformatf("same-cycle write and read returned 0x%08h with responses %0d and %0d", data, bresp, resp));
-    ax_ready_pct = 0;
+    axi_ready_percent = 0;
     reg_write(REG_PATH_CFG + 12'(4 * last), 32'h1_0000 | (8 + last));
 
     // unmapped addresses
@@ -2155,7 +2134,7 @@ module moonstone_tl_tb;
     step = "DROPS";
     begin
       mtl_packet pkt = new(-1, 11'h600, 20);
-      lp_src_raw.push_back(pkt);
+      partner_src_raw.push_back(pkt);
       drops_link++;
       pkt = new(-1, 11'h601, 20);
       fab_src_raw.push_back(pkt);
@@ -2165,7 +2144,7 @@ module moonstone_tl_tb;
     reg_write(REG_PATH_CFG + 12'(4 * 3), 32'h0000_000B);
     begin
       mtl_packet pkt = new(-1, 11'h00A, 8);
-      lp_src_raw.push_back(pkt);
+      partner_src_raw.push_back(pkt);
       drops_link++;
       pkt = new(-1, 11'h00B, 8);
       fab_src_raw.push_back(pkt);
@@ -2189,7 +2168,7 @@ module moonstone_tl_tb;
     if (resp != RESP_SLVERR) error($sformatf("write in core reset answered %0d", resp));
     axi_read(REG_CTRL, data, resp);
     if (resp != RESP_SLVERR) error($sformatf("read in core reset answered %0d", resp));
-    d_rst_core_n = 1'b1;
+    next_rst_core_n = 1'b1;
     after_core_reset();
   endtask
 
@@ -2204,42 +2183,42 @@ module moonstone_tl_tb;
     for (int p = 0; p < MAX_PATHS; p++) begin
       tx_new[p] = 0;
       rx_new[p] = 0;
-      lp_alloc[p] = 0;
+      partner_alloc[p] = 0;
     end
     tx_new[0] = 32;
     rx_new[0] = 4;
     tx_new[1] = 64;
-    lp_alloc[0] = 4;
-    lp_alloc[1] = 64;
+    partner_alloc[0] = 4;
+    partner_alloc[1] = 64;
     set_allocations(tx_new, rx_new);
-    lp_regrant();
+    partner_regrant();
     spend_stale_credit();
 
     // a grant with a damaged check code is dropped, counted and later repaired
     step = "damaged check code";
     queue_tx(0, 64, 80);
     wait_cycles(300);
-    lp_fault_group = 0;
-    lp_fault_kind = 2;
+    partner_fault_group = 0;
+    partner_fault_kind = 2;
     wait_idle(20000);
-    if (lp_fault_group >= 0) error("no grant was damaged");
+    if (partner_fault_group >= 0) error("no grant was damaged");
     check_counter(REG_GRANT_ERRORS, 32'hFFFF, 1, "GRANT_ERRORS");
-    reg_expect(REG_PATH_LINK, 32'h0000_FF00, {16'h0, 8'(lp_granted[0]), 8'h0}, "PATH_LINK[0] after the repair");
+    reg_expect(REG_PATH_LINK, 32'h0000_FF00, {16'h0, 8'(partner_granted[0]), 8'h0}, "PATH_LINK[0] after the repair");
 
     // a grant lost on ll_rx while the path has no credit is repaired by the refresh
     step = "grant lost on ll_rx";
     clear_times();
     queue_tx(0, 64, 80);
     wait_cycles(300);
-    lp_fault_group = 0;
-    lp_fault_kind = 1;
+    partner_fault_group = 0;
+    partner_fault_kind = 1;
     wait_idle(20000);
     found = -1;
-    foreach (tx_times[i]) if (found < 0 && tx_times[i].hdr_cycle > lp_fault_cycle + 2 * link_delay + 8) found = tx_times[i].hdr_cycle;
-    since = found - lp_fault_cycle;
-    $display("grant lost on ll_rx at cycle %0d, path 0 sends again after %0d cycles", lp_fault_cycle, since);
+    foreach (tx_times[i]) if (found < 0 && tx_times[i].hdr_cycle > partner_fault_cycle + 2 * link_delay + 8) found = tx_times[i].hdr_cycle;
+    since = found - partner_fault_cycle;
+    $display("grant lost on ll_rx at cycle %0d, path 0 sends again after %0d cycles", partner_fault_cycle, since);
     if (found < 0 || since > REFRESH_PERIOD + 64) error($sformatf("path 0 resumed %0d cycles after a lost grant", since));
-    reg_expect(REG_PATH_LINK, 32'h0000_FF00, {16'h0, 8'(lp_granted[0]), 8'h0}, "PATH_LINK[0] after the refresh");
+    reg_expect(REG_PATH_LINK, 32'h0000_FF00, {16'h0, 8'(partner_granted[0]), 8'h0}, "PATH_LINK[0] after the refresh");
 
     // a grant of the block lost on ll_tx, with the transmit stream full of data
     step = "grant lost on ll_tx";
@@ -2248,13 +2227,13 @@ module moonstone_tl_tb;
     clear_times();
     queue_rx(0, 64, 40);
     wait_cycles(200);
-    blk_drop_group = 0;
+    block_drop_group = 0;
     wait_idle(20000);
-    if (blk_drop_group >= 0) error("no grant of the block was dropped");
+    if (block_drop_group >= 0) error("no grant of the block was dropped");
     found = -1;
-    foreach (rx_times[i]) if (found < 0 && rx_times[i].hdr_cycle > blk_dropped_at + 2 * link_delay + 8) found = rx_times[i].hdr_cycle;
-    since = found - blk_dropped_at;
-    $display("block grant lost at cycle %0d, path 0 receives again after %0d cycles", blk_dropped_at, since);
+    foreach (rx_times[i]) if (found < 0 && rx_times[i].hdr_cycle > block_dropped_at + 2 * link_delay + 8) found = rx_times[i].hdr_cycle;
+    since = found - block_dropped_at;
+    $display("block grant lost at cycle %0d, path 0 receives again after %0d cycles", block_dropped_at, since);
     if (found < 0 || since > REFRESH_PERIOD + 64) error($sformatf("path 0 resumed %0d cycles after a lost block grant", since));
   endtask
 
@@ -2267,28 +2246,28 @@ module moonstone_tl_tb;
     for (int p = 0; p < MAX_PATHS; p++) begin
       tx_new[p] = (p == 2 || p == 3) ? 64 : 0;
       rx_new[p] = (p == 0) ? 128 : 0;
-      lp_alloc[p] = tx_new[p];
+      partner_alloc[p] = tx_new[p];
     end
     set_allocations(tx_new, rx_new);
-    lp_regrant();
+    partner_regrant();
     spend_stale_credit();
 
     // fill the receive pool on path 0, then give its allocation to path 1
     step = "move allocation with the pool full";
-    frx_hold = 1'b1;
+    rx_beat_hold = 1'b1;
     queue_rx(0, 64, 120);
     queue_rx(1, 64, 160);
     queue_tx(2, 128, 100);
     queue_tx(3, 128, 100);
     wait_cycles(2000);
-    granted_before = blk_granted[1];
+    granted_before = block_granted[1];
     rx_new[0] = 0;
     rx_new[1] = 128;
     set_allocations(tx_new, rx_new);
     wait_cycles(800);
-    if (blk_granted[1] - granted_before > pool_slack)
-      error($sformatf("path 1 got %0d credits while the pool was full", blk_granted[1] - granted_before));
-    frx_hold = 1'b0;
+    if (block_granted[1] - granted_before > pool_slack)
+      error($sformatf("path 1 got %0d credits while the pool was full", block_granted[1] - granted_before));
+    rx_beat_hold = 1'b0;
     wait_idle(20000);
 
     // random moves in traffic on four paths, both directions
@@ -2309,14 +2288,14 @@ module moonstone_tl_tb;
       tx_new[2] = 64 + $urandom_range(0, 32);
       tx_new[3] = 128 - tx_new[2];
       set_allocations(tx_new, rx_new);
-      frx_stall_pct = 50;
+      rx_beat_stall_percent = 50;
       for (int i = 0; i < 30; i++) begin
         queue_rx(i % 3, random_length(), 1);
         queue_tx(2 + i % 2, random_length(), 1);
       end
       wait_cycles(600);
     end
-    frx_stall_pct = 0;
+    rx_beat_stall_percent = 0;
     for (int p = 0; p < MAX_PATHS; p++) rx_new[p] = (p < 3) ? 40 : 0;
     set_allocations(tx_new, rx_new);
     wait_idle(30000);
@@ -2352,15 +2331,15 @@ module moonstone_tl_tb;
 
   initial begin
     for (int p = 0; p < MAX_PATHS; p++) begin
-      lp_alloc[p] = 0;
+      partner_alloc[p] = 0;
       fab_credit[p] = 0;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("link_delay=%d", link_delay));
-    void'($value$plusargs("tx_stall=%d", tx_stall_pct));
-    void'($value$plusargs("rx_stall=%d", frx_stall_pct));
-    void'($value$plusargs("fabric_gap=%d", ftx_gap_pct));
-    void'($value$plusargs("link_gap=%d", lp_gap_pct));
+    void'($value$plusargs("tx_stall=%d", tx_stall_percent));
+    void'($value$plusargs("rx_stall=%d", rx_beat_stall_percent));
+    void'($value$plusargs("fabric_gap=%d", tx_beat_gap_percent));
+    void'($value$plusargs("link_gap=%d", partner_gap_percent));
     check_vectors();
     case (test_name)
       "workload": test_workload();
