@@ -47,6 +47,9 @@ The repair resized 5,416 cells, inserted 2,053 buffers and removed 1,304, and me
    * - cells after synthesis
      - 84,496
      - 84,496
+   * - area after synthesis, macros included (standard cells alone)
+     - 23,790 um2 (11,992 um2)
+     - 23,790 um2 (11,992 um2)
    * - area after placement, macros included
      - 25,691 um2
      - 26,150 um2
