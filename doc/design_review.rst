@@ -79,7 +79,7 @@ Results
 
 The bench runs named in the table were run by the sign-off's bench check on the RTL of the commit that lists the two bench faults in ``signoff/pending``.
 The runs workload (the four throughput figures, full duplex), sizes (R1), short (R3), stalls (R5), fab_reset (R7), hec (R8), grants, realloc and banks passed.
-The run resets (R6) and axil fail on checks of the bench itself, which ``signoff/pending`` describes, and the steps of resets after its fabric-reset step still ran and passed.
+The run resets (R6) and axil fail on checks of the bench itself, which ``signoff/pending`` describes. An error does not stop a run, and resets reached its end with no further error, but which of its later steps ran was not traced.
 R9 is covered by the power grid's own check in the grid stage and by the early sign-off run, and the full grid and drop checks wait for a routed layout.
 R10 rests on the packer unit testbench, which measures 5 cycles.
 R11 rests on the first synthesis, which gave 84,496 cells and 11,992 um2 of standard cells at 24 paths, well above the estimate (``runs/placement_repair.rst``).
