@@ -110,3 +110,19 @@ doc/layout_placed.png: $(FLOW_DIR)/8_placed.odb flow/picture.tcl
 
 early: $(FLOW_DIR)/8_placed.odb
 	signoff run signoff/moonstone_tl.toml --early $(FLOW_DIR)/8_placed.def --out $(BUILD)/signoff/early
+
+# clock trees and global route
+.PHONY: cts grt
+
+cts: $(FLOW_DIR)/9_cts.odb
+grt: $(FLOW_DIR)/10_grt.odb
+
+$(STAMP_DIR)/9_cts.hash: flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/8_placed.odb
+	$(hash_stamp)
+$(STAMP_DIR)/10_grt.hash: flow/route_global.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/9_cts.odb
+	$(hash_stamp)
+
+$(FLOW_DIR)/9_cts.odb: $(STAMP_DIR)/9_cts.hash
+	$(call pnr_run,flow/cts.tcl,$(FLOW_DIR)/logs/9_cts.log)
+$(FLOW_DIR)/10_grt.odb: $(STAMP_DIR)/10_grt.hash
+	$(call pnr_run,flow/route_global.tcl,$(FLOW_DIR)/logs/10_grt.log)

@@ -42,3 +42,18 @@ set threads $::env(FLOW_THREADS)
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# clock tree
+# clock wires are estimated on M5, whose resistance is far below the platform's default for clocks
+set cts_wire_layer M5
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+set macro_clock_pins {clk rclk wclk}
+set cts_setup_margin 10
+# hold is repaired at the slow corner only, so it keeps a margin for the fast one
+set cts_hold_margin 20
+
+# global route
+set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.3 M7 0.3}

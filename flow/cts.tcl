@@ -1,0 +1,197 @@
+source [file dirname [info script]]/open.tcl
+read_db $results/8_placed.odb
+read_sdc $env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $cts_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $results/reports
+set block [ord::get_db_block]
+
+# tree roots
+set root_nets {}
+foreach mux {u_mux_core u_mux_div2 u_mux_div4} {
+    set output [get_pins -hierarchical *u_clkgen?${mux}?u_out/Y]
+    lappend root_nets [get_full_name [get_nets -of_objects $output]]
+}
+set core_root [$block findNet [lindex $root_nets 0]]
+
+# A net behind a clock gate gets a tree only if it is listed, and an unbuilt one drags the
+# balance of the whole tree, so every gated clock net is listed beside the roots.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+            lappend gated_nets [$gated getName]
+        }
+    }
+}
+
+# The macro clock pins are taken off before the tree is built and hung on the register tree after it,
+# because the tree builder otherwise gives the macros a tree of their own that arrives well before the flops.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list $bank_master $queue_master]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+            lappend macro_clocks $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+
+clock_tree_synthesis -clk_nets [concat $root_nets $gated_nets] -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+estimate_parasitics -placement
+
+# macro clocks onto the nearest buffered leaf of the core tree
+set leaf_pins {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    if {[string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+        lappend leaf_pins $iterm
+    }
+}
+foreach iterm $macro_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance inf
+    foreach leaf $leaf_pins {
+        lassign [$leaf getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $iterm connect [$best getNet]
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$best getNet] getName], [expr {$best_distance / 1000.0}] um from [[$best getInst] getName]"
+}
+
+# The divider flops are moved from their leaf to the core root, so that the divided trees start
+# as early as the clock allows and can be balanced against the core tree at the crossings.
+foreach root [lrange $root_nets 1 end] {
+    set mux [[[$block findNet $root] getFirstOutput] getInst]
+    foreach input [$mux getITerms] {
+        set net [$input getNet]
+        if {![$input isInputSignal] || $net eq "NULL" || [$net getName] in {scan_clk scan_mode}} {
+            continue
+        }
+        for {set depth 0} {$depth < 4 && [$net getFirstOutput] ne "NULL"} {incr depth} {
+            set driver [[$net getFirstOutput] getInst]
+            set clock_pin [$driver findITerm CLK]
+            if {$clock_pin ne "NULL"} {
+                $clock_pin disconnect
+                $clock_pin connect $core_root
+                puts "divider [$driver getName] on [$core_root getName]"
+                break
+            }
+            set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? [$term getNet] : [continue]}}]
+            if {[llength $inputs] != 1} {
+                break
+            }
+            set net [lindex $inputs 0]
+        }
+    }
+}
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+estimate_parasitics -placement
+
+# tree as built
+report_clock_latency -digits 1 > $results/reports/cts_latency_built.rpt
+report_wns > $results/reports/cts_summary_built.rpt
+report_tns >> $results/reports/cts_summary_built.rpt
+report_worst_slack -min >> $results/reports/cts_summary_built.rpt
+
+# repair at the slow corner
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# insertion delay and skew by domain
+set clocks {clk_core clk_div2 clk_div4}
+set report [open $results/reports/cts_clocks.rpt w]
+puts $report [format "%-10s %8s %8s %8s %8s %8s" clock sinks min mean max spread]
+foreach clock $clocks {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $report [format "%-10s %8d %8.1f %8.1f %8.1f %8.1f" $clock [llength $arrivals] \
+        [lindex $arrivals 0] $mean [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+# Skew between domains is the late clock arrival at the capturing register less that at the launching
+# one, over every path between the two clocks, which covers the gearbox and control-port registers.
+puts $report ""
+puts $report [format "%-10s %-10s %8s %10s %10s %10s" launch capture paths "min skew" "max skew" launchers]
+foreach divided {clk_div2 clk_div4} {
+    foreach {launch capture} [list clk_core $divided $divided clk_core] {
+        set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set skews {}
+        set launchers {}
+        foreach end $ends {
+            set launch_pin [get_pins -quiet [file dirname [get_full_name [get_property $end startpoint]]]/CLK]
+            set capture_pin [get_property $end endpoint_clock_pin]
+            if {$launch_pin eq "" || $capture_pin eq ""} {
+                continue
+            }
+            set launch_cell [get_cells -of_objects $launch_pin]
+            lappend skews [expr {[get_property $capture_pin arrival_max_rise] - [get_property $launch_pin arrival_max_rise]}]
+            dict set launchers [get_full_name $launch_cell] 1
+        }
+        set skews [lsort -real $skews]
+        puts $report [format "%-10s %-10s %8d %10.1f %10.1f %10d" $launch $capture [llength $skews] \
+            [lindex $skews 0] [lindex $skews end] [dict size $launchers]]
+    }
+}
+close $report
+
+report_clock_latency -digits 1 > $results/reports/cts_latency.rpt
+report_clock_skew -digits 1 > $results/reports/cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $results/reports/cts_skew.rpt
+
+# timing after the tree
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    > $results/reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $results/reports/cts_hold.rpt
+set report [open $results/reports/cts_summary.rpt w]
+puts $report [format "%-10s %10s %12s %10s %12s" clock "setup wns" "setup tns" "hold wns" "hold tns"]
+foreach clock $clocks {
+    set figures {}
+    foreach delay {max min} {
+        set worst 0.0
+        set total 0.0
+        foreach end [find_timing_paths -to [get_clocks $clock] -path_delay $delay -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 0] {
+            set slack [expr {[$end slack] * 1e12}]
+            set worst [expr {min($worst, $slack)}]
+            set total [expr {$total + $slack}]
+        }
+        lappend figures $worst $total
+    }
+    puts $report [format "%-10s %10.1f %12.1f %10.1f %12.1f" $clock {*}$figures]
+}
+close $report
+report_wns >> $results/reports/cts_summary.rpt
+report_tns >> $results/reports/cts_summary.rpt
+report_worst_slack -min >> $results/reports/cts_summary.rpt
+report_design_area >> $results/reports/cts_summary.rpt
+
+write_db $results/9_cts.odb
+write_def $results/9_cts.def

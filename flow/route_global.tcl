@@ -1,0 +1,30 @@
+source [file dirname [info script]]/open.tcl
+read_db $results/9_cts.odb
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $results/reports
+
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# overflow is reported here rather than stopping the stage
+global_route -allow_congestion -congestion_report_file $results/reports/grt_congestion.rpt \
+    -guide_file $results/10_grt.guide
+estimate_parasitics -global_routing
+
+# timing on global routes
+report_clock_latency -digits 1 > $results/reports/grt_latency.rpt
+report_clock_skew -digits 1 > $results/reports/grt_skew.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    > $results/reports/grt_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $results/reports/grt_hold.rpt
+report_wns > $results/reports/grt_summary.rpt
+report_tns >> $results/reports/grt_summary.rpt
+report_worst_slack -min >> $results/reports/grt_summary.rpt
+report_check_types -max_slew -max_capacitance -violators >> $results/reports/grt_summary.rpt
+report_design_area >> $results/reports/grt_summary.rpt
+
+write_db $results/10_grt.odb
