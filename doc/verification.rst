@@ -1,62 +1,145 @@
-Verification
-============
+Moonstone-TL verification
+=========================
 
-The block is verified by a self-checking top-level testbench written from the interface document, by one unit testbench for each unit, by the Python reference model and its tests, and by the two Murphi models of the credit protocol.
-The sign-off runs the top-level testbench in Verilator on the RTL, and later on the netlists; ``make unit`` runs the unit testbenches in the simulator.
+The block is verified by a self-checking top-level testbench written from the interface specification, by one unit testbench for each unit, by the Python reference model and its tests, and by the two Murphi models of the credit protocol.
+The sign-off runs the top-level testbench in Verilator on the RTL, and later on the netlists, and ``make unit`` runs the unit testbenches in the simulator.
 
-Top-level testbench
+The top-level testbench ``moonstone_tl_tb`` (``tb/moonstone_tl_tb.sv`` with the package ``tb/mtl_tb_pkg.sv``) checks the block only at its ports.
+It plays the three neighbours of the block: the link partner on the logical-layer ports, the fabric on the fabric ports and an AXI4-Lite master on the control port.
+The reference model ``model/mtl_model.py`` defines the header and HEC, the grant packet and its check code, the framing, a reference packer and unpacker and the credit and grant rules.
+
+Testbench structure
 -------------------
 
-``tb/moonstone_tl_tb.sv`` plays the three neighbours of the block.
-The link partner takes the transmit slots, parses packets and grant packets, checks every packet against what the fabric sent on that path, and sends receive packets only within the credit that the block granted.
-The fabric sends transmit beats only within the credit that the block returned, and checks every receive packet against what the link partner sent.
-The control-port master runs on the ``clk_div2`` phase.
-The divided clocks are derived from ``div_phase``, and every input changes on the falling core edge, so no input changes on an edge that a divided clock shares with the core clock.
-HEC, grant check codes and two packed slot streams come from the reference model through the vectors in ``tests/cases``.
+Only ``clk_core`` is driven, with the period given by ``+period_ns``.
+The fabric model acts on the ``clk_core`` edges that end a cycle with ``div_phase`` 3, and the control-port master on those that end a cycle with ``div_phase`` 1 or 3.
+Every model samples the ports on the rising edge and drives its inputs at the next falling edge, so a divided-clock flop never sees an input change on its own edge.
+Scan inputs are held at 0 in every run.
 
-Each run is selected by ``+test=NAME``.
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - sends
+     - checks
+   * - link partner, receiving ``ll_tx``
+     - ``ll_tx_ready``, always high or low at random
+     - framing of every offered slot (no dword with both marks, fill data zero, slot held while not taken, ``ll_tx_valid`` high from the end of reset), header HEC and length, every packet against what the fabric sent on that path in order, credit spent against credit delivered, every grant packet (PDF, length, check code, zero bits, group, counts above NUM_PATHS), the refresh interval and the receive pool bound
+   * - link partner, sending on ``ll_rx``
+     - packets with credit from the block's own grants, and grant packets by the three grant rules
+     - nothing beyond the handshake, since its packets are checked at the fabric
+   * - fabric, sending on ``fab_tx``
+     - dword-packed beats with per-lane sideband, only with returned credit, random data in unused dwords and lanes
+     - each credit return (count 1 to 128, known HopID, held credit within the allocation) and the transmit pool bound
+   * - fabric, receiving ``fab_rx``
+     - ``fab_rx_ready``, always high or low at random
+     - beat held while not taken, start placement, every packet against what the link partner sent on that path in order
+   * - control-port master
+     - one access at a time, address and data together or in either order, random ``bready`` and ``rready``
+     - responses, read data, no response without an access
+
+The link partner frees a received packet's credit 8 core cycles after its last dword arrives and applies a received grant 8 core cycles after it arrives, so the link model adds 8 cycles to each credit round trip (``+link_delay`` changes it).
+
+Every run first checks the testbench against the model.
+The bench recomputes the HEC of every header and the check code of every grant in ``tests/cases``, packs the model's packet lists with its own packer and compares the slots with the model's, and parses the model's slot streams with its own slot parser.
+Any difference ends the run with BENCH FAIL.
+The files are written by ``python3 tests/cases/gen_cases.py``, and ``pytest model/`` fails when they are stale.
+
+Checks that apply in every run
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - reset levels
+     - ``ll_tx_valid`` and ``ll_rx_ready`` low from the second core cycle after ``rst_core_n`` is sampled low and for four cycles after a pulse, and until six cycles after ``rst_div_n`` ends
+   * -
+     - ``fab_tx_ready``, ``fab_rx_valid`` and ``fab_tx_credit_valid`` low from the first ``clk_div4`` edge after ``rst_core_n`` is sampled low, and from the second ``clk_div4`` edge that samples ``fab_rst_n`` low
+   * -
+     - control-port ready and response outputs low from the second ``clk_div2`` edge that samples ``axil_aresetn`` low, and every port quiet and ``div_phase`` 0 while ``rst_div_n`` is held
+   * - refresh
+     - a grant group whose count changed within the last 3,796 cycles is sent again within 272 cycles, less any ``ll_tx_ready`` stall
+   * - receive pool
+     - the sum over paths of the block's granted count less the credit of packets taken from ``fab_rx`` stays at or below 136 (128 and up to eight credits of packets that the receive gearbox may hold after they were freed)
+   * - transmit pool
+     - credit returned to the fabric less the credit of packets seen on ``ll_tx`` stays at or below 144 (128 and up to 16 credits in the packer pipeline)
+   * - placement on ``fab_rx``
+     - a packet starts at dword 0 of a lane, or at the dword after the previous packet in a lane with no start yet
+   * - grant counts
+     - a count never moves back, so a step of more than 128 is an error
+
+Runs
+----
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - drives and checks
+     - drives
+     - checks
      - covers
-   * - workload
-     - one path at full allocation, 1,000-packet windows of 256-byte and 12-byte packets in each direction with the other direction carrying grants only, then full duplex; prints the four ``FIGURE`` lines
-     - throughput goals, R2, power activity
-   * - sizes
-     - payloads of 0, 4, 8, 20, 68 and 256 bytes in both directions, each at full rate
+   * - ``+test=workload``
+     - path 0 alone with all 128 credits of each pool: 256-byte packets on transmit, then on receive, then 12-byte packets each way, then both directions together
+     - every packet, and the four throughput figures, each over the first window of 1,000 packets that starts a slot after the refresh window of the last grant change and holds no grant packet, with the other direction carrying only grants
+     - sustained throughput, power activity, R2 (one path at full rate), R5 (every slot checked)
+   * - ``+test=sizes``
+     - payloads of 0, 4, 8, 20, 68 and 256 bytes, both directions at once
+     - every packet, and link use of at least 0.9 per size and direction
      - R1
-   * - short
-     - one-way transmit, one-way receive and full duplex with short packets, back-to-back 24-byte packets, two paths alternating
+   * - ``+test=short``
+     - 12-byte packets one way at a time and in full duplex, back-to-back 24-byte packets, 24-byte packets alternating on two paths
+     - every packet, and link use of at least 0.9 in each phase
      - R3, R4
-   * - stalls
-     - random ``ll_tx_ready`` stalls with every slot checked
-     - R5
-   * - resets
-     - ``rst_core_n`` alone in traffic and as a one-cycle pulse, ``fab_rst_n`` alone, ``axil_aresetn`` alone with a read waiting, ``rst_div_n`` alone; no port accepts or offers a transfer in reset, and an access in the first cycle after each reset
+   * - ``+test=stalls``
+     - random packets on eight paths in both directions with random ``ll_tx_ready``, ``fab_rx_ready``, ``bready`` and ``rready`` stalls, gaps on ``fab_tx`` and ``ll_rx``, and any number of packet starts in a received slot
+     - every slot and packet, no HEC, grant or drop counts
+     - R5, ``ll_rx_ready`` dropping for a crowded slot
+   * - ``+test=resets``
+     - each reset alone in mid-traffic: ``rst_core_n`` held, a one-cycle ``rst_core_n`` pulse, ``fab_rst_n``, ``axil_aresetn`` with a read waiting for its response, ``rst_div_n``
+     - reset levels, SLVERR during core reset, an access offered in the first cycle after each reset (grant slot, empty fabric beat, register read), reset values, unchanged configuration after the control-port reset, no response for the abandoned read, the ``div_phase`` sequence after divider reset, traffic afterwards
      - R6, C3, C5
-   * - fab_reset
-     - ``fab_rst_n`` while a path without link credit holds stored packets; the credit returned after it equals the allocation less the stored credit
+   * - ``+test=fab_reset``
+     - path 0 stores five 200-byte packets without link credit and receive packets wait behind a stalled fabric, then ``fab_rst_n``
+     - free transmit blocks in POOL, credit returned after the reset equal to the allocation less the stored credit, stored packets sent intact once credit is granted, all credit back at rest
      - R7
-   * - hec
-     - the model's slot stream with damaged headers and grants, HEC errors injected mid-slot under traffic, resynchronisation, the error counts, and the count reset of a path at both ends
+   * - ``+test=hec``
+     - the model's stream with damaged headers (three in mid-slot), an illegal length, a grant with a bad HEC and one with a bad check code, under full transmit traffic; then four headers damaged in mid-slot by the bench; then a count reset of path 0
+     - surviving packets in order, HEC_ERRORS and GRANT_ERRORS and their clearing, counts of a group that only bad grants named, the allocation granted again after the count reset
      - R8, M1, M2
-   * - axil
-     - reset value and access type of every register, whole and partial writes in every channel order, a read and a write waiting in the same cycle, DECERR, CTRL enables, DROPS, SLVERR in core reset
-     - register map
-   * - grants
-     - a damaged check code, a lost grant on the receive stream and on the transmit stream for a path left without credit, each repaired by the refresh within its interval
+   * - ``+test=axil``
+     - every register, access types, channel orders, partial strobes, a read and a write in the same cycle, unmapped addresses, CTRL bits, drops from both sides, a core reset
+     - reset values, RO and RW behaviour, DECERR, SLVERR, the read returning the new value, data held back with transmit enable low while grants still flow, ``ll_rx_ready`` low with receive enable low, DROPS per side
+     - control port
+   * - ``+test=grants``
+     - a grant with a damaged check code, a grant lost on ``ll_rx`` while path 0 has no credit, a block grant ignored by the link partner while the transmit stream is full of data
+     - GRANT_ERRORS, the count repaired in PATH_LINK, traffic resuming within 320 cycles of each loss
      - C1, C4
-   * - realloc
-     - allocation moved between paths with the pool full and in random moves, with granted and stored credit checked against the pool
+   * - ``+test=realloc``
+     - the receive pool filled on path 0 behind a stalled fabric, its allocation moved to path 1, then eight random splits in traffic
+     - no new credit for path 1 while nothing is freed, the pool bounds throughout, and traffic on the final allocation
      - C2
-   * - banks
-     - one-block and three-block packets on two paths in each direction, at full rate on the short path
+   * - ``+test=banks``
+     - 64-byte packets on one path and 192-byte packets on another, each direction in turn
+     - every packet, and link use of at least 0.95
      - C6
 
-The state of each run on the current design, and the runs that fail on faults of the bench's own checks, are in ``signoff/pending`` and in the design review.
+Allocation after reset is an equal share on every path.
+A run that gives most of the pool to a few paths first lowers the other allocations and then spends the credit that those paths still hold with zero-length packets, because the pools hand that credit to other paths only once it is freed.
+
+Questions on the specification
+------------------------------
+
+The testbench takes these readings of points that the specification leaves open.
+
+* A received packet's cost is taken as freed when it leaves on ``fab_rx``. The receive-pool check allows eight credits above the pool for packets that the gearbox may hold after the pool freed them.
+* The latency from a reset pin to the outputs that it gates is not given, except for the divided domains after ``rst_core_n``. One register stage is allowed.
+* The placement rule for receive packets is read as a choice between dword 0 of a lane without a start and the dword after the previous packet.
+* A fabric beat with no packet start is legal and is used as the access in the first cycle after a fabric or core reset, because the fabric holds no credit then.
+* After ``fab_rst_n``, complete transmit packets in the last beat taken and up to four receive packets per path in the gearbox may be lost, and no more than ten packets in all. The block may offer the start-less rest of a receive packet that was partly taken, which the fabric ignores, so the placement of the first packet after the reset is not checked.
+* POOL reads 256 free blocks in each direction when both pools are empty.
+* The saturation of the error counters and parameter values other than the one built are not exercised.
 
 Unit testbenches
 ----------------
@@ -90,6 +173,13 @@ Unit testbenches
      - handshakes, same-cycle read and write, SLVERR, reset mid-access
 
 Each unit section of the specification lists the faults that were planted in scratch copies to see its testbench fail.
+
+Running
+-------
+
+The sign-off builds the testbench in Verilator with ``--binary --timing`` from the repository root and runs each entry of its plusargs list with ``+period_ns`` added last.
+The same files run in the simulator (see ``tools/``).
+A run ends with BENCH PASS, or with BENCH FAIL and the number of errors, and a watchdog ends a run that stalls.
 
 Not yet run
 -----------

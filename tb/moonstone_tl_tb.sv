@@ -163,6 +163,8 @@ module moonstone_tl_tb;
   // errors and verdict
   bit finished = 1'b0;
   int refresh_gap_max = 0;
+  int count_reset_until[MAX_PATHS];
+  int count_reset_base[MAX_PATHS];
   int emerged_cost[MAX_PATHS];
   int error_count = 0;
   int cycle = 0;
@@ -212,6 +214,7 @@ module moonstone_tl_tb;
   logic [31:0] tx_words[$];
   int tx_hdr_cycle = 0;
   int tx_hdr_dword = 0;
+  int tx_hdr_grants = 0;
   int tx_grant_dwords = 0;
   int tx_data_dwords = 0;
   int tx_slots = 0;
@@ -329,21 +332,22 @@ module moonstone_tl_tb;
         found = diff == "" ? 0 : queue_index(awaited_tx[path], hopid, pdf, length, tx_words);
         if (diff != "")
           error($sformatf("ll_tx path %0d packet %0d: %s (%s)", path, tx_packets, diff,
-                          found > 0 ? $sformatf("it is awaited packet %0d of the path", found) : "it matches no awaited packet"));
-        awaited_tx[path].delete(found > 0 ? found : 0);
+                          found > 0 ? $sformatf("it is awaited packet %0d of the path, so the ones before it are lost", found) : "it matches no awaited packet"));
+        repeat (found > 0 ? found + 1 : 1) void'(awaited_tx[path].pop_front());
       end
       tx_packets++;
       emerged_cost[path] += cost;
       partner_frees.push_back('{due: cycle + link_delay, path: path, cost: cost});
       if (record_times)
         tx_times.push_back('{hdr_cycle: tx_hdr_cycle, hdr_dword: tx_hdr_dword, end_cycle: cycle, length: length,
-                             grant_dwords_before: 0, grant_dwords_after: tx_grant_dwords});
+                             grant_dwords_before: tx_hdr_grants, grant_dwords_after: tx_grant_dwords});
     end
   endfunction
 
   function automatic void take_block_grant();
     int group;
     bit changed = 1'b0;
+    bit stale = 1'b0;
     logic [7:0] check;
     if (tx_header[31:28] != 0 || tx_header[16:8] != 9'd8) begin
       error($sformatf("grant packet header 0x%08h has the wrong PDF or length", tx_header));
@@ -362,6 +366,15 @@ module moonstone_tl_tb;
       logic [7:0] count = tx_words[0][8*i +: 8];
       if (path >= num_paths) begin
         if (count != 0) error($sformatf("grant count of path %0d above NUM_PATHS is %0d", path, count));
+      end else if (cycle < count_reset_until[path]) begin
+        // counts above what a cleared path can have granted were sent before its count reset
+        if (int'(count) <= block_rx_alloc[path] + rx_done_cost[path] - count_reset_base[path]) begin
+          block_grant_last[path] = count;
+          block_granted[path] = count_reset_base[path] + int'(count);
+          changed = 1'b1;
+        end else begin
+          stale = 1'b1;
+        end
       end else if (int'(8'(count - block_grant_last[path])) > POOL_CREDITS) begin
         error($sformatf("grant count of path %0d moves back from %0d to %0d", path, block_grant_last[path], count));
         block_grant_last[path] = count;
@@ -383,6 +396,7 @@ module moonstone_tl_tb;
     block_group_stall_base[group] = tx_stall_cycles;
     block_group_late[group] = 1'b0;
     check_rx_pool();
+    if (stale) return;
     if (block_drop_group == group && changed) begin
       block_drop_group = -1;
       block_dropped_at = cycle;
@@ -426,6 +440,7 @@ module moonstone_tl_tb;
       tx_remaining = payload_dwords(int'(word[16:8]));
       tx_hdr_cycle = cycle;
       tx_hdr_dword = index;
+      tx_hdr_grants = tx_grant_dwords;
       if (word[27:17] == GRANT_HOPID) tx_grant_dwords++;
       else tx_data_dwords++;
       if (tx_remaining == 0) finish_tx_packet();
@@ -700,6 +715,7 @@ module moonstone_tl_tb;
   int rx_beat_len = 0;
   logic [31:0] rx_beat_words[$];
   int rx_beat_beats = 0;
+  bit rx_after_reset = 1'b0;
   int fab_resets = 0;
 
   function automatic int tx_beat_pick_path();
@@ -778,7 +794,6 @@ module moonstone_tl_tb;
       pos = s;
       while (pos < 16 && index < pkt.payload.size()) begin
         data[32*pos +: 32] = pkt.payload[index];
-        if (tx_packets == 50 && index == 0) data[32*pos + 8 +: 8] = data[32*pos + 8 +: 8] ^ 8'h01;
         pos++;
         index++;
       end
@@ -872,8 +887,9 @@ module moonstone_tl_tb;
     found = diff == "" ? 0 : queue_index(awaited_rx[path], rx_beat_hop, rx_beat_pdf, rx_beat_len, rx_beat_words);
     if (diff != "")
       error($sformatf("fab_rx path %0d packet %0d: %s (%s)", path, rx_packets, diff,
-                      found > 0 ? $sformatf("it is awaited packet %0d of the path", found) : "it matches no awaited packet"));
-    awaited_rx[path].delete(found > 0 ? found : 0);
+                      found > 0 ? $sformatf("it is awaited packet %0d of the path, so the ones before it are lost", found) : "it matches no awaited packet"));
+    repeat (found > 0 ? found + 1 : 1) void'(awaited_rx[path].pop_front());
+    rx_after_reset = 1'b0;
     rx_packets++;
   endfunction
 
@@ -887,7 +903,7 @@ module moonstone_tl_tb;
         if (fab_rx_start[lane] && int'(fab_rx_offset[2*lane +: 2]) == d) begin
           bit placed;
           if (rx_beat_remaining > 0) error($sformatf("fab_rx packet starts in lane %0d before the previous one ends", lane));
-          placed = (d == 0 && pos >= prev_end) || (pos == prev_end && !taken[lane]);
+          placed = (d == 0 && pos >= prev_end) || (pos == prev_end && !taken[lane]) || rx_after_reset;
           if (!placed) error($sformatf("fab_rx packet placed at lane %0d dword %0d, previous end %0d", lane, d, prev_end));
           taken[lane] = 1'b1;
           rx_beat_hop = fab_rx_hopid[11*lane +: 11];
@@ -1313,6 +1329,20 @@ module moonstone_tl_tb;
     wait_idle(4000);
   endtask
 
+  // a count reset clears both ends of the path, and grants already on their way carry the old count
+  task automatic forget_path_counts(int path);
+    count_reset_until[path] = cycle + 300;
+    count_reset_base[path] = rx_done_cost[path];
+    partner_spent[path] = 0;
+    partner_recv_g[path] = 0;
+    partner_granted[path] = 0;
+    partner_out[path] = 0;
+    partner_delivered[path] = 0;
+    partner_delivered_last[path] = 0;
+    tx_spent[path] = 0;
+    foreach (partner_grant_queue[i]) if (partner_grant_queue[i].group == path / 4) partner_grant_queue[i].counts[8*(path%4) +: 8] = 8'h0;
+  endtask
+
   // one setting for a list of paths, zero elsewhere, on the block and on the link partner
   task automatic allocate(int paths[$], int tx_share, int rx_share, int partner_share);
     int tx_new[MAX_PATHS];
@@ -1376,7 +1406,11 @@ module moonstone_tl_tb;
     return real'(times[first + count - 1].end_cycle - times[first].hdr_cycle + 1) / real'(count);
   endfunction
 
+  // the first window that starts a slot and holds no grant packet, else the first that starts a slot
   function automatic int window_start(ref packet_time_t times[$], input int from_cycle, input int count);
+    for (int i = 0; i + count <= times.size(); i++)
+      if (times[i].hdr_cycle >= from_cycle && times[i].hdr_dword == 0 && times[i + count - 1].end_cycle >= 0 &&
+          times[i + count - 1].grant_dwords_after == times[i].grant_dwords_before) return i;
     for (int i = 0; i + count <= times.size(); i++)
       if (times[i].hdr_cycle >= from_cycle && times[i].hdr_dword == 0 && times[i + count - 1].end_cycle >= 0) return i;
     for (int i = 0; i + count <= times.size(); i++)
@@ -1562,7 +1596,7 @@ module moonstone_tl_tb;
     int first;
     step = figure;
     if (quiet > cycle) warm += int'(real'(quiet - cycle) / ideal);
-    total = warm + window + 8;
+    total = warm + window + 64;
     clear_times();
     if (tx) queue_tx(0, length, total);
     else queue_rx(0, length, total);
@@ -1574,8 +1608,17 @@ module moonstone_tl_tb;
       error($sformatf("%s: fewer than %0d packets after the refresh window", figure, window));
       return;
     end
-    if (tx) $display("FIGURE %s %0.4f", figure, window_cycles(tx_times, first, window));
-    else $display("FIGURE %s %0.4f", figure, window_cycles(rx_times, first, window));
+    if (tx) begin
+      $display("window %s: packets %0d to %0d, cycles %0d to %0d, first header in dword %0d, %0d grant dwords inside", figure,
+               first, first + window - 1, tx_times[first].hdr_cycle, tx_times[first + window - 1].end_cycle, tx_times[first].hdr_dword,
+               tx_times[first + window - 1].grant_dwords_after - tx_times[first].grant_dwords_before);
+      $display("FIGURE %s %0.4f", figure, window_cycles(tx_times, first, window));
+    end else begin
+      $display("window %s: packets %0d to %0d, cycles %0d to %0d, first header in dword %0d, %0d grant dwords inside", figure,
+               first, first + window - 1, rx_times[first].hdr_cycle, rx_times[first + window - 1].end_cycle, rx_times[first].hdr_dword,
+               rx_times[first + window - 1].grant_dwords_after - rx_times[first].grant_dwords_before);
+      $display("FIGURE %s %0.4f", figure, window_cycles(rx_times, first, window));
+    end
   endtask
 
   // a reset of the core or of the whole block, with the partners reset alongside
@@ -1661,6 +1704,7 @@ module moonstone_tl_tb;
     for (int p = 0; p < num_paths; p++)
       for (int k = 0; k < 4 && k < awaited_rx[p].size(); k++) awaited_rx[p][k].may_drop = 1'b1;
     reset_fabric();
+    rx_after_reset = 1'b1;
     for (int p = 0; p < MAX_PATHS; p++) tx_alloc_max[p] = block_tx_alloc[p];
     wait_div4_ticks(1);
     fab_hold = 1'b0;
@@ -2005,22 +2049,16 @@ module moonstone_tl_tb;
     lost = block_rx_alloc[0] - int'(8'(partner_recv_g[0] - partner_spent[0]));
     $display("path 0 has %0d receive credits lost to damaged headers", lost);
     if (lost <= 0) error("no receive credit of path 0 is held by lost packets");
-    pool_check_on = 1'b0;
     reg_write(REG_PATH_CFG, 32'h0000_0008);
     wait_cycles(50);
     reg_write(REG_PATH_CFG, 32'h0002_0008);
-    wait_cycles(100);
-    partner_spent[0] = 0;
-    partner_recv_g[0] = 0;
-    block_grant_last[0] = 0;
-    foreach (partner_grant_queue[i]) if (partner_grant_queue[i].group == 0) partner_grant_queue[i].counts[7:0] = 8'h0;
+    forget_path_counts(0);
     reg_write(REG_PATH_CFG, 32'h0001_0008);
     for (int i = 0; i < 1000 && block_grant_last[0] != 8'(block_rx_alloc[0]); i++) wait_cycles(1);
     if (block_grant_last[0] != 8'(block_rx_alloc[0]))
       error($sformatf("path 0 grant count is %0d after count reset, expected the allocation %0d", block_grant_last[0], block_rx_alloc[0]));
     wait_cycles(2 * link_delay + 20);
     reg_expect(REG_PATH_LINK, 32'hFFFF_FFFF, {8'(block_rx_alloc[0]), 8'(block_rx_alloc[0]), 8'(partner_granted[0]), 8'h0}, "PATH_LINK[0] after count reset");
-    block_granted[0] = rx_done_cost[0] + block_rx_alloc[0];
     pool_check_on = 1'b1;
     if (!partner_credit_ok(0, block_rx_alloc[0])) error("path 0 has less than its allocation after count reset");
     queue_rx(0, 12, 64);
@@ -2079,6 +2117,7 @@ module moonstone_tl_tb;
     axi_write(REG_PATH_CFG + 12'(4 * last), 32'h0000_02AA, resp, 2);
     reg_expect(REG_PATH_CFG + 12'(4 * last), 32'h3_07FF, 32'h02AA, "PATH_CFG written data first");
     axi_write(REG_PATH_CFG + 12'(4 * last), 32'h0002_0333, resp, 0, 4'h1);
+    forget_path_counts(last);
     reg_expect(REG_PATH_CFG + 12'(4 * last), 32'h3_07FF, 32'h0333, "PATH_CFG written with one strobe");
     axi_ready_percent = 60;
     axi_access(1'b1, REG_PATH_CFG + 12'(4 * last), 32'h0000_0444, 1'b1, REG_PATH_CFG + 12'(4 * last), 0, 4'hF, bresp, resp, data);
@@ -2273,7 +2312,6 @@ module moonstone_tl_tb;
     // random moves in traffic on four paths, both directions
     step = "random moves";
     for (int round = 0; round < 8; round++) begin
-      int cut[3];
       int a;
       int b;
       a = $urandom_range(0, 128);
@@ -2329,6 +2367,8 @@ module moonstone_tl_tb;
     check_rate("receive one- and three-block packets", 1'b0, 16, 0.95);
   endtask
 
+  bit vectors_checked = 1'b0;
+
   initial begin
     for (int p = 0; p < MAX_PATHS; p++) begin
       partner_alloc[p] = 0;
@@ -2341,21 +2381,97 @@ module moonstone_tl_tb;
     void'($value$plusargs("fabric_gap=%d", tx_beat_gap_percent));
     void'($value$plusargs("link_gap=%d", partner_gap_percent));
     check_vectors();
-    case (test_name)
-      "workload": test_workload();
-      "sizes": test_sizes();
-      "short": test_short();
-      "stalls": test_stalls();
-      "resets": test_resets();
-      "fab_reset": test_fab_reset();
-      "hec": test_hec();
-      "axil": test_axil();
-      "grants": test_grants();
-      "realloc": test_realloc();
-      "banks": test_banks();
-      default: fail_now($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "sizes", "short", "stalls", "resets", "fab_reset", "hec", "axil", "grants", "realloc", "banks"})) fail_now($sformatf("unknown test %s", test_name));
+    vectors_checked = 1'b1;
+  end
+
+  // one process for each run keeps each compiled process small
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "sizes") begin
+      test_sizes();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "short") begin
+      test_short();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "stalls") begin
+      test_stalls();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "fab_reset") begin
+      test_fab_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "hec") begin
+      test_hec();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "axil") begin
+      test_axil();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "grants") begin
+      test_grants();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "realloc") begin
+      test_realloc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "banks") begin
+      test_banks();
+      finish_run();
+    end
   end
 
 endmodule
