@@ -77,9 +77,7 @@ First review
 Results
 ~~~~~~~
 
-The bench runs named in the table were run by the sign-off's bench check on the RTL of the commit that lists the two bench faults in ``signoff/pending``.
-The runs workload (the four throughput figures, full duplex), sizes (R1), short (R3), stalls (R5), fab_reset (R7), hec (R8), grants, realloc and banks passed.
-The run resets (R6) and axil fail on checks of the bench itself, which ``signoff/pending`` describes. An error does not stop a run, and resets reached its end with no further error, but which of its later steps ran was not traced.
+The bench runs named in the table were run by the sign-off's bench check in Verilator on the RTL of the commit "Bench: every run passes", and all eleven passed: workload (the four throughput figures at 16.25, 16.25, 1.0 and 1.0 cycles a packet, full duplex), sizes (R1), short (R3, R4), stalls (R5), resets (R6), fab_reset (R7), hec (R8), axil, grants, realloc and banks.
 R9 is covered by the power grid's own check in the grid stage and by the early sign-off run, and the full grid and drop checks wait for a routed layout.
 R10 rests on the packer unit testbench, which measures 5 cycles.
 R11 rests on the first synthesis, which gave 84,496 cells and 11,992 um2 of standard cells at 24 paths, well above the estimate (``runs/placement_repair.rst``).
@@ -129,8 +127,8 @@ Second review
 
 All six cases were worked on the design as it stands.
 C1, C2, C4 and C6 are covered by the grants, realloc and banks runs, which passed; C1 keeps the residual case M4 below.
-C3 is settled in the specification as an integration rule, and the resets run resets the link partner and the fabric's counts with ``rst_core_n``.
-C5 is covered by the resets run's one-cycle ``rst_core_n`` step and its ``rst_div_n`` step, and by the clock unit's testbench.
+C3 is settled in the specification as an integration rule, and the resets run, which passed, resets the link partner and the fabric's counts with ``rst_core_n``.
+C5 is covered by the resets run's one-cycle ``rst_core_n`` step and its ``rst_div_n`` step, and by the clock unit's testbench, all of which passed.
 
 Protocol models
 ---------------

@@ -64,4 +64,12 @@ Result
      - 2 errors
      - pass
 
-These figures are from the simulator with the bench of the tree at 07:00; the runs resets, hec, axil and realloc still failed then, and the throughput figures of the workload run were 16.251, 16.250, 1.000 and 1.000 cycles a packet.
+These figures are from the simulator with the bench as it stood then.
+The runs resets, hec, axil and realloc then failed on checks of the bench itself, which were corrected in the bench.
+With the bench of the commit "Bench: every run passes" the sign-off's bench check passes all eleven runs in Verilator, with the figures below.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 22 s
+   figures: bench_tx_cycles_per_packet_256=16.25 bench_rx_cycles_per_packet_256=16.25 bench_tx_cycles_per_packet_short=1 bench_rx_cycles_per_packet_short=1

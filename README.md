@@ -9,7 +9,7 @@ It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 divid
 The picture is the placed design of run `placement_repair` (`make picture`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, fabric pins on the west edge and logical-layer pins on the east edge.
 
 **The block is not signed off.** It is placed, not yet routed: clock trees, routing, GDS and the full sign-off are the next work.
-Open now: two runs of the top-level testbench fail on faults of the bench's own checks, the transmit 256-byte figure reads one cycle over its goal from the bench's window arithmetic, the equivalence proof of the placed netlist does not finish, and mutants and coverage are not yet run in CI because the bench does not pass every run.
+Open now: the equivalence proof of the placed netlist does not finish within its budget, and mutants and coverage are not yet part of CI.
 Each stands in `signoff/pending` with its reason, and `make ci` reports an open step with that reason.
 
 ## Targets and results
@@ -18,7 +18,7 @@ Each stands in `signoff/pending` with its reason, and `make ci` reports an open 
 |---|---|---|---|
 | core clock, placed setup slack at SS (ideal clocks, 5% derates, scan in) | no worse than -50 ps before the tree | +41.6 ps | `placement_repair` |
 | clk_div2, clk_div4 placed setup slack at SS | met | +369 ps, +382 ps | `placement_repair` |
-| transmit, 256-byte packets | 16.25 cycles a packet | 16.251, open: no gap in the stream, see `signoff/pending` | sign-off bench check, workload run |
+| transmit, 256-byte packets | 16.25 cycles a packet | 16.25 | sign-off bench check, workload run |
 | receive, 256-byte packets | 16.25 cycles a packet | 16.25 | sign-off bench check, workload run |
 | transmit, 12-byte packets | 1.0 cycle a packet | 1.0 | sign-off bench check, workload run |
 | receive, 12-byte packets | 1.0 cycle a packet | 1.0 | sign-off bench check, workload run |
