@@ -552,7 +552,7 @@ module bufmgr_rx_tb;
     end
   end
 
-  // helpers
+  // utilities
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
