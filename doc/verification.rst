@@ -184,5 +184,7 @@ A run ends with BENCH PASS, or with BENCH FAIL and the number of errors, and a w
 Not yet run
 -----------
 
-Coverage, mutants and gate-level simulation wait until every run of the top-level testbench passes.
+Every run of the top-level testbench passes on the sources.
+The sign-off's mutant run was started once and stopped before drawing a mutant: with no mutant on, eight runs fail on the RTL as its mutant tool reads it, with a wrong payload dword at the start of the second block of receive packets from about the hundredth packet on.
+The two readings of the RTL differ in the receive path, which may be a real fault, so coverage, mutants and gate-level simulation wait until it is found.
 The scan shift simulation through every chain and the four-state simulation of the netlist after reset wait for the routed netlist.
