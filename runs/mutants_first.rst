@@ -24,3 +24,11 @@ Before it draws a mutant, the check runs every bench run on the RTL as its mutan
 Every failure seen is on the receive side, and most are payload dword 16, the first dword of a packet's second block, starting after about a hundred packets, when the free blocks have gone round once.
 The fault sits between the unpacker's block take and the receive buffer manager's free-block offers or its early block free, but the cause was not found in this session.
 It may be a real fault that Verilator's reading of the sources hides, so it is listed open in ``signoff/pending``, and mutants, coverage and gate-level simulation wait for it.
+
+Random start states
+-------------------
+
+To look for the cause, the bench was run in the simulator from random start states of the block (two-state, six seeds, runs sizes and banks).
+The receive fault above did not show there.
+Another fault did: in two of six starts the bench reported ``control port active in divider reset`` from cycle 17, because the divider sequencer can start in a state in which its eight running cycles look finished, so the divided clocks stop before the clk_div2 domain has been reset.
+The sign-off's gate-level check starts from random states too, so this is listed open under it.
