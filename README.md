@@ -9,7 +9,7 @@ It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 divid
 The picture is the placed design of run `placement_repair` (`make picture`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, fabric pins on the west edge and logical-layer pins on the east edge.
 
 **The block is not signed off.** It is placed, not yet routed: clock trees, routing, GDS and the full sign-off are the next work.
-Open now: the equivalence proof of the placed netlist does not finish within its budget, and the sign-off's mutant run fails before drawing a mutant, because eight bench runs fail on the RTL as its mutant tool reads it (the receive path delivers a wrong dword at the start of a packet's second block) while all eleven pass on the sources; until that is found, mutants and coverage are not part of CI.
+Open now: the equivalence proof of the placed netlist does not finish within its budget, and the sign-off's mutant run fails before drawing a mutant, because eight bench runs fail on the RTL as its mutant tool reads it (the receive path delivers a wrong dword at the start of a packet's second block) while all eleven pass on the sources; until that is found, mutants and coverage are not part of CI. From random start states the divider sequencer can also stop the divided clocks before the control port's domain has been reset.
 Each stands in `signoff/pending` with its reason, and `make ci` reports an open step with that reason.
 
 ## Targets and results
@@ -29,7 +29,9 @@ Each stands in `signoff/pending` with its reason, and `make ci` reports an open 
 | outline | 1.3:1, long side west | core 188.1 x 244.6 um | `placement_repair` |
 | SLVT share of cells | at most 28% | 1.9% after synthesis | `placement_repair` |
 | layers | M1 to M7 | signals M2 to M7, supply pins M7 | flow settings |
-| insertion delay, skew, hold at FF, static IR drop | 350/420 ps, 80 ps, met, 3% | not measured yet (no clock tree) | |
+| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 465, 471, 580 ps at the latest register (miss) | `cts_trial` |
+| skew between clk_core and the divided clocks at the crossing registers | 80 ps | up to 238 ps (miss) | `cts_trial` |
+| hold at FF, static IR drop | met, 3% | not measured yet | |
 
 ## Building
 
