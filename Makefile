@@ -28,6 +28,24 @@ bench:
 model-tests:
 	python3 -m pytest -q model
 
+# gate-level checks on the final netlist, or on NETLIST=...: scan shift through every chain, and
+# control outputs known after reset from an unknown start
+GATE_NETLIST ?= $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(FLOW_DIR)/final.v)
+GATE_CASE_NETLIST ?= $(FLOW_DIR)/8_placed.v
+GATE_WORK := $(BUILD)/netsim
+gate_sim := '$(call sim_run,{top},{files},{args})'
+
+.PHONY: scan-shift fourstate own-check-cases
+scan-shift:
+	python3 scripts/scan_shift.py $(GATE_NETLIST) --sim $(gate_sim) --work $(GATE_WORK)/scan_shift
+
+fourstate:
+	python3 scripts/fourstate.py $(GATE_NETLIST) --sim $(gate_sim) --work $(GATE_WORK)/fourstate --rtl $(RTL_FILES)
+
+# faulty copies of a good netlist must fail both checks, and the netlist itself must pass
+own-check-cases:
+	python3 tests/cases/netlist/run_cases.py $(GATE_CASE_NETLIST) --sim $(gate_sim) --work $(GATE_WORK)/cases
+
 # continuous integration: every step runs, a failing step whose name stands in
 # signoff/pending is reported as open with its reason, and the last line counts them
 CI_STEPS := model-tests unit bench place equiv early check-floorplan check-floorplan-cases
