@@ -174,6 +174,140 @@ Unit testbenches
 
 Each unit section of the specification lists the faults that were planted in scratch copies to see its testbench fail.
 
+Netlist simulation
+------------------
+
+Two checks run a gate-level netlist in the simulator: a scan shift through every chain, and a four-state run from reset.
+Both default to the final netlist, ``build/flow/final.v``, and take another with ``NETLIST=``.
+The cell models are written at run time from the kit's RVT models in ``$FLOW_HOME/platforms/asap7/verilog/stdcell``, renamed for each of the three Vt, with their timing blocks taken out and a 10 ps clock-to-output delay on every flop.
+That delay keeps a zero-delay clock tree from letting a flop on a deep branch sample its neighbour's new output in the same time step.
+The macros use their models in ``macros/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - script
+     - testbench
+   * - ``make scan-shift``
+     - ``scripts/scan_shift.py``
+     - ``tests/netlist/scan_shift_tb.sv``
+   * - ``make fourstate``
+     - ``scripts/fourstate.py``
+     - ``tests/netlist/fourstate_tb.sv``
+   * - ``make own-check-cases``
+     - ``tests/cases/netlist/run_cases.py``
+     - both
+
+Each script prints one verdict line, PASS or FAIL, and exits 1 on a miss, on a simulator exit other than 0, on a time-out or on output that it cannot read to the end.
+
+Scan shift
+~~~~~~~~~~
+
+The script first traces each chain in the netlist, from ``scan_in[i]`` through SI and QN pins and any buffers and inverters between them, to ``scan_out[i]``.
+The chain's length is its number of scan flops, and its parity is the number of inverting stages (every SDFH, since its output is QN, and every inverter) modulo 2.
+A chain that breaks, forks, loops, or ends at another chain's output fails, and so does a scan flop that lies on no chain.
+
+The testbench then holds ``scan_mode`` and ``scan_en`` high, ``clk_core`` low and every reset asserted, and clocks ``scan_clk`` with a 10 ns period.
+Each ``scan_in`` carries random bits for twice the longest chain plus 32 edges, so every chain is filled and flushed completely.
+After edge *e*, ``scan_out[i]`` must equal the bit driven before edge *e* − *L* + 1, inverted when the parity is odd, for every *e* from the chain's length *L* on.
+Because every flop starts unknown, ``scan_out[i]`` must also become known first at edge *L*, which measures the length a second time.
+A failing chain is reported with its first wrong edge, and the first three failing chains also with the delay and parity that fit their output best.
+
+On the placed netlist of run ``placement_repair`` every chain passes.
+Chains 0 to 13 hold the core tree's flops, chain 14 the ``clk_div2`` tree's and chain 15 the ``clk_div4`` tree's, because a chain never leaves its clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - tree
+     - flops in each
+     - buffers and inverters on the path
+   * - 0 to 13
+     - core
+     - 1,320 or 1,321
+     - 9 to 51
+   * - 14
+     - clk_div2
+     - 113
+     - 7
+   * - 15
+     - clk_div4
+     - 1,327
+     - 1
+
+Four-state run after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench starts the netlist with every register unknown and drives ``clk_core`` at 1.0 GHz.
+All four resets are held low for 32 core cycles and released together on a falling edge, as the top-level testbench does.
+Scan inputs are 0, ``ll_tx_ready``, ``fab_rx_ready``, ``axil_bready`` and ``axil_rready`` are high, and the other inputs are 0.
+From cycle 40 after the release a control-port master reads ID, writes CTRL with 0x3 and reads CTRL back, and the reads must return 0x4D540100 and 0x3 with OKAY.
+
+Every cycle from the 16th after the release to the 415th is checked at the falling edge.
+The first checked cycle is four ``clk_div4`` periods after the release, and every domain has left reset within six core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - must be 0 or 1
+   * - ``ll_tx_valid``, ``ll_rx_ready``, ``fab_tx_ready``, ``fab_rx_valid``, ``fab_tx_credit_valid``, ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``, ``axil_rvalid``, ``div_phase``
+     - in every checked cycle
+   * - ``ll_tx_data``, ``ll_tx_fill``, ``ll_tx_head``
+     - while ``ll_tx_valid`` is high
+   * - ``fab_tx_credit_hopid`` and ``fab_tx_credit_count`` of return *r*
+     - while ``fab_tx_credit_valid[r]`` is high
+   * - ``fab_rx_start``
+     - while ``fab_rx_valid`` is high
+   * - ``axil_bresp``
+     - while ``axil_bvalid`` is high
+   * - ``axil_rresp``, ``axil_rdata``
+     - while ``axil_rvalid`` is high
+
+The response outputs are registers without reset that are loaded with each response, so they are unknown until the first access and are held to their valid, as AXI4-Lite defines them.
+A failure names each unknown port with its number of cycles and the first of them.
+``make fourstate`` runs the same testbench on the RTL as well, and both must pass.
+
+On the placed netlist all ports are known in every checked cycle, and ``ll_tx_valid`` is high in all of them.
+The control outputs are known from cycle 5 after the release on the netlist, and from the third cycle of reset on the RTL.
+In the netlist the divider sequencer starts unknown and stops the divided clocks without an edge, so the outputs of the ``clk_div2`` and ``clk_div4`` domains (``fab_tx_ready``, ``fab_rx_valid``, ``fab_tx_credit_valid`` and the control port's ready and valid outputs) stay unknown through the whole reset and until their domains leave it.
+This is the power-up fault of the divider sequencer seen from four states, and the check window starts after it.
+
+Faulty netlists
+~~~~~~~~~~~~~~~
+
+``make own-check-cases`` writes faulty copies of the placed netlist (``build/flow/8_placed.v`` unless ``GATE_CASE_NETLIST`` is given) into ``build/netsim/cases`` and requires each check to fail on its copy with the reason given below.
+The netlist itself must pass both checks first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+     - expected verdict
+   * - ``scan_cut``
+     - SI of the middle cell of chain 3 tied to 0
+     - chain 3 is broken
+   * - ``scan_cross``
+     - the middle cells of chains 4 and 5 trade SI nets
+     - chain 4 ends at ``scan_out[5]``
+   * - ``scan_swap``
+     - two neighbouring cells of chain 9 trade SI nets
+     - one scan flop on no chain
+   * - ``scan_enable_low``
+     - SE of the middle cell of chain 7 tied to 0
+     - one chain corrupts the shifted data
+   * - ``hold_ll_rx_ready``
+     - the flop behind ``ll_rx_ready`` loads its own value
+     - ``ll_rx_ready`` unknown
+   * - ``hold_axil_bvalid``
+     - the flop behind ``axil_bvalid`` loads its own value
+     - ``axil_bvalid`` unknown
+
+With one simulator thread on the placed netlist, the scan shift takes 16 s, the four-state run 6 s with the RTL, and the cases 82 s.
+
 Running
 -------
 
@@ -187,4 +321,4 @@ Not yet run
 Every run of the top-level testbench passes on the sources.
 The sign-off's mutant run was started once and stopped before drawing a mutant: with no mutant on, eight runs fail on the RTL as its mutant tool reads it, with a wrong payload dword at the start of the second block of receive packets from about the hundredth packet on.
 The two readings of the RTL differ in the receive path, which may be a real fault, so coverage, mutants and gate-level simulation wait until it is found.
-The scan shift simulation through every chain and the four-state simulation of the netlist after reset wait for the routed netlist.
+The scan shift and the four-state run have been run on the placed netlist only, and wait for the final one.

@@ -44,6 +44,8 @@ Everything rebuilds from this checkout and the installed tools with make; `build
 | `make bench` | runs the sign-off's lock, design and bench checks |
 | `make synth`, `make place` | synthesis, then floorplan, macros, pins, grid, scan, placement |
 | `make equiv` | proves the placed netlist equal to the RTL |
+| `make scan-shift`, `make fourstate` | shift through every scan chain, and four-state run from reset, on the final netlist or `NETLIST=` |
+| `make own-check-cases` | faulty netlists that both gate-level checks must fail |
 | `make early` | the sign-off's early check on the placed DEF |
 | `make check-floorplan` | holds the placement to the floorplan and scan targets |
 | `make model` | the Murphi models of the credit protocol (outside CI) |
