@@ -15,18 +15,6 @@ foreach mux {u_mux_core u_mux_div2 u_mux_div4} {
 }
 set core_root [$block findNet [lindex $root_nets 0]]
 
-# A net behind a clock gate gets a tree only if it is listed, and an unbuilt one drags the
-# balance of the whole tree, so every gated clock net is listed beside the roots.
-set gated_nets {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-            lappend gated_nets [$gated getName]
-        }
-    }
-}
-
 # The macro clock pins are taken off before the tree is built and hung on the register tree after it,
 # because the tree builder otherwise gives the macros a tree of their own that arrives well before the flops.
 set macro_clocks {}
@@ -43,7 +31,41 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 
-clock_tree_synthesis -clk_nets [concat $root_nets $gated_nets] -root_buf $cts_root_buffer -buf_list $cts_buffers \
+# divider flops, found as the registers behind the divided clock muxes
+set divider_flops {}
+foreach mux {u_mux_div2 u_mux_div4} {
+    set mux_cell [get_cells -hierarchical *u_clkgen?${mux}?u_out]
+    foreach pin [get_pins -of_objects $mux_cell -filter "direction == input"] {
+        foreach cell [get_fanin -to $pin -startpoints_only -only_cells -flat] {
+            if {[get_full_name $cell] ne "" && [get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+                lappend divider_flops [$block findInst [get_full_name $cell]]
+            }
+        }
+    }
+}
+if {[llength $divider_flops] != 2} {
+    error "clock tree: expected two divider flops, found [llength $divider_flops]"
+}
+
+# The clock cells that the tree cannot size are set to fast cells, because every picosecond in
+# front of a divided tree is a picosecond of skew against the core tree at the crossings.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        $inst swapMaster [$db findMaster $cts_gate_master]
+    } elseif {[string match *u_clkgen?u_mux_*?u_out [$inst getName]]} {
+        $inst swapMaster [$db findMaster $cts_mux_master]
+    }
+}
+foreach inst $divider_flops {
+    $inst swapMaster [$db findMaster $cts_divider_master]
+    puts "divider [$inst getName] as $cts_divider_master"
+}
+
+# The trees are traced from the clocks of the constraints, so that the branches behind the clock gates
+# are balanced against the rest of each tree and the divided trees against the core tree.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 estimate_parasitics -placement
 
@@ -77,28 +99,12 @@ foreach iterm $macro_clocks {
 
 # The divider flops are moved from their leaf to the core root, so that the divided trees start
 # as early as the clock allows and can be balanced against the core tree at the crossings.
-foreach root [lrange $root_nets 1 end] {
-    set mux [[[$block findNet $root] getFirstOutput] getInst]
-    foreach input [$mux getITerms] {
-        set net [$input getNet]
-        if {![$input isInputSignal] || $net eq "NULL" || [$net getName] in {scan_clk scan_mode}} {
-            continue
-        }
-        for {set depth 0} {$depth < 4 && [$net getFirstOutput] ne "NULL"} {incr depth} {
-            set driver [[$net getFirstOutput] getInst]
-            set clock_pin [$driver findITerm CLK]
-            if {$clock_pin ne "NULL"} {
-                $clock_pin disconnect
-                $clock_pin connect $core_root
-                puts "divider [$driver getName] on [$core_root getName]"
-                break
-            }
-            set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? [$term getNet] : [continue]}}]
-            if {[llength $inputs] != 1} {
-                break
-            }
-            set net [lindex $inputs 0]
-        }
+if {$cts_dividers_on_root} {
+    foreach inst $divider_flops {
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $core_root
+        puts "divider [$inst getName] on [$core_root getName]"
     }
 }
 

@@ -8,6 +8,7 @@ SLOW_LIB_FILES := $(foreach vt,LVT RVT SLVT, \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 CELL_LIBS := $(SLOW_LIB_FILES)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 FLOW_RTL := rtl/mtl_pkg.sv $(filter-out rtl/mtl_pkg.sv,$(sort $(wildcard rtl/*.sv))) macros/fakeram_256x128.v macros/fakeregfile_128x64.v
@@ -111,18 +112,47 @@ doc/layout_placed.png: $(FLOW_DIR)/8_placed.odb flow/picture.tcl
 early: $(FLOW_DIR)/8_placed.odb
 	signoff run signoff/moonstone_tl.toml --early $(FLOW_DIR)/8_placed.def --out $(BUILD)/signoff/early
 
-# clock trees and global route
-.PHONY: cts grt
+# clock trees, fast-corner hold, routing and the final views
+.PHONY: cts hold grt route final gds
+
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 cts: $(FLOW_DIR)/9_cts.odb
-grt: $(FLOW_DIR)/10_grt.odb
+hold: $(FLOW_DIR)/10_hold.odb
+grt: $(FLOW_DIR)/11_grt.odb
+route: $(FLOW_DIR)/12_route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 $(STAMP_DIR)/9_cts.hash: flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/8_placed.odb
 	$(hash_stamp)
-$(STAMP_DIR)/10_grt.hash: flow/route_global.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/9_cts.odb
+$(STAMP_DIR)/10_hold.hash: flow/hold_fast.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/9_cts.odb
+	$(hash_stamp)
+$(STAMP_DIR)/11_grt.hash: flow/route_global.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/10_hold.odb
+	$(hash_stamp)
+$(STAMP_DIR)/12_route.hash: flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/11_grt.odb
+	$(hash_stamp)
+$(STAMP_DIR)/final.hash: flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/12_route.odb
+	$(hash_stamp)
+$(STAMP_DIR)/gds.hash: flow/gds.py $(FLOW_DIR)/final.odb
 	$(hash_stamp)
 
 $(FLOW_DIR)/9_cts.odb: $(STAMP_DIR)/9_cts.hash
 	$(call pnr_run,flow/cts.tcl,$(FLOW_DIR)/logs/9_cts.log)
-$(FLOW_DIR)/10_grt.odb: $(STAMP_DIR)/10_grt.hash
-	$(call pnr_run,flow/route_global.tcl,$(FLOW_DIR)/logs/10_grt.log)
+# hold at the fast corner in a session of its own
+$(FLOW_DIR)/10_hold.odb: $(STAMP_DIR)/10_hold.hash
+	CELL_LIBS="$(FAST_LIB_FILES)" $(call pnr_run,flow/hold_fast.tcl,$(FLOW_DIR)/logs/10_hold.log)
+$(FLOW_DIR)/11_grt.odb: $(STAMP_DIR)/11_grt.hash
+	$(call pnr_run,flow/route_global.tcl,$(FLOW_DIR)/logs/11_grt.log)
+$(FLOW_DIR)/12_route.odb: $(STAMP_DIR)/12_route.hash
+	$(call pnr_run,flow/route_detail.tcl,$(FLOW_DIR)/logs/12_route.log)
+$(FLOW_DIR)/final.odb: $(STAMP_DIR)/final.hash
+	$(call pnr_run,flow/finish.tcl,$(FLOW_DIR)/logs/final.log)
+
+# the GDS is merged from the final DEF and the kit's cell layouts by KLayout
+$(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.hash
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/final.def --tech $(KLAYOUT_TECH) --out $@ \
+		--allow-empty 'fake.*' $(foreach gds,$(CELL_GDS),--cells $(gds)) \
+		$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) > $(FLOW_DIR)/logs/gds.log 2>&1

@@ -49,12 +49,15 @@ foreach step [list $pair_channel $clock_gap $pair_channel 0] {
 set column_orient {MY R0 MY R0}
 
 # transmit banks flush north, receive banks flush south
+# Without -exact the placer moves each macro up by less than an M4 pitch so that its pins lie on
+# the tracks, which the router needs to reach them. The north banks are asked one pitch lower,
+# so that the move keeps them inside the core.
 foreach name $tx_banks x $column_x orient $column_orient {
-    place_macro -macro_name $name -orientation $orient -exact \
-        -location [list [on_grid $x] [on_grid [expr {$core_top - $bank_height}]]]
+    set y [expr {$core_top - $bank_height - $pin_track_pitch}]
+    place_macro -macro_name $name -orientation $orient -location [list [on_grid $x] [on_grid $y]]
 }
 foreach name $rx_banks x $column_x orient $column_orient {
-    place_macro -macro_name $name -orientation $orient -exact \
+    place_macro -macro_name $name -orientation $orient \
         -location [list [on_grid $x] [on_grid $core_bottom]]
 }
 
@@ -68,8 +71,8 @@ set queue_y [expr {$core_bottom + ($core_height - $queue_height) / 2}]
 set queue_y [expr {$core_bottom + round(($queue_y - $core_bottom) / 0.27) * 0.27}]
 set tx_queue_x [expr {[lindex $column_x 0] + $bank_width - $queue_width}]
 set rx_queue_x [expr {[lindex $column_x 3]}]
-place_macro -macro_name $tx_queue -orientation MY -exact -location [list [on_grid $tx_queue_x] [on_grid $queue_y]]
-place_macro -macro_name $rx_queue -orientation R0 -exact -location [list [on_grid $rx_queue_x] [on_grid $queue_y]]
+place_macro -macro_name $tx_queue -orientation MY -location [list [on_grid $tx_queue_x] [on_grid $queue_y]]
+place_macro -macro_name $rx_queue -orientation R0 -location [list [on_grid $rx_queue_x] [on_grid $queue_y]]
 
 # halos as placement blockages, then rows and taps
 foreach inst [$block getInsts] {

@@ -1,6 +1,10 @@
 set platform $env(PLATFORM_DIR)
 set results $env(FLOW_RESULTS)
 source $env(FLOW_SETTINGS)
+# a trial run may override settings without changing the committed ones
+if {[info exists env(FLOW_OVERRIDES)]} {
+    source $env(FLOW_OVERRIDES)
+}
 set_thread_count $threads
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -135,6 +135,8 @@ def main():
     bank_master = settings["bank_master"]
     queue_master = settings["queue_master"]
     halo = round(float(settings["macro_halo"]) * dbu)
+    # a bank may sit up to one pin-track pitch inside the core edge, so that its pins lie on tracks
+    flush = round(float(settings["pin_track_pitch"]) * dbu)
 
     # outline and utilization
     width = micron(core[2] - core[0])
@@ -183,9 +185,9 @@ def main():
         for name in names:
             left, bottom, right, top = box(placed[name])
             if edge == "north":
-                check.expect(top == core[3], f"macro {name}: top edge {micron(top):.3f} um is not flush with the core's north edge {micron(core[3]):.3f} um")
+                check.expect(0 <= core[3] - top < flush, f"macro {name}: top edge {micron(top):.3f} um is not flush with the core's north edge {micron(core[3]):.3f} um")
             else:
-                check.expect(bottom == core[1], f"macro {name}: bottom edge {micron(bottom):.3f} um is not flush with the core's south edge {micron(core[1]):.3f} um")
+                check.expect(0 <= bottom - core[1] < flush, f"macro {name}: bottom edge {micron(bottom):.3f} um is not flush with the core's south edge {micron(core[1]):.3f} um")
         boxes = [box(placed[name]) for name in names]
         west = micron(boxes[0][0] - core[0])
         check.expect(abs(west - float(settings["west_band"])) < 0.06,
