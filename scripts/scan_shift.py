@@ -224,7 +224,7 @@ def run(options):
             on_chains.update(chain["flops"])
     stray = sorted(scan_flops - on_chains)
     if stray and not errors:
-        errors.append(f"{len(stray)} scan flops on no chain, first {stray[0]}")
+        errors.append(f"{len(stray)} of {len(scan_flops)} scan flops lie on no chain, first {stray[0]}")
     for index, chain in enumerate(chains):
         if chain:
             length = len(chain["flops"])
@@ -238,7 +238,7 @@ def run(options):
     lengths = [len(chain["flops"]) for chain in chains]
     print(f"{sum(lengths)} scan flops in {CHAINS} chains of {min(lengths)} to {max(lengths)} cells")
 
-    # stimulus: random bits on every scan_in, long enough to fill and flush the longest chain twice
+    # random bits on every scan_in, enough to fill the longest chain and flush it again
     cycles = 2 * max(lengths) + options.extra
     generator = random.Random(options.seed)
     stimulus = [[generator.randint(0, 1) for _ in range(CHAINS)] for _ in range(cycles)]

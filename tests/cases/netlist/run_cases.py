@@ -15,14 +15,14 @@ import scan_shift
 CUT_CHAIN = 3
 CROSS_CHAINS = (4, 5)
 SWAP_CHAIN = 9
-HOLD_CHAIN = 7
+SCAN_ENABLE_CHAIN = 7
 HELD_PORTS = ("ll_rx_ready", "axil_bvalid")
 
 # case, check, phrase its verdict must hold
 CASES = [
     ("scan_cut", "scan_shift", f"chain {CUT_CHAIN} is broken"),
     ("scan_cross", "scan_shift", f"chain {CROSS_CHAINS[0]} ends at scan_out[{CROSS_CHAINS[1]}]"),
-    ("scan_swap", "scan_shift", "1 scan flops on no chain"),
+    ("scan_swap", "scan_shift", "scan flops lie on no chain"),
     ("scan_enable_low", "scan_shift", "scan shift: FAIL, 1 of 16 chains corrupt"),
     ("hold_ll_rx_ready", "fourstate", "ll_rx_ready unknown"),
     ("hold_axil_bvalid", "fourstate", "axil_bvalid unknown"),
@@ -102,7 +102,7 @@ def write_cases(source, folder):
     cases["scan_swap"] = reconnect(swapped, second, "SI", first_net)
 
     # a cell whose scan enable is tied low keeps taking its functional input while the chain shifts
-    victim = chains[HOLD_CHAIN][len(chains[HOLD_CHAIN]) // 2]
+    victim = chains[SCAN_ENABLE_CHAIN][len(chains[SCAN_ENABLE_CHAIN]) // 2]
     cases["scan_enable_low"] = reconnect(text, victim, "SE", "1'b0")
 
     # the flop behind a control output keeps its own value, as if it had no reset
