@@ -214,7 +214,7 @@ After edge *e*, ``scan_out[i]`` must equal the bit driven before edge *e* − *L
 Because every flop starts unknown, ``scan_out[i]`` must also become known first at edge *L*, which measures the length a second time.
 A failing chain is reported with its first wrong edge, and the first three failing chains also with the delay and parity that fit their output best.
 
-On the placed netlist of run ``placement_repair`` every chain passes.
+On the placed netlist every chain passes.
 Chains 0 to 13 hold the core tree's flops, chain 14 the ``clk_div2`` tree's and chain 15 the ``clk_div4`` tree's, because a chain never leaves its clock tree.
 
 .. list-table::
