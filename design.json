@@ -86,7 +86,8 @@
       "+test=axil",
       "+test=grants",
       "+test=realloc",
-      "+test=banks"
+      "+test=banks",
+      "+test=paths"
     ]
   },
   "spec": "doc/spec.rst",

@@ -965,8 +965,28 @@ module moonstone_tl_tb;
   int axi_ready_percent = 0;
   bit axi_timeout = 1'b0;
 
+  // a response offered and not taken must stay as it is until it is taken
+  bit axi_b_waiting = 1'b0;
+  bit axi_r_waiting = 1'b0;
+  logic [1:0] axi_b_held = '0;
+  logic [1:0] axi_r_held = '0;
+  logic [31:0] axi_r_data_held = '0;
+
+  function automatic void check_held_responses();
+    if (checks_on && axil_aresetn && axi_b_waiting && !(axil_bvalid && axil_bresp == axi_b_held))
+      error($sformatf("write response changed from %0d before it was taken (bvalid %0b, bresp %0d)", axi_b_held, axil_bvalid, axil_bresp));
+    if (checks_on && axil_aresetn && axi_r_waiting && !(axil_rvalid && axil_rresp == axi_r_held && axil_rdata == axi_r_data_held))
+      error($sformatf("read response changed before it was taken (rvalid %0b, rresp %0d, rdata 0x%08h)", axil_rvalid, axil_rresp, axil_rdata));
+    axi_b_waiting = axil_aresetn && axil_bvalid && !axil_bready;
+    axi_r_waiting = axil_aresetn && axil_rvalid && !axil_rready;
+    axi_b_held = axil_bresp;
+    axi_r_held = axil_rresp;
+    axi_r_data_held = axil_rdata;
+  endfunction
+
   function automatic void axil_tick();
     if (axi_grace > 0) axi_grace--;
+    check_held_responses();
     if (checks_on && axi_grace == 0 && axil_bvalid && !axi_b_left) error("axil_bvalid with no write waiting");
     if (checks_on && axi_grace == 0 && axil_rvalid && !axi_r_left) error("axil_rvalid with no read waiting");
     if (axil_bvalid && axil_bready && axi_b_left) begin
@@ -1868,6 +1888,28 @@ module moonstone_tl_tb;
     allocate(paths, 32, 32, 32);
     wait_idle(30000);
 
+    // core reset while a write response waits to be taken, which must leave it as it was
+    step = "rst_core_n with a write response waiting";
+    axi_ready_percent = 100;
+    axi_do_write = 1'b1;
+    axi_do_read = 1'b0;
+    axi_waddr = REG_CTRL;
+    axi_wdata = 32'h3;
+    axi_wstrb = 4'hF;
+    axi_order = 0;
+    axi_done = 1'b0;
+    axi_go = 1'b1;
+    while (!axil_bvalid) @(cycle_done);
+    core_reset(4, 1'b0);
+    wait_cycles(8);
+    axi_ready_percent = 0;
+    while (!axi_done) @(cycle_done);
+    if (axi_bresp != RESP_OKAY) error($sformatf("write answered %0d after a core reset while its response waited", axi_bresp));
+    next_rst_core_n = 1'b1;
+    after_core_reset();
+    allocate(paths, 32, 32, 32);
+    wait_idle(30000);
+
     // fabric reset alone, with link traffic going on
     step = "fab_rst_n";
     queue_mixed(paths, 150);
@@ -2367,6 +2409,32 @@ module moonstone_tl_tb;
     check_rate("receive one- and three-block packets", 1'b0, 16, 0.95);
   endtask
 
+  task automatic test_paths();
+    int every[$];
+    watchdog_cycles = 60000;
+    bring_up();
+    for (int p = 0; p < num_paths; p++) every.push_back(p);
+
+    // each path alone at full rate in both directions, so that every path's own list and credit
+    // logic sees back-to-back grants
+    for (int p = 0; p < num_paths; p++) begin
+      int one[$] = '{p};
+      step = $sformatf("path %0d alone", p);
+      allocate(one, POOL_CREDITS, POOL_CREDITS, POOL_CREDITS);
+      queue_tx(p, 12, 60);
+      queue_rx(p, 12, 60);
+      queue_tx(p, 256, 4);
+      queue_rx(p, 256, 4);
+      wait_idle(4000);
+    end
+
+    // every path at an equal share, with transmit lists deep behind link credit
+    step = "every path";
+    allocate(every, POOL_CREDITS / num_paths, POOL_CREDITS / num_paths, POOL_CREDITS / num_paths);
+    queue_mixed(every, 1200);
+    wait_idle(40000);
+  endtask
+
   bit vectors_checked = 1'b0;
 
   initial begin
@@ -2381,7 +2449,7 @@ module moonstone_tl_tb;
     void'($value$plusargs("fabric_gap=%d", tx_beat_gap_percent));
     void'($value$plusargs("link_gap=%d", partner_gap_percent));
     check_vectors();
-    if (!(test_name inside {"workload", "sizes", "short", "stalls", "resets", "fab_reset", "hec", "axil", "grants", "realloc", "banks"})) fail_now($sformatf("unknown test %s", test_name));
+    if (!(test_name inside {"workload", "sizes", "short", "stalls", "resets", "fab_reset", "hec", "axil", "grants", "realloc", "banks", "paths"})) fail_now($sformatf("unknown test %s", test_name));
     vectors_checked = 1'b1;
   end
 
@@ -2470,6 +2538,14 @@ module moonstone_tl_tb;
     wait (vectors_checked);
     if (test_name == "banks") begin
       test_banks();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "paths") begin
+      test_paths();
       finish_run();
     end
   end
