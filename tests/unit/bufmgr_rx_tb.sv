@@ -376,6 +376,21 @@ module bufmgr_rx_tb;
     end
   end
 
+  // a complete lane goes to an empty lane register at once, without waiting for lane_ready,
+  // which the gearbox sets a cycle late
+  bit lane_load_due = 1'b0;
+  int lane_loads_not_ready = 0;
+
+  always @(posedge clk) begin
+    if (lane_load_due && !lane_valid) begin
+      report("a complete lane waited while the lane register was empty");
+    end
+    lane_load_due = !core_reset && u_bufmgr.lane_complete && !lane_valid;
+    if (lane_load_due && !lane_ready) begin
+      lane_loads_not_ready++;
+    end
+  end
+
   // packets whose last dword has crossed the lane interface
   int lane_remaining = 0;
   int lane_completed = 0;
@@ -711,6 +726,7 @@ module bufmgr_rx_tb;
       report($sformatf("%0d credit returns for %0d packets handed to the gearbox", credits_returned, lane_completed));
     end
     $display("packets %0d, delivered %0d, dropped by fabric reset %0d, partial beats %0d", packet_total, delivered_count, dropped_count, partial_beats);
+    $display("lanes loaded while lane_ready was low: %0d", lane_loads_not_ready);
     if (errors_seen != 0) begin
       $fatal(1, "bench failed");
     end

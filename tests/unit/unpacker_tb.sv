@@ -353,6 +353,13 @@ module unpacker_tb;
   // rx_enable check
   int disabled_cycles;
 
+  // descriptor room withheld, as by a full descriptor queue; packets already in the table may
+  // still finish, and the longest takes 17 slots
+  localparam int ROOM_SETTLE = 64;
+  bit  room_hold = 1'b0;
+  int  room_low_cycles = 0;
+  int  room_held_pushes = 0;
+
   task automatic fail(input string message);
     failures++;
     $error("%0t: %s", $time, message);
@@ -534,7 +541,14 @@ module unpacker_tb;
       // packets, grants and events
       if (desc_push) begin
         check_descriptor(desc_data);
+        if (room_low_cycles >= ROOM_SETTLE) begin
+          fail($sformatf("descriptor pushed after desc_room was low for %0d cycles", room_low_cycles));
+        end
+        if (room_low_cycles > 0) begin
+          room_held_pushes++;
+        end
       end
+      room_low_cycles = desc_room ? 0 : room_low_cycles + 1;
       if (rgrant_valid && grant_error) begin
         fail("grant accepted and rejected in one cycle");
       end
@@ -607,7 +621,7 @@ module unpacker_tb;
         blk_id[0] <= (free_blocks.size() >= 1) ? 8'(free_blocks[0]) : 8'hxx;
         blk_id[1] <= (free_blocks.size() >= 2) ? 8'(free_blocks[1]) : 8'hxx;
       end
-      desc_room <= $urandom_range(0, 99) >= room_gap_percent;
+      desc_room <= !room_hold && ($urandom_range(0, 99) >= room_gap_percent);
 
       // reads from the buffer manager
       for (int b = 0; b < 4; b++) begin
@@ -795,6 +809,26 @@ module unpacker_tb;
     send_random(1500);
     wait_drain("small pool");
     pool_limit = POOL_BLOCKS;
+
+    // descriptor room withheld in traffic, which must stop new packets and lose none
+    fork
+      begin
+        valid_percent = 100;
+        read_percent = 20;
+        release_delay = 10;
+        send_random(2000);
+        wait_drain("descriptor room withheld");
+      end
+      begin
+        repeat (4) begin
+          repeat ($urandom_range(200, 600)) @(posedge clk);
+          room_hold = 1'b1;
+          repeat (300) @(posedge clk);
+          room_hold = 1'b0;
+        end
+      end
+    join
+    $display("descriptor room withheld: %0d descriptors pushed while it was low", room_held_pushes);
 
     // receive disabled and enabled again in traffic
     fork
