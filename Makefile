@@ -64,3 +64,4 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed, $$open skipped"; \
 	test $$failed -eq 0
+include scripts/checks.mk

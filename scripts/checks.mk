@@ -1,0 +1,80 @@
+# figures of the specification that the sign-off does not measure, and their failing cases
+
+CHECK_DIR := $(BUILD)/ownchecks
+check_sim := '$(call sim_run,{top},{files},{args})'
+
+.PHONY: latency slvt utilization clock-skew
+.PHONY: own-check-cases-timing latency-cases slvt-cases utilization-cases clock-skew-cases
+
+# packer latency in simulation, on the RTL in RTL_DIR
+RTL_DIR ?= rtl
+LATENCY_FILES := $(MACRO_MODELS) $(CELL_MODELS) tb/mtl_tb_pkg.sv tests/latency/packer_latency_tb.sv
+
+latency:
+	python3 scripts/packer_latency.py --sim $(check_sim) --rtl $(RTL_DIR) --files $(LATENCY_FILES) --work $(CHECK_DIR)/latency
+
+# SLVT share of the standard cells
+SLVT_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(FLOW_DIR)/8_placed.v)
+
+slvt:
+	python3 scripts/slvt_share.py $(SLVT_NETLIST) --platform $(PLATFORM_DIR)
+
+# utilization of a placed DEF against a bound
+DEF ?= $(FLOW_DIR)/8_placed.def
+UTILIZATION_MAX ?= 60
+
+utilization:
+	python3 scripts/utilization.py $(DEF) --max $(UTILIZATION_MAX) --platform $(PLATFORM_DIR)
+
+# clock insertion and skew at one corner, on a DEF or on a database that the router writes out as DEF first
+DB ?= $(FLOW_DIR)/9_cts.def
+CORNER ?= ss
+SPEF ?=
+SKEW_DIR := $(CHECK_DIR)/clock_skew
+skew_def = $(if $(filter %.odb,$(DB)),$(SKEW_DIR)/$(notdir $(DB:.odb=.def)),$(DB))
+skew_run = python3 scripts/clock_skew.py $(1) --corner $(2) --tool '$(OPENROAD)' \
+	--libs '$(if $(filter ff,$(2)),$(FAST_LIB_FILES),$(SLOW_LIB_FILES))' \
+	--macro-libs '$(MACRO_LIBS)' --platform $(PLATFORM_DIR) --threads 4 --work $(3)
+
+clock-skew:
+	@mkdir -p $(SKEW_DIR)
+	$(if $(filter %.odb,$(DB)),ODB_IN=$(abspath $(DB)) DEF_OUT=$(abspath $(skew_def)) \
+		$(call pnr_run,scripts/odb_to_def.tcl,$(SKEW_DIR)/odb_to_def.log))
+	$(call skew_run,$(skew_def),$(CORNER),$(SKEW_DIR)) $(if $(SPEF),--spef $(SPEF))
+
+# each good case must pass, each bad case must fail on its figure (exit 1) and the broken run must fail to run (exit 2)
+CASE_DIR := $(CHECK_DIR)/cases
+
+own-check-cases-timing: latency-cases slvt-cases utilization-cases clock-skew-cases
+
+# a DEF cut short stands for an unreadable report
+$(CASE_DIR)/cut.def: tests/cases/clock_skew/good.def
+	@mkdir -p $(CASE_DIR)
+	head -c 2000 $< > $@
+
+latency-cases:
+	python3 tests/cases/latency/extra_stage.py rtl $(CASE_DIR)/rtl_extra_stages --stages 3
+	python3 scripts/packer_latency.py --sim $(check_sim) --rtl $(CASE_DIR)/rtl_extra_stages --files $(LATENCY_FILES) \
+		--work $(CASE_DIR)/latency_extra_stages; test $$? -eq 1
+	python3 scripts/packer_latency.py --sim $(check_sim) --rtl $(RTL_DIR) --files $(LATENCY_FILES) \
+		--work $(CASE_DIR)/latency_timeout --timeout 1; test $$? -eq 2
+
+slvt-cases: $(CASE_DIR)/cut.def
+	python3 tests/cases/slvt/make_cases.py
+	python3 scripts/slvt_share.py tests/cases/slvt/good.v --platform $(PLATFORM_DIR)
+	python3 scripts/slvt_share.py tests/cases/slvt/renamed.v --platform $(PLATFORM_DIR); test $$? -eq 1
+	python3 scripts/slvt_share.py $(CASE_DIR)/cut.def --platform $(PLATFORM_DIR); test $$? -eq 2
+
+utilization-cases: $(CASE_DIR)/cut.def
+	python3 tests/cases/utilization/make_cases.py
+	python3 scripts/utilization.py tests/cases/utilization/good.def --max 60 --platform $(PLATFORM_DIR)
+	python3 scripts/utilization.py tests/cases/utilization/shrunk_core.def --max 60 --platform $(PLATFORM_DIR); test $$? -eq 1
+	python3 scripts/utilization.py $(CASE_DIR)/cut.def --max 60 --platform $(PLATFORM_DIR); test $$? -eq 2
+
+clock-skew-cases: $(CASE_DIR)/cut.def
+	python3 tests/cases/clock_skew/make_cases.py
+	$(call skew_run,tests/cases/clock_skew/good.def,ss,$(CASE_DIR)/skew_good)
+	$(call skew_run,tests/cases/clock_skew/good.def,ff,$(CASE_DIR)/skew_good)
+	$(call skew_run,tests/cases/clock_skew/late_register.def,ss,$(CASE_DIR)/skew_late); test $$? -eq 1
+	$(call skew_run,tests/cases/clock_skew/good.def,ss,$(CASE_DIR)/skew_tight) --insertion clk_core=150 --crossing 10; test $$? -eq 1
+	$(call skew_run,$(CASE_DIR)/cut.def,ss,$(CASE_DIR)/skew_cut); test $$? -eq 2
