@@ -77,4 +77,6 @@ clock-skew-cases: $(CASE_DIR)/cut.def
 	$(call skew_run,tests/cases/clock_skew/good.def,ff,$(CASE_DIR)/skew_good)
 	$(call skew_run,tests/cases/clock_skew/late_register.def,ss,$(CASE_DIR)/skew_late); test $$? -eq 1
 	$(call skew_run,tests/cases/clock_skew/good.def,ss,$(CASE_DIR)/skew_tight) --insertion clk_core=150 --crossing 10; test $$? -eq 1
+	$(call skew_run,tests/cases/clock_skew/good.def,ss,$(CASE_DIR)/skew_spef) --spef tests/cases/clock_skew/nominal.spef
+	$(call skew_run,tests/cases/clock_skew/good.def,ss,$(CASE_DIR)/skew_slow_branch) --spef tests/cases/clock_skew/slow_branch.spef; test $$? -eq 1
 	$(call skew_run,$(CASE_DIR)/cut.def,ss,$(CASE_DIR)/skew_cut); test $$? -eq 2

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Write a small placed DEF with the block's three clock roots and crossing registers, and a copy
-with one clk_div4 register behind a chain of buffers."""
+"""Write a small placed DEF with the block's three clock roots and crossing registers, a copy with one
+clk_div4 register behind a chain of buffers, and parasitics for it with and without a slow clock branch."""
 
 import os
 import sys
@@ -98,8 +98,48 @@ def write_def(cells, nets):
     return "\n".join(lines) + "\n"
 
 
+def write_spef(nets, slow_pin=None):
+    """Parasitics with one resistor from each driver to each load, and the given load made slow."""
+    lines = ['*SPEF "IEEE 1481-1998"', '*DESIGN "moonstone_tl"', '*DATE ""', '*VENDOR ""', '*PROGRAM ""',
+             '*VERSION ""', '*DESIGN_FLOW ""', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
+             "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", ""]
+    outputs = {"Y", "QN"}
+    for net, pins in nets.items():
+        names = []
+        driver = None
+        for owner, pin in pins:
+            if owner == "PIN":
+                names.append((escaped(pin), "I" if pin in INPUTS else "O", True))
+                if pin in INPUTS:
+                    driver = escaped(pin)
+            else:
+                name = f"{escaped(owner)}:{pin}"
+                names.append((name, "O" if pin in outputs else "I", False))
+                if pin in outputs:
+                    driver = name
+        loads = [name for name, direction, port in names if name != driver]
+        if driver is None or not loads:
+            continue
+        lines.append(f"*D_NET {escaped(net)} {2.0 * len(loads):.1f}")
+        lines.append("*CONN")
+        lines += [f"{'*P' if port else '*I'} {name} {direction}" for name, direction, port in names]
+        lines.append("*CAP")
+        lines += [f"{index + 1} {name} 2.0" for index, name in enumerate(loads)]
+        lines.append("*RES")
+        for index, name in enumerate(loads):
+            resistance = 100000 if name == slow_pin else 20
+            lines.append(f"{index + 1} {driver} {name} {resistance}")
+        lines += ["*END", ""]
+    return "\n".join(lines)
+
+
 def main():
-    text = write_def(*build())
+    cells, nets = build()
+    with open(os.path.join(HERE, "nominal.spef"), "w") as handle:
+        handle.write(write_spef(nets))
+    with open(os.path.join(HERE, "slow_branch.spef"), "w") as handle:
+        handle.write(write_spef(nets, escaped("u_unit.div4_reg[0]") + ":CLK"))
+    text = write_def(cells, nets)
     with open(os.path.join(HERE, "good.def"), "w") as handle:
         handle.write(text)
     late, _ = delay_register(text, "u_unit.div4_reg[0]", "CLK", 12, "BUFx2_ASAP7_75t_R")
