@@ -308,6 +308,158 @@ The netlist itself must pass both checks first.
 
 With one simulator thread on the placed netlist, the scan shift takes 16 s, the four-state run 6 s with the RTL, and the cases 82 s.
 
+Figures outside the sign-off
+----------------------------
+
+Four figures of the specification are not measured by the sign-off, and each has a script in ``scripts/`` with a make target.
+A script prints one verdict line with its figure, and the clock-skew check prints a line for each clock and each crossing before it.
+It exits 0 when the figure is met, 1 when it is missed, and 2 when its input can't be read or its run fails, stops early or times out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - figure
+     - limit
+   * - ``make latency``
+     - packer latency, transmit bank read to slot output register
+     - 7 cycles
+   * - ``make slvt NETLIST=...``
+     - SLVT cells over all standard cells of a netlist or DEF (default ``build/flow/8_placed.v``)
+     - 28%
+   * - ``make utilization DEF=...``
+     - standard-cell and macro area over core area (default ``build/flow/8_placed.def``)
+     - ``UTILIZATION_MAX``, 60%
+   * - ``make clock-skew DB=... CORNER=ss|ff [SPEF=...]``
+     - insertion delay and skew of the three functional clocks at one corner (default ``build/flow/9_cts.def``)
+     - 350 ps insertion on clk_core, 420 ps on clk_div2 and clk_div4, 80 ps skew within a clock and between clk_core and either divided clock
+
+Packer latency
+~~~~~~~~~~~~~~
+
+The bench ``tests/latency/packer_latency_tb.sv`` instantiates ``moonstone_tl`` with its own fabric and link-partner models and watches the transmit banks through the hierarchy (``g_tx_bank[*].u_bank``), which the sign-off's testbench must not do.
+Every payload dword carries its packet number and index, so the bench matches the first dword of each segment that a bank returns with the slot in which that dword is first on ``ll_tx``.
+Latency is counted as the packer section counts it: clock edges from the edge that raises the bank read to the edge that loads the slot output register, both included, which is one more than the difference of the two cycle numbers.
+``ll_tx_ready`` is held high, so no edge is a stall.
+The link partner sends a grant packet in every slot, for each group in turn, 64 credits ahead of the spending it has seen, and the fabric starts each packet at dword 0 of a lane and only with returned credit.
+The figure is the largest over the first segment of every packet, and the limit holds for every segment as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - packets
+   * - ``single``
+     - 0, 4, 8, 12, 16, 28, 64, 132, 200 and 256 bytes on path 0, each into an idle block
+   * - ``one_path``
+     - 40 of the same sizes back to back on path 0
+   * - ``four_paths``
+     - 80 of the same sizes on paths 0 to 3
+   * - ``load``
+     - 600 of random lengths from 0 to 256 bytes in steps of 4 on all 24 paths, which keeps the link full
+
+A header-only packet reads no bank and is left out of the figure.
+The run takes about 2 s.
+
+SLVT share and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both scripts take the masters from the kit's LEF files and fail on a master without a LEF view.
+Tap, fill and decap cells (LEF class CORE WELLTAP or CORE SPACER) and macros are not standard cells for the SLVT share, and a master is SLVT when its name ends in ``_SL``.
+Utilization counts standard cells with taps and macros, but not fill or decap, over the box around the rows, as the floorplan check does on the netlist that enters global placement.
+
+The floorplan check holds that netlist to 56% within one point.
+``make utilization`` holds a later layout to a bound, 60% by default.
+Placement repair adds 0.9 points (55.94% to 56.80%), and the clock trees and hold repair of the first tree trial added 872 um2, 1.9 points of the 46,022 um2 core, which leaves about one point for routing repair.
+
+Clock skew
+~~~~~~~~~~
+
+``clock_skew.py`` runs ``scripts/clock_skew.tcl`` in OpenROAD, one session for each corner: SS with the flow's slow libraries and FF with the fast ones, and the macros' typical libraries at both.
+The session reads the DEF and the constraints ``constraints/func.sdc`` with every clock propagated, then the SPEF when one is given, or else estimates wires from placement with clock wires on M5, as the clock-tree stage does.
+Given a database (``.odb``), ``make clock-skew`` has the router write it out as DEF first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rule
+   * - insertion
+     - latest late rising arrival at a register clock pin of the clock, from the clk_core pin, with the derates of the constraints
+   * - skew within a clock
+     - latest less earliest of those arrivals
+   * - skew between clocks
+     - for every launching and capturing register pair between clk_core and a divided clock, in each direction, the capturing register's arrival less the launching register's; the larger magnitude of the minimum and maximum is held to the limit
+
+Macros count as registers of clk_core.
+The divider flops lie in the fan-in of a divided clock's source pin, start a tree rather than end one, and are listed apart from the sinks.
+The pairs come from the fan-in of every data pin of the capturing clock's registers, which stops at the constants of the constraints as the timing paths do.
+An enumeration of paths per endpoint was tried first and is cut off at its path count: with 200 paths an endpoint, clk_div4 to clk_core took 73 s and endpoints still reached the cap.
+On the placed layout a session takes about five minutes.
+
+Failing cases
+~~~~~~~~~~~~~
+
+``make own-check-cases-timing`` runs every case below and fails unless each good case passes, each bad case fails on its figure (exit 1) and each broken input fails to run (exit 2).
+The generated inputs are written by the ``make_cases.py`` script in each folder under ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - case
+     - expected
+   * - latency
+     - RTL copy with three register stages between the packer's slot outputs and the ``ll_tx`` ports (``tests/cases/latency/extra_stage.py``)
+     - 8 cycles, fail
+   * - latency
+     - a 1 s time-out
+     - no result
+   * - SLVT share
+     - ``slvt/good.v``, then ``renamed.v`` with every third RVT logic cell renamed to SLVT
+     - 3.45% pass, 33.79% fail
+   * - utilization
+     - ``utilization/good.def``, then ``shrunk_core.def`` with a fifth of the rows removed
+     - 56.17% pass, 70.21% fail
+   * - clock skew
+     - ``clock_skew/good.def``, a placed block of 30 cells with the three roots and registers on both sides of each crossing, at SS and FF
+     - pass
+   * - clock skew
+     - ``late_register.def``, one clk_div4 register behind 12 buffers (``late_register.py``)
+     - 528 ps insertion, 319 ps crossing skew, fail
+   * - clock skew
+     - ``good.def`` with the limits lowered to 150 ps insertion and 10 ps crossing skew
+     - fail
+   * - clock skew
+     - ``good.def`` with ``nominal.spef``, then with ``slow_branch.spef``, which gives one clk_div4 register 100 kohm in its clock net
+     - pass, then 214 ps crossing skew, fail
+   * - all but latency
+     - a DEF cut short
+     - no result
+
+One extra stage after the packer gives 6 cycles and two give 7, both within the limit, so the case adds three.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - input
+     - result
+   * - packer latency
+     - RTL
+     - 5 cycles over 709 packets and 5,594 segments, 594 packets under load
+   * - SLVT share
+     - placed netlist (synthesized netlist)
+     - 1.73% of 87,674 cells (1.87% of 84,346)
+   * - utilization
+     - placed DEF (DEF entering global placement)
+     - 56.80% (55.94%)
+
+The clock-skew check has run on the placed layout only, where every clock is still one unbuffered net, so its figures (insertion up to 53 ns at SS) show only that the check reads the whole block.
+
 Running
 -------
 

@@ -22,12 +22,12 @@ Each stands in `signoff/pending` with its reason, and `make ci` reports an open 
 | receive, 256-byte packets | 16.25 cycles a packet | 16.25 | sign-off bench check, workload run |
 | transmit, 12-byte packets | 1.0 cycle a packet | 1.0 | sign-off bench check, workload run |
 | receive, 12-byte packets | 1.0 cycle a packet | 1.0 | sign-off bench check, workload run |
-| packer latency, bank read to slot output register | 7 cycles | 5 cycles | packer unit testbench |
+| packer latency, bank read to slot output register | 7 cycles | 5 cycles | packer unit testbench, `make latency` |
 | NUM_PATHS | 24 to 48, nearest 50,000 cells | 24 | `runs/placement_repair.rst` |
 | cells after synthesis | about 50,000 (ceiling 100,000) | 84,496 | `placement_repair` |
 | starting utilization | 56% | 55.93% | `placement_repair`, floorplan check |
 | outline | 1.3:1, long side west | core 188.1 x 244.6 um | `placement_repair` |
-| SLVT share of cells | at most 28% | 1.9% after synthesis | `placement_repair` |
+| SLVT share of cells | at most 28% | 1.9% after synthesis, 1.73% placed | `placement_repair`, `make slvt` |
 | layers | M1 to M7 | signals M2 to M7, supply pins M7 | flow settings |
 | insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 465, 471, 580 ps at the latest register (miss) | `cts_trial` |
 | skew between clk_core and the divided clocks at the crossing registers | 80 ps | up to 238 ps (miss) | `cts_trial` |
@@ -48,6 +48,7 @@ Everything rebuilds from this checkout and the installed tools with make; `build
 | `make own-check-cases` | faulty netlists that both gate-level checks must fail |
 | `make early` | the sign-off's early check on the placed DEF |
 | `make check-floorplan` | holds the placement to the floorplan and scan targets |
+| `make latency`, `make slvt`, `make utilization`, `make clock-skew` | the specification's figures that the sign-off does not measure, and `make own-check-cases-timing` their failing cases (`doc/verification.rst`) |
 | `make model` | the Murphi models of the credit protocol (outside CI) |
 | `make ci` | what CI runs (`.ci/run` installs the packages first) |
 
