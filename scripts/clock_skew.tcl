@@ -97,13 +97,11 @@ foreach clock $clocks {
 }
 
 # crossing pairs
-# Every startpoint in the fan-in of a register's data pins that is a register clock pin of the other
-# clock gives one launch and capture pair. The fan-in stops at the case-analysis constants of the
-# constraints, as timing paths do, and it finds every launching register, where an enumeration of
-# paths per endpoint is cut off at its path count.
+# Pairs are taken from the fan-in of each data pin, which stops at the constants of the constraints as
+# timing paths do, because an enumeration of paths per endpoint is cut off at its path count.
 proc crossings {launch capture} {
     set skews {}
-    set captures 0
+    set captures {}
     foreach data [all_registers -clock $capture -data_pins] {
         set instance [regsub {/[^/]*$} [get_full_name $data] ""]
         set ends {}
@@ -112,7 +110,6 @@ proc crossings {launch capture} {
                 lappend ends $pin
             }
         }
-        set found 0
         foreach start [get_fanin -to $data -startpoints_only -flat] {
             set name [get_full_name $start]
             if {![info exists ::domain($name)] || $::domain($name) ne $launch} {
@@ -120,12 +117,11 @@ proc crossings {launch capture} {
             }
             foreach end $ends {
                 dict set skews "$name $end" [expr {$::arrival($end) - $::arrival($name)}]
-                set found 1
+                dict set captures $end 1
             }
         }
-        incr captures $found
     }
-    list $skews $captures
+    list $skews [dict size $captures]
 }
 
 foreach divided {clk_div2 clk_div4} {
