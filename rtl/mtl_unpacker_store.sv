@@ -621,8 +621,8 @@ module mtl_unpacker_store
       table_desc[table_tail] <= new_desc;
     end
     if (advance && q_c_store) begin
-      // Each block byte is written under its own compare. A variable part-select here was
-      // written out by Yosys with a negative offset, which Verilator reads as offset zero.
+      // each block byte has its own compare and a constant select, because Yosys writes a
+      // variable select here with a negative offset, which Verilator reads as offset zero
       for (int k = 0; k < 4; k++) begin
         if (q_c_need && (c_block_index == 2'(k))) begin
           table_desc[ctx_tag][D_BLOCK0 + 8*k +: 8] <= blk_id[0];
