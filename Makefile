@@ -21,9 +21,16 @@ lint:
 SIGNOFF_CONFIG := signoff/moonstone_tl.toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench
 
-.PHONY: bench model-tests
+.PHONY: bench mutants coverage model-tests
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/bench
+
+# mutants and coverage of the top-level testbench on the RTL, each in its own output folder
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j 4 --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j 4 --out $(BUILD)/signoff/coverage
 
 model-tests:
 	python3 -m pytest -q model
@@ -48,7 +55,7 @@ own-check-cases:
 
 # continuous integration: every step runs, a failing step whose name stands in
 # signoff/pending is reported as open with its reason, and the last line counts them
-CI_STEPS := model-tests unit bench place equiv early check-floorplan check-floorplan-cases
+CI_STEPS := model-tests unit bench mutants coverage place equiv early check-floorplan check-floorplan-cases
 
 .PHONY: ci
 ci:
