@@ -15,6 +15,8 @@ set west_band 30.0
 set pair_channel 17.28
 set clock_gap 17.28
 set macro_halo 1.08
+# the macros' pins are on M4
+set pin_track_pitch 0.048
 
 # pins
 set fabric_layers {M4 M6}
@@ -35,8 +37,40 @@ set scan_strip 5.4
 # the tiny x1p and xp cells crowd pin access, and DFFHQx4 has no scan twin.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4_* *DFFASRHQN* *ICG*}
 set place_density 0.62
-set threads 8
+# setup repair at placement aims above zero, because the tree and routing take some back
+set place_setup_margin 20
+set threads $::env(FLOW_THREADS)
 
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# clock tree
+# clock wires are estimated on M5, whose resistance is far below the platform's default for clocks
+set cts_wire_layer M5
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+# skew within a tree, half the specification's 80 ps, the rest for routing and the fast corner
+set cts_max_skew 40
+set cts_dividers_on_root 1
+set cts_gate_master ICGx4_ASAP7_75t_SL
+set cts_mux_master AO22x2_ASAP7_75t_SL
+set cts_divider_master SDFHx4_ASAP7_75t_SL
+set macro_clock_pins {clk rclk wclk}
+set cts_setup_margin 10
+# hold is repaired at the slow corner only, so it keeps a margin for the fast one
+set cts_hold_margin 20
+
+# hold at the fast corner, after the tree
+set fast_hold_margin 10
+
+# global route
+set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
+# setup repair on global routes keeps a little for detailed routing
+set grt_setup_margin 10
+
+# detailed route
+set route_time_limit 5400
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
