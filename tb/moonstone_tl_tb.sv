@@ -266,6 +266,8 @@ module moonstone_tl_tb;
   int partner_rr = 0;
   int partner_inject_hec = 0;
   int partner_injected = 0;
+  int partner_inject_cut = 0;
+  int partner_cut = 0;
   bit partner_send_enable = 1'b1;
   logic [135:0] partner_replay[$];
   int rx_grant_dwords = 0;
@@ -562,17 +564,24 @@ module moonstone_tl_tb;
 
   function automatic void partner_push_packet(mtl_packet pkt, bit expected, int position);
     logic [31:0] header = pkt.header();
+    int kept = pkt.payload.size();
     if (expected && partner_inject_hec > 0 && position != 0) begin
       header = header ^ 32'h8;
       partner_inject_hec--;
       partner_injected++;
       expected = 1'b0;
+    end else if (expected && partner_inject_cut > 0 && kept >= 24) begin
+      // the next header or fill cuts the packet after some of its blocks are written
+      kept = kept / 2;
+      partner_inject_cut--;
+      partner_cut++;
+      expected = 1'b0;
     end
     if (expected) awaited_rx[pkt.path].push_back(pkt);
     partner_stream.push_back('{data: header, fill: 0, head: 1, first_data: 1, last_data: pkt.length == 0,
                           last_grant: 0, good_grant: 0, is_grant: 0, group: 0, counts: 0});
-    foreach (pkt.payload[i])
-      partner_stream.push_back('{data: pkt.payload[i], fill: 0, head: 0, first_data: 0, last_data: i == pkt.payload.size() - 1,
+    for (int i = 0; i < kept; i++)
+      partner_stream.push_back('{data: pkt.payload[i], fill: 0, head: 0, first_data: 0, last_data: i == kept - 1,
                             last_grant: 0, good_grant: 0, is_grant: 0, group: 0, counts: 0});
   endfunction
 
@@ -2086,10 +2095,22 @@ module moonstone_tl_tb;
     if (partner_injected != 4) error($sformatf("only %0d headers damaged", partner_injected));
     check_counter(REG_HEC_ERRORS, 32'hFFFF, partner_injected, "HEC_ERRORS after live damage");
 
+    // packets cut short by the next header or by fill, whose blocks go back to the pool undelivered
+    step = "cut packets";
+    partner_inject_cut = 4;
+    partner_cut = 0;
+    queue_tx(2, 256, 20);
+    for (int i = 0; i < 60; i++) queue_rx(i % 2, (i % 3 == 0) ? 4 * $urandom_range(24, 64) : random_length() % 129, 1);
+    wait_idle(20000);
+    if (partner_cut != 4) error($sformatf("only %0d packets cut", partner_cut));
+    check_counter(REG_HEC_ERRORS, 32'hFFFF, partner_cut, "HEC_ERRORS after cut packets");
+    reg_read(REG_POOL, data);
+    if (data[24:16] != 9'd256) error($sformatf("POOL reads %0d free receive blocks after cut packets, expected 256", data[24:16]));
+
     // count reset of path 0 at both ends gives back the credit that the lost packets held
     step = "count reset";
     lost = block_rx_alloc[0] - int'(8'(partner_recv_g[0] - partner_spent[0]));
-    $display("path 0 has %0d receive credits lost to damaged headers", lost);
+    $display("path 0 has %0d receive credits lost to damaged headers and cut packets", lost);
     if (lost <= 0) error("no receive credit of path 0 is held by lost packets");
     reg_write(REG_PATH_CFG, 32'h0000_0008);
     wait_cycles(50);
