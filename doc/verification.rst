@@ -69,6 +69,8 @@ Checks that apply in every run
      - a packet starts at dword 0 of a lane, or at the dword after the previous packet in a lane with no start yet
    * - grant counts
      - a count never moves back, so a step of more than 128 is an error
+   * - control-port responses
+     - a response offered and not taken keeps ``bresp``, or ``rresp`` and ``rdata``, until it is taken, except across ``axil_aresetn``
 
 Runs
 ----
@@ -97,16 +99,16 @@ Runs
      - every slot and packet, no HEC, grant or drop counts
      - R5, ``ll_rx_ready`` dropping for a crowded slot
    * - ``+test=resets``
-     - each reset alone in mid-traffic: ``rst_core_n`` held, a one-cycle ``rst_core_n`` pulse, ``fab_rst_n``, ``axil_aresetn`` with a read waiting for its response, ``rst_div_n``
-     - reset levels, SLVERR during core reset, an access offered in the first cycle after each reset (grant slot, empty fabric beat, register read), reset values, unchanged configuration after the control-port reset, no response for the abandoned read, the ``div_phase`` sequence after divider reset, traffic afterwards
+     - each reset alone in mid-traffic: ``rst_core_n`` held, a one-cycle ``rst_core_n`` pulse, ``rst_core_n`` while a write response waits for ``bready``, ``fab_rst_n``, ``axil_aresetn`` with a read waiting for its response, ``rst_div_n``
+     - reset levels, SLVERR during core reset, an access offered in the first cycle after each reset (grant slot, empty fabric beat, register read), reset values, the waiting write response still OKAY, unchanged configuration after the control-port reset, no response for the abandoned read, the ``div_phase`` sequence after divider reset, traffic afterwards
      - R6, C3, C5
    * - ``+test=fab_reset``
      - path 0 stores five 200-byte packets without link credit and receive packets wait behind a stalled fabric, then ``fab_rst_n``
      - free transmit blocks in POOL, credit returned after the reset equal to the allocation less the stored credit, stored packets sent intact once credit is granted, all credit back at rest
      - R7
    * - ``+test=hec``
-     - the model's stream with damaged headers (three in mid-slot), an illegal length, a grant with a bad HEC and one with a bad check code, under full transmit traffic; then four headers damaged in mid-slot by the bench; then a count reset of path 0
-     - surviving packets in order, HEC_ERRORS and GRANT_ERRORS and their clearing, counts of a group that only bad grants named, the allocation granted again after the count reset
+     - the model's stream with damaged headers (three in mid-slot), an illegal length, a grant with a bad HEC and one with a bad check code, under full transmit traffic; then four headers damaged in mid-slot by the bench; then four packets of 96 bytes or more cut after half their payload by the next header or by fill; then a count reset of path 0
+     - surviving packets in order, HEC_ERRORS and GRANT_ERRORS and their clearing, counts of a group that only bad grants named, no cut packet delivered and every receive block free in POOL afterwards, the allocation granted again after the count reset
      - R8, M1, M2
    * - ``+test=axil``
      - every register, access types, channel orders, partial strobes, a read and a write in the same cycle, unmapped addresses, CTRL bits, drops from both sides, a core reset
@@ -124,6 +126,10 @@ Runs
      - 64-byte packets on one path and 192-byte packets on another, each direction in turn
      - every packet, and link use of at least 0.95
      - C6
+   * - ``+test=paths``
+     - each path alone with all 128 credits of each pool, 60 packets of 12 bytes and four of 256 bytes each way; then every path at an equal share with 1,200 random packets each way
+     - every packet
+     - the per-path transmit lists and credit of every path, with back-to-back grants of one path
 
 Allocation after reset is an equal share on every path.
 A run that gives most of the pool to a few paths first lowers the other allocations and then spends the credit that those paths still hold with zero-length packets, because the pools hand that credit to other paths only once it is freed.
@@ -155,16 +161,22 @@ Unit testbenches
      - latency 5 cycles, 16.25 cycles a 256-byte packet, one 12-byte packet a cycle
    * - ``tests/unit/unpacker_tb.sv``
      - unpacker
-     - one slot a cycle on 256-, 24- and 16-byte packets, one 12-byte packet a cycle
+     - one slot a cycle on 256-, 24- and 16-byte packets, one 12-byte packet a cycle, no descriptor pushed once ``desc_room`` has been low for 64 cycles
    * - ``tests/unit/bufmgr_tx_tb.sv``
      - transmit gearbox and buffer manager
      - 16.245 cycles a 256-byte packet, one 12-byte packet a cycle, credit withholding
    * - ``tests/unit/bufmgr_rx_tb.sv``
      - receive buffer manager and gearbox
-     - 16.0 cycles a 256-byte packet, one 12-byte packet a cycle
+     - 16.0 cycles a 256-byte packet, one 12-byte packet a cycle, a complete lane loaded into an empty lane register without waiting for ``lane_ready``
+   * - ``tests/unit/rx_freelist_tb.sv``
+     - receive free list
+     - with every other block held, each single block and each pair within a group of sixteen, then 300 random sets, offered back exactly once each
    * - ``tests/unit/scheduler_tb.sv``
      - scheduler
      - consecutive grants of one path, round robin, grant engine within the pool, refresh interval
+   * - ``tests/unit/grant_rotation_tb.sv``
+     - grant engine of the scheduler
+     - a pending group sent within eight urgent grant packets, with two groups stepping in every cycle and under random steps and takes
    * - ``tests/unit/clkgen_tb.sv``
      - clock and reset unit
      - divider phase and stop, reset stretching, shift-mode muxing
@@ -460,6 +472,35 @@ Results
 
 The clock-skew check has run on the placed layout only, where every clock is still one unbuffered net, so its figures (insertion up to 53 ns at SS) show only that the check reads the whole block.
 
+Mutants and coverage
+--------------------
+
+``make mutants`` and ``make coverage`` run the sign-off's mutant and coverage checks with the top-level runs on the RTL, and both are steps of ``make ci``.
+Mutants are drawn from the RTL as Yosys reads it and built in Verilator, so a construct that the two read differently fails every run with no mutant on (``runs/mutants_second.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - result
+   * - mutants caught, all draws
+     - 85%
+     - 90% (27 of 30)
+   * - mutants caught, control logic
+     - 70%
+     - 90% (18 of 20)
+   * - lines covered
+     - 90%
+     - 99.21% (2,126 of 2,143)
+   * - branches covered
+     - 90%
+     - 98.52% (865 of 878)
+
+Four survivors are answered by unit testbenches, which the sign-off does not count: the receive free list's lowest-block search (``rx_freelist_tb``), the rotation of urgent grant groups (``grant_rotation_tb``), the lane register loading while ``lane_ready`` is low (``bufmgr_rx_tb``) and the store's stall on the descriptor table or ``desc_room`` (``unpacker_tb``).
+Each needs a state that the top-level runs do not reach, and two of them cannot arise in legal traffic or only delay a lane by a cycle.
+The fifth changes no output.
+
 Running
 -------
 
@@ -470,7 +511,6 @@ A run ends with BENCH PASS, or with BENCH FAIL and the number of errors, and a w
 Not yet run
 -----------
 
-Every run of the top-level testbench passes on the sources.
-The sign-off's mutant run was started once and stopped before drawing a mutant: with no mutant on, eight runs fail on the RTL as its mutant tool reads it, with a wrong payload dword at the start of the second block of receive packets from about the hundredth packet on.
-The two readings of the RTL differ in the receive path, which may be a real fault, so coverage, mutants and gate-level simulation wait until it is found.
+Every run of the top-level testbench passes on the sources and on the RTL as the mutant tool reads it.
+The sign-off's gate-level simulation has not been run.
 The scan shift and the four-state run have been run on the placed netlist only, and wait for the final one.

@@ -7,3 +7,4 @@ full_rtl_placement,detailed placement,-0.535,-554.9,-0.007,0.099,,26444
 timing_changes_no_repair,detailed placement,-0.128,-26.3,-0.007,,,25691
 placement_repair,detailed placement,0.042,0.0,-0.007,,,26150
 cts_trial,global route,0.017,0.0,-0.133,0,,27014
+mutants_second,RTL mutants,,,,,,
