@@ -9,7 +9,7 @@ It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 divid
 The picture is the placed design of run `placement_repair` (`make picture`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, fabric pins on the west edge and logical-layer pins on the east edge.
 
 **The block is not signed off.** It is placed, not yet routed: clock trees, routing, GDS and the full sign-off are the next work.
-Open now: the equivalence proof of the placed netlist does not finish within its budget, and the sign-off's mutant run fails before drawing a mutant, because eight bench runs fail on the RTL as its mutant tool reads it (the receive path delivers a wrong dword at the start of a packet's second block) while all eleven pass on the sources; until that is found, mutants and coverage are not part of CI. From random start states the divider sequencer can also stop the divided clocks before the control port's domain has been reset.
+Open now: the equivalence proof of the placed netlist does not finish within its budget. From random start states the divider sequencer can also stop the divided clocks before the control port's domain has been reset.
 Each stands in `signoff/pending` with its reason, and `make ci` reports an open step with that reason.
 
 ## Targets and results
@@ -42,6 +42,7 @@ Everything rebuilds from this checkout and the installed tools with make; `build
 | `make lint` | lints the RTL |
 | `make unit` | runs every unit testbench in the simulator |
 | `make bench` | runs the sign-off's lock, design and bench checks |
+| `make mutants`, `make coverage` | runs the sign-off's mutant or coverage check on the RTL |
 | `make synth`, `make place` | synthesis, then floorplan, macros, pins, grid, scan, placement |
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make scan-shift`, `make fourstate` | shift through every scan chain, and four-state run from reset, on the final netlist or `NETLIST=` |
