@@ -425,7 +425,7 @@ The generated inputs are written by the ``make_cases.py`` script in each folder 
      - RTL copy with three register stages between the packer's slot outputs and the ``ll_tx`` ports (``tests/cases/latency/extra_stage.py``)
      - 8 cycles, fail
    * - latency
-     - a 1 s time-out
+     - a time-out of 50 ms
      - no result
    * - SLVT share
      - ``slvt/good.v``, then ``renamed.v`` with every third RVT logic cell renamed to SLVT

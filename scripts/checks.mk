@@ -57,7 +57,7 @@ latency-cases:
 	python3 scripts/packer_latency.py --sim $(check_sim) --rtl $(CASE_DIR)/rtl_extra_stages --files $(LATENCY_FILES) \
 		--work $(CASE_DIR)/latency_extra_stages; test $$? -eq 1
 	python3 scripts/packer_latency.py --sim $(check_sim) --rtl $(RTL_DIR) --files $(LATENCY_FILES) \
-		--work $(CASE_DIR)/latency_timeout --timeout 1; test $$? -eq 2
+		--work $(CASE_DIR)/latency_timeout --timeout 0.05; test $$? -eq 2
 
 slvt-cases: $(CASE_DIR)/cut.def
 	python3 tests/cases/slvt/make_cases.py

@@ -58,7 +58,7 @@ def main():
     parser.add_argument("--files", nargs="+", required=True, help="models, packages and the bench, after the RTL")
     parser.add_argument("--work", required=True)
     parser.add_argument("--limit", type=int, default=7, help="core cycles")
-    parser.add_argument("--timeout", type=int, default=600, help="seconds")
+    parser.add_argument("--timeout", type=float, default=600, help="seconds")
     arguments = parser.parse_args()
 
     files = [os.path.abspath(path) for path in rtl_files(arguments.rtl) + arguments.files]
