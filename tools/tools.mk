@@ -25,9 +25,25 @@ pnr_run = $(PNR) -exit $(1) > $(2) 2>&1
 # layout picture: $(call picture_run,SCRIPT,LOG)
 picture_run = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(1) > $(2) 2>&1
 
-# equivalence of the placed netlist with the rtl
-.PHONY: equiv
-equiv: place
-	python3 tools/equiv.py --top moonstone_tl --netlist $(FLOW_DIR)/8_placed.v --stages $(SYNTH_DIR)/stages \
-	    --work $(BUILD)/equiv $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) --threads $(FLOW_THREADS) \
-	    $(filter %.sv,$(FLOW_RTL))
+# equivalence with the rtl: $(call equiv_run,NETLIST,WORK FOLDER,EXTRA OPTIONS)
+EQUIV_DIR ?= $(BUILD)/equiv
+EQUIV_THREADS := 4
+EQUIV_WALL := 240
+equiv_run = python3 tools/equiv.py --top moonstone_tl --netlist $(1) --stages $(SYNTH_DIR)/stages --work $(2) \
+	--remove-port scan_out $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	--threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) --synth $(SYNTH) --checker $(EQUIV) $(3) $(filter %.sv,$(FLOW_RTL))
+
+.PHONY: equiv equiv-placed equiv-synth equiv-cases
+equiv: equiv-placed equiv-cases
+
+equiv-placed: place
+	$(call equiv_run,$(FLOW_DIR)/8_placed.v,$(EQUIV_DIR)/placed)
+
+equiv-synth: synth
+	$(call equiv_run,$(SYNTH_DIR)/moonstone_tl.v,$(EQUIV_DIR)/synth)
+
+# the placed netlist with the buffer before div_phase[0] swapped for an inverter must stay unproved
+equiv-cases: equiv-placed
+	@mkdir -p $(EQUIV_DIR)
+	python3 tests/cases/swap_gate.py $(FLOW_DIR)/8_placed.v $(EQUIV_DIR)/swapped.v --port 'div_phase[0]'
+	$(call equiv_run,$(EQUIV_DIR)/swapped.v,$(EQUIV_DIR)/swapped,--expect different)
