@@ -180,6 +180,7 @@ Verification
 
 The unit testbench (``make unit-bufmgr_rx``) runs both units with four bank models behind a read-priority mux, the descriptor queue model, an unpacker model and a fabric model on a ``clk_div4`` made by a flop on the core clock.
 It checks every delivered packet's payload, HopID, length and PDF in order, the packing rule of each start, that an offered beat holds until taken, that ``fab_rx_valid`` is low in reset, that each credit return follows its packet across the lane interface with the right path and cost, that no block is offered while unread segments or an unpushed packet hold it, and that ``free_blocks_count`` returns to 256.
+It also checks that a complete lane enters an empty lane register in the next cycle, whether or not ``lane_ready`` is high.
 The runs are a mixed stream of 700 packets of 0 to 256 bytes with 5% truncated and random fabric stalls, seven fabric resets in traffic (one with a 256-byte packet partly delivered), streams of 1,100 packets of 256 and of 12 bytes with the fabric always ready, and a pass that takes all 256 offered blocks and returns them through truncated descriptors.
 The same testbench runs under Verilator, and it passed with 40 seeds of the simulator.
 
@@ -198,5 +199,9 @@ The same testbench runs under Verilator, and it passed with 40 seeds of the simu
      - 1,000
      - 1.000
      - 1.00
+
+``make unit-rx_freelist`` drives the free list alone.
+With every other block held it frees each single block and each pair within a group of sixteen, behind five blocks that fill the offer queue so that the pattern waits in the free map, and then 300 random sets.
+It checks that exactly the freed blocks are offered back, none while it is held, and that ``free_count`` follows.
 
 A core reset in traffic is not run by the unit testbench and is left to the top-level testbench.

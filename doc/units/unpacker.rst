@@ -195,3 +195,4 @@ The unit testbench (``make unit-unpacker``) offers a slot in every cycle, with o
 
 ``ll_rx_ready`` stayed high through every stream of 12 bytes or more.
 The random runs of the same testbench, with random read traffic, gaps in the offers and a pool held to 12 blocks, check every descriptor, bank word, grant and event but do not measure rate.
+One of them withholds ``desc_room`` four times for 300 cycles and fails if a descriptor is pushed after it has been low for 64 cycles, which is longer than the four table entries can take to finish.
