@@ -14,6 +14,7 @@
     "rtl/mtl_clkgen.sv",
     "rtl/mtl_clock_gate.sv",
     "rtl/mtl_clock_mux.sv",
+    "rtl/mtl_divider_flop.sv",
     "rtl/mtl_gearbox_rx.sv",
     "rtl/mtl_gearbox_tx.sv",
     "rtl/mtl_packer.sv",

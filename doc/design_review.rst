@@ -117,8 +117,8 @@ Second review
    * - C5
      - With the divided clocks stopped by ``rst_div_n`` their ready outputs stay high, and a short ``rst_core_n`` pulse can fall between two clk_div4 edges.
      - serious
-     - The divided clocks run for eight core cycles after ``rst_div_n`` is sampled, and ``rst_core_n`` is stretched to four core cycles inside.
-     - Bench runs with each reset alone and with a one-cycle ``rst_core_n`` pulse.
+     - The divided clocks run for eight core cycles after ``rst_div_n`` is sampled, and ``rst_core_n`` is stretched to four core cycles inside. A power-up mark in the sequencer makes the first core edge start the clocks, so the eight cycles also run from a power-up state that looks as if they were over.
+     - Bench runs with each reset alone and with a one-cycle ``rst_core_n`` pulse; every bench run from random start states; the clock unit's testbench from such a state.
    * - C6
      - A fixed block-to-bank mapping with a first-in first-out free list gathers one path's free blocks in one bank, and the other path falls to 0.83 packets a cycle.
      - serious
@@ -129,6 +129,8 @@ All six cases were worked on the design as it stands.
 C1, C2, C4 and C6 are covered by the grants, realloc and banks runs, which passed; C1 keeps the residual case M4 below.
 C3 is settled in the specification as an integration rule, and the resets run, which passed, resets the link partner and the fabric's counts with ``rst_core_n``.
 C5 is covered by the resets run's one-cycle ``rst_core_n`` step and its ``rst_div_n`` step, and by the clock unit's testbench, all of which passed.
+Before the power-up mark, the bench failed in bring-up in the simulator from random start states 2, 4 and 8 and from all ones, with the control port or the fabric port active in divider reset.
+With the mark, every bench run passed from random start states 1 to 16, from all ones and from the four-state unknown start.
 
 Protocol models
 ---------------

@@ -57,7 +57,7 @@ Both directions meet the fabric at the west edge on ``clk_div4`` and the logical
      - all
      - dividers, scan clock muxes, resets by domain
 
-Every cell that is not inferred stands behind a wrapper: ``mtl_sram_sp256x128``, ``mtl_sram_2p128x64``, ``mtl_clock_gate`` and ``mtl_clock_mux``.
+Every cell that is not inferred stands behind a wrapper: ``mtl_sram_sp256x128``, ``mtl_sram_2p128x64``, ``mtl_clock_gate``, ``mtl_clock_mux`` and ``mtl_divider_flop``.
 Each gearbox converts width and rate in one register stage, as the generic converter of *Capturing the interaction of the communication, memory and I/O subsystems in memory-centric industrial MPSoC platforms* (section 3.1, STBus platform component models) combines clock-domain crossing and data-width conversion in one instance to save latency and area.
 Because the divided clocks are made from the core clock and rise on its edges, the gearboxes need no synchroniser, and every crossing is a timed single-cycle path qualified by ``div_phase``.
 
@@ -210,12 +210,12 @@ Clocks, resets and modes
      - 30 ps
      - 350 ps
    * - clk_div2
-     - divider flop in ``mtl_clkgen``
+     - divider flop ``u_clkgen.u_div2_flop``
      - 2.0 ns
      - 60 ps
      - 420 ps
    * - clk_div4
-     - divider flop in ``mtl_clkgen``
+     - divider flop ``u_clkgen.u_div4_flop``
      - 4.0 ns
      - 120 ps
      - 420 ps

@@ -38,40 +38,54 @@ module mtl_clkgen (
   );
 
   // divider sequencer
-  logic [8:0] div_low_history;
-  logic       div_stopped;
-  logic       div_first_lap;
-  logic [1:0] phase;
-  logic [1:0] phase_next;
-  logic       div2_clock;
-  logic       div4_clock;
-  logic       history_all_low;
-  logic       start_now;
+  localparam logic [15:0] SEQUENCER_MARK = 16'h6b2d;
 
-  assign history_all_low = &div_low_history;
-  assign start_now = div_stopped && (div_low_history[1:0] == 2'b00);
-  assign phase_next = phase + 2'd1;
+  logic [15:0] power_up_mark;
+  logic        mark_valid;
+  logic [8:0]  div_low_history;
+  logic        div_stopped;
+  logic        div_first_lap;
+  logic [1:0]  phase;
+  logic [1:0]  phase_next;
+  logic        history_all_low;
+  logic        start_now;
+  logic        keep_running;
+  logic        hold_stopped;
 
+  // Power-up and a long rst_div_n can leave the sequencer in the same state, so a start state can
+  // claim that the eight running cycles are over. Until the mark reads back, one core edge after
+  // power-up, the sequencer trusts none of its registers and starts both clocks in phase 0. A
+  // start state that already holds the mark (one in 65,536) is trusted.
   always_ff @(posedge clk_core_root) begin
-    div_low_history <= {div_low_history[7:0], ~rst_div_n};
+    power_up_mark <= SEQUENCER_MARK;
   end
 
-  // the sequencer needs no reset of its own because nine low samples of rst_div_n set every register
+  assign mark_valid = (power_up_mark == SEQUENCER_MARK);
+  assign history_all_low = &div_low_history;
+  assign start_now = div_stopped && (div_low_history[1:0] == 2'b00);
+  assign keep_running = mark_valid && !start_now && !div_stopped && !history_all_low;
+  assign hold_stopped = mark_valid && !start_now && (div_stopped || history_all_low);
+  assign phase_next = phase + 2'd1;
+
+  // without the mark the older samples are dropped, so the eight running cycles count from this edge
   always_ff @(posedge clk_core_root) begin
-    if (start_now) begin
-      div_stopped <= 1'b0;
-      phase <= 2'd0;
-      div2_clock <= 1'b1;
-      div4_clock <= 1'b1;
-    end else if (div_stopped || history_all_low) begin
+    if (mark_valid) begin
+      div_low_history <= {div_low_history[7:0], ~rst_div_n};
+    end else begin
+      div_low_history <= {8'd0, ~rst_div_n};
+    end
+  end
+
+  // the start is the last branch, so an unknown mark in a four-state simulation starts the clocks too
+  always_ff @(posedge clk_core_root) begin
+    if (keep_running) begin
+      phase <= phase_next;
+    end else if (hold_stopped) begin
       div_stopped <= 1'b1;
       phase <= 2'd0;
-      div2_clock <= 1'b0;
-      div4_clock <= 1'b0;
     end else begin
-      phase <= phase_next;
-      div2_clock <= ~phase_next[0];
-      div4_clock <= ~phase_next[1];
+      div_stopped <= 1'b0;
+      phase <= 2'd0;
     end
   end
 
@@ -84,6 +98,37 @@ module mtl_clkgen (
   end
 
   assign div_phase = phase;
+
+  // divider flops
+  logic div2_next;
+  logic div4_next;
+  logic div2_clock;
+  logic div4_clock;
+
+  always_comb begin
+    if (keep_running) begin
+      div2_next = ~phase_next[0];
+      div4_next = ~phase_next[1];
+    end else if (hold_stopped) begin
+      div2_next = 1'b0;
+      div4_next = 1'b0;
+    end else begin
+      div2_next = 1'b1;
+      div4_next = 1'b1;
+    end
+  end
+
+  mtl_divider_flop u_div2_flop (
+    .clk (clk_core_root),
+    .d   (div2_next),
+    .q   (div2_clock)
+  );
+
+  mtl_divider_flop u_div4_flop (
+    .clk (clk_core_root),
+    .d   (div4_next),
+    .q   (div4_clock)
+  );
 
   mtl_clock_mux u_mux_div2 (
     .clk_func (div2_clock),

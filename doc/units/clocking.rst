@@ -20,15 +20,23 @@ The select drives an ``INVx1_ASAP7_75t_R`` (``u_select_inv``), and an ``AO22x2_A
      - ``clk_core``
      - ``clk_core_root``
    * - ``u_mux_div2``
-     - divide-by-2 flop
+     - ``u_div2_flop``
      - ``clk_div2_root``
    * - ``u_mux_div4``
-     - divide-by-4 flop
+     - ``u_div4_flop``
      - ``clk_div4_root``
 
 All three muxes select on ``scan_mode``, so in shift mode every flop runs on ``scan_clk``, the divider flops included.
-The divider flops are clocked by ``clk_core_root`` and drive nothing but their mux, because the generated clocks are defined on the mux outputs.
 ``scan_en`` has no function in the unit.
+
+Divider flops
+^^^^^^^^^^^^^
+
+Each divider flop is an ``mtl_divider_flop`` clocked by ``clk_core_root``, which holds one ``DFFHQNx1_ASAP7_75t_R`` (``u_dff``).
+The cell stores the inverted next value of the clock, so its ``QN`` is the divided clock and drives the mux with no inverter between them.
+As kit cells they pass synthesis unchanged and are never joined with the phase register, and their names (``u_clkgen.u_div2_flop.u_dff`` and ``u_clkgen.u_div4_flop.u_dff``) stay fixed for the constraints and the clock-tree stage.
+In function each drives nothing but its mux, since the generated clocks are defined on the mux outputs.
+The scan swap turns them into scan flops like every other ``DFFHQN``, and a scan chain that passes through one adds the next flop's scan input to its ``QN``.
 
 Dividers
 ^^^^^^^^
@@ -39,8 +47,11 @@ The divider flops load the inverted bits of the next phase, so both divided cloc
 The sequencer keeps the last nine samples of ``rst_div_n``.
 Once all nine are low, the divider flops and the phase are held at 0, so the divided clocks keep running for the eight core edges after the edge that first samples ``rst_div_n`` low and stop low from the ninth.
 When the stopped sequencer sees two high samples, it restarts both clocks at phase 0.
-The sequencer has no reset of its own because nine low samples of ``rst_div_n`` set every one of its registers.
-``rst_div_n`` must therefore be held low for at least nine core cycles at power-up, and a shorter pulse resets the block with the clocks running.
+``rst_div_n`` must be held low for at least nine core cycles at power-up, and a shorter pulse resets the block with the clocks running.
+
+The sequencer has no reset, and nothing in its registers tells a power-up from a long ``rst_div_n``.
+A 16-bit mark register, loaded with ``16'h6b2d`` on every core edge, tells them apart.
+While the mark reads any other value, the sequencer drops its older samples of ``rst_div_n`` and starts both clocks in phase 0, so the first core edge after power-up is handled as in *Power-up* below.
 
 Reset registers
 ^^^^^^^^^^^^^^^
@@ -78,8 +89,8 @@ The block reset is ``core_reset`` without the last lap after a restart, so the d
 
 The block reset, the divider reset and the copy of ``core_reset`` that ``core_in_reset_div2`` samples are registers that change only on core edges into phase 1 or 3, where no divided clock rises.
 Each divided flop therefore sees them stable for a whole core cycle around its edge.
-In a zero-delay simulation a flop on a divided clock sees the new value of a core register that changes on the same edge, because the divided clock is itself a register output, so this rule also keeps the simulation equal to the silicon.
-The divided-domain reset registers are unknown in a four-state simulation from power-up until the first divided edge after release, since the clocks do not run from an unknown state.
+Whether a zero-delay simulation gives a flop on a divided clock the old or the new value of a core register that changes on the same edge depends on how it models the divider cell, so this rule also keeps every simulation equal to the silicon.
+In a four-state simulation the unknown mark also starts the clocks, so every reset register is known by the end of the power-up run.
 
 Release of ``rst_div_n``
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -195,6 +206,17 @@ Let edge *a* be the first to sample ``rst_div_n`` low.
 The divided clocks run on unchanged through edge *a* + 8 and are low from edge *a* + 9, with ``div_phase`` 0.
 Edges *a* + 1 to *a* + 8 hold exactly two ``clk_div4`` edges and four ``clk_div2`` edges, all after the block reset rises, so the first raises each divided reset and the second resets the registers behind it before the clocks stop.
 
+Power-up
+^^^^^^^^
+
+The mark holds its value in one power-up state in 65,536.
+In every other state the first core edge (edge 1) finds the mark wrong, starts both clocks in phase 0 and keeps only its own sample of ``rst_div_n``.
+With ``rst_div_n`` low, edge 1 is edge *a* of the assertion above: ``div_phase`` is 0, 1, 2, 3, 0, 1, 2, 3, 0 in the cycles that edges 1 to 9 begin, and the divided clocks are low from edge 10.
+Both divided domains are therefore reset before the stop, whatever state the sequencer powered up in.
+
+A power-up state that holds the mark is taken as it stands.
+If that state is also a stopped sequencer with nine low samples, the divided clocks do not run during ``rst_div_n``, and the divided domains keep their power-up state until the release resets them as the release table shows.
+
 Core reset
 ^^^^^^^^^^
 
@@ -206,4 +228,5 @@ Verification
 ^^^^^^^^^^^^
 
 ``make unit-clkgen`` runs the testbench ``clkgen_tb``.
-It checks the release table above cycle by cycle, after power-up and after an assertion of ``rst_div_n`` in each of the four phases, the eight running cycles and the stop, one-cycle ``rst_core_n`` pulses in each phase, ``fab_rst_n`` and ``axil_aresetn`` alone, and the roots and dividers in shift mode.
+It starts the sequencer as stopped with nine low samples and phase 0, the state in which the running cycles look finished, and checks the power-up run cycle by cycle, the divided resets held and the divided outputs dropped before the stop.
+It then checks the release table cycle by cycle, after power-up and after an assertion of ``rst_div_n`` in each of the four phases, the eight running cycles and the stop, one-cycle ``rst_core_n`` pulses in each phase, ``fab_rst_n`` and ``axil_aresetn`` alone, and the roots and dividers in shift mode.

@@ -126,7 +126,7 @@ module clkgen_tb;
   endtask
 
   // release table, cycle j counted from the edge that samples rst_div_n high
-  task automatic check_release(input int release_edge, input bit from_power_up);
+  task automatic check_release(input int release_edge);
     for (int j = -2; j <= 12; j++) begin
       int   c;
       logic want_div2;
@@ -141,13 +141,11 @@ module clkgen_tb;
       check(s_phase[c] === 2'(want_phase), $sformatf("release cycle %0d: div_phase %0d", j, s_phase[c]));
       check(s_core_reset[c] === (j < 6), $sformatf("release cycle %0d: core_reset %b", j, s_core_reset[c]));
       check(s_fab_reset_core[c] === (j < 6), $sformatf("release cycle %0d: fab_reset_core %b", j, s_fab_reset_core[c]));
-      if (j >= 2 || !from_power_up) begin
-        check(s_div2_reset[c] === (j < 4), $sformatf("release cycle %0d: div2_reset %b", j, s_div2_reset[c]));
-        check(s_axil_reset[c] === (j < 4), $sformatf("release cycle %0d: axil_reset %b", j, s_axil_reset[c]));
-        check(s_div4_reset[c] === (j < 6), $sformatf("release cycle %0d: div4_reset %b", j, s_div4_reset[c]));
-        check(s_fab_reset_div4[c] === (j < 6), $sformatf("release cycle %0d: fab_reset_div4 %b", j, s_fab_reset_div4[c]));
-        check(s_core_in_reset_div2[c] === (j < 8), $sformatf("release cycle %0d: core_in_reset_div2 %b", j, s_core_in_reset_div2[c]));
-      end
+      check(s_div2_reset[c] === (j < 4), $sformatf("release cycle %0d: div2_reset %b", j, s_div2_reset[c]));
+      check(s_axil_reset[c] === (j < 4), $sformatf("release cycle %0d: axil_reset %b", j, s_axil_reset[c]));
+      check(s_div4_reset[c] === (j < 6), $sformatf("release cycle %0d: div4_reset %b", j, s_div4_reset[c]));
+      check(s_fab_reset_div4[c] === (j < 6), $sformatf("release cycle %0d: fab_reset_div4 %b", j, s_fab_reset_div4[c]));
+      check(s_core_in_reset_div2[c] === (j < 8), $sformatf("release cycle %0d: core_in_reset_div2 %b", j, s_core_in_reset_div2[c]));
     end
   endtask
 
@@ -173,14 +171,32 @@ module clkgen_tb;
   int rises;
   int first;
 
+  // The sequencer powers up as if a long divider reset had already run its eight cycles, with the
+  // divided domains untouched. It must still run the clocks and reset those domains before it stops.
+  initial begin
+    dut.div_stopped = 1'b1;
+    dut.div_low_history = '1;
+    dut.phase = 2'd0;
+  end
+
   initial begin
     // power-up with rst_div_n low
     next_cycle(30);
     check(clk_div2_root === 1'b0 && clk_div4_root === 1'b0, "divided clocks not stopped low at power-up");
     check(div_phase === 2'd0, "div_phase not 0 while stopped");
     check(core_reset === 1'b1 && fab_reset_core === 1'b1, "core domain not in reset at power-up");
+    for (int c = 1; c <= 9; c++) begin
+      check(s_phase[c] === 2'(c - 1), $sformatf("power-up cycle %0d: div_phase %0d", c, s_phase[c]));
+      check(s_div2[c] === ~s_phase[c][0] && s_div4[c] === ~s_phase[c][1], $sformatf("power-up cycle %0d: divided clocks %b %b", c, s_div2[c], s_div4[c]));
+    end
+    for (int c = 10; c < 30; c++) begin
+      check(s_div2[c] === 1'b0 && s_div4[c] === 1'b0 && s_phase[c] === 2'd0, $sformatf("power-up cycle %0d: divided clocks not stopped", c));
+      check(s_div2_reset[c] === 1'b1 && s_axil_reset[c] === 1'b1 && s_core_in_reset_div2[c] === 1'b1, $sformatf("power-up cycle %0d: clk_div2 resets not held", c));
+      check(s_div4_reset[c] === 1'b1 && s_fab_reset_div4[c] === 1'b1, $sformatf("power-up cycle %0d: clk_div4 resets not held", c));
+      check(s_div2_output[c] === 1'b0 && s_div4_output[c] === 1'b0, $sformatf("power-up cycle %0d: divided outputs not dropped", c));
+    end
     release_div(release_edge);
-    check_release(release_edge, 1'b1);
+    check_release(release_edge);
 
     // rst_div_n asserted in each phase: eight more cycles of clock, then stop
     for (int k = 0; k < 4; k++) begin
@@ -205,7 +221,7 @@ module clkgen_tb;
       check(s_div4_reset[assert_edge + 12] === 1'b1 && s_div2_reset[assert_edge + 12] === 1'b1, $sformatf("phase %0d: divided resets not held while stopped", k));
       check(s_div4_output[assert_edge + 12] === 1'b0 && s_div2_output[assert_edge + 12] === 1'b0, $sformatf("phase %0d: divided outputs not dropped before the stop", k));
       release_div(release_edge);
-      check_release(release_edge, 1'b0);
+      check_release(release_edge);
     end
 
     // one-cycle rst_core_n pulse in each phase
