@@ -498,7 +498,7 @@ Mutants are drawn from the RTL as Yosys reads it and built in Verilator, so a co
      - 98.52% (865 of 878)
 
 Four survivors are answered by unit testbenches, which the sign-off does not count: the receive free list's lowest-block search (``rx_freelist_tb``), the rotation of urgent grant groups (``grant_rotation_tb``), the lane register loading while ``lane_ready`` is low (``bufmgr_rx_tb``) and the store's stall on the descriptor table or ``desc_room`` (``unpacker_tb``).
-Each needs a state that the top-level runs do not reach, and two of them cannot arise in legal traffic or only delay a lane by a cycle.
+Each needs a state that the top-level runs do not reach. The store's stall cannot arise in legal traffic, and the lane register's mutant only delays a lane by a cycle.
 The fifth changes no output.
 
 Running
