@@ -132,6 +132,7 @@ module grant_rotation_tb;
     end
     drain();
     $display("random steps: longest wait %0d grant packets, %0d urgent packets taken", longest_wait, taken_count);
+    if (taken_count < 1000) error($sformatf("only %0d urgent grant packets taken, too few to judge the rotation", taken_count));
 
     if (errors == 0) begin
       $display("BENCH PASS");
