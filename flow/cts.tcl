@@ -63,6 +63,27 @@ foreach inst $divider_flops {
     puts "divider [$inst getName] as $cts_divider_master"
 }
 
+# The root muxes, their select inverters and the divider flops are placed together at the middle
+# of the core. The dividers load the core root, so a long wire there delays the core and the divided
+# trees alike, and the select inverter placed by the scan_mode pin drove a wire across half the die
+# whose slow edge broke the slew limit at the mux.
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clock_cells {}
+foreach mux {u_mux_core u_mux_div2 u_mux_div4} {
+    foreach part {u_out u_select_inv} {
+        lappend clock_cells [$block findInst [get_full_name [get_cells -hierarchical *u_clkgen?${mux}?${part}]]]
+    }
+}
+set row 0
+foreach inst [concat $clock_cells $divider_flops] {
+    $inst setLocation $middle_x [expr {$middle_y + $row * $row_height}]
+    incr row
+}
+detailed_placement
+
 # The trees are traced from the clocks of the constraints, so that the branches behind the clock gates
 # are balanced against the rest of each tree and the divided trees against the core tree.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
@@ -93,8 +114,17 @@ foreach iterm $macro_clocks {
             set best_distance $distance
         }
     }
-    $iterm connect [$best getNet]
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$best getNet] getName], [expr {$best_distance / 1000.0}] um from [[$best getInst] getName]"
+    # A macro clock pin loads a leaf buffer like a dozen registers and arrived 30 to 60 ps after
+    # them, so it is hung one level up, on the net that drives that leaf buffer.
+    set leaf_buffer [[[$best getNet] getFirstOutput] getInst]
+    set parent ""
+    foreach term [$leaf_buffer getITerms] {
+        if {[$term isInputSignal]} {
+            set parent [$term getNet]
+        }
+    }
+    $iterm connect $parent
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$parent getName], the input of [$leaf_buffer getName], [expr {$best_distance / 1000.0}] um from [[$best getInst] getName]"
 }
 
 # The divider flops are moved from their leaf to the core root, so that the divided trees start
@@ -107,6 +137,69 @@ if {$cts_dividers_on_root} {
         puts "divider [$inst getName] on [$core_root getName]"
     }
 }
+
+# The gearbox and control-port registers on the core tree are delayed towards the divided tree that
+# they pass data to or from, because the divided trees start behind a divider and a mux and reach
+# their registers later than the core tree does. Each leaf net gets one buffer in front of its
+# crossing registers that arrive too early, and this is repeated while any of them is still early.
+estimate_parasitics -placement
+set crossing_pins {}
+foreach divided {clk_div2 clk_div4} {
+    set divided_pins [all_registers -clock $divided -clock_pins]
+    set arrivals [lmap pin $divided_pins {get_property $pin arrival_max_rise}]
+    set divided_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set earliest [expr {$divided_mean - $cts_crossing_skew}]
+    set divided_data [get_pins -of_objects [all_registers -clock $divided] -filter "direction == input"]
+    set divided_outputs [get_pins -of_objects [all_registers -clock $divided] -filter "direction == output"]
+    set core_pins {}
+    foreach pin [get_fanin -to $divided_data -startpoints_only -flat] {
+        lappend core_pins $pin
+    }
+    foreach pin [get_fanout -from $divided_outputs -endpoints_only -flat] {
+        set cell [get_cells -of_objects $pin]
+        foreach clock_name [concat CLK $macro_clock_pins] {
+            set clock_pin [get_pins -quiet [get_full_name $cell]/$clock_name]
+            if {[llength $clock_pin]} {
+                lappend core_pins $clock_pin
+            }
+        }
+    }
+    foreach pin $core_pins {
+        set name [get_full_name $pin]
+        if {[lindex [split $name /] end] in [concat CLK $macro_clock_pins] && ![dict exists $crossing_pins $name]} {
+            dict set crossing_pins $name $earliest
+        }
+    }
+    puts "crossing registers with $divided (mean arrival [format %.1f $divided_mean] ps): [dict size $crossing_pins] so far"
+}
+set core_registers [dict create]
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    dict set core_registers [get_full_name $pin] 1
+}
+set crossing_pins [dict filter $crossing_pins script {name earliest} {dict exists $core_registers $name}]
+puts "core registers at the crossings: [dict size $crossing_pins]"
+set skew_buffers 0
+for {set round 1} {$round <= $cts_crossing_rounds} {incr round} {
+    set early_by_net [dict create]
+    dict for {name earliest} $crossing_pins {
+        set pin [get_pins $name]
+        if {[get_property $pin arrival_max_rise] < $earliest} {
+            dict lappend early_by_net [get_full_name [get_nets -of_objects $pin]] $name
+        }
+    }
+    if {![dict size $early_by_net]} {
+        break
+    }
+    dict for {net names} $early_by_net {
+        insert_buffer -buffer_cell $cts_skew_buffer -load_pins [get_pins $names] \
+            -buffer_name crossing_delay -net_name crossing_clock
+        incr skew_buffers
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "crossing round $round: [dict size $early_by_net] leaf nets delayed"
+}
+puts "crossing delay buffers: $skew_buffers"
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -130,10 +223,14 @@ estimate_parasitics -placement
 set clocks {clk_core clk_div2 clk_div4}
 set report [open $results/reports/cts_clocks.rpt w]
 puts $report [format "%-10s %8s %8s %8s %8s %8s" clock sinks min mean max spread]
+# the divider flops clock only their muxes, so they are left out of their domain's spread
+set divider_pins [lmap inst $divider_flops {get_full_name [get_pins [$inst getName]/CLK]}]
 foreach clock $clocks {
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-        lappend arrivals [get_property $pin arrival_max_rise]
+        if {[get_full_name $pin] ni $divider_pins} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
     }
     set arrivals [lsort -real $arrivals]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -155,6 +252,13 @@ foreach divided {clk_div2 clk_div4} {
             set launch_pin [get_pins -quiet [file dirname [get_full_name [get_property $end startpoint]]]/CLK]
             set capture_pin [get_property $end endpoint_clock_pin]
             if {$launch_pin eq "" || $capture_pin eq ""} {
+                continue
+            }
+            # output ports and clock gate enables are timed against no register's clock pin of their own
+            if {[get_property [get_property $end endpoint] is_port]} {
+                continue
+            }
+            if {[string match ICG* [get_property [get_lib_cells -of_objects [get_cells -of_objects $capture_pin]] name]]} {
                 continue
             }
             set launch_cell [get_cells -of_objects $launch_pin]

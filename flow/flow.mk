@@ -24,6 +24,7 @@ export PLATFORM_DIR CELL_LIBS FLOW_SETTINGS FLOW_THREADS
 export FLOW_RESULTS = $(abspath $(FLOW_DIR))
 export NETLIST = $(abspath $(SYNTH_DIR)/moonstone_tl.v)
 export SDC = $(abspath $(FLOW_SDC))
+export SHIFT_SDC = $(abspath constraints/shift.sdc)
 
 # a stamp holds the hash of its inputs and is rewritten only when that hash changes, so a stage
 # runs again when the content of an input changes and not when only its date does.
@@ -120,7 +121,7 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 cts: $(FLOW_DIR)/9_cts.odb
-hold: $(FLOW_DIR)/10_hold.odb
+hold: $(FLOW_DIR)/10_hold_shift.odb
 grt: $(FLOW_DIR)/11_grt.odb
 route: $(FLOW_DIR)/12_route.odb
 final: $(FLOW_DIR)/final.odb
@@ -130,7 +131,9 @@ $(STAMP_DIR)/9_cts.hash: flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/8_p
 	$(hash_stamp)
 $(STAMP_DIR)/10_hold.hash: flow/hold_fast.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/9_cts.odb
 	$(hash_stamp)
-$(STAMP_DIR)/11_grt.hash: flow/route_global.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/10_hold.odb
+$(STAMP_DIR)/10_hold_shift.hash: flow/hold_shift.tcl $(FLOW_COMMON) constraints/shift.sdc $(FLOW_DIR)/10_hold.odb
+	$(hash_stamp)
+$(STAMP_DIR)/11_grt.hash: flow/route_global.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/10_hold_shift.odb
 	$(hash_stamp)
 $(STAMP_DIR)/12_route.hash: flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/11_grt.odb
 	$(hash_stamp)
@@ -144,6 +147,8 @@ $(FLOW_DIR)/9_cts.odb: $(STAMP_DIR)/9_cts.hash
 # hold at the fast corner in a session of its own
 $(FLOW_DIR)/10_hold.odb: $(STAMP_DIR)/10_hold.hash
 	CELL_LIBS="$(FAST_LIB_FILES)" $(call pnr_run,flow/hold_fast.tcl,$(FLOW_DIR)/logs/10_hold.log)
+$(FLOW_DIR)/10_hold_shift.odb: $(STAMP_DIR)/10_hold_shift.hash
+	CELL_LIBS="$(FAST_LIB_FILES)" $(call pnr_run,flow/hold_shift.tcl,$(FLOW_DIR)/logs/10_hold_shift.log)
 $(FLOW_DIR)/11_grt.odb: $(STAMP_DIR)/11_grt.hash
 	$(call pnr_run,flow/route_global.tcl,$(FLOW_DIR)/logs/11_grt.log)
 $(FLOW_DIR)/12_route.odb: $(STAMP_DIR)/12_route.hash

@@ -5,6 +5,9 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $results/reports
 
+# every port meets a buffer, so that the block's pins load and drive the same whatever lies behind them
+buffer_ports -inputs -outputs
+
 # placement with the chains in
 global_placement -density $place_density -skip_io -timing_driven
 estimate_parasitics -placement
