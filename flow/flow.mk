@@ -114,7 +114,7 @@ early: $(FLOW_DIR)/8_placed.odb
 	signoff run signoff/moonstone_tl.toml --early $(FLOW_DIR)/8_placed.def --out $(BUILD)/signoff/early
 
 # clock trees, fast-corner hold, routing and the final views
-.PHONY: cts hold grt route final gds
+.PHONY: cts hold grt route eco final gds
 
 FAST_LIB_FILES := $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -124,6 +124,7 @@ cts: $(FLOW_DIR)/9_cts.odb
 hold: $(FLOW_DIR)/10_hold_shift.odb
 grt: $(FLOW_DIR)/11_grt.odb
 route: $(FLOW_DIR)/12_route.odb
+eco: $(FLOW_DIR)/13_eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -137,7 +138,9 @@ $(STAMP_DIR)/11_grt.hash: flow/route_global.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLO
 	$(hash_stamp)
 $(STAMP_DIR)/12_route.hash: flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/11_grt.odb
 	$(hash_stamp)
-$(STAMP_DIR)/final.hash: flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/12_route.odb
+$(STAMP_DIR)/13_eco.hash: flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/12_route.odb
+	$(hash_stamp)
+$(STAMP_DIR)/final.hash: flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/13_eco.odb
 	$(hash_stamp)
 $(STAMP_DIR)/gds.hash: flow/gds.py $(FLOW_DIR)/final.odb
 	$(hash_stamp)
@@ -153,6 +156,9 @@ $(FLOW_DIR)/11_grt.odb: $(STAMP_DIR)/11_grt.hash
 	$(call pnr_run,flow/route_global.tcl,$(FLOW_DIR)/logs/11_grt.log)
 $(FLOW_DIR)/12_route.odb: $(STAMP_DIR)/12_route.hash
 	$(call pnr_run,flow/route_detail.tcl,$(FLOW_DIR)/logs/12_route.log)
+# repair of what routing broke, on the routed database
+$(FLOW_DIR)/13_eco.odb: $(STAMP_DIR)/13_eco.hash
+	$(call pnr_run,flow/eco.tcl,$(FLOW_DIR)/logs/13_eco.log)
 $(FLOW_DIR)/final.odb: $(STAMP_DIR)/final.hash
 	$(call pnr_run,flow/finish.tcl,$(FLOW_DIR)/logs/final.log)
 

@@ -80,3 +80,7 @@ set grt_setup_margin 10
 # detailed route
 set route_time_limit 5400
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# repair on the routed design
+set eco_rounds 3
+set eco_hold_margin 5
