@@ -1,3 +1,5 @@
+SHELL := /bin/bash
+
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
@@ -72,3 +74,37 @@ ci:
 	echo "ci: $$passed passed, $$failed failed, $$open skipped"; \
 	test $$failed -eq 0
 include scripts/checks.mk
+
+# the whole sign-off: the layout from the sources to GDS, the sign-off command on it (both modes,
+# every corner), then the project's own checks; a failing own check whose name stands in
+# signoff/pending is reported as open
+SIGNOFF_DIR := $(BUILD)/signoff/full
+OWN_CHECKS := utilization slvt latency scan-shift fourstate clock-skew-ss clock-skew-ff
+
+.PHONY: signoff own-checks clock-skew-ss clock-skew-ff
+signoff: gds
+	@mkdir -p $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log; \
+	    echo $${PIPESTATUS[0]} > $(BUILD)/signoff.status
+	$(MAKE) --no-print-directory own-checks
+	@test "$$(cat $(BUILD)/signoff.status)" -eq 0
+
+own-checks:
+	@passed=0; failed=0; open=0; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check NETLIST=$(FLOW_DIR)/final.v DEF=$(FLOW_DIR)/8_placed.def; then \
+	        passed=$$((passed + 1)); echo "own check $$check: passed"; \
+	    elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
+	        open=$$((open + 1)); echo "own check $$check: open, $$(grep "^$$check[[:space:]]" signoff/pending)"; \
+	    else \
+	        failed=$$((failed + 1)); echo "own check $$check: FAILED"; \
+	    fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed, $$open open"; \
+	test $$failed -eq 0
+
+# skew and insertion on the final layout with the sign-off's extracted parasitics
+clock-skew-ss:
+	$(MAKE) --no-print-directory clock-skew DB=$(FLOW_DIR)/final.def CORNER=ss SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef
+clock-skew-ff:
+	$(MAKE) --no-print-directory clock-skew DB=$(FLOW_DIR)/final.def CORNER=ff SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef
