@@ -82,7 +82,7 @@ SIGNOFF_DIR := $(BUILD)/signoff/full
 OWN_CHECKS := utilization slvt latency scan-shift fourstate clock-skew-ss clock-skew-ff
 
 .PHONY: signoff own-checks clock-skew-ss clock-skew-ff
-signoff: gds
+signoff: gds views
 	@mkdir -p $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log; \
 	    echo $${PIPESTATUS[0]} > $(BUILD)/signoff.status

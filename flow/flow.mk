@@ -167,3 +167,25 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.hash
 	$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/final.def --tech $(KLAYOUT_TECH) --out $@ \
 		--allow-empty 'fake.*' $(foreach gds,$(CELL_GDS),--cells $(gds)) \
 		$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) > $(FLOW_DIR)/logs/gds.log 2>&1
+
+# hand-off views: LEF abstract, SPEF and a Liberty view for each corner, each corner in a session of
+# its own; the views' SDC leaves out the port driving cell, which a timing view would count into
+# every arc
+.PHONY: views
+TYPICAL_LIB_FILES := $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
+VIEW_DIR := $(FLOW_DIR)/views
+
+views: $(VIEW_DIR)/moonstone_tl_ss.lib $(VIEW_DIR)/moonstone_tl_tt.lib $(VIEW_DIR)/moonstone_tl_ff.lib
+
+$(VIEW_DIR)/views.sdc: $(FLOW_SDC)
+	@mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/moonstone_tl_ss.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(VIEW_DIR)/views.sdc
+	VIEW_CORNER=ss VIEW_SDC=$(abspath $(VIEW_DIR)/views.sdc) $(call pnr_run,flow/views.tcl,$(FLOW_DIR)/logs/views_ss.log)
+$(VIEW_DIR)/moonstone_tl_tt.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(VIEW_DIR)/views.sdc
+	CELL_LIBS="$(TYPICAL_LIB_FILES)" VIEW_CORNER=tt VIEW_SDC=$(abspath $(VIEW_DIR)/views.sdc) \
+		$(call pnr_run,flow/views.tcl,$(FLOW_DIR)/logs/views_tt.log)
+$(VIEW_DIR)/moonstone_tl_ff.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(VIEW_DIR)/views.sdc
+	CELL_LIBS="$(FAST_LIB_FILES)" VIEW_CORNER=ff VIEW_SDC=$(abspath $(VIEW_DIR)/views.sdc) \
+		$(call pnr_run,flow/views.tcl,$(FLOW_DIR)/logs/views_ff.log)
