@@ -102,13 +102,19 @@ check-floorplan-cases:
 	python3 scripts/check_floorplan.py tests/cases/floorplan/good.def --settings tests/cases/floorplan/settings.tcl
 	! python3 scripts/check_floorplan.py tests/cases/floorplan/moved_macro.def --settings tests/cases/floorplan/settings.tcl
 
-picture: doc/layout_placed.png
+picture: doc/layout_placed.png doc/layout_final.png
 # OpenROAD leaves standard cells out of a picture coarser than about 0.25 um a pixel, so it is drawn
 # at that scale and then shrunk to stay small in the repository.
 doc/layout_placed.png: $(FLOW_DIR)/8_placed.odb flow/picture.tcl
 	PICTURE_DEF=$(abspath $(FLOW_DIR)/8_placed.def) PICTURE_FILE=$(abspath $(FLOW_DIR)/layout_placed.png) \
 		$(call picture_run,flow/picture.tcl,$(FLOW_DIR)/logs/picture.log)
 	convert $(FLOW_DIR)/layout_placed.png -resize 60% -colors 48 $@
+
+# the routed layout, with its signal wiring
+doc/layout_final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(abspath $(FLOW_DIR)/final.def) PICTURE_FILE=$(abspath $(FLOW_DIR)/layout_final.png) \
+		$(call picture_run,flow/picture.tcl,$(FLOW_DIR)/logs/picture_final.log)
+	convert $(FLOW_DIR)/layout_final.png -resize 60% -colors 48 $@
 
 early: $(FLOW_DIR)/8_placed.odb
 	signoff run signoff/moonstone_tl.toml --early $(FLOW_DIR)/8_placed.def --out $(BUILD)/signoff/early

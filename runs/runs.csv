@@ -8,3 +8,4 @@ timing_changes_no_repair,detailed placement,-0.128,-26.3,-0.007,,,25691
 placement_repair,detailed placement,0.042,0.0,-0.007,,,26150
 cts_trial,global route,0.017,0.0,-0.133,0,,27014
 mutants_second,RTL mutants,,,,,,
+clock_trees,clock tree,0.000,0.0,0.020,,,26576
