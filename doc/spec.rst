@@ -252,6 +252,35 @@ M5 straps cross every macro to reach its M4 supply pins, and the M6 straps over 
 Signals use M2 to M7.
 The flow's own document gives the measured sizes and the scripts (*Moonstone-TL layout flow*).
 
+RTL freeze
+----------
+
+The RTL is frozen from commit ``ba8a276`` on (the clock unit with its divider flops as kit cells), at NUM_PATHS = 24.
+From here an RTL change needs a reason from a report, a review or a failing test, and goes into a run record.
+The outline below is fixed with it and joins the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after synthesis
+     - 84,305 (19,941 registers)
+   * - standard-cell area after synthesis
+     - 11,998 um2
+   * - standard-cell area with every flop as its scan twin, which sizes the core
+     - 13,692 um2
+   * - macro area (eight 256x128 banks, two 128x64 queues)
+     - 11,798 um2
+   * - tap cells, estimated
+     - 278 um2
+   * - core, at 56% utilization and 1.3:1
+     - 188.136 x 244.620 um, 46,022.8 um2
+   * - die, with a 1.08 um margin on each side
+     - 190.296 x 246.780 um, 46,961.3 um2
+
+The figures come from the synthesis and floorplan logs of the sign-off run ``first_signoff``.
+
 Sizing
 ------
 

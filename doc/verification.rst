@@ -501,6 +501,13 @@ Four survivors are answered by unit testbenches, which the sign-off does not cou
 Each needs a state that the top-level runs do not reach. The store's stall cannot arise in legal traffic, and the lane register's mutant only delays a lane by a cycle.
 The fifth changes no output.
 
+Sign-off
+--------
+
+``make signoff`` builds the layout from the sources to GDS and the hand-off views, runs the sign-off command on it (every check, modes ``func`` and ``shift``, corners SS, TT and FF), and then the project's own checks: utilization, SLVT share, packer latency, the scan shift and four-state runs on the final netlist, and clock skew and insertion at SS and FF on the sign-off's extracted parasitics.
+A failing own check whose name stands in ``signoff/pending`` is reported as open, as in CI.
+The block is one flat level with no hardened partition, so the sign-off's own timing is the flat timing of the whole block and no separate flat-timing run is made.
+
 Running
 -------
 
