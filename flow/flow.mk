@@ -177,7 +177,8 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.hash
 # hand-off views: LEF abstract, SPEF and a Liberty view for each corner, each corner in a session of
 # its own; the views' SDC leaves out the port driving cell, which a timing view would count into
 # every arc
-.PHONY: views
+.PHONY: views handoff
+handoff: gds views
 TYPICAL_LIB_FILES := $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
 VIEW_DIR := $(FLOW_DIR)/views
 
