@@ -10,6 +10,12 @@ file mkdir $results/reports
 detailed_route -check_only -output_drc $results/reports/final_drc.rpt
 check_antennas -report_file $results/reports/final_antenna.rpt
 
+# the database and DEF are written before extraction, which drops the router's patches
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $results/final.v
+write_sdc $results/final.sdc
+
 # timing on extracted wires, slow corner
 extract_parasitics -for_timing
 report_clock_latency -digits 1 > $results/reports/final_latency.rpt
@@ -22,7 +28,3 @@ report_worst_slack -min >> $results/reports/final_summary.rpt
 report_check_types -max_slew -max_capacitance -violators >> $results/reports/final_summary.rpt
 report_design_area >> $results/reports/final_summary.rpt
 
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $results/final.v
-write_sdc $results/final.sdc
