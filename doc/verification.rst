@@ -470,7 +470,45 @@ Results
      - placed DEF (DEF entering global placement)
      - 56.80% (55.94%)
 
-The clock-skew check has run on the placed layout only, where every clock is still one unbuffered net, so its figures (insertion up to 53 ns at SS) show only that the check reads the whole block.
+On the placed layout every clock is still one unbuffered net, so the clock-skew figures there (insertion up to 53 ns at SS) show only that the check reads the whole block.
+The clock-tree stage (``flow/cts.tcl`` as of the crossing-register delays) was then run by hand on the placed database of the RTL before the divider flops became kit cells, and the check read the DEF that it wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - FF
+   * - clk_core insertion, skew
+     - 350, 80 ps
+     - 395, 110 ps
+     - 271, 84 ps
+   * - clk_div2 insertion, skew
+     - 420, 80 ps
+     - 458, 5 ps
+     - 291, 7 ps
+   * - clk_div4 insertion, skew
+     - 420, 80 ps
+     - 502, 9 ps
+     - 315, 11 ps
+   * - skew clk_core to clk_div2, clk_div2 to clk_core
+     - 80 ps
+     - +71 to +89, -91 to -58 ps
+     - +32 to +48, -52 to -26 ps
+   * - skew clk_core to clk_div4, clk_div4 to clk_core
+     - 80 ps
+     - +105 to +126, -128 to -101 ps
+     - +53 to +71, -71 to -48 ps
+
+That layout misses at both corners, which is expected of the older RTL: an inverter of 102 ps still stands between each divider flop and its mux.
+With the limits raised to just above these SS figures it passes, and the same DEF with ``u_gearbox_rx.fab_rx_data[465]`` behind 12 buffers fails at 793 ps clk_div4 insertion and 419 ps crossing skew.
+
+The stage's own report on that database gives figures 20 to 30 ps lower than the check gives on its DEF (clk_core 370 ps against 395 ps at the same register).
+The check reproduces the stage's figures when it reads the database in the router, and OpenROAD and the router agree within 2 ps on the DEF, so the difference lies in what the DEF carries: clock-net loads estimated from it are about 20% higher (21.9 fF against 17.8 fF on the first core buffer).
+The non-default rule of the clock nets is not the cause.
+The figures on the sign-off's parasitics will settle which estimate is closer.
+
 
 Mutants and coverage
 --------------------
