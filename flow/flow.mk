@@ -130,7 +130,7 @@ cts: $(FLOW_DIR)/9_cts.odb
 hold: $(FLOW_DIR)/10_hold_shift.odb
 grt: $(FLOW_DIR)/11_grt.odb
 route: $(FLOW_DIR)/12_route.odb
-eco: $(FLOW_DIR)/13_eco.odb
+eco: $(FLOW_DIR)/14_eco_fast.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -146,7 +146,9 @@ $(STAMP_DIR)/12_route.hash: flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_SDC) $(F
 	$(hash_stamp)
 $(STAMP_DIR)/13_eco.hash: flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/12_route.odb
 	$(hash_stamp)
-$(STAMP_DIR)/final.hash: flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/13_eco.odb
+$(STAMP_DIR)/14_eco_fast.hash: flow/eco_fast.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/13_eco.odb
+	$(hash_stamp)
+$(STAMP_DIR)/final.hash: flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/14_eco_fast.odb
 	$(hash_stamp)
 $(STAMP_DIR)/gds.hash: flow/gds.py $(FLOW_DIR)/final.odb
 	$(hash_stamp)
@@ -165,6 +167,9 @@ $(FLOW_DIR)/12_route.odb: $(STAMP_DIR)/12_route.hash
 # repair of what routing broke, on the routed database
 $(FLOW_DIR)/13_eco.odb: $(STAMP_DIR)/13_eco.hash
 	$(call pnr_run,flow/eco.tcl,$(FLOW_DIR)/logs/13_eco.log)
+# hold on the routed database at the fast corner, in a session of its own
+$(FLOW_DIR)/14_eco_fast.odb: $(STAMP_DIR)/14_eco_fast.hash
+	CELL_LIBS="$(FAST_LIB_FILES)" $(call pnr_run,flow/eco_fast.tcl,$(FLOW_DIR)/logs/14_eco_fast.log)
 $(FLOW_DIR)/final.odb: $(STAMP_DIR)/final.hash
 	$(call pnr_run,flow/finish.tcl,$(FLOW_DIR)/logs/final.log)
 

@@ -84,3 +84,4 @@ set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L 
 # repair on the routed design
 set eco_rounds 3
 set eco_hold_margin 5
+set eco_fast_hold_margin 8
