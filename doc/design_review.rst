@@ -176,3 +176,43 @@ The credit and scheduler models (*Credit protocol models*) found the cases below
      - serious
      - Both bypasses are in the scheduler, with the second prefetched entry from the transmit buffer manager.
      - Scheduler pipeline model; scheduler unit testbench, whose grant of an empty path fails without the second entry.
+
+Found during implementation
+---------------------------
+
+These cases were found by the testbenches, the sign-off's checks and reading of the RTL after the reviews, and are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - I1
+     - From a power-up state in which the divider sequencer looks finished, the divided clocks stop before the clk_div2 and clk_div4 domains have seen ``rst_div_n``, and the control port answers during divider reset.
+     - serious
+     - A 16-bit power-up mark: until it reads back, the sequencer trusts none of its registers and runs both clocks from phase 0. One power-up state in 65,536 already holds the mark and keeps the old fault until ``rst_div_n`` is released, which still resets both domains. That residue is listed open.
+     - Clock-unit testbench from the finished-looking state (fails on the old RTL); the sign-off's gate-level check from three random starts and all ones passes (``first_signoff``).
+   * - I2
+     - The unpacker's store wrote a descriptor's block byte with a variable part-select that the mutant tool's reading turned into a negative offset, so every block after a packet's first was recorded as block 0 in that reading.
+     - serious in that reading, none in the sources
+     - Each of the four block bytes is written under its own compare with a constant select.
+     - The mutant check's runs with no mutant on pass (``mutants_second``).
+   * - I3
+     - The receive buffer manager lowers ``desc_room`` with two or three queue entries left, but the store may still hold up to four descriptors, so a link partner that spends more credit than it was granted could overflow the 128-entry descriptor queue.
+     - minor
+     - None. Granted credit bounds the descriptors to one for each credit and never reaches this state. Listed open.
+     - None; the unpacker testbench withholds ``desc_room`` only within legal credit.
+   * - I4
+     - The transmit lists read ``window``, ``count`` and ``tail`` with a 5-bit path index, which can pass the end of the 24 entries at NUM_PATHS = 24.
+     - minor
+     - None. The scheduler and the buffer manager only present paths below NUM_PATHS, so the read is never used; the equivalence proof takes those reads as don't-care.
+     - Equivalence job (``tools/README.rst``); no run drives a path index of 24 or more.
+   * - I5
+     - The divided trees start behind a divider and a mux, so the trial's trees reached the gearbox registers up to 238 ps apart from the core tree, against 80 ps.
+     - serious
+     - Divider flops as kit cells on the core root, fast root cells placed together, and delay buffers on the core leaves of the crossing registers.
+     - Clock-skew check at SS and FF on the final layout (``runs/clock_trees.rst``, ``first_signoff``).
