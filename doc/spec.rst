@@ -230,6 +230,7 @@ The dividers are flops clocked by the root of the core tree, and the constraints
 In functional mode (``func``) scan_mode and scan_en are 0 and the three functional clocks are timed together with no false path between them.
 In shift mode (``shift``) scan_mode and scan_en are 1, the muxes at the root of each tree select scan_clk, and every flop, the dividers included, shifts on scan_clk.
 There are 16 scan chains, and a chain never leaves its clock tree.
+Every flop is on a chain but the two divider flops, whose outputs are clocks that scan_mode replaces.
 Clock gates are the kit's ICG cells with their test enable on scan_en, and bank and queue enables are held off while scan_en is high.
 
 The divided trees are balanced against the core tree at the registers that pass data between the domains, to at most 80 ps and 30 ps as the working target.

@@ -115,7 +115,8 @@ foreach iterm $macro_clocks {
         }
     }
     # A macro clock pin loads a leaf buffer like a dozen registers and arrived 30 to 60 ps after
-    # them, so it is hung one level up, on the net that drives that leaf buffer.
+    # them, and hung bare on the level above it slowed that level's other leaves, so it gets a leaf
+    # buffer of its own on the net that drives the nearest leaf buffer.
     set leaf_buffer [[[$best getNet] getFirstOutput] getInst]
     set parent ""
     foreach term [$leaf_buffer getITerms] {
@@ -124,6 +125,9 @@ foreach iterm $macro_clocks {
         }
     }
     $iterm connect $parent
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell $cts_macro_buffer -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] -buffer_name macro_clock -net_name macro_clock
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$parent getName], the input of [$leaf_buffer getName], [expr {$best_distance / 1000.0}] um from [[$best getInst] getName]"
 }
 
@@ -213,7 +217,7 @@ report_tns >> $results/reports/cts_summary_built.rpt
 report_worst_slack -min >> $results/reports/cts_summary_built.rpt
 
 # repair at the slow corner
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement

@@ -129,19 +129,6 @@ foreach tree $trees {
         }
     }
 
-    # The divider flops end the last chain of their tree, so that their outputs drive a clock mux
-    # and the scan output port, and no scan input of a flop that a divided clock could race.
-    set dividers {}
-    foreach inst $order {
-        foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
-            if {[regexp {u_mux_div(2|4)\.u_out$} [[$iterm getInst] getName]]} {
-                lappend dividers $inst
-                break
-            }
-        }
-    }
-    set order [concat [lmap inst $order {expr {$inst in $dividers ? [continue] : $inst}}] $dividers]
-
     set pieces [dict get $counts $tree]
     set size [expr {double([llength $order]) / $pieces}]
     set start 0

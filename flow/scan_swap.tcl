@@ -9,10 +9,31 @@ set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
     error "scan swap: no net scan_en"
 }
+# The divider flops stay off the chains. Their outputs are clocks, which scan_mode replaces with
+# scan_clk, so they launch and capture no test data, and on a chain a divider's output would be data
+# too: a scan input or the scan output port, timed from a clock pin far ahead of the core tree.
+proc drives_root_mux {inst} {
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[regexp {u_mux_div(2|4)\.u_out$} [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set swapped 0
+set kept {}
 foreach inst [$block getInsts] {
     set old_master [$inst getMaster]
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$old_master getName] -> drive vt]} continue
+    if {[drives_root_mux $inst]} {
+        lappend kept [$inst getName]
+        continue
+    }
     set new_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     if {$new_master eq "NULL"} {
         error "scan swap: no SDFHx${drive}_ASAP7_75t_$vt"
@@ -32,7 +53,10 @@ foreach inst [$block getInsts] {
     [$inst findITerm SE] connect $scan_enable
     incr swapped
 }
-puts "scan swap: $swapped flops"
+puts "scan swap: $swapped flops, divider flops kept off the chains: $kept"
+if {[llength $kept] != 2} {
+    error "scan swap: expected two divider flops, found [llength $kept]"
+}
 if {!$swapped} {
     error "scan swap: no DFFHQN in the netlist"
 }
