@@ -553,9 +553,11 @@ The sign-off builds the testbench in Verilator with ``--binary --timing`` from t
 The same files run in the simulator (see ``tools/``).
 A run ends with BENCH PASS, or with BENCH FAIL and the number of errors, and a watchdog ends a run that stalls.
 
-Not yet run
------------
+Not run
+-------
 
-Every run of the top-level testbench passes on the sources and on the RTL as the mutant tool reads it.
-The sign-off's gate-level simulation has not been run.
-The scan shift and the four-state run have been run on the placed netlist only, and wait for the final one.
+Every run of the top-level testbench passes on the sources, on the RTL as the mutant tool reads it, and in the sign-off's gate-level simulation on the synthesized and final netlists from three random starts and from all ones (run ``signoff_first``).
+The scan shift and the four-state run pass on the final netlist of that run.
+No simulation with cell or wire delays has been run; timing rests on static analysis alone.
+The scan chains were shifted but no test patterns were generated or graded, so fault coverage is not known.
+The bench's link partner never spends more credit than it was granted, so the descriptor-queue room case I3 of the design review is not exercised.
