@@ -509,6 +509,41 @@ The check reproduces the stage's figures when it reads the database in the route
 The non-default rule of the clock nets is not the cause.
 The figures on the sign-off's parasitics will settle which estimate is closer.
 
+On the final layout of run ``signoff_first``, with the sign-off's extracted parasitics (``make clock-skew-ss`` and ``make clock-skew-ff``), every figure is met at both corners.
+There the clock-tree stage's placement estimate (clk_core latest at 324 ps) lies 19 ps above the extracted figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - FF
+   * - clk_core insertion, skew
+     - 350, 80 ps
+     - 305, 64 ps
+     - 202, 48 ps
+   * - clk_div2 insertion, skew
+     - 420, 80 ps
+     - 279, 1 ps
+     - 179, 1 ps
+   * - clk_div4 insertion, skew
+     - 420, 80 ps
+     - 335, 9 ps
+     - 217, 7 ps
+   * - skew clk_core to clk_div2, clk_div2 to clk_core
+     - 80 ps
+     - +15 to +28, -27 to -15 ps
+     - +8 to +16, -16 to -6 ps
+   * - skew clk_core to clk_div4, clk_div4 to clk_core
+     - 80 ps
+     - +38 to +59, -53 to -21 ps
+     - +24 to +43, -38 to -8 ps
+   * - SLVT share, final netlist
+     - 28%
+     - 6.56% of 100,488 cells
+     -
+
 
 Mutants and coverage
 --------------------
