@@ -9,3 +9,5 @@ placement_repair,detailed placement,0.042,0.0,-0.007,,,26150
 cts_trial,global route,0.017,0.0,-0.133,0,,27014
 mutants_second,RTL mutants,,,,,,
 clock_trees,clock tree,0.000,0.0,0.020,,,26576
+signoff_first_run1,sign-off (routed),0.071,0.0,-0.0136,0,0,26689
+signoff_first_run2,sign-off (routed),0.053,0.0,0.0085,0,0,27026

@@ -4,34 +4,45 @@ Moonstone-TL is the USB4 v2 transport-layer packer and unpacker of one router po
 It packs tunneled packets from the switch fabric into 16-byte slots for the logical layer, unpacks the received slot stream back into packets for the fabric, and runs the per-path link and fabric credit that lets one port carry 24 paths at full rate.
 It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 dividers, ten SRAM macros, full scan in 16 chains, and the modes `func` and `shift`.
 
-![placed layout](doc/layout_placed.png)
+![routed layout](doc/layout_final.png)
 
-The picture is the placed design of run `placement_repair` (`make picture`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, fabric pins on the west edge and logical-layer pins on the east edge.
+The picture is the routed design of run `signoff_first` (`make picture`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, fabric pins on the west edge and logical-layer pins on the east edge.
 
-**The block is not signed off.** It is placed, not yet routed: clock trees, routing, GDS and the full sign-off are the next work.
-Open now: the equivalence proof of the placed netlist does not finish within its budget. From random start states the divider sequencer can also stop the divided clocks before the control port's domain has been reset.
-Each stands in `signoff/pending` with its reason, and `make ci` reports an open step with that reason.
+**The block is not signed off.** The whole sign-off of run `signoff_first` ended SIGNOFF FAIL with one miss, which stands in `signoff/pending`: the static IR drop on VSS is 3.71% against 3%, at the supply pins of a receive bank, with the block fed where the top's M8 straps cross its M7 straps every 21.6 um. Every other check passed or had nothing to judge, and the project's own checks all pass.
+
+The RTL is frozen (see *RTL freeze* in `doc/spec.rst`): core 188.136 x 244.620 um, die 190.296 x 246.780 um.
+Open residues of the design, each listed in `doc/design_review.rst` with its reason: the lost-grant case M4, the divider power-up mark's one start state in 65,536 (I1), descriptor-queue room against a link partner that overspends credit (I3), and reads past the transmit lists' end at path indexes the design never presents (I4).
 
 ## Targets and results
 
-| target (specification) | limit | measured | run |
+The figures are those of run `signoff_first` (commit b7a6f8b, `runs/signoff_first.rst`), at SS with extracted parasitics unless a corner is named.
+
+| target (specification) | limit | measured | from |
 |---|---|---|---|
-| core clock, placed setup slack at SS (ideal clocks, 5% derates, scan in) | no worse than -50 ps before the tree | +41.6 ps | `placement_repair` |
-| clk_div2, clk_div4 placed setup slack at SS | met | +369 ps, +382 ps | `placement_repair` |
-| transmit, 256-byte packets | 16.25 cycles a packet | 16.25 | sign-off bench check, workload run |
-| receive, 256-byte packets | 16.25 cycles a packet | 16.25 | sign-off bench check, workload run |
-| transmit, 12-byte packets | 1.0 cycle a packet | 1.0 | sign-off bench check, workload run |
-| receive, 12-byte packets | 1.0 cycle a packet | 1.0 | sign-off bench check, workload run |
-| packer latency, bank read to slot output register | 7 cycles | 5 cycles | packer unit testbench, `make latency` |
-| NUM_PATHS | 24 to 48, nearest 50,000 cells | 24 | `runs/placement_repair.rst` |
-| cells after synthesis | about 50,000 (ceiling 100,000) | 84,496 | `placement_repair` |
-| starting utilization | 56% | 55.93% | `placement_repair`, floorplan check |
-| outline | 1.3:1, long side west | core 188.1 x 244.6 um | `placement_repair` |
-| SLVT share of cells | at most 28% | 1.9% after synthesis, 1.73% placed | `placement_repair`, `make slvt` |
-| layers | M1 to M7 | signals M2 to M7, supply pins M7 | flow settings |
-| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 465, 471, 580 ps at the latest register (miss) | `cts_trial` |
-| skew between clk_core and the divided clocks at the crossing registers | 80 ps | up to 238 ps (miss) | `cts_trial` |
-| hold at FF, static IR drop | met, 3% | not measured yet | |
+| setup, every clock, both modes, SS/TT/FF | met | +53 ps (func, SS); +6.2 ns in shift | sign-off slack |
+| hold, both modes, SS/TT/FF | met | +8.5 ps (shift, FF), +10.2 ps (func, FF) | sign-off slack |
+| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 305, 279, 335 ps | `make clock-skew-ss` |
+| insertion delay at FF | 350, 420, 420 ps | 202, 179, 217 ps | `make clock-skew-ff` |
+| skew within each domain, SS (FF) | 80 ps | 64 (48), 1 (1), 9 (7) ps | `make clock-skew-ss`, `-ff` |
+| skew between clk_core and clk_div2 at the crossing registers, SS (FF) | 80 ps | 28 (16) ps | `make clock-skew-ss`, `-ff` |
+| skew between clk_core and clk_div4 at the crossing registers, SS (FF) | 80 ps | 59 (42) ps | `make clock-skew-ss`, `-ff` |
+| transmit and receive, 256-byte packets | 16.25 cycles a packet | 16.25, 16.25 | sign-off bench, workload run |
+| transmit and receive, 12-byte packets | 1.0 cycle a packet | 1.0, 1.0 | sign-off bench, workload run |
+| packer latency, bank read to slot output register | 7 cycles | 5 cycles | `make latency` |
+| static IR drop per rail, 6 mW a bank, 3 mW a queue | 3% | VDD 2.44%, VSS 3.71% (miss) | sign-off ir, fed at the top's M8 crossings |
+| SLVT share of cells | at most 28% | 6.56% | `make slvt` on the final netlist |
+| starting utilization | 56% | 55.95% at the floorplan, 57.17% placed | floorplan log, `make utilization` |
+| outline | 1.3:1, long side west | core 188.136 x 244.620 um | sign-off placement |
+| layers | M1 to M7 | signals M2 to M7, supply pins M7 | sign-off routing |
+| cells after synthesis | about 50,000 (ceiling 100,000) | 84,295 at NUM_PATHS = 24 | sign-off size |
+| DRC, LVS, routing | clean | no DRC marker beyond the stock blocks' classes, LVS traced clean, no router marker | sign-off drc, lvs, routing |
+| coverage of lines and branches | 90% | 99.2%, 98.5% | sign-off coverage |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
+| scan shift through every chain, final netlist | every chain | 16 chains of 113 to 1,327 flops | `make scan-shift` |
+| control outputs known after reset, final netlist, four-state | none unknown | none unknown | `make fourstate` |
+
+The timing of the banks and queues rests on their typical-only Liberty views, and their power on the stated 6 mW and 3 mW, so those figures are estimates.
+The block is one flat level, so the sign-off's timing is the flat timing of the whole block.
 
 ## Building
 
@@ -44,6 +55,11 @@ Everything rebuilds from this checkout and the installed tools with make; `build
 | `make bench` | runs the sign-off's lock, design and bench checks |
 | `make mutants`, `make coverage` | runs the sign-off's mutant or coverage check on the RTL |
 | `make synth`, `make place` | synthesis, then floorplan, macros, pins, grid, scan, placement |
+| `make cts`, `make hold`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | clock trees, hold at FF in both modes, global and detailed routing, repair of the routed design at SS and FF, the final DEF, netlist and SDC, and the GDS |
+| `make handoff` | the GDS and the hand-off views: LEF abstract, SPEF, Liberty at SS, TT and FF (`build/flow/views`) |
+| `make signoff` | the layout from the sources, the sign-off command on it, then `make own-checks` |
+| `make own-checks` | utilization, SLVT share, packer latency, scan shift, four-state run, and clock skew and insertion at SS and FF |
+| `make picture` | the placed and routed layout pictures in `doc/` |
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make scan-shift`, `make fourstate` | shift through every scan chain, and four-state run from reset, on the final netlist or `NETLIST=` |
 | `make own-check-cases` | faulty netlists that both gate-level checks must fail |
