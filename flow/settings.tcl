@@ -26,7 +26,7 @@ set south_layers {M5 M7}
 # power grid
 set m5_pitch 5.4
 set m6_pitch 5.4
-set m6_bank_pitch 21.6
+set m6_bank_pitch 10.8
 set m7_pitch 10.8
 
 # scan
