@@ -61,7 +61,7 @@ First review
    * - R9
      - M5 and M7 are both vertical in ASAP7, so M7 straps met M5 straps only where stacked, and the banks have no cell rails.
      - serious
-     - Horizontal M6 straps joined to M5 and M7 at every crossing, sparse over the banks.
+     - Horizontal M6 straps joined to M5 and M7 at every crossing, every 10.8 um over the banks.
      - The flow's check for unconnected supplies at the floorplan, and the sign-off grid and drop checks.
    * - R10
      - The packer was counted as four cycles from the bank read, but its table gives five.
@@ -195,7 +195,7 @@ These cases were found by the testbenches, the sign-off's checks and reading of 
      - From a power-up state in which the divider sequencer looks finished, the divided clocks stop before the clk_div2 and clk_div4 domains have seen ``rst_div_n``, and the control port answers during divider reset.
      - serious
      - A 16-bit power-up mark: until it reads back, the sequencer trusts none of its registers and runs both clocks from phase 0. One power-up state in 65,536 already holds the mark and keeps the old fault until ``rst_div_n`` is released, which still resets both domains. That residue is listed open.
-     - Clock-unit testbench from the finished-looking state (fails on the old RTL); the sign-off's gate-level check from three random starts and all ones passes (``first_signoff``).
+     - Clock-unit testbench from the finished-looking state (fails on the old RTL); the sign-off's gate-level check from three random starts and all ones passes (``signoff_first``).
    * - I2
      - The unpacker's store wrote a descriptor's block byte with a variable part-select that the mutant tool's reading turned into a negative offset, so every block after a packet's first was recorded as block 0 in that reading.
      - serious in that reading, none in the sources
@@ -215,4 +215,9 @@ These cases were found by the testbenches, the sign-off's checks and reading of 
      - The divided trees start behind a divider and a mux, so the trial's trees reached the gearbox registers up to 238 ps apart from the core tree, against 80 ps.
      - serious
      - Divider flops as kit cells on the core root, fast root cells placed together, and delay buffers on the core leaves of the crossing registers.
-     - Clock-skew check at SS and FF on the final layout (``runs/clock_trees.rst``, ``first_signoff``).
+     - Clock-skew check at SS and FF on the final layout (``runs/clock_trees.rst``, ``signoff_first``).
+   * - I6
+     - With M6 straps every 21.6 um over the banks and the block fed where the top's M8 straps cross its M7 straps every 21.6 um, a receive bank's 6 mW dropped 3.71% on VSS at its supply pins, against 3%.
+     - serious
+     - M6 straps every 10.8 um over the banks.
+     - The sign-off's IR check, 1.79% on VDD and 1.74% on VSS (``signoff_first``, run 3).

@@ -249,7 +249,7 @@ The fabric pins (about 1,300) are on the west edge on M4 and M6 in bit order, tr
 Clock, reset, control and scan pins are on the south edge, and the clock and reset pins enter through the gap between the two south bank pairs.
 
 The grid has rails on M1 and M2, vertical straps on M5, horizontal straps on M6 joined to M5 and M7 at every crossing, and vertical top straps on M7, which are the block's supply pins.
-M5 straps cross every macro to reach its M4 supply pins, and the M6 straps over the banks are sparse because M6 is the only horizontal signal layer there.
+M5 straps cross every macro to reach its M4 supply pins, and the M6 straps over the banks stand every 10.8 um, half as dense as over the logic, because M6 is the only horizontal signal layer there.
 Signals use M2 to M7.
 The flow's own document gives the measured sizes and the scripts (*Moonstone-TL layout flow*).
 
@@ -280,7 +280,7 @@ The outline below is fixed with it and joins the specification's limits.
    * - die, with a 1.08 um margin on each side
      - 190.296 x 246.780 um, 46,961.3 um2
 
-The figures come from the synthesis and floorplan logs of the sign-off run ``first_signoff``.
+The figures come from the synthesis and floorplan logs of the sign-off run ``signoff_first``.
 
 Sizing
 ------

@@ -99,9 +99,51 @@ Own checks on the same layout, with the sign-off's parasitics for the skew check
    clock_skew SS: pass, insertion/skew clk_core 305/64, clk_div2 279/1, clk_div4 335/9, clk_core>clk_div2 28, clk_div2>clk_core 27, clk_core>clk_div4 59, clk_div4>clk_core 53 ps, SPEF
    clock_skew FF: pass, insertion/skew clk_core 202/48, clk_div2 179/1, clk_div4 217/7, clk_core>clk_div2 16, clk_div2>clk_core 16, clk_core>clk_div4 42, clk_div4>clk_core 38 ps, SPEF
 
+Run 3: M6 straps every 10.8 um over the banks
+---------------------------------------------
+
+Commit ``7ed1830`` changes only the banks' M6 strap pitch, from 21.6 um to 10.8 um, and empties ``signoff/pending``.
+It was run as one ``make signoff`` from a clean clone: the layout from the sources to GDS and the views, the whole sign-off, then ``make own-checks``.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 3310 s
+   PASS  slack        36 of 36 items passed, 1624 s
+   PASS  clocks       16 of 16 items passed, 4325 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS moonstone_tl: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 2
+     - run 3
+   * - static IR drop, VDD and VSS
+     - 2.44%, 3.71%
+     - 1.79%, 1.74%
+   * - worst setup slack (func SS)
+     - +53 ps
+     - +72 ps
+   * - worst hold slack (FF)
+     - +8.5 ps
+     - +9.7 ps
+   * - power
+     - 128.1 mW
+     - 128.1 mW
+   * - placed cells, cell area
+     - 100,488, 15,229 um2
+     - 100,476, 15,231 um2
+   * - wire length, router markers
+     - 724,419 um, 0
+     - 727,076 um, 0
+
+The recorded figures of run 2 held within 2% (the ``record`` check), so ``runs/signoff.csv`` stays as run 2 wrote it.
+The own checks passed: utilization 57.17%, SLVT 6.56%, packer latency 5 cycles, every scan chain shifts, no control output unknown, and clock skew and insertion at SS and FF as the README gives them.
+
 Not run
 -------
 
-``make signoff`` was not run as one command: its two halves were run in turn on one clean clone.
+Runs 1 and 2 ran the two halves of ``make signoff`` in turn on one clean clone; run 3 ran it as one command.
 The bank and queue figures rest on their typical-only Liberty views and on the stated macro power, so timing at the macros and the IR drop are estimates.
 DRC ran on 100 of the die's 500 windows, as the sign-off chooses them.

@@ -6,30 +6,30 @@ It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 divid
 
 ![routed layout](doc/layout_final.png)
 
-The picture is the routed design of run `signoff_first` (`make picture`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, fabric pins on the west edge and logical-layer pins on the east edge.
+The picture is the routed design of run `signoff_first`, run 2 (`make picture`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, fabric pins on the west edge and logical-layer pins on the east edge.
 
-**The block is not signed off.** The whole sign-off of run `signoff_first` ended SIGNOFF FAIL with one miss, which stands in `signoff/pending`: the static IR drop on VSS is 3.71% against 3%, at the supply pins of a receive bank, with the block fed where the top's M8 straps cross its M7 straps every 21.6 um. Every other check passed or had nothing to judge, and the project's own checks all pass.
+**The sign-off passes.** One `make signoff` from a clean checkout of commit 7ed1830 (run `signoff_first`, run 3) ended SIGNOFF PASS with 28 checks passed in both modes at SS, TT and FF, and the project's own checks passed. The lock comparison had nothing to compare in the clone where it ran; CI makes it in the project.
 
 The RTL is frozen (see *RTL freeze* in `doc/spec.rst`): core 188.136 x 244.620 um, die 190.296 x 246.780 um.
 Open residues of the design, each listed in `doc/design_review.rst` with its reason: the lost-grant case M4, the divider power-up mark's one start state in 65,536 (I1), descriptor-queue room against a link partner that overspends credit (I3), and reads past the transmit lists' end at path indexes the design never presents (I4).
 
 ## Targets and results
 
-The figures are those of run `signoff_first` (commit b7a6f8b, `runs/signoff_first.rst`), at SS with extracted parasitics unless a corner is named.
+The figures are those of run `signoff_first`, run 3 (commit 7ed1830, `runs/signoff_first.rst`), at SS with extracted parasitics unless a corner is named.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| setup, every clock, both modes, SS/TT/FF | met | +53 ps (func, SS); +6.2 ns in shift | sign-off slack |
-| hold, both modes, SS/TT/FF | met | +8.5 ps (shift, FF), +10.2 ps (func, FF) | sign-off slack |
-| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 305, 279, 335 ps | `make clock-skew-ss` |
-| insertion delay at FF | 350, 420, 420 ps | 202, 179, 217 ps | `make clock-skew-ff` |
-| skew within each domain, SS (FF) | 80 ps | 64 (48), 1 (1), 9 (7) ps | `make clock-skew-ss`, `-ff` |
+| setup, every clock, both modes, SS/TT/FF | met | +72 ps (func, SS); +6.2 ns in shift | sign-off slack |
+| hold, both modes, SS/TT/FF | met | +9.7 ps (FF, both modes) | sign-off slack |
+| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 306, 279, 335 ps | `make clock-skew-ss` |
+| insertion delay at FF | 350, 420, 420 ps | 203, 179, 217 ps | `make clock-skew-ff` |
+| skew within each domain, SS (FF) | 80 ps | 64 (49), 1 (1), 9 (7) ps | `make clock-skew-ss`, `-ff` |
 | skew between clk_core and clk_div2 at the crossing registers, SS (FF) | 80 ps | 28 (16) ps | `make clock-skew-ss`, `-ff` |
-| skew between clk_core and clk_div4 at the crossing registers, SS (FF) | 80 ps | 59 (42) ps | `make clock-skew-ss`, `-ff` |
+| skew between clk_core and clk_div4 at the crossing registers, SS (FF) | 80 ps | 58 (42) ps | `make clock-skew-ss`, `-ff` |
 | transmit and receive, 256-byte packets | 16.25 cycles a packet | 16.25, 16.25 | sign-off bench, workload run |
 | transmit and receive, 12-byte packets | 1.0 cycle a packet | 1.0, 1.0 | sign-off bench, workload run |
 | packer latency, bank read to slot output register | 7 cycles | 5 cycles | `make latency` |
-| static IR drop per rail, 6 mW a bank, 3 mW a queue | 3% | VDD 2.44%, VSS 3.71% (miss) | sign-off ir, fed at the top's M8 crossings |
+| static IR drop per rail, 6 mW a bank, 3 mW a queue | 3% | VDD 1.79%, VSS 1.74% | sign-off ir, fed at the top's M8 crossings |
 | SLVT share of cells | at most 28% | 6.56% | `make slvt` on the final netlist |
 | starting utilization | 56% | 55.95% at the floorplan, 57.17% placed | floorplan log, `make utilization` |
 | outline | 1.3:1, long side west | core 188.136 x 244.620 um | sign-off placement |
