@@ -187,7 +187,13 @@ handoff: gds views
 TYPICAL_LIB_FILES := $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
 VIEW_DIR := $(FLOW_DIR)/views
 
-views: $(VIEW_DIR)/moonstone_tl_ss.lib $(VIEW_DIR)/moonstone_tl_tt.lib $(VIEW_DIR)/moonstone_tl_ff.lib
+views: $(VIEW_DIR)/moonstone_tl_ss.lib $(VIEW_DIR)/moonstone_tl_tt.lib $(VIEW_DIR)/moonstone_tl_ff.lib \
+	$(VIEW_DIR)/moonstone_tl_func.sdc $(VIEW_DIR)/moonstone_tl_shift.sdc
+
+# the constraints of both modes as the sign-off reads them
+$(VIEW_DIR)/moonstone_tl_%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
 
 $(VIEW_DIR)/views.sdc: $(FLOW_SDC)
 	@mkdir -p $(VIEW_DIR)

@@ -56,7 +56,7 @@ Everything rebuilds from this checkout and the installed tools with make; `build
 | `make mutants`, `make coverage` | runs the sign-off's mutant or coverage check on the RTL |
 | `make synth`, `make place` | synthesis, then floorplan, macros, pins, grid, scan, placement |
 | `make cts`, `make hold`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | clock trees, hold at FF in both modes, global and detailed routing, repair of the routed design at SS and FF, the final DEF, netlist and SDC, and the GDS |
-| `make handoff` | the GDS and the hand-off views: LEF abstract, SPEF, Liberty at SS, TT and FF (`build/flow/views`) |
+| `make handoff` | the GDS and the hand-off views: LEF abstract, SPEF, Liberty at SS, TT and FF, the SDC of both modes and the pin order (`build/flow/views`) |
 | `make signoff` | the layout from the sources, the sign-off command on it, then `make own-checks` |
 | `make own-checks` | utilization, SLVT share, packer latency, scan shift, four-state run, and clock skew and insertion at SS and FF |
 | `make picture` | the placed and routed layout pictures in `doc/` |
