@@ -220,4 +220,4 @@ These cases were found by the testbenches, the sign-off's checks and reading of 
      - With M6 straps every 21.6 um over the banks and the block fed where the top's M8 straps cross its M7 straps every 21.6 um, a receive bank's 6 mW dropped 3.71% on VSS at its supply pins, against 3%.
      - serious
      - M6 straps every 10.8 um over the banks.
-     - The sign-off's IR check, 1.79% on VDD and 1.74% on VSS (``signoff_first``, run 3).
+     - The sign-off's IR check, 1.79% on VDD and 1.74% on VSS (``signoff_first``, runs 3 and 4).

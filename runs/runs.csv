@@ -12,3 +12,4 @@ clock_trees,clock tree,0.000,0.0,0.020,,,26576
 signoff_first_run1,sign-off (routed),0.071,0.0,-0.0136,0,0,26689
 signoff_first_run2,sign-off (routed),0.053,0.0,0.0085,0,0,27026
 signoff_first_run3,sign-off (routed),0.072,0.0,0.0097,0,0,27029
+signoff_first_run4,sign-off (routed),0.072,0.0,0.0097,0,0,27029

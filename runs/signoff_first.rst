@@ -141,9 +141,30 @@ It was run as one ``make signoff`` from a clean clone: the layout from the sourc
 The recorded figures of run 2 held within 2% (the ``record`` check), so ``runs/signoff.csv`` stays as run 2 wrote it.
 The own checks passed: utilization 57.17%, SLVT 6.56%, packer latency 5 cycles, every scan chain shifts, no control output unknown, and clock skew and insertion at SS and FF as the README gives them.
 
+Run 4: the release candidate beside the locked limits
+----------------------------------------------------
+
+Commit ``7c055d4`` adds the pin order and the SDC of both modes to the hand-off views and changes no design input, so the layout is that of run 3.
+It was run as one ``make signoff`` from a clean clone placed where the sign-off finds the locked limits, so the lock comparison ran too.
+The layout took 6 minutes from the sources to the GDS and views, the sign-off 59 minutes and the own checks 9 minutes.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1428 s
+   PASS  ir           2 of 2 items passed, 2584 s
+   PASS  clocks       16 of 16 items passed, 3539 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS moonstone_tl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   own checks: 7 passed, 0 failed, 0 open
+
+Every figure equals run 3's: setup +72 ps (func, SS), hold +9.7 ps (FF), IR drop 1.79% on VDD and 1.74% on VSS, 128.1 mW, 100,476 placed cells, 727,076 um of wire and no router marker.
+The own checks printed the same lines as in run 3, the skew check included.
+So the flow repeats exactly from a clean checkout with its thread counts pinned.
+
 Not run
 -------
 
-Runs 1 and 2 ran the two halves of ``make signoff`` in turn on one clean clone; run 3 ran it as one command.
+Runs 1 and 2 ran the two halves of ``make signoff`` in turn on one clean clone; runs 3 and 4 ran it as one command, and only run 4 compared the locked limits.
 The bank and queue figures rest on their typical-only Liberty views and on the stated macro power, so timing at the macros and the IR drop are estimates.
 DRC ran on 100 of the die's 500 windows, as the sign-off chooses them.

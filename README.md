@@ -6,16 +6,16 @@ It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 divid
 
 ![routed layout](doc/layout_final.png)
 
-The picture is the routed design of run `signoff_first`, run 2 (`make picture`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, fabric pins on the west edge and logical-layer pins on the east edge.
+The picture is the routed design of run `signoff_first`, run 4 (`make picture`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, fabric pins on the west edge and logical-layer pins on the east edge.
 
-**The sign-off passes.** One `make signoff` from a clean checkout of commit 7ed1830 (run `signoff_first`, run 3) ended SIGNOFF PASS with 28 checks passed in both modes at SS, TT and FF, and the project's own checks passed. The lock comparison had nothing to compare in the clone where it ran; CI makes it in the project.
+**The sign-off passes.** One `make signoff` from a clean checkout of commit 7c055d4 (run `signoff_first`, run 4) ended SIGNOFF PASS with 29 checks passed, the lock comparison among them, in both modes at SS, TT and FF, and the project's own checks passed. It repeated run 3 on commit 7ed1830 figure for figure.
 
 The RTL is frozen (see *RTL freeze* in `doc/spec.rst`): core 188.136 x 244.620 um, die 190.296 x 246.780 um.
 Open residues of the design, each listed in `doc/design_review.rst` with its reason: the lost-grant case M4, the divider power-up mark's one start state in 65,536 (I1), descriptor-queue room against a link partner that overspends credit (I3), and reads past the transmit lists' end at path indexes the design never presents (I4).
 
 ## Targets and results
 
-The figures are those of run `signoff_first`, run 3 (commit 7ed1830, `runs/signoff_first.rst`), at SS with extracted parasitics unless a corner is named.
+The figures are those of run `signoff_first`, run 4 (commit 7c055d4, `runs/signoff_first.rst`), at SS with extracted parasitics unless a corner is named.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
