@@ -38,3 +38,11 @@ The specification allows 3% static drop per rail for the whole chip, and the blo
 Pins are on the edges the interface groups name, in the block's own order.
 That order is written from the final database to ``moonstone_tl_pins.csv`` with the edge, the place along it counted from its lower end, the layer and the pin centre in um.
 Hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, the SDC of both modes and the pin order) are built by ``make handoff`` into ``build/flow`` and ``build/flow/views``.
+
+Test
+----
+
+The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` and shift on ``scan_clk`` with ``scan_mode`` and ``scan_en`` high.
+``scan_en`` reaches the 19,939 scan flops, the 8 clock gates and the 12 gates that hold the bank and queue enables off through one buffer tree of its own, 894 buffers and inverters in 20 levels built by the placement's design repair.
+Its latest arrival at SS is 1.63 ns after the pin, so a tester must change ``scan_en`` at least 2 ns ahead of the next ``scan_clk`` edge.
+Neither mode times a change of ``scan_en``, because each holds it constant, so this figure is the only bound given for it.

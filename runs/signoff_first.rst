@@ -162,6 +162,9 @@ Every figure equals run 3's: setup +72 ps (func, SS), hold +9.7 ps (FF), IR drop
 The own checks printed the same lines as in run 3, the skew check included.
 So the flow repeats exactly from a clean checkout with its thread counts pinned.
 
+The scan enable's tree was read on the same layout, in a session with the final database, the shift constraints with ``scan_en`` released from case analysis and given a zero input delay on ``scan_clk``, and the sign-off's SS parasitics.
+A walk from the pin through buffers and inverters found 894 of them in 20 levels ahead of 19,939 SE pins, 8 clock-gate pins and 12 enable gates, and the latest arrival was 1,627 ps (``report_checks -from scan_en``).
+
 Not run
 -------
 
