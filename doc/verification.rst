@@ -509,8 +509,8 @@ The check reproduces the stage's figures when it reads the database in the route
 The non-default rule of the clock nets is not the cause.
 The figures on the sign-off's parasitics will settle which estimate is closer.
 
-On the final layout of run ``signoff_first``, with the sign-off's extracted parasitics (``make clock-skew-ss`` and ``make clock-skew-ff``), every figure is met at both corners.
-There the clock-tree stage's placement estimate (clk_core latest at 324 ps) lies 19 ps above the extracted figure.
+On the final layout of run ``signoff_first``, run 4, with the sign-off's extracted parasitics (``make clock-skew-ss`` and ``make clock-skew-ff``), every figure is met at both corners.
+There the clock-tree stage's placement estimate (clk_core latest at 324 ps) lies 18 ps above the extracted figure.
 
 .. list-table::
    :header-rows: 1
@@ -521,8 +521,8 @@ There the clock-tree stage's placement estimate (clk_core latest at 324 ps) lies
      - FF
    * - clk_core insertion, skew
      - 350, 80 ps
-     - 305, 64 ps
-     - 202, 48 ps
+     - 306, 64 ps
+     - 203, 49 ps
    * - clk_div2 insertion, skew
      - 420, 80 ps
      - 279, 1 ps
@@ -533,15 +533,15 @@ There the clock-tree stage's placement estimate (clk_core latest at 324 ps) lies
      - 217, 7 ps
    * - skew clk_core to clk_div2, clk_div2 to clk_core
      - 80 ps
-     - +15 to +28, -27 to -15 ps
-     - +8 to +16, -16 to -6 ps
+     - +16 to +28, -28 to -14 ps
+     - +8 to +16, -16 to -5 ps
    * - skew clk_core to clk_div4, clk_div4 to clk_core
      - 80 ps
-     - +38 to +59, -53 to -21 ps
-     - +24 to +43, -38 to -8 ps
+     - +39 to +58, -52 to -21 ps
+     - +24 to +42, -37 to -7 ps
    * - SLVT share, final netlist
      - 28%
-     - 6.56% of 100,488 cells
+     - 6.56% of 100,476 cells
      -
 
 
@@ -550,6 +550,7 @@ Mutants and coverage
 
 ``make mutants`` and ``make coverage`` run the sign-off's mutant and coverage checks with the top-level runs on the RTL, and both are steps of ``make ci``.
 Mutants are drawn from the RTL as Yosys reads it and built in Verilator, so a construct that the two read differently fails every run with no mutant on (``runs/mutants_second.rst``).
+The figures below are those of the frozen RTL in the sign-off of run ``signoff_first``, run 4.
 
 .. list-table::
    :header-rows: 1
@@ -559,20 +560,21 @@ Mutants are drawn from the RTL as Yosys reads it and built in Verilator, so a co
      - result
    * - mutants caught, all draws
      - 85%
-     - 90% (27 of 30)
+     - 93% (28 of 30)
    * - mutants caught, control logic
      - 70%
      - 90% (18 of 20)
    * - lines covered
      - 90%
-     - 99.21% (2,126 of 2,143)
+     - 99.21% (2,135 of 2,152)
    * - branches covered
      - 90%
-     - 98.52% (865 of 878)
+     - 98.53% (870 of 883)
 
-Four survivors are answered by unit testbenches, which the sign-off does not count: the receive free list's lowest-block search (``rx_freelist_tb``), the rotation of urgent grant groups (``grant_rotation_tb``), the lane register loading while ``lane_ready`` is low (``bufmgr_rx_tb``) and the store's stall on the descriptor table or ``desc_room`` (``unpacker_tb``).
-Each needs a state that the top-level runs do not reach. The store's stall cannot arise in legal traffic, and the lane register's mutant only delays a lane by a cycle.
-The fifth changes no output.
+Four mutants survive the top-level runs, and three of them are answered by unit testbenches, which the sign-off does not count: the receive free list's lowest-block search (``rx_freelist_tb``), the rotation of urgent grant groups (``grant_rotation_tb``) and the store's stall on the descriptor table or ``desc_room`` (``unpacker_tb``).
+Each needs a state that the top-level runs do not reach, and the store's stall cannot arise in legal traffic.
+The fourth, ``q_cont == CONT_G`` held at 1 for the grant count of the store, changes no output by the reasoning in ``runs/mutants_second.rst``, and the tool's proof of that did not finish.
+The earlier survivor that loaded a lane register a cycle late while ``lane_ready`` was low is not among this run's draws, and ``bufmgr_rx_tb`` still checks it.
 
 Sign-off
 --------
