@@ -13,3 +13,4 @@ signoff_first_run1,sign-off (routed),0.071,0.0,-0.0136,0,0,26689
 signoff_first_run2,sign-off (routed),0.053,0.0,0.0085,0,0,27026
 signoff_first_run3,sign-off (routed),0.072,0.0,0.0097,0,0,27029
 signoff_first_run4,sign-off (routed),0.072,0.0,0.0097,0,0,27029
+signoff_first_run5,sign-off (release),0.072,0.0,0.0097,0,0,27029

@@ -165,9 +165,26 @@ So the flow repeats exactly from a clean checkout with its thread counts pinned.
 The scan enable's tree was read on the same layout, in a session with the final database, the shift constraints with ``scan_en`` released from case analysis and given a zero input delay on ``scan_clk``, and the sign-off's SS parasitics.
 A walk from the pin through buffers and inverters found 894 of them in 20 levels ahead of 19,939 SE pins, 8 clock-gate pins and 12 enable gates, and the latest arrival was 1,627 ps (``report_checks -from scan_en``).
 
+Run 5: the release bars
+-----------------------
+
+The same build, with the clone brought to commit ``b7cfc4d`` (documents only), was judged again with ``signoff run --release`` into a folder of its own.
+A release allows no open item and counts no extra bench, and the project has neither.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1440 s
+   PASS  ir           2 of 2 items passed, 2712 s
+   PASS  clocks       16 of 16 items passed, 3812 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS moonstone_tl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal run 4's. The own checks were not run again, because their inputs did not change.
+
 Not run
 -------
 
-Runs 1 and 2 ran the two halves of ``make signoff`` in turn on one clean clone; runs 3 and 4 ran it as one command, and only run 4 compared the locked limits.
+Runs 1 and 2 ran the two halves of ``make signoff`` in turn on one clean clone; runs 3 and 4 ran it as one command, and only runs 4 and 5 compared the locked limits.
 The bank and queue figures rest on their typical-only Liberty views and on the stated macro power, so timing at the macros and the IR drop are estimates.
 DRC ran on 100 of the die's 500 windows, as the sign-off chooses them.

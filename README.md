@@ -8,7 +8,7 @@ It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 divid
 
 The picture is the routed design of run `signoff_first`, run 4 (`make picture`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, fabric pins on the west edge and logical-layer pins on the east edge.
 
-**The sign-off passes.** One `make signoff` from a clean checkout of commit 7c055d4 (run `signoff_first`, run 4) ended SIGNOFF PASS with 29 checks passed, the lock comparison among them, in both modes at SS, TT and FF, and the project's own checks passed. It repeated run 3 on commit 7ed1830 figure for figure.
+**The sign-off passes.** One `make signoff` from a clean checkout of commit 7c055d4 (run `signoff_first`, run 4) ended SIGNOFF PASS with 29 checks passed, the lock comparison among them, in both modes at SS, TT and FF, and the project's own checks passed. It repeated run 3 on commit 7ed1830 figure for figure, and the same build passed the sign-off's release bars as well (`signoff run --release`, run 5).
 
 The RTL is frozen (see *RTL freeze* in `doc/spec.rst`): core 188.136 x 244.620 um, die 190.296 x 246.780 um.
 Open residues of the design, each listed in `doc/design_review.rst` with its reason: the lost-grant case M4, the divider power-up mark's one start state in 65,536 (I1), descriptor-queue room against a link partner that overspends credit (I3), and reads past the transmit lists' end at path indexes the design never presents (I4).
