@@ -232,3 +232,18 @@ Verification
 ``make unit-clkgen`` runs the testbench ``clkgen_tb``.
 It starts the sequencer as stopped with nine low samples and phase 0, the state in which the running cycles look finished, and checks the power-up run cycle by cycle, the divided resets held and the divided outputs dropped before the stop.
 It then checks the release table cycle by cycle, after power-up and after an assertion of ``rst_div_n`` in each of the four phases, the eight running cycles and the stop, one-cycle ``rst_core_n`` pulses in each phase, ``fab_rst_n`` and ``axil_aresetn`` alone, and the roots and dividers in shift mode.
+
+Planted faults
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - fault
+     - first failing line
+   * - ``clkgen_tb``
+     - ``rtl/mtl_clkgen.sv``, the stretch count is loaded with 2 in place of 3, so one low sample of ``rst_core_n`` holds ``core_reset`` for three cycles
+     - ``phase 0: core_reset low in stretch cycle 3``
+
+The fault was planted in a scratch copy of the RTL at commit 36c61e9, and the testbench passed on the unmodified RTL.

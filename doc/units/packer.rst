@@ -310,3 +310,18 @@ It also checks that each segment is read exactly once, from a block its packet s
 
 The testbench runs in the simulator and in Verilator.
 A reset in mid-traffic is not exercised at the unit level, and the top-level testbench covers it.
+
+Planted faults
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - fault
+     - first failing line
+   * - ``packer_tb``
+     - ``rtl/mtl_packer.sv``, the bank clash is left out of the start position, so a new packet whose first segment shares a bank with the last segment before it starts at the first free dword and both segments are read from that bank in one cycle
+     - ``packet 443 payload dword 0 is 168e13a9, expected e5525f44``
+
+The fault was planted in a scratch copy of the RTL at commit 36c61e9, and the testbench passed on the unmodified RTL.

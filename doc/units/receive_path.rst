@@ -205,3 +205,25 @@ With every other block held it frees each single block and each pair within a gr
 It checks that exactly the freed blocks are offered back, none while it is held, and that ``free_count`` follows.
 
 A core reset in traffic is not run by the unit testbench and is left to the top-level testbench.
+
+Planted faults
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - fault
+     - first failing line
+   * - ``bufmgr_rx_tb``
+     - ``rtl/mtl_bufmgr_rx.sv``, a packet that ends on the last dword of its start lane also marks the next lane as started, so the next packet starts one lane later
+     - none (missed)
+   * - ``rx_freelist_tb``
+     - ``rtl/mtl_bufmgr_rx_freelist.sv``, the group search looks at only the lower 15 bits of each group of 16, so the top block of a group is never offered while it is the only free one of the group
+     - ``16 blocks never offered``
+
+The faults were planted in scratch copies of the RTL at commit 36c61e9, and each testbench passed on the unmodified RTL.
+
+``bufmgr_rx_tb`` passed with its fault.
+Over the whole run 82 of the 3,207 packets drained ended on the last dword of their start lane, and each of them cost the drain one lane more than the packing rule allows.
+The testbench accepts a start at dword 0 of any lane, and it measures the rate only on 256-byte and 12-byte packets, which never end that way.

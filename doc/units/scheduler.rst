@@ -169,3 +169,24 @@ Over ten seeds the longest wait was five packets in the first part and seven in 
 
 A trial synthesis of the scheduler alone at the slow corner gave about 14,000 cells, 2,622 of them flops, and met 1.0 GHz by an estimate without layout, with the path from ``head_valid`` through the pick to *U* among the longest.
 The testbench was run with 32 paths only.
+
+Planted faults
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - fault
+     - first failing line
+   * - ``scheduler_tb``
+     - ``rtl/mtl_scheduler.sv``, the pool limit of the receive grant engine allows a grant while the sum of *O* and the credit in flight is 128, not only below it
+     - ``cycle 65926: 129 credits outstanding``
+   * - ``grant_rotation_tb``
+     - ``rtl/mtl_scheduler_grants.sv``, the urgent rotation mask keeps the group just loaded, so a group that steps again is picked again ahead of the others
+     - ``group 5 pending for 9 urgent grant packets``
+   * - ``axil_tb``
+     - ``rtl/mtl_axil_slave.sv``, a read starts without waiting for a held write half, so a read that arrives with a whole write starts beside it and is never answered
+     - ``watchdog: axil_tb did not finish``
+
+The faults were planted in scratch copies of the RTL at commit 36c61e9, and each testbench passed on the unmodified RTL.

@@ -188,3 +188,22 @@ The sustained runs were measured with the simulator, with the packer model drain
 
 The testbench also builds and passes under Verilator with ``--binary --timing``.
 Core reset in traffic, scan shift and the gate-level netlist were not simulated here.
+
+Planted faults
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - fault
+     - first failing line
+   * - ``bufmgr_tx_tb``
+     - ``rtl/mtl_bufmgr_tx.sv``, a publish queue entry counts only the writes already queued and not the segments of the pass that finishes its packet, so a packet can be published before its last segments are in the banks
+     - none (missed)
+
+The fault was planted in a scratch copy of the RTL at commit 36c61e9, and the testbench passed on the unmodified RTL.
+
+The testbench passed with the fault.
+In the faulty run 3,590 of 7,981 packets were published before their own last writes, but every such write reached its bank before the packer model read the segment.
+The model's extra reads take a bank in at most 30% of cycles, at random, so a write is seldom held for long, and a granted packet is read several cycles after it is published.

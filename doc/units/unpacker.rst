@@ -196,3 +196,18 @@ The unit testbench (``make unit-unpacker``) offers a slot in every cycle, with o
 ``ll_rx_ready`` stayed high through every stream of 12 bytes or more.
 The random runs of the same testbench, with random read traffic, gaps in the offers and a pool held to 12 blocks, check every descriptor, bank word, grant and event but do not measure rate.
 One of them withholds ``desc_room`` four times for 300 cycles and fails if a descriptor is pushed after it has been low for 64 cycles, which is longer than the four table entries can take to finish.
+
+Planted faults
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - fault
+     - first failing line
+   * - ``unpacker_tb``
+     - ``rtl/mtl_unpacker_store.sv``, ``desc_room`` is left out of the table stall, so descriptors are pushed while ``desc_room`` is low
+     - ``descriptor pushed after desc_room was low for 74 cycles``
+
+The fault was planted in a scratch copy of the RTL at commit 36c61e9, and the testbench passed on the unmodified RTL.
