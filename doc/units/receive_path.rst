@@ -181,7 +181,9 @@ Verification
 The unit testbench (``make unit-bufmgr_rx``) runs both units with four bank models behind a read-priority mux, the descriptor queue model, an unpacker model and a fabric model on a ``clk_div4`` made by a flop on the core clock.
 It checks every delivered packet's payload, HopID, length and PDF in order, the packing rule of each start, that an offered beat holds until taken, that ``fab_rx_valid`` is low in reset, that each credit return follows its packet across the lane interface with the right path and cost, that no block is offered while unread segments or an unpushed packet hold it, and that ``free_blocks_count`` returns to 256.
 It also checks that a complete lane enters an empty lane register in the next cycle, whether or not ``lane_ready`` is high.
-The runs are a mixed stream of 700 packets of 0 to 256 bytes with 5% truncated and random fabric stalls, seven fabric resets in traffic (one with a 256-byte packet partly delivered), streams of 1,100 packets of 256 and of 12 bytes with the fabric always ready, and a pass that takes all 256 offered blocks and returns them through truncated descriptors.
+At the lane interface it follows the stream position and the lane of the last start, and checks that every packet starts exactly where the lane packing rule puts it.
+The only other start it accepts is dword 0 of the next lane after a part-filled lane, which the plan stage may close between packets.
+The runs are a mixed stream of 700 packets of 0 to 256 bytes with 5% truncated and random fabric stalls, seven fabric resets in traffic (one with a 256-byte packet partly delivered), streams of 1,100 packets of 256, of 12 and of 16 bytes with the fabric always ready, and a pass that takes all 256 offered blocks and returns them through truncated descriptors.
 The same testbench runs under Verilator, and it passed with 40 seeds of the simulator.
 
 .. list-table::
@@ -196,6 +198,10 @@ The same testbench runs under Verilator, and it passed with 40 seeds of the simu
      - 16.000
      - 16.25
    * - 12-byte packets
+     - 1,000
+     - 1.000
+     - 1.00
+   * - 16-byte packets
      - 1,000
      - 1.000
      - 1.00
@@ -217,13 +223,20 @@ Planted faults
      - first failing line
    * - ``bufmgr_rx_tb``
      - ``rtl/mtl_bufmgr_rx.sv``, a packet that ends on the last dword of its start lane also marks the next lane as started, so the next packet starts one lane later
-     - none (missed)
+     - none (missed) by the first testbench, and ``packet of 14 bytes starts at lane 43 dword 0, the packing rule places it at lane 42 dword 0`` by the present one
    * - ``rx_freelist_tb``
      - ``rtl/mtl_bufmgr_rx_freelist.sv``, the group search looks at only the lower 15 bits of each group of 16, so the top block of a group is never offered while it is the only free one of the group
      - ``16 blocks never offered``
 
 The faults were planted in scratch copies of the RTL at commit 36c61e9, and each testbench passed on the unmodified RTL.
 
-``bufmgr_rx_tb`` passed with its fault.
+The first ``bufmgr_rx_tb`` passed with its fault.
 Over the whole run 82 of the 3,207 packets drained ended on the last dword of their start lane, and each of them cost the drain one lane more than the packing rule allows.
-The testbench accepts a start at dword 0 of any lane, and it measures the rate only on 256-byte and 12-byte packets, which never end that way.
+That testbench accepted a start at dword 0 of any lane, and it measured the rate only on 256-byte and 12-byte packets, which never end that way.
+
+The present testbench has the placement check and the 16-byte stream, and both follow from the rules above.
+The packet after one that fills its start lane must start at dword 0 of the next lane, and a 16-byte packet that starts at dword 0 ends in its own start lane, so it costs one lane.
+It was run on copies of commit 736da09, whose RTL is that of 36c61e9, with and without the fault.
+With the fault ``make unit-bufmgr_rx`` failed and reported 1,176 of 4,308 starts one lane later than the rule, 77 of them before the 16-byte stream, and that stream took 2.000 cycles a packet against the limit of 1.00.
+Without the fault the same run passed, with 1.000 cycles a packet on the 16-byte stream.
+With 40 seeds of the simulator it failed on the fault every time and passed on the unmodified RTL every time.

@@ -166,6 +166,8 @@ The fabric model sends random packets of 0 to 256 bytes on several paths, only w
 A packer model reads each granted descriptor and its segments back, checks them against what was sent, and frees them.
 Random scheduler gaps and reads on all banks stall the writes.
 The testbench checks every returned credit against the allocation and the pool, the allocations after reset, withholding and raising an allocation in traffic, the start bank rotation, each path's head cost, the drop count, and the pool and credit state after each quiet period.
+It checks at every descriptor write that each segment of the packet has been written into its bank since the packer model last freed the segment's block, because a packet is published only when its writes have retired.
+In one run extra reads take every bank in 80% of cycles and grants follow as fast as the link model takes them, so segment writes wait while their packets are granted and read.
 A fabric reset is applied alone while a packet is half sent and other packets are stored.
 
 The sustained runs were measured with the simulator, with the packer model draining one slot a cycle.
@@ -200,10 +202,17 @@ Planted faults
      - first failing line
    * - ``bufmgr_tx_tb``
      - ``rtl/mtl_bufmgr_tx.sv``, a publish queue entry counts only the writes already queued and not the segments of the pass that finishes its packet, so a packet can be published before its last segments are in the banks
-     - none (missed)
+     - none (missed) by the first testbench, and ``234: descriptor 0 written before segment 12 of its packet is in bank 0 block 3`` by the present one
 
 The fault was planted in a scratch copy of the RTL at commit 36c61e9, and the testbench passed on the unmodified RTL.
 
-The testbench passed with the fault.
+The first testbench passed with the fault.
 In the faulty run 3,590 of 7,981 packets were published before their own last writes, but every such write reached its bank before the packer model read the segment.
-The model's extra reads take a bank in at most 30% of cycles, at random, so a write is seldom held for long, and a granted packet is read several cycles after it is published.
+The model's extra reads took a bank in at most 30% of cycles, at random, so a write was seldom held for long, and a granted packet was read several cycles after it was published.
+
+The present testbench has the check at the descriptor write and the run with heavy bank contention.
+It was run on copies of commit 736da09, whose RTL is that of 36c61e9, with and without the fault.
+With the fault ``make unit-bufmgr_tx`` failed, with 1,311 of 8,401 descriptors written before a segment of their packet was in its bank, in each of its eleven runs.
+In the contention run the packer model also read 100 packets back with old data, the first as ``path 6 packet of 42 bytes differs from the one sent (42 bytes)``.
+Without the fault the same run passed, with 8,371 descriptors checked and 16.246 and 1.000 cycles a packet on the two sustained streams.
+With 40 seeds of the simulator it failed on the fault every time and passed on the unmodified RTL every time.

@@ -419,6 +419,33 @@ module bufmgr_rx_tb;
     end
   end
 
+  // the packing rule at the lane interface, where a part-filled lane may also be closed
+  // between packets and so move the next start to the following lane
+  longint lane_index = 0;
+  longint next_free = 0;
+  longint last_start_lane = -1;
+  int     starts_placed = 0;
+
+  always @(posedge clk) begin
+    if (lane_valid && lane_ready) begin
+      if (lane_start) begin
+        longint position;
+        longint rule_position;
+        longint closed_position;
+        position = 4 * lane_index + longint'(lane_offset);
+        closed_position = 4 * (next_free / 4 + 1);
+        rule_position = ((next_free / 4) == last_start_lane) ? closed_position : next_free;
+        if ((position != rule_position) && !(((next_free % 4) != 0) && (position == closed_position))) begin
+          report($sformatf("packet of %0d bytes starts at lane %0d dword %0d, the packing rule places it at lane %0d dword %0d", lane_length, lane_index, lane_offset, rule_position / 4, rule_position % 4));
+        end
+        next_free = position + dwords_of(int'(lane_length));
+        last_start_lane = lane_index;
+        starts_placed++;
+      end
+      lane_index++;
+    end
+  end
+
   // credit returns, in delivery order, each after its packet has crossed
   always @(posedge clk) begin
     if (rfree_valid) begin
@@ -685,6 +712,16 @@ module bufmgr_rx_tb;
     measure("rx_drain_cycles_per_packet_12", first + 50, 1000, 1.0);
     check_pool_full("after 12-byte run");
 
+    // 16-byte packets, each ending on the last dword of its start lane
+    first = packet_total;
+    for (int n = 0; n < 1100; n++) begin
+      id = new_packet(16, 1'b0, 0);
+      allocate_queue.push_back(id);
+    end
+    wait_idle();
+    measure("rx_drain_cycles_per_packet_16", first + 50, 1000, 1.0);
+    check_pool_full("after 16-byte run");
+
     // every block offered once, then returned through truncated descriptors
     sweep_mode = 1'b1;
     for (int n = 0; n < 1000 && (free_blocks_count != 9'd0); n++) begin
@@ -727,6 +764,7 @@ module bufmgr_rx_tb;
     end
     $display("packets %0d, delivered %0d, dropped by fabric reset %0d, partial beats %0d", packet_total, delivered_count, dropped_count, partial_beats);
     $display("lanes loaded while lane_ready was low: %0d", lane_loads_not_ready);
+    $display("starts checked against the packing rule: %0d", starts_placed);
     if (errors_seen != 0) begin
       $fatal(1, "bench failed");
     end

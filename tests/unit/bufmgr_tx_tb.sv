@@ -540,6 +540,52 @@ module bufmgr_tx_tb;
     end
   end
 
+  // a descriptor is written only once every segment of its packet is in its bank. a segment
+  // counts as there when its bank has written it since the packer last freed the block.
+  longint written_at[4][256];
+  longint freed_at[256];
+  int     publishes_checked = 0;
+
+  initial begin
+    for (int block = 0; block < 256; block++) begin
+      freed_at[block] = -1;
+      for (int bank = 0; bank < 4; bank++) begin
+        written_at[bank][block] = -1;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (dq_we && !core_reset) begin
+      int segments;
+      int start_bank;
+      segments = (int'(dq_wdata[D_LENGTH +: 9]) + 15) / 16;
+      start_bank = int'(dq_wdata[D_START_BANK +: 2]);
+      for (int segment = 0; segment < segments; segment++) begin
+        int bank;
+        int block;
+        bank = (start_bank + segment) % 4;
+        block = int'(dq_wdata[D_BLOCK0 + 8 * (segment / 4) +: 8]);
+        if (written_at[bank][block] <= freed_at[block]) begin
+          fail($sformatf("descriptor %0d written before segment %0d of its packet is in bank %0d block %0d", dq_waddr, segment, bank, block));
+        end
+      end
+      publishes_checked++;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bank_ce[bank] && bank_we[bank]) begin
+        written_at[bank][bank_addr[bank]] = cycle;
+      end
+    end
+    if (free_valid) begin
+      for (int block = 0; block < 4; block++) begin
+        if (block < int'(free_nblocks)) begin
+          freed_at[free_blocks[block]] = cycle;
+        end
+      end
+    end
+  end
+
   // packer and scheduler model, driven at the falling edge
   class transfer;
     int          desc;
@@ -923,6 +969,21 @@ module bufmgr_tx_tb;
     wait_cycles(3000);
     quiesce("short");
 
+    // reads hold the banks most cycles, so segment writes wait while their packets are granted
+    min_length = 1;
+    max_length = 64;
+    gap_percent = 5;
+    drop_percent = 0;
+    grant_percent = 100;
+    dummy_read_percent = 80;
+    fabric_on = 1'b1;
+    wait_cycles(3000);
+    quiesce("bank contention");
+
+    // the settings of the random run again
+    grant_percent = 60;
+    dummy_read_percent = 30;
+
     // one path popped on consecutive cycles from a full list
     min_length = 0;
     max_length = 8;
@@ -1034,6 +1095,7 @@ module bufmgr_tx_tb;
     grant_window = 3;
     quiesce("long list");
 
+    $display("descriptors checked against their segment writes: %0d", publishes_checked);
     if (errors != 0) begin
       $fatal(1, "%0d errors", errors);
     end
