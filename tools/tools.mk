@@ -19,7 +19,8 @@ synth_run = SYNTH_RESULTS=$(1) SYNTH_TOP=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
 
-# layout stage: $(call pnr_run,SCRIPT,LOG)
+# layout stage: $(call pnr_run,SCRIPT,LOG); the hooks give the layout scripts the tool's own commands
+export LAYOUT_HOOKS := $(abspath tools/pnr_hooks.tcl)
 pnr_run = $(PNR) -exit $(1) > $(2) 2>&1
 
 # layout picture: $(call picture_run,SCRIPT,LOG)
