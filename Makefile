@@ -64,12 +64,13 @@ CI_STEPS := model-tests unit bench mutants coverage place check-sdc check-flow-c
 ci:
 	@passed=0; failed=0; open=0; \
 	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); echo "ci step $$step: passed"; \
+	        passed=$$((passed + 1)); echo "ci step $$step: passed in $$(($$(date +%s) - start)) s"; \
 	    elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then \
-	        open=$$((open + 1)); echo "ci step $$step: open, $$(grep "^$$step[[:space:]]" signoff/pending)"; \
+	        open=$$((open + 1)); echo "ci step $$step: open in $$(($$(date +%s) - start)) s, $$(grep "^$$step[[:space:]]" signoff/pending)"; \
 	    else \
-	        failed=$$((failed + 1)); echo "ci step $$step: FAILED"; \
+	        failed=$$((failed + 1)); echo "ci step $$step: FAILED in $$(($$(date +%s) - start)) s"; \
 	    fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed, $$open open"; \
@@ -81,7 +82,7 @@ include scripts/checks.mk
 # name stands in signoff/pending is reported as open
 SIGNOFF_DIR := $(BUILD)/signoff/full
 OWN_CHECKS := utilization slvt latency scan-shift fourstate clock-skew-ss clock-skew-ff check-floorplan-final \
-	own-check-cases own-check-cases-timing
+	own-check-cases own-check-cases-timing check-floorplan-cases
 
 .PHONY: signoff own-checks clock-skew-ss clock-skew-ff
 # SIGNOFF_ARGS=--release applies the release bars in the same run

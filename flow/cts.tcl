@@ -63,14 +63,37 @@ foreach inst $divider_flops {
     puts "divider [$inst getName] as $cts_divider_master"
 }
 
-# The root muxes, their select inverters and the divider flops are placed together at the middle
-# of the core. The dividers load the core root, so a long wire there delays the core and the divided
-# trees alike, and the select inverter placed by the scan_mode pin drove a wire across half the die
-# whose slow edge broke the slew limit at the mux.
-set core [$block getCoreArea]
-set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+# The root muxes, their select inverters and the divider flops are placed together at the top of
+# the clock gap between the south bank pairs, where the clock pins enter. The dividers load the core
+# root, so a long wire there delays the core and the divided trees alike, and the select inverter
+# placed by the scan_mode pin drove a wire across half the die whose slow edge broke the slew limit
+# at the mux.
+set south_banks {}
+set gap_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] > [[$block getCoreArea] yCenter]} {
+        continue
+    }
+    lappend south_banks [list [$box xMin] [$box xMax]]
+    set gap_top [expr {max($gap_top, [$box yMax])}]
+}
+set south_banks [lsort -integer -index 0 $south_banks]
+if {[llength $south_banks] != 4} {
+    error "clock tree: expected four south banks, found [llength $south_banks]"
+}
+set gap_left [lindex $south_banks 1 1]
+set gap_right [lindex $south_banks 2 0]
+set micron [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set root_x [expr {($gap_left + $gap_right) / 2}]
+set root_y [expr {$gap_top + round($macro_halo * $micron) + $row_height}]
+puts [format "clock root cells at (%.3f, %.3f) um, above the gap from %.3f to %.3f um" \
+    [expr {double($root_x) / $micron}] [expr {double($root_y) / $micron}] \
+    [expr {double($gap_left) / $micron}] [expr {double($gap_right) / $micron}]]
 set clock_cells {}
 foreach mux {u_mux_core u_mux_div2 u_mux_div4} {
     foreach part {u_out u_select_inv} {
@@ -79,14 +102,20 @@ foreach mux {u_mux_core u_mux_div2 u_mux_div4} {
 }
 set row 0
 foreach inst [concat $clock_cells $divider_flops] {
-    $inst setLocation $middle_x [expr {$middle_y + $row * $row_height}]
+    $inst setLocation $root_x [expr {$root_y + $row * $row_height}]
     incr row
 }
 detailed_placement
 
+# The tree builder otherwise moves the core root mux towards the middle of its sinks, 40 um away
+# from the dividers that hang on its output.
+foreach inst [concat $clock_cells $divider_flops] {
+    $inst setPlacementStatus FIRM
+}
+
 # The trees are traced from the clocks of the constraints, so that the branches behind the clock gates
 # are balanced against the rest of each tree and the divided trees against the core tree.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
+build_clock_trees $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 estimate_parasitics -placement
 

@@ -3,17 +3,17 @@ read_db $results/12_route.odb
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+load_extraction_rules $platform/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $results/reports
 
 # repair on extracted wires at the slow corner: the limits that routing broke, setup and hold
-extract_parasitics -for_timing
+extract_routed_parasitics
 report_check_types -max_slew -max_capacitance -violators > $results/reports/eco_before.rpt
 report_wns >> $results/reports/eco_before.rpt
 report_worst_slack -min >> $results/reports/eco_before.rpt
 
-repair_routed_timing -rounds $eco_rounds -setup_margin 0 -hold_margin $eco_hold_margin
+repair_routed_design $eco_rounds $eco_hold_margin 0
 
 # fillers again where repair moved cells
 filler_placement $filler_masters

@@ -3,17 +3,17 @@ read_db $results/13_eco.odb
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+load_extraction_rules $platform/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $results/reports
 
 # hold on extracted wires at the fast corner, in a session that holds the fast libraries alone
-extract_parasitics -for_timing
+extract_routed_parasitics
 report_check_types -max_slew -max_capacitance -violators > $results/reports/eco_fast_before.rpt
 report_wns >> $results/reports/eco_fast_before.rpt
 report_worst_slack -min >> $results/reports/eco_fast_before.rpt
 
-repair_routed_timing -rounds $eco_rounds -hold_margin $eco_fast_hold_margin
+repair_routed_design $eco_rounds $eco_fast_hold_margin
 
 # fillers again where repair moved cells
 filler_placement $filler_masters

@@ -3,11 +3,11 @@ read_db $results/15_eco_shift.odb
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+load_extraction_rules $platform/rcx_patterns.rules
 file mkdir $results/reports
 
 # route state
-detailed_route -check_only -output_drc $results/reports/final_drc.rpt
+check_routed_drc $results/reports/final_drc.rpt
 check_antennas -report_file $results/reports/final_antenna.rpt
 
 # the database and DEF are written before extraction, which drops the router's patches
@@ -17,7 +17,7 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $results/final.v
 write_sdc $results/final.sdc
 
 # timing on extracted wires, slow corner
-extract_parasitics -for_timing
+extract_routed_parasitics
 report_clock_latency -digits 1 > $results/reports/final_latency.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     > $results/reports/final_setup.rpt

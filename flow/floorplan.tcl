@@ -39,7 +39,13 @@ set width [expr {round($width / $site_width) * $site_width}]
 set height [expr {round($height / $row_height) * $row_height}]
 puts [format "floorplan: %d flops, cells %.1f um2, macros %.1f um2, taps about %.1f um2" \
     $flops $cell_area $macro_area $tap_total]
-puts [format "floorplan: core %.3f x %.3f um" $width $height]
+puts [format "floorplan: this netlist at %.0f%% gives a core of %.3f x %.3f um" [expr {100 * $utilization}] $width $height]
+
+# the outline frozen with the RTL
+set width $core_width
+set height $core_height
+puts [format "floorplan: core %.3f x %.3f um, %.2f%% utilized with taps" $width $height \
+    [expr {100 * ($cell_area + $macro_area + $tap_total) / ($width * $height)}]]
 
 # banks and queues have to fit
 set bank [$db findMaster $bank_master]

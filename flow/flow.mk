@@ -55,7 +55,7 @@ $(SYNTH_DIR)/moonstone_tl.v: $(STAMP_DIR)/synth.hash
 	$(call synth_run,$(SYNTH_DIR),moonstone_tl,$(FLOW_RTL),$(FLOW_SDC))
 
 # stages: hash of the stage's script, the settings and the previous stage's result
-FLOW_COMMON := flow/open.tcl $(FLOW_SETTINGS)
+FLOW_COMMON := flow/open.tcl $(FLOW_SETTINGS) $(LAYOUT_HOOKS)
 
 $(STAMP_DIR)/1_floorplan.hash: flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/moonstone_tl.v
 	$(hash_stamp)
@@ -100,7 +100,8 @@ check-floorplan: $(FLOW_DIR)/8_placed.odb
 
 # the same targets on the final layout, where the chains must still keep to one clock tree each
 check-floorplan-final: $(FLOW_DIR)/final.odb
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def --entry $(FLOW_DIR)/5_scan.def --settings $(FLOW_SETTINGS)
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def --entry $(FLOW_DIR)/5_scan.def --settings $(FLOW_SETTINGS) \
+		--clock-root
 
 # every constraint of both modes matches an object, before and after the tree
 CHECK_SDC_FILES ?= constraints/func.sdc constraints/shift.sdc
@@ -113,7 +114,8 @@ check-sdc: $(FLOW_DIR)/8_placed.odb
 	    echo "check-sdc: $$sdc clean"; \
 	done
 
-# a constraint on a port that does not exist, and a cell cut off its supply, must each fail
+# a constraint on a port that does not exist, outputs left without a delay, and a cell cut off its
+# supply must each fail
 check-flow-cases: $(FLOW_DIR)/8_placed.odb
 	@mkdir -p $(FLOW_DIR)/cases
 	cp constraints/func.sdc $(FLOW_DIR)/cases/unmatched.sdc
@@ -122,15 +124,25 @@ check-flow-cases: $(FLOW_DIR)/8_placed.odb
 	    echo "check-flow-cases: check-sdc passed a constraint on a port that does not exist"; exit 1; fi
 	grep "port 'no_such_port' not found" $(FLOW_DIR)/cases/unmatched.out
 	grep "check-sdc: .*unmatched.sdc has a constraint that matches nothing" $(FLOW_DIR)/cases/unmatched.out
+	sed '/set_output_delay .*\$$link_outputs$$/d' constraints/func.sdc > $(FLOW_DIR)/cases/unconstrained.sdc
+	! cmp -s constraints/func.sdc $(FLOW_DIR)/cases/unconstrained.sdc
+	CASE_SDC=$(abspath $(FLOW_DIR)/cases/unconstrained.sdc) \
+		$(call pnr_run,tests/cases/flow/unconstrained.tcl,$(FLOW_DIR)/cases/unconstrained.log)
+	grep '^unconstrained: failed as expected' $(FLOW_DIR)/cases/unconstrained.log
 	$(call pnr_run,tests/cases/flow/cut_supply.tcl,$(FLOW_DIR)/cases/cut_supply.log)
 	grep '^cut supply: failed as expected' $(FLOW_DIR)/cases/cut_supply.log
 
-# the good case must pass, and the moved macro, the chain across two trees and the overlapping
-# queues must fail for their reasons
+# the good case must pass, and the moved macro, the chain across two trees, the overlapping queues
+# and the clock root away from the gap must fail for their reasons
 check-floorplan-cases:
 	python3 tests/cases/floorplan/make_cases.py
 	python3 tests/cases/expect_verdict.py --name floorplan_good --exit 0 --verdict '^check_floorplan: pass' -- \
-		python3 scripts/check_floorplan.py tests/cases/floorplan/good.def --settings tests/cases/floorplan/settings.tcl
+		python3 scripts/check_floorplan.py tests/cases/floorplan/good.def --settings tests/cases/floorplan/settings.tcl \
+		--clock-root
+	python3 tests/cases/expect_verdict.py --name floorplan_moved_root --exit 1 \
+		--verdict "^FAIL clock root: u_clkgen\.u_mux_core\.u_out at .* not within 10 um above the gap" -- \
+		python3 scripts/check_floorplan.py tests/cases/floorplan/moved_root.def --settings tests/cases/floorplan/settings.tcl \
+		--clock-root
 	python3 tests/cases/expect_verdict.py --name floorplan_moved_macro --exit 1 \
 		--verdict "^FAIL macro g_tx_bank\[1\]\.u_bank\.u_macro: top edge .* is not flush with the core's north edge" -- \
 		python3 scripts/check_floorplan.py tests/cases/floorplan/moved_macro.def --settings tests/cases/floorplan/settings.tcl

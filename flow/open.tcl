@@ -1,6 +1,7 @@
 set platform $env(PLATFORM_DIR)
 set results $env(FLOW_RESULTS)
 source $env(FLOW_SETTINGS)
+source $env(LAYOUT_HOOKS)
 # a trial run may override settings without changing the committed ones
 if {[info exists env(FLOW_OVERRIDES)]} {
     source $env(FLOW_OVERRIDES)

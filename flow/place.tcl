@@ -22,11 +22,8 @@ source [file dirname [info script]]/supply_check.tcl
 check_supplies placement
 estimate_parasitics -placement
 
-# every endpoint constrained, every register clocked, no loop
-check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $results/reports/placed_check_setup.rpt
-if {[file size $results/reports/placed_check_setup.rpt] > 0} {
-    error "placement: the constraints leave paths unchecked, see reports/placed_check_setup.rpt"
-}
+source [file dirname [info script]]/setup_check.tcl
+check_constraints_complete placement $results/reports/placed_check_setup.rpt
 
 # placed timing, ideal clocks
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \

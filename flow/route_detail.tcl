@@ -11,7 +11,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route -allow_congestion -guide_file $results/12_route.guide
 
-detailed_route -output_drc $results/reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+route_details $results/reports/route_drc.rpt $route_time_limit
 
 # fillers after the route, so that the router keeps the whole row for pin access
 filler_placement $filler_masters

@@ -21,7 +21,7 @@ while {[llength $frontier]} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[regexp {^(BUF|INV|HB|CKINVDC)} $master]} {
                 incr buffers
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
@@ -50,4 +50,29 @@ set_input_delay 0 -clock scan_clk [get_ports scan_en]
 close $report
 report_checks -from [get_ports scan_en] -path_delay max -format full -fields {slew cap fanout} -digits 1 \
     >> $results/reports/scan_enable.rpt
+
+# the latest arrival over every load, which need not be the load of least slack
+report_checks -from [get_ports scan_en] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -format end -digits 1 -no_line_splits > $results/reports/scan_enable_ends.rpt
+set ends [open $results/reports/scan_enable_ends.rpt]
+set lines [split [read $ends] "\n"]
+close $ends
+set latest ""
+set latest_arrival -1.0
+set timed 0
+foreach line $lines {
+    if {[regexp {^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin required arrival slack]} {
+        incr timed
+        if {$arrival > $latest_arrival} {
+            set latest $pin
+            set latest_arrival $arrival
+        }
+    }
+}
+if {$timed == 0} {
+    error "scan_enable: no timed load of scan_en found"
+}
+set report [open $results/reports/scan_enable.rpt a]
+puts $report "scan_en latest arrival: $latest_arrival at $latest, over $timed timed loads"
+close $report
 puts "scan_enable: report in $results/reports/scan_enable.rpt"

@@ -1,6 +1,9 @@
 # floorplan
 set utilization 0.56
 set aspect_ratio 1.3
+# core outline fixed at RTL freeze, from the frozen netlist at the utilization and ratio above
+set core_width 188.136
+set core_height 244.620
 set die_margin 1.08
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R

@@ -114,6 +114,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     parser.add_argument("--tolerance", type=float, default=0.01, help="utilization tolerance, as a fraction")
+    parser.add_argument("--clock-root", action="store_true",
+                        help="also hold the clock root muxes and dividers to the top of the clock gap (after the tree)")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -144,6 +146,9 @@ def main():
     aspect = float(settings["aspect_ratio"])
     check.expect(abs(height / width - aspect) < 0.01,
                  f"outline: core is {width:.2f} x {height:.2f} um, height over width {height / width:.3f}, target {aspect}")
+    frozen = (float(settings["core_width"]), float(settings["core_height"]))
+    check.expect(abs(width - frozen[0]) < 0.001 and abs(height - frozen[1]) < 0.001,
+                 f"outline: core is {width:.3f} x {height:.3f} um, frozen at {frozen[0]:.3f} x {frozen[1]:.3f} um")
     used = 0.0
     for name, component in entry["components"].items():
         size = sizes.get(component["master"])
@@ -249,6 +254,22 @@ def main():
     reach = dbu
     rx_banks = [box(placed[name]) for name in banks("rx_bank")]
     gap = (rx_banks[1][2], rx_banks[2][0]) if len(rx_banks) == 4 else (core[0], core[2])
+
+    # clock root muxes, their select inverters and the dividers at the top of the clock gap
+    if arguments.clock_root:
+        root_cells = [name for name in layout["components"]
+                      if re.match(r"u_clkgen\.(u_mux_(core|div2|div4)\.(u_out|u_select_inv)|u_div[24]_flop\.u_dff)$", name)]
+        check.expect(len(root_cells) == 8, f"clock root: {len(root_cells)} root muxes, select inverters and dividers found, expected 8")
+        reach_up = 10 * dbu
+        for name in sorted(root_cells):
+            component = layout["components"][name]
+            if "x" not in component:
+                check.misses.append(f"clock root: {name} not placed")
+                continue
+            check.expect(gap[0] - halo <= component["x"] <= gap[1] + halo
+                         and south_row <= component["y"] <= south_row + reach_up,
+                         f"clock root: {name} at ({micron(component['x']):.2f}, {micron(component['y']):.2f}) um, "
+                         f"not within 10 um above the gap from {micron(gap[0]):.2f} to {micron(gap[1]):.2f} um")
     low_layer, high_layer = layer_range(settings["signal_layers"])
     fabric_layers = settings["fabric_layers"].split()
     for name, pin in layout["pins"].items():
@@ -325,7 +346,7 @@ def main():
                     found.append(pin)
                     continue
                 master = layout["components"].get(pin[0], {}).get("master", "")
-                if pin in loads.get(current, []) and re.match(r"(BUF|INV|HB)", master):
+                if pin in loads.get(current, []) and re.match(r"(BUF|INV|HB|CKINVDC)", master):
                     nets.append(net_of.get((pin[0], "Y")))
                 elif pin in loads.get(current, []):
                     found.append(pin)

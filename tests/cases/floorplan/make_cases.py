@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write a small placed DEF that meets the floorplan targets, one with a transmit bank moved off the north edge,
-one with a scan chain that runs across two clock trees, and one with the receive queue over the transmit queue."""
+one with a scan chain that runs across two clock trees, one with the receive queue over the transmit queue,
+and one with the clock root cells in the west band."""
 
 import os
 import re
@@ -12,7 +13,7 @@ DBU = 1000
 BANK = (16.72, 84.0)
 QUEUE = (8.36, 33.6)
 FLOP = (1.35, 0.27)
-MUX = (0.54, 0.27)
+CELLS = {"AO22x2_ASAP7_75t_R": (0.54, 0.27), "INVx1_ASAP7_75t_R": (0.162, 0.27), "DFFHQNx3_ASAP7_75t_SL": (1.188, 0.27)}
 
 
 def settings():
@@ -27,7 +28,7 @@ def units(value):
     return int(round(value * DBU))
 
 
-def write_def(path, values, width, height, move_bank=False, cross_chain=False, overlap_queue=False):
+def write_def(path, values, width, height, move_bank=False, cross_chain=False, overlap_queue=False, move_root=False):
     margin = float(values["die_margin"])
     halo = float(values["macro_halo"])
     core_left, core_bottom = margin, margin
@@ -56,10 +57,15 @@ def write_def(path, values, width, height, move_bank=False, cross_chain=False, o
         components.append(f"    - {name} {master} + FIXED ( {units(left)} {units(bottom)} ) {orient} ;")
         blockages.append((left - halo, bottom - halo, left + size[0] + halo, bottom + size[1] + halo))
 
-    # root muxes and two flops of each chain in the west band
+    # root cells at the top of the clock gap, and two flops of each chain in the west band
     nets = []
-    for tree in ("core", "div2", "div4"):
-        components.append(f"    - u_clkgen.u_mux_{tree}.u_out AO22x2_ASAP7_75t_R + PLACED ( {units(core_left + 2)} {units(core_bottom + 100)} ) N ;")
+    gap_x = columns[1] + BANK[0] + float(values["clock_gap"]) / 2
+    root_x, root_y = (core_left + 2, core_bottom + 100) if move_root else (gap_x, core_bottom + BANK[1] + halo + 0.27)
+    root_cells = [(f"u_clkgen.u_mux_{tree}.{part}", master) for tree in ("core", "div2", "div4")
+                  for part, master in (("u_out", "AO22x2_ASAP7_75t_R"), ("u_select_inv", "INVx1_ASAP7_75t_R"))]
+    root_cells += [(f"u_clkgen.u_div{ratio}_flop.u_dff", "DFFHQNx3_ASAP7_75t_SL") for ratio in (2, 4)]
+    for row, (name, master) in enumerate(root_cells):
+        components.append(f"    - {name} {master} + PLACED ( {units(root_x)} {units(root_y + 0.27 * row)} ) N ;")
     chains = int(values["scan_chains"])
     clocked = {chain: [f"u_unit.stage_{chain}_a", f"u_unit.stage_{chain}_b"] for chain in range(chains)}
     if cross_chain:
@@ -77,7 +83,6 @@ def write_def(path, values, width, height, move_bank=False, cross_chain=False, o
         nets.append(f"    - clock_{chain} ( u_clkgen.u_mux_{tree}.u_out Y ) {loads} + USE SIGNAL ;")
 
     # one port of each group on its edge
-    gap_x = columns[1] + BANK[0] + float(values["clock_gap"]) / 2
     pins = [
         ("fab_tx_data[0]", "INPUT", "M4", 0.1, core_top - 5),
         ("fab_tx_data[1]", "INPUT", "M6", 0.1, core_top - 4),
@@ -109,7 +114,8 @@ def write_def(path, values, width, height, move_bank=False, cross_chain=False, o
         out.write("END BLOCKAGES\n")
         out.write(f"NETS {len(nets)} ;\n" + "\n".join(nets) + "\nEND NETS\nEND DESIGN\n")
 
-    used = 8 * BANK[0] * BANK[1] + 2 * QUEUE[0] * QUEUE[1] + 2 * chains * FLOP[0] * FLOP[1] + 3 * MUX[0] * MUX[1]
+    used = 8 * BANK[0] * BANK[1] + 2 * QUEUE[0] * QUEUE[1] + 2 * chains * FLOP[0] * FLOP[1] + sum(
+        CELLS[master][0] * CELLS[master][1] for _, master in root_cells)
     return used / (width * height)
 
 
@@ -122,7 +128,10 @@ def main():
     write_def(os.path.join(HERE, "moved_macro.def"), values, width, height, move_bank=True)
     write_def(os.path.join(HERE, "crossed_chain.def"), values, width, height, cross_chain=True)
     write_def(os.path.join(HERE, "overlapping_macro.def"), values, width, height, overlap_queue=True)
+    write_def(os.path.join(HERE, "moved_root.def"), values, width, height, move_root=True)
     text = re.sub(r"^set utilization .*$", f"set utilization {utilization:.4f}", text, flags=re.M)
+    text = re.sub(r"^set core_width .*$", f"set core_width {width:.3f}", text, flags=re.M)
+    text = re.sub(r"^set core_height .*$", f"set core_height {height:.3f}", text, flags=re.M)
     with open(os.path.join(HERE, "settings.tcl"), "w") as out:
         out.write(text)
     return 0

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN moonstone_tl ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 170154 220590 ) ;
-COMPONENTS 45 ;
+COMPONENTS 50 ;
     - g_tx_bank[0].u_bank.u_macro fakeram_256x128 + FIXED ( 31080 135510 ) FN ;
     - g_rx_bank[0].u_bank.u_macro fakeram_256x128 + FIXED ( 31080 1080 ) FN ;
     - g_tx_bank[1].u_bank.u_macro fakeram_256x128 + FIXED ( 65080 135510 ) N ;
@@ -15,9 +15,14 @@ COMPONENTS 45 ;
     - g_rx_bank[3].u_bank.u_macro fakeram_256x128 + FIXED ( 133080 1080 ) N ;
     - u_tx_queue.u_macro fakeregfile_128x64 + FIXED ( 39440 93495 ) FN ;
     - u_rx_queue.u_macro fakeregfile_128x64 + FIXED ( 43620 93495 ) N ;
-    - u_clkgen.u_mux_core.u_out AO22x2_ASAP7_75t_R + PLACED ( 3080 101080 ) N ;
-    - u_clkgen.u_mux_div2.u_out AO22x2_ASAP7_75t_R + PLACED ( 3080 101080 ) N ;
-    - u_clkgen.u_mux_div4.u_out AO22x2_ASAP7_75t_R + PLACED ( 3080 101080 ) N ;
+    - u_clkgen.u_mux_core.u_out AO22x2_ASAP7_75t_R + PLACED ( 90440 86430 ) N ;
+    - u_clkgen.u_mux_core.u_select_inv INVx1_ASAP7_75t_R + PLACED ( 90440 86700 ) N ;
+    - u_clkgen.u_mux_div2.u_out AO22x2_ASAP7_75t_R + PLACED ( 90440 86970 ) N ;
+    - u_clkgen.u_mux_div2.u_select_inv INVx1_ASAP7_75t_R + PLACED ( 90440 87240 ) N ;
+    - u_clkgen.u_mux_div4.u_out AO22x2_ASAP7_75t_R + PLACED ( 90440 87510 ) N ;
+    - u_clkgen.u_mux_div4.u_select_inv INVx1_ASAP7_75t_R + PLACED ( 90440 87780 ) N ;
+    - u_clkgen.u_div2_flop.u_dff DFFHQNx3_ASAP7_75t_SL + PLACED ( 90440 88050 ) N ;
+    - u_clkgen.u_div4_flop.u_dff DFFHQNx3_ASAP7_75t_SL + PLACED ( 90440 88320 ) N ;
     - u_unit.stage_0_a SDFHx1_ASAP7_75t_R + PLACED ( 5080 11080 ) N ;
     - u_unit.stage_0_b SDFHx1_ASAP7_75t_R + PLACED ( 7080 11080 ) N ;
     - u_unit.stage_1_a SDFHx1_ASAP7_75t_R + PLACED ( 5080 16080 ) N ;

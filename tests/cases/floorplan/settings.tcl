@@ -1,6 +1,9 @@
 # floorplan
-set utilization 0.3218
+set utilization 0.3219
 set aspect_ratio 1.3
+# core outline fixed at RTL freeze, from the frozen netlist at the utilization and ratio above
+set core_width 167.994
+set core_height 218.430
 set die_margin 1.08
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
@@ -85,4 +88,7 @@ set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L 
 # repair on the routed design
 set eco_rounds 3
 set eco_hold_margin 5
-set eco_fast_hold_margin 8
+# a top's flat timing reads hold a few ps worse than the block alone, so the fast corner keeps
+# about 10 ps in both modes
+set eco_fast_hold_margin 12
+set eco_shift_hold_margin 12
