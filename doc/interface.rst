@@ -367,8 +367,8 @@ Path registers exist for paths 0 to NUM_PATHS-1, and the addresses of higher pat
    * - 0x01C
      - POOL
      - RO
-     - 
-     - 8:0 free transmit blocks, 24:16 free receive blocks
+     - 0x0100_0100
+     - 8:0 free transmit blocks, 24:16 free receive blocks (256 in each when the pools are empty)
    * - 0x100 + 4p
      - PATH_CFG[p]
      - RW
@@ -434,6 +434,33 @@ While the logic behind a port is in reset, that port accepts nothing and offers 
      - The next access is served normally.
 
 After any reset ends, a port accepts its first transfer only by raising its ready, and a transfer offered in the first cycle after reset waits for that ready.
+
+Assertion timing
+~~~~~~~~~~~~~~~~
+
+The outputs that a reset gates fall within the times below after the reset pin is first sampled low, and stay low while it is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outputs
+     - low at the latest from
+   * - ``rst_core_n``, ``rst_div_n``
+     - ``ll_tx_valid``, ``ll_rx_ready``
+     - the second core cycle after the pin is sampled low
+   * - ``rst_core_n``
+     - ``fab_tx_ready``, ``fab_rx_valid``, ``fab_tx_credit_valid``
+     - the first ``clk_div4`` edge after the pin is sampled low
+   * - ``rst_div_n``
+     - every port output, and ``div_phase`` at 0
+     - the tenth core cycle after the pin is sampled low, once the divided clocks have stopped
+   * - ``fab_rst_n``
+     - ``fab_tx_ready``, ``fab_rx_valid``, ``fab_tx_credit_valid``
+     - the second ``clk_div4`` edge that samples the pin low
+   * - ``axil_aresetn``
+     - ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``, ``axil_rvalid``
+     - the second ``clk_div2`` edge that samples the pin low
 
 Release timing
 ~~~~~~~~~~~~~~

@@ -1,7 +1,8 @@
 Credit protocol models
 ======================
 
-The link credit protocol and the scheduler's grant pipeline are model-checked in Murphi with rumur before the scheduler and the buffer managers are written.
+The link credit protocol and the scheduler's grant pipeline are model-checked in Murphi with rumur.
+The models were written after the first versions of the scheduler and the buffer managers, not before them, and their findings changed those units afterwards (see Findings).
 ``model/murphi/credit.m`` holds the credit and grant messages between the two ends of one link direction.
 ``model/murphi/sched_pipe.m`` holds the scheduler's grant pipeline cycle by cycle.
 ``make model`` generates each verifier with rumur, compiles it with ``cc -O2 -mcx16`` and runs it, and fails on any error or on a run longer than five minutes.

@@ -236,17 +236,20 @@ There are 16 scan chains, and a chain never leaves its clock tree.
 Every flop is on a chain but the two divider flops, whose outputs are clocks that scan_mode replaces.
 Clock gates are the kit's ICG cells with their test enable on scan_en, and bank and queue enables are held off while scan_en is high.
 
-The divided trees are balanced against the core tree at the registers that pass data between the domains, to at most 80 ps and 30 ps as the working target.
+The divided trees are balanced against the core tree at the registers that pass data between the domains, to at most 80 ps.
+The plan's working target of 30 ps was not taken up.
+The flow delays the core registers at the crossings to within 62 ps of the divided tree's mean arrival, which leaves 18 ps of the limit for routing and keeps a register that needs two delay buffers under the 350 ps insertion limit (``flow/settings.tcl``, ``runs/clock_trees.rst``).
 Tens of picoseconds of skew there decide setup on one side of the gearbox crossing and hold on the other, because over a thousand fabric bits meet the core clock.
 
 Floorplan
 ---------
 
-The outline follows from the measured area at 56% utilization, a 1.3:1 rectangle with the long side west, and is fixed at RTL freeze.
+The outline follows from the measured area at 56% utilization, a 1.3:1 rectangle with the long side west, and is fixed at RTL freeze (``core_width`` and ``core_height`` in ``flow/settings.tcl``).
 Utilization is standard-cell and macro area over core area on the netlist that enters global placement.
 The transmit banks stand flush with the north edge and the receive banks flush with the south edge, each set in two facing pairs that share one channel for their port logic.
 The gearboxes' crossing flops sit in a west band of about 30 um beside their pins, and the banks start east of it.
-The middle band holds the buffer managers' control, both descriptor queues, the scheduler state, the clock root and the dividers.
+The middle band holds the buffer managers' control, both descriptor queues and the scheduler state.
+The clock root muxes and the dividers sit at the top of the clock gap between the south bank pairs, just above the receive banks, where the clock pins enter.
 The packer, the scheduler's grant logic and the unpacker sit along the east edge beside the logical-layer pins.
 The fabric pins (about 1,300) are on the west edge on M4 and M6 in bit order, transmit in the north half and receive in the south half.
 Clock, reset, control and scan pins are on the south edge. The clock pins and the resets ``rst_div_n``, ``rst_core_n`` and ``fab_rst_n`` enter through the gap between the two south bank pairs, and ``axil_aresetn`` stands with the control port east of the banks.
@@ -254,6 +257,8 @@ Clock, reset, control and scan pins are on the south edge. The clock pins and th
 The grid has rails on M1 and M2, vertical straps on M5, horizontal straps on M6 joined to M5 and M7 at every crossing, and vertical top straps on M7, which are the block's supply pins.
 M5 straps cross every macro to reach its M4 supply pins, and the M6 straps over the banks stand every 10.8 um, half as dense as over the logic, because M6 is the only horizontal signal layer there.
 Signals use M2 to M7.
+The rows are filled with filler cells after routing.
+The kit's set-up carries no metal fill rules, so the M5 density rule of the technology LEF (15% to 90%) is neither filled nor checked, and the router reports that rule as unsupported.
 The flow's scripts are in ``flow/``, one for each stage, and the measured sizes are in the RTL freeze section below.
 
 RTL freeze
@@ -261,7 +266,7 @@ RTL freeze
 
 The RTL is frozen from commit ``ba8a276`` on (the clock unit with its divider flops as kit cells), at NUM_PATHS = 24.
 From here an RTL change needs a reason from a report, a review or a failing test, and goes into a run record.
-The outline below is fixed with it and joins the specification's limits.
+The outline below is fixed with it in the flow's settings, and can join the specification's limits.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +286,7 @@ The outline below is fixed with it and joins the specification's limits.
    * - core, at 56% utilization and 1.3:1
      - 188.136 x 244.620 um, 46,021.8 um2
    * - die, with a 1.08 um margin on each side
-     - 190.296 x 246.780 um, 46,961.3 um2
+     - 190.296 x 246.780 um, 46,961.2 um2
 
 The figures come from the synthesis and floorplan logs of the sign-off runs ``signoff_first`` and ``signoff_second``, which give the same values.
 

@@ -140,12 +140,10 @@ Questions on the specification
 The testbench takes these readings of points that the specification leaves open.
 
 * A received packet's cost is taken as freed when it leaves on ``fab_rx``. The receive-pool check allows eight credits above the pool for packets that the gearbox may hold after the pool freed them.
-* The latency from a reset pin's assertion to the outputs that it gates is not given, except for the divided domains after ``rst_core_n``. One register stage is allowed. The release side is given in the interface and checked edge for edge.
 * The placement rule for receive packets is read as a choice between dword 0 of a lane without a start and the dword after the previous packet.
 * The fabric is taken as reset with the core, so a credit return offered while the reset of ``rst_core_n`` or ``rst_div_n`` reaches the divided domains, up to eight core cycles after the pin is sampled, is not counted.
 * A fabric beat with no packet start is legal and is used as the access in the first cycle after a fabric or core reset, because the fabric holds no credit then.
 * After ``fab_rst_n`` the block may offer the start-less rest of a receive packet that was partly taken, which the fabric ignores, so the placement of the first packet after the reset is not checked.
-* POOL reads 256 free blocks in each direction when both pools are empty.
 * The saturation of the error counters and parameter values other than the one built are not exercised.
 
 Unit testbenches
@@ -165,10 +163,10 @@ Unit testbenches
      - one slot a cycle on 256-, 24- and 16-byte packets, one 12-byte packet a cycle, no descriptor pushed once ``desc_room`` has been low for 64 cycles
    * - ``tests/unit/bufmgr_tx_tb.sv``
      - transmit gearbox and buffer manager
-     - 16.245 cycles a 256-byte packet, one 12-byte packet a cycle, credit withholding
+     - 16.245 cycles a 256-byte packet, one 12-byte packet a cycle, credit withholding, every segment of a packet in its bank when its descriptor is written, a run with reads on every bank in 80% of cycles
    * - ``tests/unit/bufmgr_rx_tb.sv``
      - receive buffer manager and gearbox
-     - 16.0 cycles a 256-byte packet, one 12-byte packet a cycle, a complete lane loaded into an empty lane register without waiting for ``lane_ready``
+     - 16.0 cycles a 256-byte packet, one 12-byte and one 16-byte packet a cycle, every start where the lane packing rule puts it, a complete lane loaded into an empty lane register without waiting for ``lane_ready``
    * - ``tests/unit/rx_freelist_tb.sv``
      - receive free list
      - with every other block held, each single block and each pair within a group of sixteen, then 300 random sets, offered back exactly once each

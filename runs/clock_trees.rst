@@ -11,11 +11,7 @@ Trees traced from the constraints
 The trial listed the root nets and every gated net to the tree builder, which then balanced no gated branch against its root.
 Without a net list the builder traces the trees from the clocks of the constraints, and it balanced the gearboxes' gated branches against the rest of each tree (run A).
 The spread inside clk_core fell from 317 ps to 73 ps, but the divided clocks still arrived far after the core tree, because their divider flops sat at leaves of the core tree.
-
-.. code-block:: text
-
-   [WARNING CTS-0927] clk_core reaches a clock gate or divider 94.6 ps before its last register.
-   [INFO CTS-0901]  Latency 266.4 - 282.4 ps, skew 16.1 ps, largest slew at a register 44.6 ps, wire 25210 um
+The tree builder warned that clk_core reached a clock gate or divider 94.6 ps before its last register, and gave the core tree a latency of 266.4 ps to 282.4 ps with 16.1 ps of skew, a largest register slew of 44.6 ps and 25,210 um of clock wire (the tool's lines are in ``tools/logs/clock_trees.txt``).
 
 The divided path of run A, from the report of one clk_div4 register:
 
@@ -52,7 +48,7 @@ The clk_div4 tree is 74 ps later than the core tree on average, so the registers
 Crossing registers delayed
 --------------------------
 
-The tree builder's own options for late inputs (``-latency_for_inputs trees``) changed nothing here, so the stage delays the crossing registers itself.
+The tree builder's own option for late inputs changed nothing here, so the stage delays the crossing registers itself.
 Core registers and macros whose data goes to or comes from a divided register are found by tracing fanout and fanin from that clock's registers.
 Those that arrive more than 62 ps before the divided tree's mean arrival get a BUFx2 (SLVT) in front of them on their leaf net, and the step repeats while any is still early.
 A single BUFx2 in RVT added about 40 ps and pushed some registers to 344 ps, which opened the core spread to 86 ps; the SLVT buffer adds about 25 ps a step.

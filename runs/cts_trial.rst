@@ -14,19 +14,11 @@ The divider flops are moved from their leaf to the core root, so that the divide
 
 The first build listed only the three roots.
 The eight nets behind the gearboxes' clock gates then got no tree, their registers saw slews of up to 6.4 ns, and the builder padded the rest of each tree to match them.
-
-.. code-block:: text
-
-   [INFO CTS-0901]  Latency 866.5 - 936.3 ps, skew 69.7 ps, largest slew at a register 1827.5 ps, wire 24533 um
-   [INFO CTS-0901]  Latency 2170.5 - 2896.1 ps, skew 725.6 ps, largest slew at a register 6369.1 ps, wire 1599 um
+The builder reported latencies of 866.5 ps to 936.3 ps with a largest register slew of 1,827.5 ps on one tree, and 2,170.5 ps to 2,896.1 ps with 6,369.1 ps on another (the tool's lines are in ``tools/logs/clock_trees.txt``).
 
 Every gated clock net is now listed beside the roots.
 The core root then has a tree of six levels and 1,149 buffers, and each gated net a small tree of its own (1,301 clock buffers in all).
-
-.. code-block:: text
-
-   [INFO CTS-0010]  Clock net "_021079_" has 17561 sinks.
-   [INFO CTS-0901]  Latency 218.0 - 235.1 ps, skew 17.1 ps, largest slew at a register 36.1 ps, wire 23176 um
+The core root net has 17,561 sinks, and its tree reached them in 218.0 ps to 235.1 ps with 17.1 ps of skew, a largest register slew of 36.1 ps and 23,176 um of clock wire.
 
 Results
 -------
@@ -121,10 +113,7 @@ Both ends start at a divider flop (``u_clkgen.div4_clock``, ``u_clkgen.div2_cloc
 Synthesis has joined the divider flops with the phase register, so they also drive data into the core domain, and on the core root they launch well before the core registers capture.
 
 Global route used M2 to M7 with the adjustments in the settings and ended without overflow against the full capacity.
-
-.. code-block:: text
-
-   [INFO GRT-9010] 198 gcell edges exceed the adjusted capacity by 217 tracks; all have free tracks.
+The router reported 198 gcell edges over the adjusted capacity by 217 tracks in all, each with free tracks left.
 
 Diagnosis
 ---------

@@ -187,6 +187,12 @@ floorplan. The early sign-off run (``--early``) on this run's placed DEF passed 
 constrained, exceptions and sdc in both modes at all three corners, with 85,568 timed endpoints
 and 4 exceptions, and ended SIGNOFF PARTIAL as an early run does.
 
+Earlier placement
+-----------------
+
+The row ``partial_rtl_placement`` of ``runs/runs.csv`` is a placement with the same flow on an RTL in which not every unit was complete (27,312 um2, clk_core -424 ps at SS).
+It showed only that the flow ran to detailed placement, no record of it was written at the time, and its netlist was not kept.
+
 Not run
 -------
 

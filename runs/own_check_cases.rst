@@ -3,7 +3,7 @@ Failing cases of the own checks
 
 Three gaps were closed. First, the four-state run checked from cycle 16 after the release, although the block leaves reset on edge *r* + 6, which begins testbench cycle 7. The window now starts at cycle 7.
 Second, a bad case passed on its exit status alone. A script that crashes also exits 1, so a crash or a missing input counted as the intended failure. Each case now also needs the verdict line that names its reason (``tests/cases/expect_verdict.py``). Cases at FF were added for the skew check, and a DEF with a scan chain across two clock trees was added for the floorplan check.
-Third, the equivalence case that must differ passed on INCONCLUSIVE, so the checker had never refuted anything. It now passes only on NOT-EQUIVALENT with a difference in the report.
+Third, the equivalence case that must differ passed on an undecided verdict, so the checker had never refuted anything. It now passes only on a refutation with a difference in the report.
 
 The netlist cases used the placed netlist of run 4 (``8_placed.v``), the four-state run its final netlist (``final.v``), and the equivalence case its placed netlist and synthesis stages.
 The netlist cases and the timing cases ran with ``make own-check-cases own-check-cases-timing``, which took 3 min 12 s. The floorplan cases ran through ``tests/cases/expect_verdict.py`` directly, not through make.
@@ -129,7 +129,7 @@ Bad cases
    * - equivalence
      - ``ll_tx_valid`` inverted
      - 1
-     - ``equiv: NOT equivalent (exit 1, NOT-EQUIVALENT) in 220 s``
+     - ``equiv: NOT equivalent`` (refuted, exit 1) in 220 s
      - 3 min 42 s
 
 Good inputs
@@ -179,8 +179,8 @@ Before and after
      - moved macro
      - moved macro, scan chain across two trees
    * - equivalence case that must differ
-     - passes on INCONCLUSIVE (240 s, with the stages)
-     - passes only on NOT-EQUIVALENT (220 s, without the stages)
+     - passes on an undecided verdict (240 s, with the stages)
+     - passes only on a refutation (220 s, without the stages)
    * - failing cases in ``make signoff``
      - not run
      - run after the own checks
@@ -188,7 +188,7 @@ Before and after
 Failed and unchecked
 --------------------
 
-``expect_verdict.py`` was seen to fail on a missing DEF, where the floorplan check crashed with exit 1. With a budget of 10 s the equivalence case ended INCONCLUSIVE and ``equiv.py`` failed it.
+``expect_verdict.py`` was seen to fail on a missing DEF, where the floorplan check crashed with exit 1. With a budget of 10 s the equivalence case ended undecided and ``equiv.py`` failed it.
 The flow's ``check-floorplan-cases`` target still negates the exit status, so a crash there still passes. The crossed-chain case is not yet in that target.
 The equivalence case ran with the command that ``make equiv-cases`` gives, outside make, because that target depends on placement. The proof of the unswapped placed netlist was not repeated.
 The failing cases are not in CI, since both sets together take over 3 minutes. ``make signoff`` with the new own checks was not run end to end.

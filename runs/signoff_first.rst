@@ -29,7 +29,7 @@ Diagnosis and fixes:
 
 - One net of the routed design, driven by ``_106480_``, was longer than its global route and broke the 320 ps slew limit. A repair stage on the extracted routed database (``flow/eco.tcl``) now mends limits, setup and hold at SS and reroutes.
 - Hold was repaired at FF on placement estimates only, and routing took up to 13.6 ps of it on 26 scan and data paths. A second routed repair at FF, in a session of its own (``flow/eco_fast.tcl``), now follows; on this database it took the routed FF hold slack from -8.4 ps to +10.4 ps.
-- The divider flop that ended the last core scan chain drove the ``scan_out`` port, so the sign-off took it for a port register, 172 ps ahead of the mean arrival that the port budgets follow. The divider flops are now on no chain (``runs/clock_trees.rst``).
+- The divider flop that ended the last core scan chain drove the ``scan_out`` port, so the sign-off took it for a port register, 172 ps ahead of the mean arrival that the port budgets follow. The divider flops are now on no chain (``flow/scan_stitch.tcl``), where ``runs/clock_trees.rst`` had them end the last core chain.
 - The divider power-up fault is gone in gate-level simulation from every start, so its pending row went.
 - The sign-off's figures are recorded with ``--record`` on the next run.
 
@@ -142,7 +142,7 @@ The recorded figures of run 2 held within 2% (the ``record`` check), so ``runs/s
 The own checks passed: utilization 57.17%, SLVT 6.56%, packer latency 5 cycles, every scan chain shifts, no control output unknown, and clock skew and insertion at SS and FF as the README gives them.
 
 Run 4: the release candidate beside the locked limits
-----------------------------------------------------
+-----------------------------------------------------
 
 Commit ``7c055d4`` adds the pin order and the SDC of both modes to the hand-off views and changes no design input, so the layout is that of run 3.
 It was run as one ``make signoff`` from a clean clone placed where the sign-off finds the locked limits, so the lock comparison ran too.
