@@ -37,7 +37,7 @@ The cell stores the inverted next value of the clock, so its ``QN`` is the divid
 As kit cells they pass synthesis unchanged and are never joined with the phase register, and their names (``u_clkgen.u_div2_flop.u_dff`` and ``u_clkgen.u_div4_flop.u_dff``) stay fixed for the constraints and the clock-tree stage.
 In function each drives nothing but its mux, since the generated clocks are defined on the mux outputs.
 The scan swap leaves them as they are and they are on no scan chain, because their outputs are clocks that ``scan_mode`` replaces with ``scan_clk`` in both test modes, so they launch and capture no test data.
-On a chain, a divider's ``QN`` also drove the next flop's scan input or a scan output port from a clock pin that the tree reaches 200 ps ahead of the core registers, which failed hold and the port-register skew of the sign-off.
+On a chain, a divider's ``QN`` also drove the next flop's scan input or a scan output port from a clock pin that the tree reaches 172 ps ahead of the mean arrival that the port budgets follow, which failed hold and the port-register skew of the sign-off (run ``signoff_first``, run 1).
 In shift mode they still run on ``scan_clk`` like every other flop.
 
 Dividers

@@ -167,7 +167,7 @@ Every grant is checked against the model's credit, enable, head and room, every 
 While groups 0 and 1 step in every cycle and every offer is taken, and then under random steps and takes, every pending group must be sent within eight urgent grant packets, one for each group and two in the pipeline.
 Over ten seeds the longest wait was five packets in the first part and seven in the second.
 
-A trial synthesis of the scheduler alone at the slow corner gave about 14,000 cells, 2,622 of them flops, and met 1.0 GHz by an estimate without layout, with the path from ``head_valid`` through the pick to *U* among the longest.
+A trial synthesis of the scheduler alone at the slow corner, made while the unit was written and not kept as a run record, gave about 14,000 cells, 2,622 of them flops, and met 1.0 GHz by an estimate without layout, with the path from ``head_valid`` through the pick to *U* among the longest.
 The testbench was run with 32 paths only.
 
 Planted faults
