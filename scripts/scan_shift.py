@@ -26,7 +26,7 @@ def is_scan_flop(cell):
 def buffer_kind(cell):
     if re.match(r"(BUF|HB)\w*x", cell):
         return "buffer"
-    if re.match(r"INVx", cell):
+    if re.match(r"(INV|CKINVDC)x", cell):
         return "inverter"
     return None
 
