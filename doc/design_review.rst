@@ -77,7 +77,7 @@ First review
 Results
 ~~~~~~~
 
-The bench runs named in the table are run by the sign-off's bench check in Verilator on the frozen RTL, and all twelve passed in the sign-offs of runs ``signoff_first`` and ``signoff_second``: workload (the four throughput figures at 16.25, 16.25, 1.0 and 1.0 cycles a packet, full duplex, and R2 with path 0 alone at full rate), sizes (R1), short (R3, R4), stalls (R5), resets (R6), fab_reset (R7), hec (R8), axil, grants, realloc, banks and paths.
+The bench runs named in the table are run by the sign-off's bench check in Verilator on the frozen RTL, and all twelve passed in the sign-offs of runs ``signoff_first``, ``signoff_second`` and ``signoff_third``: workload (the four throughput figures at 16.25, 16.25, 1.0 and 1.0 cycles a packet, full duplex, and R2 with path 0 alone at full rate), sizes (R1), short (R3, R4), stalls (R5), resets (R6), fab_reset (R7), hec (R8), axil, grants, realloc, banks and paths.
 R9 is covered by the power grid's own check in the grid stage and by the early sign-off run, and the full grid and drop checks wait for a routed layout.
 R10 rests on the packer unit testbench, which measures 5 cycles.
 R11 rests on the first synthesis at the planned 32 paths, 87,968 cells and 12,404 um2 of standard cells, and on the frozen RTL at the 24 paths built, 84,305 cells and 11,998 um2, both well above the estimate (``runs/full_rtl_placement.rst``, ``runs/sizing.rst``).
@@ -195,7 +195,7 @@ These cases were found by the testbenches, the sign-off's checks and reading of 
      - From a power-up state in which the divider sequencer looks finished, the divided clocks stop before the clk_div2 and clk_div4 domains have seen ``rst_div_n``, and the control port answers during divider reset.
      - serious
      - A 16-bit power-up mark: until it reads back, the sequencer trusts none of its registers and runs both clocks from phase 0. One power-up state in 65,536 already holds the mark and keeps the old fault until ``rst_div_n`` is released, which still resets both domains. That residue is listed open.
-     - Clock-unit testbench from the finished-looking state (fails on the old RTL); the sign-off's gate-level check from three random starts and all ones passes (``signoff_first``, ``signoff_second``).
+     - Clock-unit testbench from the finished-looking state (fails on the old RTL); the sign-off's gate-level check from three random starts and all ones passes (``signoff_first``, ``signoff_second``, ``signoff_third``).
    * - I2
      - The unpacker's store wrote a descriptor's block byte with a variable part-select that the mutant tool's reading turned into a negative offset, so every block after a packet's first was recorded as block 0 in that reading.
      - serious in that reading, none in the sources
@@ -214,13 +214,13 @@ These cases were found by the testbenches, the sign-off's checks and reading of 
    * - I5
      - The divided trees start behind a divider and a mux, so the trial's trees reached the gearbox registers up to 238 ps apart from the core tree, against 80 ps.
      - serious
-     - Divider flops as kit cells on the core root, fast root cells placed together, and delay buffers on the core leaves of the crossing registers.
-     - Clock-skew check at SS and FF on the final layout (``runs/clock_trees.rst``, ``signoff_first``, ``signoff_second``).
+     - Divider flops as kit cells on the core root, fast root cells placed together and held at the top of the clock gap, and delay buffers on the core leaves of the crossing registers.
+     - Clock-skew check at SS and FF on the final layout (``runs/clock_trees.rst``, ``signoff_first``, ``signoff_second``, ``signoff_third``), and the floorplan check holds the root cells at the gap.
    * - I6
      - With M6 straps every 21.6 um over the banks and the block fed where the top's M8 straps cross its M7 straps every 21.6 um, a receive bank's 6 mW dropped 3.71% on VSS at its supply pins, against 3%.
      - serious
      - M6 straps every 10.8 um over the banks.
-     - The sign-off's IR check, 1.79% on VDD and 1.74% on VSS (``signoff_first``, runs 3 and 4), 1.78% and 1.74% (``signoff_second``).
+     - The sign-off's IR check, 1.79% on VDD and 1.74% on VSS (``signoff_first``, runs 3 and 4), 1.78% and 1.74% (``signoff_second``, ``signoff_third``).
    * - I7
      - After the count-reset procedure the receiving end grants the allocation again at once, but the 4,096 cycles in which a changed count is resent beside data have passed by the time the sending end is reset, so the sending end hears its count only from a grant sent in place of fill. On a link without fill the path waits, as in M4.
      - minor

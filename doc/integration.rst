@@ -47,6 +47,6 @@ Test
 ----
 
 The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` and shift on ``scan_clk`` with ``scan_mode`` and ``scan_en`` high.
-``scan_en`` reaches the 19,939 scan flops, the 8 clock gates and the 12 gates that hold the bank and queue enables off through one buffer tree of its own, 1,227 buffers and inverters in 26 levels built by the placement's design repair (``build/flow/reports/scan_enable.rpt`` from ``make handoff``, run ``signoff_second``).
-Its latest arrival at SS is 1.88 ns after the pin on the flow's own extraction, so a tester must change ``scan_en`` at least 2.5 ns ahead of the next ``scan_clk`` edge.
+``scan_en`` reaches the 19,939 scan flops, the 8 clock gates and the 12 gates that hold the bank and queue enables off through one buffer tree of its own, 1,231 buffers and inverters in 26 levels built by the placement's design repair (``build/flow/reports/scan_enable.rpt`` from ``make handoff``, run ``signoff_third``).
+Its latest arrival at SS over all 19,959 timed loads is 2.08 ns after the pin on the flow's own extraction, so a tester must change ``scan_en`` at least 2.5 ns ahead of the next ``scan_clk`` edge.
 Neither mode times a change of ``scan_en``, because each holds it constant, so this figure is the only bound given for it.

@@ -225,7 +225,7 @@ After edge *e*, ``scan_out[i]`` must equal the bit driven before edge *e* − *L
 Because every flop starts unknown, ``scan_out[i]`` must also become known first at edge *L*, which measures the length a second time.
 A failing chain is reported with its first wrong edge, and the first three failing chains also with the delay and parity that fit their output best.
 
-On the final netlist of run ``signoff_second`` every chain passes.
+On the final netlist of run ``signoff_third`` every chain passes.
 Chains 0 to 13 hold the core tree's flops, chain 14 the ``clk_div2`` tree's and chain 15 the ``clk_div4`` tree's, because a chain never leaves its clock tree.
 
 .. list-table::
@@ -238,15 +238,15 @@ Chains 0 to 13 hold the core tree's flops, chain 14 the ``clk_div2`` tree's and 
    * - 0 to 13
      - core
      - 1,321 or 1,322
-     - 96 to 679
+     - 110 to 647
    * - 14
      - clk_div2
      - 113
-     - 7
+     - 9
    * - 15
      - clk_div4
      - 1,327
-     - 43
+     - 51
 
 Four-state run after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,7 +282,7 @@ The response outputs are registers without reset that are loaded with each respo
 A failure names each unknown port with its number of cycles and the first of them.
 ``make fourstate`` runs the same testbench on the RTL as well, and both must pass.
 
-On the final netlist all ports are known in every checked cycle, and ``ll_tx_valid`` is high from cycle 8.
+On the final netlist of run ``signoff_third`` all ports are known in every checked cycle, and ``ll_tx_valid`` is high from cycle 8.
 The control outputs are known from cycle 5 on the netlist, and from the third cycle of reset on the RTL.
 In four states the netlist's divider sequencer starts unknown, so the divided clocks have no known edge before the release, and the outputs of the ``clk_div2`` and ``clk_div4`` domains are unknown during reset and until their first edges.
 ``fab_tx_ready``, ``fab_rx_valid``, ``fab_tx_credit_valid`` and the control port's ready outputs become known at edge *r* + 2 (cycle 3), and ``axil_bvalid`` and ``axil_rvalid`` at the second ``clk_div2`` edge, *r* + 4 (cycle 5).
@@ -384,7 +384,7 @@ Utilization counts standard cells with taps and macros, but not fill or decap, o
 
 The floorplan check holds that netlist to 56% within one point.
 ``make utilization`` holds a later layout to a bound, 60% by default.
-Placement repair adds 0.9 points (55.94% to 56.80%), and the clock trees and hold repair of the first tree trial added 872 um2, 1.9 points of the 46,022 um2 core, which leaves about one point for routing repair.
+In run ``signoff_third`` placement repair added 1.2 points (55.95% to 57.13%), and the clock trees, hold repair and routing repair took the final layout to 59.48%, as the sign-off's placement check reports it.
 
 Clock skew
 ~~~~~~~~~~
@@ -464,6 +464,8 @@ One extra stage after the packer gives 6 cycles and two give 7, both within the 
 Results
 ~~~~~~~
 
+The own checks of run ``signoff_third`` (``runs/signoff_third.rst``) gave these figures.
+
 .. list-table::
    :header-rows: 1
 
@@ -474,52 +476,17 @@ Results
      - RTL
      - 5 cycles over 709 packets and 5,594 segments, 594 packets under load
    * - SLVT share
-     - placed netlist (synthesized netlist)
-     - 1.73% of 87,674 cells (1.87% of 84,346)
+     - final netlist
+     - 3.39% of 102,944 cells
    * - utilization
      - placed DEF (DEF entering global placement)
-     - 56.80% (55.94%)
+     - 57.13% (55.95%)
 
-On the placed layout every clock is still one unbuffered net, so the clock-skew figures there (insertion up to 53 ns at SS) show only that the check reads the whole block.
-The clock-tree stage (``flow/cts.tcl`` as of the crossing-register delays) was then run by hand on the placed database of the RTL before the divider flops became kit cells, and the check read the DEF that it wrote.
+Before the freeze, a run of the clock-tree stage by hand on an older RTL, which was not kept as a run record, missed the insertion and crossing limits at both corners, as that RTL's trees did, and the check failed it.
+On that database the stage's own report read 20 to 30 ps below the check on the DEF that the stage wrote, because clock-net loads estimated from a DEF are about 20% higher than the stage's own (21.9 fF against 17.8 fF on the first core buffer).
+The check therefore takes the sign-off's extracted parasitics on the final layout.
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - limit
-     - SS
-     - FF
-   * - clk_core insertion, skew
-     - 350, 80 ps
-     - 395, 110 ps
-     - 271, 84 ps
-   * - clk_div2 insertion, skew
-     - 420, 80 ps
-     - 458, 5 ps
-     - 291, 7 ps
-   * - clk_div4 insertion, skew
-     - 420, 80 ps
-     - 502, 9 ps
-     - 315, 11 ps
-   * - skew clk_core to clk_div2, clk_div2 to clk_core
-     - 80 ps
-     - +71 to +89, -91 to -58 ps
-     - +32 to +48, -52 to -26 ps
-   * - skew clk_core to clk_div4, clk_div4 to clk_core
-     - 80 ps
-     - +105 to +126, -128 to -101 ps
-     - +53 to +71, -71 to -48 ps
-
-That layout misses at both corners, which is expected of the older RTL: an inverter of 102 ps still stands between each divider flop and its mux.
-With the limits raised to just above these SS figures it passes, and the same DEF with ``u_gearbox_rx.fab_rx_data[465]`` behind 12 buffers fails at 793 ps clk_div4 insertion and 419 ps crossing skew.
-
-The stage's own report on that database gives figures 20 to 30 ps lower than the check gives on its DEF (clk_core 370 ps against 395 ps at the same register).
-The check reproduces the stage's figures when it reads the database in the router, and OpenROAD and the router agree within 2 ps on the DEF, so the difference lies in what the DEF carries: clock-net loads estimated from it are about 20% higher (21.9 fF against 17.8 fF on the first core buffer).
-The non-default rule of the clock nets is not the cause.
-The figures on the sign-off's parasitics will settle which estimate is closer.
-
-On the final layout of run ``signoff_second``, with the sign-off's extracted parasitics (``make clock-skew-ss`` and ``make clock-skew-ff``), every figure is met at both corners.
+On the final layout of run ``signoff_third``, with the sign-off's extracted parasitics (``make clock-skew-ss`` and ``make clock-skew-ff``), every figure is met at both corners.
 On the layout of run 4 of ``signoff_first`` the clock-tree stage's placement estimate (clk_core latest at 324 ps) lay 18 ps above the extracted figure.
 
 .. list-table::
@@ -531,27 +498,27 @@ On the layout of run 4 of ``signoff_first`` the clock-tree stage's placement est
      - FF
    * - clk_core insertion, skew
      - 350, 80 ps
-     - 306, 50 ps
-     - 194, 32 ps
+     - 303, 58 ps
+     - 195, 38 ps
    * - clk_div2 insertion, skew
      - 420, 80 ps
-     - 278, 4 ps
-     - 180, 4 ps
+     - 261, 4 ps
+     - 166, 4 ps
    * - clk_div4 insertion, skew
      - 420, 80 ps
-     - 337, 13 ps
-     - 215, 14 ps
+     - 338, 11 ps
+     - 217, 14 ps
    * - skew clk_core to clk_div2, clk_div2 to clk_core
      - 80 ps
-     - +2 to +18, -20 to -1 ps
-     - +4 to +13, -14 to -2 ps
+     - -7 to +9, -11 to +7 ps
+     - -7 to +3, -3 to +7 ps
    * - skew clk_core to clk_div4, clk_div4 to clk_core
      - 80 ps
-     - +32 to +66, -67 to -21 ps
-     - +20 to +43, -43 to -9 ps
+     - +38 to +53, -69 to -24 ps
+     - +21 to +34, -43 to -9 ps
    * - SLVT share, final netlist
      - 28%
-     - 3.35% of 103,119 cells
+     - 3.39% of 102,944 cells
      -
 
 
