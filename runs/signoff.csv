@@ -8,10 +8,10 @@ moonstone_tl,core_area_um2,46021.8
 moonstone_tl,die_area_um2,46961.2
 moonstone_tl,excepted_endpoints,0
 moonstone_tl,exceptions,4
-moonstone_tl,hold_slack_ns,0.008539
+moonstone_tl,hold_slack_ns,0.012811
 moonstone_tl,period_ns,1
 moonstone_tl,power_mw,128.109
-moonstone_tl,setup_slack_ns,0.053048
+moonstone_tl,setup_slack_ns,0.114305
 moonstone_tl,synth_cells,84295
 moonstone_tl,timed_endpoints,84056
 moonstone_tl,wire_length_um,691964
