@@ -288,7 +288,7 @@ The outline below is fixed with it in the flow's settings, and can join the spec
    * - die, with a 1.08 um margin on each side
      - 190.296 x 246.780 um, 46,961.2 um2
 
-The figures come from the synthesis and floorplan logs of the sign-off runs ``signoff_first`` and ``signoff_second``, which give the same values.
+The figures come from the synthesis and floorplan logs of the sign-off runs ``signoff_first``, ``signoff_second`` and ``signoff_third``, which give the same values.
 
 Sizing
 ------

@@ -527,7 +527,7 @@ Mutants and coverage
 
 ``make mutants`` and ``make coverage`` run the sign-off's mutant and coverage checks with the top-level runs on the RTL, and both are steps of ``make ci``.
 Mutants are drawn from the RTL as Yosys reads it and built in Verilator, so a construct that the two read differently fails every run with no mutant on (``runs/mutants_second.rst``).
-The figures below are those of the frozen RTL in the sign-off of run ``signoff_second``, run 1, and they equal those of run 4 of ``signoff_first``.
+The figures below are those of the frozen RTL in the sign-off of run ``signoff_second``, run 1, and they equal those of run 4 of ``signoff_first`` and of run 1 of ``signoff_third``.
 
 .. list-table::
    :header-rows: 1

@@ -41,3 +41,13 @@ The grid and placement stages stop when a supply pin of any instance, macros inc
 With the committed constraints both modes read clean (``check-sdc: constraints/func.sdc clean`` and the same for ``shift.sdc``), and both stages print ``every supply pin on VDD or VSS``.
 The grid stage's own ``check_power_grid`` checks only that the straps and rails of each net are joined, so a cell cut off its supply passes it, and the supply check above stands beside it.
 All of these run in CI after placement.
+
+Unconstrained endpoints as a repeated case
+------------------------------------------
+
+The constraint check of the placement stage is now a procedure (``flow/setup_check.tcl``), and ``make check-flow-cases`` reads the placed database with the same two output delays left out and requires the procedure to fail with ``ll_tx_valid`` in its report (``tests/cases/flow/unconstrained.tcl``).
+On the trial build of ``signoff_third`` it printed:
+
+.. code-block:: text
+
+   unconstrained: failed as expected, placement: the constraints leave paths unchecked, see .../flow/cases/unconstrained.rpt

@@ -123,3 +123,9 @@ Either way it is above the 20 minutes that CI aims at, and the mutant step and t
      - 12 s, 3 s
    * - ``own-check-cases``
      - 69 s
+
+DRC
+---
+
+A second draw of the DRC deck (``signoff run --only drc --seed 2``) on the GDS of run 1 passed too, with 51,058 markers in 13 rules that stock blocks break too.
+With the first draw of run 1, at most 200 of the 500 windows of this layout have been checked, and the rest were not.
