@@ -63,7 +63,7 @@ $(STAMP_DIR)/2_macros.hash: flow/macros.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorpl
 	$(hash_stamp)
 $(STAMP_DIR)/3_pins.hash: flow/pins.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_macros.odb
 	$(hash_stamp)
-$(STAMP_DIR)/4_grid.hash: flow/grid.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_pins.odb
+$(STAMP_DIR)/4_grid.hash: flow/grid.tcl flow/supply_check.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_pins.odb
 	$(hash_stamp)
 $(STAMP_DIR)/5_scan.hash: flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_grid.odb
 	$(hash_stamp)
@@ -71,7 +71,8 @@ $(STAMP_DIR)/6_global.hash: flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(F
 	$(hash_stamp)
 $(STAMP_DIR)/7_stitch.hash: flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_global.odb
 	$(hash_stamp)
-$(STAMP_DIR)/8_placed.hash: flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/7_stitch.odb
+$(STAMP_DIR)/8_placed.hash: flow/place.tcl flow/setup_check.tcl flow/supply_check.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+		$(FLOW_DIR)/7_stitch.odb
 	$(hash_stamp)
 
 $(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.hash
@@ -132,13 +133,17 @@ check-flow-cases: $(FLOW_DIR)/8_placed.odb
 	$(call pnr_run,tests/cases/flow/cut_supply.tcl,$(FLOW_DIR)/cases/cut_supply.log)
 	grep '^cut supply: failed as expected' $(FLOW_DIR)/cases/cut_supply.log
 
-# the good case must pass, and the moved macro, the chain across two trees, the overlapping queues
-# and the clock root away from the gap must fail for their reasons
+# the good case must pass, and the good layout against an outline 2 um wider, the moved macro, the
+# chain across two trees, the overlapping queues and the clock root away from the gap must fail for
+# their reasons
 check-floorplan-cases:
 	python3 tests/cases/floorplan/make_cases.py
 	python3 tests/cases/expect_verdict.py --name floorplan_good --exit 0 --verdict '^check_floorplan: pass' -- \
 		python3 scripts/check_floorplan.py tests/cases/floorplan/good.def --settings tests/cases/floorplan/settings.tcl \
 		--clock-root
+	python3 tests/cases/expect_verdict.py --name floorplan_wrong_outline --exit 1 \
+		--verdict "^FAIL outline: core is .* frozen at" -- \
+		python3 scripts/check_floorplan.py tests/cases/floorplan/good.def --settings tests/cases/floorplan/settings_wide.tcl
 	python3 tests/cases/expect_verdict.py --name floorplan_moved_root --exit 1 \
 		--verdict "^FAIL clock root: u_clkgen\.u_mux_core\.u_out at .* not within 10 um above the gap" -- \
 		python3 scripts/check_floorplan.py tests/cases/floorplan/moved_root.def --settings tests/cases/floorplan/settings.tcl \

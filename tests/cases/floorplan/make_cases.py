@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write a small placed DEF that meets the floorplan targets, one with a transmit bank moved off the north edge,
 one with a scan chain that runs across two clock trees, one with the receive queue over the transmit queue,
-and one with the clock root cells in the west band."""
+and one with the clock root cells in the west band, and settings whose frozen outline is 2 um wider than the layouts."""
 
 import os
 import re
@@ -134,6 +134,9 @@ def main():
     text = re.sub(r"^set core_height .*$", f"set core_height {height:.3f}", text, flags=re.M)
     with open(os.path.join(HERE, "settings.tcl"), "w") as out:
         out.write(text)
+    wide = re.sub(r"^set core_width .*$", f"set core_width {width + 2:.3f}", text, flags=re.M)
+    with open(os.path.join(HERE, "settings_wide.tcl"), "w") as out:
+        out.write(wide)
     return 0
 
 
