@@ -570,7 +570,7 @@ A run ends with BENCH PASS, or with BENCH FAIL and the number of errors, and a w
 Not run
 -------
 
-Every run of the top-level testbench passes on the sources, on the RTL as the mutant tool reads it, and in the sign-off's gate-level simulation on the synthesized and final netlists from three random starts and from all ones (run ``signoff_second``).
+Every run of the top-level testbench passes on the sources, on the RTL as the mutant tool reads it, and in the sign-off's gate-level simulation on the synthesized and final netlists from three random starts and from all ones (run ``signoff_third``).
 The scan shift and the four-state run pass on the final netlist of that run.
 No simulation with cell or wire delays has been run; timing rests on static analysis alone.
 The scan chains were shifted but no test patterns were generated or graded, so fault coverage is not known.

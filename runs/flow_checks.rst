@@ -15,7 +15,7 @@ The stage wrote its report and stopped the build:
 
 With the committed constraints the same report is empty and the stage passes (run ``placement_repair``).
 
-The floorplan check (``scripts/check_floorplan.py``) passes on ``tests/cases/floorplan/good.def`` and fails on three faulty copies that ``make_cases.py`` writes beside it.
+The floorplan check (``scripts/check_floorplan.py``) passes on ``tests/cases/floorplan/good.def`` and fails on three faulty copies that ``make_cases.py`` writes beside it (five cases since ``signoff_third``, with a clock root away from the gap and an outline other than the frozen one).
 ``make check-floorplan-cases`` requires each failure line:
 
 .. code-block:: text

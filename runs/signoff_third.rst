@@ -9,15 +9,16 @@ Changes
 
 * The clock-tree stage places the three root muxes, their select inverters and the two divider flops in a column at the top of the clock gap, one row above the receive banks' halo, and holds them there (``flow/cts.tcl``).
   In the first trial the tree builder moved the core root mux 40 um north, towards the middle of its sinks and away from the dividers on its output, so the cells are now held in place before the tree is built.
-* The floorplan check on the final layout holds these eight cells within 10 um above the gap (``--clock-root``), with a failing case, and holds the core to the frozen outline.
+* The floorplan check on the final layout holds these eight cells within 10 um above the gap (``--clock-root``), and every layout's core to the frozen outline, each with a failing case (the outline case was added after run 2's commit).
   On the layout of ``signoff_second`` it reports all eight cells out of place.
 * The core outline is read from ``core_width`` and ``core_height`` in ``flow/settings.tcl`` (188.136 x 244.620 um), and the floorplan log prints what the netlist at 56% would give beside it.
 * The routed extraction, the skew-bounded tree build, the timed detailed route, the route check and the routed repair are called through hook procedures (``tools/pnr_hooks.tcl``), with the same commands as before.
 * The scan enable report gives the latest arrival over all 19,959 timed loads.
 * The placement's constraint check is a procedure of its own with a failing case, the link-layer outputs left without their output delays (``make check-flow-cases``).
 
-The first trial layout also showed two gaps in the project's own checks.
-The routed hold repair had put a pair of clock inverters (CKINVDCx20) on ``scan_in[12]``, and the floorplan check, which stepped only through cells named BUF, INV or HB, reported that chain broken.
+The trial layouts also showed a gap in the project's own checks.
+In the first trial, before the root cells were held, the routed repair had put a clock inverter (CKINVDCx20) on ``scan_in[12]``, and the floorplan check, which stepped only through cells named BUF, INV or HB, reported that chain broken.
+In the second, an inverter on chain 13 that the tree stage had left as INVx5 was resized to CKINVDCx20 after the tree, and the check reported chain 13 broken.
 The check and the scan enable report now step through CKINVDC cells too.
 
 Trial
@@ -30,7 +31,7 @@ The flow's own figures on its extraction:
 
    clock root cells at (90.440, 86.454) um, above the gap from 81.800 to 99.080 um
    clock_skew SS: pass, insertion/skew clk_core 302/61, clk_div2 258/4, clk_div4 333/11, clk_core>clk_div2 10, clk_div2>clk_core 12, clk_core>clk_div4 52, clk_div4>clk_core 68 ps, SPEF
-   clock_skew FF: pass, insertion/skew clk_core 192/38, clk_div2 163/4, clk_div4 212/14, clk_core>clk_div2 6, clk_div2>clk_core 7, clk_core>clk_div4 33, clk_div4>clk_core 42 ps, SPEF
+   clock_skew FF: pass, insertion/skew clk_core 192/38, clk_div2 163/4, clk_div4 212/13, clk_core>clk_div2 6, clk_div2>clk_core 7, clk_core>clk_div4 33, clk_div4>clk_core 42 ps, SPEF
    scan_en latest arrival: 2079.5 at u_bufmgr_tx.u_block_pool.free_map[191]$_SDFF_PP1_/SE, over 19959 timed loads
 
 Run 1
@@ -47,7 +48,7 @@ Every check passed but the record, because setup slack had grown beyond the reco
    own checks: 10 passed, 1 failed, 0 open
 
 The worst setup path at SS is now ``rst_div_n`` to ``u_clkgen.fab_reset_core`` at +114 ps, where ``signoff_second`` had +65 ps.
-The failed own check was the scan shift, whose chain tracer knew no clock inverter either and reported chain 13 broken after ``u_bufmgr_tx.s1_offset[0]``, where the routed hold repair had put the second CKINVDCx20.
+The failed own check was the scan shift, whose chain tracer knew no clock inverter either and reported chain 13 broken after ``u_bufmgr_tx.s1_offset[0]``, at that CKINVDCx20.
 The tracer now takes CKINVDC cells as inverters, and on the same final netlist the check passed with 16 chains of 113 to 1,327 flops.
 The slack figures were renewed with ``signoff run --only slack --record`` on the same build and ``runs/signoff.csv`` committed.
 
