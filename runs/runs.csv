@@ -24,3 +24,4 @@ sizing,synthesis (NUM_PATHS 24 and 32),,,,,,23796
 signoff_second_run1,sign-off (routed),0.065,0.0,0.0140,0,0,27116
 signoff_second_run2,sign-off (release),0.065,0.0,0.0140,0,0,27116
 signoff_third_run1,sign-off (release),0.114,0.0,0.0128,0,0,27114
+signoff_third_run2,sign-off (release),0.114,0.0,0.0128,0,0,27114

@@ -130,3 +130,25 @@ DRC
 
 A second draw of the DRC deck (``signoff run --only drc --seed 2``) on the GDS of run 1 passed too, with 51,058 markers in 13 rules that stock blocks break too.
 With the first draw of run 1, at most 200 of the 500 windows of this layout have been checked, and the rest were not.
+
+Run 2
+-----
+
+One ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit ``993006c``, which carries the renewed slack record and the mended scan shift tracer, rebuilt the same layout (its final DEF has the same checksum as run 1's) and the hand-off views in 6 minutes, ran the sign-off with the release bars in 69 minutes, beside a CI run on the same machine, and then the own checks with their failing cases in 13 minutes.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  slack        36 of 36 items passed, 1466 s
+   PASS  drc          3 of 3 items passed, 1701 s
+           note: the deck ran on 100 of the die's 500 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 2793 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS moonstone_tl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   own checks: 11 passed, 0 failed, 0 open
+
+Every figure equals run 1's.
+The outline case of the floorplan check and the stage hashes of the supply and constraint checks were added after commit ``993006c``, and ``make check-floorplan-cases`` with the new case passed on its own.
+
+CI on commit ``01858d0``, beside run 2, passed all 13 steps in 33.5 minutes, with mutants 753 s, early 457 s, equiv 244 s, coverage 202 s, bench 115 s and place 105 s.

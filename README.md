@@ -6,41 +6,43 @@ It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 divid
 
 ![routed layout](doc/layout_final.png)
 
-The picture is the routed design of run `signoff_second` (`make picture`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
+The picture is the routed design of run `signoff_third` (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
 
-**The sign-off passes.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit f475bb5 (run `signoff_second`, run 2) ended SIGNOFF PASS with 29 checks passed, the lock comparison among them, in both modes at SS, TT and FF with the release bars applied, and the project's own checks and their failing cases passed.
-Run 1 on commit 361810d had passed every check but the comparison with the recorded wire length, which the moved reset pin and the routed hold repairs had shortened by 4.5%, so that figure was renewed between the two runs (`runs/signoff_second.rst`).
+**The sign-off passes.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 993006c (run `signoff_third`, run 2) ended SIGNOFF PASS with 29 checks passed, the lock comparison among them, in both modes at SS, TT and FF with the release bars applied, and the project's own checks and their failing cases passed.
+Run 1 on commit 5007531 had passed every check but the comparison with the recorded setup slack, which the clock root at the gap had raised from +65 ps to +114 ps, beyond 20 ps of the recorded +53 ps, and its scan shift check had stopped at a clock inverter that its chain tracer did not know, so the slack figures were renewed and the tracer mended between the two runs (`runs/signoff_third.rst`).
 
-The RTL is frozen (see *RTL freeze* in `doc/spec.rst`) at NUM_PATHS = 24: 84,305 cells after synthesis with the ten macros, 11,998 um2 of standard cells and 11,798 um2 of macros, in a core of 188.136 x 244.620 um (46,021.8 um2) and a die of 190.296 x 246.780 um (46,961.3 um2).
+The RTL is frozen (see *RTL freeze* in `doc/spec.rst`) at NUM_PATHS = 24: 84,305 cells after synthesis with the ten macros, 11,998 um2 of standard cells and 11,798 um2 of macros, in a core of 188.136 x 244.620 um (46,021.8 um2) and a die of 190.296 x 246.780 um (46,961.2 um2).
 Open residues of the design, each listed in `doc/design_review.rst` with its reason: the lost-grant case M4 and the count after the count-reset procedure (I7), both of which wait for a fill slot on a link that carries none; the divider power-up mark's one start state in 65,536 (I1); descriptor-queue room against a link partner that overspends credit (I3); and reads past the transmit lists' end at path indexes the design never presents (I4).
 The mutant that holds `q_cont == CONT_G` at 1 for the store's grant count survives, and its equivalence rests on reasoning (`doc/verification.rst`).
 No ATPG or fault coverage figure exists for the scan chains, and a change of `scan_en` is timed in neither mode.
+Metal density is neither filled nor checked, because the kit's set-up has no fill rules (`doc/spec.rst`, *Floorplan*).
 
 ## Targets and results
 
-The figures are those of run `signoff_second`, run 2 (commit f475bb5, `runs/signoff_second.rst`), at SS with extracted parasitics unless a corner is named.
+The figures are those of run `signoff_third`, run 2 (commit 993006c, `runs/signoff_third.rst`), at SS with extracted parasitics unless a corner is named.
 Figures that involve the banks and queues rest on their typical-only Liberty views and on the stated 6 mW and 3 mW, so they are estimates: every timing path through a macro, the clock insertion and skew (the macros' clock pins are clk_core sinks), power and IR drop.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| setup, every clock, both modes, SS/TT/FF | met | +65 ps (func, SS); +6.18 ns in shift | sign-off slack |
-| hold, both modes, SS/TT/FF | met | +14.0 ps (FF, both modes) | sign-off slack |
-| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 306, 278, 337 ps | `make clock-skew-ss` |
-| insertion delay at FF | 350, 420, 420 ps | 194, 180, 215 ps | `make clock-skew-ff` |
-| skew within each domain, SS (FF) | 80 ps | 50 (32), 4 (4), 13 (14) ps | `make clock-skew-ss`, `-ff` |
-| skew between clk_core and clk_div2 at the crossing registers, SS (FF) | 80 ps | 20 (14) ps | `make clock-skew-ss`, `-ff` |
-| skew between clk_core and clk_div4 at the crossing registers, SS (FF) | 80 ps | 67 (43) ps | `make clock-skew-ss`, `-ff` |
+| setup, every clock, both modes, SS/TT/FF | met | +114 ps (func, SS); +6.19 ns in shift | sign-off slack |
+| hold, both modes, SS/TT/FF | met | +12.8 ps (func, FF), +13.9 ps (shift, FF) | sign-off slack |
+| clock root muxes and dividers | top of the clock gap between the south bank pairs | x = 90.3 to 90.5 um, mid-gap, y = 86.4 to 88.3 um, from one row above the receive banks' halo | final DEF, held within 10 um of the gap top by `make check-floorplan-final` |
+| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 303, 261, 338 ps | `make clock-skew-ss` |
+| insertion delay at FF | 350, 420, 420 ps | 195, 166, 217 ps | `make clock-skew-ff` |
+| skew within each domain, SS (FF) | 80 ps | 58 (38), 4 (4), 11 (14) ps | `make clock-skew-ss`, `-ff` |
+| skew between clk_core and clk_div2 at the crossing registers, SS (FF) | 80 ps | 11 (7) ps | `make clock-skew-ss`, `-ff` |
+| skew between clk_core and clk_div4 at the crossing registers, SS (FF) | 80 ps | 69 (43) ps | `make clock-skew-ss`, `-ff` |
 | transmit and receive, 256-byte packets | 16.25 cycles a packet | 16.25, 16.25 | sign-off bench, workload run |
 | transmit and receive, 12-byte packets | 1.0 cycle a packet | 1.0, 1.0 | sign-off bench, workload run |
 | packer latency, bank read to slot output register | 7 cycles | 5 cycles | `make latency` |
 | static IR drop per rail, 6 mW a bank, 3 mW a queue | 3% | VDD 1.78%, VSS 1.74% | sign-off ir, fed at the top's M8 crossings |
-| SLVT share of cells | at most 28% | 3.35% of 103,119 | `make slvt` on the final netlist |
-| starting utilization | 56% | 55.95% entering placement, 57.13% on the final layout | `make check-floorplan`, `make utilization` |
+| SLVT share of cells | at most 28% | 3.39% of 102,944 | `make slvt` on the final netlist |
+| starting utilization | 56% | 55.95% entering placement, 57.13% after placement; the final layout is at 59.48% | `make check-floorplan`, `make utilization`, sign-off placement |
 | outline | 1.3:1, long side west | core 188.136 x 244.620 um | sign-off placement |
 | layers | M1 to M7 | signals M2 to M7, supply pins M7 | sign-off routing |
 | cells after synthesis | about 50,000 (ceiling 100,000) | 84,295 standard cells at NUM_PATHS = 24 (`runs/sizing.rst`) | sign-off size |
 | routing | clean | 0 opens, shorts or router markers | sign-off routing |
-| DRC | no class beyond a stock block's | 0 markers in judged rules on the 100 of 500 windows drawn, and on a second draw (`--seed 2`); 49,847 markers in 13 rules that stock blocks break too, not judged | sign-off drc |
+| DRC | no class beyond a stock block's | 0 markers in judged rules on the 100 of 500 windows drawn, and on a second draw on the same layout (`--seed 2`); 49,903 markers in 13 rules that stock blocks break too, not judged | sign-off drc |
 | LVS | clean | metal and vias traced to the cells' pins with no open or short; the kit has no LVS deck, so no device was extracted, and the macros are black boxes | sign-off lvs |
 | antennas | no violation | not judged: the kit's LEFs give no antenna rules, so the flow's repair finds nothing and the sign-off's check is N/A | flow, sign-off antenna |
 | coverage of lines and branches | 90% | 99.2%, 98.5% | sign-off coverage |
@@ -70,8 +72,8 @@ Everything rebuilds from this checkout and the installed tools with make; `build
 | `make scan-shift`, `make fourstate` | shift through every scan chain, and four-state run from reset, on the final netlist or `NETLIST=` |
 | `make own-check-cases` | faulty netlists that both gate-level checks must fail |
 | `make early` | the sign-off's early check on the placed DEF |
-| `make check-floorplan`, `make check-floorplan-final` | holds the placed and the final layout to the floorplan and scan targets, and `make check-floorplan-cases` shows it failing |
-| `make check-sdc`, `make check-flow-cases` | the constraints of both modes match the netlist, and both this check and the supply check of the grid and placement stages fail on a bad input |
+| `make check-floorplan`, `make check-floorplan-final` | holds the placed and the final layout to the floorplan and scan targets, the final one also to the clock root at the gap, and `make check-floorplan-cases` shows it failing |
+| `make check-sdc`, `make check-flow-cases` | the constraints of both modes match the netlist, and this check, the placement's check for unconstrained endpoints and the supply check of the grid and placement stages each fail on a bad input |
 | `make latency`, `make slvt`, `make utilization`, `make clock-skew` | the specification's figures that the sign-off does not measure, and `make own-check-cases-timing` their failing cases (`doc/verification.rst`) |
 | `make model` | the Murphi models of the credit protocol, outside CI; it needs `rumur` (Debian package rumur) |
 | `make ci` | what CI runs (`.ci/run` installs the packages first) |
