@@ -105,3 +105,8 @@ max = 1.0
 [[goal]]
 figure = "bench_rx_cycles_per_packet_short"
 max = 1.0
+
+# outline fixed at RTL freeze: 56% utilization, 1.3:1, core 188.136 x 244.620 um in a die of 190.296 x 246.780 um
+[[goal]]
+figure = "die_area_um2"
+max = 46962
