@@ -421,7 +421,7 @@ While the logic behind a port is in reset, that port accepts nothing and offers 
      - asserted alone
      - after it ends
    * - ``rst_div_n``
-     - The whole block is reset. The divided clocks run on for eight core cycles, so that both divided domains sample the reset and drop their outputs, and then stop low. ``div_phase`` holds 0.
+     - The whole block is reset. The divided clocks keep running and ``div_phase`` keeps counting, so that both divided domains are reset and drop their outputs, from any power-up state. The divided-clock ports accept nothing on any edge of their clock but the first after power-up (see *Assertion timing*).
      - The first rising edge of both divided clocks comes two core edges after the edge that samples ``rst_div_n`` high, and ``div_phase`` is 0 in the cycle it starts. Each divided domain leaves reset on its second own edge, and the core domain with it.
    * - ``rst_core_n``
      - The core domain is reset: pools, descriptors, credits, counters and registers return to their reset values. The reset is stretched inside to at least four core cycles, so a one-cycle pulse reaches both divided domains, which drop their valid, ready and credit outputs on their next edge. The control port answers SLVERR.
@@ -439,6 +439,8 @@ Assertion timing
 ~~~~~~~~~~~~~~~~
 
 The outputs that a reset gates fall within the times below after the reset pin is first sampled low, and stay low while it is held.
+With ``rst_div_n`` low from power-up, the first ``clk_div2`` edge comes on core edge 3 at the latest and the first ``clk_div4`` edge on core edge 5 at the latest.
+A divided clock can also first rise on core edge 1, where its port still holds its power-up state, so the rows below hold from the next edge of that clock.
 
 .. list-table::
    :header-rows: 1
@@ -453,8 +455,14 @@ The outputs that a reset gates fall within the times below after the reset pin i
      - ``fab_tx_ready``, ``fab_rx_valid``, ``fab_tx_credit_valid``
      - the first ``clk_div4`` edge after the pin is sampled low
    * - ``rst_div_n``
-     - every port output, and ``div_phase`` at 0
-     - the tenth core cycle after the pin is sampled low, once the divided clocks have stopped
+     - ``axil_awready``, ``axil_wready``, ``axil_arready``
+     - the first ``clk_div2`` edge at or after the core edge that samples the pin low
+   * - ``rst_div_n``
+     - ``axil_bvalid``, ``axil_rvalid``
+     - the second such ``clk_div2`` edge
+   * - ``rst_div_n``
+     - ``fab_tx_ready``, ``fab_rx_valid``, ``fab_tx_credit_valid``
+     - the first ``clk_div4`` edge at or after the core edge that samples the pin low
    * - ``fab_rst_n``
      - ``fab_tx_ready``, ``fab_rx_valid``, ``fab_tx_credit_valid``
      - the second ``clk_div4`` edge that samples the pin low

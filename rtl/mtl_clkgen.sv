@@ -38,54 +38,37 @@ module mtl_clkgen (
   );
 
   // divider sequencer
-  localparam logic [15:0] SEQUENCER_MARK = 16'h6b2d;
+  logic [2:0] div_low_history;
+  logic       div_stopped;
+  logic       div_first_lap;
+  logic [1:0] phase;
+  logic [1:0] phase_next;
+  logic       held_low;
+  logic       stop_now;
+  logic       start_now;
 
-  logic [15:0] power_up_mark;
-  logic        mark_valid;
-  logic [8:0]  div_low_history;
-  logic        div_stopped;
-  logic        div_first_lap;
-  logic [1:0]  phase;
-  logic [1:0]  phase_next;
-  logic        history_all_low;
-  logic        start_now;
-  logic        keep_running;
-  logic        hold_stopped;
-
-  // Power-up and a long rst_div_n can leave the sequencer in the same state, so a start state can
-  // claim that the eight running cycles are over. Until the mark reads back, one core edge after
-  // power-up, the sequencer trusts none of its registers and starts both clocks in phase 0. A
-  // start state that already holds the mark (one in 65,536) is trusted.
-  always_ff @(posedge clk_core_root) begin
-    power_up_mark <= SEQUENCER_MARK;
-  end
-
-  assign mark_valid = (power_up_mark == SEQUENCER_MARK);
-  assign history_all_low = &div_low_history;
-  assign start_now = div_stopped && (div_low_history[1:0] == 2'b00);
-  assign keep_running = mark_valid && !start_now && !div_stopped && !history_all_low;
-  assign hold_stopped = mark_valid && !start_now && (div_stopped || history_all_low);
+  // The dividers run while rst_div_n is sampled low, whatever state the sequencer starts in, so both
+  // divided domains are clocked through the reset. The release stops them for one core cycle and
+  // restarts them in phase 0, which needs no remembered state either.
+  assign held_low = div_low_history[0];
+  assign stop_now = !held_low && div_low_history[1];
+  assign start_now = !held_low && !div_low_history[1] && div_stopped;
   assign phase_next = phase + 2'd1;
 
-  // without the mark the older samples are dropped, so the eight running cycles count from this edge
   always_ff @(posedge clk_core_root) begin
-    if (mark_valid) begin
-      div_low_history <= {div_low_history[7:0], ~rst_div_n};
-    end else begin
-      div_low_history <= {8'd0, ~rst_div_n};
-    end
+    div_low_history <= {div_low_history[1:0], ~rst_div_n};
   end
 
-  // the start is the last branch, so an unknown mark in a four-state simulation starts the clocks too
   always_ff @(posedge clk_core_root) begin
-    if (keep_running) begin
-      phase <= phase_next;
-    end else if (hold_stopped) begin
+    if (stop_now) begin
       div_stopped <= 1'b1;
+      phase <= 2'd0;
+    end else if (start_now) begin
+      div_stopped <= 1'b0;
       phase <= 2'd0;
     end else begin
       div_stopped <= 1'b0;
-      phase <= 2'd0;
+      phase <= phase_next;
     end
   end
 
@@ -106,15 +89,15 @@ module mtl_clkgen (
   logic div4_clock;
 
   always_comb begin
-    if (keep_running) begin
-      div2_next = ~phase_next[0];
-      div4_next = ~phase_next[1];
-    end else if (hold_stopped) begin
+    if (stop_now) begin
       div2_next = 1'b0;
       div4_next = 1'b0;
-    end else begin
+    end else if (start_now) begin
       div2_next = 1'b1;
       div4_next = 1'b1;
+    end else begin
+      div2_next = ~phase_next[0];
+      div4_next = ~phase_next[1];
     end
   end
 
@@ -196,18 +179,20 @@ module mtl_clkgen (
   end
 
   // divided domains
+  // rst_div_n also reaches the domain resets directly, so that they are set on the first divided edge
+  // after power-up whatever the core registers hold. The bench drives the pin away from core edges.
   always_ff @(posedge clk_div2_root) begin
-    div2_reset <= block_reset;
+    div2_reset <= block_reset || ~rst_div_n;
     // the control port stays up through a core reset, to answer SLVERR
-    axil_reset <= divider_reset || ~axil_aresetn;
+    axil_reset <= divider_reset || ~rst_div_n || ~axil_aresetn;
     core_in_reset_div2 <= core_reset_cross;
   end
 
   logic fab_reset_seen;
 
   always_ff @(posedge clk_div4_root) begin
-    div4_reset <= block_reset;
-    fab_reset_div4 <= block_reset || ~fab_rst_n;
+    div4_reset <= block_reset || ~rst_div_n;
+    fab_reset_div4 <= block_reset || ~rst_div_n || ~fab_rst_n;
     fab_reset_seen <= ~fab_rst_n;
   end
 

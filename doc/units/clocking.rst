@@ -46,14 +46,15 @@ Dividers
 A 2-bit phase register counts the core cycles of a ``clk_div4`` period and is the ``div_phase`` output.
 The divider flops load the inverted bits of the next phase, so both divided clocks rise on the core edge that starts phase 0, ``clk_div2`` rises again on the edge that starts phase 2, and both fall on core edges.
 
-The sequencer keeps the last nine samples of ``rst_div_n``.
-Once all nine are low, the divider flops and the phase are held at 0, so the divided clocks keep running for the eight core edges after the edge that first samples ``rst_div_n`` low and stop low from the ninth.
-When the stopped sequencer sees two high samples, it restarts both clocks at phase 0.
-``rst_div_n`` must be held low for at least nine core cycles at power-up, and a shorter pulse resets the block with the clocks running.
+The sequencer keeps the last three samples of ``rst_div_n`` and a stopped flag, and has no reset.
+While the latest sample is low, the phase counts and the divider flops follow it, so the divided clocks run through the whole of ``rst_div_n`` and both divided domains are clocked while it is held.
+On the edge after the first high sample, the divider flops and the phase are loaded with 0 and the flag is set, which stops both clocks low for one core cycle.
+On the next edge the flag is cleared and both clocks rise in phase 0.
+Every release therefore restarts the clocks in the same phase, and a ``rst_div_n`` pulse of any length, one core cycle included, resets the block.
 
-The sequencer has no reset, and nothing in its registers tells a power-up from a long ``rst_div_n``.
-A 16-bit mark register, loaded with ``16'h6b2d`` on every core edge, tells them apart.
-While the mark reads any other value, the sequencer drops its older samples of ``rst_div_n`` and starts both clocks in phase 0, so the first core edge after power-up is handled as in *Power-up* below.
+No decision of the sequencer depends on a register that only the past can have set.
+From any power-up state, the first core edge samples ``rst_div_n`` low, and from the second edge on the sequencer counts the phase as it does during any assertion.
+An earlier design stopped the clocks eight cycles into the reset and needed a power-up mark to tell a power-up from a long reset, which left one power-up state in 65,536 with the divided domains unreset (see the design review, I1).
 
 Reset registers
 ^^^^^^^^^^^^^^^
@@ -92,13 +93,14 @@ The block reset is ``core_reset`` without the last lap after a restart, so the d
 The block reset, the divider reset and the copy of ``core_reset`` that ``core_in_reset_div2`` samples are registers that change only on core edges into phase 1 or 3, where no divided clock rises.
 Each divided flop therefore sees them stable for a whole core cycle around its edge.
 Whether a zero-delay simulation gives a flop on a divided clock the old or the new value of a core register that changes on the same edge depends on how it models the divider cell, so this rule also keeps every simulation equal to the silicon.
-In a four-state simulation the unknown mark also starts the clocks, so every reset register is known by the end of the power-up run.
+In a four-state simulation from an unknown start, the phase and the divided clocks stay unknown while ``rst_div_n`` is held, because a counter with no reset cannot leave an unknown state there. The release loads them with 0, so every reset register is known from the restart on.
 
 Release of ``rst_div_n``
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Cycle *n* begins with core edge *r* + *n*, where edge *r* is the first to sample ``rst_div_n`` high after the clocks have stopped.
+Cycle *n* begins with core edge *r* + *n*, where edge *r* is the first to sample ``rst_div_n`` high.
 A value in the table is the one that holds during the cycle.
+In cycle 0 the divided clocks and ``div_phase`` still follow the count that ran during the reset, shown as a dash.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +116,7 @@ A value in the table is the one that holds during the cycle.
      - 7
      - 8
    * - ``clk_div4``
-     - 0
+     - –
      - 0
      - 1
      - 1
@@ -124,7 +126,7 @@ A value in the table is the one that holds during the cycle.
      - 1
      - 0
    * - ``clk_div2``
-     - 0
+     - –
      - 0
      - 1
      - 0
@@ -134,7 +136,7 @@ A value in the table is the one that holds during the cycle.
      - 0
      - 1
    * - ``div_phase``
-     - 0
+     - –
      - 0
      - 0
      - 1
@@ -205,19 +207,19 @@ Assertion of ``rst_div_n``
 
 Let edge *a* be the first to sample ``rst_div_n`` low.
 ``core_reset`` is high from cycle *a*, and the block reset from cycle *a* or *a* + 1.
-The divided clocks run on unchanged through edge *a* + 8 and are low from edge *a* + 9, with ``div_phase`` 0.
-Edges *a* + 1 to *a* + 8 hold exactly two ``clk_div4`` edges and four ``clk_div2`` edges, all after the block reset rises, so the first raises each divided reset and the second resets the registers behind it before the clocks stop.
+The divided clocks run on, and ``div_phase`` keeps counting.
+``rst_div_n`` reaches the divided reset registers directly as well as through the block reset, so ``div2_reset`` and ``axil_reset`` are set by the first ``clk_div2`` edge at or after edge *a* (*a* or *a* + 1), and ``div4_reset`` and ``fab_reset_div4`` by the first ``clk_div4`` edge at or after it (*a* to *a* + 3).
+The port outputs that these registers gate fall with them, and the next edge of each divided clock resets the registers behind it.
 
 Power-up
 ^^^^^^^^
 
-The mark holds its value in one power-up state in 65,536.
-In every other state the first core edge (edge 1) finds the mark wrong, starts both clocks in phase 0 and keeps only its own sample of ``rst_div_n``.
-With ``rst_div_n`` low, edge 1 is edge *a* of the assertion above: ``div_phase`` is 0, 1, 2, 3, 0, 1, 2, 3, 0 in the cycles that edges 1 to 9 begin, and the divided clocks are low from edge 10.
-Both divided domains are therefore reset before the stop, whatever state the sequencer powered up in.
-
-A power-up state that holds the mark is taken as it stands.
-If that state is also a stopped sequencer with nine low samples, the divided clocks do not run during ``rst_div_n``, and the divided domains keep their power-up state until the release resets them as the release table shows.
+With ``rst_div_n`` low from power-up, edge 1 is edge *a*.
+On edge 1 the sequencer stops, restarts or counts, as its power-up state decides, and from edge 2 on it counts.
+The first ``clk_div2`` edge therefore comes on core edge 3 at the latest and the first ``clk_div4`` edge on core edge 5 at the latest, and each sets its domain's resets whatever the other registers of the unit hold.
+A divided clock can also rise on edge 1 itself.
+On its first edge after power-up, a divided domain's registers, its port and its reset registers still hold their power-up values, as every register does before its first edge, so that edge is the only one on which the port could take a transfer during ``rst_div_n``.
+From the next edge of that clock until the release, the port accepts nothing.
 
 Core reset
 ^^^^^^^^^^
@@ -230,8 +232,8 @@ Verification
 ^^^^^^^^^^^^
 
 ``make unit-clkgen`` runs the testbench ``clkgen_tb``.
-It starts the sequencer as stopped with nine low samples and phase 0, the state in which the running cycles look finished, and checks the power-up run cycle by cycle, the divided resets held and the divided outputs dropped before the stop.
-It then checks the release table cycle by cycle, after power-up and after an assertion of ``rst_div_n`` in each of the four phases, the eight running cycles and the stop, one-cycle ``rst_core_n`` pulses in each phase, ``fab_rst_n`` and ``axil_aresetn`` alone, and the roots and dividers in shift mode.
+It checks the power-up run cycle by cycle, the divided resets set and the divided outputs dropped while ``rst_div_n`` is held, the release table cycle by cycle after power-up and after an assertion of ``rst_div_n`` in each of the four phases, one-cycle ``rst_core_n`` and ``rst_div_n`` pulses in each phase, ``fab_rst_n`` and ``axil_aresetn`` alone, and the roots and dividers in shift mode.
+The start-state case loads every register of the unit with each of its start states in turn, holds ``rst_div_n`` low, and checks the power-up rules above and the release table from each.
 
 Planted faults
 ^^^^^^^^^^^^^^
