@@ -55,26 +55,24 @@ fourstate:
 own-check-cases:
 	python3 tests/cases/netlist/run_cases.py $(GATE_CASE_NETLIST) --sim $(gate_sim) --work $(GATE_WORK)/cases
 
-# continuous integration: every step runs, a failing step whose name stands in
-# signoff/pending is reported as open with its reason, and the last line counts them
-CI_STEPS := model-tests unit bench mutants coverage place check-sdc check-flow-cases equiv early check-floorplan \
-	check-floorplan-cases own-check-cases
+# continuous integration: every step runs, side by side on CI_JOBS cores with four for each wide step
+# and one for the rest, a failing step whose name stands in signoff/pending is reported as open with
+# its reason, and the last line counts them. Steps start in the order given, the longest chain first.
+CI_STEPS := place mutants early equiv coverage bench own-check-cases check-sdc check-flow-cases check-floorplan \
+	check-floorplan-cases unit model-tests
+CI_WIDE_STEPS := place mutants early equiv coverage bench
+CI_LAYOUT_STEPS := equiv early check-sdc check-flow-cases check-floorplan own-check-cases
+CI_JOBS ?= 15
+CI_LOGS := $(BUILD)/ci
 
+# the steps on the layout take it as place built it, so that no two of them run the stage stamps'
+# recipes at once; synthesis and layout keep four threads whatever share of the cores they get
 .PHONY: ci
+ci: export SYNTH_THREADS := 4
+ci: export FLOW_THREADS := 4
 ci:
-	@passed=0; failed=0; open=0; \
-	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); echo "ci step $$step: passed in $$(($$(date +%s) - start)) s"; \
-	    elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then \
-	        open=$$((open + 1)); echo "ci step $$step: open in $$(($$(date +%s) - start)) s, $$(grep "^$$step[[:space:]]" signoff/pending)"; \
-	    else \
-	        failed=$$((failed + 1)); echo "ci step $$step: FAILED in $$(($$(date +%s) - start)) s"; \
-	    fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed, $$open open"; \
-	test $$failed -eq 0
+	python3 scripts/ci_steps.py --jobs $(CI_JOBS) --wide '$(CI_WIDE_STEPS)' --after place '$(CI_LAYOUT_STEPS)' \
+	    --built $(FLOW_DIR)/8_placed.odb --logs $(CI_LOGS) --pending signoff/pending --make '$(MAKE)' $(CI_STEPS)
 include scripts/checks.mk
 
 # the whole sign-off: the layout from the sources to GDS, the sign-off command on it (both modes,
