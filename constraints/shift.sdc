@@ -8,8 +8,9 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # shift mode
 # scan_mode high makes the root muxes pass scan_clk to every flop, the dividers included.
 set_case_analysis 1 [get_ports scan_mode]
-# scan_en high makes every scan flop take its scan input and holds every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its fall before the capture edge and its rise after it are timed at
+# scan_clk under the 3.0 ns port budget below: the scan enable pins, the functional D paths, the clock
+# gate enables and the bank and queue enable gates.
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
