@@ -43,6 +43,22 @@ what = "unread_input"
 names = ["axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
 reason = "the widest writable field of the register map ends at bit 17, and writes to bits 31:18 are ignored"
 
+# hazards of the specification, each planted in a copy and caught by the top-level testbench
+[[fault]]
+name = "packer_slot_offset_early"
+patch = "tests/cases/faults/packer_slot_offset_early.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "gearbox_tx_beat_late"
+patch = "tests/cases/faults/gearbox_tx_beat_late.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "unpacker_hec_accepted"
+patch = "tests/cases/faults/unpacker_hec_accepted.patch"
+fails = "bench:run/test=hec"
+
 # The block is fed where the top's M8 straps cross its M7 straps, every 21.6 um from 10.8 um (written by scripts/power_sources.py).
 [power]
 sources.VDD = [["M7", 3.848, 10.8], ["M7", 3.848, 32.4], ["M7", 3.848, 54.0], ["M7", 3.848, 75.6], ["M7", 3.848, 97.2], ["M7", 3.848, 118.8], ["M7", 3.848, 140.4], ["M7", 3.848, 162.0], ["M7", 3.848, 183.6], ["M7", 3.848, 205.2], ["M7", 3.848, 226.8], ["M7", 14.648, 10.8], ["M7", 14.648, 32.4], ["M7", 14.648, 54.0], ["M7", 14.648, 75.6], ["M7", 14.648, 97.2], ["M7", 14.648, 118.8], ["M7", 14.648, 140.4], ["M7", 14.648, 162.0], ["M7", 14.648, 183.6], ["M7", 14.648, 205.2], ["M7", 14.648, 226.8], ["M7", 25.448, 10.8], ["M7", 25.448, 32.4], ["M7", 25.448, 54.0], ["M7", 25.448, 75.6], ["M7", 25.448, 97.2], ["M7", 25.448, 118.8], ["M7", 25.448, 140.4], ["M7", 25.448, 162.0], ["M7", 25.448, 183.6], ["M7", 25.448, 205.2], ["M7", 25.448, 226.8], ["M7", 36.248, 10.8], ["M7", 36.248, 32.4], ["M7", 36.248, 54.0], ["M7", 36.248, 75.6], ["M7", 36.248, 97.2], ["M7", 36.248, 118.8], ["M7", 36.248, 140.4], ["M7", 36.248, 162.0], ["M7", 36.248, 183.6], ["M7", 36.248, 205.2], ["M7", 36.248, 226.8], ["M7", 47.048, 10.8], ["M7", 47.048, 32.4], ["M7", 47.048, 54.0], ["M7", 47.048, 75.6], ["M7", 47.048, 97.2], ["M7", 47.048, 118.8], ["M7", 47.048, 140.4], ["M7", 47.048, 162.0], ["M7", 47.048, 183.6], ["M7", 47.048, 205.2], ["M7", 47.048, 226.8], ["M7", 57.848, 10.8], ["M7", 57.848, 32.4], ["M7", 57.848, 54.0], ["M7", 57.848, 75.6], ["M7", 57.848, 97.2], ["M7", 57.848, 118.8], ["M7", 57.848, 140.4], ["M7", 57.848, 162.0], ["M7", 57.848, 183.6], ["M7", 57.848, 205.2], ["M7", 57.848, 226.8], ["M7", 68.648, 10.8], ["M7", 68.648, 32.4], ["M7", 68.648, 54.0], ["M7", 68.648, 75.6], ["M7", 68.648, 97.2], ["M7", 68.648, 118.8], ["M7", 68.648, 140.4], ["M7", 68.648, 162.0], ["M7", 68.648, 183.6], ["M7", 68.648, 205.2], ["M7", 68.648, 226.8], ["M7", 79.448, 10.8], ["M7", 79.448, 32.4], ["M7", 79.448, 54.0], ["M7", 79.448, 75.6], ["M7", 79.448, 97.2], ["M7", 79.448, 118.8], ["M7", 79.448, 140.4], ["M7", 79.448, 162.0], ["M7", 79.448, 183.6], ["M7", 79.448, 205.2], ["M7", 79.448, 226.8], ["M7", 90.248, 10.8], ["M7", 90.248, 32.4], ["M7", 90.248, 54.0], ["M7", 90.248, 75.6], ["M7", 90.248, 97.2], ["M7", 90.248, 118.8], ["M7", 90.248, 140.4], ["M7", 90.248, 162.0], ["M7", 90.248, 183.6], ["M7", 90.248, 205.2], ["M7", 90.248, 226.8], ["M7", 101.048, 10.8], ["M7", 101.048, 32.4], ["M7", 101.048, 54.0], ["M7", 101.048, 75.6], ["M7", 101.048, 97.2], ["M7", 101.048, 118.8], ["M7", 101.048, 140.4], ["M7", 101.048, 162.0], ["M7", 101.048, 183.6], ["M7", 101.048, 205.2], ["M7", 101.048, 226.8], ["M7", 111.848, 10.8], ["M7", 111.848, 32.4], ["M7", 111.848, 54.0], ["M7", 111.848, 75.6], ["M7", 111.848, 97.2], ["M7", 111.848, 118.8], ["M7", 111.848, 140.4], ["M7", 111.848, 162.0], ["M7", 111.848, 183.6], ["M7", 111.848, 205.2], ["M7", 111.848, 226.8], ["M7", 122.648, 10.8], ["M7", 122.648, 32.4], ["M7", 122.648, 54.0], ["M7", 122.648, 75.6], ["M7", 122.648, 97.2], ["M7", 122.648, 118.8], ["M7", 122.648, 140.4], ["M7", 122.648, 162.0], ["M7", 122.648, 183.6], ["M7", 122.648, 205.2], ["M7", 122.648, 226.8], ["M7", 133.448, 10.8], ["M7", 133.448, 32.4], ["M7", 133.448, 54.0], ["M7", 133.448, 75.6], ["M7", 133.448, 97.2], ["M7", 133.448, 118.8], ["M7", 133.448, 140.4], ["M7", 133.448, 162.0], ["M7", 133.448, 183.6], ["M7", 133.448, 205.2], ["M7", 133.448, 226.8], ["M7", 144.248, 10.8], ["M7", 144.248, 32.4], ["M7", 144.248, 54.0], ["M7", 144.248, 75.6], ["M7", 144.248, 97.2], ["M7", 144.248, 118.8], ["M7", 144.248, 140.4], ["M7", 144.248, 162.0], ["M7", 144.248, 183.6], ["M7", 144.248, 205.2], ["M7", 144.248, 226.8], ["M7", 155.048, 10.8], ["M7", 155.048, 32.4], ["M7", 155.048, 54.0], ["M7", 155.048, 75.6], ["M7", 155.048, 97.2], ["M7", 155.048, 118.8], ["M7", 155.048, 140.4], ["M7", 155.048, 162.0], ["M7", 155.048, 183.6], ["M7", 155.048, 205.2], ["M7", 155.048, 226.8], ["M7", 165.848, 10.8], ["M7", 165.848, 32.4], ["M7", 165.848, 54.0], ["M7", 165.848, 75.6], ["M7", 165.848, 97.2], ["M7", 165.848, 118.8], ["M7", 165.848, 140.4], ["M7", 165.848, 162.0], ["M7", 165.848, 183.6], ["M7", 165.848, 205.2], ["M7", 165.848, 226.8], ["M7", 176.648, 10.8], ["M7", 176.648, 32.4], ["M7", 176.648, 54.0], ["M7", 176.648, 75.6], ["M7", 176.648, 97.2], ["M7", 176.648, 118.8], ["M7", 176.648, 140.4], ["M7", 176.648, 162.0], ["M7", 176.648, 183.6], ["M7", 176.648, 205.2], ["M7", 176.648, 226.8], ["M7", 187.448, 10.8], ["M7", 187.448, 32.4], ["M7", 187.448, 54.0], ["M7", 187.448, 75.6], ["M7", 187.448, 97.2], ["M7", 187.448, 118.8], ["M7", 187.448, 140.4], ["M7", 187.448, 162.0], ["M7", 187.448, 183.6], ["M7", 187.448, 205.2], ["M7", 187.448, 226.8]]
