@@ -560,6 +560,36 @@ Sign-off
 A failing own check whose name stands in ``signoff/pending`` is reported as open, as in CI.
 The block is one flat level with no hardened partition, so the sign-off's own timing is the flat timing of the whole block and no separate flat-timing run is made.
 
+Planted faults
+~~~~~~~~~~~~~~
+
+The sign-off's faults check plants each fault below in a copy of the project, from a patch in ``tests/cases/faults``, and requires the named run of the top-level testbench to pass without the patch and fail with it.
+Each fault stands at a hazard that the specification names: the packer's slot-offset loop, the core cycle that opens a fabric beat in the transmit gearbox, and the HEC check of the unpacker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - run
+     - first failing line
+   * - ``packer_slot_offset_early``
+     - ``rtl/mtl_packer.sv``, the offset loop takes the slot with 8 to 11 dwords of the open packet left as its last, so the slot is free one cycle early and the next packet starts over the last four dwords
+     - ``test=workload``
+     - ``ERROR cycle 816 [tx_cycles_per_packet_256]: ll_tx header inside a packet``
+   * - ``gearbox_tx_beat_late``
+     - ``rtl/mtl_gearbox_tx.sv``, a new beat sets its four lanes pending in the phase 1 cycle instead of phase 0, so its last lane is copied after the next ``clk_div4`` edge from the beat that follows
+     - ``test=workload``
+     - ``ERROR cycle 553 [allocate]: unexpected packet on ll_tx, path 9, HopID 0x11 length 0``
+   * - ``unpacker_hec_accepted``
+     - ``rtl/mtl_unpacker_front.sv``, the header decode leaves the HEC out, so a header whose HEC fails starts a packet
+     - ``test=hec``
+     - ``ERROR cycle 787 [model stream]: fab_rx path 1 packet 117: length 24, expected 12 (it matches no awaited packet)``
+
+In run ``so_d3906ae`` the check caught all three (3 of 3 items passed), and the unpatched bench passed 15 of 15 items.
+That run was made on commit d3906ae with these entries, because from commit 94d9315 on the unpatched bench fails its divider-reset check at cycle 18 of every run, so run ``so`` on the present sources could judge no fault.
+The HEC fault is caught by ``test=hec`` alone, and the other two fail every run.
+
 Running
 -------
 
