@@ -80,7 +80,7 @@ include scripts/checks.mk
 # name stands in signoff/pending is reported as open
 SIGNOFF_DIR := $(BUILD)/signoff/full
 OWN_CHECKS := utilization slvt latency scan-shift fourstate clock-skew-ss clock-skew-ff check-floorplan-final \
-	own-check-cases own-check-cases-timing check-floorplan-cases
+	own-check-cases own-check-cases-timing check-floorplan-cases check-views check-pins
 
 .PHONY: signoff own-checks clock-skew-ss clock-skew-ff
 # SIGNOFF_ARGS=--release applies the release bars in the same run

@@ -101,3 +101,54 @@ clock-skew-cases: $(CASE_DIR)/cut.def
 		$(call skew_run,tests/cases/clock_skew/good.def,ff,$(CASE_DIR)/skew_slow_branch) --spef tests/cases/clock_skew/slow_branch.spef
 	$(EXPECT) --name skew_cut_ss --exit 2 --verdict '^clock_skew SS: FAIL, the timing run ended with exit status 1 before its last figure' -- \
 		$(call skew_run,$(CASE_DIR)/cut.def,ss,$(CASE_DIR)/skew_cut)
+
+# hand-off views against the final layout: the timing views in a wrapper against flat timing at each
+# corner with the sign-off's parasitics, and the LEF abstract and pin order against the final DEF
+.PHONY: check-views check-views-ss check-views-tt check-views-ff check-views-cases check-pins check-pins-cases
+
+VIEW_CHECK_DIR := $(CHECK_DIR)/views
+VIEW_CORNERS := ss tt ff
+VIEW_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
+VIEW_LIBS_ss = $(SLOW_LIB_FILES)
+VIEW_LIBS_tt = $(TYPICAL_LIB_FILES)
+VIEW_LIBS_ff = $(FAST_LIB_FILES)
+view_timing = python3 scripts/view_timing.py --corner $(1) --view-lib $(2) --lef $(VIEW_DIR)/moonstone_tl.lef \
+	--tech-lef $(TECH_LEF) --netlist $(FLOW_DIR)/final.v --spef $(VIEW_SPEF_DIR)/$(call upper,$(1)).spef \
+	--libs '$(VIEW_LIBS_$(1))' --macro-libs '$(MACRO_LIBS)' --sta '$(STA)' --openroad '$(OPENROAD)' --threads 4 --work $(3)
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+# every corner runs, then the table of all three and the failing case
+check-views:
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do $(MAKE) --no-print-directory check-views-$$corner || status=1; done; \
+	cat $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/$(corner)/view_timing_$(corner).rpt) > $(VIEW_CHECK_DIR)/view_timing.rpt \
+	    || status=1; \
+	$(MAKE) --no-print-directory check-views-cases || status=1; \
+	exit $$status
+
+check-views-ss check-views-tt check-views-ff: check-views-%:
+	$(call view_timing,$*,$(VIEW_DIR)/moonstone_tl_$*.lib,$(VIEW_CHECK_DIR)/$*)
+
+# the fast view against the slow flat timing must miss; it reuses the slow flat run when there is one
+check-views-cases:
+	$(EXPECT) --name views_fast_against_slow --exit 1 \
+		--verdict '^view_timing moonstone_tl_ff\.lib against flat SS: FAIL, [0-9]+ of 16 group checks miss' -- \
+		$(call view_timing,ss,$(VIEW_DIR)/moonstone_tl_ff.lib,$(VIEW_CHECK_DIR)/cases/fast_against_slow) \
+		$(if $(wildcard $(VIEW_CHECK_DIR)/ss/flat_ss.log),--flat-log $(VIEW_CHECK_DIR)/ss/flat_ss.log)
+
+check-pins:
+	python3 scripts/check_pins.py $(FLOW_DIR)/final.def --lef $(VIEW_DIR)/moonstone_tl.lef --pins $(VIEW_DIR)/moonstone_tl_pins.csv
+	$(MAKE) --no-print-directory check-pins-cases
+
+# a pin moved 0.8 um in the pin order, a pin on another layer in the abstract and a DEF cut short
+check-pins-cases: $(CASE_DIR)/cut.def
+	python3 tests/cases/views/make_cases.py --pins $(VIEW_DIR)/moonstone_tl_pins.csv --lef $(VIEW_DIR)/moonstone_tl.lef \
+		--out $(VIEW_CHECK_DIR)/cases
+	$(EXPECT) --name pins_moved --exit 1 --verdict '^FAIL pin ll_rx_valid: centre .* um in the pin order, .* um in the DEF' -- \
+		python3 scripts/check_pins.py $(FLOW_DIR)/final.def --lef $(VIEW_DIR)/moonstone_tl.lef \
+		--pins $(VIEW_CHECK_DIR)/cases/moved_pin.csv
+	$(EXPECT) --name pins_other_layer --exit 1 --verdict '^FAIL pin rst_div_n: the LEF abstract has M5 .*, the DEF M7 ' -- \
+		python3 scripts/check_pins.py $(FLOW_DIR)/final.def --lef $(VIEW_CHECK_DIR)/cases/other_layer.lef \
+		--pins $(VIEW_DIR)/moonstone_tl_pins.csv
+	$(EXPECT) --name pins_cut_def --exit 2 --verdict '^check_pins: FAIL, cannot read ' -- \
+		python3 scripts/check_pins.py $(CASE_DIR)/cut.def --lef $(VIEW_DIR)/moonstone_tl.lef --pins $(VIEW_DIR)/moonstone_tl_pins.csv
