@@ -586,8 +586,9 @@ Each fault stands at a hazard that the specification names: the packer's slot-of
      - ``test=hec``
      - ``ERROR cycle 787 [model stream]: fab_rx path 1 packet 117: length 24, expected 12 (it matches no awaited packet)``
 
-In run ``so_d3906ae`` the check caught all three (3 of 3 items passed), and the unpatched bench passed 15 of 15 items.
-That run was made on commit d3906ae with these entries, because from commit 94d9315 on the unpatched bench fails its divider-reset check at cycle 18 of every run, so run ``so`` on the present sources could judge no fault.
+In run ``so_d3906ae``, on commit d3906ae with these entries, the check caught all three (3 of 3 items passed), and the unpatched bench passed 15 of 15 items.
+Run ``so``, on commit 5377303 with the bench's checks for the clock unit of commit 94d9315 not yet committed, gave the same result with the same first failing lines.
+From commit 94d9315 to 5377303 the committed bench fails its divider-reset check at cycle 18 of every run on the unpatched RTL, so no fault can be judged on those commits alone.
 The HEC fault is caught by ``test=hec`` alone, and the other two fail every run.
 
 Running
