@@ -16,6 +16,11 @@ unit: $(addprefix unit-,$(UNIT_TESTS))
 unit-%:
 	$(call sim_run,$*_tb,$(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) tests/unit/$*_tb.sv,)
 
+# every start state of the clock and reset unit, which takes over a minute, so it is kept out of make unit
+.PHONY: clkgen-start-states
+clkgen-start-states:
+	$(call sim_run,clkgen_tb,$(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) tests/unit/clkgen_tb.sv,+start_states)
+
 lint:
 	verilator --lint-only -Wall scripts/lint.vlt -Wno-DECLFILENAME -Wno-MULTITOP -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module moonstone_tl $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
 
@@ -59,7 +64,7 @@ own-check-cases:
 # and one for the rest, a failing step whose name stands in signoff/pending is reported as open with
 # its reason, and the last line counts them. Steps start in the order given, the longest chain first.
 CI_STEPS := place mutants early equiv coverage bench own-check-cases check-sdc check-flow-cases check-floorplan \
-	check-floorplan-cases unit model-tests
+	check-floorplan-cases clkgen-start-states unit model-tests
 CI_WIDE_STEPS := place mutants early equiv coverage bench
 CI_LAYOUT_STEPS := equiv early check-sdc check-flow-cases check-floorplan own-check-cases
 CI_JOBS ?= 15
