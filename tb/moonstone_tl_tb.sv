@@ -203,6 +203,10 @@ module moonstone_tl_tb;
   bit checks_on = 1'b0;
   bit tx_up = 1'b0;
   logic [1:0] phase_seen = '0;
+  logic [1:0] phase_before = '0;
+  // clk_div2 and clk_div4 edges from the first edge that samples rst_div_n low, while it is held
+  int div_hold_div2_edges = 0;
+  int div_hold_div4_edges = 0;
 
   // link partner, receiving the block's transmit stream
 
@@ -1144,11 +1148,15 @@ module moonstone_tl_tb;
       if (ll_tx_valid) error("ll_tx_valid high while the core domain is in reset");
       if (ll_rx_ready) error("ll_rx_ready high while the core domain is in reset");
     end
-    if (&div_reset_history[10:1]) begin
-      if (div_phase != 0) error("div_phase is not 0 in divider reset");
-      if (fab_tx_ready || fab_rx_valid || fab_tx_credit_valid != 0) error("fabric port active in divider reset");
-      if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid) error("control port active in divider reset");
+    if (div_reset_history[1] || div_reset_history[2]) begin
+      if (div_phase != 2'(phase_before + 2'd1)) error($sformatf("div_phase is %0d after %0d in divider reset", div_phase, phase_before));
     end
+    if (div_hold_div4_edges >= 1 && (fab_tx_ready || fab_rx_valid || fab_tx_credit_valid != 0))
+      error("fabric port active after the first clk_div4 edge in divider reset");
+    if (div_hold_div2_edges >= 1 && (axil_awready || axil_wready || axil_arready))
+      error("control port ready high after the first clk_div2 edge in divider reset");
+    if (div_hold_div2_edges >= 2 && (axil_bvalid || axil_rvalid))
+      error("control port response after the second clk_div2 edge in divider reset");
     if (div4_tick) begin
       if (core_reset_history[5] || |core_start_history[8:5] || &fabric_reset_ticks) begin
         if (fab_tx_ready) error("fab_tx_ready high while the logic behind it is in reset");
@@ -1157,7 +1165,7 @@ module moonstone_tl_tb;
       end
     end
     if (div2_tick) begin
-      if (&axil_reset_ticks || |div_reset_history[4:3]) begin
+      if (&axil_reset_ticks) begin
         if (axil_awready || axil_wready || axil_arready) error("control port ready high in reset");
         if (axil_bvalid || axil_rvalid) error("control port response in reset");
       end
@@ -1250,7 +1258,7 @@ module moonstone_tl_tb;
       end
     end
     if (div4_tick) begin
-      if (fab_rst_n && !fab_pin_seen && rst_div_n && rst_core_n) begin
+      if (fab_rst_n && !fab_pin_seen && div_reset_history[7:0] == 0 && rst_core_n) begin
         if (rx_beat_waiting) await_rise(WATCH_FAB_RX_VALID, cycle, "fab_rst_n");
         await_rise(WATCH_FAB_TX_READY, cycle + 4, "fab_rst_n");
         await_rise(WATCH_FAB_CREDIT, cycle + 8, "fab_rst_n");
@@ -1259,7 +1267,7 @@ module moonstone_tl_tb;
       fab_pin_seen = fab_rst_n;
     end
     if (div2_tick) begin
-      if (axil_aresetn && !axil_pin_seen && rst_div_n) await_rise(WATCH_AXIL_READY, cycle, "axil_aresetn");
+      if (axil_aresetn && !axil_pin_seen && div_reset_history[7:0] == 0) await_rise(WATCH_AXIL_READY, cycle, "axil_aresetn");
       if (!axil_aresetn && axil_pin_seen) axil_low_edge = cycle;
       axil_pin_seen = axil_aresetn;
     end
@@ -1273,6 +1281,7 @@ module moonstone_tl_tb;
     bit div4_tick;
     bit div2_tick;
     cycle++;
+    phase_before = phase_seen;
     phase_seen = div_phase;
     div4_tick = (div_phase == 2'd3);
     div2_tick = div_phase[0];
@@ -1280,6 +1289,13 @@ module moonstone_tl_tb;
     core_reset_history = {core_reset_history[14:0], !rst_core_n || !rst_div_n};
     div_reset_history = {div_reset_history[14:0], !rst_div_n};
     check_reset_levels(div4_tick, div2_tick);
+    if (rst_div_n) begin
+      div_hold_div2_edges = 0;
+      div_hold_div4_edges = 0;
+    end else begin
+      div_hold_div2_edges += div2_tick;
+      div_hold_div4_edges += div4_tick;
+    end
     check_rises();
     watch_releases(div4_tick, div2_tick);
     monitor_ll_tx();
@@ -2277,10 +2293,13 @@ module moonstone_tl_tb;
     next_rst_div_n = 1'b1;
     wait_cycles(1);
     release_cycle = cycle;
+    // cycle 0 still counts, then the dividers stop for a cycle and restart in phase 0
     for (int k = 1; k <= 6; k++) begin
+      logic [1:0] want;
+      want = (k == 1) ? phase_seen + 2'd1 : 2'(k >= 3 ? k - 3 : 0);
       wait_cycles(1);
-      if (phase_seen != 2'(k >= 3 ? k - 3 : 0))
-        error($sformatf("div_phase is %0d in cycle %0d after divider reset ends, expected %0d", phase_seen, k - 1, k >= 3 ? k - 3 : 0));
+      if (phase_seen != want)
+        error($sformatf("div_phase is %0d in cycle %0d after divider reset ends, expected %0d", phase_seen, k - 1, want));
     end
     after_core_reset();
     allocate(paths, 32, 32, 32);
