@@ -58,7 +58,9 @@ Checks that apply in every run
    * -
      - ``fab_tx_ready``, ``fab_rx_valid`` and ``fab_tx_credit_valid`` low from the first ``clk_div4`` edge after ``rst_core_n`` is sampled low, and from the second ``clk_div4`` edge that samples ``fab_rst_n`` low
    * -
-     - control-port ready and response outputs low from the second ``clk_div2`` edge that samples ``axil_aresetn`` low, and every port quiet and ``div_phase`` 0 while ``rst_div_n`` is held
+     - control-port ready and response outputs low from the second ``clk_div2`` edge that samples ``axil_aresetn`` low
+   * -
+     - while ``rst_div_n`` is held, ``div_phase`` counting on each core edge through the one that samples the release, the control port's ready outputs low from the first ``clk_div2`` edge at or after the core edge that first samples the pin low and its response outputs from the second, and ``fab_tx_ready``, ``fab_rx_valid`` and ``fab_tx_credit_valid`` low from the first such ``clk_div4`` edge
    * - refresh
      - a grant group whose count changed within the last 3,796 cycles is sent again within 272 cycles, less any ``ll_tx_ready`` stall
    * - receive pool
@@ -71,6 +73,9 @@ Checks that apply in every run
      - a count never moves back, so a step of more than 128 is an error
    * - control-port responses
      - a response offered and not taken keeps ``bresp``, or ``rresp`` and ``rdata``, until it is taken, except across ``axil_aresetn``
+
+The bench finds the divided edges during ``rst_div_n`` from ``div_phase``, which keeps counting through the reset.
+A release of ``fab_rst_n`` or ``axil_aresetn`` within eight core edges of a ``rst_div_n`` release is taken as part of the divider release, so its port rises are held to the ``rst_div_n`` rows of the release timing alone.
 
 Runs
 ----
@@ -178,7 +183,7 @@ Unit testbenches
      - a pending group sent within eight urgent grant packets, with two groups stepping in every cycle and under random steps and takes
    * - ``tests/unit/clkgen_tb.sv``
      - clock and reset unit
-     - divider phase and stop, reset stretching, shift-mode muxing
+     - divider phase, assertion and release of ``rst_div_n`` in each phase, reset stretching, shift-mode muxing, and with ``make clkgen-start-states`` every start state of the unit
    * - ``tests/unit/axil_tb.sv``
      - control port with the scheduler
      - handshakes, same-cycle read and write, SLVERR, reset mid-access
@@ -282,11 +287,10 @@ The response outputs are registers without reset that are loaded with each respo
 A failure names each unknown port with its number of cycles and the first of them.
 ``make fourstate`` runs the same testbench on the RTL as well, and both must pass.
 
-On the final netlist of run ``signoff_third`` all ports are known in every checked cycle, and ``ll_tx_valid`` is high from cycle 8.
-The control outputs are known from cycle 5 on the netlist, and from the third cycle of reset on the RTL.
-In four states the netlist's divider sequencer starts unknown, so the divided clocks have no known edge before the release, and the outputs of the ``clk_div2`` and ``clk_div4`` domains are unknown during reset and until their first edges.
-``fab_tx_ready``, ``fab_rx_valid``, ``fab_tx_credit_valid`` and the control port's ready outputs become known at edge *r* + 2 (cycle 3), and ``axil_bvalid`` and ``axil_rvalid`` at the second ``clk_div2`` edge, *r* + 4 (cycle 5).
-This is the power-up residue I1 of ``doc/design_review.rst`` seen from four states, since in one real power-up state in 65,536 the divided domains also keep their state until the release resets them.
+On the final netlist of run ``signoff_fourth`` all ports are known in every checked cycle, and the control outputs are known from cycle 5 on both the netlist and the RTL.
+The phase register and the divider flops have no reset, and a counter with no reset cannot leave an unknown state in four-state simulation, so while ``rst_div_n`` is held the divided clocks have no known edge and the outputs of the ``clk_div2`` and ``clk_div4`` domains are unknown.
+The release loads the phase and the divider flops with 0, and those outputs become known at the first divided edges after it.
+This is a limit of four-state simulation, not of the design: every two-state start of the clock unit is run by its start-state case (``doc/units/clocking.rst``).
 Every control output must therefore be known from the first cycle after the block leaves reset, and no earlier cycle is checked.
 
 Faulty netlists

@@ -232,8 +232,36 @@ Verification
 ^^^^^^^^^^^^
 
 ``make unit-clkgen`` runs the testbench ``clkgen_tb``.
-It checks the power-up run cycle by cycle, the divided resets set and the divided outputs dropped while ``rst_div_n`` is held, the release table cycle by cycle after power-up and after an assertion of ``rst_div_n`` in each of the four phases, one-cycle ``rst_core_n`` and ``rst_div_n`` pulses in each phase, ``fab_rst_n`` and ``axil_aresetn`` alone, and the roots and dividers in shift mode.
-The start-state case loads every register of the unit with each of its start states in turn, holds ``rst_div_n`` low, and checks the power-up rules above and the release table from each.
+It powers the sequencer up stopped, with every sample of ``rst_div_n`` low and phase 0, the state in which the earlier design's running cycles looked finished.
+From there it checks the power-up run cycle by cycle: the count from edge 1, each divided domain's resets from its first edge and its output register low from the next.
+It checks the release table cycle by cycle after power-up, and after an assertion of ``rst_div_n`` and a one-cycle pulse in each of the four phases, together with the count through the reset and the edges on which the reset registers and the output registers change, as *Assertion of* ``rst_div_n`` gives them.
+After a one-cycle pulse, ``div4_reset`` and ``fab_reset_div4`` in two phases and ``core_in_reset_div2`` in two others are still low in cycles 0 and 1, because no edge of their clock samples the reset before the restart, so those cycles are left out of the table comparison.
+It also checks one-cycle ``rst_core_n`` pulses in each phase, ``fab_rst_n`` and ``axil_aresetn`` alone, and the roots and dividers in shift mode.
+
+``make clkgen-start-states``, a step of ``make ci``, runs the same testbench with the start-state case, which takes over a minute and is therefore kept out of ``make unit``.
+The case loads each of the 4,194,304 states of the unit's 22 flops in turn: the three samples of ``rst_div_n``, the stopped and first-lap flags, the phase, the two divider flops, the stretch count, the ten reset registers and the registered ``fab_rst_n``.
+With ``rst_div_n`` low from power-up and released on core edge 12, it checks that ``clk_div2`` first rises by core edge 3 and ``clk_div4`` by core edge 5, that each domain's resets are high from that edge until the release and its output register is low from the next edge, that the phase counts from edge 2, that the release table holds through cycle 12, and that every run ends in the same state.
+Runs that reach the same state after edge 1 go on identically, because the inputs are the same, so each of these 9,184 states is run to the end once and its result reused.
+With ``+start_states_full`` every state is run to the end, which gives the same results.
+The latest edges over all start states are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock or register
+     - first rise, or high until the release from, at the latest
+   * - ``clk_div2``
+     - core edge 3
+   * - ``clk_div4``
+     - core edge 5
+   * - ``core_reset``, ``fab_reset_core``
+     - core edge 1
+   * - block reset, divider reset, copy of ``core_reset`` for ``clk_div2``
+     - core edge 2
+   * - ``div2_reset``, ``axil_reset``, ``core_in_reset_div2``
+     - core edge 3
+   * - ``div4_reset``, ``fab_reset_div4``
+     - core edge 5
 
 Planted faults
 ^^^^^^^^^^^^^^
@@ -247,5 +275,16 @@ Planted faults
    * - ``clkgen_tb``
      - ``rtl/mtl_clkgen.sv``, the stretch count is loaded with 2 in place of 3, so one low sample of ``rst_core_n`` holds ``core_reset`` for three cycles
      - ``phase 0: core_reset low in stretch cycle 3``
+   * - ``clkgen_tb``
+     - ``rtl/mtl_clkgen.sv``, ``axil_reset`` without its direct ``rst_div_n`` term
+     - ``assertion in phase 1, cycle 94: axil_reset 0``
+   * - ``clkgen_tb``, start-state case
+     - the same fault, which fails in 393,216 of the 4,194,304 states
+     - ``start state 008000: axil_reset low in cycle 2, after the first clk_div2 edge``
+   * - ``clkgen_tb``, start-state case
+     - ``rtl/mtl_clkgen.sv`` of commit d3906ae, the earlier design with the power-up mark, which fails in every state
+     - ``start state 000000: cycle 10: div_phase 0 after 1, clk_div2 0, clk_div4 0``
 
-The fault was planted in a scratch copy of the RTL at commit 36c61e9, and the testbench passed on the unmodified RTL.
+Each fault was planted in a scratch copy of the RTL at commit 94d9315, on which both runs pass.
+The testbench does not load the earlier design's mark, which holds its value from the first edge of the first state on, so every later state is one that the earlier design trusts.
+A state that powers up stopped with a low sample of ``rst_div_n`` (``0c0000``, for one) then keeps both divided clocks low until the release, and neither divided domain is reset before it.
