@@ -194,8 +194,8 @@ These cases were found by the testbenches, the sign-off's checks and reading of 
    * - I1
      - From a power-up state in which the divider sequencer looks finished, the divided clocks stop before the clk_div2 and clk_div4 domains have seen ``rst_div_n``, and the control port answers during divider reset.
      - serious
-     - A 16-bit power-up mark: until it reads back, the sequencer trusts none of its registers and runs both clocks from phase 0. One power-up state in 65,536 already holds the mark and keeps the old fault until ``rst_div_n`` is released, which still resets both domains. That residue is listed open.
-     - Clock-unit testbench from the finished-looking state (fails on the old RTL); the sign-off's gate-level check from three random starts and all ones passes (``signoff_first``, ``signoff_second``, ``signoff_third``).
+     - First a 16-bit power-up mark, which left one power-up state in 65,536 with the old fault. Then the sequencer was redesigned so that it depends on no remembered state: the dividers run while ``rst_div_n`` is sampled low and restart in phase 0 at its release, and ``rst_div_n`` reaches the divided reset registers directly. Closed.
+     - Clock-unit testbench from the finished-looking state (fails on the first RTL), and its start-state case over all 4,194,304 states of the unit's 22 flops (``make clkgen-start-states``), which fails in every state on the design with the mark and passes on the new one; the resets run, the four-state check and the sign-off's gate-level check from three random starts and all ones pass on the rebuilt layout (``runs/divider_reset.rst``).
    * - I2
      - The unpacker's store wrote a descriptor's block byte with a variable part-select that the mutant tool's reading turned into a negative offset, so every block after a packet's first was recorded as block 0 in that reading.
      - serious in that reading, none in the sources

@@ -10,12 +10,16 @@ Each copy takes ``clk_core`` from the router PLL through one pin and makes its o
 The fabric logic and the control-port master of that port must run on clocks of the same frequency that rise on the same ``clk_core`` edges as the block's divided clocks.
 The block gives their phase on ``div_phase``, which is 0 in the core cycle that begins with a ``clk_div4`` rising edge.
 After ``rst_div_n`` ends, the first divided edges come two core edges after the edge that samples it high, so a top that releases the dividers of all ports on one edge gets the same phase in every port.
+While ``rst_div_n`` is held the divided clocks run and ``div_phase`` counts, but their phase is not known until the release, so the top must derive its own divided clocks from ``div_phase`` only after it.
 The block's fabric and control ports are timed against its own divided clocks at their mean arrival at the port registers, so the top's tree for those clocks must be balanced to that arrival (given in the timing views).
 
 Resets
 ------
 
 All four resets are synchronous and active low, and the reset table of the interface document gives their effects.
+At power-up the top holds ``rst_div_n`` low in all three ports while ``clk_core`` runs, for at least ten core cycles, which covers the latest first ``clk_div4`` edge (core edge 5) and the edge after it that resets the fabric side.
+It then releases ``rst_div_n`` of all three ports on one core edge, so that their divided clocks share a phase, and holds ``rst_core_n``, ``fab_rst_n`` and ``axil_aresetn`` as its own logic needs.
+The fabric and control-port logic of the top comes out of its own reset on its own divided clock, no earlier than the release table of the interface document lets the block's ports rise.
 ``rst_core_n`` clears every credit count of the block, so it must be asserted together with a reset of the link partner's transport layer (a link reset) and with a clearing of the fabric's credit counts for this port.
 The block then returns each path's transmit allocation to the fabric and grants each path's receive allocation to the partner from zero.
 ``fab_rst_n`` alone needs nothing more, because the block returns the credit that the fabric lost.
@@ -47,6 +51,7 @@ Test
 ----
 
 The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` and shift on ``scan_clk`` with ``scan_mode`` and ``scan_en`` high.
-``scan_en`` reaches the 19,939 scan flops, the 8 clock gates and the 12 gates that hold the bank and queue enables off through one buffer tree of its own, 1,231 buffers and inverters in 26 levels built by the placement's design repair (``build/flow/reports/scan_enable.rpt`` from ``make handoff``, run ``signoff_third``).
-Its latest arrival at SS over all 19,959 timed loads is 2.08 ns after the pin on the flow's own extraction, so a tester must change ``scan_en`` at least 2.5 ns ahead of the next ``scan_clk`` edge.
-Neither mode times a change of ``scan_en``, because each holds it constant, so this figure is the only bound given for it.
+``scan_en`` reaches the scan flops, the clock gates and the gates that hold the bank and queue enables off through one buffer tree of its own, built by the placement's design repair and described in ``build/flow/reports/scan_enable.rpt`` from ``make handoff``.
+The shift mode times ``scan_en`` like any other input, under a port budget of 0 to 3.0 ns after the mean ``scan_clk`` arrival at the registers, so a change of ``scan_en`` both after the last shift edge and before the capture edge is timed at every corner: the scan enable pins, the functional D paths, the clock gate enables and the bank and queue enable gates.
+A tester must therefore change ``scan_en`` between 0 and 3.0 ns after a ``scan_clk`` edge, with ``scan_clk`` at a period of 10 ns or longer.
+The figures of the timing against that bound are in the table of targets in the README.

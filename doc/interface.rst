@@ -440,6 +440,7 @@ Assertion timing
 
 The outputs that a reset gates fall within the times below after the reset pin is first sampled low, and stay low while it is held.
 With ``rst_div_n`` low from power-up, the first ``clk_div2`` edge comes on core edge 3 at the latest and the first ``clk_div4`` edge on core edge 5 at the latest.
+At power-up ``rst_div_n`` must be held low for at least ten core cycles, so that the second ``clk_div4`` edge, on core edge 9 at the latest, resets the fabric side before the release.
 A divided clock can also first rise on core edge 1, where its port still holds its power-up state, so the rows below hold from the next edge of that clock.
 
 .. list-table::

@@ -231,7 +231,7 @@ Clocks, resets and modes
 Hold uncertainty is 10 ps on every clock.
 The dividers are flops clocked by the root of the core tree, and the constraints name the generated clocks on the scan-mux outputs after them.
 In functional mode (``func``) scan_mode and scan_en are 0 and the three functional clocks are timed together with no false path between them.
-In shift mode (``shift``) scan_mode and scan_en are 1, the muxes at the root of each tree select scan_clk, and every flop, the dividers included, shifts on scan_clk.
+In shift mode (``shift``) scan_mode is 1, the muxes at the root of each tree select scan_clk, and every flop, the dividers included, runs on scan_clk. scan_en is timed there as an input of scan_clk with a budget of 0 to 3.0 ns, so both the shift paths and the capture paths are timed at scan_clk.
 There are 16 scan chains, and a chain never leaves its clock tree.
 Every flop is on a chain but the two divider flops, whose outputs are clocks that scan_mode replaces.
 Clock gates are the kit's ICG cells with their test enable on scan_en, and bank and queue enables are held off while scan_en is high.

@@ -287,11 +287,10 @@ The response outputs are registers without reset that are loaded with each respo
 A failure names each unknown port with its number of cycles and the first of them.
 ``make fourstate`` runs the same testbench on the RTL as well, and both must pass.
 
-On the final netlist of run ``signoff_third`` all ports are known in every checked cycle, and ``ll_tx_valid`` is high from cycle 8.
-The control outputs are known from cycle 5 on the netlist, and from the third cycle of reset on the RTL.
-In four states the netlist's divider sequencer starts unknown, so the divided clocks have no known edge before the release, and the outputs of the ``clk_div2`` and ``clk_div4`` domains are unknown during reset and until their first edges.
-``fab_tx_ready``, ``fab_rx_valid``, ``fab_tx_credit_valid`` and the control port's ready outputs become known at edge *r* + 2 (cycle 3), and ``axil_bvalid`` and ``axil_rvalid`` at the second ``clk_div2`` edge, *r* + 4 (cycle 5).
-This is the power-up residue I1 of ``doc/design_review.rst`` seen from four states, since in one real power-up state in 65,536 the divided domains also keep their state until the release resets them.
+On the final netlist of run ``signoff_fourth`` all ports are known in every checked cycle, and the control outputs are known from cycle 5 on both the netlist and the RTL.
+The phase register and the divider flops have no reset, and a counter with no reset cannot leave an unknown state in four-state simulation, so while ``rst_div_n`` is held the divided clocks have no known edge and the outputs of the ``clk_div2`` and ``clk_div4`` domains are unknown.
+The release loads the phase and the divider flops with 0, and those outputs become known at the first divided edges after it.
+This is a limit of four-state simulation, not of the design: every two-state start of the clock unit is run by its start-state case (``doc/units/clocking.rst``).
 Every control output must therefore be known from the first cycle after the block leaves reset, and no earlier cycle is checked.
 
 Faulty netlists

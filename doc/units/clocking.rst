@@ -70,19 +70,19 @@ Reset registers
      - ``rst_div_n`` is low or the clocks are stopped, until the end of the first ``clk_div4`` period after a restart, and for four cycles from each low sample of ``rst_core_n``
    * - ``div2_reset``
      - clk_div2
-     - the block reset, sampled on ``clk_div2``
+     - the block reset or ``rst_div_n`` low, sampled on ``clk_div2``
    * - ``div4_reset``
      - clk_div4
-     - the block reset, sampled on ``clk_div4``
+     - the block reset or ``rst_div_n`` low, sampled on ``clk_div4``
    * - ``fab_reset_div4``
      - clk_div4
-     - the block reset or ``fab_rst_n`` low, sampled on ``clk_div4``
+     - the block reset, ``rst_div_n`` low or ``fab_rst_n`` low, sampled on ``clk_div4``
    * - ``fab_reset_core``
      - core
      - ``core_reset``, or ``fab_rst_n`` as registered on ``clk_div4``
    * - ``axil_reset``
      - clk_div2
-     - the divider reset or ``axil_aresetn`` low, sampled on ``clk_div2``
+     - the divider reset, ``rst_div_n`` low or ``axil_aresetn`` low, sampled on ``clk_div2``
    * - ``core_in_reset_div2``
      - clk_div2
      - ``core_reset``, sampled on ``clk_div2``
@@ -101,6 +101,7 @@ Release of ``rst_div_n``
 Cycle *n* begins with core edge *r* + *n*, where edge *r* is the first to sample ``rst_div_n`` high.
 A value in the table is the one that holds during the cycle.
 In cycle 0 the divided clocks and ``div_phase`` still follow the count that ran during the reset, shown as a dash.
+The table holds for a ``rst_div_n`` that was sampled low on at least four core edges. After a shorter pulse, a divided reset register that no edge of its clock sampled during the pulse is still low in cycles 0 and 1, and the first divided edges of the restart, at *r* + 2, set it from the block reset.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +209,7 @@ Assertion of ``rst_div_n``
 Let edge *a* be the first to sample ``rst_div_n`` low.
 ``core_reset`` is high from cycle *a*, and the block reset from cycle *a* or *a* + 1.
 The divided clocks run on, and ``div_phase`` keeps counting.
-``rst_div_n`` reaches the divided reset registers directly as well as through the block reset, so ``div2_reset`` and ``axil_reset`` are set by the first ``clk_div2`` edge at or after edge *a* (*a* or *a* + 1), and ``div4_reset`` and ``fab_reset_div4`` by the first ``clk_div4`` edge at or after it (*a* to *a* + 3).
+``rst_div_n`` reaches the divided reset registers directly as well as through the block reset, so ``div2_reset`` and ``axil_reset`` are set by the first ``clk_div2`` edge at or after edge *a* (*a* or *a* + 1), and ``div4_reset`` and ``fab_reset_div4`` by the first ``clk_div4`` edge at or after it (*a* to *a* + 3), provided that ``rst_div_n`` is still held then. A shorter pulse is caught by the first divided edges of the restart instead.
 The port outputs that these registers gate fall with them, and the next edge of each divided clock resets the registers behind it.
 
 Power-up
