@@ -285,7 +285,14 @@ Planted faults
    * - ``clkgen_tb``, start-state case
      - ``rtl/mtl_clkgen.sv`` of commit d3906ae, the earlier design with the power-up mark, which fails in every state
      - ``start state 000000: cycle 10: div_phase 0 after 1, clk_div2 0, clk_div4 0``
+   * - ``clkgen_tb``
+     - ``rtl/mtl_clkgen.sv``, ``div4_reset`` and ``fab_reset_div4`` without their direct ``rst_div_n`` term
+     - ``assertion in phase 3, cycle 173: div4_reset 0``
+   * - ``clkgen_tb``, start-state case
+     - the same fault, which fails in 229,376 of the 4,194,304 states
+     - ``start state 018000: div4_reset low in cycle 4, after the first clk_div4 edge``
 
 Each fault was planted in a scratch copy of the RTL at commit 94d9315, on which both runs pass.
+The top-level testbench does not catch the last fault, because none of its runs asserts ``rst_div_n`` in the phase that shows it.
 The testbench does not load the earlier design's mark, which holds its value from the first edge of the first state on, so every later state is one that the earlier design trusts.
 A state that powers up stopped with a low sample of ``rst_div_n`` (``0c0000``, for one) then keeps both divided clocks low until the release, and neither divided domain is reset before it.
