@@ -11,7 +11,7 @@ The fabric logic and the control-port master of that port must run on clocks of 
 The block gives their phase on ``div_phase``, which is 0 in the core cycle that begins with a ``clk_div4`` rising edge.
 After ``rst_div_n`` ends, the first divided edges come two core edges after the edge that samples it high, so a top that releases the dividers of all ports on one edge gets the same phase in every port.
 While ``rst_div_n`` is held the divided clocks run and ``div_phase`` counts, but their phase is not known until the release, so the top must derive its own divided clocks from ``div_phase`` only after it.
-The block's fabric and control ports are timed against its own divided clocks at their mean arrival at the port registers, so the top's tree for those clocks must be balanced to that arrival (given in the timing views).
+The block's fabric and control ports are timed against its own divided clocks at their mean arrival at the port registers, so the top's tree for those clocks must be balanced to that arrival (given under *Hand-off views*).
 
 Resets
 ------
@@ -46,6 +46,167 @@ The SDC of each mode is written back by the timing engine from the final databas
 The Liberty views are written from constraints without the ports' driving cell, which a view would otherwise count into every arc.
 The banks and queues are abstracts with no layout, so the GDS holds each of them as an empty cell of its macro's name, and the top must merge the memories' own layouts under those names.
 Their timing views are typical only, so the block's timing and power figures that involve them are estimates.
+
+Hand-off views
+--------------
+
+The views are written from the final layout by ``make handoff``, or ``make views`` for the views alone, each timing view in a session of its own corner.
+Both checks below run among the own checks after a sign-off (``make own-checks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - make target
+     - path under ``build/``
+     - corner or mode
+     - checked with
+   * - GDS
+     - ``make gds``
+     - ``flow/final.gds``
+     - none
+     - the sign-off's DRC and LVS
+   * - final DEF and netlist
+     - ``make final``
+     - ``flow/final.def``, ``flow/final.v``
+     - none
+     - the sign-off on the DEF, ``make scan-shift`` and ``make fourstate`` on the netlist
+   * - LEF abstract
+     - ``make views``
+     - ``flow/views/moonstone_tl.lef``
+     - none
+     - ``make check-pins``: outline, and every pin's name, direction, layer and shapes, supply straps included, against the final DEF
+   * - Liberty
+     - ``make views``
+     - ``flow/views/moonstone_tl_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - SS, TT, FF, func mode
+     - ``make check-views``: port timing in a wrapper against the flat timing of the final layout at the same corner
+   * - SPEF
+     - ``make views``
+     - ``flow/views/moonstone_tl.spef``
+     - the flow's own extraction, one RC corner
+     - not checked
+   * - SDC
+     - ``make views``
+     - ``flow/views/moonstone_tl_func.sdc``, ``moonstone_tl_shift.sdc``
+     - func, shift
+     - not checked as written; their sources in ``constraints/`` by ``make check-sdc``
+   * - pin order
+     - ``make views``
+     - ``flow/views/moonstone_tl_pins.csv``
+     - none
+     - ``make check-pins``: every signal pin's edge, place along it, direction, layer and centre against the final DEF
+   * - scan enable report
+     - ``make handoff``
+     - ``flow/reports/scan_enable.rpt``
+     - SS
+     - not checked
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view gives the block's port timing to within 10 ps or 5% of the arc, whichever is larger, of the flat timing of the routed block at its corner.
+The arc is the data delay of the flat path inside the block.
+For an input it runs from the port to the data pin of the capturing register, and for an output from the ``clk_core`` edge at the clock port through the launching register to the port.
+``make check-views`` compares the worst setup and hold slack of each port group in the func mode at SS, TT and FF.
+The groups are the ``ll_``, ``fab_`` and ``axil_`` inputs and outputs, the resets ``rst_core_n`` and ``rst_div_n``, and ``div_phase``.
+The flat timing reads the final netlist, the sign-off's parasitics of the corner and ``constraints/func.sdc`` with propagated clocks into OpenSTA.
+The view is read with the LEF abstract into OpenROAD as the one cell of a wrapper top, under ``constraints/func_wrapper.sdc``.
+The table of all three corners is written to ``build/ownchecks/views/view_timing.rpt``, and the fast view timed against the slow flat timing must fail.
+
+The view has one clock pin, ``clk_core``, and its arcs for the fabric and control ports hold the latency of the divided clocks from that pin.
+A top must therefore time the fabric ports against ``clk_div4`` and the control ports against ``clk_div2`` at that pin, as the wrapper does by generating both clocks on ``clk_core`` and keeping each port group to its own clock.
+Timed against ``clk_core`` alone, these ports would get one core period in place of four or two.
+The arcs are written without the block's derates, so the top must derate the block's cell as it derates its own cells (5% early and late on cell and net delay).
+Without that derate the clock-to-output arcs at SS came out 14 to 37 ps optimistic.
+
+The port budgets count from the clock's arrival at a reference register inside the block, the register nearest the mean arrival of its clock.
+These are the arrivals to which the top balances its trees for the port registers of each interface (see *Clocks*).
+The wrapper takes the late arrival for the setup budgets and the early one for the hold budgets, as the flat timing does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS, late and early
+     - TT
+     - FF
+   * - ``clk_core``
+     - 264.0, 223.8 ps
+     - 202.0, 172.6 ps
+     - 168.9, 145.2 ps
+   * - ``clk_div2``
+     - 259.4, 221.9 ps
+     - 197.9, 170.5 ps
+     - 164.7, 142.5 ps
+   * - ``clk_div4``
+     - 333.8, 286.5 ps
+     - 254.5, 219.9 ps
+     - 211.6, 183.4 ps
+
+Run ``views_check_1`` (commit 707d6bc) checked the views of the final layout of ``signoff_third`` run 2 (final DEF with SHA-256 ``2a55c258...``) against that run's parasitics.
+The LEF abstract and the pin order agreed with the final DEF in all 1,748 signal pins and both supply nets.
+The timing views gave the slacks below, where the difference is the view's slack less the flat slack and the allowed difference is the larger of 10 ps and 5% of the arc, all in ps.
+
+=========  =====  ======  ==========  ==========  ==========  =======  =========
+group      check  corner  view        flat        difference  allowed  agreement
+=========  =====  ======  ==========  ==========  ==========  =======  =========
+ll_in      setup  SS      103.6       117.6       -14.0       17.2     agrees
+ll_in      setup  TT      225.9       238.8       -12.9       11.6     misses
+ll_in      setup  FF      291.3       301.9       -10.6       10.0     misses
+ll_in      hold   SS      75.9        76.1        -0.3        10.0     agrees
+ll_in      hold   TT      50.9        46.1        +4.8        10.0     agrees
+ll_in      hold   FF      31.4        26.8        +4.5        10.0     agrees
+ll_out     setup  SS      333.9       321.0       +12.9       25.7     agrees
+ll_out     setup  TT      414.8       403.7       +11.0       18.4     agrees
+ll_out     setup  FF      461.3       451.3       +10.0       14.4     agrees
+ll_out     hold   SS      111.2       115.6       -4.4        17.5     agrees
+ll_out     hold   TT      71.8        76.2        -4.4        12.9     agrees
+ll_out     hold   FF      49.2        53.3        -4.1        10.4     agrees
+fab_in     setup  SS      1450.1      1473.3      -23.2       17.2     misses
+fab_in     setup  TT      1589.5      1607.9      -18.4       11.3     misses
+fab_in     setup  FF      1665.0      1681.0      -16.0       10.0     misses
+fab_in     hold   SS      55.7        72.6        -16.9       10.0     misses
+fab_in     hold   TT      27.8        38.7        -10.9       10.0     misses
+fab_in     hold   FF      14.0        21.6        -7.7        10.0     agrees
+fab_out    setup  SS      1486.7      1488.2      -1.4        36.3     agrees
+fab_out    setup  TT      1624.5      1624.4      +0.1        25.5     agrees
+fab_out    setup  FF      1698.2      1696.7      +1.5        19.7     agrees
+fab_out    hold   SS      119.9       121.4       -1.5        20.9     agrees
+fab_out    hold   TT      74.1        76.7        -2.7        15.3     agrees
+fab_out    hold   FF      48.2        51.6        -3.4        12.3     agrees
+axil_in    setup  SS      611.9       645.3       -33.4       17.2     misses
+axil_in    setup  TT      750.6       774.5       -23.9       11.5     misses
+axil_in    setup  FF      826.9       846.2       -19.3       10.0     misses
+axil_in    hold   SS      54.0        73.6        -19.6       10.0     misses
+axil_in    hold   TT      27.7        41.6        -13.8       10.0     misses
+axil_in    hold   FF      16.3        26.5        -10.3       10.0     misses
+axil_out   setup  SS      630.1       631.5       -1.4        33.4     agrees
+axil_out   setup  TT      772.9       773.0       -0.0        23.2     agrees
+axil_out   setup  FF      850.2       849.2       +1.0        17.8     agrees
+axil_out   hold   SS      204.0       201.6       +2.4        21.7     agrees
+axil_out   hold   TT      132.1       131.4       +0.7        15.6     agrees
+axil_out   hold   FF      90.5        91.3        -0.8        12.2     agrees
+resets     setup  SS      112.3       114.7       -2.5        18.4     agrees
+resets     setup  TT      229.8       232.4       -2.6        12.9     agrees
+resets     setup  FF      297.5       300.1       -2.6        10.0     agrees
+resets     hold   SS      86.5        80.6        +5.9        10.0     agrees
+resets     hold   TT      54.3        49.0        +5.3        10.0     agrees
+resets     hold   FF      33.7        28.9        +4.8        10.0     agrees
+div_phase  setup  SS      399.8       401.1       -1.3        21.6     agrees
+div_phase  setup  TT      453.4       452.8       +0.5        16.0     agrees
+div_phase  setup  FF      483.2       481.4       +1.7        12.9     agrees
+div_phase  hold   SS      130.1       130.3       -0.2        18.2     agrees
+div_phase  hold   TT      86.7        88.0        -1.3        13.5     agrees
+div_phase  hold   FF      60.9        62.9        -2.0        10.9     agrees
+=========  =====  ======  ==========  ==========  ==========  =======  =========
+
+The timing views missed the agreement at 13 of 48 group checks, every one of them at an input and with the view more pessimistic than the flat timing.
+At the inputs on the divided clocks the flat timing takes back the clock pessimism of the path that the reference register shares with the capturing register inside the block (23.6, 16.9 and 13.4 ps at SS, TT and FF).
+A view cannot carry that credit, and a top's own register shares none of that path.
+The ``ll_`` inputs miss by up to 1.3 ps beyond the bound at TT and FF, because the view's setup arc is larger than the flat path's (at SS 154.4 ps from the clock pin to ``ll_rx_valid``, against 140.4 ps in the flat path).
+The outputs agree to within 13 ps, with the view at most 12.9 ps optimistic (``ll_`` outputs, setup at SS).
+The misses stand in ``signoff/pending``.
 
 Test
 ----
