@@ -60,13 +60,14 @@ Everything rebuilds from this checkout and the installed tools with make; `build
 |---|---|
 | `make lint` | lints the RTL |
 | `make unit` | runs every unit testbench in the simulator |
+| `make clkgen-start-states` | runs the clock unit from each of the 4,194,304 start states of its 22 flops, with `rst_div_n` low from power-up |
 | `make bench` | runs the sign-off's lock, design and bench checks |
 | `make mutants`, `make coverage` | runs the sign-off's mutant or coverage check on the RTL |
 | `make synth`, `make place` | synthesis, then floorplan, macros, pins, grid, scan, placement |
 | `make cts`, `make hold`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | clock trees, hold at FF in both modes, global and detailed routing, repair of the routed design at SS and FF, the final DEF, netlist and SDC, and the GDS |
 | `make handoff` | the GDS and the hand-off views: LEF abstract, SPEF, Liberty at SS, TT and FF, the SDC of both modes and the pin order (`build/flow/views`), and the scan enable report |
 | `make signoff` | the layout and hand-off views from the sources, the sign-off command on it, then `make own-checks`; `SIGNOFF_ARGS=--release` adds the release bars |
-| `make own-checks` | utilization, SLVT share, packer latency, scan shift, four-state run, clock skew and insertion at SS and FF, the floorplan targets on the final layout, and the failing cases of all of them |
+| `make own-checks` | utilization, SLVT share, packer latency, scan shift, four-state run, clock skew and insertion at SS and FF, the floorplan targets on the final layout, the timing views against the flat timing and the pins of the views against the final DEF, and the failing cases of all of them |
 | `make picture` | the placed and routed layout pictures in `doc/` |
 | `make equiv` | proves the placed netlist equal to the RTL with `scan_en` at 0 and the RTL's unknown values as don't-care, then requires a netlist with one inverted output to be refuted |
 | `make scan-shift`, `make fourstate` | shift through every scan chain, and four-state run from reset, on the final netlist or `NETLIST=` |
@@ -76,7 +77,7 @@ Everything rebuilds from this checkout and the installed tools with make; `build
 | `make check-sdc`, `make check-flow-cases` | the constraints of both modes match the netlist, and this check, the placement's check for unconstrained endpoints and the supply check of the grid and placement stages each fail on a bad input |
 | `make latency`, `make slvt`, `make utilization`, `make clock-skew` | the specification's figures that the sign-off does not measure, and `make own-check-cases-timing` their failing cases (`doc/verification.rst`) |
 | `make model` | the Murphi models of the credit protocol, outside CI; it needs `rumur` (Debian package rumur) |
-| `make ci` | what CI runs (`.ci/run` installs the packages first) |
+| `make ci` | what CI runs, its steps side by side on `CI_JOBS` cores (`.ci/run` installs the packages first) |
 
 The tools that the build calls, their versions and the step each runs are in `tools/README.rst`.
 The sign-off is the installed command `signoff`, configured in `signoff/moonstone_tl.toml`; the project needs it and does not wrap or copy it.
