@@ -1,5 +1,8 @@
 include = "signoff/moonstone_tl.limits.toml"
 design = "design.json"
+# The timing audit of each mode took 45 of its 60 minutes at the default patience of 3 beside other work,
+# and did not finish in them on a more loaded machine, so every time-out is doubled.
+patience = 6
 
 [files]
 synth = "build/synth/moonstone_tl.v"
