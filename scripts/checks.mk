@@ -152,3 +152,18 @@ check-pins-cases: $(CASE_DIR)/cut.def
 		--pins $(VIEW_DIR)/moonstone_tl_pins.csv
 	$(EXPECT) --name pins_cut_def --exit 2 --verdict '^check_pins: FAIL, cannot read ' -- \
 		python3 scripts/check_pins.py $(CASE_DIR)/cut.def --lef $(VIEW_DIR)/moonstone_tl.lef --pins $(VIEW_DIR)/moonstone_tl_pins.csv
+
+# windows covered by several DRC draws on one layout, e.g. DRC_DRAWS="build/signoff/full build/signoff/drc_seed3"
+DRC_DRAWS ?= $(SIGNOFF_DIR)
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DRAWS)
+	$(MAKE) --no-print-directory drc-windows-cases
+
+# a draw whose report gives markers in a judged rule, and a folder with no draw
+drc-windows-cases:
+	$(PYTHON_EXE) tests/cases/drc/bad_draw.py $(firstword $(DRC_DRAWS)) $(CASE_DIR)/drc_marked
+	$(EXPECT) --name drc_marked --exit 1 --verdict '^drc_windows: FAIL, 1 draws with markers' -- \
+		$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DRAWS) $(CASE_DIR)/drc_marked
+	@mkdir -p $(CASE_DIR)/drc_empty
+	$(EXPECT) --name drc_empty --exit 2 --verdict '^drc_windows: cannot count: .*no report.json' -- \
+		$(PYTHON_EXE) scripts/drc_windows.py $(CASE_DIR)/drc_empty
