@@ -32,6 +32,17 @@ A path that must reach full rate alone needs the allocation that the specificati
 Software moves allocation with the PATH_ALLOC registers, keeping each field's sum at or below 128, and the block applies a change as credit is freed.
 A path that lost credit to HEC errors is recovered with the count-reset procedure of the interface document, at both ends.
 
+Open residues
+-------------
+
+Two open cases of the design review depend on the traffic that the top and the link carry.
+
+M4: if every one of the 16 resends of a changed receive count is lost and the link then carries no fill slot, the credit stays outstanding and can hold back other paths through the pool term until the next fill slot.
+A top that keeps the link busy without pause for long stretches should leave it an idle slot now and then, for example by limiting a path's burst, so that a lost count is always resent.
+
+I7: after the count-reset procedure of the interface document, the sending end learns its count only from a grant sent in place of fill, so on a link without fill the path waits for the first idle slot.
+Software should run the procedure while the link has idle slots, which the 10 us waits of the procedure normally give.
+
 Physical
 --------
 
