@@ -35,7 +35,7 @@ equiv_run = python3 tools/equiv.py --top moonstone_tl --netlist $(1) --stages $(
 	--remove-port scan_out $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	--threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) --synth $(SYNTH) --checker $(EQUIV) $(3) $(filter %.sv,$(FLOW_RTL))
 
-.PHONY: equiv equiv-placed equiv-synth equiv-cases
+.PHONY: equiv equiv-placed equiv-synth equiv-cases equiv-survivor
 equiv: equiv-placed equiv-cases
 
 equiv-placed: place
@@ -50,3 +50,18 @@ equiv-cases: equiv-placed
 	@mkdir -p $(EQUIV_DIR)
 	python3 tests/cases/swap_gate.py $(FLOW_DIR)/8_placed.v $(EQUIV_DIR)/swapped.v --port ll_tx_valid
 	$(call equiv_run,$(EQUIV_DIR)/swapped.v,$(EQUIV_DIR)/swapped,--expect different --wall $(EQUIV_CASE_WALL))
+
+# The surviving mutant of the store's grant count ('q_cont == CONT_G' held at 1) must be proved equal
+# to the RTL where the unpacker meets the scheduler, and the same line held at 0 must be refuted.
+# The refutation runs on the store alone, because at the pair the checker gave no answer in 900 s.
+SURVIVOR_DIR ?= $(BUILD)/equiv/survivor
+SURVIVOR_WALL := 300
+survivor_run = python3 tools/equiv_survivor.py --work $(SURVIVOR_DIR)/$(1) --replace rtl/mtl_unpacker_store.sv \
+	--mutant $(SURVIVOR_DIR)/$(2)/mtl_unpacker_store.sv $(foreach lib,$(CELL_LIBS),--lib $(lib)) \
+	--threads $(EQUIV_THREADS) --wall $(SURVIVOR_WALL) --synth $(SYNTH) --checker $(EQUIV) $(3) $(filter %.sv,$(FLOW_RTL))
+
+equiv-survivor:
+	python3 tests/cases/survivor/mutate_grant_count.py rtl/mtl_unpacker_store.sv $(SURVIVOR_DIR)/held1/mtl_unpacker_store.sv --held 1
+	python3 tests/cases/survivor/mutate_grant_count.py rtl/mtl_unpacker_store.sv $(SURVIVOR_DIR)/held0/mtl_unpacker_store.sv --held 0
+	$(call survivor_run,pair,held1,--wrapper tests/cases/survivor/grant_pair.sv)
+	$(call survivor_run,store,held0,--top mtl_unpacker_store --expect different)
