@@ -554,7 +554,12 @@ The figures below are those of the frozen RTL in the sign-off of run ``signoff_s
 
 Four mutants survive the top-level runs, and three of them are answered by unit testbenches, which the sign-off does not count: the receive free list's lowest-block search (``rx_freelist_tb``), the rotation of urgent grant groups (``grant_rotation_tb``) and the store's stall on the descriptor table or ``desc_room`` (``unpacker_tb``).
 Each needs a state that the top-level runs do not reach, and the store's stall cannot arise in legal traffic.
-The fourth, ``q_cont == CONT_G`` held at 1 for the grant count of the store, changes no output by the reasoning in ``runs/mutants_second.rst``, and the tool's proof of that did not finish.
+The fourth, ``q_cont == CONT_G`` held at 1 for the grant count of the store, is proved equivalent to the RTL by ``make equiv-survivor`` (``runs/survivor_proof.rst``).
+The equivalence checker compares the mutated RTL with a netlist of ``tests/cases/survivor/grant_pair.sv``, the unpacker and the scheduler joined only by the grant report, synthesized from the unchanged RTL, and a second proof shows that netlist equal to the unchanged RTL.
+Both proofs start from one cycle of reset with every other input of the pair free and no x of the RTL let off, and took 11 s and 19 s on four threads.
+The pair is the smallest boundary that holds, because the store alone is refuted once its passes are free, and the unpacker alone differs on ``rgrant_counts`` while ``rgrant_valid`` is low, which the scheduler, the report's only reader, ignores.
+The checker is given a relation, which it checks, stating that an 8-byte grant opened in one pass ends in the next and that the count and the grant words agree with the RTL's while such a grant reads them.
+The same line held at 0 is refuted at the store alone, and at the pair the checker gave no answer in 900 s.
 The earlier survivor that loaded a lane register a cycle late while ``lane_ready`` was low is not among this run's draws, and ``bufmgr_rx_tb`` still checks it.
 
 Sign-off

@@ -13,7 +13,7 @@ Run 1 on commit 5007531 had passed every check but the comparison with the recor
 
 The RTL is frozen (see *RTL freeze* in `doc/spec.rst`) at NUM_PATHS = 24: 84,305 cells after synthesis with the ten macros, 11,998 um2 of standard cells and 11,798 um2 of macros, in a core of 188.136 x 244.620 um (46,021.8 um2) and a die of 190.296 x 246.780 um (46,961.2 um2).
 Open residues of the design, each listed in `doc/design_review.rst` with its reason: the lost-grant case M4 and the count after the count-reset procedure (I7), both of which wait for a fill slot on a link that carries none; the divider power-up mark's one start state in 65,536 (I1); descriptor-queue room against a link partner that overspends credit (I3); and reads past the transmit lists' end at path indexes the design never presents (I4).
-The mutant that holds `q_cont == CONT_G` at 1 for the store's grant count survives, and its equivalence rests on reasoning (`doc/verification.rst`).
+The mutant that holds `q_cont == CONT_G` at 1 for the store's grant count survives the top-level runs and is proved equivalent to the RTL where the unpacker meets the scheduler (`make equiv-survivor`, `doc/verification.rst`).
 No ATPG or fault coverage figure exists for the scan chains, and a change of `scan_en` is timed in neither mode.
 Metal density is neither filled nor checked, because the kit's set-up has no fill rules (`doc/spec.rst`, *Floorplan*).
 
