@@ -1,7 +1,7 @@
 Proof of the surviving grant-count mutant
 =========================================
 
-Mutant 103 of the sign-off's mutant check holds ``q_cont == CONT_G`` at 1 where that compare steers ``ctx_grant_count`` in ``rtl/mtl_unpacker_store.sv`` (line 408).
+Mutant 104 of the sign-off's mutant check holds ``q_cont == CONT_G`` at 1 where that compare steers ``ctx_grant_count`` in ``rtl/mtl_unpacker_store.sv`` (line 408).
 The mutated store then loads ``g_count`` on every pass it retires, not only on a pass that opens a grant, and no top-level run caught it (``runs/mutants_second.rst``).
 ``make equiv-survivor`` now proves it equivalent to the RTL with the equivalence checker, on commit 59195ba.
 ``tests/cases/survivor/mutate_grant_count.py`` writes the mutated store into the build folder, and the proof and its case are run by ``tools/equiv_survivor.py``.
@@ -48,7 +48,7 @@ Results
    * - case
      - before
      - after
-   * - mutant 103, held at 1
+   * - mutant 104, held at 1
      - equivalent by reasoning, with the sign-off's proof unfinished after its minute
      - proved at the pair in 19 s, with the netlist proved against the RTL in 11 s
    * - the same line held at 0, at the store alone
@@ -68,4 +68,4 @@ The mutant held at 0 was not refuted at the pair, where the checker gave no answ
 At the pair it fails only as an unfinished proof.
 The claim that the top's pair behaves as ``grant_pair`` rests on the top's wiring and was not proved by the checker.
 The target is not a step of ``make ci``.
-The sign-off's mutant check still counts mutant 103 as a survivor, since it replaces only the mutants that its own proof settles within about a minute.
+The sign-off's mutant check still counts mutant 104 as a survivor, since it replaces only the mutants that its own proof settles within about a minute.
