@@ -143,80 +143,82 @@ The wrapper takes the late arrival for the setup budgets and the early one for t
      - TT
      - FF
    * - ``clk_core``
-     - 264.0, 223.8 ps
-     - 202.0, 172.6 ps
-     - 168.9, 145.2 ps
+     - 261.3, 222.4 ps
+     - 199.6, 170.2 ps
+     - 166.0, 143.0 ps
    * - ``clk_div2``
-     - 259.4, 221.9 ps
-     - 197.9, 170.5 ps
-     - 164.7, 142.5 ps
+     - 260.7, 223.0 ps
+     - 199.7, 172.0 ps
+     - 166.9, 144.3 ps
    * - ``clk_div4``
-     - 333.8, 286.5 ps
-     - 254.5, 219.9 ps
-     - 211.6, 183.4 ps
+     - 327.6, 280.2 ps
+     - 249.9, 215.3 ps
+     - 207.8, 180.0 ps
 
-Run ``views_check_1`` (commit 707d6bc) checked the views of the final layout of ``signoff_third`` run 2 (final DEF with SHA-256 ``2a55c258...``) against that run's parasitics.
+The own checks of run ``signoff_fourth`` (run 1, commit 02ff88d, on the same final layout as run 2) checked the views of the final layout against that run's parasitics.
 The LEF abstract and the pin order agreed with the final DEF in all 1,748 signal pins and both supply nets.
 The timing views gave the slacks below, where the difference is the view's slack less the flat slack and the allowed difference is the larger of 10 ps and 5% of the arc, all in ps.
 
 =========  =====  ======  ==========  ==========  ==========  =======  =========
 group      check  corner  view        flat        difference  allowed  agreement
 =========  =====  ======  ==========  ==========  ==========  =======  =========
-ll_in      setup  SS      103.6       117.6       -14.0       17.2     agrees
-ll_in      setup  TT      225.9       238.8       -12.9       11.6     misses
-ll_in      setup  FF      291.3       301.9       -10.6       10.0     misses
-ll_in      hold   SS      75.9        76.1        -0.3        10.0     agrees
-ll_in      hold   TT      50.9        46.1        +4.8        10.0     agrees
-ll_in      hold   FF      31.4        26.8        +4.5        10.0     agrees
-ll_out     setup  SS      333.9       321.0       +12.9       25.7     agrees
-ll_out     setup  TT      414.8       403.7       +11.0       18.4     agrees
-ll_out     setup  FF      461.3       451.3       +10.0       14.4     agrees
-ll_out     hold   SS      111.2       115.6       -4.4        17.5     agrees
-ll_out     hold   TT      71.8        76.2        -4.4        12.9     agrees
-ll_out     hold   FF      49.2        53.3        -4.1        10.4     agrees
-fab_in     setup  SS      1450.1      1473.3      -23.2       17.2     misses
-fab_in     setup  TT      1589.5      1607.9      -18.4       11.3     misses
-fab_in     setup  FF      1665.0      1681.0      -16.0       10.0     misses
-fab_in     hold   SS      55.7        72.6        -16.9       10.0     misses
-fab_in     hold   TT      27.8        38.7        -10.9       10.0     misses
-fab_in     hold   FF      14.0        21.6        -7.7        10.0     agrees
-fab_out    setup  SS      1486.7      1488.2      -1.4        36.3     agrees
-fab_out    setup  TT      1624.5      1624.4      +0.1        25.5     agrees
-fab_out    setup  FF      1698.2      1696.7      +1.5        19.7     agrees
-fab_out    hold   SS      119.9       121.4       -1.5        20.9     agrees
-fab_out    hold   TT      74.1        76.7        -2.7        15.3     agrees
-fab_out    hold   FF      48.2        51.6        -3.4        12.3     agrees
-axil_in    setup  SS      611.9       645.3       -33.4       17.2     misses
-axil_in    setup  TT      750.6       774.5       -23.9       11.5     misses
-axil_in    setup  FF      826.9       846.2       -19.3       10.0     misses
-axil_in    hold   SS      54.0        73.6        -19.6       10.0     misses
-axil_in    hold   TT      27.7        41.6        -13.8       10.0     misses
-axil_in    hold   FF      16.3        26.5        -10.3       10.0     misses
-axil_out   setup  SS      630.1       631.5       -1.4        33.4     agrees
-axil_out   setup  TT      772.9       773.0       -0.0        23.2     agrees
-axil_out   setup  FF      850.2       849.2       +1.0        17.8     agrees
-axil_out   hold   SS      204.0       201.6       +2.4        21.7     agrees
-axil_out   hold   TT      132.1       131.4       +0.7        15.6     agrees
-axil_out   hold   FF      90.5        91.3        -0.8        12.2     agrees
-resets     setup  SS      112.3       114.7       -2.5        18.4     agrees
-resets     setup  TT      229.8       232.4       -2.6        12.9     agrees
-resets     setup  FF      297.5       300.1       -2.6        10.0     agrees
-resets     hold   SS      86.5        80.6        +5.9        10.0     agrees
-resets     hold   TT      54.3        49.0        +5.3        10.0     agrees
-resets     hold   FF      33.7        28.9        +4.8        10.0     agrees
-div_phase  setup  SS      399.8       401.1       -1.3        21.6     agrees
-div_phase  setup  TT      453.4       452.8       +0.5        16.0     agrees
-div_phase  setup  FF      483.2       481.4       +1.7        12.9     agrees
-div_phase  hold   SS      130.1       130.3       -0.2        18.2     agrees
-div_phase  hold   TT      86.7        88.0        -1.3        13.5     agrees
-div_phase  hold   FF      60.9        62.9        -2.0        10.9     agrees
+ll_in      setup  SS      109.8       111.9       -2.2        17.0     agrees
+ll_in      setup  TT      231.8       233.5       -1.7        11.9     agrees
+ll_in      setup  FF      300.1       301.6       -1.5        10.0     agrees
+ll_in      hold   SS      55.8        50.9        +4.9        10.0     agrees
+ll_in      hold   TT      35.8        31.9        +3.9        10.0     agrees
+ll_in      hold   FF      23.8        21.7        +2.0        10.0     agrees
+ll_out     setup  SS      338.3       342.1       -3.8        24.5     agrees
+ll_out     setup  TT      421.2       422.7       -1.5        17.3     agrees
+ll_out     setup  FF      466.6       466.6       -0.0        13.5     agrees
+ll_out     hold   SS      117.2       118.2       -1.0        17.5     agrees
+ll_out     hold   TT      74.8        76.1        -1.3        12.8     agrees
+ll_out     hold   FF      50.0        51.3        -1.3        10.2     agrees
+fab_in     setup  SS      1331.1      1362.5      -31.4       23.4     misses
+fab_in     setup  TT      1509.7      1531.3      -21.6       15.7     misses
+fab_in     setup  FF      1610.4      1627.2      -16.8       11.3     misses
+fab_in     hold   SS      58.3        78.1        -19.8       10.0     misses
+fab_in     hold   TT      28.6        42.4        -13.8       10.0     misses
+fab_in     hold   FF      14.2        25.1        -10.9       10.0     misses
+fab_out    setup  SS      1487.0      1486.7      +0.3        36.0     agrees
+fab_out    setup  TT      1622.2      1619.6      +2.6        25.5     agrees
+fab_out    setup  FF      1693.9      1691.4      +2.5        19.8     agrees
+fab_out    hold   SS      131.8       133.7       -1.9        21.2     agrees
+fab_out    hold   TT      83.9        85.7        -1.9        15.6     agrees
+fab_out    hold   FF      56.4        57.9        -1.5        12.4     agrees
+axil_in    setup  SS      652.5       683.8       -31.3       15.4     misses
+axil_in    setup  TT      777.0       799.4       -22.4       10.3     misses
+axil_in    setup  FF      845.3       863.1       -17.7       10.0     misses
+axil_in    hold   SS      53.6        74.3        -20.7       10.0     misses
+axil_in    hold   TT      27.2        41.5        -14.3       10.0     misses
+axil_in    hold   FF      15.3        26.2        -10.9       10.0     misses
+axil_out   setup  SS      638.0       635.3       +2.8        33.3     agrees
+axil_out   setup  TT      774.3       771.7       +2.6        23.4     agrees
+axil_out   setup  FF      850.6       847.7       +2.9        18.0     agrees
+axil_out   hold   SS      202.4       202.8       -0.4        21.8     agrees
+axil_out   hold   TT      133.5       134.7       -1.1        15.8     agrees
+axil_out   hold   FF      92.5        94.0        -1.4        12.4     agrees
+resets     setup  SS      194.8       189.4       +5.4        11.1     agrees
+resets     setup  TT      295.3       264.6       +30.7       10.0     misses
+resets     setup  FF      345.1       306.1       +39.0       10.0     misses
+resets     hold   SS      68.6        63.1        +5.5        10.0     agrees
+resets     hold   TT      38.0        33.6        +4.5        10.0     agrees
+resets     hold   FF      21.6        17.6        +4.0        10.0     agrees
+div_phase  setup  SS      260.8       270.1       -9.4        28.1     agrees
+div_phase  setup  TT      358.4       365.0       -6.5        20.2     agrees
+div_phase  setup  FF      413.3       417.4       -4.1        15.9     agrees
+div_phase  hold   SS      125.4       126.0       -0.6        17.9     agrees
+div_phase  hold   TT      88.8        89.5        -0.7        13.5     agrees
+div_phase  hold   FF      64.7        65.4        -0.7        10.9     agrees
 =========  =====  ======  ==========  ==========  ==========  =======  =========
 
-The timing views missed the agreement at 13 of 48 group checks, every one of them at an input and with the view more pessimistic than the flat timing.
-At the inputs on the divided clocks the flat timing takes back the clock pessimism of the path that the reference register shares with the capturing register inside the block (23.6, 16.9 and 13.4 ps at SS, TT and FF).
+The timing views missed the agreement at 14 of 48 group checks.
+Twelve are at the ``fab_`` and ``axil_`` inputs, with the view more pessimistic than the flat timing.
+There the flat timing takes back the clock pessimism of the path that the reference register shares with the capturing register inside the block (23.5, 16.7 and 13.3 ps at SS, TT and FF).
 A view cannot carry that credit, and a top's own register shares none of that path.
-The ``ll_`` inputs miss by up to 1.3 ps beyond the bound at TT and FF, because the view's setup arc is larger than the flat path's (at SS 154.4 ps from the clock pin to ``ll_rx_valid``, against 140.4 ps in the flat path).
-The outputs agree to within 13 ps, with the view at most 12.9 ps optimistic (``ll_`` outputs, setup at SS).
+The other two are the setup of the resets at TT and FF, where the view is 30.7 and 39.0 ps more optimistic than the flat timing on the path from ``rst_div_n`` to the ``clk_div4`` register ``fab_reset_div4``, which the redesign of the clock unit added.
+The cause of that difference was not traced, so a top should take the flat slack of ``rst_div_n`` from the table (+264.6 ps at TT, +306.1 ps at FF) in place of the view's.
+The outputs agree to within 9.4 ps, with the view at most 2.9 ps optimistic.
 The misses stand in ``signoff/pending``.
 
 Test
