@@ -50,6 +50,7 @@ The block's supply pins are its vertical M7 straps, 18 for each of VDD and VSS a
 The top must join every strap at least every 21.6 um along its length, as with horizontal M8 straps at that pitch.
 The sign-off's IR check feeds the block at exactly those crossings (198 points a net, ``scripts/power_sources.py``), with 6 mW for each bank and 3 mW for each descriptor queue.
 The specification allows 3% static drop per rail for the whole chip, and the block's own drop counts against it, so the top's budget is 3% less the block's figure in the hand-off report.
+In run ``signoff_fourth`` the block dropped 1.79% on VDD and 1.74% on VSS, which leaves the top 1.21% and 1.26%.
 Pins are on the edges the interface groups name, in the block's own order.
 That order is written from the final database to ``moonstone_tl_pins.csv`` with the edge, the place along it counted from its lower end, the layer and the pin centre in um.
 Hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, the SDC of both modes and the pin order) are built by ``make handoff`` into ``build/flow`` and ``build/flow/views``.
