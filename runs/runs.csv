@@ -28,3 +28,5 @@ signoff_third_run2,sign-off (release),0.114,0.0,0.0128,0,0,27114
 ci_parallel,continuous integration (placed),0.000,0.0,0.0059,0.100,,26293
 views_check_1,hand-off views against flat timing (signoff_third layout),0.115,,,,,
 survivor_proof,equivalence (mutant 104 at the unpacker and scheduler pair),,,,,,
+signoff_fourth_run1,sign-off (release),0.100,0.0,0.0134,0,0,27461
+signoff_fourth_run2,sign-off (release),0.100,0.0,0.0134,0,0,27461

@@ -32,3 +32,118 @@ One ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit ``02ff8
 
 Both figures moved with the timed ``scan_en``: the case analysis that held it in the shift mode was one of the four exceptions, and with ``scan_en`` free the shift mode times about 20,000 more endpoints.
 A release run may compare with the record but not write it, so ``runs/signoff.csv`` was renewed from this run's report by ``scripts/record_figures.py`` before run 2.
+
+Run 2
+-----
+
+One ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit ``b2e157b``, which carries the renewed record, rebuilt the same layout (its final DEF has the same checksum as run 1's) and passed every check, in about 86 minutes from the start of the sign-off command:
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 239 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS moonstone_tl: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The goals include the frozen outline, at 46,961.2 um2 against 46,962.
+The faults check caught each planted fault with the top-level bench: ``packer_slot_offset_early`` and ``gearbox_tx_beat_late`` in the workload run, ``unpacker_hec_accepted`` in the hec run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff_third`` run 2
+     - ``signoff_fourth`` run 2
+   * - setup slack, func SS
+     - +114 ps
+     - +99.5 ps
+   * - setup slack, shift SS
+     - +6.19 ns
+     - +4.88 ns, on ``scan_en`` to a clock gate enable
+   * - hold slack, func FF and shift FF
+     - +12.8, +13.9 ps
+     - +13.4, +13.8 ps
+   * - timed endpoints, exceptions
+     - 84,056, 4
+     - 103,937, 3
+   * - cells after synthesis
+     - 84,295
+     - 84,414
+   * - placed cells, cell area
+     - 102,944, 15,316 um2
+     - 103,463, 15,405 um2
+   * - utilization at the end
+     - 59.48%
+     - 59.67%
+   * - wire length
+     - 699,036 um
+     - 702,669 um
+   * - insertion at SS, clk_core, clk_div2, clk_div4
+     - 303, 261, 338 ps
+     - 287, 262, 330 ps
+   * - skew at SS within each domain, at the crossings to clk_div2 and clk_div4
+     - 58, 4, 11; 11, 69 ps
+     - 40, 2, 8; 7, 71 ps
+   * - insertion at FF
+     - 195, 166, 217 ps
+     - 181, 169, 211 ps
+   * - static IR drop, VDD and VSS
+     - 1.78%, 1.74%
+     - 1.79%, 1.74%
+   * - power at TT
+     - 127.2 mW
+     - 127.1 mW
+   * - SLVT share
+     - 3.39%
+     - 3.09%
+   * - ``scan_en`` tree
+     - 1,231 cells in 26 levels
+     - 880 cells in 17 levels
+   * - coverage, lines and branches
+     - 99.2%, 98.5%
+     - 99.2%, 98.5%
+   * - mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - planted faults caught
+     - none listed
+     - 3 of 3
+
+Own checks
+----------
+
+The own checks of run 1, on the same final layout, ended ``own checks: 12 passed, 0 failed, 1 open``: utilization 57.12%, SLVT 3.09%, packer latency 5 cycles, scan shift through 16 chains of 113 to 1,327 flops, four-state outputs known from cycle 7, clock skew and insertion at SS and FF as in the table, the floorplan targets with the root cells at the gap, the netlist and timing cases, and the pins of the views.
+The own checks of run 2 were still running when this record was written.
+
+The timing views missed their agreement with the flat timing at 14 of 48 group checks (``doc/integration.rst``, *Hand-off views*), which stands open under ``check-views`` in ``signoff/pending``.
+Twelve misses are at the divided-clock inputs, where the view is the more pessimistic by the clock pessimism that the flat timing takes back.
+Two are at the setup of ``rst_div_n`` at TT and FF, where the view is 31 and 39 ps more optimistic than the flat timing on the path that the clock unit's redesign added, and the cause was not traced.
+
+DRC beyond one draw
+-------------------
+
+Each draw checks 100 of the die's 500 windows.
+Beside the release runs, the DRC ran on the same layout with the seeds 3 to 9 (output folders ``drc_seed3`` to ``drc_seed9``), and ``make drc-windows`` counted the windows over those draws and run 2's own draw.
+
+.. code-block:: text
+
+   drc_windows: 319 distinct windows of 500 over 9 draws
+   drc_windows: pass, no marker in a judged rule in any draw
+
+The nine draws are run 2's, run 1's (the same windows), and the seeds 3 to 9.
+Each draw also reported about 50,000 markers in 12 to 15 rules that stock blocks break too, which the sign-off does not judge.
+
+CI
+--
+
+CI (``.ci/run`` from a fresh clone of commit ``02ff88d`` with an empty HOME) passed all 14 steps in 14.2 minutes, beside run 1 on the same machine, within the 20 minutes that it aims at.
+The longest chain, the placement followed by the early sign-off (113 s and 738 s), sets the total, and the mutant step took 692 s beside it.
+
+Not checked
+-----------
+
+* Metal density, since the kit's set-up has no fill rules.
+* ATPG or a fault coverage figure for the scan chains.
+* The shift mode's views, the hand-off SPEF and the written SDC copies are not compared with anything.
+* DRC ran on the windows counted above, not on the whole die.
+* The proof of mutant 104 rests on the top's wiring of the grant report between the unpacker and the scheduler, which the checker did not prove.

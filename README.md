@@ -6,51 +6,83 @@ It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 divid
 
 ![routed layout](doc/layout_final.png)
 
-The picture is the routed design of run `signoff_third` (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
+The picture is the routed design of run `signoff_fourth` (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
 
-**The sign-off passes.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 993006c (run `signoff_third`, run 2) ended SIGNOFF PASS with 29 checks passed, the lock comparison among them, in both modes at SS, TT and FF with the release bars applied, and the project's own checks and their failing cases passed.
-Run 1 on commit 5007531 had passed every check but the comparison with the recorded setup slack, which the clock root at the gap had raised from +65 ps to +114 ps, beyond 20 ps of the recorded +53 ps, and its scan shift check had stopped at a clock inverter that its chain tracer did not know, so the slack figures were renewed and the tracer mended between the two runs (`runs/signoff_third.rst`).
+**The sign-off passes.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit b2e157b (run `signoff_fourth`, run 2) ended SIGNOFF PASS with 30 checks passed, the lock comparison among them, in both modes at SS, TT and FF with the release bars applied, and the project's own checks passed with their failing cases, the timing views' agreement with the flat timing aside, which stands open in `signoff/pending`.
+Run 1 on commit 02ff88d had passed every check but the comparison with the record, because the timed `scan_en` removed one exception and added about 20,000 timed endpoints, so the record was renewed from run 1 before run 2 (`runs/signoff_fourth.rst`).
 
-The RTL is frozen (see *RTL freeze* in `doc/spec.rst`) at NUM_PATHS = 24: 84,305 cells after synthesis with the ten macros, 11,998 um2 of standard cells and 11,798 um2 of macros, in a core of 188.136 x 244.620 um (46,021.8 um2) and a die of 190.296 x 246.780 um (46,961.2 um2).
-Open residues of the design, each listed in `doc/design_review.rst` with its reason: the lost-grant case M4 and the count after the count-reset procedure (I7), both of which wait for a fill slot on a link that carries none; the divider power-up mark's one start state in 65,536 (I1); descriptor-queue room against a link partner that overspends credit (I3); and reads past the transmit lists' end at path indexes the design never presents (I4).
+The RTL is frozen (see *RTL freeze* in `doc/spec.rst`) at NUM_PATHS = 24: 84,414 cells after synthesis with the ten macros, in a core of 188.136 x 244.620 um (46,021.8 um2) and a die of 190.296 x 246.780 um (46,961.2 um2), which the specification's outline goal holds to 46,962 um2.
+Open residues of the design, each listed in `doc/design_review.rst` with its reason: the lost-grant case M4 and the count after the count-reset procedure (I7), both of which wait for a fill slot on a link that carries none; descriptor-queue room against a link partner that overspends credit (I3); and reads past the transmit lists' end at path indexes the design never presents (I4).
+On the first edge of a divided clock after power-up its port still holds its power-up state, as any register does before its first edge (`doc/interface.rst`, *Assertion timing*).
 The mutant that holds `q_cont == CONT_G` at 1 for the store's grant count survives the top-level runs and is proved equivalent to the RTL where the unpacker meets the scheduler (`make equiv-survivor`, `doc/verification.rst`).
-No ATPG or fault coverage figure exists for the scan chains, and a change of `scan_en` is timed in neither mode.
+No ATPG or fault coverage figure exists for the scan chains.
 Metal density is neither filled nor checked, because the kit's set-up has no fill rules (`doc/spec.rst`, *Floorplan*).
 
 ## Targets and results
 
-The figures are those of run `signoff_third`, run 2 (commit 993006c, `runs/signoff_third.rst`), at SS with extracted parasitics unless a corner is named.
+The figures are those of run `signoff_fourth`, run 2 (commit b2e157b, `runs/signoff_fourth.rst`), at SS with extracted parasitics unless a corner is named.
 Figures that involve the banks and queues rest on their typical-only Liberty views and on the stated 6 mW and 3 mW, so they are estimates: every timing path through a macro, the clock insertion and skew (the macros' clock pins are clk_core sinks), power and IR drop.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| setup, every clock, both modes, SS/TT/FF | met | +114 ps (func, SS); +6.19 ns in shift | sign-off slack |
-| hold, both modes, SS/TT/FF | met | +12.8 ps (func, FF), +13.9 ps (shift, FF) | sign-off slack |
+| setup, every clock, both modes, SS/TT/FF | met | +99.5 ps (func, SS); +4.88 ns in shift, on `scan_en` to a clock gate enable | sign-off slack |
+| hold, both modes, SS/TT/FF | met | +13.4 ps (func, FF), +13.8 ps (shift, FF), `scan_en` paths included | sign-off slack |
 | clock root muxes and dividers | top of the clock gap between the south bank pairs | x = 90.3 to 90.5 um, mid-gap, y = 86.4 to 88.3 um, from one row above the receive banks' halo | final DEF, held within 10 um of the gap top by `make check-floorplan-final` |
-| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 303, 261, 338 ps | `make clock-skew-ss` |
-| insertion delay at FF | 350, 420, 420 ps | 195, 166, 217 ps | `make clock-skew-ff` |
-| skew within each domain, SS (FF) | 80 ps | 58 (38), 4 (4), 11 (14) ps | `make clock-skew-ss`, `-ff` |
-| skew between clk_core and clk_div2 at the crossing registers, SS (FF) | 80 ps | 11 (7) ps | `make clock-skew-ss`, `-ff` |
-| skew between clk_core and clk_div4 at the crossing registers, SS (FF) | 80 ps | 69 (43) ps | `make clock-skew-ss`, `-ff` |
+| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 287, 262, 330 ps | `make clock-skew-ss` |
+| insertion delay at FF | 350, 420, 420 ps | 181, 169, 211 ps | `make clock-skew-ff` |
+| skew within each domain, SS (FF) | 80 ps | 40 (24), 2 (3), 8 (6) ps | `make clock-skew-ss`, `-ff` |
+| skew between clk_core and clk_div2 at the crossing registers, SS (FF) | 80 ps | 7 (6) ps | `make clock-skew-ss`, `-ff` |
+| skew between clk_core and clk_div4 at the crossing registers, SS (FF) | 80 ps | 71 (45) ps | `make clock-skew-ss`, `-ff` |
 | transmit and receive, 256-byte packets | 16.25 cycles a packet | 16.25, 16.25 | sign-off bench, workload run |
 | transmit and receive, 12-byte packets | 1.0 cycle a packet | 1.0, 1.0 | sign-off bench, workload run |
 | packer latency, bank read to slot output register | 7 cycles | 5 cycles | `make latency` |
-| static IR drop per rail, 6 mW a bank, 3 mW a queue | 3% | VDD 1.78%, VSS 1.74% | sign-off ir, fed at the top's M8 crossings |
-| SLVT share of cells | at most 28% | 3.39% of 102,944 | `make slvt` on the final netlist |
-| starting utilization | 56% | 55.95% entering placement, 57.13% after placement; the final layout is at 59.48% | `make check-floorplan`, `make utilization`, sign-off placement |
-| outline | 1.3:1, long side west | core 188.136 x 244.620 um | sign-off placement |
+| static IR drop per rail, 6 mW a bank, 3 mW a queue | 3% | VDD 1.79%, VSS 1.74% | sign-off ir, fed at the top's M8 crossings |
+| SLVT share of cells | at most 28% | 3.09% of 103,463 | `make slvt` on the final netlist |
+| starting utilization | 56% | 55.93% entering placement, 57.12% after placement; the final layout is at 59.67% | `make check-floorplan`, `make utilization`, sign-off placement |
+| outline | 1.3:1, long side west; die at most 46,962 um2 | core 188.136 x 244.620 um, die 46,961.2 um2 | sign-off placement and goals |
 | layers | M1 to M7 | signals M2 to M7, supply pins M7 | sign-off routing |
-| cells after synthesis | about 50,000 (ceiling 100,000) | 84,295 standard cells at NUM_PATHS = 24 (`runs/sizing.rst`) | sign-off size |
+| cells after synthesis | about 50,000 (ceiling 100,000) | 84,414 standard cells at NUM_PATHS = 24 (`runs/sizing.rst`) | sign-off size |
 | routing | clean | 0 opens, shorts or router markers | sign-off routing |
-| DRC | no class beyond a stock block's | 0 markers in judged rules on the 100 of 500 windows drawn, and on a second draw on the same layout (`--seed 2`); 49,903 markers in 13 rules that stock blocks break too, not judged | sign-off drc |
+| DRC | no class beyond a stock block's | 0 markers in judged rules on run 2's draw and on the seeds 3 to 9, 319 distinct windows of 500 in all (`make drc-windows`); about 50,000 markers in 12 to 15 rules that stock blocks break too, not judged | sign-off drc |
 | LVS | clean | metal and vias traced to the cells' pins with no open or short; the kit has no LVS deck, so no device was extracted, and the macros are black boxes | sign-off lvs |
 | antennas | no violation | not judged: the kit's LEFs give no antenna rules, so the flow's repair finds nothing and the sign-off's check is N/A | flow, sign-off antenna |
 | coverage of lines and branches | 90% | 99.2%, 98.5% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 28 of 30, 18 of 20 | sign-off mutants |
+| mutants caught, all and control | 85%, 70% | 28 of 30, 18 of 20; the control survivor 104 proved equivalent | sign-off mutants, `make equiv-survivor` |
 | scan shift through every chain, final netlist | every chain | 16 chains of 113 to 1,327 flops | `make scan-shift` |
 | control outputs known after reset, final netlist, four-state | none unknown | none unknown from cycle 7, the first after the block leaves reset | `make fourstate` |
+| divided domains reset from every power-up state of the clock unit | every state | 4,194,304 of 4,194,304 start states; first clk_div2 edge by core edge 3, first clk_div4 edge by core edge 5 | `make clkgen-start-states` |
+| planted faults of the specification's hazards | each caught | 3 of 3 caught by the top-level bench | sign-off faults |
+| timing views against the flat timing, func, SS/TT/FF | within 10 ps or 5% of the arc | 34 of 48 port group checks; 12 misses at the fab_ and axil_ inputs with the view pessimistic, 2 at rst_div_n setup with the view up to 39 ps optimistic (open, `signoff/pending`) | `make check-views` |
+| LEF abstract and pin order against the final DEF | every pin | 1,748 of 1,748 signal pins and both supply nets | `make check-pins` |
+| CI from a fresh clone | 20 minutes | 14.2 minutes, all 14 steps passed | `.ci/run` on commit 02ff88d |
 
 The block is one flat level, so the sign-off's timing is the flat timing of the whole block.
+
+## Release 1.0
+
+Release 1.0 is commit b2e157b, signed off by run `signoff_fourth` (`runs/signoff_fourth.rst`).
+
+Closed for this release:
+
+- Both divided domains are reset from every power-up state, shown over all 4,194,304 start states of the clock unit (review row I1).
+- A change of `scan_en` is timed in the shift mode, and the tester's bound comes from that timing (`doc/integration.rst`, *Test*).
+- The surviving mutant 104 is proved equivalent to the RTL (`runs/survivor_proof.rst`).
+- The outline frozen at RTL freeze is a goal of the limits, and the run meets it.
+- CI runs its steps side by side, in 14.2 minutes against the 20 it aims at.
+- The hand-off views are built by `make handoff`, the LEF abstract and pin order agree with the final DEF, and the Liberty views are timed against the flat timing (`doc/integration.rst`, *Hand-off views*).
+- Three hazards of the specification stand in the sign-off as planted faults, and the top-level bench catches each.
+
+Open, each with its reason and figure:
+
+- M4 and I7: a lost or reset receive count waits for a fill slot on a link that carries none, because a refresh beside data costs about 0.1% of the slot stream, which the 16.25-cycle goal does not leave (`doc/design_review.rst`, `doc/integration.rst`).
+- I3: the descriptor queue's room against a link partner that spends more credit than it was granted; granted credit never reaches it.
+- I4: the transmit lists can be read past their 24 entries at path indexes that the design never presents.
+- The first edge of a divided clock after power-up finds its port in its power-up state, as any register is before its first edge (`doc/interface.rst`).
+- The timing views miss their agreement with the flat timing at 14 of 48 port group checks, 2 of them with the view up to 39 ps optimistic on `rst_div_n` (`signoff/pending`, `doc/integration.rst`).
+- No ATPG or fault coverage figure for the scan chains, metal density neither filled nor checked (the kit's set-up has no fill rules), and DRC on the windows that the draws covered, not the whole die.
+
+To rebuild and sign off from a clean checkout, link `build/` to an empty folder and run `make signoff SIGNOFF_ARGS=--release`, which builds the layout and the hand-off views from the sources, runs the sign-off command with the release bars, and then the own checks with their failing cases.
+`make ci` runs what CI runs.
 
 ## Building
 
