@@ -599,6 +599,7 @@ In run ``so_d3906ae``, on commit d3906ae with these entries, the check caught al
 Run ``so``, on commit 5377303 with the bench's checks for the clock unit of commit 94d9315 not yet committed, gave the same result with the same first failing lines.
 From commit 94d9315 to 5377303 the committed bench fails its divider-reset check at cycle 18 of every run on the unpatched RTL, so no fault can be judged on those commits alone.
 The HEC fault is caught by ``test=hec`` alone, and the other two fail every run.
+The release runs of ``signoff_fourth`` caught all three with the same first failing lines (3 of 3 items passed in both).
 
 Running
 -------
