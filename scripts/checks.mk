@@ -132,7 +132,7 @@ check-views-ss check-views-tt check-views-ff: check-views-%:
 # the fast view against the slow flat timing must miss; it reuses the slow flat run when there is one
 check-views-cases:
 	$(EXPECT) --name views_fast_against_slow --exit 1 \
-		--verdict '^view_timing moonstone_tl_ff\.lib against flat SS: FAIL, [0-9]+ of 16 group checks miss' -- \
+		--verdict '^view_timing moonstone_tl_ff\.lib against flat SS: FAIL, [0-9]+ of 22 group checks miss' -- \
 		$(call view_timing,ss,$(VIEW_DIR)/moonstone_tl_ff.lib,$(VIEW_CHECK_DIR)/cases/fast_against_slow) \
 		$(if $(wildcard $(VIEW_CHECK_DIR)/ss/flat_ss.log),--flat-log $(VIEW_CHECK_DIR)/ss/flat_ss.log)
 

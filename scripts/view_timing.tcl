@@ -44,35 +44,40 @@ if {$env(VIEW_SIDE) eq "flat"} {
     read_sdc $env(VIEW_SDC)
 }
 
-# port groups: name, ports, direction, clock of the budget
+# port groups: name, ports, direction, clock of the registers behind the ports, and the side on
+# which paths are limited to that clock at the far end: the view always, since its one clock pin
+# brings every clock to every port arc, and the flat timing also for rst_div_n, which reaches the
+# clk_core synchroniser and, directly, the reset registers of both divided domains
+# (doc/clocking.rst), so that each of its clocks has a row of its own
 set groups {
-    ll_in {ll_*} input clk_core
-    ll_out {ll_*} output clk_core
-    fab_in {fab_*} input clk_div4
-    fab_out {fab_*} output clk_div4
-    axil_in {axil_*} input clk_div2
-    axil_out {axil_*} output clk_div2
-    resets {rst_core_n rst_div_n} input clk_core
-    div_phase {div_phase*} output clk_core
+    ll_in {ll_*} input clk_core view
+    ll_out {ll_*} output clk_core view
+    fab_in {fab_*} input clk_div4 view
+    fab_out {fab_*} output clk_div4 view
+    axil_in {axil_*} input clk_div2 view
+    axil_out {axil_*} output clk_div2 view
+    rst_core {rst_core_n} input clk_core view
+    rst_div_core {rst_div_n} input clk_core both
+    rst_div_div2 {rst_div_n} input clk_div2 both
+    rst_div_div4 {rst_div_n} input clk_div4 both
+    div_phase {div_phase*} output clk_core view
 }
 
-# The view has one clock pin, so in the wrapper every clock reaches every port arc. Its paths are
-# limited to the budget's own clock at the far end, because that clock drives the register behind
-# each port of a group.
-foreach {name pattern direction clock} $groups {
+foreach {name pattern direction clock limited} $groups {
     set ports [get_ports $pattern -filter "direction == $direction"]
     if {![llength $ports]} {
         error "view_timing: no $direction port matches $pattern"
     }
+    set filter [expr {$env(VIEW_SIDE) eq "view" || $limited eq "both"}]
     foreach {check delay} {setup max hold min} {
         if {$direction eq "input"} {
             set span [list -from $ports]
-            if {$env(VIEW_SIDE) eq "view"} {
+            if {$filter} {
                 lappend span -to [get_clocks $clock]
             }
         } else {
             set span [list -to $ports]
-            if {$env(VIEW_SIDE) eq "view"} {
+            if {$filter} {
                 lappend span -from [get_clocks $clock]
             }
         }
