@@ -121,7 +121,8 @@ Each Liberty view gives the block's port timing to within 10 ps or 5% of the arc
 The arc is the data delay of the flat path inside the block.
 For an input it runs from the port to the data pin of the capturing register, and for an output from the ``clk_core`` edge at the clock port through the launching register to the port.
 ``make check-views`` compares the worst setup and hold slack of each port group in the func mode at SS, TT and FF.
-The groups are the ``ll_``, ``fab_`` and ``axil_`` inputs and outputs, the resets ``rst_core_n`` and ``rst_div_n``, and ``div_phase``.
+The groups are the ``ll_``, ``fab_`` and ``axil_`` inputs and outputs, ``rst_core_n``, ``rst_div_n`` once for each clock of the registers that it reaches (``rst_div_core``, ``rst_div_div2`` and ``rst_div_div4``), and ``div_phase``.
+Each ``rst_div_n`` row keeps both sides to its one clock, so that the view and the flat timing compare the same registers.
 The flat timing reads the final netlist, the sign-off's parasitics of the corner and ``constraints/func.sdc`` with propagated clocks into OpenSTA.
 The view is read with the LEF abstract into OpenROAD as the one cell of a wrapper top, under ``constraints/func_wrapper.sdc``.
 The table of all three corners is written to ``build/ownchecks/views/view_timing.rpt``, and the fast view timed against the slow flat timing must fail.
@@ -129,6 +130,10 @@ The table of all three corners is written to ``build/ownchecks/views/view_timing
 The view has one clock pin, ``clk_core``, and its arcs for the fabric and control ports hold the latency of the divided clocks from that pin.
 A top must therefore time the fabric ports against ``clk_div4`` and the control ports against ``clk_div2`` at that pin, as the wrapper does by generating both clocks on ``clk_core`` and keeping each port group to its own clock.
 Timed against ``clk_core`` alone, these ports would get one core period in place of four or two.
+``rst_div_n`` reaches the ``clk_core`` synchroniser and, directly, the reset registers of both divided domains, so a top must time it against all three clocks at that pin, as the wrapper does.
+Its one setup arc in the view is set by the ``clk_core`` synchroniser ``core_reset_cross``, whose flat slack the view gives to within 5.6 ps (the ``rst_div_core`` rows).
+Against the edges of ``clk_div2`` and ``clk_div4`` and their larger setup uncertainty, the same arc is 51 to 123 ps more pessimistic than the flat paths to ``axil_reset`` and ``fab_reset_div4``, since the view cannot tell that those registers see their clocks later than the synchroniser sees ``clk_core``.
+Timed against ``clk_core`` alone, as the wrapper of ``signoff_fourth`` runs 1 and 2 timed both resets, the view showed the synchroniser's slack and missed the flat timing's worst ``rst_div_n`` path, to ``fab_reset_div4`` under the 120 ps setup uncertainty of ``clk_div4``, which looked like an optimism of 31 and 39 ps at TT and FF.
 The arcs are written without the block's derates, so the top must derate the block's cell as it derates its own cells (5% early and late on cell and net delay).
 Without that derate the clock-to-output arcs at SS came out 14 to 37 ps optimistic.
 
@@ -156,70 +161,88 @@ The wrapper takes the late arrival for the setup budgets and the early one for t
      - 249.9, 215.3 ps
      - 207.8, 180.0 ps
 
-The own checks of run ``signoff_fourth`` (run 1, commit 02ff88d, on the same final layout as run 2) checked the views of the final layout against that run's parasitics.
+The own checks of run ``signoff_fourth``, run 3 (commit ffe8349, the same final layout as runs 1 and 2), checked the views of the final layout against that run's parasitics.
 The LEF abstract and the pin order agreed with the final DEF in all 1,748 signal pins and both supply nets.
 The timing views gave the slacks below, where the difference is the view's slack less the flat slack and the allowed difference is the larger of 10 ps and 5% of the arc, all in ps.
 
-=========  =====  ======  ==========  ==========  ==========  =======  =========
-group      check  corner  view        flat        difference  allowed  agreement
-=========  =====  ======  ==========  ==========  ==========  =======  =========
-ll_in      setup  SS      109.8       111.9       -2.2        17.0     agrees
-ll_in      setup  TT      231.8       233.5       -1.7        11.9     agrees
-ll_in      setup  FF      300.1       301.6       -1.5        10.0     agrees
-ll_in      hold   SS      55.8        50.9        +4.9        10.0     agrees
-ll_in      hold   TT      35.8        31.9        +3.9        10.0     agrees
-ll_in      hold   FF      23.8        21.7        +2.0        10.0     agrees
-ll_out     setup  SS      338.3       342.1       -3.8        24.5     agrees
-ll_out     setup  TT      421.2       422.7       -1.5        17.3     agrees
-ll_out     setup  FF      466.6       466.6       -0.0        13.5     agrees
-ll_out     hold   SS      117.2       118.2       -1.0        17.5     agrees
-ll_out     hold   TT      74.8        76.1        -1.3        12.8     agrees
-ll_out     hold   FF      50.0        51.3        -1.3        10.2     agrees
-fab_in     setup  SS      1331.1      1362.5      -31.4       23.4     misses
-fab_in     setup  TT      1509.7      1531.3      -21.6       15.7     misses
-fab_in     setup  FF      1610.4      1627.2      -16.8       11.3     misses
-fab_in     hold   SS      58.3        78.1        -19.8       10.0     misses
-fab_in     hold   TT      28.6        42.4        -13.8       10.0     misses
-fab_in     hold   FF      14.2        25.1        -10.9       10.0     misses
-fab_out    setup  SS      1487.0      1486.7      +0.3        36.0     agrees
-fab_out    setup  TT      1622.2      1619.6      +2.6        25.5     agrees
-fab_out    setup  FF      1693.9      1691.4      +2.5        19.8     agrees
-fab_out    hold   SS      131.8       133.7       -1.9        21.2     agrees
-fab_out    hold   TT      83.9        85.7        -1.9        15.6     agrees
-fab_out    hold   FF      56.4        57.9        -1.5        12.4     agrees
-axil_in    setup  SS      652.5       683.8       -31.3       15.4     misses
-axil_in    setup  TT      777.0       799.4       -22.4       10.3     misses
-axil_in    setup  FF      845.3       863.1       -17.7       10.0     misses
-axil_in    hold   SS      53.6        74.3        -20.7       10.0     misses
-axil_in    hold   TT      27.2        41.5        -14.3       10.0     misses
-axil_in    hold   FF      15.3        26.2        -10.9       10.0     misses
-axil_out   setup  SS      638.0       635.3       +2.8        33.3     agrees
-axil_out   setup  TT      774.3       771.7       +2.6        23.4     agrees
-axil_out   setup  FF      850.6       847.7       +2.9        18.0     agrees
-axil_out   hold   SS      202.4       202.8       -0.4        21.8     agrees
-axil_out   hold   TT      133.5       134.7       -1.1        15.8     agrees
-axil_out   hold   FF      92.5        94.0        -1.4        12.4     agrees
-resets     setup  SS      194.8       189.4       +5.4        11.1     agrees
-resets     setup  TT      295.3       264.6       +30.7       10.0     misses
-resets     setup  FF      345.1       306.1       +39.0       10.0     misses
-resets     hold   SS      68.6        63.1        +5.5        10.0     agrees
-resets     hold   TT      38.0        33.6        +4.5        10.0     agrees
-resets     hold   FF      21.6        17.6        +4.0        10.0     agrees
-div_phase  setup  SS      260.8       270.1       -9.4        28.1     agrees
-div_phase  setup  TT      358.4       365.0       -6.5        20.2     agrees
-div_phase  setup  FF      413.3       417.4       -4.1        15.9     agrees
-div_phase  hold   SS      125.4       126.0       -0.6        17.9     agrees
-div_phase  hold   TT      88.8        89.5        -0.7        13.5     agrees
-div_phase  hold   FF      64.7        65.4        -0.7        10.9     agrees
-=========  =====  ======  ==========  ==========  ==========  =======  =========
+============  =====  ======  ==========  ==========  ==========  =======  =========
+group         check  corner  view        flat        difference  allowed  agreement
+============  =====  ======  ==========  ==========  ==========  =======  =========
+ll_in         setup  SS      109.8       111.9       -2.2        17.0     agrees
+ll_in         setup  TT      231.8       233.5       -1.7        11.9     agrees
+ll_in         setup  FF      300.1       301.6       -1.5        10.0     agrees
+ll_in         hold   SS      55.8        50.9        +4.9        10.0     agrees
+ll_in         hold   TT      35.8        31.9        +3.9        10.0     agrees
+ll_in         hold   FF      23.8        21.7        +2.0        10.0     agrees
+ll_out        setup  SS      338.3       342.1       -3.8        24.5     agrees
+ll_out        setup  TT      421.2       422.7       -1.5        17.3     agrees
+ll_out        setup  FF      466.6       466.6       -0.0        13.5     agrees
+ll_out        hold   SS      117.2       118.2       -1.0        17.5     agrees
+ll_out        hold   TT      74.8        76.1        -1.3        12.8     agrees
+ll_out        hold   FF      50.0        51.3        -1.3        10.2     agrees
+fab_in        setup  SS      1331.1      1362.5      -31.4       23.4     misses
+fab_in        setup  TT      1509.7      1531.3      -21.6       15.7     misses
+fab_in        setup  FF      1610.4      1627.2      -16.8       11.3     misses
+fab_in        hold   SS      58.3        78.1        -19.8       10.0     misses
+fab_in        hold   TT      28.6        42.4        -13.8       10.0     misses
+fab_in        hold   FF      14.2        25.1        -10.9       10.0     misses
+fab_out       setup  SS      1487.0      1486.7      +0.3        36.0     agrees
+fab_out       setup  TT      1622.2      1619.6      +2.6        25.5     agrees
+fab_out       setup  FF      1693.9      1691.4      +2.5        19.8     agrees
+fab_out       hold   SS      131.8       133.7       -1.9        21.2     agrees
+fab_out       hold   TT      83.9        85.7        -1.9        15.6     agrees
+fab_out       hold   FF      56.4        57.9        -1.5        12.4     agrees
+axil_in       setup  SS      652.5       683.8       -31.3       15.4     misses
+axil_in       setup  TT      777.0       799.4       -22.4       10.3     misses
+axil_in       setup  FF      845.3       863.1       -17.7       10.0     misses
+axil_in       hold   SS      53.6        74.3        -20.7       10.0     misses
+axil_in       hold   TT      27.2        41.5        -14.3       10.0     misses
+axil_in       hold   FF      15.3        26.2        -10.9       10.0     misses
+axil_out      setup  SS      638.0       635.3       +2.8        33.3     agrees
+axil_out      setup  TT      774.3       771.7       +2.6        23.4     agrees
+axil_out      setup  FF      850.6       847.7       +2.9        18.0     agrees
+axil_out      hold   SS      202.4       202.8       -0.4        21.8     agrees
+axil_out      hold   TT      133.5       134.7       -1.1        15.8     agrees
+axil_out      hold   FF      92.5        94.0        -1.4        12.4     agrees
+rst_core      setup  SS      194.8       200.1       -5.3        12.4     agrees
+rst_core      setup  TT      295.3       298.9       -3.6        10.0     agrees
+rst_core      setup  FF      346.1       348.8       -2.7        10.0     agrees
+rst_core      hold   SS      105.5       102.0       +3.5        10.0     agrees
+rst_core      hold   TT      68.3        66.0        +2.4        10.0     agrees
+rst_core      hold   FF      45.9        44.1        +1.8        10.0     agrees
+rst_div_core  setup  SS      198.5       204.0       -5.6        12.2     agrees
+rst_div_core  setup  TT      296.2       300.0       -3.8        10.0     agrees
+rst_div_core  setup  FF      345.1       347.9       -2.7        10.0     agrees
+rst_div_core  hold   SS      68.6        70.2        -1.6        10.0     agrees
+rst_div_core  hold   TT      38.0        46.2        -8.2        10.0     agrees
+rst_div_core  hold   FF      21.6        32.4        -10.8       10.0     misses
+rst_div_div2  setup  SS      168.5       291.2       -122.8      10.0     misses
+rst_div_div2  setup  TT      266.2       356.0       -89.8       10.0     misses
+rst_div_div2  setup  FF      315.1       391.0       -75.9       10.0     misses
+rst_div_div2  hold   SS      68.6        63.1        +5.5        10.0     agrees
+rst_div_div2  hold   TT      38.0        33.6        +4.5        10.0     agrees
+rst_div_div2  hold   FF      21.6        17.6        +4.0        10.0     agrees
+rst_div_div4  setup  SS      108.5       189.4       -80.9       11.1     misses
+rst_div_div4  setup  TT      206.2       264.6       -58.4       10.0     misses
+rst_div_div4  setup  FF      255.1       306.1       -51.0       10.0     misses
+rst_div_div4  hold   SS      68.6        66.9        +1.7        10.0     agrees
+rst_div_div4  hold   TT      38.0        40.6        -2.6        10.0     agrees
+rst_div_div4  hold   FF      21.6        25.3        -3.7        10.0     agrees
+div_phase     setup  SS      260.8       270.1       -9.4        28.1     agrees
+div_phase     setup  TT      358.4       365.0       -6.5        20.2     agrees
+div_phase     setup  FF      413.3       417.4       -4.1        15.9     agrees
+div_phase     hold   SS      125.4       126.0       -0.6        17.9     agrees
+div_phase     hold   TT      88.8        89.5        -0.7        13.5     agrees
+div_phase     hold   FF      64.7        65.4        -0.7        10.9     agrees
+============  =====  ======  ==========  ==========  ==========  =======  =========
 
-The timing views missed the agreement at 14 of 48 group checks.
-Twelve are at the ``fab_`` and ``axil_`` inputs, with the view more pessimistic than the flat timing.
+The timing views missed the agreement at 19 of 66 group checks, in every case with the view more pessimistic than the flat timing.
+Twelve are at the ``fab_`` and ``axil_`` inputs.
 There the flat timing takes back the clock pessimism of the path that the reference register shares with the capturing register inside the block (23.5, 16.7 and 13.3 ps at SS, TT and FF).
 A view cannot carry that credit, and a top's own register shares none of that path.
-The other two are the setup of the resets at TT and FF, where the view is 30.7 and 39.0 ps more optimistic than the flat timing on the path from ``rst_div_n`` to the ``clk_div4`` register ``fab_reset_div4``, which the redesign of the clock unit added.
-The cause of that difference was not traced, so a top should take the flat slack of ``rst_div_n`` from the table (+264.6 ps at TT, +306.1 ps at FF) in place of the view's.
-The outputs agree to within 9.4 ps, with the view at most 2.9 ps optimistic.
+Six are the setup of ``rst_div_n`` at the divided reset registers, 51 to 123 ps pessimistic for the reason given above, on paths whose flat slack is at least +189 ps.
+The last is the hold of ``rst_div_n`` at the ``clk_core`` register ``divider_reset`` at FF, 10.8 ps pessimistic against an allowed 10 ps: the view has one hold arc for the pin, which lies within 4.0 ps of the flat hold at ``axil_reset``, the tightest of its registers, and is therefore pessimistic at the others.
+No port group's view is more optimistic than the flat timing by more than 5.5 ps, and none misses on the optimistic side.
 The misses stand in ``signoff/pending``.
 
 Test

@@ -30,3 +30,4 @@ views_check_1,hand-off views against flat timing (signoff_third layout),0.115,,,
 survivor_proof,equivalence (mutant 104 at the unpacker and scheduler pair),,,,,,
 signoff_fourth_run1,sign-off (release),0.100,0.0,0.0134,0,0,27461
 signoff_fourth_run2,sign-off (release),0.100,0.0,0.0134,0,0,27461
+views_probe,views check (rst_div_n split by clock; flow SPEF),,,,,,

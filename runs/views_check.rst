@@ -66,3 +66,19 @@ Not checked
 The shift mode's timing views were not compared, since the views are written for the func mode only.
 The hand-off SPEF and SDC files were not compared with anything.
 The check's own failure to run on a netlist that the parasitics do not fit was seen once, with the older netlist of the build tree against run 2's parasitics (``FAIL, flat: the parasitics do not fit the netlist``, exit 2), but it has no case in make.
+
+``rst_div_n`` by the clocks of its registers
+--------------------------------------------
+
+The own checks of ``signoff_fourth`` runs 1 and 2 timed both resets as one group against ``clk_core``, and the view came out 30.7 and 39.0 ps more optimistic than the flat timing for the setup at TT and FF.
+Since the redesign of the clock unit, ``rst_div_n`` reaches the ``clk_core`` synchroniser and, directly, the reset registers of ``clk_div2`` and ``clk_div4``, so the group's premise that one clock drives the registers behind its ports no longer held: the flat side took its worst path over all clocks, to the ``clk_div4`` register ``fab_reset_div4`` under that clock's 120 ps setup uncertainty, and the view side only the ``clk_core`` edge.
+
+A probe (run ``views_probe``, on the working tree that became commit ffe8349, on a rebuild of the same final layout whose DEF has the same checksum, ``8a7536...``, with the flow's own SPEF of the hand-off views at all three corners in place of the sign-off's parasitics, so its figures are not the record's) split the group.
+``rst_core_n`` stays a group of its own against ``clk_core``, and ``rst_div_n`` gets one row for each of its three clocks, with both the view and the flat timing kept to that clock.
+The ``rst_div_core`` setup rows agreed to within 0.1 ps, which shows that the view's one setup arc for the pin is the synchroniser's.
+Against ``clk_div2`` and ``clk_div4`` the view is 50 to 119 ps more pessimistic than the flat timing, because it cannot tell that the divided reset registers see their clocks later than the synchroniser sees ``clk_core``.
+A first version of the split, with the view timed against all three clocks and the flat timing over all, gave the view 50 to 79 ps pessimistic on one row and hid which register set which figure, so it was not kept.
+
+``make check-views`` with the split ran among the own checks of ``signoff_fourth`` run 3 on the sign-off's parasitics; its table is in ``doc/integration.rst`` (*Hand-off views*).
+It misses at 19 of 66 group checks, all with the view more pessimistic: the twelve divided-clock inputs as before, six ``rst_div_n`` setups at the divided reset registers (51 to 123 ps), and the ``rst_div_n`` hold at the ``clk_core`` register ``divider_reset`` at FF (10.8 ps against 10 allowed), where the view's one hold arc lies within 4.0 ps of the tightest register, ``axil_reset``.
+The failing case, the FF view against the SS flat timing, now misses at 22 of 22 group checks.
