@@ -161,7 +161,7 @@ The wrapper takes the late arrival for the setup budgets and the early one for t
      - 249.9, 215.3 ps
      - 207.8, 180.0 ps
 
-The own checks of run ``signoff_fourth``, run 3 (commit ffe8349, the same final layout as runs 1 and 2), checked the views of the final layout against that run's parasitics.
+The own checks of run ``signoff_fourth``, runs 3 and 4 (commit ffe8349, the same final layout as runs 1 and 2), checked the views of the final layout against each run's parasitics, and both gave the table below line for line.
 The LEF abstract and the pin order agreed with the final DEF in all 1,748 signal pins and both supply nets.
 The timing views gave the slacks below, where the difference is the view's slack less the flat slack and the allowed difference is the larger of 10 ps and 5% of the arc, all in ps.
 

@@ -31,3 +31,5 @@ survivor_proof,equivalence (mutant 104 at the unpacker and scheduler pair),,,,,,
 signoff_fourth_run1,sign-off (release),0.100,0.0,0.0134,0,0,27461
 signoff_fourth_run2,sign-off (release),0.100,0.0,0.0134,0,0,27461
 views_probe,views check (rst_div_n split by clock; flow SPEF),,,,,,
+signoff_fourth_run3,sign-off (release; lock not compared),0.100,0.0,0.0134,0,0,27461
+signoff_fourth_run4,sign-off (release),0.100,0.0,0.0134,0,0,27461

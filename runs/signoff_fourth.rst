@@ -113,17 +113,49 @@ Own checks
 ----------
 
 The own checks of run 1, on the same final layout, ended ``own checks: 12 passed, 0 failed, 1 open``: utilization 57.12%, SLVT 3.09%, packer latency 5 cycles, scan shift through 16 chains of 113 to 1,327 flops, four-state outputs known from cycle 7, clock skew and insertion at SS and FF as in the table, the floorplan targets with the root cells at the gap, the netlist and timing cases, and the pins of the views.
-The own checks of run 2 were still running when this record was written.
+The own checks of run 2 had passed up to ``check-floorplan-cases`` when the machine that ran them was shut down, so ``check-views`` and ``check-pins`` did not run for run 2, and its output was lost; runs 3 and 4 below ran all own checks on the same layout.
 
-The timing views missed their agreement with the flat timing at 14 of 48 group checks (``doc/integration.rst``, *Hand-off views*), which stands open under ``check-views`` in ``signoff/pending``.
-Twelve misses are at the divided-clock inputs, where the view is the more pessimistic by the clock pessimism that the flat timing takes back.
-Two are at the setup of ``rst_div_n`` at TT and FF, where the view is 31 and 39 ps more optimistic than the flat timing on the path that the clock unit's redesign added, and the cause was not traced.
+In run 1 the timing views missed their agreement with the flat timing at 14 of 48 group checks, which stood open under ``check-views`` in ``signoff/pending``.
+Twelve misses were at the divided-clock inputs, where the view is the more pessimistic by the clock pessimism that the flat timing takes back.
+Two were at the setup of ``rst_div_n`` at TT and FF, where the view was 31 and 39 ps more optimistic than the flat timing; the check compared different registers there, which runs 3 and 4 trace and mend (``runs/views_check.rst``).
+
+Runs 3 and 4
+------------
+
+The build folders of runs 1 and 2 were lost with the machine that held them, and the own checks of run 2 had not ended, so the release was run again on commit ``ffe8349``, which splits the views check's ``rst_div_n`` rows by the clock of its registers (``runs/views_check.rst``) and changes nothing that the layout reads.
+
+Run 3, one ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of ``ffe8349``, rebuilt the same final layout (DEF checksum ``8a7536...``, as in runs 1 and 2), and the sign-off ran in 5,531 s beside a CI run and, for part of the time, DRC draws with further seeds, which were stopped when the machine's memory ran short:
+
+.. code-block:: text
+
+   PASS  faults       3 of 3 items passed, 473 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS moonstone_tl: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The clone stood in a folder beside which the sign-off command found no locked limits, so it took the lock check as not applicable; every other check passed, and all 16 figures of ``runs/signoff.csv`` came out equal to the record.
+Its own checks ended ``own checks: 12 passed, 0 failed, 1 open``, the open one being ``check-views`` with 19 of 66 group checks missing, all with the view the more pessimistic (``doc/integration.rst``, *Hand-off views*); the failing case of the views check missed at 22 of 22 group checks, and ``check-pins`` agreed in all 1,748 signal pins.
+
+Run 4, the same command from a clean clone of ``ffe8349`` in the project's workspace, where the lock is compared, rebuilt the same final layout (DEF checksum ``8a7536...``) and passed every check, the lock included; its last timing check ended 3,978 s after the sign-off command began, on a machine shared with the end of run 3's own checks:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 322 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS moonstone_tl: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures are those of run 2 in the table above, all 16 figures of ``runs/signoff.csv`` equal to the record to its rounding.
+Its own checks ended ``own checks: 12 passed, 0 failed, 1 open``, with all 27 failing cases giving their expected verdicts, and the views check's table is the same as run 3's line for line.
+The open check is ``check-views``; the run printed the ``signoff/pending`` row of commit ``ffe8349``, which still described run 1's misses, and the row was renewed from run 3's table in a later commit (19 of 66 group checks, all with the view the more pessimistic).
+Run 4 is the release run of release 1.0.
 
 DRC beyond one draw
 -------------------
 
 Each draw checks 100 of the die's 500 windows.
 Beside the release runs, the DRC ran on the same layout with the seeds 3 to 9 (output folders ``drc_seed3`` to ``drc_seed9``), and ``make drc-windows`` counted the windows over those draws and run 2's own draw.
+Those draws' output folders were lost with the machine that held them, so the count below stands as it was recorded then; runs 3 and 4 drew the same default windows as runs 1 and 2 and passed.
 
 .. code-block:: text
 
@@ -138,6 +170,7 @@ CI
 
 CI (``.ci/run`` from a fresh clone of commit ``02ff88d`` with an empty HOME) passed all 14 steps in 14.2 minutes, beside run 1 on the same machine, within the 20 minutes that it aims at.
 The longest chain, the placement followed by the early sign-off (113 s and 738 s), sets the total, and the mutant step took 692 s beside it.
+CI on the release commit ``ffe8349``, from a fresh clone with an empty HOME beside run 3, passed all 14 steps in 797 s (13.3 minutes, 13 min 27 s with the package installation): place 81 s, then early 716 s, mutants 581 s, equiv 319 s, bench 136 s, coverage 112 s, clkgen-start-states 104 s, own-check-cases 82 s, and the rest under 20 s each.
 
 Not checked
 -----------

@@ -8,8 +8,8 @@ It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 divid
 
 The picture is the routed design of run `signoff_fourth` (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
 
-**The sign-off passes.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit b2e157b (run `signoff_fourth`, run 2) ended SIGNOFF PASS with 30 checks passed, the lock comparison among them, in both modes at SS, TT and FF with the release bars applied, and the project's own checks passed with their failing cases, the timing views' agreement with the flat timing aside, which stands open in `signoff/pending`.
-Run 1 on commit 02ff88d had passed every check but the comparison with the record, because the timed `scan_en` removed one exception and added about 20,000 timed endpoints, so the record was renewed from run 1 before run 2 (`runs/signoff_fourth.rst`).
+**The sign-off passes.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit ffe8349 (run `signoff_fourth`, run 4) ended SIGNOFF PASS with 30 checks passed, the lock comparison among them, in both modes at SS, TT and FF with the release bars applied, and the project's own checks passed with their failing cases, the timing views' agreement with the flat timing aside, which stands open in `signoff/pending`.
+Run 1 on commit 02ff88d had passed every check but the comparison with the record, because the timed `scan_en` removed one exception and added about 20,000 timed endpoints, so the record was renewed from run 1 before run 2, which passed. Runs 3 and 4 rebuilt the same final layout with the views check's `rst_div_n` rows split by clock; run 3, from a checkout in a folder where the sign-off command found no locked limits to compare with, took the lock check as not applicable and passed the other 29 checks (`runs/signoff_fourth.rst`).
 
 The RTL is frozen (see *RTL freeze* in `doc/spec.rst`) at NUM_PATHS = 24: 84,414 cells after synthesis with the ten macros, in a core of 188.136 x 244.620 um (46,021.8 um2) and a die of 190.296 x 246.780 um (46,961.2 um2), which the specification's outline goal holds to 46,962 um2.
 Open residues of the design, each listed in `doc/design_review.rst` with its reason: the lost-grant case M4 and the count after the count-reset procedure (I7), both of which wait for a fill slot on a link that carries none; descriptor-queue room against a link partner that overspends credit (I3); and reads past the transmit lists' end at path indexes the design never presents (I4).
@@ -20,7 +20,7 @@ Metal density is neither filled nor checked, because the kit's set-up has no fil
 
 ## Targets and results
 
-The figures are those of run `signoff_fourth`, run 2 (commit b2e157b, `runs/signoff_fourth.rst`), at SS with extracted parasitics unless a corner is named.
+The figures are those of run `signoff_fourth`, run 4 (commit ffe8349, `runs/signoff_fourth.rst`), whose final DEF is the same as that of runs 1 to 3,, at SS with extracted parasitics unless a corner is named.
 Figures that involve the banks and queues rest on their typical-only Liberty views and on the stated 6 mW and 3 mW, so they are estimates: every timing path through a macro, the clock insertion and skew (the macros' clock pins are clk_core sinks), power and IR drop.
 
 | target (specification) | limit | measured | from |
@@ -43,7 +43,7 @@ Figures that involve the banks and queues rest on their typical-only Liberty vie
 | layers | M1 to M7 | signals M2 to M7, supply pins M7 | sign-off routing |
 | cells after synthesis | about 50,000 (ceiling 100,000) | 84,414 standard cells at NUM_PATHS = 24 (`runs/sizing.rst`) | sign-off size |
 | routing | clean | 0 opens, shorts or router markers | sign-off routing |
-| DRC | no class beyond a stock block's | 0 markers in judged rules on run 2's draw and on the seeds 3 to 9, 319 distinct windows of 500 in all (`make drc-windows`); about 50,000 markers in 12 to 15 rules that stock blocks break too, not judged | sign-off drc |
+| DRC | no class beyond a stock block's | 0 markers in judged rules on the default draw of runs 1 to 4 and on the seeds 3 to 9 (on run 1's layout), 319 distinct windows of 500 in all (`make drc-windows`); about 50,000 markers in 12 to 15 rules that stock blocks break too, not judged | sign-off drc |
 | LVS | clean | metal and vias traced to the cells' pins with no open or short; the kit has no LVS deck, so no device was extracted, and the macros are black boxes | sign-off lvs |
 | antennas | no violation | not judged: the kit's LEFs give no antenna rules, so the flow's repair finds nothing and the sign-off's check is N/A | flow, sign-off antenna |
 | coverage of lines and branches | 90% | 99.2%, 98.5% | sign-off coverage |
@@ -52,15 +52,15 @@ Figures that involve the banks and queues rest on their typical-only Liberty vie
 | control outputs known after reset, final netlist, four-state | none unknown | none unknown from cycle 7, the first after the block leaves reset | `make fourstate` |
 | divided domains reset from every power-up state of the clock unit | every state | 4,194,304 of 4,194,304 start states; first clk_div2 edge by core edge 3, first clk_div4 edge by core edge 5 | `make clkgen-start-states` |
 | planted faults of the specification's hazards | each caught | 3 of 3 caught by the top-level bench | sign-off faults |
-| timing views against the flat timing, func, SS/TT/FF | within 10 ps or 5% of the arc | 34 of 48 port group checks; 12 misses at the fab_ and axil_ inputs with the view pessimistic, 2 at rst_div_n setup with the view up to 39 ps optimistic (open, `signoff/pending`) | `make check-views` |
+| timing views against the flat timing, func, SS/TT/FF | within 10 ps or 5% of the arc | 47 of 66 port group checks; 19 misses, all with the view pessimistic: 12 at the fab_ and axil_ inputs, 7 at rst_div_n, timed against each clock of its registers (open, `signoff/pending`) | `make check-views` |
 | LEF abstract and pin order against the final DEF | every pin | 1,748 of 1,748 signal pins and both supply nets | `make check-pins` |
-| CI from a fresh clone | 20 minutes | 14.2 minutes, all 14 steps passed | `.ci/run` on commit 02ff88d |
+| CI from a fresh clone | 20 minutes | 13.3 minutes, all 14 steps passed, beside run 3 | `.ci/run` on commit ffe8349 |
 
 The block is one flat level, so the sign-off's timing is the flat timing of the whole block.
 
 ## Release 1.0
 
-Release 1.0 is commit b2e157b, signed off by run `signoff_fourth` (`runs/signoff_fourth.rst`).
+Release 1.0 is commit ffe8349, signed off by run `signoff_fourth`, run 4 (`runs/signoff_fourth.rst`), on which CI passed.
 
 Closed for this release:
 
@@ -68,7 +68,7 @@ Closed for this release:
 - A change of `scan_en` is timed in the shift mode, and the tester's bound comes from that timing (`doc/integration.rst`, *Test*).
 - The surviving mutant 104 is proved equivalent to the RTL (`runs/survivor_proof.rst`).
 - The outline frozen at RTL freeze is a goal of the limits, and the run meets it.
-- CI runs its steps side by side, in 14.2 minutes against the 20 it aims at.
+- CI runs its steps side by side, in 13.3 minutes on the release commit against the 20 it aims at.
 - The hand-off views are built by `make handoff`, the LEF abstract and pin order agree with the final DEF, and the Liberty views are timed against the flat timing (`doc/integration.rst`, *Hand-off views*).
 - Three hazards of the specification stand in the sign-off as planted faults, and the top-level bench catches each.
 
@@ -78,7 +78,7 @@ Open, each with its reason and figure:
 - I3: the descriptor queue's room against a link partner that spends more credit than it was granted; granted credit never reaches it.
 - I4: the transmit lists can be read past their 24 entries at path indexes that the design never presents.
 - The first edge of a divided clock after power-up finds its port in its power-up state, as any register is before its first edge (`doc/interface.rst`).
-- The timing views miss their agreement with the flat timing at 14 of 48 port group checks, 2 of them with the view up to 39 ps optimistic on `rst_div_n` (`signoff/pending`, `doc/integration.rst`).
+- The timing views miss their agreement with the flat timing at 19 of 66 port group checks, all with the view the more pessimistic, by up to 31 ps at the divided-clock inputs and up to 123 ps at `rst_div_n` (`signoff/pending`, `doc/integration.rst`).
 - No ATPG or fault coverage figure for the scan chains, metal density neither filled nor checked (the kit's set-up has no fill rules), and DRC on the windows that the draws covered, not the whole die.
 
 To rebuild and sign off from a clean checkout, link `build/` to an empty folder and run `make signoff SIGNOFF_ARGS=--release`, which builds the layout and the hand-off views from the sources, runs the sign-off command with the release bars, and then the own checks with their failing cases.
