@@ -171,6 +171,7 @@ CI
 CI (``.ci/run`` from a fresh clone of commit ``02ff88d`` with an empty HOME) passed all 14 steps in 14.2 minutes, beside run 1 on the same machine, within the 20 minutes that it aims at.
 The longest chain, the placement followed by the early sign-off (113 s and 738 s), sets the total, and the mutant step took 692 s beside it.
 CI on the release commit ``ffe8349``, from a fresh clone with an empty HOME beside run 3, passed all 14 steps in 797 s (13.3 minutes, 13 min 27 s with the package installation): place 81 s, then early 716 s, mutants 581 s, equiv 319 s, bench 136 s, coverage 112 s, clkgen-start-states 104 s, own-check-cases 82 s, and the rest under 20 s each.
+CI on commit ``74fca4a``, which adds only documents and records to the release commit, passed all 14 steps in 803 s from a fresh clone with an empty HOME, alone on the machine: place 101 s, then early 702 s, mutants 591 s and equiv 339 s.
 
 Not checked
 -----------
