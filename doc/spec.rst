@@ -235,11 +235,113 @@ In shift mode (``shift``) scan_mode is 1, the muxes at the root of each tree sel
 There are 16 scan chains, and a chain never leaves its clock tree.
 Every flop is on a chain but the two divider flops, whose outputs are clocks that scan_mode replaces.
 Clock gates are the kit's ICG cells with their test enable on scan_en, and bank and queue enables are held off while scan_en is high.
+The clock gating section below gives which registers sit behind a gate.
 
 The divided trees are balanced against the core tree at the registers that pass data between the domains, to at most 80 ps.
 The plan's working target of 30 ps was not taken up.
 The flow delays the core registers at the crossings to within 62 ps of the divided tree's mean arrival, which leaves 18 ps of the limit for routing and keeps a register that needs two delay buffers under the 350 ps insertion limit (``flow/settings.tcl``, ``runs/clock_trees.rst``).
 Tens of picoseconds of skew there decide setup on one side of the gearbox crossing and hold on the other, because over a thousand fabric bits meet the core clock.
+
+Clock gating
+------------
+
+Most registers of the block load only on a condition: a list entry on its write, a credit count on a grant, a descriptor on its allocation.
+Without an enable flop in the kit, each such register holds through a feedback multiplexer and still takes every clock edge.
+From release 1.1 on, registers that share one load enable are clocked through a clock gate that opens on that enable.
+
+The enable is the register's own load condition as the RTL writes it, synchronous reset included, so a gate adds no new condition.
+The gates are inferred by synthesis, and the RTL is not changed for them.
+About a thousand distinct enables are spread over every unit, and writing each of them behind ``mtl_clock_gate`` would rewrite most register code of a frozen design for no change in function.
+Synthesis replaces the feedback multiplexer of each register group by a gate on exactly the multiplexer's select, so the gate cannot differ from the RTL.
+The equivalence proof takes the gated netlist against the RTL with the stages and hints of that synthesis run, and the sign-off's own RTL check compares them independently.
+The gearbox keeps its eight written gates (``mtl_clock_gate``) on the transmit entries and the beat registers, because those enables come from the divider phase and are placed by hand at the crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - choice
+   * - registers gated
+     - every group of at least four register bits with one load enable, in every unit
+   * - registers not gated
+     - registers that load every cycle (pipeline stages, counters written each cycle), the divider flops, and enables that synthesis finds late
+   * - gate cell
+     - the kit's ICG (latch before an AND, enable sampled while the clock is low), RVT, the drive chosen by synthesis
+   * - test enable
+     - ``scan_en`` on every gate, so every gate is open in shift
+   * - gates in the netlist
+     - one a distinct enable
+
+The smallest group is four bits.
+An ICG's clock pin loads the tree as much as about 4.6 flop clock pins (2.19 fF against 0.47 fF in the kit's typical Liberty), and it switches every cycle.
+Below four bits a gate on registers that seldom load adds clock power instead of saving it, while the feedback multiplexers that it removes save area only.
+
+Hazards
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - hazard
+     - answer
+     - covered by
+   * - A synchronous reset must act while the load enable is low.
+     - Reset is part of the register's load condition in the RTL (``if (reset) ... else if (load) ...``), so the gate's enable is the OR of both and the gate is open in reset. Registers without a reset hold their value as in the RTL.
+     - Equivalence of the placed netlist with the RTL; the bench's reset runs on the RTL and the sign-off's netlist bench; the four-state run after reset.
+   * - The gate's enable setup at 1 GHz loses the insertion delay between the gate and its registers.
+     - The enable is timed as a clock gating check at the gate's own clock pin, which sees the clock earlier than the registers by the subtree behind the gate. Synthesis keeps the multiplexer for an enable that it finds late, and the flow repairs the rest at every stage.
+     - Setup in both modes at SS, TT and FF in the sign-off.
+   * - Hold on the enable at FF.
+     - The gate's clock arrives earlier than its registers', so hold at the gate is easier than at the registers it replaces. The flow repairs hold at FF after routing with the same margin as for registers.
+     - Hold in both modes at FF in the sign-off.
+   * - The gearbox crossings, where the core side stands at 71 ps of the 80 ps limit at SS.
+     - The crossing step of the tree measures arrivals after the tree is built, gates included, and delays only core registers that arrive early. A gate on the divided side adds its delay to that tree's mean, which the core registers are then delayed towards.
+     - The crossing skew in the own clock skew check at SS and FF.
+   * - Scan shift and capture with gates in the tree.
+     - In shift ``scan_en`` is high, so every gate passes ``scan_clk`` and every chain shifts on each edge. In capture ``scan_en`` is low and the gates follow their enables as in function. The gates are on no chain.
+     - The scan shift simulation through every chain of the final netlist.
+   * - The gates' latches start unknown, and a closed gate keeps its registers unknown.
+     - The latch samples its enable in the first low phase of the clock. Reset opens every gate of a reset register, so after reset the latch and the register are known. A register without a reset behind a closed gate stays unknown as in the RTL, and reaches no control output unqualified.
+     - The four-state run after reset on the final netlist.
+
+Clock tree
+~~~~~~~~~~
+
+The gates are ordinary cells in placement, so global placement puts each one beside the registers it drives.
+The tree builder traces each clock of the constraints through the gates, builds a subtree behind each gate, and balances gated and ungated sinks of one clock against each other, with the same bound on skew inside a tree (40 ps) as before.
+The limits do not change: insertion at most 350 ps on clk_core and 420 ps on the divided clocks, skew at most 80 ps within a domain and at the crossing registers, at SS and FF.
+The flow leaves the inferred gates at the drive that synthesis chose, and sets only the gearbox's written gates to a fast cell, as before.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+The workload run of release 1.0 (run ``signoff_fourth``) draws 39.0 mW in standard cells at TT: sequential 23.1 mW, clock network 9.1 mW, combinational 6.8 mW and leakage 1.4 mW.
+Trial synthesis gates about three quarters of the registers.
+If their enables are on in a quarter of the workload's cycles or fewer, sequential power falls to about 10 mW, the clock network loses the leaf nets behind closed gates and falls to about 6 mW, and the removed multiplexers take about 1.5 mW of the combinational power.
+That gives about 23 mW against the release 1.1 target of 30 mW.
+The measured figures stand in the release 1.1 run record.
+
+Design rules
+------------
+
+Both modes carry the block's own design rules in their constraints, and the flow repairs to them at placement, after global routing and on the routed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+     - reason
+   * - fanout
+     - 32 on every net
+     - 32 loads of 0.5 to 0.7 fF (the kit's Liberty) make about 20 fF of pin load, which the buffers that repair uses drive well inside the transition limit. The final netlist of release 1.0 had 1,314 nets of 32 to 65 loads, and repair now splits such nets near their loads.
+   * - clock transition
+     - 90 ps on clock paths
+     - The sign-off's clock slew limit is 60 ps at TT, and slews at SS are about 1.5 times those at TT in this design (295 ps against 193 ps on the worst data pin of release 1.0), so the limit that holds at every corner is 90 ps.
+   * - data transition
+     - the library's 320 ps
+     - Setup repair at 1 GHz already bounds the slew on every path that matters, and the worst data pin of release 1.0 stood at 295 ps at SS.
 
 Floorplan
 ---------
