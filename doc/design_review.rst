@@ -226,3 +226,64 @@ These cases were found by the testbenches, the sign-off's checks and reading of 
      - minor
      - None. Resending beside data for longer costs slot bandwidth that the specification's 16.25-cycle goal does not leave. The interface document states the wait, and it is listed open.
      - Bench ``hec`` run, counterexample cases 2 and 3, which run the whole procedure with fill on the link and pass. No run keeps the link full after the procedure.
+
+Clock gating review (release 1.1)
+---------------------------------
+
+The clock gating and design rules sections of the specification were reviewed against the requirements before the synthesis and layout changes, by working the cases of gating through them.
+C9 was found afterwards, by the sign-off's gate-level workload run on the first gated layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - With a quarter of the divided crossing registers behind gates that arrive 40 ps after the rest (the tree's bound), the divided mean moves 10 ps, the core registers are delayed to 62 ps below that mean, and the core to late divided skew reaches about 92 ps before routing. The divided crossing mean must also stay at or below 412 ps, or a core crossing register is pushed past 350 ps.
+     - serious
+     - The own clock skew check measures every crossing path, earliest and latest, at SS and FF on the sign-off's parasitics, and holds insertion at 350 ps, so neither case can pass unseen. The gated layout keeps the clk_div4 tree within a few ps, because its crossing registers load every divided cycle and synthesis gives them no gate.
+     - ``make clock-skew-ss`` and ``clock-skew-ff`` on the final layout (``runs/clock_gating.rst``).
+   * - C2
+     - An enable that meets the clock at synthesis with less slack than the gate's lead over its registers misses setup once the tree is built, and the flow cannot put the multiplexer back.
+     - serious
+     - The enable is timed as a gating check at the gate's clock pin from placement on, with propagated clocks after the tree, and repaired at each stage. No fallback is needed while the sign-off's setup passes in both modes at every corner, and an enable that missed would be taken out of gating by name in synthesis.
+     - Sign-off slack in both modes at SS, TT and FF (``runs/clock_gating.rst``).
+   * - C3
+     - A written gearbox gate whose enable is low through the whole reset leaves its registers unknown after reset.
+     - moderate
+     - None needed. The registers behind the transmit entry and beat gates hold data only, and their valid bits (``beat_full``, ``pending``, ``lane_count``) are reset on ungated clocks. The receive beat gate takes ``div4_reset`` into its enable. These gates are unchanged from release 1.0.
+     - Four-state run after reset on the final netlist.
+   * - C4
+     - The requirements put clock gates behind wrappers, and about a thousand gates are inferred with no wrapper in the RTL.
+     - moderate
+     - None. The wrappers hold every gate that the RTL itself writes. The inferred gates are cells that synthesis maps from the registers' own enables, as it maps registers to flops, and the RTL is not changed for them.
+     - Equivalence of the placed netlist with the RTL.
+   * - C5
+     - Capture runs on ``scan_clk`` in the shift mode, while the requirements name ``scan_clk`` as used in shift only, and no mode times a capture at the functional clocks.
+     - moderate
+     - None in this release. Capture at ``scan_clk`` is the release 1.0 test scheme, the gates follow their enables in capture as the multiplexers did, and no test patterns are generated. Listed open with the missing ATPG figure.
+     - None.
+   * - C6
+     - The 90 ps clock transition limit was scaled from one data pin's SS to TT ratio. A clock pin whose ratio is below 1.5 passes 90 ps at SS and fails the sign-off's 60 ps at TT.
+     - minor
+     - The ratio was measured on the clock pins of the gated layout, and the sign-off judges the 60 ps at TT directly.
+     - Sign-off clocks and electrical checks (``runs/clock_gating.rst``).
+   * - C7
+     - The fanout derivation counts data pins only. A clock net of 32 gate clock pins carries 70 fF.
+     - minor
+     - The derivation now covers data nets, and clock nets are bounded by the tree builder's clusters and the clock transition limit, which the flow repairs.
+     - Sign-off electrical check, fanout and slew in both modes at every corner.
+   * - C8
+     - The baseline groups summed to 40.4 mW with leakage, not 39.0 mW, the four-bit break-even rested on pin load alone, and the gates' own power was left out of the estimate.
+     - minor
+     - Leakage is part of each group's figure, so the groups sum to 39.0 mW. The smallest group and the saving are restated from the measured power of the gated layout, gates included.
+     - Sign-off power on the workload (``runs/clock_gating.rst``).
+   * - C9
+     - The tree step hung each macro clock pin on the nearest leaf buffer of the core tree, which after gating was often behind a clock gate, so banks and queues clocked only while that gate was open. The placed netlist was proved equal to the RTL, because the macros are hung only after placement, but the sign-off's workload run on the first gated layout failed (payload dword 8 of path 0 stale from packet 115).
+     - serious
+     - The tree step takes only leaves that no gate stands in front of, and fails if none is left.
+     - Sign-off gate-level bench and power workload on the final netlist; the same run in the simulator on the final netlist (``runs/clock_gating.rst``).
