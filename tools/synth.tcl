@@ -15,7 +15,8 @@ foreach lef $env(SYNTH_CELL_LEFS) {
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, which the scan pass swaps for SDFH.
 # scan flops, the asynchronous flop and the tiny cells the router dislikes stay out as well.
-set_dont_use {*DFFHQx4_* *DFFASRHQN* *SDF* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# clock gates are inferred from the RVT ICGs only, so the gates take no SLVT share.
+set_dont_use {*DFFHQx4_* *DFFASRHQN* *SDF* *ICG*DC_* *ICG*_L *ICG*_SL *x1p*_ASAP7* *xp*_ASAP7*}
 set_thread_count $env(SYNTH_THREADS)
 
 # registers pair by name with the RTL for the rtl check and the equivalence proof
@@ -32,6 +33,9 @@ foreach clock {clk_core clk_div2 clk_div4} {
         error "synthesis: clock $clock is not defined by $env(SYNTH_SDC)"
     }
 }
+
+# clock gates on the registers' own load enables, for groups of four bits or more
+set_clock_gating -min_bits 4
 
 synthesize -effort medium -stages $results/stages
 
