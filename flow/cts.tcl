@@ -48,11 +48,13 @@ if {[llength $divider_flops] != 2} {
 }
 
 # The clock cells that the tree cannot size are set to fast cells, because every picosecond in
-# front of a divided tree is a picosecond of skew against the core tree at the crossings.
+# front of a divided tree is a picosecond of skew against the core tree at the crossings. Of the
+# clock gates, only those of the gate wrapper (gearbox beats and entries) stand there, and the gates
+# that synthesis infers keep their cell.
 set db [ord::get_db]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[string match ICG* $master] && [string match $cts_fast_gates [$inst getName]]} {
         $inst swapMaster [$db findMaster $cts_gate_master]
     } elseif {[string match *u_clkgen?u_mux_*?u_out [$inst getName]]} {
         $inst swapMaster [$db findMaster $cts_mux_master]
@@ -119,17 +121,56 @@ build_clock_trees $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffer
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 estimate_parasitics -placement
 
-# macro clocks onto the nearest buffered leaf of the core tree
+# A leaf behind a clock gate clocks only while its gate is open, so a macro hung there would miss
+# its reads and writes. The walk from a leaf towards the root passes only tree buffers and inverters.
+proc behind_gate {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            return 0
+        }
+        set input NULL
+        foreach term [[$driver getInst] getITerms] {
+            if {[$term isInputSignal]} {
+                set input [$term getNet]
+            }
+        }
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net $input
+    }
+    error "clock tree: no root found within 32 levels above [$net getName]"
+}
+
+# macro clocks onto the nearest buffered leaf of the core tree that no clock gate stands in front of
 set leaf_pins {}
+set gated_leaves 0
 foreach pin [all_registers -clock clk_core -clock_pins] {
     set iterm [$block findITerm [get_full_name $pin]]
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
         continue
     }
-    if {[string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
-        lappend leaf_pins $iterm
+    if {![string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+        continue
     }
+    if {[behind_gate $net]} {
+        incr gated_leaves
+        continue
+    }
+    lappend leaf_pins $iterm
+}
+puts "leaf pins for the macro clocks: [llength $leaf_pins], and $gated_leaves behind clock gates left out"
+if {![llength $leaf_pins]} {
+    error "clock tree: no ungated leaf of clk_core for the macro clocks"
 }
 foreach iterm $macro_clocks {
     lassign [$iterm getAvgXY] found x y

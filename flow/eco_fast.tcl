@@ -9,7 +9,7 @@ file mkdir $results/reports
 
 # hold on extracted wires at the fast corner, in a session that holds the fast libraries alone
 extract_routed_parasitics
-report_check_types -max_slew -max_capacitance -violators > $results/reports/eco_fast_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/eco_fast_before.rpt
 report_wns >> $results/reports/eco_fast_before.rpt
 report_worst_slack -min >> $results/reports/eco_fast_before.rpt
 

@@ -25,6 +25,6 @@ report_checks -path_delay min -group_path_count 5 > $results/reports/final_hold.
 report_wns > $results/reports/final_summary.rpt
 report_tns >> $results/reports/final_summary.rpt
 report_worst_slack -min >> $results/reports/final_summary.rpt
-report_check_types -max_slew -max_capacitance -violators >> $results/reports/final_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/reports/final_summary.rpt
 report_design_area >> $results/reports/final_summary.rpt
 

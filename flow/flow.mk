@@ -133,14 +133,17 @@ check-flow-cases: $(FLOW_DIR)/8_placed.odb
 	$(call pnr_run,tests/cases/flow/cut_supply.tcl,$(FLOW_DIR)/cases/cut_supply.log)
 	grep '^cut supply: failed as expected' $(FLOW_DIR)/cases/cut_supply.log
 
-# the good case must pass, and the good layout against an outline 2 um wider, the moved macro, the
-# chain across two trees, the overlapping queues and the clock root away from the gap must fail for
-# their reasons
+# the good case must pass, and the good layout against a sizing target 5 points below it, against an
+# outline 2 um wider, the moved macro, the chain across two trees, the overlapping queues and the clock
+# root away from the gap must fail for their reasons
 check-floorplan-cases:
 	python3 tests/cases/floorplan/make_cases.py
 	python3 tests/cases/expect_verdict.py --name floorplan_good --exit 0 --verdict '^check_floorplan: pass' -- \
 		python3 scripts/check_floorplan.py tests/cases/floorplan/good.def --settings tests/cases/floorplan/settings.tcl \
 		--clock-root
+	python3 tests/cases/expect_verdict.py --name floorplan_overfull --exit 1 \
+		--verdict "^FAIL utilization: 32\.19% of the core, above the sizing target 27% by more than 1 point" -- \
+		python3 scripts/check_floorplan.py tests/cases/floorplan/good.def --settings tests/cases/floorplan/settings_tight.tcl
 	python3 tests/cases/expect_verdict.py --name floorplan_wrong_outline --exit 1 \
 		--verdict "^FAIL outline: core is .* frozen at" -- \
 		python3 scripts/check_floorplan.py tests/cases/floorplan/good.def --settings tests/cases/floorplan/settings_wide.tcl

@@ -41,7 +41,7 @@ report_checks -path_delay min -group_path_count 5 > $results/reports/grt_hold.rp
 report_wns > $results/reports/grt_summary.rpt
 report_tns >> $results/reports/grt_summary.rpt
 report_worst_slack -min >> $results/reports/grt_summary.rpt
-report_check_types -max_slew -max_capacitance -violators >> $results/reports/grt_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/reports/grt_summary.rpt
 report_design_area >> $results/reports/grt_summary.rpt
 
 write_db $results/11_grt.odb

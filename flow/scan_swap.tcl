@@ -54,6 +54,44 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan swap: $swapped flops, divider flops kept off the chains: $kept"
+
+# Synthesis ties the test enable of the gates that it infers low, so in shift their registers would
+# see no clock while the enable is low. Every gate takes scan_en, and a tie cell left without a load goes.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set old_net [$test_enable getNet]
+    if {$old_net eq $scan_enable} continue
+    if {$old_net ne "NULL"} {
+        $test_enable disconnect
+        dict set ties [$old_net getName] $old_net
+    }
+    $test_enable connect $scan_enable
+    incr gates
+}
+set removed 0
+dict for {name net} $ties {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    foreach driver $drivers {
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+            incr removed
+        }
+    }
+    odb::dbNet_destroy $net
+}
+puts "scan swap: test enable of $gates clock gates moved to scan_en, $removed tie cells removed"
 if {[llength $kept] != 2} {
     error "scan swap: expected two divider flops, found [llength $kept]"
 }

@@ -46,6 +46,16 @@ what = "unread_input"
 names = ["axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
 reason = "the widest writable field of the register map ends at bit 17, and writes to bits 31:18 are ignored"
 
+# the block's design rules, which both modes' constraints set
+[timing]
+max_fanout = 32
+
+# release 1.1: standard-cell power at TT in the workload run, after clock gating
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 30.0
+
 # hazards of the specification, each planted in a copy and caught by the top-level testbench
 [[fault]]
 name = "packer_slot_offset_early"
