@@ -84,7 +84,7 @@ include scripts/checks.mk
 # every corner), then the project's own checks and their failing cases; a failing own check whose
 # name stands in signoff/pending is reported as open
 SIGNOFF_DIR := $(BUILD)/signoff/full
-OWN_CHECKS := utilization slvt latency scan-shift fourstate clock-skew-ss clock-skew-ff check-floorplan-final \
+OWN_CHECKS := utilization slvt latency clock-gating scan-shift fourstate clock-skew-ss clock-skew-ff check-floorplan-final \
 	own-check-cases own-check-cases-timing check-floorplan-cases check-views check-pins
 
 .PHONY: signoff own-checks clock-skew-ss clock-skew-ff

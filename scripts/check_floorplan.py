@@ -156,10 +156,13 @@ def main():
             check.misses.append(f"utilization: no LEF size for {component['master']} ({name})")
             continue
         used += size[0] * size[1]
+    # The core was sized at the target and then frozen, so a later netlist of the same RTL may fill
+    # less of it but never more.
     utilization = used / core_area
     target = float(settings["utilization"])
-    check.expect(abs(utilization - target) <= arguments.tolerance,
-                 f"utilization: {100 * utilization:.2f}% of the core, target {100 * target:.0f}% within {100 * arguments.tolerance:.0f} points")
+    check.expect(utilization <= target + arguments.tolerance,
+                 f"utilization: {100 * utilization:.2f}% of the core, above the sizing target {100 * target:.0f}% "
+                 f"by more than {100 * arguments.tolerance:.0f} point")
 
     # macros
     macros = {name: component for name, component in layout["components"].items()

@@ -3,8 +3,8 @@
 CHECK_DIR := $(BUILD)/ownchecks
 check_sim := '$(call sim_run,{top},{files},{args})'
 
-.PHONY: latency slvt utilization clock-skew
-.PHONY: own-check-cases-timing latency-cases slvt-cases utilization-cases clock-skew-cases
+.PHONY: latency slvt utilization clock-skew clock-gating
+.PHONY: own-check-cases-timing latency-cases slvt-cases utilization-cases clock-skew-cases clock-gating-cases
 
 # packer latency in simulation, on the RTL in RTL_DIR
 RTL_DIR ?= rtl
@@ -18,6 +18,14 @@ SLVT_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(FLOW_
 
 slvt:
 	python3 scripts/slvt_share.py $(SLVT_NETLIST) --platform $(PLATFORM_DIR)
+
+# share of registers behind a clock gate with a live enable, on the final netlist or on NETLIST=...
+GATING_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(FLOW_DIR)/final.v)
+GATING_LEAST ?= 80
+
+clock-gating:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/clock_gating.py $(GATING_NETLIST) --least $(GATING_LEAST) --report $(CHECK_DIR)/clock_gating.rpt
 
 # utilization of a placed DEF against a bound
 DEF ?= $(FLOW_DIR)/8_placed.def
@@ -47,7 +55,7 @@ clock-skew:
 CASE_DIR := $(CHECK_DIR)/cases
 EXPECT := python3 tests/cases/expect_verdict.py
 
-own-check-cases-timing: latency-cases slvt-cases utilization-cases clock-skew-cases
+own-check-cases-timing: latency-cases slvt-cases utilization-cases clock-skew-cases clock-gating-cases
 
 # a DEF cut short stands for an unreadable report
 $(CASE_DIR)/cut.def: tests/cases/clock_skew/good.def
@@ -80,6 +88,15 @@ utilization-cases: $(CASE_DIR)/cut.def
 		python3 scripts/utilization.py tests/cases/utilization/shrunk_core.def --max 60 --platform $(PLATFORM_DIR)
 	$(EXPECT) --name utilization_cut --exit 2 --verdict '^utilization: FAIL, cannot read ' -- \
 		python3 scripts/utilization.py $(CASE_DIR)/cut.def --max 60 --platform $(PLATFORM_DIR)
+
+clock-gating-cases: $(CASE_DIR)/cut.def
+	python3 tests/cases/clock_gating/make_cases.py
+	$(EXPECT) --name gating_good --exit 0 --verdict '^clock_gating: pass, 88\.9% gated' -- \
+		python3 scripts/clock_gating.py tests/cases/clock_gating/good.v --least 80
+	$(EXPECT) --name gating_tied --exit 1 --verdict '^clock_gating: FAIL, 44\.4% gated .*below 80\.0%' -- \
+		python3 scripts/clock_gating.py tests/cases/clock_gating/tied.v --least 80
+	$(EXPECT) --name gating_cut --exit 2 --verdict '^clock_gating: FAIL, cannot read ' -- \
+		python3 scripts/clock_gating.py $(CASE_DIR)/cut.def --least 80
 
 clock-skew-cases: $(CASE_DIR)/cut.def
 	python3 tests/cases/clock_skew/make_cases.py

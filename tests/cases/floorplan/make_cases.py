@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Write a small placed DEF that meets the floorplan targets, one with a transmit bank moved off the north edge,
 one with a scan chain that runs across two clock trees, one with the receive queue over the transmit queue,
-and one with the clock root cells in the west band, and settings whose frozen outline is 2 um wider than the layouts."""
+and one with the clock root cells in the west band, settings whose frozen outline is 2 um wider than the layouts,
+and settings whose sizing target lies 5 points below the good layout's utilization."""
 
 import os
 import re
@@ -137,6 +138,10 @@ def main():
     wide = re.sub(r"^set core_width .*$", f"set core_width {width + 2:.3f}", text, flags=re.M)
     with open(os.path.join(HERE, "settings_wide.tcl"), "w") as out:
         out.write(wide)
+    # a sizing target 5 points below what the good layout fills
+    tight = re.sub(r"^set utilization .*$", f"set utilization {utilization - 0.05:.4f}", text, flags=re.M)
+    with open(os.path.join(HERE, "settings_tight.tcl"), "w") as out:
+        out.write(tight)
     return 0
 
 

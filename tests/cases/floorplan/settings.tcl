@@ -59,6 +59,7 @@ set cts_cluster_diameter 60
 set cts_max_skew 40
 set cts_dividers_on_root 1
 set cts_gate_master ICGx4_ASAP7_75t_SL
+set cts_fast_gates *.u_icg
 set cts_mux_master AO22x2_ASAP7_75t_SL
 set cts_divider_master DFFHQNx3_ASAP7_75t_SL
 # core registers at the crossings are delayed to within this of the divided tree's mean arrival,
