@@ -245,7 +245,7 @@ C9 was found afterwards, by the sign-off's gate-level workload run on the first 
    * - C1
      - With a quarter of the divided crossing registers behind gates that arrive 40 ps after the rest (the tree's bound), the divided mean moves 10 ps, the core registers are delayed to 62 ps below that mean, and the core to late divided skew reaches about 92 ps before routing. The divided crossing mean must also stay at or below 412 ps, or a core crossing register is pushed past 350 ps.
      - serious
-     - The own clock skew check measures every crossing path, earliest and latest, at SS and FF on the sign-off's parasitics, and holds insertion at 350 ps, so neither case can pass unseen. The gated layout keeps the clk_div4 tree within a few ps, because its crossing registers load every divided cycle and synthesis gives them no gate.
+     - The own clock skew check measures every crossing path, earliest and latest, at SS and FF on the sign-off's parasitics, and holds insertion at 350 ps, so neither case can pass unseen. In the gated layout clk_div4 has no inferred gate, only the two written beat gates of release 1.0, and clk_div2 has three, so gating does not spread the divided crossing registers.
      - ``make clock-skew-ss`` and ``clock-skew-ff`` on the final layout (``runs/clock_gating.rst``).
    * - C2
      - An enable that meets the clock at synthesis with less slack than the gate's lead over its registers misses setup once the tree is built, and the flow cannot put the multiplexer back.
