@@ -47,7 +47,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # design rules
 set_max_fanout 32 [current_design]
-set_max_transition 90 -clock_path [all_clocks]
+set_max_transition 80 -clock_path [all_clocks]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

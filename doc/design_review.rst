@@ -270,7 +270,7 @@ C9 was found afterwards, by the sign-off's gate-level workload run on the first 
    * - C6
      - The 90 ps clock transition limit was scaled from one data pin's SS to TT ratio. A clock pin whose ratio is below 1.5 passes 90 ps at SS and fails the sign-off's 60 ps at TT.
      - minor
-     - The ratio was measured on the clock pins of the gated layout, and the sign-off judges the 60 ps at TT directly.
+     - The ratio was measured on the clock pins of the gated layout: 1.37 (56.5 ps at SS against 41.2 ps at TT), so 82 ps stands for 60 ps at TT, and the limit is now 80 ps. The sign-off judges the 60 ps at TT directly.
      - Sign-off clocks and electrical checks (``runs/clock_gating.rst``).
    * - C7
      - The fanout derivation counts data pins only. A clock net of 32 gate clock pins carries 70 fF.

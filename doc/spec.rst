@@ -316,10 +316,10 @@ The flow leaves the inferred gates at the drive that synthesis chose, and sets o
 Expected saving
 ~~~~~~~~~~~~~~~
 
-The workload run of release 1.0 (run ``signoff_fourth``) draws 39.0 mW in standard cells at TT: sequential 23.1 mW, clock network 9.1 mW, combinational 6.8 mW and leakage 1.4 mW.
+The workload run of release 1.0 (run ``signoff_fourth``) draws 39.0 mW in standard cells at TT: sequential 23.1 mW, clock network 9.1 mW and combinational 6.8 mW, with the 1.4 mW of leakage counted inside these groups.
 Trial synthesis gates about three quarters of the registers.
 If their enables are on in a quarter of the workload's cycles or fewer, sequential power falls to about 10 mW, the clock network loses the leaf nets behind closed gates and falls to about 6 mW, and the removed multiplexers take about 1.5 mW of the combinational power.
-That gives about 23 mW against the release 1.1 target of 30 mW.
+The gates' latches switch every cycle and add to the sequential group, so the estimate of about 21.5 mW before them has room for about a thousand gates within the release 1.1 target of 30 mW.
 The measured figures stand in the release 1.1 run record.
 
 Design rules
@@ -335,10 +335,10 @@ Both modes carry the block's own design rules in their constraints, and the flow
      - reason
    * - fanout
      - 32 on every net
-     - 32 loads of 0.5 to 0.7 fF (the kit's Liberty) make about 20 fF of pin load, which the buffers that repair uses drive well inside the transition limit. The final netlist of release 1.0 had 1,314 nets of 32 to 65 loads, and repair now splits such nets near their loads.
+     - On data nets, 32 loads of 0.5 to 0.7 fF (the kit's Liberty) make about 20 fF of pin load, which the buffers that repair uses drive well inside the transition limit. The final netlist of release 1.0 had 1,314 nets of 32 to 65 loads, and repair now splits such nets near their loads. Clock nets are built by the tree builder in clusters of at most 20 sinks, and a gate's clock pin (2.19 fF) loads a tree net as four or five flops do, so on clock nets the transition limit binds first.
    * - clock transition
-     - 90 ps on clock paths
-     - The sign-off's clock slew limit is 60 ps at TT, and slews at SS are about 1.5 times those at TT in this design (295 ps against 193 ps on the worst data pin of release 1.0), so the limit that holds at every corner is 90 ps.
+     - 80 ps on clock paths
+     - The sign-off holds the registers' and macros' clock pins to 60 ps at TT, and this limit binds every pin of the clock paths at every corner, which the flow repairs at SS. On the gated layout the worst clock pin is 1.37 times as slow at SS as at TT (56.5 ps against 41.2 ps at the registers and macros, 66.2 ps against 52.1 ps at the gates, run ``gating_trial``, layout 3), so 82 ps at SS stands for 60 ps at TT, and the limit is 80 ps.
    * - data transition
      - the library's 320 ps
      - Setup repair at 1 GHz already bounds the slew on every path that matters, and the worst data pin of release 1.0 stood at 295 ps at SS.

@@ -15,6 +15,33 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split" -setup_margin $place_setup_margin
+
+# Fanout repair can leave a load straight on an input port's net beside the buffers that it built
+# there (a scan enable pin on scan_en), so such loads get a buffer of their own. Ports without any
+# buffer are left alone: the clock pins and scan_mode meet the root muxes directly, and a buffer
+# there delays every tree.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set buffered 0
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        } else {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {$buffered && [llength $loads]} {
+        insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads -buffer_name port_input -net_name port_input
+        incr port_buffers
+    }
+}
+puts "input ports given their buffer again after repair: $port_buffers"
 detailed_placement
 check_placement
 global_connect
