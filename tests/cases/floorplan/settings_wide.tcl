@@ -42,6 +42,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4_* *DFFASRHQN* *ICG*}
 set place_density 0.62
 # setup repair at placement aims above zero, because the tree and routing take some back
 set place_setup_margin 20
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set threads $::env(FLOW_THREADS)
 
 # routing
