@@ -3,15 +3,16 @@ moonstone_tl,bench_rx_cycles_per_packet_256,16.25
 moonstone_tl,bench_rx_cycles_per_packet_short,1
 moonstone_tl,bench_tx_cycles_per_packet_256,16.25
 moonstone_tl,bench_tx_cycles_per_packet_short,1
-moonstone_tl,cell_area_um2,15405.1
+moonstone_tl,cell_area_um2,14432.6
 moonstone_tl,core_area_um2,46021.8
 moonstone_tl,die_area_um2,46961.2
 moonstone_tl,excepted_endpoints,0
 moonstone_tl,exceptions,3
-moonstone_tl,hold_slack_ns,0.013436
+moonstone_tl,hold_slack_ns,0.010882
 moonstone_tl,period_ns,1
-moonstone_tl,power_mw,127.08
-moonstone_tl,setup_slack_ns,0.099517
-moonstone_tl,synth_cells,84414
-moonstone_tl,timed_endpoints,103937
-moonstone_tl,wire_length_um,702669
+moonstone_tl,power_mw,114.378
+moonstone_tl,setup_slack_ns,0.081291
+moonstone_tl,synth_cells,70169
+moonstone_tl,timed_endpoints,106910
+moonstone_tl,wire_length_um,690735
+moonstone_tl,cell_power_mw,26.2771
