@@ -293,6 +293,21 @@ The release loads the phase and the divider flops with 0, and those outputs beco
 This is a limit of four-state simulation, not of the design: every two-state start of the clock unit is run by its start-state case (``doc/units/clocking.rst``).
 Every control output must therefore be known from the first cycle after the block leaves reset, and no earlier cycle is checked.
 
+Clock gates
+~~~~~~~~~~~
+
+From release 1.1 on, about a thousand gates that synthesis infers stand in the clock trees (``doc/spec.rst``, *Clock gating*).
+``make clock-gating`` reads the final netlist, follows each register's clock pin back through tree buffers and inverters to a gate, and counts the registers behind a gate whose enable is not a constant or a tie cell.
+It prints the share, the number of gates and the registers per gate, and fails below 80% (``--least``).
+Its cases are a small netlist with 80 of 90 registers behind gates (passes at 88.9%), the same with half of the gates' enables tied high (fails at 44.4%) and a cut file (fails to run), run by ``make own-check-cases-timing``.
+
+The other checks see the gates as follows.
+
+* The scan shift holds ``scan_en`` high, which opens every gate through its test enable, so every chain shifts through the gated branches.
+* The four-state run starts the gates' latches unknown. A reset register's enable includes its reset, so its gate opens in the first low phase of the clock.
+* The sign-off runs the top-level bench on the synthesized and final netlists (gatesim) and the workload on the final netlist for power. That workload run found the macro clocks hung on gated leaves in the first gated layout (review row C9), which the equivalence proof of the placed netlist could not see, because the macros are hung in the tree step after placement.
+* The equivalence proof (``make equiv``) takes the gated placed netlist against the RTL with the stages of the same synthesis. Its claim is equality at the outputs and the macros' pins from reset, with registers free and not paired one to one, so a gate that loaded a register on a wrong cycle fails it wherever the register reaches an output.
+
 Faulty netlists
 ~~~~~~~~~~~~~~~
 
