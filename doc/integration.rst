@@ -50,7 +50,7 @@ The block's supply pins are its vertical M7 straps, 18 for each of VDD and VSS a
 The top must join every strap at least every 21.6 um along its length, as with horizontal M8 straps at that pitch.
 The sign-off's IR check feeds the block at exactly those crossings (198 points a net, ``scripts/power_sources.py``), with 6 mW for each bank and 3 mW for each descriptor queue.
 The specification allows 3% static drop per rail for the whole chip, and the block's own drop counts against it, so the top's budget is 3% less the block's figure in the hand-off report.
-In run ``signoff_fourth`` the block dropped 1.79% on VDD and 1.74% on VSS, which leaves the top 1.21% and 1.26%.
+In run ``signoff_fifth`` (release 1.1) the block dropped 1.76% on VDD and 1.73% on VSS, which leaves the top 1.24% and 1.27%.
 Pins are on the edges the interface groups name, in the block's own order.
 That order is written from the final database to ``moonstone_tl_pins.csv`` with the edge, the place along it counted from its lower end, the layer and the pin centre in um.
 Hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, the SDC of both modes and the pin order) are built by ``make handoff`` into ``build/flow`` and ``build/flow/views``.
@@ -131,8 +131,8 @@ The view has one clock pin, ``clk_core``, and its arcs for the fabric and contro
 A top must therefore time the fabric ports against ``clk_div4`` and the control ports against ``clk_div2`` at that pin, as the wrapper does by generating both clocks on ``clk_core`` and keeping each port group to its own clock.
 Timed against ``clk_core`` alone, these ports would get one core period in place of four or two.
 ``rst_div_n`` reaches the ``clk_core`` synchroniser and, directly, the reset registers of both divided domains, so a top must time it against all three clocks at that pin, as the wrapper does.
-Its one setup arc in the view is set by the ``clk_core`` synchroniser ``core_reset_cross``, whose flat slack the view gives to within 5.6 ps (the ``rst_div_core`` rows).
-Against the edges of ``clk_div2`` and ``clk_div4`` and their larger setup uncertainty, the same arc is 51 to 123 ps more pessimistic than the flat paths to ``axil_reset`` and ``fab_reset_div4``, since the view cannot tell that those registers see their clocks later than the synchroniser sees ``clk_core``.
+Its one setup arc in the view is set by the ``clk_core`` synchroniser ``core_reset_cross``, whose flat slack the view gives to within 2 ps (the ``rst_div_core`` setup rows).
+Against the edges of ``clk_div2`` and ``clk_div4`` and their larger setup uncertainty, the same arc is 68 to 174 ps more pessimistic than the flat paths to ``axil_reset`` and ``fab_reset_div4``, since the view cannot tell that those registers see their clocks later than the synchroniser sees ``clk_core``.
 Timed against ``clk_core`` alone, as the wrapper of ``signoff_fourth`` runs 1 and 2 timed both resets, the view showed the synchroniser's slack and missed the flat timing's worst ``rst_div_n`` path, to ``fab_reset_div4`` under the 120 ps setup uncertainty of ``clk_div4``, which looked like an optimism of 31 and 39 ps at TT and FF.
 The arcs are written without the block's derates, so the top must derate the block's cell as it derates its own cells (5% early and late on cell and net delay).
 Without that derate the clock-to-output arcs at SS came out 14 to 37 ps optimistic.
@@ -149,100 +149,102 @@ The wrapper takes the late arrival for the setup budgets and the early one for t
      - TT
      - FF
    * - ``clk_core``
-     - 261.3, 222.4 ps
-     - 199.6, 170.2 ps
-     - 166.0, 143.0 ps
+     - 288.8, 245.1 ps
+     - 216.9, 185.2 ps
+     - 179.1, 153.0 ps
    * - ``clk_div2``
-     - 260.7, 223.0 ps
-     - 199.7, 172.0 ps
-     - 166.9, 144.3 ps
+     - 282.2, 241.3 ps
+     - 213.5, 183.7 ps
+     - 175.8, 152.0 ps
    * - ``clk_div4``
-     - 327.6, 280.2 ps
-     - 249.9, 215.3 ps
-     - 207.8, 180.0 ps
+     - 337.0, 288.8 ps
+     - 255.7, 220.7 ps
+     - 212.0, 183.6 ps
 
-The own checks of run ``signoff_fourth``, runs 3 and 4 (commit ffe8349, the same final layout as runs 1 and 2), checked the views of the final layout against each run's parasitics, and both gave the table below line for line.
+The own checks of run ``signoff_fifth`` (commit 44f1513, release 1.1) checked the views of the final layout against the run's parasitics. The arrivals above and the table below are that run's.
 The LEF abstract and the pin order agreed with the final DEF in all 1,748 signal pins and both supply nets.
 The timing views gave the slacks below, where the difference is the view's slack less the flat slack and the allowed difference is the larger of 10 ps and 5% of the arc, all in ps.
 
 ============  =====  ======  ==========  ==========  ==========  =======  =========
 group         check  corner  view        flat        difference  allowed  agreement
 ============  =====  ======  ==========  ==========  ==========  =======  =========
-ll_in         setup  SS      109.8       111.9       -2.2        17.0     agrees
-ll_in         setup  TT      231.8       233.5       -1.7        11.9     agrees
-ll_in         setup  FF      300.1       301.6       -1.5        10.0     agrees
-ll_in         hold   SS      55.8        50.9        +4.9        10.0     agrees
-ll_in         hold   TT      35.8        31.9        +3.9        10.0     agrees
-ll_in         hold   FF      23.8        21.7        +2.0        10.0     agrees
-ll_out        setup  SS      338.3       342.1       -3.8        24.5     agrees
-ll_out        setup  TT      421.2       422.7       -1.5        17.3     agrees
-ll_out        setup  FF      466.6       466.6       -0.0        13.5     agrees
-ll_out        hold   SS      117.2       118.2       -1.0        17.5     agrees
-ll_out        hold   TT      74.8        76.1        -1.3        12.8     agrees
-ll_out        hold   FF      50.0        51.3        -1.3        10.2     agrees
-fab_in        setup  SS      1331.1      1362.5      -31.4       23.4     misses
-fab_in        setup  TT      1509.7      1531.3      -21.6       15.7     misses
-fab_in        setup  FF      1610.4      1627.2      -16.8       11.3     misses
-fab_in        hold   SS      58.3        78.1        -19.8       10.0     misses
-fab_in        hold   TT      28.6        42.4        -13.8       10.0     misses
-fab_in        hold   FF      14.2        25.1        -10.9       10.0     misses
-fab_out       setup  SS      1487.0      1486.7      +0.3        36.0     agrees
-fab_out       setup  TT      1622.2      1619.6      +2.6        25.5     agrees
-fab_out       setup  FF      1693.9      1691.4      +2.5        19.8     agrees
-fab_out       hold   SS      131.8       133.7       -1.9        21.2     agrees
-fab_out       hold   TT      83.9        85.7        -1.9        15.6     agrees
-fab_out       hold   FF      56.4        57.9        -1.5        12.4     agrees
-axil_in       setup  SS      652.5       683.8       -31.3       15.4     misses
-axil_in       setup  TT      777.0       799.4       -22.4       10.3     misses
-axil_in       setup  FF      845.3       863.1       -17.7       10.0     misses
-axil_in       hold   SS      53.6        74.3        -20.7       10.0     misses
-axil_in       hold   TT      27.2        41.5        -14.3       10.0     misses
-axil_in       hold   FF      15.3        26.2        -10.9       10.0     misses
-axil_out      setup  SS      638.0       635.3       +2.8        33.3     agrees
-axil_out      setup  TT      774.3       771.7       +2.6        23.4     agrees
-axil_out      setup  FF      850.6       847.7       +2.9        18.0     agrees
-axil_out      hold   SS      202.4       202.8       -0.4        21.8     agrees
-axil_out      hold   TT      133.5       134.7       -1.1        15.8     agrees
-axil_out      hold   FF      92.5        94.0        -1.4        12.4     agrees
-rst_core      setup  SS      194.8       200.1       -5.3        12.4     agrees
-rst_core      setup  TT      295.3       298.9       -3.6        10.0     agrees
-rst_core      setup  FF      346.1       348.8       -2.7        10.0     agrees
-rst_core      hold   SS      105.5       102.0       +3.5        10.0     agrees
-rst_core      hold   TT      68.3        66.0        +2.4        10.0     agrees
-rst_core      hold   FF      45.9        44.1        +1.8        10.0     agrees
-rst_div_core  setup  SS      198.5       204.0       -5.6        12.2     agrees
-rst_div_core  setup  TT      296.2       300.0       -3.8        10.0     agrees
-rst_div_core  setup  FF      345.1       347.9       -2.7        10.0     agrees
-rst_div_core  hold   SS      68.6        70.2        -1.6        10.0     agrees
-rst_div_core  hold   TT      38.0        46.2        -8.2        10.0     agrees
-rst_div_core  hold   FF      21.6        32.4        -10.8       10.0     misses
-rst_div_div2  setup  SS      168.5       291.2       -122.8      10.0     misses
-rst_div_div2  setup  TT      266.2       356.0       -89.8       10.0     misses
-rst_div_div2  setup  FF      315.1       391.0       -75.9       10.0     misses
-rst_div_div2  hold   SS      68.6        63.1        +5.5        10.0     agrees
-rst_div_div2  hold   TT      38.0        33.6        +4.5        10.0     agrees
-rst_div_div2  hold   FF      21.6        17.6        +4.0        10.0     agrees
-rst_div_div4  setup  SS      108.5       189.4       -80.9       11.1     misses
-rst_div_div4  setup  TT      206.2       264.6       -58.4       10.0     misses
-rst_div_div4  setup  FF      255.1       306.1       -51.0       10.0     misses
-rst_div_div4  hold   SS      68.6        66.9        +1.7        10.0     agrees
-rst_div_div4  hold   TT      38.0        40.6        -2.6        10.0     agrees
-rst_div_div4  hold   FF      21.6        25.3        -3.7        10.0     agrees
-div_phase     setup  SS      260.8       270.1       -9.4        28.1     agrees
-div_phase     setup  TT      358.4       365.0       -6.5        20.2     agrees
-div_phase     setup  FF      413.3       417.4       -4.1        15.9     agrees
-div_phase     hold   SS      125.4       126.0       -0.6        17.9     agrees
-div_phase     hold   TT      88.8        89.5        -0.7        13.5     agrees
-div_phase     hold   FF      64.7        65.4        -0.7        10.9     agrees
+ll_in         setup  SS      96.7        100.1       -3.4        17.7     agrees
+ll_in         setup  TT      226.7       229.7       -3.0        12.3     agrees
+ll_in         setup  FF      294.0       296.7       -2.7        10.0     agrees
+ll_in         hold   SS      63.8        62.9        +0.9        10.0     agrees
+ll_in         hold   TT      38.4        37.0        +1.3        10.0     agrees
+ll_in         hold   FF      22.5        20.5        +2.0        10.0     agrees
+ll_out        setup  SS      287.0       290.2       -3.2        28.4     agrees
+ll_out        setup  TT      384.7       386.5       -1.7        20.0     agrees
+ll_out        setup  FF      439.7       440.2       -0.5        15.4     agrees
+ll_out        hold   SS      118.2       116.6       +1.6        18.6     agrees
+ll_out        hold   TT      76.8        75.9        +0.9        13.6     agrees
+ll_out        hold   FF      53.5        52.9        +0.6        10.8     agrees
+fab_in        setup  SS      1436.5      1463.4      -26.9       17.9     misses
+fab_in        setup  TT      1577.0      1596.5      -19.5       12.0     misses
+fab_in        setup  FF      1658.0      1673.7      -15.7       10.0     misses
+fab_in        hold   SS      55.3        74.9        -19.6       10.0     misses
+fab_in        hold   TT      27.5        41.0        -13.5       10.0     misses
+fab_in        hold   FF      14.8        25.1        -10.3       10.0     misses
+fab_out       setup  SS      1508.7      1509.8      -1.1        35.4     agrees
+fab_out       setup  TT      1638.0      1638.6      -0.6        24.9     agrees
+fab_out       setup  FF      1706.9      1706.5      +0.4        19.3     agrees
+fab_out       hold   SS      156.4       156.7       -0.2        22.8     agrees
+fab_out       hold   TT      98.5        99.5        -1.0        16.5     agrees
+fab_out       hold   FF      65.8        67.2        -1.4        13.0     agrees
+axil_in       setup  SS      682.5       710.0       -27.6       14.8     misses
+axil_in       setup  TT      800.1       820.9       -20.8       10.0     misses
+axil_in       setup  FF      861.4       878.0       -16.6       10.0     misses
+axil_in       hold   SS      48.0        68.6        -20.6       10.0     misses
+axil_in       hold   TT      26.3        40.3        -14.0       10.0     misses
+axil_in       hold   FF      12.5        23.9        -11.3       10.0     misses
+axil_out      setup  SS      632.7       631.0       +1.7        34.6     agrees
+axil_out      setup  TT      772.2       770.1       +2.0        24.2     agrees
+axil_out      setup  FF      849.2       847.2       +2.0        18.4     agrees
+axil_out      hold   SS      226.7       225.0       +1.8        23.8     agrees
+axil_out      hold   TT      148.0       148.2       -0.2        17.1     agrees
+axil_out      hold   FF      103.4       104.2       -0.9        13.3     agrees
+rst_core      setup  SS      228.0       229.8       -1.8        11.3     agrees
+rst_core      setup  TT      317.8       319.8       -2.0        10.0     agrees
+rst_core      setup  FF      367.8       369.7       -1.9        10.0     agrees
+rst_core      hold   SS      86.7        86.4        +0.2        10.0     agrees
+rst_core      hold   TT      48.7        48.5        +0.3        10.0     agrees
+rst_core      hold   FF      25.3        23.5        +1.8        10.0     agrees
+rst_div_core  setup  SS      165.2       165.2       -0.0        14.6     agrees
+rst_div_core  setup  TT      271.6       272.2       -0.6        10.2     agrees
+rst_div_core  setup  FF      331.4       332.2       -0.8        10.0     agrees
+rst_div_core  hold   SS      46.0        83.1        -37.2       10.0     misses
+rst_div_core  hold   TT      25.9        46.1        -20.3       10.0     misses
+rst_div_core  hold   FF      14.1        23.8        -9.7        10.0     agrees
+rst_div_div2  setup  SS      135.2       308.7       -173.5      10.0     misses
+rst_div_div2  setup  TT      241.6       366.3       -124.7      10.0     misses
+rst_div_div2  setup  FF      301.4       393.8       -92.4       10.0     misses
+rst_div_div2  hold   SS      46.0        44.5        +1.5        10.0     agrees
+rst_div_div2  hold   TT      25.9        24.2        +1.7        10.0     agrees
+rst_div_div2  hold   FF      14.1        12.7        +1.4        10.0     agrees
+rst_div_div4  setup  SS      75.2        200.5       -125.3      10.0     misses
+rst_div_div4  setup  TT      181.6       274.7       -93.1       10.0     misses
+rst_div_div4  setup  FF      241.4       309.2       -67.8       10.0     misses
+rst_div_div4  hold   SS      46.0        44.0        +1.9        10.0     agrees
+rst_div_div4  hold   TT      25.9        26.8        -0.9        10.0     agrees
+rst_div_div4  hold   FF      14.1        12.9        +1.2        10.0     agrees
+div_phase     setup  SS      338.2       338.2       -0.0        26.0     agrees
+div_phase     setup  TT      407.0       406.5       +0.5        19.0     agrees
+div_phase     setup  FF      445.4       444.5       +1.0        15.2     agrees
+div_phase     hold   SS      158.5       160.6       -2.1        20.8     agrees
+div_phase     hold   TT      110.2       112.6       -2.4        15.4     agrees
+div_phase     hold   FF      81.8        84.5        -2.7        12.4     agrees
 ============  =====  ======  ==========  ==========  ==========  =======  =========
 
-The timing views missed the agreement at 19 of 66 group checks, in every case with the view more pessimistic than the flat timing.
+The timing views missed the agreement at 20 of 66 group checks, in every case with the view more pessimistic than the flat timing.
 Twelve are at the ``fab_`` and ``axil_`` inputs.
-There the flat timing takes back the clock pessimism of the path that the reference register shares with the capturing register inside the block (23.5, 16.7 and 13.3 ps at SS, TT and FF).
+There the flat timing takes back the clock pessimism of the path that the reference register shares with the capturing register inside the block (23.7, 16.8 and 13.3 ps at SS, TT and FF).
 A view cannot carry that credit, and a top's own register shares none of that path.
-Six are the setup of ``rst_div_n`` at the divided reset registers, 51 to 123 ps pessimistic for the reason given above, on paths whose flat slack is at least +189 ps.
-The last is the hold of ``rst_div_n`` at the ``clk_core`` register ``divider_reset`` at FF, 10.8 ps pessimistic against an allowed 10 ps: the view has one hold arc for the pin, which lies within 4.0 ps of the flat hold at ``axil_reset``, the tightest of its registers, and is therefore pessimistic at the others.
-No port group's view is more optimistic than the flat timing by more than 5.5 ps, and none misses on the optimistic side.
+Six are the setup of ``rst_div_n`` at the divided reset registers, 68 to 174 ps pessimistic for the reason given above.
+The last two are the hold of ``rst_div_n`` at the ``clk_core`` register ``divider_reset`` at SS and TT, 37.2 and 20.3 ps pessimistic: the view has one hold arc for the pin, which lies within 2 ps of the flat hold at the divided reset registers, the tightest of its registers, and is therefore pessimistic at the others.
+No port group's view is more optimistic than the flat timing by more than 2.0 ps, and none misses on the optimistic side.
+The block's own worst hold at FF is +8.4 ps in the func mode (run ``signoff_fifth``), below the 12 ps that its routed repair aims at, so a top whose flat timing reads hold inside the block 4 to 6 ps worse than the block alone should expect about +2 to +4 ps there.
+In release 1.0 (run ``signoff_fourth``) 19 checks missed, the same groups but for the ``rst_div_n`` hold, which missed at FF alone.
 The misses stand in ``signoff/pending``.
 
 Test

@@ -273,8 +273,9 @@ The gearbox keeps its eight written gates (``mtl_clock_gate``) on the transmit e
      - one a distinct enable
 
 The smallest group is four bits.
-An ICG's clock pin loads the tree as much as about 4.6 flop clock pins (2.19 fF against 0.47 fF in the kit's typical Liberty), and it switches every cycle.
-Below four bits a gate on registers that seldom load adds clock power instead of saving it, while the feedback multiplexers that it removes save area only.
+An ICG's clock pin loads the tree as much as about 4.6 flop clock pins (2.19 fF against 0.47 fF in the kit's typical Liberty), and its latch switches every cycle.
+On the workload at TT a gate draws 1.35 uW, a gated register 0.36 uW and a register on a free clock 1.32 uW (run ``signoff_fifth``, the sign-off's power by instance), so a gate pays for itself from two registers on.
+Four bits leaves room for enables that are on more often than in this workload.
 
 Hazards
 ~~~~~~~
@@ -320,7 +321,8 @@ The workload run of release 1.0 (run ``signoff_fourth``) draws 39.0 mW in standa
 Trial synthesis gates about three quarters of the registers.
 If their enables are on in a quarter of the workload's cycles or fewer, sequential power falls to about 10 mW, the clock network loses the leaf nets behind closed gates and falls to about 6 mW, and the removed multiplexers take about 1.5 mW of the combinational power.
 The gates' latches switch every cycle and add to the sequential group, so the estimate of about 21.5 mW before them has room for about a thousand gates within the release 1.1 target of 30 mW.
-The measured figures stand in the release 1.1 run record.
+Run ``signoff_fifth`` measured 26.4 mW: sequential 12.1 mW, clock network 7.9 mW and combinational 6.4 mW, with 1.4 mW in the gates (``runs/signoff_fifth.rst``).
+The clock network fell less than estimated, because the tree above the gates still switches every cycle.
 
 Design rules
 ------------
@@ -392,6 +394,8 @@ The outline below is fixed with it in the flow's settings, and can join the spec
 
 The figures come from the synthesis and floorplan logs of the sign-off runs ``signoff_first``, ``signoff_second`` and ``signoff_third``, which give the same values.
 
+Release 1.1 lifted the freeze for clock gating on the report of release 1.0's workload power, and the RTL did not change, because synthesis infers the gates (see *Clock gating*).
+
 Sizing
 ------
 
@@ -399,6 +403,30 @@ NUM_PATHS is the sizing parameter, planned at 32 and allowed from 24 to 48.
 Path tables, credit counts, allocations, descriptor prefetch, per-path lists and round-robin arbiters scale with it, and the pools do not.
 It was set once after the first synthesis to bring the design nearest 50,000 cells, and the RTL's default is that value, 24.
 On the frozen RTL, synthesis gives 91,381 cells at 32 paths and 84,305 at 24 (run ``sizing``), so the lowest value allowed comes nearest, and the cells that do not scale with the paths keep the design above the planned size.
+
+With clock gating (release 1.1) the feedback multiplexers of the gated registers go, and the outline stays as frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - standard cells after synthesis
+     - 84,414
+     - 70,169
+   * - standard-cell area after synthesis
+     - 11,991 um2
+     - 10,867 um2
+   * - clock gates
+     - 8
+     - 1,009
+   * - utilization entering placement (cells, taps and macros over the core)
+     - 55.93%
+     - 53.49%
+
+The release 1.0 figures are those of run ``signoff_fourth`` and the release 1.1 figures those of run ``signoff_fifth`` (synthesis log and ``make check-floorplan-final``).
+The core is no longer filled to the sizing target of 56%, and the floorplan check holds utilization to at most that target from here on.
 
 Units
 -----

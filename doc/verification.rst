@@ -580,7 +580,7 @@ The earlier survivor that loaded a lane register a cycle late while ``lane_ready
 Sign-off
 --------
 
-``make signoff`` builds the layout from the sources to GDS and the hand-off views, runs the sign-off command on it (every check, modes ``func`` and ``shift``, corners SS, TT and FF), and then the project's own checks: utilization, SLVT share, packer latency, the scan shift and four-state runs on the final netlist, and clock skew and insertion at SS and FF on the sign-off's extracted parasitics.
+``make signoff`` builds the layout from the sources to GDS and the hand-off views, runs the sign-off command on it (every check, modes ``func`` and ``shift``, corners SS, TT and FF), and then the project's own checks: utilization, SLVT share, packer latency, the share of registers behind a clock gate, the scan shift and four-state runs on the final netlist, and clock skew and insertion at SS and FF on the sign-off's extracted parasitics.
 A failing own check whose name stands in ``signoff/pending`` is reported as open, as in CI.
 The block is one flat level with no hardened partition, so the sign-off's own timing is the flat timing of the whole block and no separate flat-timing run is made.
 
@@ -626,8 +626,10 @@ A run ends with BENCH PASS, or with BENCH FAIL and the number of errors, and a w
 Not run
 -------
 
-Every run of the top-level testbench passes on the sources, on the RTL as the mutant tool reads it, and in the sign-off's gate-level simulation on the synthesized and final netlists from three random starts and from all ones (run ``signoff_third``).
-The scan shift and the four-state run pass on the final netlist of that run.
+Every run of the top-level testbench passes on the sources, on the RTL as the mutant tool reads it, and in the sign-off's gate-level simulation on the synthesized and final netlists from three random starts and from all ones (runs ``signoff_third`` and, with the clock gates, ``signoff_fifth``, 24 of 24 items).
+The scan shift and the four-state run pass on the final netlists of those runs.
 No simulation with cell or wire delays has been run; timing rests on static analysis alone.
+The sign-off's RTL check pairs the final netlist's registers with the RTL's and proves 62,030 of its 62,044 compare points. The other 14 rest on 20,000 random cycles and not on a proof: six bits of the check byte of the grant packet that the scheduler sends (``u_scheduler.u_grants.gpkt_data[88]`` to ``[95]``) and the eight bits of the remainder with which the unpacker's store checks a received grant (``u_unpacker.u_store.check_remainder``). Release 1.0 had 13 such points (run ``signoff_fourth``), and the gated layout has 14 (run ``gating_trial``, layout 3).
+``make equiv`` does not prove these points one by one: its proof of the placed netlist holds at the outputs and the macros' pins from reset with the registers free, so it covers them as far as they reach an output. The check byte goes out on ``ll_tx_data`` in every grant packet, and the remainder decides whether a received grant counts, which reaches ``ll_tx`` through the scheduler.
 The scan chains were shifted but no test patterns were generated or graded, so fault coverage is not known.
 The bench's link partner never spends more credit than it was granted, so the descriptor-queue room case I3 of the design review is not exercised.

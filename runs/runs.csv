@@ -34,4 +34,5 @@ views_probe,views check (rst_div_n split by clock; flow SPEF),,,,,,
 signoff_fourth_run3,sign-off (release; lock not compared),0.100,0.0,0.0134,0,0,27461
 signoff_fourth_run4,sign-off (release),0.100,0.0,0.0134,0,0,27461
 gating_trial_layout1,sign-off slack clocks electrical power (gated; macros on gated leaves),0.081,0.0,0.0099,0,,
-gating_trial_layout3,sign-off (whole; not release),,,,0,0,
+gating_trial_layout3,sign-off (whole; not release; port buffer and record failed),0.081,0.0,0.0109,0,0,26489
+signoff_fifth,sign-off (release 1.1),0.100,0.0,0.0084,0,0,26499

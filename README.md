@@ -2,86 +2,102 @@
 
 Moonstone-TL is the USB4 v2 transport-layer packer and unpacker of one router port.
 It packs tunneled packets from the switch fabric into 16-byte slots for the logical layer, unpacks the received slot stream back into packets for the fabric, and runs the per-path link and fabric credit that lets one port carry 24 paths at full rate.
-It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 dividers, ten SRAM macros, full scan in 16 chains, and the modes `func` and `shift`.
+It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 dividers, ten SRAM macros, full scan in 16 chains, about a thousand clock gates, and the modes `func` and `shift`.
 
 ![routed layout](doc/layout_final.png)
 
-The picture is the routed design of run `signoff_fourth` (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
+The picture is the routed design of run `signoff_fifth` (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
 
-**The sign-off passes.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit ffe8349 (run `signoff_fourth`, run 4) ended SIGNOFF PASS with 30 checks passed, the lock comparison among them, in both modes at SS, TT and FF with the release bars applied, and the project's own checks passed with their failing cases, the timing views' agreement with the flat timing aside, which stands open in `signoff/pending`.
-Run 1 on commit 02ff88d had passed every check but the comparison with the record, because the timed `scan_en` removed one exception and added about 20,000 timed endpoints, so the record was renewed from run 1 before run 2, which passed. Runs 3 and 4 rebuilt the same final layout with the views check's `rst_div_n` rows split by clock; run 3, from a checkout in a folder where the sign-off command found no locked limits to compare with, took the lock check as not applicable and passed the other 29 checks (`runs/signoff_fourth.rst`).
+**Release 1.1 signs off.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 44f1513 (run `signoff_fifth`, `runs/signoff_fifth.rst`) ended SIGNOFF PASS with 30 checks passed, the lock comparison and the standard-cell power goal among them, in both modes at SS, TT and FF with the release bars applied.
+The project's own checks passed with their failing cases (12 passed, 0 failed, 2 open), the two open ones standing in `signoff/pending`: the share of registers behind a clock gate, 73.8% against the aim of 80%, and the timing views' agreement with the flat timing.
 
-The RTL is frozen (see *RTL freeze* in `doc/spec.rst`) at NUM_PATHS = 24: 84,414 cells after synthesis with the ten macros, in a core of 188.136 x 244.620 um (46,021.8 um2) and a die of 190.296 x 246.780 um (46,961.2 um2), which the specification's outline goal holds to 46,962 um2.
-Open residues of the design, each listed in `doc/design_review.rst` with its reason: the lost-grant case M4 and the count after the count-reset procedure (I7), both of which wait for a fill slot on a link that carries none; descriptor-queue room against a link partner that overspends credit (I3); and reads past the transmit lists' end at path indexes the design never presents (I4).
+Release 1.1 adds clock gating for power: synthesis turns every load enable shared by four register bits or more into one of the kit's ICG cells, with its test enable on `scan_en` (`doc/spec.rst`, *Clock gating*).
+The RTL did not change for it, and the outline is the one frozen at RTL freeze: 70,169 standard cells after synthesis, 1,009 clock gates, in a core of 188.136 x 244.620 um (46,021.8 um2) and a die of 190.296 x 246.780 um (46,961.2 um2), which the specification's outline goal holds to 46,962 um2.
+Standard-cell power on the workload at TT fell from 39.0 mW to 26.4 mW against the release's goal of 30 mW.
+
+Open residues of the design, each listed in `doc/design_review.rst` with its reason: the lost-grant case M4 and the count after the count-reset procedure (I7), both of which wait for a fill slot on a link that carries none; descriptor-queue room against a link partner that overspends credit (I3); reads past the transmit lists' end at path indexes the design never presents (I4); and capture on `scan_clk` with no mode timing a capture at the functional clocks (C5).
 On the first edge of a divided clock after power-up its port still holds its power-up state, as any register does before its first edge (`doc/interface.rst`, *Assertion timing*).
 The mutant that holds `q_cont == CONT_G` at 1 for the store's grant count survives the top-level runs and is proved equivalent to the RTL where the unpacker meets the scheduler (`make equiv-survivor`, `doc/verification.rst`).
+The sign-off's RTL check proves 62,030 of its 62,044 compare points, and the other 14 (six bits of the grant packet's check byte, `u_scheduler.u_grants.gpkt_data[88]` and others, and the eight bits of the store's grant check remainder) rest on 20,000 random cycles. `make equiv` does not prove them one by one: it proves the placed netlist equal to the RTL at the outputs and the macros' pins, which both reach (`doc/verification.rst`, *Not run*).
 No ATPG or fault coverage figure exists for the scan chains.
 Metal density is neither filled nor checked, because the kit's set-up has no fill rules (`doc/spec.rst`, *Floorplan*).
 
 ## Targets and results
 
-The figures are those of run `signoff_fourth`, run 4 (commit ffe8349, `runs/signoff_fourth.rst`), whose final DEF is the same as that of runs 1 to 3,, at SS with extracted parasitics unless a corner is named.
+The figures are those of run `signoff_fifth` (commit 44f1513, `runs/signoff_fifth.rst`), at SS with extracted parasitics unless a corner is named.
 Figures that involve the banks and queues rest on their typical-only Liberty views and on the stated 6 mW and 3 mW, so they are estimates: every timing path through a macro, the clock insertion and skew (the macros' clock pins are clk_core sinks), power and IR drop.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| setup, every clock, both modes, SS/TT/FF | met | +99.5 ps (func, SS); +4.88 ns in shift, on `scan_en` to a clock gate enable | sign-off slack |
-| hold, both modes, SS/TT/FF | met | +13.4 ps (func, FF), +13.8 ps (shift, FF), `scan_en` paths included | sign-off slack |
-| clock root muxes and dividers | top of the clock gap between the south bank pairs | x = 90.3 to 90.5 um, mid-gap, y = 86.4 to 88.3 um, from one row above the receive banks' halo | final DEF, held within 10 um of the gap top by `make check-floorplan-final` |
-| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 287, 262, 330 ps | `make clock-skew-ss` |
-| insertion delay at FF | 350, 420, 420 ps | 181, 169, 211 ps | `make clock-skew-ff` |
-| skew within each domain, SS (FF) | 80 ps | 40 (24), 2 (3), 8 (6) ps | `make clock-skew-ss`, `-ff` |
-| skew between clk_core and clk_div2 at the crossing registers, SS (FF) | 80 ps | 7 (6) ps | `make clock-skew-ss`, `-ff` |
-| skew between clk_core and clk_div4 at the crossing registers, SS (FF) | 80 ps | 71 (45) ps | `make clock-skew-ss`, `-ff` |
+| setup, every clock, both modes, SS/TT/FF | met | +99.8 ps (func, SS); +5.11 ns in shift | sign-off slack |
+| hold, both modes, SS/TT/FF | met | +8.4 ps (func, FF), +12.3 ps (shift, FF) | sign-off slack |
+| standard-cell power on the workload, TT (release 1.1) | at most 30 mW | 26.4 mW: sequential 12.1, clock network 7.9, combinational 6.4 (leakage 1.4 inside them); 114.5 mW with the macros | sign-off power and goals |
+| registers behind a clock gate with a live enable (release 1.1) | aim 80% | 73.8%, 14,701 of 19,919 behind 1,009 gates (open, `signoff/pending`) | `make clock-gating` on the final netlist |
+| fanout and clock transition, both modes, SS/TT/FF | 32; 80 ps on clock paths | met; worst clock pin 37.9 ps at TT against the sign-off's 60 ps | sign-off electrical and clocks |
+| clock root muxes and dividers | top of the clock gap between the south bank pairs | held within 10 um of the gap top | `make check-floorplan-final` |
+| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 316, 285, 339 ps | `make clock-skew-ss` |
+| insertion delay at FF | 350, 420, 420 ps | 194, 178, 215 ps | `make clock-skew-ff` |
+| skew within each domain, SS (FF) | 80 ps | 45 (29), 5 (5), 8 (9) ps | `make clock-skew-ss`, `-ff` |
+| skew between clk_core and clk_div2 at the crossing registers, SS (FF) | 80 ps | 17 (14) ps | `make clock-skew-ss`, `-ff` |
+| skew between clk_core and clk_div4 at the crossing registers, SS (FF) | 80 ps | 63 (41) ps | `make clock-skew-ss`, `-ff` |
 | transmit and receive, 256-byte packets | 16.25 cycles a packet | 16.25, 16.25 | sign-off bench, workload run |
 | transmit and receive, 12-byte packets | 1.0 cycle a packet | 1.0, 1.0 | sign-off bench, workload run |
 | packer latency, bank read to slot output register | 7 cycles | 5 cycles | `make latency` |
-| static IR drop per rail, 6 mW a bank, 3 mW a queue | 3% | VDD 1.79%, VSS 1.74% | sign-off ir, fed at the top's M8 crossings |
-| SLVT share of cells | at most 28% | 3.09% of 103,463 | `make slvt` on the final netlist |
-| starting utilization | 56% | 55.93% entering placement, 57.12% after placement; the final layout is at 59.67% | `make check-floorplan`, `make utilization`, sign-off placement |
+| static IR drop per rail, 6 mW a bank, 3 mW a queue | 3% | VDD 1.76%, VSS 1.73% | sign-off ir, fed at the top's M8 crossings |
+| SLVT share of cells | at most 28% | 3.83% of 91,544 | `make slvt` on the final netlist |
+| starting utilization | 56%, at most at the frozen outline | 53.49% entering placement, 54.52% after placement; the final layout is at 57.58% | `make check-floorplan-final`, `make utilization`, sign-off placement |
 | outline | 1.3:1, long side west; die at most 46,962 um2 | core 188.136 x 244.620 um, die 46,961.2 um2 | sign-off placement and goals |
 | layers | M1 to M7 | signals M2 to M7, supply pins M7 | sign-off routing |
-| cells after synthesis | about 50,000 (ceiling 100,000) | 84,414 standard cells at NUM_PATHS = 24 (`runs/sizing.rst`) | sign-off size |
+| cells after synthesis | about 50,000 (ceiling 100,000) | 70,169 standard cells at NUM_PATHS = 24 | sign-off size |
 | routing | clean | 0 opens, shorts or router markers | sign-off routing |
-| DRC | no class beyond a stock block's | 0 markers in judged rules on the default draw of runs 1 to 4 and on the seeds 3 to 9 (on run 1's layout), 319 distinct windows of 500 in all (`make drc-windows`); about 50,000 markers in 12 to 15 rules that stock blocks break too, not judged | sign-off drc |
+| DRC | no class beyond a stock block's | 0 markers in judged rules on the default draw; markers in rules that stock blocks break too are not judged | sign-off drc |
 | LVS | clean | metal and vias traced to the cells' pins with no open or short; the kit has no LVS deck, so no device was extracted, and the macros are black boxes | sign-off lvs |
 | antennas | no violation | not judged: the kit's LEFs give no antenna rules, so the flow's repair finds nothing and the sign-off's check is N/A | flow, sign-off antenna |
 | coverage of lines and branches | 90% | 99.2%, 98.5% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 28 of 30, 18 of 20; the control survivor 104 proved equivalent | sign-off mutants, `make equiv-survivor` |
-| scan shift through every chain, final netlist | every chain | 16 chains of 113 to 1,327 flops | `make scan-shift` |
+| scan shift through every chain, final netlist | every chain | 16 chains of 113 to 1,327 flops, every clock gate open through `scan_en` | `make scan-shift` |
 | control outputs known after reset, final netlist, four-state | none unknown | none unknown from cycle 7, the first after the block leaves reset | `make fourstate` |
-| divided domains reset from every power-up state of the clock unit | every state | 4,194,304 of 4,194,304 start states; first clk_div2 edge by core edge 3, first clk_div4 edge by core edge 5 | `make clkgen-start-states` |
+| equivalence of the placed netlist with the RTL | proved | equivalent, gated netlist | `make equiv` in CI |
+| divided domains reset from every power-up state of the clock unit | every state | 4,194,304 of 4,194,304 start states; the clock unit is unchanged since release 1.0 | `make clkgen-start-states` in CI |
 | planted faults of the specification's hazards | each caught | 3 of 3 caught by the top-level bench | sign-off faults |
-| timing views against the flat timing, func, SS/TT/FF | within 10 ps or 5% of the arc | 47 of 66 port group checks; 19 misses, all with the view pessimistic: 12 at the fab_ and axil_ inputs, 7 at rst_div_n, timed against each clock of its registers (open, `signoff/pending`) | `make check-views` |
+| timing views against the flat timing, func, SS/TT/FF | within 10 ps or 5% of the arc | 46 of 66 port group checks; 20 misses, all with the view pessimistic: 12 at the fab_ and axil_ inputs, 8 at rst_div_n, timed against each clock of its registers (open, `signoff/pending`) | `make check-views` |
 | LEF abstract and pin order against the final DEF | every pin | 1,748 of 1,748 signal pins and both supply nets | `make check-pins` |
-| CI from a fresh clone | 20 minutes | 13.3 minutes, all 14 steps passed, beside run 3 | `.ci/run` on commit ffe8349 |
+| CI from a fresh clone | 20 minutes | 14.0 minutes, all 14 steps passed, beside run `signoff_fifth` | `.ci/run` on commit 44f1513 |
 
 The block is one flat level, so the sign-off's timing is the flat timing of the whole block.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit ffe8349, signed off by run `signoff_fourth`, run 4 (`runs/signoff_fourth.rst`), on which CI passed.
+Release 1.1 is commit 44f1513, signed off by run `signoff_fifth`, on which CI passed.
+The commits after it change only documents and run records.
 
 Closed for this release:
 
-- Both divided domains are reset from every power-up state, shown over all 4,194,304 start states of the clock unit (review row I1).
-- A change of `scan_en` is timed in the shift mode, and the tester's bound comes from that timing (`doc/integration.rst`, *Test*).
-- The surviving mutant 104 is proved equivalent to the RTL (`runs/survivor_proof.rst`).
-- The outline frozen at RTL freeze is a goal of the limits, and the run meets it.
-- CI runs its steps side by side, in 13.3 minutes on the release commit against the 20 it aims at.
-- The hand-off views are built by `make handoff`, the LEF abstract and pin order agree with the final DEF, and the Liberty views are timed against the flat timing (`doc/integration.rst`, *Hand-off views*).
-- Three hazards of the specification stand in the sign-off as planted faults, and the top-level bench catches each.
+- Clock gating on the registers' own load enables, with the hazards worked in review and each covered by a check (`doc/design_review.rst`, C1 to C9).
+- Standard-cell power at TT of 26.4 mW against the goal of 30 mW, down from 39.0 mW, with the before-and-after table in `runs/signoff_fifth.rst`.
+- Both modes set the block's design rules, a fanout limit of 32 and a clock transition limit of 80 ps, derived in `doc/spec.rst` and repaired by the flow.
+- Every release 1.0 target is still met at the frozen outline.
 
 Open, each with its reason and figure:
+
+- The gated share is 73.8% against the aim of 80%: the other registers load every cycle or set single bits, so they share no load enable for a gate (`runs/clock_gating.rst`).
+- The residues of release 1.0 below stand as they were.
+
+## Release 1.0
+
+Release 1.0 is commit ffe8349, signed off by run `signoff_fourth`, run 4 (`runs/signoff_fourth.rst`), on which CI passed: 127.1 mW at TT, of which 39.0 mW in standard cells, 84,414 cells after synthesis and 8 clock gates.
+To rebuild it, check out that commit in a folder of its own, link its `build/` to an empty folder and run `make signoff SIGNOFF_ARGS=--release` there.
+
+Open in release 1.0 and still open:
 
 - M4 and I7: a lost or reset receive count waits for a fill slot on a link that carries none, because a refresh beside data costs about 0.1% of the slot stream, which the 16.25-cycle goal does not leave (`doc/design_review.rst`, `doc/integration.rst`).
 - I3: the descriptor queue's room against a link partner that spends more credit than it was granted; granted credit never reaches it.
 - I4: the transmit lists can be read past their 24 entries at path indexes that the design never presents.
 - The first edge of a divided clock after power-up finds its port in its power-up state, as any register is before its first edge (`doc/interface.rst`).
-- The timing views miss their agreement with the flat timing at 19 of 66 port group checks, all with the view the more pessimistic, by up to 31 ps at the divided-clock inputs and up to 123 ps at `rst_div_n` (`signoff/pending`, `doc/integration.rst`).
+- The timing views miss their agreement with the flat timing at some port group checks, all with the view the more pessimistic (`signoff/pending`, `doc/integration.rst`).
 - No ATPG or fault coverage figure for the scan chains, metal density neither filled nor checked (the kit's set-up has no fill rules), and DRC on the windows that the draws covered, not the whole die.
 
-To rebuild and sign off from a clean checkout, link `build/` to an empty folder and run `make signoff SIGNOFF_ARGS=--release`, which builds the layout and the hand-off views from the sources, runs the sign-off command with the release bars, and then the own checks with their failing cases.
+To rebuild and sign off the current release from a clean checkout, link `build/` to an empty folder and run `make signoff SIGNOFF_ARGS=--release`, which builds the layout and the hand-off views from the sources, runs the sign-off command with the release bars, and then the own checks with their failing cases.
 `make ci` runs what CI runs.
 
 ## Building
@@ -99,7 +115,7 @@ Everything rebuilds from this checkout and the installed tools with make; `build
 | `make cts`, `make hold`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | clock trees, hold at FF in both modes, global and detailed routing, repair of the routed design at SS and FF, the final DEF, netlist and SDC, and the GDS |
 | `make handoff` | the GDS and the hand-off views: LEF abstract, SPEF, Liberty at SS, TT and FF, the SDC of both modes and the pin order (`build/flow/views`), and the scan enable report |
 | `make signoff` | the layout and hand-off views from the sources, the sign-off command on it, then `make own-checks`; `SIGNOFF_ARGS=--release` adds the release bars |
-| `make own-checks` | utilization, SLVT share, packer latency, scan shift, four-state run, clock skew and insertion at SS and FF, the floorplan targets on the final layout, the timing views against the flat timing and the pins of the views against the final DEF, and the failing cases of all of them |
+| `make own-checks` | utilization, SLVT share, packer latency, the share of registers behind a clock gate, scan shift, four-state run, clock skew and insertion at SS and FF, the floorplan targets on the final layout, the timing views against the flat timing and the pins of the views against the final DEF, and the failing cases of all of them |
 | `make picture` | the placed and routed layout pictures in `doc/` |
 | `make equiv` | proves the placed netlist equal to the RTL with `scan_en` at 0 and the RTL's unknown values as don't-care, then requires a netlist with one inverted output to be refuted |
 | `make scan-shift`, `make fourstate` | shift through every scan chain, and four-state run from reset, on the final netlist or `NETLIST=` |
@@ -107,7 +123,7 @@ Everything rebuilds from this checkout and the installed tools with make; `build
 | `make early` | the sign-off's early check on the placed DEF |
 | `make check-floorplan`, `make check-floorplan-final` | holds the placed and the final layout to the floorplan and scan targets, the final one also to the clock root at the gap, and `make check-floorplan-cases` shows it failing |
 | `make check-sdc`, `make check-flow-cases` | the constraints of both modes match the netlist, and this check, the placement's check for unconstrained endpoints and the supply check of the grid and placement stages each fail on a bad input |
-| `make latency`, `make slvt`, `make utilization`, `make clock-skew` | the specification's figures that the sign-off does not measure, and `make own-check-cases-timing` their failing cases (`doc/verification.rst`) |
+| `make latency`, `make slvt`, `make utilization`, `make clock-skew`, `make clock-gating` | the specification's figures that the sign-off does not measure, and `make own-check-cases-timing` their failing cases (`doc/verification.rst`) |
 | `make model` | the Murphi models of the credit protocol, outside CI; it needs `rumur` (Debian package rumur) |
 | `make ci` | what CI runs, its steps side by side on `CI_JOBS` cores (`.ci/run` installs the packages first) |
 
