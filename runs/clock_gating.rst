@@ -68,7 +68,7 @@ Layout 2
 --------
 
 The second layout added the design rules (fanout 32, clock transition 90 ps) to both modes.
-Synthesis then gave 70,179 cells, with more buffers on nets over the fanout limit.
+Synthesis then gave 70,179 cells with the ten macros (70,169 standard cells), with more buffers on nets over the fanout limit.
 Its tree step predates the fix, and five banks and the receive queue hung on gated leaves.
 
 Layout 3
@@ -94,7 +94,7 @@ Only the two written beat gates stand on clk_div4, and three inferred gates on c
 The clock transition limit was derived from the slow-to-typical ratio of one data pin (1.53).
 On layout 3 with the sign-off's parasitics, the worst clock pin slew is 56.5 ps at SS and 41.2 ps at TT (ratio 1.37), and the worst gate clock pin 66.2 ps at SS and 52.1 ps at TT (review row C6).
 
-The sign-off run of layout 3 (the whole command, not in release mode, output ``cg3_full``) passed lock, design, size, structure, bench, coverage, placement, equiv, crossings, lvs, grid, macros, corners and slack, and failed the electrical check on one item:
+The sign-off run of layout 3 (the whole command, not in release mode, output ``cg3_full``) passed lock, design, size, structure, bench, coverage, placement, equiv, crossings, lvs, grid, macros, corners and slack, and failed the electrical check on one item and the record check, whose figures had not yet been renewed for the gated design (they were renewed from this run's report afterwards, ``scripts/record_figures.py``):
 
 .. code-block:: text
 
