@@ -147,3 +147,4 @@ CI
 --
 
 ``.ci/run`` from a fresh clone of commit ``44f1513`` with an empty HOME, beside this run, passed all 14 steps in 840 s (14.0 minutes).
+On commit ``df0463e``, which adds only documents, run records and pending rows to ``44f1513``, the same dry run passed all 14 steps in 758 s (12.6 minutes) alone on the machine.
