@@ -188,13 +188,15 @@ module mtl_gearbox_tx (
   // credit returns are copied at the end of phase 2 into a core register that
   // holds them across the clk_div4 edge, and the buffer manager commits exactly
   // that copy at the same edge. a copy loaded while the fabric side is in reset
-  // is masked at the port, and the reset gives the path its credit again.
+  // is masked at the port, and the fabric reset gives the path its credit again.
+  // the core leaves a core reset up to a lap before the clk_div4 side, and a copy
+  // masked then would never be given back, so none is taken while div4_reset is high.
   logic [3:0]       credit_held;
   logic [3:0][10:0] credit_held_hopid;
   logic [3:0][7:0]  credit_held_count;
   logic [3:0]       credit_q;
 
-  assign credit_take = div_phase == 2'd2 && !core_clear;
+  assign credit_take = div_phase == 2'd2 && !core_clear && !div4_reset;
 
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
