@@ -350,7 +350,7 @@ module moonstone_tl
   logic             desc_push;
   logic [63:0]      desc_data;
   logic             rgrant_valid;
-  logic [3:0]       rgrant_group;
+  logic [7:0]       rgrant_group;
   logic [31:0]      rgrant_counts;
   logic             hec_error;
   logic             grant_error;

@@ -18,7 +18,7 @@ module mtl_scheduler
 
   // credit grants received by the unpacker
   input  logic                        rgrant_valid,
-  input  logic [3:0]                  rgrant_group,
+  input  logic [7:0]                  rgrant_group,
   input  logic [31:0]                 rgrant_counts,
 
   // receive credit freed by the receive buffer manager
@@ -405,7 +405,7 @@ module mtl_scheduler
         if (tx_last[p]) begin
           spent[p] <= spent[p] + (last_cost_two ? 8'd2 : 8'd1);
         end
-        if (rgrant_valid && rgrant_group == 4'(p / 4)) begin
+        if (rgrant_valid && rgrant_group == 8'(p / 4)) begin
           received[p] <= rgrant_counts[8 * (p % 4) +: 8];
         end
       end

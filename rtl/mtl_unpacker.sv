@@ -39,7 +39,7 @@ module mtl_unpacker
 
   // received credit grants
   output logic                        rgrant_valid,
-  output logic [3:0]                  rgrant_group,
+  output logic [7:0]                  rgrant_group,
   output logic [31:0]                 rgrant_counts,
 
   // error and drop events

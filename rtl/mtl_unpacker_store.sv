@@ -50,7 +50,7 @@ module mtl_unpacker_store
 
   // grants and events
   output logic                        rgrant_valid,
-  output logic [3:0]                  rgrant_group,
+  output logic [7:0]                  rgrant_group,
   output logic [31:0]                 rgrant_counts,
   output logic                        hec_error,
   output logic                        grant_error,
@@ -471,7 +471,7 @@ module mtl_unpacker_store
   logic        check_valid;
   logic        check_length8;
   logic [7:0]  check_remainder;
-  logic [3:0]  check_group;
+  logic [7:0]  check_group;
   logic [31:0] check_counts;
 
   function automatic logic [7:0] grant_remainder(input logic [63:0] payload);
@@ -522,7 +522,7 @@ module mtl_unpacker_store
   always_ff @(posedge clk) begin
     check_length8 <= grant_q_length8[0];
     check_remainder <= remainder;
-    check_group <= grant_q_word1[0][3:0];
+    check_group <= grant_q_word1[0][7:0];
     check_counts <= grant_q_word0[0];
   end
 
