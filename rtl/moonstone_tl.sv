@@ -496,6 +496,7 @@ module moonstone_tl
     .gpkt_urgent    (gpkt_urgent),
     .gpkt_data      (gpkt_data),
     .gpkt_take      (gpkt_take),
+    .ll_tx_ready    (ll_tx_ready),
     .path_hopid     (path_hopid),
     .path_enable    (path_enable),
     .tx_alloc       (tx_alloc),

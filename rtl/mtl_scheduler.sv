@@ -31,6 +31,7 @@ module mtl_scheduler
   output logic                        gpkt_urgent,
   output logic [95:0]                 gpkt_data,
   input  logic                        gpkt_take,
+  input  logic                        ll_tx_ready,
 
   // configuration
   output logic [NUM_PATHS-1:0][10:0]  path_hopid,
@@ -559,7 +560,8 @@ module mtl_scheduler
     .gpkt_valid   (gpkt_valid),
     .gpkt_urgent  (gpkt_urgent),
     .gpkt_data    (gpkt_data),
-    .gpkt_take    (gpkt_take)
+    .gpkt_take    (gpkt_take),
+    .ll_tx_ready  (ll_tx_ready)
   );
 
   // register reads, path row first

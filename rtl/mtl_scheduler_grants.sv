@@ -11,6 +11,7 @@ module mtl_scheduler_grants
   // own granted counts, and the paths whose count steps at this edge
   input  logic [NUM_PATHS-1:0][7:0]   granted,
   input  logic [NUM_PATHS-1:0]        granted_step,
+  input  logic                        ll_tx_ready,
 
   output logic                        gpkt_valid,
   output logic                        gpkt_urgent,
@@ -62,8 +63,11 @@ module mtl_scheduler_grants
   logic                          take;
   logic [GROUP_INDEX_W-1:0]      out_group;
 
+  // The ages count only cycles in which the logical layer takes a slot, because
+  // no grant packet can leave while ll_tx_ready is low and a stall must not use
+  // up the window of resends.
   assign take = gpkt_valid && gpkt_take;
-  assign tick = (tick_timer == 8'd255);
+  assign tick = (tick_timer == 8'd255) && ll_tx_ready;
 
   always_comb begin
     taken = '0;
@@ -73,7 +77,7 @@ module mtl_scheduler_grants
   always_ff @(posedge clk) begin
     if (reset) begin
       tick_timer <= 8'd0;
-    end else begin
+    end else if (ll_tx_ready) begin
       tick_timer <= tick_timer + 8'd1;
     end
   end
@@ -92,7 +96,7 @@ module mtl_scheduler_grants
         end
         if (taken[g]) begin
           send_age[g] <= 8'd0;
-        end else if (send_age[g] != 8'd255) begin
+        end else if (ll_tx_ready && send_age[g] != 8'd255) begin
           send_age[g] <= send_age[g] + 8'd1;
         end
       end
