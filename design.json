@@ -19,8 +19,7 @@
     "rtl/mtl_gearbox_tx.sv",
     "rtl/mtl_packer.sv",
     "rtl/mtl_packer_desc.sv",
-    "rtl/mtl_packer_free.sv",
-    "rtl/mtl_packer_stream.sv",
+    "rtl/mtl_packer_hold.sv",
     "rtl/mtl_scheduler.sv",
     "rtl/mtl_scheduler_arbiter.sv",
     "rtl/mtl_scheduler_grants.sv",

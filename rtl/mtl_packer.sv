@@ -41,256 +41,277 @@ module mtl_packer
   input  logic                  ll_tx_ready
 );
 
-  // The pipeline moves only while the skid register is empty. Every stage
-  // therefore sees the port's ready of the cycle before.
+  // dword sources of a slot, in a 5-bit code
+  localparam logic [4:0] SRC_LEFT = 5'd0;
+  localparam logic [4:0] SRC_HEADER = 5'd4;
+  localparam logic [4:0] SRC_BANK = 5'd8;
+  localparam logic [4:0] SRC_EARLY = 5'd24;
+  localparam logic [4:0] SRC_NONE = 5'd31;
+
+  // The slot plan and the pipeline behind it move only while the skid
+  // register is empty, so every stage sees the port's ready of the cycle before.
   logic          advance;
-  logic          out_valid;
-  logic [127:0]  out_data;
-  logic [3:0]    out_fill;
-  logic [3:0]    out_head;
   logic          skid_valid;
-  logic [127:0]  skid_data;
-  logic [3:0]    skid_fill;
-  logic [3:0]    skid_head;
 
   assign advance = ~skid_valid;
 
-  // next packet
-  logic                  start;
-  logic                  start_now;
-  logic                  next_valid;
-  logic [31:0]           next_header;
-  logic [1:0]            next_bank;
-  logic [1:0]            next_bank_after;
-  logic [4:0]            next_segments;
-  logic [4:0]            next_segments_after;
-  logic                  next_has_segment;
-  logic [1:0]            next_words;
-  logic [3:0][6:0]       next_remaining;
-  logic [3:0][7:0]       next_blocks;
-  logic [DESC_W-1:0]     next_desc;
-  logic [PATH_W-1:0]     next_path;
-  logic [1:0]            next_cost;
-  logic [2:0]            next_nblocks;
+  // next packets
+  logic [2:0]            take_count;
+  logic [3:0]            view_valid;
+  logic [3:0][31:0]      view_header;
+  logic [3:0]            view_has_segment;
+  logic [3:0][1:0]       view_bank;
+  logic [3:0][7:0]       view_block;
+  logic [3:0][2:0]       view_size;
+  logic [3:0][4:0]       view_segments;
+  logic [3:0][2:0]       view_last_words;
+  logic [3:0][3:0]       view_entry;
 
-  assign start_now = advance && start;
-
-  mtl_packer_desc u_desc (
-    .clk                 (clk),
-    .reset               (reset),
-    .pkt_valid           (pkt_valid),
-    .pkt_desc            (pkt_desc),
-    .pkt_room            (pkt_room),
-    .dq_re               (dq_re),
-    .dq_raddr            (dq_raddr),
-    .dq_rdata            (dq_rdata),
-    .start               (start_now),
-    .next_valid          (next_valid),
-    .next_header         (next_header),
-    .next_bank           (next_bank),
-    .next_bank_after     (next_bank_after),
-    .next_segments       (next_segments),
-    .next_segments_after (next_segments_after),
-    .next_has_segment    (next_has_segment),
-    .next_words          (next_words),
-    .next_remaining      (next_remaining),
-    .next_blocks         (next_blocks),
-    .next_desc           (next_desc),
-    .next_path           (next_path),
-    .next_cost           (next_cost),
-    .next_nblocks        (next_nblocks)
-  );
-
-  // packet in progress on the slot stream
-  logic [6:0]            remaining;
-  logic                  tail_grant;
-  logic                  active_stream;
-  logic [1:0]            active_rotation;
+  // packet in progress, whose segments after the first are read one a slot
+  logic                  active_busy;
+  logic [3:0]            active_entry;
+  logic [4:0]            active_left;
   logic [3:0]            active_index;
   logic [1:0]            active_bank;
-  logic [4:0]            active_left;
-  logic [3:0][7:0]       active_blocks;
-  logic [DESC_W-1:0]     active_desc;
-  logic [PATH_W-1:0]     active_path;
-  logic [1:0]            active_cost;
-  logic [2:0]            active_nblocks;
+  logic [2:0]            active_last_words;
+  logic [7:0]            active_block;
 
-  // offset loop
-  logic                  slot_free;
-  logic                  slot_free_next;
-  logic                  last_slot;
-  logic [3:0]            next_fits;
-  logic [1:0]            slot_pos;
-  logic [2:0]            carry_len;
-  logic                  active_read;
-  logic                  bank_clash;
+  assign active_busy = (active_left != 5'd0);
+
+  mtl_packer_desc u_desc (
+    .clk                (clk),
+    .reset              (reset),
+    .pkt_valid          (pkt_valid),
+    .pkt_desc           (pkt_desc),
+    .pkt_room           (pkt_room),
+    .dq_re              (dq_re),
+    .dq_raddr           (dq_raddr),
+    .dq_rdata           (dq_rdata),
+    .take_count         (advance ? take_count : 3'd0),
+    .view_valid         (view_valid),
+    .view_header        (view_header),
+    .view_has_segment   (view_has_segment),
+    .view_bank          (view_bank),
+    .view_block         (view_block),
+    .view_size          (view_size),
+    .view_segments      (view_segments),
+    .view_last_words    (view_last_words),
+    .view_entry         (view_entry),
+    .active_busy        (active_busy),
+    .active_entry       (active_entry),
+    .active_block_index (active_index[3:2]),
+    .active_block       (active_block),
+    .free_valid         (free_valid),
+    .free_desc          (free_desc),
+    .free_path          (free_path),
+    .free_cost          (free_cost),
+    .free_nblocks       (free_nblocks),
+    .free_blocks        (free_blocks)
+  );
+
+  // plan state
+  logic [2:0]            left_count;
+  logic                  early_ready;
+
+  // slot plan
+  // Packets follow each other with no gap. The slot is made of the dwords
+  // left over from the slot before, the next segment of the packet in
+  // progress, a grant packet and then as many new packets as start within
+  // the slot. Each new packet's first segment is read in the same cycle, from
+  // a bank that no other read of the cycle uses, unless it was read early.
+  logic                  full;
+  logic                  read_active;
+  logic [2:0]            active_words;
+  logic                  open;
+  logic                  first_ok;
   logic                  take_grant;
-  logic [1:0]            start_pos;
-  logic                  next_read;
-  logic                  next_stream;
-  logic [6:0]            remaining_next;
+  logic [3:0]            taken;
+  logic [3:0]            covered;
+  logic [3:0]            busy;
+  logic [3:0]            read_early;
+  logic [3:0][7:0]       read_addr;
+  logic [3:0]            read_request;
+  logic [7:0][4:0]       plan_source;
+  logic [3:0][31:0]      plan_header;
+  logic [3:0]            plan_header_head;
+  logic [3:0]            plan_bank_used;
+  logic                  plan_early_used;
+  logic                  long_taken;
+  logic [1:0]            long_index;
+  logic [4:0]            active_left_next;
+  logic [2:0]            last_words_next;
+  logic [2:0]            left_next;
+  logic                  early_candidate;
+  logic [1:0]            early_index;
+  logic                  early_issue;
 
-  // A new packet whose first segment would share a bank with the last
-  // segment of the packet before it is moved to dword 3, so its first
-  // segment is read one slot later.
   always_comb begin
-    slot_pos = remaining[1:0];
-    carry_len = slot_free ? {1'b0, slot_pos} : 3'd4;
-    active_read = (active_left != 5'd0);
-    bank_clash = active_read && next_has_segment && (active_bank == next_bank);
-    take_grant = gpkt_valid && slot_free && (gpkt_urgent || ~next_valid);
-    start = next_valid && slot_free && (~take_grant || (slot_pos == 2'd0));
-    start_pos = (take_grant || bank_clash) ? 2'd3 : slot_pos;
-    next_read = start && next_has_segment && (start_pos != 2'd3);
-    next_stream = ~active_stream;
-    if (~slot_free) begin
-      remaining_next = remaining - 7'd4;
-    end else if (start) begin
-      remaining_next = next_remaining[start_pos];
-    end else if (take_grant && slot_pos[1]) begin
-      remaining_next = {5'd0, slot_pos - 2'd1};
-    end else begin
-      remaining_next = 7'd0;
-    end
-  end
+    logic [3:0] at;
+    logic       stop;
+    logic [2:0] header_slot;
 
-  // slot_free is kept in its own register, worked out from terms ready early in the cycle
-  always_comb begin
-    last_slot = (remaining[6:2] == 5'd1);
-    for (int x = 0; x < 4; x++) begin
-      next_fits[x] = (next_remaining[x][6:2] == 5'd0);
+    full = (left_count >= 3'd4);
+    read_active = ~full && active_busy;
+    active_words = (active_left == 5'd1) ? active_last_words : 3'd4;
+    open = ~full && (~active_busy || (active_left == 5'd1));
+    busy = 4'd0;
+    read_early = 4'd0;
+    read_addr = '0;
+    plan_bank_used = 4'd0;
+    plan_early_used = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      plan_source[j] = SRC_NONE;
     end
-    if (~slot_free) begin
-      slot_free_next = last_slot;
-    end else if (start) begin
-      slot_free_next = next_fits[start_pos];
+
+    // leftover dwords first
+    at = {1'b0, left_count};
+    for (int j = 0; j < 4; j++) begin
+      if (j < int'(left_count)) begin
+        plan_source[j] = SRC_LEFT + 5'(j);
+      end
+    end
+
+    // next segment of the packet in progress
+    if (read_active) begin
+      busy[active_bank] = 1'b1;
+      read_addr[active_bank] = active_block;
+      plan_bank_used[active_bank] = 1'b1;
+      for (int j = 0; j < 8; j++) begin
+        if ((j >= int'(at)) && (j < int'(at) + int'(active_words))) begin
+          plan_source[j] = SRC_BANK + 5'(4 * int'(active_bank) + j - int'(at));
+        end
+      end
+      at = at + {1'b0, active_words};
+    end
+
+    // grant packet, ahead of data only when urgent, and never ahead of a
+    // packet that was read early, so that its data waits at most one slot
+    first_ok = view_valid[0] && (~view_has_segment[0] || early_ready || ~busy[view_bank[0]]);
+    take_grant = open && (at < 4'd4) && gpkt_valid && ~(early_ready && view_valid[0])
+               && (gpkt_urgent || ~first_ok);
+    header_slot = 3'd0;
+    if (take_grant) begin
+      for (int j = 0; j < 8; j++) begin
+        if ((j >= int'(at)) && (j < int'(at) + 3)) begin
+          plan_source[j] = SRC_HEADER + 5'(j - int'(at));
+        end
+      end
+      at = at + 4'd3;
+      header_slot = 3'd3;
+      plan_header = {view_header[0], gpkt_data};
+      plan_header_head = 4'b1001;
     end else begin
-      slot_free_next = 1'b1;
+      plan_header = view_header;
+      plan_header_head = 4'b1111;
     end
+
+    // new packets while the slot has room, none after one that goes on
+    stop = ~open;
+    taken = 4'd0;
+    long_taken = 1'b0;
+    long_index = 2'd0;
+    for (int i = 0; i < 4; i++) begin
+      logic from_early;
+      from_early = (i == 0) && early_ready;
+      if (!stop && (at < 4'd4) && view_valid[i] && (~view_has_segment[i] || from_early || ~busy[view_bank[i]])) begin
+        taken[i] = 1'b1;
+        for (int j = 0; j < 8; j++) begin
+          if (j == int'(at)) begin
+            plan_source[j] = SRC_HEADER + 5'(header_slot);
+          end
+          if ((j > int'(at)) && (j < int'(at) + int'(view_size[i]))) begin
+            if (from_early) begin
+              plan_source[j] = SRC_EARLY + 5'(j - int'(at) - 1);
+            end else begin
+              plan_source[j] = SRC_BANK + 5'(4 * int'(view_bank[i]) + j - int'(at) - 1);
+            end
+          end
+        end
+        if (view_has_segment[i]) begin
+          if (from_early) begin
+            plan_early_used = 1'b1;
+          end else begin
+            busy[view_bank[i]] = 1'b1;
+            read_addr[view_bank[i]] = view_block[i];
+            plan_bank_used[view_bank[i]] = 1'b1;
+          end
+        end
+        if (view_segments[i] > 5'd1) begin
+          stop = 1'b1;
+          long_taken = 1'b1;
+          long_index = 2'(i);
+        end
+        at = at + {1'b0, view_size[i]};
+        header_slot = header_slot + 3'd1;
+      end else begin
+        stop = 1'b1;
+      end
+    end
+    covered = at;
+    take_count = 3'(taken[0]) + 3'(taken[1]) + 3'(taken[2]) + 3'(taken[3]);
+
+    // The first segment of the next packet is read a slot early when the
+    // packet in progress ends in the next slot and leaves room in it, because
+    // its last read may need the same bank. No early read is made while an
+    // urgent grant waits, so that the grant is held back by one slot at most.
+    if (long_taken) begin
+      active_left_next = view_segments[long_index] - 5'd1;
+      last_words_next = view_last_words[long_index];
+    end else if (read_active) begin
+      active_left_next = active_left - 5'd1;
+      last_words_next = active_last_words;
+    end else begin
+      active_left_next = active_left;
+      last_words_next = active_last_words;
+    end
+    left_next = (covered > 4'd4) ? 3'(covered - 4'd4) : 3'd0;
+    early_index = 2'(take_count);
+    early_candidate = (take_count != 3'd4) && view_valid[early_index] && view_has_segment[early_index]
+                    && !((take_count == 3'd0) && early_ready);
+    early_issue = early_candidate && (active_left_next == 5'd1) && ({1'b0, left_next} + {1'b0, last_words_next} < 4'd4)
+                  && ~busy[view_bank[early_index]] && ~(gpkt_valid && gpkt_urgent);
+    if (early_issue) begin
+      read_early[view_bank[early_index]] = 1'b1;
+      read_addr[view_bank[early_index]] = view_block[early_index];
+    end
+    read_request = busy | read_early;
   end
 
   assign gpkt_take = advance && take_grant;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      remaining <= 7'd0;
-      slot_free <= 1'b1;
-      tail_grant <= 1'b0;
-      active_stream <= 1'b1;
-      active_rotation <= 2'd0;
-      active_index <= 4'd0;
-      active_bank <= 2'd0;
+      left_count <= 3'd0;
+      early_ready <= 1'b0;
       active_left <= 5'd0;
     end else if (advance) begin
-      remaining <= remaining_next;
-      slot_free <= slot_free_next;
-      if (slot_free) begin
-        tail_grant <= take_grant && ~start;
+      left_count <= left_next;
+      if (early_issue) begin
+        early_ready <= 1'b1;
+      end else if (taken[0]) begin
+        early_ready <= 1'b0;
       end
-      if (start) begin
-        active_stream <= next_stream;
-        active_rotation <= start_pos + 2'd1;
-        active_index <= {3'd0, next_read};
-        active_bank <= next_read ? next_bank_after : next_bank;
-        active_left <= next_read ? next_segments_after : next_segments;
-      end else if (active_read) begin
-        active_index <= active_index + 4'd1;
-        active_bank <= active_bank + 2'd1;
-        active_left <= active_left - 5'd1;
+      if (long_taken || read_active) begin
+        active_left <= active_left_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start_now) begin
-      active_blocks <= next_blocks;
-      active_desc <= next_desc;
-      active_path <= next_path;
-      active_cost <= next_cost;
-      active_nblocks <= next_nblocks;
-    end
-  end
-
-  // stream controls and dword sources
-  // source bits from 0: stream 0 previous and current, stream 1 previous and current, grant previous and current
-  logic [1:0]            plan_load;
-  logic [1:0][1:0]       plan_bank;
-  logic [1:0][1:0]       plan_rotation;
-  logic [1:0]            plan_header_prev;
-  logic [1:0]            plan_header_cur;
-  logic [3:0][5:0]       plan_select;
-  logic [3:0]            plan_fill;
-  logic [3:0]            plan_head;
-
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      if (1'(s) == active_stream) begin
-        plan_load[s] = active_read;
-        plan_bank[s] = active_bank;
-        plan_rotation[s] = active_rotation;
-        plan_header_prev[s] = 1'b0;
-        plan_header_cur[s] = 1'b0;
-      end else begin
-        plan_load[s] = next_read;
-        plan_bank[s] = next_bank;
-        plan_rotation[s] = start_pos + 2'd1;
-        plan_header_prev[s] = start && (start_pos != 2'd3);
-        plan_header_cur[s] = start && (start_pos == 2'd3);
-      end
-    end
-
-    for (int q = 0; q < 4; q++) begin
-      plan_select[q] = 6'd0;
-      plan_fill[q] = 1'b1;
-      plan_head[q] = 1'b0;
-
-      // packet carried over from the slot before
-      if (q < int'(carry_len)) begin
-        plan_fill[q] = 1'b0;
-        if (tail_grant) begin
-          plan_select[q][4] = 1'b1;
-        end else if (q < int'(active_rotation)) begin
-          plan_select[q][2 * int'(active_stream)] = 1'b1;
-        end else begin
-          plan_select[q][2 * int'(active_stream) + 1] = 1'b1;
-        end
-      end
-
-      // grant packet, placed first
-      if (take_grant && (q >= int'(slot_pos)) && (q <= int'(slot_pos) + 2)) begin
-        plan_fill[q] = 1'b0;
-        plan_head[q] = (q == int'(slot_pos));
-        plan_select[q][5] = 1'b1;
-      end
-
-      // data packet header and first payload dwords
-      if (start && (q == int'(start_pos))) begin
-        plan_fill[q] = 1'b0;
-        plan_head[q] = 1'b1;
-        plan_select[q][2 * int'(next_stream) + int'(start_pos == 2'd3)] = 1'b1;
-      end
-      if (start && (q > int'(start_pos)) && (q - int'(start_pos) <= int'(next_words))) begin
-        plan_fill[q] = 1'b0;
-        plan_select[q][2 * int'(next_stream) + 1] = 1'b1;
+    if (advance) begin
+      if (long_taken) begin
+        active_entry <= view_entry[long_index];
+        active_index <= 4'd1;
+        active_bank <= view_bank[long_index] + 2'd1;
+        active_last_words <= view_last_words[long_index];
+      end else if (read_active) begin
+        active_index <= active_index + 4'd1;
+        active_bank <= active_bank + 2'd1;
       end
     end
   end
 
-  // bank reads, the packet in progress first
-  logic [3:0]            read_request;
-  logic [3:0][7:0]       read_addr;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      read_request[b] = (active_read && (active_bank == 2'(b))) || (next_read && (next_bank == 2'(b)));
-      if (active_read && (active_bank == 2'(b))) begin
-        read_addr[b] = active_blocks[active_index[3:2]];
-      end else begin
-        read_addr[b] = next_blocks[0];
-      end
-    end
-  end
-
+  // bank reads
   always_ff @(posedge clk) begin
     if (reset) begin
       bank_rd_en <= 4'd0;
@@ -299,174 +320,161 @@ module mtl_packer
     end
   end
 
-  // the address is used only with bank_rd_en, so it loads without the late read request
+  // the address is used only with bank_rd_en
   always_ff @(posedge clk) begin
     if (advance) begin
       bank_rd_addr <= read_addr;
     end
   end
 
-  // Bank access and capture run on whether or not the pipeline moves,
-  // because the read data is valid for one cycle only.
-  logic [1:0]            access_valid;
-  logic [1:0][1:0]       access_bank;
-  logic [1:0]            capture_valid;
-  logic [1:0][1:0]       capture_bank;
+  // Read data is captured whether or not the pipeline moves, because it is
+  // valid for one cycle only. An early read goes to a queue of its own.
+  logic [3:0]            access_early;
+  logic [3:0]            capture_valid;
+  logic [3:0]            capture_early;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      access_valid <= 2'd0;
-      capture_valid <= 2'd0;
+      capture_valid <= 4'd0;
     end else begin
-      access_valid <= advance ? plan_load : 2'd0;
-      capture_valid <= access_valid;
+      capture_valid <= bank_rd_en;
     end
   end
 
   always_ff @(posedge clk) begin
-    access_bank <= plan_bank;
-    capture_bank <= access_bank;
+    access_early <= read_early;
+    capture_early <= access_early;
   end
 
-  // plan pipeline, three stages to the rotate stage and four to the merge
-  logic [2:0][1:0]       pipe_load;
-  logic [2:0][1:0][1:0]  pipe_rotation;
-  logic [2:0][1:0]       pipe_header_prev;
-  logic [2:0][1:0]       pipe_header_cur;
-  logic [2:0][31:0]      pipe_header;
-  logic [2:0]            pipe_grant;
-  logic [2:0][1:0]       pipe_grant_pos;
-  logic [2:0][95:0]      pipe_grant_data;
-  logic [3:0][3:0][5:0]  pipe_select;
-  logic [3:0][3:0]       pipe_fill;
-  logic [3:0][3:0]       pipe_head;
+  // plan pipeline, three stages to the slot
+  logic [2:0][7:0][4:0]  pipe_source;
+  logic [2:0][3:0][31:0] pipe_header;
+  logic [2:0][3:0]       pipe_header_head;
+  logic [2:0][3:0]       pipe_covered;
+  logic [2:0][3:0]       pipe_bank_used;
+  logic [2:0]            pipe_early_used;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pipe_load <= '0;
-      pipe_header_prev <= '0;
-      pipe_header_cur <= '0;
-      pipe_grant <= '0;
-      pipe_select <= '0;
-      pipe_fill <= '1;
-      pipe_head <= '0;
+      pipe_source <= {24{SRC_NONE}};
+      pipe_covered <= '0;
+      pipe_bank_used <= '0;
+      pipe_early_used <= '0;
     end else if (advance) begin
-      pipe_load <= {pipe_load[1:0], plan_load};
-      pipe_header_prev <= {pipe_header_prev[1:0], plan_header_prev};
-      pipe_header_cur <= {pipe_header_cur[1:0], plan_header_cur};
-      pipe_grant <= {pipe_grant[1:0], take_grant};
-      pipe_select <= {pipe_select[2:0], plan_select};
-      pipe_fill <= {pipe_fill[2:0], plan_fill};
-      pipe_head <= {pipe_head[2:0], plan_head};
+      pipe_source <= {pipe_source[1:0], plan_source};
+      pipe_covered <= {pipe_covered[1:0], covered};
+      pipe_bank_used <= {pipe_bank_used[1:0], plan_bank_used};
+      pipe_early_used <= {pipe_early_used[1:0], plan_early_used};
     end
   end
+
+  // headers load only in slots that place one
+  logic  plan_has_header;
+
+  assign plan_has_header = take_grant || taken[0];
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      pipe_rotation <= {pipe_rotation[1:0], plan_rotation};
-      pipe_grant_pos <= {pipe_grant_pos[1:0], slot_pos};
-      if (start) begin
-        pipe_header[0] <= next_header;
-      end
-      if (take_grant) begin
-        pipe_grant_data[0] <= gpkt_data;
+      if (plan_has_header) begin
+        pipe_header[0] <= plan_header;
+        pipe_header_head[0] <= plan_header_head;
       end
       for (int k = 1; k < 3; k++) begin
-        if (|{pipe_header_prev[k-1], pipe_header_cur[k-1]}) begin
-          pipe_header[k] <= pipe_header[k-1];
-        end
-        if (pipe_grant[k-1]) begin
-          pipe_grant_data[k] <= pipe_grant_data[k-1];
-        end
+        pipe_header[k] <= pipe_header[k-1];
+        pipe_header_head[k] <= pipe_header_head[k-1];
       end
     end
   end
 
-  // rotate stage
-  logic [1:0][2:0][31:0] stream_prev;
-  logic [1:0][3:0][31:0] stream_cur;
+  // capture queues, one for each bank and one for early reads
+  logic [3:0][127:0]     bank_head;
+  logic [127:0]          early_head;
+  logic [127:0]          early_rdata;
+  logic                  early_capture;
 
-  for (genvar s = 0; s < 2; s++) begin : g_stream
-    mtl_packer_stream u_stream (
+  for (genvar b = 0; b < 4; b++) begin : g_hold
+    mtl_packer_hold u_hold (
       .clk          (clk),
       .reset        (reset),
-      .capture      (capture_valid[s]),
-      .capture_bank (capture_bank[s]),
-      .bank_rdata   (bank_rdata),
-      .advance      (advance),
-      .load         (pipe_load[2][s]),
-      .rotation     (pipe_rotation[2][s]),
-      .header_prev  (pipe_header_prev[2][s]),
-      .header_cur   (pipe_header_cur[2][s]),
-      .header       (pipe_header[2]),
-      .prev_words   (stream_prev[s]),
-      .cur_words    (stream_cur[s])
+      .capture      (capture_valid[b] && ~capture_early[b]),
+      .rdata        (bank_rdata[b]),
+      .release_head (advance && pipe_bank_used[2][b]),
+      .head         (bank_head[b])
     );
   end
 
-  // grant words rotated to their slot position, the tail kept a slot longer
-  logic [3:0][31:0]      grant_words;
-  logic [3:0][31:0]      grant_rotated;
-  logic [3:0][31:0]      grant_cur;
-  logic [1:0][31:0]      grant_prev;
+  always_comb begin
+    early_rdata = bank_rdata[0];
+    for (int b = 1; b < 4; b++) begin
+      if (capture_early[b]) begin
+        early_rdata = bank_rdata[b];
+      end
+    end
+  end
 
-  assign grant_words = {32'd0, pipe_grant_data[2]};
+  assign early_capture = |(capture_valid & capture_early);
+
+  mtl_packer_hold u_early (
+    .clk          (clk),
+    .reset        (reset),
+    .capture      (early_capture),
+    .rdata        (early_rdata),
+    .release_head (advance && pipe_early_used[2]),
+    .head         (early_head)
+  );
+
+  // slot assembly
+  logic [3:0][31:0]      left_data;
+  logic [3:0]            left_head;
+  logic [7:0][31:0]      slot_data;
+  logic [7:0]            slot_head;
+  logic [3:0]            slot_fill;
 
   always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic [4:0] source;
+      logic [3:0] offset;
+      source = pipe_source[2][j];
+      offset = 4'(source - SRC_BANK);
+      slot_data[j] = 32'd0;
+      slot_head[j] = 1'b0;
+      if (source < SRC_HEADER) begin
+        slot_data[j] = left_data[source[1:0]];
+        slot_head[j] = left_head[source[1:0]];
+      end else if (source < SRC_BANK) begin
+        slot_data[j] = pipe_header[2][source[1:0]];
+        slot_head[j] = pipe_header_head[2][source[1:0]];
+      end else if (source < SRC_EARLY) begin
+        slot_data[j] = bank_head[offset[3:2]][32 * int'(offset[1:0]) +: 32];
+      end else if (source < SRC_NONE) begin
+        slot_data[j] = early_head[32 * int'(source[1:0]) +: 32];
+      end
+    end
     for (int q = 0; q < 4; q++) begin
-      grant_rotated[q] = grant_words[2'(q) - pipe_grant_pos[2]];
+      slot_fill[q] = (pipe_covered[2] <= 4'(q));
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      grant_prev <= grant_cur[1:0];
-      if (pipe_grant[2]) begin
-        grant_cur <= grant_rotated;
+      for (int k = 0; k < 4; k++) begin
+        left_data[k] <= slot_data[k + 4];
+        left_head[k] <= slot_head[k + 4];
       end
     end
-  end
-
-  // merge
-  logic [3:0][31:0]      merged;
-
-  for (genvar q = 0; q < 4; q++) begin : g_merge
-    logic [5:0]   select;
-    logic [31:0]  from_prev;
-    logic [31:0]  from_grant_prev;
-
-    assign select = pipe_select[3][q];
-
-    if (q < 3) begin : g_prev
-      assign from_prev = ({32{select[0]}} & stream_prev[0][q]) | ({32{select[2]}} & stream_prev[1][q]);
-    end else begin : g_no_prev
-      // the previous word has no dword 3
-      logic unused_select;
-      assign unused_select = ^{select[2], select[0]};
-      assign from_prev = 32'd0;
-    end
-
-    if (q < 2) begin : g_grant_prev
-      assign from_grant_prev = {32{select[4]}} & grant_prev[q];
-    end else begin : g_no_grant_prev
-      // a grant tail never reaches dwords 2 and 3
-      logic unused_select;
-      assign unused_select = select[4];
-      assign from_grant_prev = 32'd0;
-    end
-
-    assign merged[q] = from_prev
-                     | ({32{select[1]}} & stream_cur[0][q])
-                     | ({32{select[3]}} & stream_cur[1][q])
-                     | from_grant_prev
-                     | ({32{select[5]}} & grant_cur[q]);
   end
 
   // The slot output register drives the port. A slot made while the port
   // stalls waits in the skid register, and the output register takes it
-  // when the slot on offer goes. The skid register loads on every move and
-  // counts only while skid_valid is set, so ready reaches fewer enables.
-  logic  out_load;
+  // when the slot on offer goes.
+  logic          out_valid;
+  logic [127:0]  out_data;
+  logic [3:0]    out_fill;
+  logic [3:0]    out_head;
+  logic [127:0]  skid_data;
+  logic [3:0]    skid_fill;
+  logic [3:0]    skid_head;
+  logic          out_load;
 
   assign out_load = ll_tx_ready || ~out_valid;
 
@@ -480,20 +488,20 @@ module mtl_packer
       out_valid <= 1'b1;
       skid_valid <= ~out_load;
       if (out_load) begin
-        out_fill <= skid_valid ? skid_fill : pipe_fill[3];
-        out_head <= skid_valid ? skid_head : pipe_head[3];
+        out_fill <= skid_valid ? skid_fill : slot_fill;
+        out_head <= skid_valid ? skid_head : slot_head[3:0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (out_load) begin
-      out_data <= skid_valid ? skid_data : merged;
+      out_data <= skid_valid ? skid_data : slot_data[3:0];
     end
     if (advance) begin
-      skid_data <= merged;
-      skid_fill <= pipe_fill[3];
-      skid_head <= pipe_head[3];
+      skid_data <= slot_data[3:0];
+      skid_fill <= slot_fill;
+      skid_head <= slot_head[3:0];
     end
   end
 
@@ -501,34 +509,5 @@ module mtl_packer
   assign ll_tx_data = out_data;
   assign ll_tx_fill = out_fill;
   assign ll_tx_head = out_head;
-
-  // free reports, in packet order
-  localparam int RECORD_W = 32 + 3 + 2 + PATH_W + DESC_W;
-
-  logic                  active_done;
-  logic                  next_done;
-  logic [RECORD_W-1:0]   active_record;
-  logic [RECORD_W-1:0]   next_record;
-  logic [RECORD_W-1:0]   free_record;
-
-  assign active_done = advance && active_read && (active_left == 5'd1);
-  assign next_done = start_now && (~next_has_segment || (next_read && (next_segments == 5'd1)));
-  assign active_record = {active_blocks, active_nblocks, active_cost, active_path, active_desc};
-  assign next_record = {next_blocks, next_nblocks, next_cost, next_path, next_desc};
-
-  mtl_packer_free #(
-    .RECORD_W (RECORD_W)
-  ) u_free (
-    .clk         (clk),
-    .reset       (reset),
-    .push_first  (active_done || next_done),
-    .first       (active_done ? active_record : next_record),
-    .push_second (active_done && next_done),
-    .second      (next_record),
-    .free_valid  (free_valid),
-    .free_record (free_record)
-  );
-
-  assign {free_blocks, free_nblocks, free_cost, free_path, free_desc} = free_record;
 
 endmodule

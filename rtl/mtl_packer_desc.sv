@@ -14,28 +14,44 @@ module mtl_packer_desc
   output logic [DESC_W-1:0]     dq_raddr,
   input  logic [63:0]           dq_rdata,
 
-  // next packet for the slot plan
-  input  logic                  start,
-  output logic                  next_valid,
-  output logic [31:0]           next_header,
-  output logic [1:0]            next_bank,
-  output logic [1:0]            next_bank_after,
-  output logic [4:0]            next_segments,
-  output logic [4:0]            next_segments_after,
-  output logic                  next_has_segment,
-  output logic [1:0]            next_words,
-  output logic [3:0][6:0]       next_remaining,
-  output logic [3:0][7:0]       next_blocks,
-  output logic [DESC_W-1:0]     next_desc,
-  output logic [PATH_W-1:0]     next_path,
-  output logic [1:0]            next_cost,
-  output logic [2:0]            next_nblocks
+  // the next four packets for the slot plan
+  input  logic [2:0]            take_count,
+  output logic [3:0]            view_valid,
+  output logic [3:0][31:0]      view_header,
+  output logic [3:0]            view_has_segment,
+  output logic [3:0][1:0]       view_bank,
+  output logic [3:0][7:0]       view_block,
+  output logic [3:0][2:0]       view_size,
+  output logic [3:0][4:0]       view_segments,
+  output logic [3:0][2:0]       view_last_words,
+  output logic [3:0][3:0]       view_entry,
+
+  // packet in progress
+  input  logic                  active_busy,
+  input  logic [3:0]            active_entry,
+  input  logic [1:0]            active_block_index,
+  output logic [7:0]            active_block,
+
+  // blocks and descriptor given back once read
+  output logic                  free_valid,
+  output logic [DESC_W-1:0]     free_desc,
+  output logic [PATH_W-1:0]     free_path,
+  output logic [1:0]            free_cost,
+  output logic [2:0]            free_nblocks,
+  output logic [3:0][7:0]       free_blocks
 );
 
-  // eight packets in custody: six in the queue, the head and the next packet
-  localparam int DEPTH = 8;
-  localparam int QUEUE_DEPTH = DEPTH - 2;
+  // Twelve packets in custody, from the grant until the packet is freed. A
+  // packet arrives three cycles after the room that let it be granted, so
+  // room is dropped while fewer than four places are left.
+  localparam int DEPTH = 12;
   localparam int ROOM_MARGIN = 4;
+
+  function automatic logic [3:0] wrap_add(input logic [3:0] index, input logic [2:0] step);
+    logic [4:0] sum;
+    sum = {1'b0, index} + {2'd0, step};
+    wrap_add = (sum >= 5'(DEPTH)) ? 4'(sum - 5'(DEPTH)) : sum[3:0];
+  endfunction
 
   // descriptor read in the cycle after the grant
   logic                 read_valid;
@@ -56,143 +72,148 @@ module mtl_packer_desc
     read_desc <= pkt_desc;
   end
 
-  // queue entries capture the macro output directly
-  logic [QUEUE_DEPTH-1:0][63:0]        queue_data;
-  logic [QUEUE_DEPTH-1:0][DESC_W-1:0]  queue_desc;
-  logic [2:0]                     write_ptr;
-  logic [2:0]                     read_ptr;
-  logic [3:0]                     queue_count;
+  // header and sizes worked out from the queue's read data
+  logic [8:0]   length;
+  logic [6:0]   words;
+  logic [4:0]   segments;
+
+  assign length = dq_rdata[D_LENGTH +: 9];
+  assign words = payload_dwords(length);
+  assign segments = 5'((length + 9'd15) >> 4);
+
+  logic [DEPTH-1:0][31:0]        entry_header;
+  logic [DEPTH-1:0]              entry_has_segment;
+  logic [DEPTH-1:0][1:0]         entry_bank;
+  logic [DEPTH-1:0][3:0][7:0]    entry_blocks;
+  logic [DEPTH-1:0][2:0]         entry_size;
+  logic [DEPTH-1:0][4:0]         entry_segments;
+  logic [DEPTH-1:0][2:0]         entry_last_words;
+  logic [DEPTH-1:0][DESC_W-1:0]  entry_desc;
+  logic [DEPTH-1:0][PATH_W-1:0]  entry_path;
+  logic [DEPTH-1:0][1:0]         entry_cost;
+  logic [DEPTH-1:0][2:0]         entry_nblocks;
+
+  logic [3:0]   alloc_ptr;
+  logic [3:0]   take_ptr;
+  logic [3:0]   free_ptr;
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      queue_data[write_ptr] <= dq_rdata;
-      queue_desc[write_ptr] <= read_desc;
+      entry_header[alloc_ptr] <= make_header(dq_rdata[D_PDF +: 4], dq_rdata[D_HOPID +: 11], length);
+      entry_has_segment[alloc_ptr] <= (length != 9'd0);
+      entry_bank[alloc_ptr] <= dq_rdata[D_START_BANK +: 2];
+      entry_blocks[alloc_ptr] <= dq_rdata[D_BLOCK0 +: 32];
+      entry_size[alloc_ptr] <= (words > 7'd4) ? 3'd5 : 3'(words) + 3'd1;
+      entry_segments[alloc_ptr] <= segments;
+      entry_last_words[alloc_ptr] <= (words == 7'd0) ? 3'd0 : {1'b0, 2'(words - 7'd1)} + 3'd1;
+      entry_desc[alloc_ptr] <= read_desc;
+      entry_path[alloc_ptr] <= dq_rdata[D_PATH +: PATH_W];
+      entry_cost[alloc_ptr] <= credit_cost(length);
+      entry_nblocks[alloc_ptr] <= 3'((length + 9'd63) >> 6);
     end
   end
 
-  // The queue head is registered before the header and sizes are worked out,
-  // to keep the read mux and the HEC out of one cycle.
-  logic                 head_valid;
-  logic [63:0]          head;
-  logic [DESC_W-1:0]    head_desc;
-  logic                 queue_ready;
-  logic                 take_head;
-  logic                 fetch;
-
-  assign queue_ready = (queue_count != 4'd0);
-  assign take_head = head_valid && (~next_valid || start);
-  assign fetch = queue_ready && (~head_valid || ~next_valid || start);
-
-  // start comes late from the slot plan, so it only selects between sums
-  logic [3:0] count_after_write;
-
-  assign count_after_write = queue_count + {3'd0, read_valid};
+  // Entries are taken by the slot plan in order and freed in order a cycle
+  // after their last read, so that the read data is captured before the
+  // blocks can be written again. The packet in progress holds its entry.
+  logic [3:0]   waiting;
+  logic [3:0]   taken;
+  logic [2:0]   take_count_late;
+  logic         active_busy_late;
+  logic [3:0]   active_entry_late;
+  logic         free_now;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_ptr <= 3'd0;
-      read_ptr <= 3'd0;
-      queue_count <= 4'd0;
-      head_valid <= 1'b0;
+      take_count_late <= 3'd0;
+      active_busy_late <= 1'b0;
+    end else begin
+      take_count_late <= take_count;
+      active_busy_late <= active_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    active_entry_late <= active_entry;
+  end
+
+  assign free_now = (taken != 4'd0) && !(active_busy && (free_ptr == active_entry))
+                    && !(active_busy_late && (free_ptr == active_entry_late));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alloc_ptr <= 4'd0;
+      take_ptr <= 4'd0;
+      free_ptr <= 4'd0;
+      waiting <= 4'd0;
+      taken <= 4'd0;
     end else begin
       if (read_valid) begin
-        write_ptr <= (write_ptr == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : write_ptr + 3'd1;
+        alloc_ptr <= wrap_add(alloc_ptr, 3'd1);
       end
-      if (fetch) begin
-        read_ptr <= (read_ptr == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : read_ptr + 3'd1;
+      take_ptr <= wrap_add(take_ptr, take_count);
+      if (free_now) begin
+        free_ptr <= wrap_add(free_ptr, 3'd1);
       end
-      queue_count <= fetch ? count_after_write - 4'd1 : count_after_write;
-      if (fetch) begin
-        head_valid <= 1'b1;
-      end else if (take_head) begin
-        head_valid <= 1'b0;
-      end
+      waiting <= waiting + {3'd0, read_valid} - {1'b0, take_count};
+      taken <= taken + {1'b0, take_count_late} - {3'd0, free_now};
     end
   end
 
-  logic [63:0]          queue_head;
-  logic [DESC_W-1:0]    queue_head_desc;
-
+  // window
   always_comb begin
-    queue_head = 64'd0;
-    queue_head_desc = '0;
-    for (int k = 0; k < QUEUE_DEPTH; k++) begin
-      if (read_ptr == 3'(k)) begin
-        queue_head = queue_data[k];
-        queue_head_desc = queue_desc[k];
-      end
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] index;
+      index = wrap_add(take_ptr, 3'(i));
+      view_valid[i] = (waiting > 4'(i));
+      view_entry[i] = index;
+      view_header[i] = entry_header[index];
+      view_has_segment[i] = entry_has_segment[index];
+      view_bank[i] = entry_bank[index];
+      view_block[i] = entry_blocks[index][0];
+      view_size[i] = entry_size[index];
+      view_segments[i] = entry_segments[index];
+      view_last_words[i] = entry_last_words[index];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      head <= queue_head;
-      head_desc <= queue_head_desc;
-    end
-  end
+  assign active_block = entry_blocks[active_entry][active_block_index];
 
-  // Packets are counted from pkt_valid until the plan starts them. A packet
-  // arrives three cycles after the room that let it be granted (the
-  // scheduler registers the room, picks, and registers the grant, and the
-  // buffer manager registers the descriptor), so room is dropped while fewer
-  // than four places are left.
-  logic [3:0] held;
-  logic [3:0] held_after_grant;
+  // Packets are counted from pkt_valid until they are freed.
+  logic [4:0] held;
+  logic [4:0] held_after_grant;
 
-  assign held_after_grant = held + {3'd0, pkt_valid};
+  assign held_after_grant = held + {4'd0, pkt_valid};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      held <= 4'd0;
+      held <= 5'd0;
       pkt_room <= 1'b0;
-    end else if (start) begin
-      held <= held_after_grant - 4'd1;
-      pkt_room <= (held_after_grant <= 4'(DEPTH - ROOM_MARGIN + 1));
+    end else if (free_now) begin
+      held <= held_after_grant - 5'd1;
+      pkt_room <= (held_after_grant <= 5'(DEPTH - ROOM_MARGIN + 1));
     end else begin
       held <= held_after_grant;
-      pkt_room <= (held_after_grant <= 4'(DEPTH - ROOM_MARGIN));
+      pkt_room <= (held_after_grant <= 5'(DEPTH - ROOM_MARGIN));
     end
   end
 
-  // header and sizes of the next packet
-  logic [8:0]   length;
-  logic [6:0]   words;
-
-  assign length = head[D_LENGTH +: 9];
-  assign words = payload_dwords(length);
-
+  // free reports
   always_ff @(posedge clk) begin
     if (reset) begin
-      next_valid <= 1'b0;
-    end else if (take_head) begin
-      next_valid <= 1'b1;
-    end else if (start) begin
-      next_valid <= 1'b0;
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= free_now;
     end
   end
 
-  // Dwords left for the following slots when the header lands on dword x.
-  // The bank and segment count after a first read are registered too, so the
-  // late read flag of the plan only selects them.
   always_ff @(posedge clk) begin
-    if (take_head) begin
-      next_header <= make_header(head[D_PDF +: 4], head[D_HOPID +: 11], length);
-      next_bank <= head[D_START_BANK +: 2];
-      next_bank_after <= head[D_START_BANK +: 2] + 2'd1;
-      next_segments <= 5'((length + 9'd15) >> 4);
-      next_segments_after <= 5'((length + 9'd15) >> 4) - 5'd1;
-      next_has_segment <= (length != 9'd0);
-      next_words <= (words > 7'd3) ? 2'd3 : words[1:0];
-      for (int x = 0; x < 4; x++) begin
-        next_remaining[x] <= (words + 7'(x) > 7'd3) ? words + 7'(x) - 7'd3 : 7'd0;
-      end
-      for (int b = 0; b < 4; b++) begin
-        next_blocks[b] <= head[D_BLOCK0 + 8 * b +: 8];
-      end
-      next_desc <= head_desc;
-      next_path <= head[D_PATH +: PATH_W];
-      next_cost <= credit_cost(length);
-      next_nblocks <= 3'((length + 9'd63) >> 6);
+    if (free_now) begin
+      free_desc <= entry_desc[free_ptr];
+      free_path <= entry_path[free_ptr];
+      free_cost <= entry_cost[free_ptr];
+      free_nblocks <= entry_nblocks[free_ptr];
+      free_blocks <= entry_blocks[free_ptr];
     end
   end
 
