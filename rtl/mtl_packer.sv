@@ -156,7 +156,6 @@ module mtl_packer
     open = ~full && (~active_busy || (active_left == 5'd1));
     busy = 4'd0;
     read_early = 4'd0;
-    read_addr = '0;
     plan_bank_used = 4'd0;
     plan_early_used = 1'b0;
     for (int j = 0; j < 8; j++) begin
@@ -174,7 +173,6 @@ module mtl_packer
     // next segment of the packet in progress
     if (read_active) begin
       busy[active_bank] = 1'b1;
-      read_addr[active_bank] = active_block;
       plan_bank_used[active_bank] = 1'b1;
       for (int j = 0; j < 8; j++) begin
         if ((j >= int'(at)) && (j < int'(at) + int'(active_words))) begin
@@ -232,7 +230,6 @@ module mtl_packer
             plan_early_used = 1'b1;
           end else begin
             busy[view_bank[i]] = 1'b1;
-            read_addr[view_bank[i]] = view_block[i];
             plan_bank_used[view_bank[i]] = 1'b1;
           end
         end
@@ -272,9 +269,23 @@ module mtl_packer
                   && ~busy[view_bank[early_index]] && ~(gpkt_valid && gpkt_urgent);
     if (early_issue) begin
       read_early[view_bank[early_index]] = 1'b1;
-      read_addr[view_bank[early_index]] = view_block[early_index];
     end
     read_request = busy | read_early;
+
+    // The address of each bank is the block of the packet in progress or of
+    // the first packet in view that reads that bank, whether or not the plan
+    // takes it, so that it does not wait for the plan.
+    for (int b = 0; b < 4; b++) begin
+      read_addr[b] = 8'd0;
+      for (int i = 3; i >= 0; i--) begin
+        if (view_has_segment[i] && (view_bank[i] == 2'(b)) && !((i == 0) && early_ready)) begin
+          read_addr[b] = view_block[i];
+        end
+      end
+      if (read_active && (active_bank == 2'(b))) begin
+        read_addr[b] = active_block;
+      end
+    end
   end
 
   assign gpkt_take = advance && take_grant;

@@ -53,6 +53,15 @@ module mtl_packer_desc
     wrap_add = (sum >= 5'(DEPTH)) ? 4'(sum - 5'(DEPTH)) : sum[3:0];
   endfunction
 
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] select, input logic [2:0] step);
+    rotate = select;
+    for (int k = 0; k < 5; k++) begin
+      if (step == 3'(k)) begin
+        rotate = (select << k) | (select >> (DEPTH - k));
+      end
+    end
+  endfunction
+
   // descriptor read in the cycle after the grant
   logic                 read_valid;
   logic [DESC_W-1:0]    read_desc;
@@ -94,8 +103,10 @@ module mtl_packer_desc
   logic [DEPTH-1:0][2:0]         entry_nblocks;
 
   logic [3:0]   alloc_ptr;
-  logic [3:0]   take_ptr;
   logic [3:0]   free_ptr;
+
+  // the slot plan's entry is kept one-hot, so that the window is a plain and-or
+  logic [DEPTH-1:0]  take_select;
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
@@ -143,7 +154,7 @@ module mtl_packer_desc
   always_ff @(posedge clk) begin
     if (reset) begin
       alloc_ptr <= 4'd0;
-      take_ptr <= 4'd0;
+      take_select <= DEPTH'(1);
       free_ptr <= 4'd0;
       waiting <= 4'd0;
       taken <= 4'd0;
@@ -151,7 +162,7 @@ module mtl_packer_desc
       if (read_valid) begin
         alloc_ptr <= wrap_add(alloc_ptr, 3'd1);
       end
-      take_ptr <= wrap_add(take_ptr, take_count);
+      take_select <= rotate(take_select, take_count);
       if (free_now) begin
         free_ptr <= wrap_add(free_ptr, 3'd1);
       end
@@ -163,17 +174,29 @@ module mtl_packer_desc
   // window
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic [3:0] index;
-      index = wrap_add(take_ptr, 3'(i));
+      logic [DEPTH-1:0] select;
+      select = rotate(take_select, 3'(i));
       view_valid[i] = (waiting > 4'(i));
-      view_entry[i] = index;
-      view_header[i] = entry_header[index];
-      view_has_segment[i] = entry_has_segment[index];
-      view_bank[i] = entry_bank[index];
-      view_block[i] = entry_blocks[index][0];
-      view_size[i] = entry_size[index];
-      view_segments[i] = entry_segments[index];
-      view_last_words[i] = entry_last_words[index];
+      view_entry[i] = 4'd0;
+      view_header[i] = 32'd0;
+      view_has_segment[i] = 1'b0;
+      view_bank[i] = 2'd0;
+      view_block[i] = 8'd0;
+      view_size[i] = 3'd0;
+      view_segments[i] = 5'd0;
+      view_last_words[i] = 3'd0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (select[e]) begin
+          view_entry[i] = view_entry[i] | 4'(e);
+          view_header[i] = view_header[i] | entry_header[e];
+          view_has_segment[i] = view_has_segment[i] | entry_has_segment[e];
+          view_bank[i] = view_bank[i] | entry_bank[e];
+          view_block[i] = view_block[i] | entry_blocks[e][0];
+          view_size[i] = view_size[i] | entry_size[e];
+          view_segments[i] = view_segments[i] | entry_segments[e];
+          view_last_words[i] = view_last_words[i] | entry_last_words[e];
+        end
+      end
     end
   end
 
