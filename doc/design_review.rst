@@ -34,7 +34,7 @@ First review
      - Grants go out in place of fill without waiting, one grant packet carries four paths' cumulative counts, and the packer starts one grant beside one data packet.
      - Bench runs with one-way traffic and full duplex with short packets.
    * - R4
-     - Back-to-back 24-byte packets need 4/3 segment writes a cycle, and one write a cycle stalled the unpacker at 0.75 slots a cycle.
+     - Back-to-back 20-byte packets need 4/3 segment writes a cycle, and one write a cycle stalled the unpacker at 0.75 slots a cycle.
      - serious
      - Writers retire two segments a cycle to different banks, and the writer rotates each packet's start bank.
      - Bench runs with back-to-back 24-byte packets and two paths alternating.
@@ -97,7 +97,7 @@ Second review
    * - C1
      - A path whose last grant is lost while it has no credit left waits forever, because no later grant follows.
      - serious
-     - A group whose count changed within the last 4,096 cycles is sent again at least every 256 cycles, beside data if need be, and every group is sent in place of fill.
+     - A group whose count changed within the last 4,096 cycles with ``ll_tx_ready`` high is sent again at least once in every 256 such cycles, beside data if need be, and every group is sent in place of fill.
      - Bench run that drops the last grant of a path with no credit; credit model with a lost grant.
    * - C2
      - Moving allocation between paths in traffic lets granted plus stored credit exceed the pool, because the registers' sum does not bound outstanding credit.
@@ -222,7 +222,7 @@ These cases were found by the testbenches, the sign-off's checks and reading of 
      - M6 straps every 10.8 um over the banks.
      - The sign-off's IR check, 1.79% on VDD and 1.74% on VSS (``signoff_first``, runs 3 and 4), 1.78% and 1.74% (``signoff_second``, ``signoff_third``).
    * - I7
-     - After the count-reset procedure the receiving end grants the allocation again at once, but the 4,096 cycles in which a changed count is resent beside data have passed by the time the sending end is reset, so the sending end hears its count only from a grant sent in place of fill. On a link without fill the path waits, as in M4.
+     - After the count-reset procedure the receiving end grants the allocation again at once, but the 4,096 cycles with ``ll_tx_ready`` high in which a changed count is resent beside data have usually passed by the time the sending end is reset, so the sending end hears its count only from a grant sent in place of fill. On a link without fill the path waits, as in M4.
      - minor
      - None. Resending beside data for longer costs slot bandwidth that the specification's 16.25-cycle goal does not leave. The interface document states the wait, and it is listed open.
      - Bench ``hec`` run, counterexample cases 2 and 3, which run the whole procedure with fill on the link and pass. No run keeps the link full after the procedure.

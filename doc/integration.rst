@@ -22,6 +22,8 @@ It then releases ``rst_div_n`` of all three ports on one core edge, so that thei
 The fabric and control-port logic of the top comes out of its own reset on its own divided clock, no earlier than the release table of the interface document lets the block's ports rise.
 ``rst_core_n`` clears every credit count of the block, so it must be asserted together with a reset of the link partner's transport layer (a link reset) and with a clearing of the fabric's credit counts for this port.
 The block then returns each path's transmit allocation to the fabric and grants each path's receive allocation to the partner from zero.
+The fabric clears its credit count for this port on the first ``clk_div4`` edge after the edge that samples ``rst_core_n`` low, and does not add a return that ends on that edge.
+It also drops the transmit packet that it has begun to send.
 ``fab_rst_n`` alone needs nothing more, because the block returns the credit that the fabric lost.
 
 Credit configuration

@@ -105,7 +105,9 @@ An offered slot is held unchanged while ``ll_tx_ready`` is low.
 ``ll_tx_ready`` may change in any cycle, and no slot is lost or repeated.
 
 ``ll_rx_ready`` is a register output.
-It is low in reset, and it drops for a cycle when a slot holds more packet starts than the block takes in one cycle (one data packet and one credit-grant packet).
+It is low in reset.
+It is low for one cycle for each start in a slot beyond the first data start and the first grant start (a header counts by its HopID, whether or not its HEC is good), for one cycle for each packet cut short, and while header errors arrive faster than one a cycle.
+It falls in the fourth cycle after the slot that causes a drop is taken, or later by one cycle for each cycle that earlier slots still cost.
 ``ll_rx_valid`` and ``ll_rx_ready`` feed only registers.
 
 Framing
@@ -117,6 +119,7 @@ A packet is its header followed at once by its payload dwords, with no fill or o
 One slot may end one packet, hold whole packets and start another.
 Any number of fill dwords may stand between packets.
 A receiver that loses a packet's boundary finds the next one at the next dword marked as a header.
+A received packet cut short by a header or fill is not delivered, its blocks are freed, and its credit stays outstanding until the count reset.
 
 Packet header
 ~~~~~~~~~~~~~
@@ -145,6 +148,7 @@ The length field is nine bits wide, one more than USB4's, so that every length f
 HEC is the CRC with generator x^8 + x^2 + x + 1, initial value 0, no reflection and no final inversion, computed over header bits 31 down to 8 in that order.
 For example, header bits 31:8 of 0x001010 (PDF 0, HopID 8, length 16) give HEC 0x27, so the header is 0x00101027.
 Lengths from 257 to 511 are illegal, and a received header that carries one is treated as a HEC error.
+A transmitted packet carries the HopID and PDF with which it arrived from the fabric, so a path's HopID is changed only while none of its packets is stored.
 
 A payload of *n* bytes takes ceil(*n*/4) dwords.
 Byte *k* of the payload is bits ``8*(k%4)+7 : 8*(k%4)`` of payload dword ``k/4``.
@@ -177,7 +181,8 @@ It carries the counts of one group of four paths.
      - check code
 
 The check code is the same CRC-8 over the seven bytes before it, taken in payload byte order (dword 0 bits 7:0 first), each byte from its most significant bit.
-A grant whose HEC or check code fails is dropped and counted, and a later grant repairs its loss, since the counts are cumulative.
+A grant whose HEC or check code fails, or whose length is not 8, is dropped and counted, and a later grant repairs its loss, since the counts are cumulative.
+The PDF of a received grant packet is not checked.
 Counts of paths at or above NUM_PATHS are sent as zero and ignored on receipt.
 HopID 0x7FF must not be given to a path.
 
@@ -190,8 +195,8 @@ Each direction's receive pool holds 128 credits, which is one descriptor and two
 
 The receiver of a path keeps a cumulative count *G* of the credits that it has granted (modulo 256) and the number *O* of granted credits that are not yet freed.
 Right after reset both are 0, and the receiver grants credit until *O* reaches the path's receive allocation.
-When a packet is handed to the fabric its cost is freed (*O* falls), and credit is granted again only while *O* stays below the allocation and the sum of *O* over all paths stays at or below 128.
-A lower allocation therefore takes effect as credits are freed, and a higher one only from freed credits, so granted plus stored credits never exceed the pool, even when software moves allocation between paths in traffic.
+When the lane that holds a packet's last dword enters the receive gearbox its cost is freed (*O* falls), and credit is granted only while *O* stays below the allocation and the sum of *O* over all paths stays at or below 128.
+A lower allocation therefore takes effect as credits are freed, and a higher one at once from credit that no path holds, and otherwise as other paths free credit, so granted plus stored credits never exceed the pool, even when software moves allocation between paths in traffic.
 
 The sender of a path keeps the last count *G* received for it and its own cumulative count *U* of credits spent (modulo 256).
 It may send a packet of cost *c* only if ``(G - U) mod 256`` is at least *c*.
@@ -200,10 +205,11 @@ Both counts are 0 after reset, so a path sends nothing until the first grant arr
 Grant packets are sent by these rules, in this order.
 
 #. A group whose count changed since it was last sent is pending. Pending groups are sent in rotation, each as soon as a grant start is free, beside data if need be.
-#. A group that changed within the last 4,096 cycles is sent again at least every 256 cycles, beside data if need be. This repairs a lost last grant when no fill is left in the stream.
+#. A group that changed within the last 4,096 cycles with ``ll_tx_ready`` high is sent again at least once in every 256 such cycles, beside data if need be. This repairs a lost last grant when no fill is left in the stream. Cycles with ``ll_tx_ready`` low are not counted, because no grant packet can leave in them.
 #. With nothing pending, every group is sent in rotation in place of fill.
 
-The packer starts at most one grant packet and one data packet in a slot.
+The packer starts each packet in the dword after the one before, so a slot can end one packet, hold short ones and start another, up to four starts in all.
+Fill goes into the stream only when no packet can start.
 
 Credit round trip
 ~~~~~~~~~~~~~~~~~
@@ -295,6 +301,7 @@ A beat transfers on a ``clk_div4`` rising edge with valid and ready high, and an
 A packet of *n* bytes occupies ceil(*n*/4) consecutive dwords of the stream from its start, and may run on into later beats.
 A lane starts at most one packet.
 A packet's start lies at or after the end of the previous packet's payload, so dwords between packets are unused and are ignored.
+A beat may hold no packet start, and dwords outside every packet are ignored.
 A packet of length 0 occupies no dword but still takes its lane's start.
 On receive the block starts every packet in a new lane at dword 0 of that lane, or at the dword after the previous packet ends if that lane has no start yet.
 
@@ -304,7 +311,7 @@ Fabric credit
 The fabric may send a packet on a path only with credit for it, counted as for the link (one or two credits a packet).
 The block returns credit on the credit ports, up to four returns in a ``clk_div4`` cycle, each for one HopID, so a stalled path never holds back another.
 The fabric adds a return to its count on the edge that ends the cycle, and a packet in the same beat must not rely on it.
-The block returns each path's transmit allocation after reset, and after that the cost of each packet once the packer has read it from the pool, within the same limits as the link's grants (a lower allocation withholds freed credit, and a higher one is returned only from freed credit).
+The block returns each path's transmit allocation after reset, and after that the cost of each packet once the packer has read it from the pool, within the same limits as the link's grants (a lower allocation withholds freed credit, and a higher one is returned at once from credit that no path holds, and otherwise as other paths free credit).
 A packet whose HopID matches no enabled path is dropped and counted, and no credit is returned for it.
 
 AXI4-Lite control port
@@ -353,12 +360,12 @@ Path registers exist for paths 0 to NUM_PATHS-1, and the addresses of higher pat
      - HEC_ERRORS
      - RO, write clears
      - 0
-     - 15:0 headers dropped for a failed HEC or an illegal length, saturating
+     - 15:0 headers dropped for a failed HEC or an illegal length, and received packets cut short by a header or fill, saturating
    * - 0x014
      - GRANT_ERRORS
      - RO, write clears
      - 0
-     - 15:0 grant packets dropped for a failed check code, saturating
+     - 15:0 grant packets dropped for a length other than 8 or a failed check code, saturating
    * - 0x018
      - DROPS
      - RO, write clears
@@ -385,12 +392,15 @@ Path registers exist for paths 0 to NUM_PATHS-1, and the addresses of higher pat
      - 0
      - 7:0 spent count *U*, 15:8 last received count *G*, 23:16 own granted count *G*, 31:24 own outstanding *O*
 
-CTRL bit 0 low stops new data packets on the link (grant packets still flow), and bit 1 low stops the block from taking receive slots.
-A packet already started is finished in both cases.
+CTRL bit 0 low stops the scheduler granting data packets (grant packets still flow).
+Data packets granted before the write lands are still sent: at most the twelve that the packer holds and four in each of the five slots between its plan and the port, 32 in all.
+Bit 1 low stops the block from taking receive slots, and a packet already started is finished.
+Bits outside the listed fields read as 0 and ignore writes.
+Writes to ID, PARAM, POOL and PATH_LINK answer OKAY and change nothing.
 Software keeps each allocation field's sum over all paths at or below 128, and the hardware's rules above protect the pools when it moves credit in traffic.
 
 A path is disabled by clearing its enable bit.
-The bit is read when a packet's header is checked on receive, when its first lane arrives from the fabric, and when the scheduler grants it, so a packet already started is finished and stored packets of a disabled path wait in the pool.
+The bit is read when a packet's header is checked on receive, when its first lane arrives from the fabric, and when the scheduler grants it, so packets granted before the bit fell, at most 32 over all paths, are still sent, a packet already started is finished, and stored packets of a disabled path wait in the pool.
 A count reset clears the path's *U*, received *G*, own *G* and *O* at once.
 It is used only with the path disabled and idle at both ends of the link, in this order:
 
@@ -399,11 +409,14 @@ It is used only with the path disabled and idle at both ends of the link, in thi
 #. write the count reset at the receiving end;
 #. wait 10 us, so that every grant packet sent before it has arrived or been dropped;
 #. write the count reset at the sending end;
+#. wait 10 us, so that the grant packets sent after the second count reset have arrived;
 #. enable the path at both ends.
+
+Every path carries both directions, so on a path that carries traffic both ways each end is the receiving end of one direction and the sending end of the other, and either end may be reset first.
 
 The block as receiving end grants the allocation again right after its count reset, whether the path is enabled or not.
 The sending end learns that count from the first grant packet of the group that leaves after the sending end's reset.
-By then the 4,096 cycles of rule 2 have passed, so that packet is a rule 3 grant in place of fill, and on a link without fill the path waits for the next fill slot.
+If ``ll_tx_ready`` was high in at least 4,096 cycles of the wait, rule 2 has ended by then and that packet is a rule 3 grant in place of fill, so on a link without fill the path waits for the next fill slot, and after longer stalls of the link it can be a rule 2 resend beside data.
 Written in another order, a grant packet from before the reset can give the sending end credit that the receiving end no longer counts.
 A packet that arrives for a disabled path is dropped and counted in DROPS, and its credit stays outstanding until this procedure.
 An enabled path's receive allocation must be 0 or at least 2, because an allocation of 1 can never cover a packet of more than 128 bytes.
@@ -430,7 +443,7 @@ While the logic behind a port is in reset, that port accepts nothing and offers 
      - The fabric side of both gearboxes is reset. A transmit packet that has not fully arrived is dropped and its blocks freed, and so is a complete one whose lanes have not all left the transmit gearbox and the buffer manager's lane register. Those are at most the packets that end in the last seven lanes taken, and they are always the latest packets in the fabric's order. Receive packets are kept: the rest of a packet that the fabric had begun to take is sent after the reset as dwords without a start, which the fabric ignores, and complete packets wait in the pool. Link traffic goes on.
      - Each path's fabric credit is returned again, as its transmit allocation less the credit of its packets still stored in the transmit pool.
    * - ``axil_aresetn``
-     - The AXI4-Lite handshake state is reset, and an access in progress is abandoned without a response. A write abandoned so still takes effect if the reset is first sampled on the second ``clk_div2`` edge after its handshake or later, because its request has then left the port, and it is lost if the reset is sampled on the first edge. Configuration and traffic are untouched.
+     - The AXI4-Lite handshake state is reset, and an access in progress is abandoned without a response. A write abandoned so still takes effect if the reset is first sampled on the second ``clk_div2`` edge after its handshake or later, because its request has then left the port, and it is lost if the reset is first sampled on the edge of its handshake or the first edge after it. Configuration and traffic are untouched.
      - The next access is served normally.
 
 After any reset ends, a port accepts its first transfer only by raising its ready, and a transfer offered in the first cycle after reset waits for that ready.
@@ -525,6 +538,8 @@ For a write, the handshake is the later of its address and data handshakes.
 A one-cycle ``rst_core_n`` pulse reaches the divided domains after edge 0, so their ports first fall and then rise as the table gives.
 The control port keeps its ready through ``rst_core_n``.
 An access whose handshake is on core edge 2 after its release or later is served normally, and one whose handshake is on an earlier edge answers SLVERR.
+An access that waits behind another counts as handshaken on the edge on which the other one's response is taken.
+An access in service when ``rst_core_n`` is first sampled low answers OKAY or SLVERR, and either way the reset leaves every register at its reset value.
 After ``rst_div_n`` the earliest handshake is on core edge 6, and no access answers SLVERR.
 
 Requests that meet
@@ -544,8 +559,8 @@ Requests that meet
    * - two accesses wanting one bank in one cycle
      - reads win over writes, the older packet's read over the newer's, and the loser retries in the next cycle; nothing is seen at the ports except throughput
    * - a packet of a path that is being disabled
-     - a packet whose header was checked, or whose first lane arrived, before the enable bit fell is finished
+     - a packet whose header was checked, whose first lane arrived, or which the scheduler granted before the enable bit fell is finished
    * - a count reset and traffic on the same path
      - not allowed; the outcome is undefined, and the procedure above avoids it
    * - a grant packet and a data packet wanting one slot
-     - both may start in one slot; a pending grant goes first
+     - both may start in one slot; an urgent grant goes first

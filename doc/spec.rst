@@ -112,7 +112,7 @@ A descriptor holds the fields below, and the 128 descriptors of a direction are 
      - PDF
 
 A bank serves one access a cycle, and reads win over writes.
-With one slot a cycle of 24-byte packets (seven dwords, two segments each) a direction needs 4/3 segment reads and 4/3 segment writes a cycle, so each writer can retire two segments a cycle to different banks and keeps a small backlog.
+With one slot a cycle of 20-byte packets (six dwords, two segments each) a direction needs 4/3 segment reads and 4/3 segment writes a cycle, so each writer can retire two segments a cycle to different banks and keeps a small backlog.
 The macros' output is unknown after a cycle without access, so every reader captures read data in the cycle after the read into a holding register.
 The kit's Liberty for both macros is typical only, so timing derates them by 10%, and figures that rest on them are estimates.
 
@@ -122,7 +122,7 @@ Throughput
 A packet of *n* payload bytes takes 1 + ceil(*n*/4) dwords on the link.
 A 256-byte packet is 65 dwords, so four of them fill 65 slots exactly and the sustained rate is 16.25 cycles a packet.
 At one slot a cycle every packet of 16 bytes or more takes at least 1.25 slots, so the slot rate binds.
-Shorter packets take at most four dwords, and the one data-packet start that the packer and unpacker allow in a slot binds, so they move at one packet a cycle.
+Shorter packets take at most four dwords, and the scheduler's one grant a cycle and the unpacker's one data-packet start a cycle bind, so they move at one packet a cycle.
 On the fabric side a beat carries four lane starts every four core cycles, which is the same packet rate, and 16 dwords every four cycles, which matches the slot rate.
 
 Credits
@@ -187,13 +187,10 @@ Pipelines and latency
      - read data captured
      - segment write registers and bank write
    * - 4
-     - dword rotation
+     - slot assembled into the slot output register
      - descriptor write at packet end
-   * - 5
-     - merge, grant and fill, slot output register
-     - 
 
-The packer takes five cycles from the cycle in which a bank read is issued to the slot output register, against the specification's limit of seven.
+The packer takes four cycles from the cycle in which a bank read is issued to the slot output register, five for dwords left over to the next slot and six for a first segment read a slot early, against the specification's limit of seven.
 Each unit's own section below gives its exact pipeline.
 
 Clocks, resets and modes

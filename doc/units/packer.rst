@@ -6,9 +6,9 @@ A packet is its header, with HEC, followed at once by its payload dwords.
 Fill goes only between packets, and credit-grant packets from the scheduler go where fill would otherwise go, or beside data when they are urgent.
 The unit runs on ``clk_core`` and is reset by the core reset alone.
 
-Each payload segment is read once, in the plan cycle of the slot in which its first dword lands, and passes through a fixed pipeline to the slot output register.
-Packets alternate between two read streams, so a slot can take the end of one packet from one stream and the start of the next from the other.
-Each stream rotates its segments by the dword offset at which its packet started, and the merge picks every dword of the slot from one of the two streams, the grant words, or fill.
+Packets follow each other in the slot stream with no gap: a packet starts in the dword after the one before, so a slot can end one packet, hold short ones and start another.
+The unit keeps a window of the next packets' descriptors, and for each slot it plans where every dword comes from: the dwords left over from the slot before, the next segment of the packet in progress, a grant packet, and the headers and first segments of as many new packets as start in the slot.
+Each payload segment is read once, in the plan cycle of the slot in which its first dword lands, or one slot early for the first segment of the next packet when its bank may clash.
 
 Ports
 ^^^^^
@@ -47,7 +47,7 @@ Ports
    * - ``free_valid``, ``free_desc``, ``free_path``, ``free_cost``, ``free_nblocks``, ``free_blocks``
      - out
      - 1, 7, 6, 2, 3, 4 x 8
-     - registered, one packet whose segments are all read and captured
+     - registered, one packet whose segments are all read and captured, in packet order
    * - ``gpkt_valid``, ``gpkt_urgent``, ``gpkt_data``
      - in
      - 1, 1, 96
@@ -78,96 +78,82 @@ Cycle 1 is the plan cycle of the slot, and each row names the registers that loa
      - stage
      - loads at the end of the cycle
    * - 0
-     - next packet
-     - header with HEC, first bank, segment count and the dwords left for each start dword
+     - descriptor
+     - window entry: header with HEC, first bank and block, size of the first write, segment count, dwords of the last segment and the free record
    * - 1
      - slot plan
-     - offset state, ``bank_rd_en`` and ``bank_rd_addr``, the grant words taken, dword sources of the slot
+     - ``bank_rd_en`` and ``bank_rd_addr``, the packet in progress, the leftover count, and the source of each of eight dwords with the headers placed
    * - 2
      - bank access
-     - stream and bank of each read
+     - bank of each read and whether it was an early read
    * - 3
      - capture
-     - read data, selected by bank, into the holding entry of its stream
+     - read data into the capture queue of its bank, or into the early queue
    * - 4
-     - rotate
-     - each stream's current and previous segment, rotated to slot position, with the header inserted, and the grant words
-   * - 5
-     - merge
-     - slot output register, or the skid register while the port stalls
+     - slot assembly
+     - slot output register (or the skid register while the port stalls) from dwords 0 to 3, and the leftover register from dwords 4 to 7
 
-The plan, rotate and merge stages move together while the skid register is empty.
+The plan and the slot pipeline move together while the skid register is empty.
 Bank access and capture run on whether or not they move, because the bank output is valid for one cycle only.
 
 Slot plan
 ^^^^^^^^^
 
-The plan keeps the number of dwords of the packet in progress that still have to be placed, and whether that packet is a grant.
-If four or more are left, the slot belongs to that packet and nothing starts.
-Otherwise the slot is free from the first dword after them, and the plan decides by these rules, in this order.
+The plan builds up to eight dwords for each slot, in this order, and stops adding packets once four are placed.
 
-#. A grant packet on offer is taken when it is urgent or when no data packet is waiting. It is placed first, at the first free dword.
-#. The next data packet starts at the first free dword, or after the grant if the grant started at dword 0. Otherwise it waits for the next slot.
-#. A new data packet whose first segment shares a bank with the last segment of the packet before it starts at dword 3 instead, so that its first segment is read one slot later.
+#. The dwords left over from the slot before, at most four. With four left over the slot is theirs, and nothing else is added.
+#. The next segment of the packet in progress: four dwords, or the dwords of its last segment.
+#. A grant packet on offer, when it is urgent or when the next data packet cannot start. It is never placed ahead of a packet whose first segment was read early.
+#. The next packets from the window, each as its header and up to four payload dwords of its first segment, while fewer than four dwords are placed, the packet before was not one that goes on past its first segment, and its first bank is free in this cycle or its first segment was read early.
 
-At most one data packet and one grant packet start in a slot.
-The next packet's dwords left for the following slots, for each of the four start dwords, are registered a cycle ahead from its length, so the loop itself is a 4:1 select and a 5-bit decrement.
-Whether the next slot is free is kept in a register of its own, selected from compares on the registered counts, so every decision of the plan starts from a register.
-The next packet's bank and segment count after its first read are registered as well, and the late read decision only selects them.
+New packets are taken only in a slot that the packet in progress leaves, that is when it has no segment left to read or reads its last one.
+A packet that goes on becomes the packet in progress, and its later segments are read one a slot, from the bank after the one before.
+Dwords beyond the fourth are kept in the leftover register for the next slot, so at most four are left over.
+Up to four new packets start in a slot (header-only packets), and every slot carries four packet dwords while packets wait.
 
-A packet of *w* payload dwords that starts on dword *x* uses dwords *x* to *x* + *w* of the stream, so its payload segments are rotated by (*x* + 1) mod 4.
-Its segment *i* lands in the slot that follows the start slot by *i*, or by *i* + 1 when *x* is 3.
-The stream takes one segment in each of those slots.
+Each dword's source is registered as a 5-bit code (leftover dword, header or grant word, dword of a bank's read, dword of the early read), and the slot assembly selects each of the eight dwords by its code.
+The window is read through a one-hot select of its oldest entry, and each bank's address is the block of the packet in progress or of the first packet in view that reads that bank, so neither waits for the plan's decisions.
 
 Reads and bank conflicts
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 Payload segment *i* of a packet is read from bank (start bank + *i*) mod 4 at the address of block *i*/4.
 A header-only packet reads nothing.
-Up to two segments are read in a plan cycle, in different banks:
+In a plan cycle the packet in progress reads at most one segment and each new packet its first, all in different banks.
+A new packet whose first bank is taken waits for the next slot, and the dwords before it are still placed.
 
-#. the next segment of the packet in progress,
-#. the first segment of a packet that starts in the slot with its first payload dword.
-
-The second read is the read-ahead of the next packet.
-It comes in the same plan cycle as the last segment of the packet before, which is the only segment that can share a slot with it.
-When both segments lie in one bank, the older packet's read is issued, and the rule above moves the new header to dword 3.
-The newer packet's first segment is then read one slot later, when no other segment of that slot needs a bank.
-A clash therefore costs at most two fill dwords.
-It cannot occur when each packet starts in the bank after the last segment of the packet before it, because its first bank then follows that segment's bank.
-
-No segment is read before the plan cycle of its slot, so the latency below holds for every segment and the two spare cycles of the limit are left for timing.
+The first segment of the next packet can clash with the last segment of the packet in progress, which lies in the bank before.
+So when the packet in progress reads its last segment in the next slot and that slot has room for a new packet, the next packet's first segment is read in this cycle if its bank is free, and the data waits in the early queue.
+Consecutive segments lie in consecutive banks, so one of the two cycles always has the bank free, and packets of 13 bytes or more follow each other with no fill.
+No early read is made while an urgent grant waits, so a grant is held back by one slot at most.
 
 Stalls
 ^^^^^^
 
 ``ll_tx_ready`` is registered into the skid state, and the pipeline moves only while the skid register is empty.
 A slot made while the port stalls is held in the skid register, and the slot output register takes it when the slot on offer is taken, so no slot is lost or repeated.
-When the pipeline stops, the reads of the two plan cycles before are still on their way from the banks.
-Each stream therefore holds three read segments: the one waiting at the rotate stage and the two that arrive after the stop.
+When the pipeline stops, the reads of the plan cycles before are still on their way from the banks.
+Each capture queue therefore holds three segments, one for each slot between the plan and the assembly.
 
 Descriptors and room
 ^^^^^^^^^^^^^^^^^^^^
 
-``dq_re`` and ``dq_raddr`` follow ``pkt_valid`` and ``pkt_desc`` in the same cycle, and the descriptor is written into a six-entry queue in the next cycle, straight from the macro output.
-The queue head is registered, and the next-packet register takes its header and sizes from it.
+``dq_re`` and ``dq_raddr`` follow ``pkt_valid`` and ``pkt_desc`` in the same cycle, and in the next cycle the descriptor is turned into a window entry straight from the macro output.
+The window holds twelve entries.
+They are taken by the plan in order and freed in order after the last read of their packet, late enough that the read data is captured before the blocks can be written again.
+The packet in progress holds its entry until its last read.
 
-The unit holds at most eight packets, counted from ``pkt_valid`` until the plan starts them: six in the queue, the head and the next packet.
-``pkt_room`` is low in cycle *t* + 1 when fewer than four of the eight places are left after the edge at the end of cycle *t*.
+The unit holds at most twelve packets, counted from ``pkt_valid`` until they are freed.
+``pkt_room`` is low in cycle *t* + 1 when fewer than four of the twelve places are left after the edge at the end of cycle *t*.
 A packet's ``pkt_valid`` comes three cycles after the ``pkt_room`` that allowed it, because the scheduler registers the room, picks in the next cycle and registers its grant, and the transmit buffer manager registers the descriptor.
-Up to four packets can therefore arrive that the count does not yet hold (those allowed by ``pkt_room`` in cycles *t* - 2 to *t* + 1), so the queue never overflows.
-A margin of three, as first built, let the queue overflow during a run of short packets in the top-level testbench.
-A packet is held for four cycles from its ``pkt_valid`` to its start, and with one packet a cycle the count stays at four, so ``pkt_room`` stays high.
+Up to four packets can therefore arrive that the count does not yet hold (those allowed by ``pkt_room`` in cycles *t* - 2 to *t* + 1), so the window never overflows.
+A short packet is held about five cycles from its ``pkt_valid`` to its free, so at one packet a cycle the count stays near five and ``pkt_room`` stays high.
 
 Free reports
 ^^^^^^^^^^^^
 
-A packet is done when the plan issues its last read, or when it starts if it reads nothing.
-Up to two packets can finish in one plan cycle, the packet in progress and a short one that starts, and they enter a four-entry queue in packet order.
-The two entries after the last record are written in every cycle and only the write pointer follows the finishing packets.
-With three records waiting the second of these entries holds the oldest record, which is then ready and leaves on the same edge, because at most two records arrived on the edge before.
-A record leaves the queue two cycles after its last read was issued, once the read data is in a holding entry, and ``free_valid`` is high in the cycle after that, one record a cycle.
-In any run of *n* cycles at most *n* + 1 packets finish, so at most three records wait at once.
+The oldest taken entry of the window is freed in the second cycle after the plan cycle of its packet's last read, or later while older entries wait, one entry a cycle, and ``free_valid`` is high in the cycle after that.
+Free reports therefore come in packet order, at most one a cycle.
 
 Latency
 ^^^^^^^
@@ -185,20 +171,17 @@ Edges at which the pipeline stands still are not counted.
    * - 2
      - the bank samples the address
    * - 3
-     - the read data is captured in the stream's holding entry
+     - the read data is captured in its queue
    * - 4
-     - the rotated segment is loaded into the stream's current word
-   * - 5
-     - the merged slot is loaded into the slot output register
+     - the slot is loaded into the slot output register
 
-The latency is five for every segment, against the specification's limit of seven.
+A segment whose first dword is left over for the next slot takes one edge more, and an early read one more again, so the latency is at most six, against the specification's limit of seven.
 
 Throughput
 ^^^^^^^^^^
 
-Data packets follow each other with no fill while the next one is waiting, unless a clash moves a header or an urgent grant goes between them.
-A stream of 256-byte packets (65 dwords each) therefore takes 16.25 cycles a packet.
-A packet of four dwords or fewer (12 payload bytes or fewer) takes one slot, since only one data packet starts in a slot.
+Every slot carries four packet dwords while a packet is ready, so a stream of 256-byte packets (65 dwords each) takes 16.25 cycles a packet and one of 16-byte packets (five dwords) 1.25 cycles.
+The scheduler grants at most one packet a cycle, so short packets go at one a cycle, and fill goes into a slot only when the window holds no packet that can start in it.
 
 Registers
 ^^^^^^^^^
@@ -213,58 +196,46 @@ Its state is listed below, with the registers that have a reset.
      - size
      - reset
      - contents
-   * - descriptor queue
-     - 6 x 71
-     - pointers and count
-     - raw descriptors with their indices
-   * - queue head
-     - 71
-     - valid
-     - the oldest descriptor not yet in the next-packet register
-   * - next packet
-     - 128
-     - valid
-     - header with HEC, first bank and the bank after it, segment count and the count after the first read, payload dwords up to three, dwords left for each start dword, blocks, index, path, cost and block count
+   * - descriptor window
+     - 12 x 96
+     - pointers and counts
+     - header with HEC, first bank, blocks, size of the first write, segment count, dwords of the last segment, index, path, cost and block count
    * - custody count, ``pkt_room``
-     - 4, 1
+     - 5, 1
      - yes
      - packets held, counted from ``pkt_valid``
-   * - offset state
-     - 7, 1, 1
+   * - plan state
+     - 3, 1
      - yes
-     - dwords left of the packet in progress, whether the slot is free, and whether the packet is a grant
+     - leftover count, and whether the next packet's first segment was read early
    * - packet in progress
-     - 14, 50
-     - control fields
-     - stream, rotation, next segment and its bank, segments left, and the blocks and fields of its free record
+     - 4, 5, 4, 2, 3
+     - segments left
+     - window entry, segments left, next segment and its bank, dwords of the last segment
    * - plan pipeline
-     - 551
+     - 3 x (40 + 128 + 4 + 4 + 4 + 1)
      - control fields
-     - stream loads, rotations, header and grant words, dword sources, fill and header marks
+     - dword sources, headers and grant words with their header marks, dwords placed, banks and early queue used
    * - bank reads
      - 4, 4 x 8, 12
      - ``bank_rd_en`` and valid bits
-     - ``bank_rd_en``, ``bank_rd_addr``, and the stream and bank of each read in the access and capture cycles
-   * - stream holding entries
-     - 2 x 3 x 128
+     - ``bank_rd_en``, ``bank_rd_addr``, and the early flag of each read in the access and capture cycles
+   * - capture queues
+     - 5 x 3 x 128
      - pointers
-     - read segments waiting for the rotate stage
-   * - stream words
-     - 2 x (96 + 128)
+     - read segments of each bank and of early reads, waiting for the slot assembly
+   * - leftover register
+     - 4 x 33
      - none
-     - previous segment (dwords 0 to 2) and current segment of each stream
-   * - grant words
-     - 64 + 128
-     - none
-     - previous grant tail (dwords 0 and 1) and current grant
+     - dwords 4 to 7 of the last slot with their header marks
    * - slot output and skid registers
      - 2 x 136
      - valid, fill marks
      - slot on offer and slot held during a stall
-   * - free queue and output
-     - 4 x 50, 50
-     - pointers, ``free_valid``
-     - records of finished packets
+   * - free output
+     - 50
+     - ``free_valid``
+     - record of the freed packet
 
 Verification
 ^^^^^^^^^^^^

@@ -48,7 +48,7 @@ The grant engine gives one credit a cycle.
 Per path, ``O < rx_alloc`` and ``O + 1 < rx_alloc`` are registered, and the second is used for the path that was served on the last edge, for the same reason as on the transmit side.
 A second round-robin arbiter picks one path among those below their allocation while the sum is below 128, and *G* and *O* of that path and the sum grow by one on the edge after the pick.
 Until then the credit in flight is added in the want flags of its path, in the limit of 128 and in the credit that a count reset takes off the sum.
-A lower allocation is therefore met by withholding freed credit, a higher one is served only from credit that others free, and the sum never exceeds the pool.
+A lower allocation is therefore met by withholding freed credit, a higher one at once from credit that no path holds and otherwise as other paths free credit, and the sum never exceeds the pool.
 One credit a cycle matches the fastest rate at which the link can free credit (one short packet a cycle).
 After reset the engine grants every path its allocation, 128 credits in 128 cycles at the reset allocations.
 
@@ -56,8 +56,9 @@ Grant packets
 ^^^^^^^^^^^^^
 
 A group is dirty when any of its four counts has stepped since its last urgent offer was loaded.
-A group is recent for at least 4,096 and at most 4,352 cycles after its last step, counted in ticks of 256 cycles.
-A recent group becomes due when 224 cycles have passed since it was last taken, which leaves 32 cycles for the offer to be taken within the specification's 256.
+Both ages count only cycles with ``ll_tx_ready`` high, because no grant packet can leave in the others.
+A group is recent for at least 4,096 and at most 4,352 such cycles after its last step, counted in ticks of 256.
+A recent group becomes due when 256 - 18 x NUM_PATHS/4 - 16 such cycles (132 at 24 paths, and at least 32) have passed since it was last taken, which leaves room for every other due group's offer to be taken first within the interface's 256.
 
 Every cycle a candidate is registered: the next dirty or due group in round robin, offered urgent, or else the next group of a free-running rotation, offered non-urgent.
 The offer register (``gpkt_valid``, ``gpkt_urgent`` and ``gpkt_data``) loads the candidate when it is empty, when its packet is taken, or when it holds a non-urgent packet.

@@ -29,7 +29,8 @@ At full rate the phase 3 cycle holds one lane in the FIFO and one lane pending, 
 No beat is ever lost, and a stall of the buffer manager only lowers ``fab_tx_ready``.
 
 The credit returns are copied at the end of phase 2 into core registers that hold them across the ``clk_div4`` edge, and loaded into ``fab_tx_credit_*`` on that edge, so each return is valid for exactly one fabric cycle.
-``credit_take`` is high in the phase 2 cycle whenever the core side is out of reset, and the buffer manager commits exactly the set that is copied at its end.
+``credit_take`` is high in the phase 2 cycle while the core side is out of reset and ``div4_reset`` is low, and the buffer manager commits exactly the set that is copied at its end.
+After a core reset the core side leaves reset up to one ``clk_div4`` period before the fabric side, and the set waits in the buffer manager until then, because a return masked at the port would not be returned again.
 A return loaded at the edge on which a fabric reset starts is masked at the port, and the reset returns that credit again.
 
 Lane interface
@@ -95,7 +96,7 @@ Each bank has a write queue of two segments.
 The free tail entry is loaded whenever the splitter has a segment due for that bank, and a push, which needs the pass, only advances the tail.
 ``bank_rd_en`` and ``bank_rd_addr`` come from registers in the packer, and a bank with a read in a cycle performs that read.
 Otherwise the bank writes the head of its queue.
-Up to four segment writes retire in one cycle, one a bank, against the 4/3 a cycle that back-to-back 24-byte packets need.
+Up to four segment writes retire in one cycle, one a bank, against the 4/3 a cycle that back-to-back 20-byte packets need.
 
 Descriptors and path lists
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -130,7 +131,7 @@ For every path the buffer manager keeps the outstanding credit *O* (returned to 
 A finished packet adds its cost to *S* one cycle after it finishes, and a free from the packer takes it from both.
 *S* is read only while a fabric reset is asserted, and no packet finishes then, so the delay is never visible.
 Each path may receive ``tx_alloc`` minus *O*, provided the sum of *O* over all paths stays at or below 128.
-The same rule returns every allocation after reset, withholds freed credit from a path whose allocation has been lowered, and returns a raised allocation only from credit freed elsewhere.
+The same rule returns every allocation after reset, withholds freed credit from a path whose allocation has been lowered, and returns a raised allocation at once from credit that no path holds, and otherwise as other paths free credit.
 
 A return set of four slots is built one slot a cycle.
 Each cycle one path with credit to return is picked in round-robin order from the paths that are not in the set, and its slot gets the smaller of its returnable credit and what the pool limit leaves after the slots already built.

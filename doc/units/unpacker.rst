@@ -109,7 +109,7 @@ Events
    * - grant packet of length other than 8, or whose check code fails
      - one ``grant_error``
    * - good grant packet
-     - one ``rgrant_valid`` with ``rgrant_group`` (payload dword 1 bits 3:0) and ``rgrant_counts`` (payload dword 0)
+     - one ``rgrant_valid`` with ``rgrant_group`` (payload dword 1 bits 7:0) and ``rgrant_counts`` (payload dword 0)
 
 An unmatched data packet that is then truncated gives both ``rx_drop`` and ``hec_error``.
 A pass can end three packets in error, and ``hec_error`` is a pulse of one cycle, so the errors wait in a counter and leave at one a cycle.
