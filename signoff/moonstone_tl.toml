@@ -58,8 +58,8 @@ max = 30.0
 
 # hazards of the specification, each planted in a copy and caught by the top-level testbench
 [[fault]]
-name = "packer_open_early"
-patch = "tests/cases/faults/packer_open_early.patch"
+name = "packer_leftover_short"
+patch = "tests/cases/faults/packer_leftover_short.patch"
 fails = "bench:run/test=workload"
 
 [[fault]]
