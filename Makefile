@@ -16,6 +16,25 @@ unit: $(addprefix unit-,$(UNIT_TESTS))
 unit-%:
 	$(call sim_run,$*_tb,$(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) tests/unit/$*_tb.sv,)
 
+# two blocks back to back on one path with 256-byte packets: cycles a packet at link delays of 8 and 40
+# cycles around the least receive allocation that reaches full rate, and with both directions busy
+BACK_TO_BACK_DIR := $(BUILD)/back_to_back
+BACK_TO_BACK_POINTS := L8_R11:+L=8+rx_alloc=11 L8_R12:+L=8+rx_alloc=12 L40_R19:+L=40+rx_alloc=19 \
+	L40_R20:+L=40+rx_alloc=20 duplex_L8:+L=8+duplex=1 duplex_L40:+L=40+duplex=1
+
+.PHONY: back-to-back
+back-to-back:
+	@mkdir -p $(BACK_TO_BACK_DIR)
+	@for point in $(BACK_TO_BACK_POINTS); do \
+	    name=$${point%%:*}; args=$$(echo $${point#*:} | tr '+' ' ' | sed 's/ / +/g'); \
+	    $(call sim_run,back_to_back_tb,$(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) tb/mtl_tb_pkg.sv tests/back_to_back/back_to_back_tb.sv,$$args +out=$(BACK_TO_BACK_DIR)/$$name.txt) \
+	      > $(BACK_TO_BACK_DIR)/$$name.log 2>&1 & \
+	done; wait
+	@status=0; for point in $(BACK_TO_BACK_POINTS); do \
+	    name=$${point%%:*}; log=$(BACK_TO_BACK_DIR)/$$name.log; \
+	    if grep -q '^BACK TO BACK DONE' $$log; then grep '^RESULT' $$log; else echo "back-to-back: $$name did not finish clean, see $$log"; status=1; fi; \
+	done; exit $$status
+
 # every start state of the clock and reset unit, which takes over a minute, so it is kept out of make unit
 .PHONY: clkgen-start-states
 clkgen-start-states:
