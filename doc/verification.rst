@@ -180,7 +180,7 @@ Unit testbenches
      - consecutive grants of one path, round robin, grant engine within the pool, refresh interval
    * - ``tests/unit/grant_rotation_tb.sv``
      - grant engine of the scheduler
-     - a pending group sent within eight urgent grant packets, with two groups stepping in every cycle and under random steps and takes
+     - a pending group sent within eight urgent grant packets, with two groups stepping in every cycle and under random steps, takes and ``ll_tx_ready`` stalls
    * - ``tests/unit/clkgen_tb.sv``
      - clock and reset unit
      - divider phase, assertion and release of ``rst_div_n`` in each phase, reset stretching, shift-mode muxing, and with ``make clkgen-start-states`` every start state of the unit

@@ -17,6 +17,7 @@ module grant_rotation_tb;
   logic                      gpkt_urgent;
   logic [95:0]               gpkt_data;
   logic                      gpkt_take = 1'b0;
+  logic                      ll_tx_ready = 1'b1;
 
   mtl_scheduler_grants #(
     .NUM_PATHS (NUM_PATHS)
@@ -28,7 +29,8 @@ module grant_rotation_tb;
     .gpkt_valid   (gpkt_valid),
     .gpkt_urgent  (gpkt_urgent),
     .gpkt_data    (gpkt_data),
-    .gpkt_take    (gpkt_take)
+    .gpkt_take    (gpkt_take),
+    .ll_tx_ready  (ll_tx_ready)
   );
 
   always #0.5 clk = ~clk;
@@ -38,6 +40,7 @@ module grant_rotation_tb;
   int taken_count = 0;
   int step_percent = 0;
   int take_percent = 100;
+  int stall_percent = 0;
   bit steady = 1'b0;
 
   // a group is pending from its first step until a packet of it with other counts is taken
@@ -81,7 +84,10 @@ module grant_rotation_tb;
 
   always @(negedge clk) begin
     granted_step <= '0;
-    gpkt_take <= ($urandom_range(99) < take_percent);
+
+    // the packer takes a grant packet only after a cycle with ll_tx_ready high
+    gpkt_take <= ll_tx_ready && ($urandom_range(99) < take_percent);
+    ll_tx_ready <= ($urandom_range(99) >= stall_percent);
     if (!reset) begin
       for (int p = 0; p < NUM_PATHS; p++) begin
         automatic bit step = (steady && (p == 0 || p == 4)) || ($urandom_range(999) < step_percent);
@@ -107,6 +113,7 @@ module grant_rotation_tb;
     step_percent = 0;
     steady = 1'b0;
     take_percent = 100;
+    stall_percent = 0;
     wait_cycles(4 * PACKET_BOUND);
   endtask
 
@@ -123,11 +130,12 @@ module grant_rotation_tb;
     drain();
     $display("two busy groups: longest wait %0d grant packets", longest_wait);
 
-    // random steps and takes
+    // random steps, takes and stalls
     longest_wait = 0;
     for (int round = 0; round < 4; round++) begin
       step_percent = 5 + 10 * round;
       take_percent = 30 + 20 * round;
+      stall_percent = 5 * round;
       wait_cycles(600);
     end
     drain();

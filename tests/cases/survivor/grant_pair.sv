@@ -47,6 +47,7 @@ module grant_pair
   output logic                         gpkt_urgent,
   output logic [95:0]                  gpkt_data,
   input  logic                         gpkt_take,
+  input  logic                         ll_tx_ready,
   output logic [NUM_PATHS-1:0][10:0]   sched_path_hopid,
   output logic [NUM_PATHS-1:0]         sched_path_enable,
   output logic [NUM_PATHS-1:0][7:0]    tx_alloc,
@@ -70,7 +71,7 @@ module grant_pair
   // The grant report is the only net kept inside, so the scheduler reads it as the top does and
   // every other port of both blocks is free.
   logic        rgrant_valid;
-  logic [3:0]  rgrant_group;
+  logic [7:0]  rgrant_group;
   logic [31:0] rgrant_counts;
 
   mtl_unpacker #(
@@ -128,6 +129,7 @@ module grant_pair
     .gpkt_urgent    (gpkt_urgent),
     .gpkt_data      (gpkt_data),
     .gpkt_take      (gpkt_take),
+    .ll_tx_ready    (ll_tx_ready),
     .path_hopid     (sched_path_hopid),
     .path_enable    (sched_path_enable),
     .tx_alloc       (tx_alloc),
