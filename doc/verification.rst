@@ -165,7 +165,7 @@ Unit testbenches
      - latency 5 cycles, 16.25 cycles a 256-byte packet, one 12-byte packet a cycle
    * - ``tests/unit/unpacker_tb.sv``
      - unpacker
-     - one slot a cycle on 256-, 24- and 16-byte packets, one 12-byte packet a cycle, no descriptor pushed once ``desc_room`` has been low for 64 cycles
+     - one slot a cycle on 256-, 24- and 16-byte packets, one 12-byte packet a cycle, no descriptor pushed once ``desc_room`` has been low for 64 cycles. Grant packets carry groups 0 to 255, and those of groups 16 and 255 must be reported with the whole group
    * - ``tests/unit/bufmgr_tx_tb.sv``
      - transmit gearbox and buffer manager
      - 16.245 cycles a 256-byte packet, one 12-byte packet a cycle, credit withholding, every segment of a packet in its bank when its descriptor is written, a run with reads on every bank in 80% of cycles

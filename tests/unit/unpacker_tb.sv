@@ -33,7 +33,7 @@ module unpacker_tb;
   logic [3:0][7:0]             bank_addr;
   logic [3:0][127:0]           bank_wdata;
   logic                        rgrant_valid;
-  logic [3:0]                  rgrant_group;
+  logic [7:0]                  rgrant_group;
   logic [31:0]                 rgrant_counts;
   logic                        hec_error;
   logic                        grant_error;
@@ -117,7 +117,7 @@ module unpacker_tb;
 
   typedef struct {
     bit          good;
-    logic [3:0]  group;
+    logic [7:0]  group;
     logic [31:0] counts;
   } grant_t;
 
@@ -131,6 +131,7 @@ module unpacker_tb;
   int           seen_truncated;
   int           seen_grant;
   int           seen_grant_error;
+  bit           group_seen [256];
   int           failures;
 
   // link stream, one entry a dword: {head, fill, data}
@@ -211,8 +212,9 @@ module unpacker_tb;
     end
   endtask
 
-  // a grant packet with fault 0 (none), 1 (check code), 2 (payload bit), 3 (length), 4 (header bit) or 5 (truncated)
-  task automatic send_grant(input int fault);
+  // a grant packet with fault 0 (none), 1 (check code), 2 (payload bit), 3 (length), 4 (header bit) or 5 (truncated),
+  // of a random group unless one is given
+  task automatic send_grant(input int fault, input int group = -1);
     grant_t      grant;
     logic [31:0] word0;
     logic [31:0] word1;
@@ -220,10 +222,10 @@ module unpacker_tb;
     int          flip;
 
     word0 = $urandom;
-    word1 = {8'h00, 16'h0000, 8'($urandom_range(0, 15))};
+    word1 = {8'h00, 16'h0000, 8'((group < 0) ? $urandom_range(0, 255) : group)};
     word1[31:24] = check_code(word0, word1);
     grant.good = fault == 0;
-    grant.group = word1[3:0];
+    grant.group = word1[7:0];
     grant.counts = word0;
     head_word = header(4'h0, GRANT_HOPID, 9'd8);
     flip = $urandom_range(0, 31);
@@ -480,6 +482,8 @@ module unpacker_tb;
       fail($sformatf("grant accepted %0d, expected %0d", good, grant.good));
     end else if (good && (rgrant_group != grant.group || rgrant_counts != grant.counts)) begin
       fail($sformatf("grant group %0d counts %h, expected %0d %h", rgrant_group, rgrant_counts, grant.group, grant.counts));
+    end else if (good) begin
+      group_seen[grant.group] = 1'b1;
     end
   endtask
 
@@ -775,6 +779,11 @@ module unpacker_tb;
     send_grant(1);
     put_fill(3);
 
+    // groups above bit 3 are reported whole
+    send_grant(0, 16);
+    send_grant(0, 255);
+    put_fill(2);
+
     // grants back to back end two in some passes, and bad headers in a row pile up error pulses
     for (int n = 0; n < 16; n++) begin
       send_grant((n % 5 == 4) ? 1 : 0);
@@ -790,6 +799,9 @@ module unpacker_tb;
     put_fill(3);
     driving = 1'b1;
     wait_drain("directed");
+    if (!group_seen[16] || !group_seen[255]) begin
+      fail("grants of groups 16 and 255 were not reported with their whole group");
+    end
 
     // random traffic with gaps and faults
     valid_percent = 70;
