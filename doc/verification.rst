@@ -177,7 +177,7 @@ Unit testbenches
      - with every other block held, each single block and each pair within a group of sixteen, then 300 random sets, offered back exactly once each
    * - ``tests/unit/scheduler_tb.sv``
      - scheduler
-     - consecutive grants of one path, round robin, grant engine within the pool, refresh interval
+     - consecutive grants of one path, round robin, grant engine within the pool, refresh interval. The refresh is counted in cycles with ``ll_tx_ready`` high, under stalls of up to 300 cycles and after one of 5,000 cycles, and grants of groups 8, 16, 17 and 255 must leave every path's received count alone
    * - ``tests/unit/grant_rotation_tb.sv``
      - grant engine of the scheduler
      - a pending group sent within eight urgent grant packets, with two groups stepping in every cycle and under random steps, takes and ``ll_tx_ready`` stalls

@@ -6,6 +6,7 @@ module scheduler_tb;
   localparam int NUM_PATHS = 32;
   localparam int NUM_GROUPS = (NUM_PATHS + 3) / 4;
   localparam int QUEUE_DEPTH = 256;
+  localparam int HISTORY = 24;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
@@ -18,7 +19,7 @@ module scheduler_tb;
   logic                        sched_grant;
   logic [PATH_W-1:0]           sched_path;
   logic                        rgrant_valid = 1'b0;
-  logic [3:0]                  rgrant_group = '0;
+  logic [7:0]                  rgrant_group = '0;
   logic [31:0]                 rgrant_counts = '0;
   logic                        rfree_valid = 1'b0;
   logic [PATH_W-1:0]           rfree_path = '0;
@@ -27,6 +28,7 @@ module scheduler_tb;
   logic                        gpkt_urgent;
   logic [95:0]                 gpkt_data;
   logic                        gpkt_take = 1'b0;
+  logic                        ll_tx_ready = 1'b1;
   logic [NUM_PATHS-1:0][10:0]  path_hopid;
   logic [NUM_PATHS-1:0]        path_enable;
   logic [NUM_PATHS-1:0][7:0]   tx_alloc;
@@ -68,6 +70,7 @@ module scheduler_tb;
     .gpkt_urgent    (gpkt_urgent),
     .gpkt_data      (gpkt_data),
     .gpkt_take      (gpkt_take),
+    .ll_tx_ready    (ll_tx_ready),
     .path_hopid     (path_hopid),
     .path_enable    (path_enable),
     .tx_alloc       (tx_alloc),
@@ -134,17 +137,28 @@ module scheduler_tb;
   int         manual_free_path = -1;
   logic [1:0] manual_free_cost = '0;
 
+  // logical layer, whose stalls also stop the packer a cycle later
+  int         stall_percent = 0;
+  int         stall_longest = 0;
+  int         stall_left = 0;
+  bit         packer_moves = 1'b1;
+  int         ready_cycles = 0;
+
   // packer
   int         fill_percent = 0;
   logic [7:0] sent [NUM_PATHS];
-  logic [7:0] history [NUM_PATHS][8];
+  logic [7:0] history [NUM_PATHS][HISTORY];
+  bit         moved_history [HISTORY];
   int         last_change [NUM_GROUPS];
   int         last_take [NUM_GROUPS];
+  int         last_take_cycle [NUM_GROUPS];
+  int         changed_group = -1;
   int         pending_age [NUM_GROUPS];
   int         takes [NUM_GROUPS];
   int         urgent_takes = 0;
   bit         quiet_checks = 1'b0;
   int         refresh_worst = 0;
+  int         refresh_worst_cycles = 0;
   int         taken_groups [$];
 
   task automatic push_packet(input int path, input logic [1:0] cost);
@@ -176,9 +190,34 @@ module scheduler_tb;
     return path / 4;
   endfunction
 
+  // the first path from first on that holds credit to free
+  function automatic int path_with_credit(input int first);
+    for (int k = 0; k < NUM_PATHS; k++) begin
+      if (dut.outstanding[(first + k) % NUM_PATHS] != 8'd0) begin
+        return (first + k) % NUM_PATHS;
+      end
+    end
+    return -1;
+  endfunction
+
   always @(negedge clk) begin
     if (!reset) begin
       cycle++;
+
+      // logical-layer ready, and the packer moves only after a cycle with it high
+      packer_moves = ll_tx_ready;
+      if (stall_left > 0) begin
+        stall_left--;
+        ll_tx_ready = 1'b0;
+      end else if ($urandom_range(99) < stall_percent) begin
+        stall_left = $urandom_range(stall_longest);
+        ll_tx_ready = 1'b0;
+      end else begin
+        ll_tx_ready = 1'b1;
+      end
+      if (ll_tx_ready) begin
+        ready_cycles++;
+      end
 
       // transmit grants
       popping_path = -1;
@@ -232,9 +271,10 @@ module scheduler_tb;
             check(seen_outstanding[p] < seen_alloc[p], $sformatf("path %0d granted with %0d outstanding and allocation %0d", p, seen_outstanding[p], seen_alloc[p]));
             seen_granted[p] = now;
             freeable[p]++;
-            last_change[path_group(p)] = cycle;
+            last_change[path_group(p)] = ready_cycles;
+            changed_group = path_group(p);
           end
-          for (int k = 7; k > 0; k--) begin
+          for (int k = HISTORY - 1; k > 0; k--) begin
             history[p][k] = history[p][k - 1];
           end
           history[p][0] = now;
@@ -248,6 +288,11 @@ module scheduler_tb;
           max_outstanding = total;
         end
       end
+
+      for (int k = HISTORY - 1; k > 0; k--) begin
+        moved_history[k] = moved_history[k - 1];
+      end
+      moved_history[0] = packer_moves;
 
       // frees from the receive buffer manager
       rfree_valid = 1'b0;
@@ -268,7 +313,7 @@ module scheduler_tb;
         end
       end
 
-      // grant packets: urgent ones at once, others in place of fill
+      // grant packets: urgent ones at once, others in place of fill, and none while the packer stands
       for (int g = 0; g < NUM_GROUPS; g++) begin
         bit pending;
         pending = 0;
@@ -277,10 +322,10 @@ module scheduler_tb;
             pending |= (dut.granted[4 * g + k] != sent[4 * g + k]);
           end
         end
-        pending_age[g] = pending ? pending_age[g] + 1 : 0;
+        pending_age[g] = pending ? pending_age[g] + int'(packer_moves) : 0;
         check(pending_age[g] <= 4 * NUM_GROUPS, $sformatf("group %0d pending for %0d cycles", g, pending_age[g]));
       end
-      gpkt_take = gpkt_valid && (gpkt_urgent || $urandom_range(99) < fill_percent);
+      gpkt_take = gpkt_valid && packer_moves && (gpkt_urgent || $urandom_range(99) < fill_percent);
       if (gpkt_take) begin
         int g;
         g = int'(gpkt_data[71:64]);
@@ -294,37 +339,46 @@ module scheduler_tb;
             int         p;
             logic [7:0] count;
             bit         found;
+            int         moves;
             p = 4 * g + k;
             count = gpkt_data[32 + 8 * k +: 8];
             if (p >= NUM_PATHS) begin
               check(count == 8'd0, "count of a missing path");
             end else begin
+              // a count of the last 8 cycles in which the packer moved, since an urgent offer waits out a stall
               found = 0;
-              for (int h = 0; h < 8; h++) begin
+              moves = 0;
+              for (int h = 0; h < HISTORY && moves < 8; h++) begin
                 found |= (history[p][h] == count);
+                moves += int'(moved_history[h]);
               end
               check(found, $sformatf("group %0d sends count %0d for path %0d, granted %0d", g, count, p, dut.granted[p]));
               sent[p] = count;
             end
           end
-          if (quiet_checks && cycle - last_take[g] > refresh_worst && cycle - last_change[g] <= 4096) begin
-            refresh_worst = cycle - last_take[g];
+          if (quiet_checks && ready_cycles - last_change[g] <= 4096 && last_take[g] >= last_change[g]) begin
+            refresh_worst = (ready_cycles - last_take[g] > refresh_worst) ? ready_cycles - last_take[g] : refresh_worst;
+            refresh_worst_cycles = (cycle - last_take_cycle[g] > refresh_worst_cycles) ? cycle - last_take_cycle[g] : refresh_worst_cycles;
           end
-          last_take[g] = cycle;
+          last_take[g] = ready_cycles;
+          last_take_cycle[g] = cycle;
           takes[g]++;
           urgent_takes += gpkt_urgent ? 1 : 0;
           taken_groups.push_back(g);
         end
       end
 
-      // refresh while nothing changes and no fill is left
+      // refresh while nothing changes and no fill is left, in cycles with ll_tx_ready high, counted from
+      // the change until the group is first sent, which the pending check above bounds
       if (quiet_checks) begin
         for (int g = 0; g < NUM_GROUPS; g++) begin
-          if (cycle - last_change[g] <= 4096) begin
-            check(cycle - last_take[g] <= 256, $sformatf("group %0d not sent for %0d cycles, %0d after its change", g, cycle - last_take[g], cycle - last_change[g]));
+          if (ready_cycles - last_change[g] <= 4096) begin
+            int unsent;
+            unsent = ready_cycles - ((last_take[g] > last_change[g]) ? last_take[g] : last_change[g]);
+            check(unsent <= 256, $sformatf("group %0d not sent for %0d ready cycles, %0d after its change", g, unsent, ready_cycles - last_change[g]));
           end
-          if (cycle - last_change[g] > 4096 + 256 + 300) begin
-            check(!(gpkt_valid && gpkt_urgent && int'(gpkt_data[71:64]) == g), $sformatf("group %0d still refreshed %0d cycles after its change", g, cycle - last_change[g]));
+          if (ready_cycles - last_change[g] > 4096 + 256 + 300) begin
+            check(!(gpkt_valid && gpkt_urgent && int'(gpkt_data[71:64]) == g), $sformatf("group %0d still refreshed %0d ready cycles after its change", g, ready_cycles - last_change[g]));
           end
         end
       end
@@ -372,7 +426,7 @@ module scheduler_tb;
 
   task automatic send_grant(input int group, input logic [31:0] counts);
     rgrant_valid = 1'b1;
-    rgrant_group = 4'(group);
+    rgrant_group = 8'(group);
     rgrant_counts = counts;
     for (int k = 0; k < 4; k++) begin
       if (4 * group + k < NUM_PATHS) begin
@@ -434,18 +488,22 @@ module scheduler_tb;
       seen_alloc[p] = 8'(POOL_CREDITS / NUM_PATHS);
       freeable[p] = 0;
       sent[p] = '0;
-      for (int h = 0; h < 8; h++) begin
+      for (int h = 0; h < HISTORY; h++) begin
         history[p][h] = '0;
       end
     end
     for (int g = 0; g < NUM_GROUPS; g++) begin
       last_change[g] = 0;
       last_take[g] = 0;
+      last_take_cycle[g] = 0;
       pending_age[g] = 0;
       takes[g] = 0;
     end
     for (int k = 0; k < 4; k++) begin
       room_history[k] = 1'b0;
+    end
+    for (int h = 0; h < HISTORY; h++) begin
+      moved_history[h] = 1'b1;
     end
     repeat (6) @(negedge clk);
     reset = 1'b0;
@@ -513,6 +571,21 @@ module scheduler_tb;
       check(dut.outstanding[p] == 8'(POOL_CREDITS / NUM_PATHS), $sformatf("path %0d holds %0d credits after reset", p, dut.outstanding[p]));
     end
     expect_read(12'h300 + 12'(4 * 9), {8'(POOL_CREDITS / NUM_PATHS), 8'(POOL_CREDITS / NUM_PATHS), 8'd0, 8'd0}, "PATH_LINK[9] after reset");
+
+    // grants of a group at or above NUM_PATHS/4 name no path, and all eight bits of the group are compared
+    begin
+      int ignored [4];
+      ignored = '{NUM_GROUPS, 16, 17, 255};
+      for (int i = 0; i < 4; i++) begin
+        send_grant(ignored[i], 32'h0909_0909);
+      end
+      send_grant(1, 32'h0000_0300);
+      repeat (2) @(negedge clk);
+      for (int p = 0; p < NUM_PATHS; p++) begin
+        check(dut.received[p] == ((p == 5) ? 8'd3 : 8'd0), $sformatf("path %0d received count %0d after grants of groups above the last", p, dut.received[p]));
+      end
+      send_grant(1, 32'h0000_0000);
+    end
 
     // one path, credit for exactly three packets: consecutive grants, then none
     room_percent = 100;
@@ -620,6 +693,8 @@ module scheduler_tb;
     room_percent = 80;
     free_percent = 70;
     fill_percent = 30;
+    stall_percent = 5;
+    stall_longest = 7;
     for (int round = 0; round < 30; round++) begin
       for (int i = 0; i < 60; i++) begin
         push_packet($urandom_range(NUM_PATHS - 1), 2'($urandom_range(1, 2)));
@@ -670,6 +745,7 @@ module scheduler_tb;
       check(dut.spent[p] == model_spent[p], $sformatf("path %0d spent %0d, model %0d", p, dut.spent[p], model_spent[p]));
     end
     $display("random traffic: %0d grants, peak of %0d credits outstanding, %0d urgent grant packets", grant_total, max_outstanding, urgent_takes);
+    stall_percent = 0;
 
     // count reset of one path clears its four counts and takes its credit off the pool
     free_percent = 0;
@@ -696,9 +772,43 @@ module scheduler_tb;
     repeat (300) @(negedge clk);
     quiet_checks = 1'b1;
     repeat (5200) @(negedge clk);
-    quiet_checks = 1'b0;
     $display("refresh: longest gap between grant packets of a recent group %0d cycles", refresh_worst);
     check(refresh_worst > 0, "no refresh was measured");
+
+    // stalls of up to 300 cycles stretch the refresh gaps beyond 256 cycles, but not beyond 256 ready cycles
+    refresh_worst = 0;
+    refresh_worst_cycles = 0;
+    stall_percent = 1;
+    stall_longest = 300;
+    manual_free_path = path_with_credit(9);
+    manual_free_cost = 2'd1;
+    repeat (12000) @(negedge clk);
+    stall_percent = 0;
+    repeat (20) @(negedge clk);
+    $display("refresh with stalls: longest gap %0d ready cycles, %0d cycles", refresh_worst, refresh_worst_cycles);
+    check(refresh_worst > 0 && refresh_worst_cycles > 256, "stalls did not stretch the refresh beyond 256 cycles");
+
+    // a stall longer than the 4,096 cycles of the rule leaves the resends of a recent group to the cycles after it
+    begin
+      int group;
+      int takes_before;
+      int stall_end;
+      changed_group = -1;
+      manual_free_path = path_with_credit(21);
+      manual_free_cost = 2'd1;
+      repeat (100) @(negedge clk);
+      group = changed_group;
+      check(group >= 0, "the freed credit was not granted again");
+      stall_left = 5000;
+      repeat (5002) @(negedge clk);
+      check(ll_tx_ready && changed_group == group, "the long stall has not ended, or another group changed");
+      takes_before = takes[group];
+      stall_end = ready_cycles;
+      repeat (4800) @(negedge clk);
+      $display("long stall: group %0d sent %0d times in the %0d ready cycles after it", group, takes[group] - takes_before, ready_cycles - stall_end);
+      check(takes[group] - takes_before >= (4096 - 100) / 256, $sformatf("group %0d sent %0d times after a stall of 5,000 cycles", group, takes[group] - takes_before));
+    end
+    quiet_checks = 1'b0;
 
     // with nothing pending, groups are offered in turn in place of fill
     check(gpkt_valid && !gpkt_urgent, "an offer is urgent with nothing pending");
