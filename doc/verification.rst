@@ -162,7 +162,7 @@ Unit testbenches
      - main figures
    * - ``tests/unit/packer_tb.sv``
      - packer
-     - latency 5 cycles, 16.25 cycles a 256-byte packet, one 12-byte packet a cycle
+     - latency 6 cycles, 16.25 cycles a 256-byte packet, one 12-byte packet a cycle. Fill may stand only at the end of a slot, and only when the next data packet had not reached the packer's window three cycles after its ``pkt_valid`` or its first segment's bank was read for the slot, and short packets behind 256-byte ones must give slots with two, three and four starts
    * - ``tests/unit/unpacker_tb.sv``
      - unpacker
      - one slot a cycle on 256-, 24- and 16-byte packets, one 12-byte packet a cycle, no descriptor pushed once ``desc_room`` has been low for 64 cycles. Grant packets carry groups 0 to 255, and those of groups 16 and 255 must be reported with the whole group

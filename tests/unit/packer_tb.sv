@@ -4,6 +4,13 @@ module packer_tb;
   localparam int RING = 1024;
   localparam int LATENCY_LIMIT = 7;
   localparam int WATCHDOG = 4000;
+  localparam int PLAN_RING = 64;
+
+  // A slot is planned three moving edges before it loads into the slot output
+  // register, and a packet whose pkt_valid is driven at edge e is in the plan's
+  // window from the plan that ends at edge e + 3.
+  localparam int PLAN_AHEAD = 3;
+  localparam int READY_EDGES = 3;
 
   logic clk;
   logic reset;
@@ -120,6 +127,7 @@ module packer_tb;
   longint       pk_head_dword [RING];
   int           pk_head_edge [RING];
   int           pk_end_edge [RING];
+  int           pk_grant_edge [RING];
 
   // pools
   int           block_pool [$];
@@ -148,6 +156,8 @@ module packer_tb;
   int           gen_max;
   bit           gen_rotate;
   int           gen_bank;
+  int           gen_long_period;
+  int           gen_first;
   int           backlog_limit;
   bit           hold;
   bit           record_phase;
@@ -180,6 +190,18 @@ module packer_tb;
   int           max_latency;
   int           last_progress;
   int           errors;
+
+  // plan cycles, indexed by moving edge: its edge, the banks it read and the grant on offer
+  int           plan_edge [PLAN_RING];
+  logic [3:0]   plan_reads [PLAN_RING];
+  bit           plan_offer [PLAN_RING];
+
+  // starts a slot, and the causes of fill
+  int           slot_starts [5];
+  int           phase_starts [5];
+  int           slots_ending_and_starting;
+  int           fill_not_ready;
+  int           fill_bank_clash;
 
   // grant handshake
   logic         grant_next;
@@ -223,6 +245,9 @@ module packer_tb;
     logic [63:0] desc_word;
     id = ring(next_id);
     length = $urandom_range(gen_min, gen_max);
+    if (gen_long_period > 0 && (next_id - gen_first) % gen_long_period == 0) begin
+      length = 256;
+    end
     nblocks = (length + 63) / 64;
     if (block_pool.size() < nblocks || desc_pool.size() == 0) begin
       return;
@@ -307,6 +332,7 @@ module packer_tb;
         int block;
         int id;
         int segment;
+        plan_reads[advance_count % PLAN_RING][b] = 1'b1;
         block = int'(bank_rd_addr[b]);
         id = block_owner[block];
         if (id < 0 || !pk_granted[id] || pk_freed[id]) begin
@@ -380,14 +406,33 @@ module packer_tb;
     done_count++;
   endfunction
 
+  // next data packet in the plan's window, its first bank free
+  function automatic bit next_ready(input int plan);
+    int id;
+    if (sent_ids.size() == 0) begin
+      return 1'b0;
+    end
+    id = sent_ids[0];
+    if (pk_grant_edge[id] + READY_EDGES > plan_edge[plan % PLAN_RING]) begin
+      return 1'b0;
+    end
+    return pk_segments[id] == 0 || !plan_reads[plan % PLAN_RING][pk_bank[id]];
+  endfunction
+
   // parse one slot back into packets
   function automatic void parse_slot(input logic [127:0] data, input logic [3:0] fill, input logic [3:0] head, input int load_count);
     int data_starts;
     int grant_starts;
     bit urgent_start;
+    bit fill_seen;
+    bit continued;
+    int plan;
     data_starts = 0;
     grant_starts = 0;
     urgent_start = 1'b0;
+    fill_seen = 1'b0;
+    continued = (parse_left > 0);
+    plan = load_count - PLAN_AHEAD;
     for (int q = 0; q < 4; q++) begin
       logic [31:0] word;
       word = data[32 * q +: 32];
@@ -397,6 +442,10 @@ module packer_tb;
       if (fill[q] && head[q]) begin
         fail("dword marked both fill and header");
       end
+      if (fill_seen && !fill[q]) begin
+        fail($sformatf("fill ahead of a packet dword in a slot at dword %0d", dword_count));
+      end
+      fill_seen |= fill[q];
       if (parse_left > 0) begin
         if (fill[q] || head[q]) begin
           fail($sformatf("fill or header inside a packet at dword %0d", dword_count));
@@ -452,6 +501,9 @@ module packer_tb;
             if (word !== parse_grant_words[31:0]) begin
               fail("grant packet header differs");
             end
+            if (!urgent_start && next_ready(plan)) begin
+              fail($sformatf("a grant that was not urgent went ahead of packet %0d, which was ready", sent_ids[0]));
+            end
           end
           grants_seen++;
           parse_grant = 1'b1;
@@ -467,6 +519,9 @@ module packer_tb;
             end
             pk_head_dword[parse_id] = dword_count;
             pk_head_edge[parse_id] = edge_count;
+            if (pk_segments[parse_id] > 0 && pk_read_done[parse_id][0] && pk_read_advance[parse_id][0] != plan && pk_read_advance[parse_id][0] != plan - 1) begin
+              fail($sformatf("packet %0d starts in the slot of plan %0d, its first segment read in plan %0d", parse_id, plan, pk_read_advance[parse_id][0]));
+            end
           end
           parse_grant = 1'b0;
           parse_index = 0;
@@ -480,14 +535,34 @@ module packer_tb;
       end
       dword_count++;
     end
-    if (data_starts > 1 || grant_starts > 1) begin
-      fail("more than one data or grant packet starts in a slot");
+    // Packets follow at once: fill stands only at the end of a slot, and only
+    // when the next data packet was not yet in the window or its first bank was
+    // read for other data of the slot, and no grant packet was on offer unless
+    // data started.
+    if (grant_starts > 1) begin
+      fail("more than one grant packet starts in a slot");
     end
-    if (data_starts == 1 && grant_starts == 1) begin
+    if (data_starts > 0 && grant_starts == 1) begin
       if (!urgent_start) begin
         fail("a grant that was not urgent went beside data");
       end
       grants_urgent_beside_data++;
+    end
+    if (fill_seen) begin
+      if (next_ready(plan)) begin
+        fail($sformatf("fill in a slot while packet %0d was ready and its first bank free", sent_ids[0]));
+      end else if (sent_ids.size() > 0 && pk_grant_edge[sent_ids[0]] + READY_EDGES <= plan_edge[plan % PLAN_RING]) begin
+        fill_bank_clash++;
+      end else begin
+        fill_not_ready++;
+      end
+      if (data_starts == 0 && grant_starts == 0 && plan_offer[plan % PLAN_RING]) begin
+        fail("fill in a slot while a grant packet was on offer");
+      end
+    end
+    slot_starts[data_starts + grant_starts]++;
+    if (continued && data_starts + grant_starts >= 2) begin
+      slots_ending_and_starting++;
     end
   endfunction
 
@@ -524,6 +599,9 @@ module packer_tb;
     if (load) begin
       advance_count++;
       load_queue.push_back(advance_count);
+      plan_edge[advance_count % PLAN_RING] = edge_count;
+      plan_reads[advance_count % PLAN_RING] = 4'd0;
+      plan_offer[advance_count % PLAN_RING] = (gpkt_valid === 1'b1);
     end
   endfunction
 
@@ -578,6 +656,7 @@ module packer_tb;
     if (!reset && grant_shown) begin
       pkt_desc <= DESC_W'(pk_desc[grant_shown_id]);
       pk_granted[grant_shown_id] = 1'b1;
+      pk_grant_edge[grant_shown_id] = edge_count;
       sent_ids.push_back(grant_shown_id);
       free_ids.push_back(grant_shown_id);
       if (record_phase) begin
@@ -648,14 +727,26 @@ module packer_tb;
     repeat (8) @(posedge clk);
   endtask
 
-  // back-to-back packets of one phase, in link order
-  task automatic run_stream(input string name, input int count, input int min_length, input int max_length, input bit rotate, input bit one_per_slot, output real cycles_per_packet);
+  // packets of one phase, all ready before the first is granted, then granted one a cycle in link order;
+  // every 256-byte packet of a long period is followed by short ones that wait for it
+  task automatic run_stream(input string name, input int count, input int min_length, input int max_length, input int long_period,
+                            input bit rotate, input bit gapless, output real cycles_per_packet);
     int previous;
     int gaps;
+    int starts_before [5];
+    int continued_before;
+    int not_ready_before;
+    int clash_before;
     phase_ids.delete();
+    starts_before = slot_starts;
+    continued_before = slots_ending_and_starting;
+    not_ready_before = fill_not_ready;
+    clash_before = fill_bank_clash;
     gen_min = min_length;
     gen_max = max_length;
     gen_rotate = rotate;
+    gen_long_period = long_period;
+    gen_first = next_id;
     hold = 1'b1;
     record_phase = 1'b1;
     gen_left = count;
@@ -667,6 +758,10 @@ module packer_tb;
     hold = 1'b0;
     wait_idle();
     record_phase = 1'b0;
+    gen_long_period = 0;
+    for (int k = 0; k < 5; k++) begin
+      phase_starts[k] = slot_starts[k] - starts_before[k];
+    end
 
     gaps = 0;
     previous = phase_ids[0];
@@ -674,7 +769,7 @@ module packer_tb;
       int id;
       longint expected;
       id = phase_ids[n];
-      expected = pk_head_dword[previous] + longint'(one_per_slot ? 4 : 1 + (pk_len[previous] + 3) / 4);
+      expected = pk_head_dword[previous] + longint'(1 + (pk_len[previous] + 3) / 4);
       if (pk_head_dword[id] != expected) begin
         gaps++;
       end
@@ -682,8 +777,14 @@ module packer_tb;
     end
     cycles_per_packet = real'(pk_end_edge[phase_ids[count - 1]] - pk_head_edge[phase_ids[0]] + 1) / real'(count);
     $display("packer_tb: %s, %0d packets, %0d gaps, %0.2f cycles a packet", name, count, gaps, cycles_per_packet);
-    if (gaps != 0) begin
+    $display("packer_tb: %s, slots with 1 to 4 starts %0d %0d %0d %0d, %0d of them ending a packet, fill %0d slots not ready %0d bank clash",
+             name, phase_starts[1], phase_starts[2], phase_starts[3], phase_starts[4], slots_ending_and_starting - continued_before,
+             fill_not_ready - not_ready_before, fill_bank_clash - clash_before);
+    if (gapless && gaps != 0) begin
       fail($sformatf("%s: %0d packets did not follow at once", name, gaps));
+    end
+    if (rotate && fill_bank_clash != clash_before) begin
+      fail($sformatf("%s: fill for a bank clash, though each packet starts in the bank after the one before", name));
     end
   endtask
 
@@ -709,6 +810,12 @@ module packer_tb;
   real cycles_12;
   real cycles_mixed;
   real cycles_short;
+  real cycles_behind;
+  real cycles_behind_mixed_banks;
+  real cycles_empty;
+  int  multi_behind;
+  int  multi_behind_mixed_banks;
+  int  four_empty;
 
   initial begin
     reset = 1'b1;
@@ -729,6 +836,8 @@ module packer_tb;
     next_id = 0;
     gen_left = 0;
     gen_bank = 0;
+    gen_long_period = 0;
+    gen_first = 0;
     backlog_limit = 32;
     hold = 1'b0;
     record_phase = 1'b0;
@@ -742,6 +851,10 @@ module packer_tb;
     max_latency = 0;
     errors = 0;
     last_progress = 0;
+    slot_starts = '{default: 0};
+    slots_ending_and_starting = 0;
+    fill_not_ready = 0;
+    fill_bank_clash = 0;
     for (int b = 0; b < 256; b++) begin
       block_pool.push_back(b);
       block_owner[b] = -1;
@@ -755,11 +868,19 @@ module packer_tb;
     reset = 1'b0;
     repeat (4) @(posedge clk);
 
-    run_stream("256-byte packets, rotating banks", 60, 256, 256, 1'b1, 1'b0, cycles_256);
-    run_stream("256-byte packets, random banks", 60, 256, 256, 1'b0, 1'b0, cycles_256_mixed_banks);
-    run_stream("16 to 256 bytes, rotating banks", 60, 16, 256, 1'b1, 1'b0, cycles_mixed);
-    run_stream("12-byte packets, rotating banks", 120, 12, 12, 1'b1, 1'b1, cycles_12);
-    run_stream("0 to 12 bytes, random banks", 120, 0, 12, 1'b0, 1'b1, cycles_short);
+    run_stream("256-byte packets, rotating banks", 60, 256, 256, 0, 1'b1, 1'b1, cycles_256);
+    run_stream("256-byte packets, random banks", 60, 256, 256, 0, 1'b0, 1'b1, cycles_256_mixed_banks);
+    run_stream("16 to 256 bytes, rotating banks", 60, 16, 256, 0, 1'b1, 1'b1, cycles_mixed);
+    run_stream("12-byte packets, rotating banks", 120, 12, 12, 0, 1'b1, 1'b1, cycles_12);
+    run_stream("0 to 12 bytes, random banks", 120, 0, 12, 0, 1'b0, 1'b0, cycles_short);
+
+    // short packets pile up behind a 256-byte one and then leave several a slot
+    run_stream("0 to 12 bytes behind 256-byte packets, rotating banks", 120, 0, 12, 12, 1'b1, 1'b0, cycles_behind);
+    multi_behind = phase_starts[2] + phase_starts[3] + phase_starts[4];
+    run_stream("0 to 12 bytes behind 256-byte packets, random banks", 120, 0, 12, 12, 1'b0, 1'b0, cycles_behind_mixed_banks);
+    multi_behind_mixed_banks = phase_starts[2] + phase_starts[3] + phase_starts[4];
+    run_stream("header-only packets behind 256-byte packets", 120, 0, 0, 12, 1'b1, 1'b0, cycles_empty);
+    four_empty = phase_starts[4];
     run_random("random lengths, grants and stalls", 1500, 0, 256, 30, 50, 15);
     run_random("short random lengths, grants and stalls", 2500, 0, 40, 30, 50, 15);
     run_random("short random lengths, busy grants", 1500, 0, 24, 90, 30, 5);
@@ -770,12 +891,17 @@ module packer_tb;
     if (grants_seen == 0 || grants_urgent_beside_data == 0) begin
       fail("grant packets were not exercised beside data");
     end
+    if (multi_behind < 10 || multi_behind_mixed_banks < 10 || four_empty < 5 || slots_ending_and_starting == 0) begin
+      fail($sformatf("too few slots with two or more starts (%0d, %0d), with four (%0d) or ending a packet (%0d)",
+                     multi_behind, multi_behind_mixed_banks, four_empty, slots_ending_and_starting));
+    end
     if (cycles_256 > 16.3 || cycles_256_mixed_banks > 16.3 || cycles_12 > 1.01 || cycles_short > 1.01) begin
       fail("throughput below one slot or one packet a cycle");
     end
     $display("FIGURE packer_latency_cycles %0d", max_latency);
     $display("FIGURE packer_cycles_per_packet_256 %0.2f", cycles_256);
     $display("FIGURE packer_cycles_per_packet_12 %0.2f", cycles_12);
+    $display("FIGURE packer_slots_by_starts %0d %0d %0d %0d %0d", slot_starts[0], slot_starts[1], slot_starts[2], slot_starts[3], slot_starts[4]);
     if (errors != 0) begin
       $fatal(1, "packer_tb: %0d errors", errors);
     end
