@@ -162,10 +162,10 @@ Unit testbenches
      - main figures
    * - ``tests/unit/packer_tb.sv``
      - packer
-     - latency 5 cycles, 16.25 cycles a 256-byte packet, one 12-byte packet a cycle
+     - latency 6 cycles, 16.25 cycles a 256-byte packet, one 12-byte packet a cycle. Fill may stand only at the end of a slot, and only when the next data packet had not reached the packer's window three cycles after its ``pkt_valid`` or its first segment's bank was read for the slot, and short packets behind 256-byte ones must give slots with two, three and four starts
    * - ``tests/unit/unpacker_tb.sv``
      - unpacker
-     - one slot a cycle on 256-, 24- and 16-byte packets, one 12-byte packet a cycle, no descriptor pushed once ``desc_room`` has been low for 64 cycles
+     - one slot a cycle on 256-, 24- and 16-byte packets, one 12-byte packet a cycle, no descriptor pushed once ``desc_room`` has been low for 64 cycles. Grant packets carry groups 0 to 255, and those of groups 16 and 255 must be reported with the whole group
    * - ``tests/unit/bufmgr_tx_tb.sv``
      - transmit gearbox and buffer manager
      - 16.245 cycles a 256-byte packet, one 12-byte packet a cycle, credit withholding, every segment of a packet in its bank when its descriptor is written, a run with reads on every bank in 80% of cycles
@@ -177,10 +177,10 @@ Unit testbenches
      - with every other block held, each single block and each pair within a group of sixteen, then 300 random sets, offered back exactly once each
    * - ``tests/unit/scheduler_tb.sv``
      - scheduler
-     - consecutive grants of one path, round robin, grant engine within the pool, refresh interval
+     - consecutive grants of one path, round robin, grant engine within the pool, refresh interval. The refresh is counted in cycles with ``ll_tx_ready`` high, under stalls of up to 300 cycles and after one of 5,000 cycles, and grants of groups 8, 16, 17 and 255 must leave every path's received count alone
    * - ``tests/unit/grant_rotation_tb.sv``
      - grant engine of the scheduler
-     - a pending group sent within eight urgent grant packets, with two groups stepping in every cycle and under random steps and takes
+     - a pending group sent within eight urgent grant packets, with two groups stepping in every cycle and under random steps, takes and ``ll_tx_ready`` stalls
    * - ``tests/unit/clkgen_tb.sv``
      - clock and reset unit
      - divider phase, assertion and release of ``rst_div_n`` in each phase, reset stretching, shift-mode muxing, and with ``make clkgen-start-states`` every start state of the unit
