@@ -30,7 +30,7 @@ Credit configuration
 --------------------
 
 After reset every path holds floor(128/NUM_PATHS) credits in each direction.
-A path that must reach full rate alone needs the allocation that the specification derives from the credit round trip, 20 credits with 256-byte packets and a link delay of 40 cycles each way.
+A path that must reach full rate alone needs the allocation that the specification derives from the credit round trip of 80 + 2 *L* cycles, 12 credits with 256-byte packets and a link delay of 8 cycles each way, and 20 credits at 40 cycles.
 Software moves allocation with the PATH_ALLOC registers, keeping each field's sum at or below 128, and the block applies a change as credit is freed.
 A path that lost credit to HEC errors is recovered with the count-reset procedure of the interface document, at both ends.
 

@@ -124,6 +124,8 @@ A 256-byte packet is 65 dwords, so four of them fill 65 slots exactly and the su
 At one slot a cycle every packet of 16 bytes or more takes at least 1.25 slots, so the slot rate binds.
 Shorter packets take at most four dwords, and the scheduler's one grant a cycle and the unpacker's one data-packet start a cycle bind, so they move at one packet a cycle.
 On the fabric side a beat carries four lane starts every four core cycles, which is the same packet rate, and 16 dwords every four cycles, which matches the slot rate.
+These figures hold with the other direction carrying no data.
+With both directions busy, the grant packets that return the credit of received packets go beside transmitted data, one three-dword grant for each 256-byte packet received, so two blocks back to back with 256-byte packets each way move one every 17.0 cycles in each direction (``make back-to-back``).
 
 Credits
 -------
@@ -135,34 +137,34 @@ The rules by which credit is granted, spent and moved between paths are in the i
 Credit round trip
 ~~~~~~~~~~~~~~~~~
 
-A credit spent on a packet returns to its sender after the terms below, in core cycles.
-The figures were first estimated from the pipeline depths of this specification, and the top-level testbench then measured the whole loop.
+A credit spent on a packet returns to its sender after two halves at the blocks' ports and the link delay *L* each way.
 
 .. list-table::
    :header-rows: 1
 
-   * - term
+   * - half
+     - from
+     - to
      - cycles
-   * - grant to the first slot at the transmit port (scheduler, descriptor read, packer pipeline)
-     - 10
-   * - the packet's own slots (256 bytes)
-     - 16
-   * - link to the partner (each way)
+   * - sending
+     - a grant packet's header slot taken on ``ll_rx``
+     - the header slot on ``ll_tx`` of the data packet that it frees
+     - 18
+   * - receiving
+     - a 256-byte data packet's header slot taken on ``ll_rx``, with the fabric ready
+     - the header slot on ``ll_tx`` of the grant packet that returns its credit
+     - 60 to 63
+   * - link
+     - each way
+     -
      - *L*
-   * - partner's unpacker to stored packet
-     - 5
-   * - partner's drain to the fabric (256 bytes), with the fabric ready
-     - 24
-   * - freed credit to a grant packet in the partner's slot stream
-     - 10
-   * - grant packet to the sender's credit count
-     - 5
 
-The terms add to 70 + 2 *L* cycles.
-The workload run of the testbench measures 98 cycles with a link delay of 8 cycles each way: 21 from a grant's slot arriving at the sender to the header of the packet that it frees, 69 from that packet's header slot at the receiver to its credit back at the sender's side of the link, and the 8-cycle link between them.
-That is 12 cycles more than the terms give, so the round trip is taken as 82 + 2 *L* cycles.
-At full rate a path spends two credits every 16.25 cycles with 256-byte packets, so it needs (82 + 2 *L*) x 2 / 16.25 credits, rounded up (20 for *L* = 40).
-With short packets it spends one credit a cycle, so it needs about 82 + 2 *L* credits, and one path alone reaches full rate with short packets only while *L* stays under about 23 cycles, because the pool holds 128 credits.
+The receiving half depends on where the packet's last lane falls in the receive gearbox's ``clk_div4`` period, hence its range.
+The workload run of the top-level testbench measures one of each at *L* = 8: 18 cycles for the sending half, and 71 cycles from the data header to the credit at the link partner, which is 63 at the port.
+With two blocks back to back on one path (``make back-to-back``), a credit-limited path moves 2 credits every 19.20 cycles with 10 or 11 credits at *L* = 8 and every 17.78 cycles with 18 or 19 credits at *L* = 40, so the whole loop is 80 + 2 *L* cycles.
+At full rate a path spends two credits every 16.25 cycles with 256-byte packets, so it needs (80 + 2 *L*) x 2 / 16.25 credits, rounded up to an even number, because each packet costs two.
+Back to back, 12 credits reach 16.25 cycles a packet at *L* = 8 and 20 at *L* = 40, and 11 and 19 do not.
+With short packets a path spends one credit a cycle, so it needs about 80 + 2 *L* credits, and one path alone reaches full rate with short packets only while *L* stays under about 24 cycles, because the pool holds 128 credits.
 The reset allocation of floor(128/NUM_PATHS) credits (5 at 24 paths) serves many paths at once, and software gives one busy path more.
 
 Pipelines and latency
