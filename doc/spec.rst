@@ -153,15 +153,15 @@ A credit spent on a packet returns to its sender after two halves at the blocks'
    * - receiving
      - a 256-byte data packet's header slot taken on ``ll_rx``, with the fabric ready
      - the header slot on ``ll_tx`` of the grant packet that returns its credit
-     - 60 to 63
+     - about 62
    * - link
      - each way
      -
      - *L*
 
-The receiving half depends on where the packet's last lane falls in the receive gearbox's ``clk_div4`` period, hence its range.
+The receiving half varies by a few cycles with where the packet's last lane falls in the receive gearbox's ``clk_div4`` period.
 The workload run of the top-level testbench measures one of each at *L* = 8: 18 cycles for the sending half, and 71 cycles from the data header to the credit at the link partner, which is 63 at the port.
-With two blocks back to back on one path (``make back-to-back``), a credit-limited path moves 2 credits every 19.20 cycles with 10 or 11 credits at *L* = 8 and every 17.78 cycles with 18 or 19 credits at *L* = 40, so the whole loop is 80 + 2 *L* cycles.
+With two blocks back to back on one path (``make back-to-back``), a credit-limited path moves 2 credits every 19.20 cycles with 10 or 11 credits at *L* = 8 and every 17.78 cycles with 18 or 19 credits at *L* = 40, so the whole loop is 80 + 2 *L* cycles, which puts the receiving half at 62 on average.
 At full rate a path spends two credits every 16.25 cycles with 256-byte packets, so it needs (80 + 2 *L*) x 2 / 16.25 credits, rounded up to an even number, because each packet costs two.
 Back to back, 12 credits reach 16.25 cycles a packet at *L* = 8 and 20 at *L* = 40, and 11 and 19 do not.
 With short packets a path spends one credit a cycle, so it needs about 80 + 2 *L* credits, and one path alone reaches full rate with short packets only while *L* stays under about 24 cycles, because the pool holds 128 credits.
