@@ -588,7 +588,7 @@ Planted faults
 ~~~~~~~~~~~~~~
 
 The sign-off's faults check plants each fault below in a copy of the project, from a patch in ``tests/cases/faults``, and requires the named run of the top-level testbench to pass without the patch and fail with it.
-Each fault stands at a hazard that the specification names: the packer's slot-offset loop, the core cycle that opens a fabric beat in the transmit gearbox, and the HEC check of the unpacker.
+Each fault stands at a hazard that the specification names: the packer's leftover dwords, the core cycle that opens a fabric beat in the transmit gearbox, and the HEC check of the unpacker.
 
 .. list-table::
    :header-rows: 1
@@ -597,10 +597,10 @@ Each fault stands at a hazard that the specification names: the packer's slot-of
      - change
      - run
      - first failing line
-   * - ``packer_slot_offset_early``
-     - ``rtl/mtl_packer.sv``, the offset loop takes the slot with 8 to 11 dwords of the open packet left as its last, so the slot is free one cycle early and the next packet starts over the last four dwords
+   * - ``packer_leftover_short``
+     - ``rtl/mtl_packer.sv``, the slot plan keeps one dword fewer than it placed beyond the slot as leftover, so a dword is lost and the next packet's header lands inside the packet before it
      - ``test=workload``
-     - ``ERROR cycle 816 [tx_cycles_per_packet_256]: ll_tx header inside a packet``
+     - ``ERROR cycle 814 [tx_cycles_per_packet_256]: ll_tx header inside a packet``
    * - ``gearbox_tx_beat_late``
      - ``rtl/mtl_gearbox_tx.sv``, a new beat sets its four lanes pending in the phase 1 cycle instead of phase 0, so its last lane is copied after the next ``clk_div4`` edge from the beat that follows
      - ``test=workload``
