@@ -136,8 +136,8 @@ module moonstone_tl_tb;
   end
 
   // configuration as the bench knows it
-  int num_paths = 32;
-  int num_groups = 8;
+  int num_paths = MAX_PATHS;
+  int num_groups = MAX_GROUPS;
   int path_of_hop[2048];
   logic [10:0] hop_of_path[MAX_PATHS];
   int block_tx_alloc[MAX_PATHS];
@@ -182,7 +182,8 @@ module moonstone_tl_tb;
   function automatic void finish_run();
     if (finished) return;
     finished = 1'b1;
-    $display("bench: %0d transmit and %0d receive packets checked, longest grant refresh gap %0d cycles, %0d port rises after a reset", tx_packets, rx_packets, refresh_gap_max, rises_checked);
+    $display("bench: %0d transmit and %0d receive packets checked, longest grant refresh gap %0d cycles, %0d port rises after a reset, %0d core cycles",
+             tx_packets, rx_packets, refresh_gap_max, rises_checked, cycle);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
     $finish;
@@ -244,6 +245,8 @@ module moonstone_tl_tb;
   int block_lose_until = -1;
   int block_lost_copies = 0;
   int block_lost_last = -1;
+  int block_lose_all_until = -1;
+  int block_lost_all = 0;
   int rx_done_cost[MAX_PATHS];
   int pool_slack = 8;
   int refresh_slack = 16;
@@ -431,6 +434,10 @@ module moonstone_tl_tb;
       block_lost_last = cycle;
       return;
     end
+    if (cycle < block_lose_all_until) begin
+      block_lost_all++;
+      return;
+    end
     partner_grant_queue.push_back('{due: cycle + link_delay, group: group, counts: tx_words[0]});
   endfunction
 
@@ -454,6 +461,99 @@ module moonstone_tl_tb;
     if (pool_check_on && held > POOL_CREDITS + pool_slack && !rx_pool_over)
       error($sformatf("the block has granted %0d receive credits that the fabric has not taken (path:credits%s)", held, detail));
     rx_pool_over = held > POOL_CREDITS + pool_slack;
+  endfunction
+
+  // slot shapes on ll_tx, for the packing runs
+  bit shape_on = 1'b0;
+  bit fill_order_check = 1'b0;
+  int shape_slots = 0;
+  int shape_fill = 0;
+  int shape_grants = 0;
+  int shape_starts = 0;
+  int shape_waiting_slots = 0;
+  int shape_waiting_fill = 0;
+  int shape_multi_start = 0;
+  int shape_end_hold_start = 0;
+  int shape_fill_errors = 0;
+  int shape_waiting_floor = 24;
+
+  task automatic clear_shapes();
+    shape_slots = 0;
+    shape_fill = 0;
+    shape_grants = 0;
+    shape_starts = 0;
+    shape_waiting_slots = 0;
+    shape_waiting_fill = 0;
+  endtask
+
+  function automatic string tx_slot_picture();
+    string picture = "";
+    for (int i = 0; i < 4; i++) begin
+      if (ll_tx_fill[i]) picture = {picture, "F"};
+      else if (!ll_tx_head[i]) picture = {picture, "."};
+      else if (ll_tx_data[32*i + 17 +: 11] == GRANT_HOPID) picture = {picture, "G"};
+      else picture = {picture, "D"};
+    end
+    return picture;
+  endfunction
+
+  // transmit packets held 64 cycles or more with link credit, from the head of each path. A slot counts
+  // as waiting at 24 of them, well above what the packer pipeline can hold.
+  function automatic int waiting_packets();
+    int count = 0;
+    for (int p = 0; p < num_paths; p++) begin
+      int credit = partner_delivered[p] - tx_spent[p];
+      foreach (awaited_tx[p][k]) begin
+        if (cycle - awaited_tx[p][k].sent_cycle < 64 || credit < awaited_tx[p][k].cost()) break;
+        credit -= awaited_tx[p][k].cost();
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void tally_tx_slot();
+    bit ended = tx_remaining > 0 && tx_remaining <= 3 && tx_header[27:17] != GRANT_HOPID;
+    bit held = 1'b0;
+    bit shape_found = 1'b0;
+    bit fill_seen = 1'b0;
+    bit order_bad = 1'b0;
+    int starts = 0;
+    int fill = 0;
+    int waiting = waiting_packets();
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] word = ll_tx_data[32*i +: 32];
+      if (ll_tx_fill[i]) begin
+        fill++;
+        fill_seen = 1'b1;
+        continue;
+      end
+      if (fill_seen) order_bad = 1'b1;
+      if (ll_tx_head[i]) begin
+        int last = i + payload_dwords(int'(word[16:8]));
+        if (word[27:17] == GRANT_HOPID) begin
+          shape_grants++;
+        end else begin
+          starts++;
+          if (last > 3 && held) shape_found = 1'b1;
+          if (last <= 3 && ended) held = 1'b1;
+        end
+      end
+    end
+    if (order_bad && fill_order_check) begin
+      shape_fill_errors++;
+      if (shape_fill_errors <= 4)
+        error($sformatf("ll_tx slot %s has fill before a packet dword, with %0d packets waiting", tx_slot_picture(), waiting));
+    end
+    shape_slots++;
+    shape_fill += fill;
+    shape_starts += starts;
+    if (waiting >= shape_waiting_floor) begin
+      shape_waiting_slots++;
+      shape_waiting_fill += fill;
+    end
+    if (starts >= 2) shape_multi_start++;
+    if (shape_found) shape_end_hold_start++;
   endfunction
 
   function automatic void take_tx_dword(logic [31:0] word, bit fill, bit head, int index);
@@ -508,6 +608,7 @@ module moonstone_tl_tb;
     end
     if (checks_on && ll_tx_valid && ll_tx_ready && cycle >= link_quiet_until) begin
       tx_slots++;
+      if (shape_on) tally_tx_slot();
       for (int i = 0; i < 4; i++) take_tx_dword(ll_tx_data[32*i +: 32], ll_tx_fill[i], ll_tx_head[i], i);
     end
     if (ll_tx_valid && !ll_tx_ready) tx_stall_cycles++;
@@ -822,6 +923,7 @@ module moonstone_tl_tb;
         pkt = fab_src_raw.pop_front();
       end else begin
         pkt = fab_src[path].pop_front();
+        pkt.sent_cycle = cycle;
         fab_credit[path] -= pkt.cost();
         fab_consumed[path] += pkt.cost();
         awaited_tx[path].push_back(pkt);
@@ -1694,7 +1796,8 @@ module moonstone_tl_tb;
     return -1;
   endfunction
 
-  // link efficiency: the cycles the packets and grants need at one slot or one data start a cycle, over the cycles taken
+  // link efficiency: the cycles the packets and grants need at one slot a cycle, and at one packet a cycle
+  // from the scheduler, over the cycles taken
   function automatic real window_efficiency(ref packet_time_t times[$], input int first, input int count, input bit tx);
     int dwords = 0;
     int grants;
@@ -2922,6 +3025,257 @@ module moonstone_tl_tb;
     wait_idle(40000);
   endtask
 
+  // every path's reset allocation comes back to the fabric after a core reset, released in each div_phase
+  task automatic test_core_release();
+    watchdog_cycles = 20000;
+    bring_up();
+    wait_cycles(200);
+    for (int phase = 0; phase < 4; phase++) begin
+      int total = 0;
+      int expected = 0;
+      step = $sformatf("rst_core_n released in div_phase %0d", phase);
+      core_reset(4 + 3 * phase, 1'b0);
+
+      // edge 0 ends a cycle with this div_phase
+      while (div_phase != 2'(phase - 1)) wait_cycles(1);
+      next_rst_core_n = 1'b1;
+      wait_cycles(1);
+      if (phase_seen != 2'(phase)) error($sformatf("rst_core_n first sampled high after div_phase %0d", phase_seen));
+      after_core_reset();
+      wait_div4_ticks(40);
+      for (int p = 0; p < num_paths; p++) begin
+        total += fab_returned[p];
+        expected += block_tx_alloc[p];
+        if (fab_returned[p] != block_tx_alloc[p])
+          error($sformatf("path %0d got %0d fabric credits back after rst_core_n, expected its allocation %0d", p, fab_returned[p], block_tx_alloc[p]));
+      end
+      $display("rst_core_n released in div_phase %0d: %0d fabric credits returned, %0d expected", phase, total, expected);
+    end
+
+    // traffic on every path afterwards
+    step = "traffic";
+    for (int p = 0; p < num_paths; p++) begin
+      queue_tx(p, 64, 4);
+      queue_rx(p, 64, 4);
+    end
+    wait_idle(8000);
+  endtask
+
+  // grants of the block's receive counts, stepped while ll_tx_ready is held low and lost after the stall
+  task automatic test_stall_refresh();
+    logic [31:0] data;
+    logic [7:0] own[MAX_PATHS];
+    int spent[MAX_PATHS];
+    int known_at[MAX_PATHS];
+    int stall_start;
+    int losses_end;
+    int fill_before;
+    int latest = 0;
+    int unknown = 0;
+    watchdog_cycles = 40000;
+    bring_up();
+    wait_cycles(300);
+
+    // the partner spends all its credit early in the stall, and the fabric takes those packets
+    step = "ll_tx_ready stall";
+    tx_hold = 1'b1;
+    stall_start = cycle;
+    for (int p = 0; p < num_paths; p++) begin
+      spent[p] = int'(8'(partner_recv_g[p] - partner_spent[p]));
+      repeat (spent[p]) queue_rx(p, $urandom_range(0, 64), 1);
+      queue_tx(p, 256, 8);
+    end
+    wait_cycles(600);
+    for (int p = 0; p < num_paths; p++)
+      if (partner_src[p].size() + awaited_rx[p].size() > 0)
+        error($sformatf("path %0d: %0d receive packets not delivered 600 cycles into the stall", p, partner_src[p].size() + awaited_rx[p].size()));
+    for (int p = 0; p < num_paths; p++) begin
+      reg_read(REG_PATH_LINK + 12'(4 * p), data);
+      own[p] = data[23:16];
+      if (own[p] != 8'(partner_recv_g[p] + 8'(spent[p])))
+        error($sformatf("path %0d: the block's own count is %0d in the stall, expected %0d after %0d credits spent", p, own[p], 8'(partner_recv_g[p] + 8'(spent[p])), spent[p]));
+    end
+    while (cycle < stall_start + 5000) wait_cycles(1);
+
+    // the partner loses every grant packet of the first 300 cycles with ll_tx_ready high
+    step = "grants lost after the stall";
+    block_lost_all = 0;
+    block_lose_all_until = cycle + 301;
+    fill_before = tx_fill_dwords;
+    tx_hold = 1'b0;
+    wait_cycles(301);
+    losses_end = cycle;
+    $display("%0d grant packets lost in the 300 cycles after a stall of %0d cycles", block_lost_all, losses_end - 301 - stall_start);
+
+    // every count must reach the partner within 600 cycles
+    step = "counts after the losses";
+    for (int p = 0; p < num_paths; p++) known_at[p] = -1;
+    while (cycle < losses_end + 600) begin
+      for (int p = 0; p < num_paths; p++)
+        if (known_at[p] < 0 && partner_recv_g[p] == own[p]) known_at[p] = cycle - losses_end;
+      wait_cycles(1);
+    end
+    for (int p = 0; p < num_paths; p++) begin
+      if (known_at[p] < 0) begin
+        unknown++;
+        error($sformatf("path %0d: the link partner holds count %0d 600 cycles after the losses, the block granted %0d", p, partner_recv_g[p], own[p]));
+      end else if (known_at[p] > latest) begin
+        latest = known_at[p];
+      end
+    end
+    $display("link partner knows %0d of %0d counts 600 cycles after the losses (the last after %0d cycles), %0d fill dwords on ll_tx meanwhile, transmit data still waiting on %0d paths",
+             num_paths - unknown, num_paths, latest, tx_fill_dwords - fill_before, count_tx_backlog());
+    if (count_tx_backlog() < num_paths / 2) error("the transmit link ran out of data before the counts were checked");
+    wait_idle(30000);
+  endtask
+
+  function automatic int count_tx_backlog();
+    int count = 0;
+    for (int p = 0; p < num_paths; p++) count += (fab_src[p].size() + awaited_tx[p].size()) > 0;
+    return count;
+  endfunction
+
+  // a good grant packet for any group, sent by the link partner as it is
+  function automatic void partner_push_group_grant(int group, logic [31:0] counts);
+    logic [31:0] dword1 = {grant_check(counts, {16'h0, 8'(group)}), 16'h0, 8'(group)};
+    partner_stream.push_back('{data: make_header(4'd0, GRANT_HOPID, 9'd8), fill: 0, head: 1, first_data: 0, last_data: 0, last_grant: 0, good_grant: 0, is_grant: 1, group: group, counts: counts});
+    partner_stream.push_back('{data: counts, fill: 0, head: 0, first_data: 0, last_data: 0, last_grant: 0, good_grant: 0, is_grant: 1, group: group, counts: counts});
+    partner_stream.push_back('{data: dword1, fill: 0, head: 0, first_data: 0, last_data: 0, last_grant: 1, good_grant: 0, is_grant: 1, group: group, counts: counts});
+  endfunction
+
+  // good grant packets for groups at or above NUM_PATHS / 4 change nothing
+  task automatic test_high_groups();
+    int groups[$];
+    int watched = 8;
+    logic [31:0] link[MAX_PATHS];
+    watchdog_cycles = 30000;
+    bring_up();
+    groups = '{16, 17, 255, num_groups};
+
+    // the partner sends no grant of its own, so that nothing repairs a count that a stray grant set
+    partner_fill_grants = 1'b0;
+    while (cycle < partner_last_change + REFRESH_WINDOW + 64) wait_cycles(1);
+    for (int p = 0; p < watched; p++) partner_path_off[p] = 1'b1;
+
+    for (int p = 0; p < num_paths; p++) begin
+      reg_read(REG_PATH_LINK + 12'(4 * p), link[p]);
+      if (link[p][15:0] != {8'(partner_granted[p]), 8'(tx_spent[p])})
+        error($sformatf("PATH_LINK[%0d] reads 0x%08h before the grants, expected counts %0d and %0d", p, link[p], partner_granted[p], tx_spent[p]));
+    end
+    foreach (groups[i]) begin
+      logic [31:0] counts;
+      step = $sformatf("grant for group %0d", groups[i]);
+      for (int k = 0; k < 4; k++) counts[8*k +: 8] = 8'(8'hA0 + 16 * i + k);
+      partner_push_group_grant(groups[i], counts);
+      wait_cycles(100);
+      for (int p = 0; p < num_paths; p++) begin
+        logic [31:0] data;
+        reg_read(REG_PATH_LINK + 12'(4 * p), data);
+        if (data != link[p])
+          error($sformatf("PATH_LINK[%0d] moves from 0x%08h to 0x%08h on a grant for group %0d with counts 0x%08h", p, link[p], data, groups[i], counts));
+        link[p] = data;
+      end
+    end
+
+    // the block may send only the credit that the partner granted
+    step = "link credit after the grants";
+    for (int p = 0; p < watched; p++) queue_tx(p, 12, 2 * (partner_delivered[p] - tx_spent[p]));
+    wait_cycles(1500);
+    for (int p = 0; p < watched; p++)
+      if (tx_spent[p] != partner_delivered[p] || awaited_tx[p].size() == 0)
+        error($sformatf("path %0d sent %0d credits with %0d granted, and %0d packets wait", p, tx_spent[p], partner_delivered[p], awaited_tx[p].size()));
+    reg_expect(REG_GRANT_ERRORS, 32'hFFFF, 0, "GRANT_ERRORS");
+    reg_expect(REG_HEC_ERRORS, 32'hFFFF, 0, "HEC_ERRORS");
+
+    // the partner grants again and the waiting packets go
+    step = "drain";
+    partner_fill_grants = 1'b1;
+    for (int p = 0; p < watched; p++) partner_path_off[p] = 1'b0;
+    partner_regrant();
+    for (int p = 0; p < watched; p++) partner_mark_group(p);
+    wait_idle(8000);
+  endtask
+
+  // slots measured while the block holds packets to send. ll_tx is held low before each round until the
+  // fabric has filled the transmit pool, because the fabric's lane starts cannot keep up with every mix.
+  task automatic packing_window(string what, int slots);
+    step = what;
+    clear_shapes();
+    for (int round = 0; round < 8 && shape_waiting_slots < slots && count_tx_backlog() == num_paths; round++) begin
+      tx_hold = 1'b1;
+      wait_cycles(400);
+      tx_hold = 1'b0;
+      wait_cycles(64);
+      shape_on = 1'b1;
+      while (shape_waiting_slots < slots && waiting_packets() >= shape_waiting_floor && count_tx_backlog() == num_paths) wait_cycles(1);
+      shape_on = 1'b0;
+    end
+    $display("%s: %0d slots, %0d data packets (%0.3f cycles a packet), %0d fill dwords (%0d in %0d slots with %0d or more packets waiting), %0d grant packets",
+             what, shape_slots, shape_starts, real'(shape_slots) / real'(shape_starts > 0 ? shape_starts : 1), shape_fill,
+             shape_waiting_fill, shape_waiting_slots, shape_waiting_floor, shape_grants);
+    if (shape_waiting_slots < slots) error($sformatf("%s: only %0d slots with packets waiting", what, shape_waiting_slots));
+    if (shape_fill_errors > 4) error($sformatf("%s: %0d slots so far with fill before a packet dword", what, shape_fill_errors));
+  endtask
+
+  task automatic queue_every_path(int low, int high, int count);
+    for (int p = 0; p < num_paths; p++)
+      repeat (count) queue_tx(p, $urandom_range(low, high), 1);
+  endtask
+
+  // every path full of 13- to 256-byte packets, with link and fabric credit to spare and nothing received
+  task automatic test_full_rate();
+    watchdog_cycles = 60000;
+    bring_up();
+    fill_order_check = 1'b1;
+
+    // the refresh window of the block's own counts has passed, so no grant is due beside data
+    while (cycle < block_last_change + REFRESH_WINDOW + 64) wait_cycles(1);
+
+    queue_every_path(16, 16, 120);
+    packing_window("16-byte packets", 2000);
+    if (shape_fill != 0 || shape_grants != 0)
+      error($sformatf("16-byte packets: %0d fill dwords and %0d grant packets in place of waiting data", shape_fill, shape_grants));
+    if (real'(shape_slots) > 1.25 * real'(shape_starts) + 2.0)
+      error($sformatf("16-byte packets: %0d packets in %0d slots, expected 4 every 5 slots", shape_starts, shape_slots));
+    wait_idle(20000);
+
+    queue_every_path(13, 15, 120);
+    packing_window("13- to 15-byte packets", 2000);
+    if (shape_fill != 0 || shape_grants != 0)
+      error($sformatf("13- to 15-byte packets: %0d fill dwords and %0d grant packets in place of waiting data", shape_fill, shape_grants));
+    if (real'(shape_slots) > 1.25 * real'(shape_starts) + 2.0)
+      error($sformatf("13- to 15-byte packets: %0d packets in %0d slots, expected 4 every 5 slots", shape_starts, shape_slots));
+    wait_idle(20000);
+
+    queue_every_path(13, 256, 28);
+    packing_window("13- to 256-byte packets", 3000);
+    if (shape_fill != 0)
+      error($sformatf("13- to 256-byte packets: %0d fill dwords in %0d slots, %0d of them with %0d or more packets waiting",
+                      shape_fill, shape_slots, shape_waiting_fill, shape_waiting_floor));
+    wait_idle(30000);
+  endtask
+
+  // every path full of 0- to 4-byte and 13- to 40-byte packets, so that slots must hold several packet starts
+  task automatic test_short_mix();
+    real share;
+    watchdog_cycles = 40000;
+    bring_up();
+    fill_order_check = 1'b1;
+    shape_multi_start = 0;
+    shape_end_hold_start = 0;
+    for (int p = 0; p < num_paths; p++)
+      repeat (160) queue_tx(p, $urandom_range(1) ? $urandom_range(0, 4) : $urandom_range(13, 40), 1);
+    packing_window("short and medium packets", 2000);
+    share = real'(shape_waiting_fill) / real'(4 * (shape_waiting_slots > 0 ? shape_waiting_slots : 1));
+    $display("FIGURE tx_fill_share_short_mix %0.4f", share);
+    $display("slots with two or more data starts %0d, slots that end a packet, hold a short one and start another %0d",
+             shape_multi_start, shape_end_hold_start);
+    if (share >= 0.05) error($sformatf("fill is %0.1f%% of the dwords while packets wait, expected below 5%%", 100.0 * share));
+    if (shape_multi_start == 0) error("no slot starts two data packets");
+    if (shape_end_hold_start == 0) error("no slot ends a packet, holds a short one and starts another");
+    wait_idle(20000);
+  endtask
+
   bit vectors_checked = 1'b0;
 
   initial begin
@@ -2936,7 +3290,8 @@ module moonstone_tl_tb;
     void'($value$plusargs("fabric_gap=%d", tx_beat_gap_percent));
     void'($value$plusargs("link_gap=%d", partner_gap_percent));
     check_vectors();
-    if (!(test_name inside {"workload", "sizes", "short", "stalls", "resets", "fab_reset", "hec", "axil", "grants", "realloc", "banks", "paths"})) fail_now($sformatf("unknown test %s", test_name));
+    if (!(test_name inside {"workload", "sizes", "short", "stalls", "resets", "fab_reset", "hec", "axil", "grants", "realloc", "banks", "paths",
+                             "core_release", "stall_refresh", "high_groups", "full_rate", "short_mix"})) fail_now($sformatf("unknown test %s", test_name));
     vectors_checked = 1'b1;
   end
 
@@ -3033,6 +3388,46 @@ module moonstone_tl_tb;
     wait (vectors_checked);
     if (test_name == "paths") begin
       test_paths();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "core_release") begin
+      test_core_release();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "stall_refresh") begin
+      test_stall_refresh();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "high_groups") begin
+      test_high_groups();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "full_rate") begin
+      test_full_rate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "short_mix") begin
+      test_short_mix();
       finish_run();
     end
   end
