@@ -88,7 +88,12 @@
       "+test=grants",
       "+test=realloc",
       "+test=banks",
-      "+test=paths"
+      "+test=paths",
+      "+test=core_release",
+      "+test=stall_refresh",
+      "+test=high_groups",
+      "+test=full_rate",
+      "+test=short_mix"
     ]
   },
   "spec": "doc/spec.rst",
