@@ -153,7 +153,7 @@ Runs
      - one slot a cycle for packets of 16 bytes or more, fill only when no path is eligible
    * - ``+test=short_mix``
      - every path full of an even mix of 0- to 4-byte and 13- to 40-byte packets with credit to spare, measured in rounds after ``ll_tx_ready`` has been held low for 400 cycles
-     - no fill before a packet dword in a slot, slots that start two or more data packets and slots that end a packet, hold a short one and start another, and fill below 5% of the dwords of the 2,000 slots in which 24 or more packets wait (printed as ``tx_fill_share_short_mix``)
+     - no fill before a packet dword in a slot, slots that start two or more data packets and slots that end a packet, hold a short one and start another, and fill below 5% of the dwords of the 2,000 slots in which 24 or more packets wait, with the share printed
      - several packet starts in a slot
 
 Allocation after reset is an equal share on every path.

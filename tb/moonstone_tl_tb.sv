@@ -3267,7 +3267,7 @@ module moonstone_tl_tb;
       repeat (160) queue_tx(p, $urandom_range(1) ? $urandom_range(0, 4) : $urandom_range(13, 40), 1);
     packing_window("short and medium packets", 2000);
     share = real'(shape_waiting_fill) / real'(4 * (shape_waiting_slots > 0 ? shape_waiting_slots : 1));
-    $display("FIGURE tx_fill_share_short_mix %0.4f", share);
+    $display("fill share of the dwords in slots with packets waiting: %0.4f", share);
     $display("slots with two or more data starts %0d, slots that end a packet, hold a short one and start another %0d",
              shape_multi_start, shape_end_hold_start);
     if (share >= 0.05) error($sformatf("fill is %0.1f%% of the dwords while packets wait, expected below 5%%", 100.0 * share));
