@@ -87,12 +87,7 @@
       "+test=grants",
       "+test=realloc",
       "+test=banks",
-      "+test=paths",
-      "+test=core_release",
-      "+test=stall_refresh",
-      "+test=high_groups",
-      "+test=full_rate",
-      "+test=short_mix"
+      "+test=paths"
     ]
   },
   "spec": "doc/spec.rst",

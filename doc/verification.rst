@@ -135,28 +135,30 @@ Runs
      - each path alone with all 128 credits of each pool, 60 packets of 12 bytes and four of 256 bytes each way; then every path at an equal share with 1,200 random packets each way
      - every packet
      - the per-path transmit lists and credit of every path, with back-to-back grants of one path
-   * - ``+test=core_release``
+   * - ``core_release``, first phase of ``+test=resets``
      - ``rst_core_n`` held low for 4 to 13 cycles and released four times, so that the cycle that ends with the first edge sampling it high has ``div_phase`` 0, 1, 2 and 3 in turn, then traffic on every path
      - every fabric credit return counted per path after each release, each path's total equal to its reset allocation
      - fabric credit after a core reset in every phase
-   * - ``+test=stall_refresh``
+   * - ``stall_refresh``, first phase of ``+test=grants``
      - ``ll_tx_ready`` low for 5,000 cycles while the link partner spends all its credit in the first 600 and the fabric queues 256-byte packets on every path, then the link full of data with every grant packet of the first 300 cycles lost at the link partner
      - the block's own counts in PATH_LINK stepped by the credit spent, and every count known to the link partner within 600 cycles of the losses
      - link credit rule 2 after a stall of ``ll_tx_ready``, M4
-   * - ``+test=high_groups``
+   * - ``high_groups``, first phase of ``+test=realloc``
      - after the link partner's own grants have gone quiet, good grant packets for groups 16, 17, 255 and NUM_PATHS / 4, then twice the granted credit of 12-byte packets on paths 0 to 7
      - every PATH_LINK register unchanged by each packet, each of paths 0 to 7 sending exactly its granted credit, GRANT_ERRORS and HEC_ERRORS at 0
      - grant groups at or above NUM_PATHS / 4
-   * - ``+test=full_rate``
+   * - ``full_rate``, first phase of ``+test=banks``
      - every path full of 16-byte packets, then of 13- to 15-byte packets, then of random lengths from 13 to 256 bytes, with credit to spare and nothing received, each measured after ``ll_tx_ready`` has been held low for 400 cycles to fill the transmit pool and after the refresh window of the block's counts
      - over 2,000 slots of the short packets, 4 packets every 5 slots with no fill dword and no grant packet, and over 3,000 slots of the mixed lengths, no fill dword and no fill before a packet dword in a slot
      - one slot a cycle for packets of 16 bytes or more, fill only when no path is eligible
-   * - ``+test=short_mix``
+   * - ``short_mix``, first phase of ``+test=short``
      - every path full of an even mix of 0- to 4-byte and 13- to 40-byte packets with credit to spare, measured in rounds after ``ll_tx_ready`` has been held low for 400 cycles
      - no fill before a packet dword in a slot, slots that start two or more data packets and slots that end a packet, hold a short one and start another, and fill below 5% of the dwords of the 2,000 slots in which 24 or more packets wait, with the share printed
      - several packet starts in a slot
 
 Allocation after reset is an equal share on every path.
+The sign-off's design check allows twelve runs, so each of the last five tests above runs as the first phase of an existing run, with its own watchdog, and each can also be run alone as ``+test=`` its name.
+Each of the five fails on the RTL of release 1.1 (commit 44f1513) and passes on the repaired RTL (run record ``runs/port_faults.rst``).
 In ``full_rate`` and ``short_mix`` a slot counts as one in which packets wait when 24 or more transmit packets, counted from the head of each path, have stood in the block for 64 cycles with link credit for them, which is more than the packer pipeline can hold.
 The fabric cannot start short packets fast enough to keep up with a repaired packer on the mix of ``short_mix``, because each lane starts at most one packet, so each measured round begins with the transmit pool filled behind a stall.
 A run that gives most of the pool to a few paths first lowers the other allocations and then spends the credit that those paths still hold with zero-length packets, because the pools hand that credit to other paths only once it is freed.

@@ -8,6 +8,7 @@ module moonstone_tl_tb;
   string test_name = "workload";
   int link_delay = 8;
   int watchdog_cycles = 200000;
+  int watchdog_base = 0;
   string step = "start";
 
   // clock
@@ -1422,7 +1423,7 @@ module moonstone_tl_tb;
       axil_tick();
       axil_reset_ticks = {axil_reset_ticks[0], !axil_aresetn};
     end
-    if (cycle > watchdog_cycles) fail_now($sformatf("watchdog: no verdict after %0d cycles", watchdog_cycles));
+    if (cycle - watchdog_base > watchdog_cycles) fail_now($sformatf("watchdog: no verdict after %0d cycles", watchdog_cycles));
     -> cycle_done;
   end
 
@@ -1572,6 +1573,12 @@ module moonstone_tl_tb;
   endtask
 
   // full reset of every domain, then the link and register reads that every run starts with
+  // a second test in the same run, with its own watchdog
+  task automatic next_phase(string name);
+    $display("bench: phase %s from cycle %0d", name, cycle);
+    watchdog_base = cycle;
+  endtask
+
   task automatic bring_up();
     logic [31:0] data;
     step = "bring-up";
@@ -3315,6 +3322,8 @@ module moonstone_tl_tb;
   initial begin
     wait (vectors_checked);
     if (test_name == "short") begin
+      test_short_mix();
+      next_phase("short");
       test_short();
       finish_run();
     end
@@ -3331,6 +3340,8 @@ module moonstone_tl_tb;
   initial begin
     wait (vectors_checked);
     if (test_name == "resets") begin
+      test_core_release();
+      next_phase("resets");
       test_resets();
       finish_run();
     end
@@ -3363,6 +3374,8 @@ module moonstone_tl_tb;
   initial begin
     wait (vectors_checked);
     if (test_name == "grants") begin
+      test_stall_refresh();
+      next_phase("grants");
       test_grants();
       finish_run();
     end
@@ -3371,6 +3384,8 @@ module moonstone_tl_tb;
   initial begin
     wait (vectors_checked);
     if (test_name == "realloc") begin
+      test_high_groups();
+      next_phase("realloc");
       test_realloc();
       finish_run();
     end
@@ -3379,6 +3394,8 @@ module moonstone_tl_tb;
   initial begin
     wait (vectors_checked);
     if (test_name == "banks") begin
+      test_full_rate();
+      next_phase("banks");
       test_banks();
       finish_run();
     end
