@@ -146,11 +146,12 @@ def _fill_dword():
     return (0, True, False)
 
 
-def pack(items, max_data_starts=1, max_grant_starts=1):
+def pack(items, max_data_starts=None, max_grant_starts=1):
     """Reference packer: lay packets and grant packets into slots with no gaps.
 
-    items are Packet objects or grant dword lists from make_grant. A packet
-    that would exceed the start limits of the current slot waits for the
+    items are Packet objects or grant dword lists from make_grant. The block
+    starts any number of data packets in a slot and one grant packet. A
+    packet that would exceed a start limit of the current slot waits for the
     next one, and the rest of the slot is fill.
     """
     stream = []
