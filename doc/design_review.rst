@@ -31,7 +31,7 @@ First review
    * - R3
      - Grants sent only ahead of data stopped one-way traffic after two packets, and each grant took the packer's only start in a cycle.
      - serious
-     - Grants go out in place of fill without waiting, one grant packet carries four paths' cumulative counts, and the packer starts one grant beside one data packet.
+     - Grants go out in place of fill without waiting, one grant packet carries four paths' cumulative counts, and the packer starts a grant packet beside the data packets of a slot.
      - Bench runs with one-way traffic and full duplex with short packets.
    * - R4
      - Back-to-back 20-byte packets need 4/3 segment writes a cycle, and one write a cycle stalled the unpacker at 0.75 slots a cycle.
@@ -79,7 +79,7 @@ Results
 
 The bench runs named in the table are run by the sign-off's bench check in Verilator on the frozen RTL, and all twelve passed in the sign-offs of runs ``signoff_first``, ``signoff_second`` and ``signoff_third``: workload (the four throughput figures at 16.25, 16.25, 1.0 and 1.0 cycles a packet, full duplex, and R2 with path 0 alone at full rate), sizes (R1), short (R3, R4), stalls (R5), resets (R6), fab_reset (R7), hec (R8), axil, grants, realloc, banks and paths.
 R9 is covered by the power grid's own check in the grid stage and by the early sign-off run, and the full grid and drop checks wait for a routed layout.
-R10 rests on the packer unit testbench, which measures 5 cycles.
+R10 rests on the packer unit testbench and ``make latency``, which measure 6 cycles.
 R11 rests on the first synthesis at the planned 32 paths, 87,968 cells and 12,404 um2 of standard cells, and on the frozen RTL at the 24 paths built, 84,305 cells and 11,998 um2, both well above the estimate (``runs/full_rtl_placement.rst``, ``runs/sizing.rst``).
 
 Second review

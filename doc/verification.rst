@@ -160,7 +160,7 @@ Allocation after reset is an equal share on every path.
 The sign-off's design check allows twelve runs, so each of the last five tests above runs as the first phase of an existing run, with its own watchdog, and each can also be run alone as ``+test=`` its name.
 Each of the five fails on the RTL of release 1.1 (commit 44f1513) and passes on the repaired RTL (run record ``runs/port_faults.rst``).
 In ``full_rate`` and ``short_mix`` a slot counts as one in which packets wait when 24 or more transmit packets, counted from the head of each path, have stood in the block for 64 cycles with link credit for them, which is more than the packer pipeline can hold.
-The fabric cannot start short packets fast enough to keep up with a repaired packer on the mix of ``short_mix``, because each lane starts at most one packet, so each measured round begins with the transmit pool filled behind a stall.
+The fabric cannot start short packets fast enough to keep up with the packer on the mix of ``short_mix``, because each lane starts at most one packet, so each measured round begins with the transmit pool filled behind a stall.
 A run that gives most of the pool to a few paths first lowers the other allocations and then spends the credit that those paths still hold with zero-length packets, because the pools hand that credit to other paths only once it is freed.
 
 Questions on the specification
