@@ -1787,7 +1787,11 @@ module moonstone_tl_tb;
   endtask
 
   // mean cycles per packet over a window, from the first slot to the last
+  // from header to header where the packet after the window has been seen, so that a window whose first
+  // header is not in dword 0 is not charged the part slots at its two ends
   function automatic real window_cycles(ref packet_time_t times[$], input int first, input int count);
+    if (first + count < times.size() && times[first + count].hdr_cycle >= 0)
+      return real'(times[first + count].hdr_cycle - times[first].hdr_cycle) / real'(count);
     return real'(times[first + count - 1].end_cycle - times[first].hdr_cycle + 1) / real'(count);
   endfunction
 
