@@ -323,9 +323,10 @@ def main():
             else:
                 loads.setdefault(net, []).append((inst, pin))
 
+    # the final tree reaches some flops through nine cells from its root multiplexer
     def tree_of(inst):
         net = net_of.get((inst, "CLK"))
-        for _ in range(8):
+        for _ in range(16):
             driver = drivers.get(net)
             if driver is None:
                 return None

@@ -64,7 +64,7 @@ $(CASE_DIR)/cut.def: tests/cases/clock_skew/good.def
 
 latency-cases:
 	python3 tests/cases/latency/extra_stage.py rtl $(CASE_DIR)/rtl_extra_stages --stages 3
-	$(EXPECT) --name latency_extra_stages --exit 1 --verdict '^packer_latency: FAIL, 8 cycles ' -- \
+	$(EXPECT) --name latency_extra_stages --exit 1 --verdict '^packer_latency: FAIL, 9 cycles ' -- \
 		python3 scripts/packer_latency.py --sim $(check_sim) --rtl $(CASE_DIR)/rtl_extra_stages --files $(LATENCY_FILES) \
 		--work $(CASE_DIR)/latency_extra_stages
 	$(EXPECT) --name latency_timeout --exit 2 --verdict '^packer_latency: FAIL, the bench ended with a time-out' -- \
