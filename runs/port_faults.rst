@@ -1,0 +1,168 @@
+Port faults of release 1.1 and their repair
+===========================================
+
+Driven at its ports as the requirements and the interface document describe, release 1.1 (commit 44f1513) showed five faults that need RTL changes.
+All five were mended in one change and the design was laid out once (run ``port_faults``, folders outside the repository, from the working tree).
+The whole sign-off of the result is recorded in ``runs/signoff_sixth.rst``.
+
+Faults, causes and repairs
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause
+     - repair
+   * - 1: after ``rst_core_n`` released in ``div_phase`` 0, path 0's fabric credit was never returned
+     - The transmit gearbox took and committed a return set in the phase 2 cycle while its ``clk_div4`` side was still in reset, and the port masked it. A release in phase 1 came within a cycle of the same loss.
+     - ``credit_take`` is held off while ``div4_reset`` is high, so the set waits in the buffer manager. The receive gearbox's beat and the control port's request and answer were read for the same hazard and cannot lose a transfer: the core side counts each done only on a signal of the divided side that its reset holds low.
+   * - 2: a stall of ``ll_tx_ready`` used up the resends of rule 2, so one lost grant stopped the partner
+     - The grant unit's tick timer, recent age and send age advanced in every core cycle.
+     - They advance only in cycles with ``ll_tx_ready`` high, and rule 2 is stated in those cycles.
+   * - 3: received grant packets of groups 16 and up changed paths 0 to 3, 4 to 7 and so on
+     - The unpacker's store kept bits 3:0 of the group, and the scheduler compared four bits.
+     - The whole 8-bit group goes to the scheduler, so a group at or above NUM_PATHS / 4 matches no path.
+   * - 4: fill while packets waited, with 13- to 16-byte packets (1.333 cycles a packet) and after bank clashes (a header moved to dword 3)
+     - The descriptor stage held eight packets, too few for the grant loop at 0.8 packets a cycle, and a clash of a new packet's first bank with the last segment before it moved the header.
+     - The packer's slot plan was rebuilt (next row): its window holds twelve packets, and the next packet's first segment is read a slot early when the packet in progress ends in the next slot.
+   * - 5: one data start a slot, so short packets left fill while others waited
+     - The slot plan started at most one data and one grant packet a slot from two read streams.
+     - Packets start in the dword after the one before: the plan takes up to four packets a slot after the leftover dwords and the segment of the packet in progress, with one capture queue per bank, one for early reads, and a 5-bit source code for each dword.
+
+Tests
+-----
+
+The sign-off's design check allows twelve bench runs, so each new test is the first phase of an existing run.
+Each run was built with the repaired bench on the RTL of 44f1513 (sign-off ``--only bench``) and failed as below, and all twelve runs pass on the repaired RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run, phase
+     - first failing line on the RTL of 44f1513
+   * - 1
+     - ``resets``, ``core_release``
+     - ``ERROR cycle 491 [rst_core_n released in div_phase 0]: path 0 got 0 fabric credits back after rst_core_n, expected its allocation 5``
+   * - 2
+     - ``grants``, ``stall_refresh``
+     - ``ERROR cycle 5683 [grants lost after the stall]: grant group 1 changed 273 cycles ago and was not sent for 273 cycles``
+   * - 3
+     - ``realloc``, ``high_groups``
+     - ``ERROR cycle 4695 [grant for group 16]: PATH_LINK[0] moves from 0x05050500 to 0x0505a000 on a grant for group 16 with counts 0xa3a2a1a0``
+   * - 4
+     - ``banks``, ``full_rate``
+     - ``ERROR cycle 6792 [16-byte packets]: 16-byte packets: 125 fill dwords and 125 grant packets in place of waiting data``
+   * - 5
+     - ``short``, ``short_mix``
+     - ``ERROR cycle 571 [short and medium packets]: ll_tx slot ..FD has fill before a packet dword, with 74 packets waiting``
+
+On the repaired RTL the phases print: 1,600 packets in 2,000 slots (1.250 cycles a packet) with no fill and no grant packet for 16-byte and for 13- to 15-byte packets, no fill in 3,000 slots of 13- to 256-byte packets, and a fill share of 2.34% for the mix of 0- to 4-byte and 13- to 40-byte packets, against the bench's bound of 5%.
+The fill that remains with the mix comes from the scheduler's one grant a cycle, which short packets outrun.
+
+Placing the new tests after the existing test of a run made two runs fail on state that the first test left behind (the link partner's grants, and the allocations); placed first, each phase starts from the bench's own bring-up.
+
+The unit testbenches of the packer, scheduler, unpacker, grant rotation and control port, and the survivor pair of the equivalence check, were brought to the new rules (``make unit``: 9 of 9 pass; ``make equiv-survivor`` passes).
+The packer bench shows slots with 0 to 4 starts (17,549, 6,203, 1,043, 16 and 20 slots) and a latency of 6 cycles.
+
+The committed bench runs at 24 paths, because the sign-off rejects a bench that overrides the design's parameters.
+A copy of the bench built at 48 paths, not committed, showed each new test failing on the RTL of 44f1513 for the same reason.
+On the repaired RTL that copy passes nine of its twelve runs and fails three, which are not yet explained and are open:
+
+* ``axil``: ``path 47 holds 3 fabric credits, above its allocation 2``, in the bench's check after register accesses;
+* ``banks`` (phase ``full_rate``): ``16-byte packets: 0 fill dwords and 12 grant packets in place of waiting data`` and 1,592 packets in 2,000 slots against 1,600;
+* ``paths``: ``traffic did not drain within 4000 cycles`` at path 1 alone, which the same copy also gave on the RTL of 44f1513.
+
+Whether each lies in the bench or in the RTL at 48 paths has not been found.
+
+The packer rebuilt
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - first synthesis of the new packer
+     - 76,280 cells and 20,868 registers (release 1.1: 70,179 and 19,919), and synthesis's estimate 392.7 ps short of the clock against 186.8 ps for release 1.1
+   * - first placement
+     - clk_core missed by 53.5 ps, 68 endpoints, nearly all the bank address registers: the window's binary pointer ran through 12:1 multiplexers into the plan and on to the addresses
+   * - window through a one-hot select, bank addresses chosen without the plan's decisions
+     - placement met with 33.8 ps to spare at the worst endpoint (``bank_rd_en[1]``), 55.69% utilization entering placement against the outline's limit of 57%
+   * - routed layout, sign-off ``--only slack,electrical,clocks`` (run ``timing1``)
+     - slack 36 of 36 and electrical 19 of 19 passed
+   * - packer latency (``make latency``)
+     - 6 cycles from the bank read of a packet's first segment to its slot register, limit 7
+   * - planted fault of the faults check
+     - the first fault chosen (new packets taken beside the second-to-last segment) changes nothing, because a full segment already fills the slot, and the check found no failing run; a leftover count one dword short is caught by the workload run (faults 3 of 3)
+
+Whole trial sign-off
+--------------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` on the working tree of commit 1edad76 (run ``port_faults``, not a release run and not from a clean clone) ended SIGNOFF FAIL with 28 checks passed and one item failed:
+
+.. code-block:: text
+
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail bench_tx_cycles_per_packet_short: 1.001 (at most 1)
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+The failed item is the bench's window artefact described below, since fixed in the bench, which then gives 1.
+The own checks gave 10 passed, 2 failed and 2 open (clock-gating and check-views, as in release 1.1).
+The floorplan check on the final layout reported eight chains spanning an unknown clock tree, because the final tree reaches some flops through nine cells and its tracer stopped at eight; the latency case with three added stages expected 8 cycles and got 9.
+Both were mended in the checks, and their failing cases still fail.
+``runs/signoff.csv`` holds the figures of this run, but for the short-packet transmit figure, which is the bench's 1 after its fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (``signoff_fifth``)
+     - run ``port_faults``
+   * - cells after synthesis
+     - 70,169
+     - 76,488
+   * - registers
+     - 19,919
+     - 20,884
+   * - setup slack, func, SS
+     - +99.8 ps
+     - +64.7 ps
+   * - hold slack, func, FF
+     - +8.4 ps
+     - +11.1 ps
+   * - standard-cell power, TT workload (goal 30 mW)
+     - 26.4 mW
+     - 26.9 mW
+   * - total power with the macros
+     - 114.5 mW
+     - 115.1 mW
+   * - static IR drop, worst rail
+     - 1.76%
+     - 1.77%
+   * - wire length
+     - 688,093 um
+     - 780,775 um
+   * - utilization entering placement
+     - 53.49%
+     - 55.69%
+   * - mutants caught, all and control
+     - 28 of 30, 18 of 20
+     - 93.3% and 90.0%
+   * - lines and branches covered
+     - 99.2%, 98.5%
+     - 99.3%, 98.6%
+   * - packer latency (``make latency``)
+     - 5 cycles
+     - 6 cycles
+
+CI from a fresh clone of 1edad76 with an empty HOME passed 14 of 14 steps in 436 s, beside the trial sign-off.
+
+The credit round trip was measured again with two blocks back to back (``make back-to-back``): 12 credits reach 16.25 cycles a packet at a link delay of 8 cycles and 20 at 40, and 11 and 19 give 19.20 and 17.78 cycles, so the loop is 80 + 2 *L* cycles.
+The sending half at the port is 18 cycles (21 in release 1.1).
+Both directions busy give 17.0 cycles a packet each way.
+
+The bench's short-packet transmit figure is 1.001 cycles a packet (1.000 in release 1.1).
+Its window runs from the first packet's header slot to the last packet's end slot, and 12-byte packets (four dwords) no longer start at dword 0 of a slot, so the window's first header is in dword 2 and its 4,000 dwords span 1,001 slots (workload run: ``window tx_cycles_per_packet_short: packets 4106 to 5105, cycles 48955 to 49955, first header in dword 2``).
+The packets still go at one a cycle.

@@ -6,7 +6,9 @@ It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 divid
 
 ![routed layout](doc/layout_final.png)
 
-The picture is the routed design of run `signoff_fifth` (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
+The picture is the routed design of run `port_faults` (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
+
+**Main is not yet a release.** Since release 1.1 the RTL carries the repairs of five faults seen at the ports (`runs/port_faults.rst`): fabric credit lost after a core reset released in `div_phase` 0, grant resends used up by a stall of `ll_tx_ready`, received grant groups of 16 and up taken for low paths, fill while packets wait, and one data start a slot. The packer now starts packets back to back, up to four a slot, in 4 to 6 cycles from a bank read to its slot register. A whole sign-off of this layout on the working tree (run `port_faults`, not a release run) failed one goal item, a window artefact of the bench's short-packet figure since fixed in the bench, and two own checks, since mended in the checks; setup +64.7 ps and hold +11.1 ps, standard-cell power 26.9 mW. A release run from a clean checkout has not been made, and the bench built at 48 paths still fails three runs (`axil`, `banks`, `paths`) for reasons not yet found. The tables below are those of release 1.1.
 
 **Release 1.1 signs off.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 44f1513 (run `signoff_fifth`, `runs/signoff_fifth.rst`) ended SIGNOFF PASS with 30 checks passed, the lock comparison and the standard-cell power goal among them, in both modes at SS, TT and FF with the release bars applied.
 The project's own checks passed with their failing cases (12 passed, 0 failed, 2 open), the two open ones standing in `signoff/pending`: the share of registers behind a clock gate, 73.8% against the aim of 80%, and the timing views' agreement with the flat timing.
@@ -124,6 +126,7 @@ Everything rebuilds from this checkout and the installed tools with make; `build
 | `make check-floorplan`, `make check-floorplan-final` | holds the placed and the final layout to the floorplan and scan targets, the final one also to the clock root at the gap, and `make check-floorplan-cases` shows it failing |
 | `make check-sdc`, `make check-flow-cases` | the constraints of both modes match the netlist, and this check, the placement's check for unconstrained endpoints and the supply check of the grid and placement stages each fail on a bad input |
 | `make latency`, `make slvt`, `make utilization`, `make clock-skew`, `make clock-gating` | the specification's figures that the sign-off does not measure, and `make own-check-cases-timing` their failing cases (`doc/verification.rst`) |
+| `make back-to-back` | two blocks joined by a link delay: cycles a packet on one path around the least receive allocation for full rate, and with both directions busy, outside CI |
 | `make model` | the Murphi models of the credit protocol, outside CI; it needs `rumur` (Debian package rumur) |
 | `make ci` | what CI runs, its steps side by side on `CI_JOBS` cores (`.ci/run` installs the packages first) |
 
