@@ -1641,6 +1641,9 @@ module moonstone_tl_tb;
     for (int p = 0; p < num_paths; p++) begin
       int extra_tx = fab_credit[p] - block_tx_alloc[p];
       int extra_link = int'(8'(partner_recv_g[p] - partner_spent[p])) - block_rx_alloc[p];
+      int link_tx = partner_delivered[p] - tx_spent[p];
+      // fabric credit beyond the link credit that the partner granted the path stays with the fabric
+      if (extra_tx > link_tx) extra_tx = link_tx;
       if (extra_tx > 0) queue_tx(p, 0, extra_tx);
       if (extra_link > 0) queue_rx(p, 0, extra_link);
     end
@@ -1979,7 +1982,7 @@ module moonstone_tl_tb;
   endtask
 
   task automatic measure(bit tx, int length, int window, string figure);
-    int quiet = (tx ? block_last_change : partner_last_change) + REFRESH_WINDOW + 64;
+    int quiet = tx ? block_last_change + BLOCK_RECENT_MAX + 64 : partner_last_change + REFRESH_WINDOW + 64;
     real ideal = (length > 12) ? real'(payload_dwords(length) + 1) / 4.0 : 1.0;
     int warm = 32;
     int total;
@@ -2662,6 +2665,8 @@ module moonstone_tl_tb;
     reg_write(REG_CTRL, 32'h2);
     reg_expect(REG_CTRL, 32'h3, 32'h2, "CTRL");
     reg_write(REG_CTRL, 32'h3);
+    // a raised allocation is returned to the fabric, which may hold it after the allocation falls again
+    if (tx_alloc_max[last] < 3) tx_alloc_max[last] = 3;
     reg_write(REG_PATH_ALLOC + 12'(4 * last), 32'h0000_0203);
     reg_expect(REG_PATH_ALLOC + 12'(4 * last), 32'hFFFF, 32'h0203, "PATH_ALLOC written");
     reg_write(REG_PATH_ALLOC + 12'(4 * last), {16'h0, 8'(POOL_CREDITS / num_paths), 8'(POOL_CREDITS / num_paths)});
@@ -2684,6 +2689,7 @@ module moonstone_tl_tb;
     // a read waits while a write has its address and no data
     step = "read behind a write without data";
     axi_w_gate = 1'b1;
+    if (tx_alloc_max[last] < 5) tx_alloc_max[last] = 5;
     fork
       axi_access(1'b1, REG_PATH_ALLOC + 12'(4 * last), 32'h0000_0405, 1'b1, REG_PATH_ALLOC + 12'(4 * last), 1, 4'hF, bresp, resp, data);
       begin
@@ -3212,7 +3218,7 @@ module moonstone_tl_tb;
   task automatic packing_window(string what, int slots);
     step = what;
     clear_shapes();
-    for (int round = 0; round < 8 && shape_waiting_slots < slots && count_tx_backlog() == num_paths; round++) begin
+    for (int round = 0; round < 12 && shape_waiting_slots < slots && count_tx_backlog() == num_paths; round++) begin
       tx_hold = 1'b1;
       wait_cycles(400);
       tx_hold = 1'b0;
@@ -3240,7 +3246,7 @@ module moonstone_tl_tb;
     fill_order_check = 1'b1;
 
     // the refresh window of the block's own counts has passed, so no grant is due beside data
-    while (cycle < block_last_change + REFRESH_WINDOW + 64) wait_cycles(1);
+    while (cycle < block_last_change + BLOCK_RECENT_MAX + 64) wait_cycles(1);
 
     queue_every_path(16, 16, 120);
     packing_window("16-byte packets", 2000);
@@ -3275,7 +3281,7 @@ module moonstone_tl_tb;
     shape_multi_start = 0;
     shape_end_hold_start = 0;
     for (int p = 0; p < num_paths; p++)
-      repeat (160) queue_tx(p, $urandom_range(1) ? $urandom_range(0, 4) : $urandom_range(13, 40), 1);
+      repeat (200) queue_tx(p, $urandom_range(1) ? $urandom_range(0, 4) : $urandom_range(13, 40), 1);
     packing_window("short and medium packets", 2000);
     share = real'(shape_waiting_fill) / real'(4 * (shape_waiting_slots > 0 ? shape_waiting_slots : 1));
     $display("fill share of the dwords in slots with packets waiting: %0.4f", share);

@@ -6,6 +6,8 @@ package mtl_tb_pkg;
   localparam int POOL_CREDITS = 128;
   localparam int REFRESH_WINDOW = 4096;
   localparam int REFRESH_PERIOD = 256;
+  // the block keeps a group recent for 4,096 to 4,352 cycles with ll_tx_ready high after its count steps
+  localparam int BLOCK_RECENT_MAX = REFRESH_WINDOW + REFRESH_PERIOD;
   localparam int COUNT_RESET_WAIT = 10000;
   localparam int FABRIC_RESET_LANES = 7;
 
