@@ -35,6 +35,27 @@ back-to-back:
 	    if grep -q '^BACK TO BACK DONE' $$log; then grep '^RESULT' $$log; else echo "back-to-back: $$name did not finish clean, see $$log"; status=1; fi; \
 	done; exit $$status
 
+# the top-level testbench's runs with the block built at 48 paths, the top of the range that the design
+# accepts (the sign-off builds 24): the copy of the testbench differs only in the parameter of its instance.
+# PATHS48_JOBS runs go side by side, one thread each.
+PATHS48_DIR := $(BUILD)/bench_paths48
+PATHS48_JOBS ?= 4
+BENCH_TESTS := $(shell python3 -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: bench-paths48
+bench-paths48:
+	@mkdir -p $(PATHS48_DIR)
+	sed 's/^\( *\)moonstone_tl dut (\.\*);/\1moonstone_tl #(.NUM_PATHS(48)) dut (.*);/' tb/moonstone_tl_tb.sv > $(PATHS48_DIR)/moonstone_tl_tb.sv
+	@grep -q 'moonstone_tl #(.NUM_PATHS(48)) dut' $(PATHS48_DIR)/moonstone_tl_tb.sv || \
+	    { echo "bench-paths48: the testbench's instance line was not found"; exit 1; }
+	@test -n "$(BENCH_TESTS)" || { echo "bench-paths48: no runs listed in design.json"; exit 1; }
+	@printf '%s\n' $(BENCH_TESTS) | xargs -P $(PATHS48_JOBS) -I{} sh -c \
+	    '$(call sim_run,moonstone_tl_tb,$(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) tb/mtl_tb_pkg.sv $(PATHS48_DIR)/moonstone_tl_tb.sv,+test={}) > $(PATHS48_DIR)/{}.log 2>&1'
+	@status=0; for t in $(BENCH_TESTS); do log=$(PATHS48_DIR)/$$t.log; \
+	    if grep -q '^bench: 48 paths' $$log && grep -q '^BENCH PASS' $$log; then echo "bench at 48 paths: $$t passed"; \
+	    else echo "bench at 48 paths: $$t FAILED, see $$log"; status=1; fi; \
+	done; exit $$status
+
 # every start state of the clock and reset unit, which takes over a minute, so it is kept out of make unit
 .PHONY: clkgen-start-states
 clkgen-start-states:
@@ -82,9 +103,9 @@ own-check-cases:
 # continuous integration: every step runs, side by side on CI_JOBS cores with four for each wide step
 # and one for the rest, a failing step whose name stands in signoff/pending is reported as open with
 # its reason, and the last line counts them. Steps start in the order given, the longest chain first.
-CI_STEPS := place mutants early equiv coverage bench own-check-cases check-sdc check-flow-cases check-floorplan \
+CI_STEPS := place mutants early equiv coverage bench bench-paths48 own-check-cases check-sdc check-flow-cases check-floorplan \
 	check-floorplan-cases clkgen-start-states unit model-tests
-CI_WIDE_STEPS := place mutants early equiv coverage bench
+CI_WIDE_STEPS := place mutants early equiv coverage bench bench-paths48
 CI_LAYOUT_STEPS := equiv early check-sdc check-flow-cases check-floorplan own-check-cases
 CI_JOBS ?= 15
 CI_LOGS := $(BUILD)/ci
