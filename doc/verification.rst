@@ -640,6 +640,15 @@ From commit 94d9315 to 5377303 the committed bench fails its divider-reset check
 The HEC fault is caught by ``test=hec`` alone, and the other two fail every run.
 The release runs of ``signoff_fourth`` caught all three with the same first failing lines (3 of 3 items passed in both).
 
+The bench at 48 paths
+---------------------
+
+The sign-off runs the bench on the design as built, at 24 paths, and rejects a bench that overrides the design's parameters.
+``make bench-paths48`` (a CI step) therefore runs the twelve runs on a copy of the bench whose instance sets ``NUM_PATHS`` to 48, the top of the accepted range, in the simulator.
+All twelve pass on commit 7a0992e.
+On the RTL of commit 44f1513 the same copy fails ``resets``, ``grants``, ``realloc``, ``banks``, ``short`` and ``sizes`` (transmit of 4-byte packets at 0.855 of the link), the first five on the faults that their new tests target (``runs/port_faults.rst``).
+The copy found three defects of the bench, mended in commit d5fbfef; ``runs/port_faults.rst`` lists them.
+
 Running
 -------
 

@@ -67,14 +67,19 @@ The unit testbenches of the packer, scheduler, unpacker, grant rotation and cont
 The packer bench shows slots with 0 to 4 starts (17,549, 6,203, 1,043, 16 and 20 slots) and a latency of 6 cycles.
 
 The committed bench runs at 24 paths, because the sign-off rejects a bench that overrides the design's parameters.
-A copy of the bench built at 48 paths, not committed, showed each new test failing on the RTL of 44f1513 for the same reason.
-On the repaired RTL that copy passes nine of its twelve runs and fails three, which are not yet explained and are open:
+A copy of the bench built at 48 paths, first uncommitted and now ``make bench-paths48``, showed each new test failing on the RTL of 44f1513 for the same reason (also ``sizes``: transmit of 4-byte packets at 0.855 of the link).
+On the repaired RTL that copy first passed nine of its twelve runs and failed three.
+All three lay in the bench, and were mended in commit d5fbfef:
 
-* ``axil``: ``path 47 holds 3 fabric credits, above its allocation 2``, in the bench's check after register accesses;
-* ``banks`` (phase ``full_rate``): ``16-byte packets: 0 fill dwords and 12 grant packets in place of waiting data`` and 1,592 packets in 2,000 slots against 1,600;
-* ``paths``: ``traffic did not drain within 4000 cycles`` at path 1 alone, which the same copy also gave on the RTL of 44f1513.
+* ``axil``: ``path 47 holds 3 fabric credits, above its allocation 2``. The test writes transmit allocations of 3 and 5 to the last path; at 24 paths these lie below the share of 5, at 48 paths above the share of 2, so the block rightly returns the difference, which the fabric still holds after the share is written back. The bench's bound on what the fabric may hold did not follow those writes; it now does.
+* ``banks``, phase ``full_rate``: ``16-byte packets: 0 fill dwords and 12 grant packets in place of waiting data``, 1,592 packets in 2,000 slots. The 12 were one resend of each of the 12 groups. The block keeps a group recent for 4,096 to 4,352 cycles after its step (``doc/units/scheduler.rst``), and the phase waited only 4,160 cycles after the last count change that the bench saw. The phase, and the throughput windows of the rate figures, now wait 4,352 + 64 cycles.
+* ``paths``: ``traffic did not drain within 4000 cycles`` at path 1 alone, also on the RTL of 44f1513. The fabric held 128 credits of path 0's old allocation, while the bench's link partner had granted path 0 only 126, having regranted 2 of its pool to path 1 at the switch. The empty packets with which the bench spends stale fabric credit then waited for link credit that was never due. The bench now spends stale fabric credit only up to the link credit that the path holds.
 
-Whether each lies in the bench or in the RTL at 48 paths has not been found.
+The same commit gives the short-and-medium mix 200 packets a path and up to 12 rounds: in the simulator (not in the sign-off's Verilator build, whose random draws differ) its eight rounds ended at 1,936 of the 2,000 waiting slots on commit 74347a3, and the run failed on that count alone.
+After it, all twelve runs pass at 24 paths in both simulators (sign-off bench check, 15 of 15 items) and at 48 paths in the simulator.
+
+At 48 paths the short-and-medium mix sends 1,216 packets in 2,000 slots (1.645 cycles a packet) with 667 grant packets and 40 fill dwords, against 1,527 packets and 97 grant packets at 24 paths.
+The reset allocation at 48 paths is 2 credits a path, 96 in all, about one round trip's worth of one-credit packets, so the link is then short of credit and the grant packets stand where fill would; this reading was not checked further, and the phase's bound (fill below 5% of the dwords while packets wait) passes at 0.5%.
 
 The packer rebuilt
 ------------------
