@@ -6,72 +6,100 @@ It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 divid
 
 ![routed layout](doc/layout_final.png)
 
-The picture is the routed design of run `port_faults` (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
+The picture is the routed design of run `signoff_sixth`, release 1.2 (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
 
-**Main is not yet a release.** Since release 1.1 the RTL carries the repairs of five faults seen at the ports (`runs/port_faults.rst`): fabric credit lost after a core reset released in `div_phase` 0, grant resends used up by a stall of `ll_tx_ready`, received grant groups of 16 and up taken for low paths, fill while packets wait, and one data start a slot. The packer now starts packets back to back, up to four a slot, in 4 to 6 cycles from a bank read to its slot register. A whole sign-off of this layout on the working tree (run `port_faults`, not a release run) failed one goal item, a window artefact of the bench's short-packet figure since fixed in the bench, and two own checks, since mended in the checks; setup +64.7 ps and hold +11.1 ps, standard-cell power 26.9 mW. A release run from a clean checkout has not been made, and the bench built at 48 paths still fails three runs (`axil`, `banks`, `paths`) for reasons not yet found. The tables below are those of release 1.1.
+**Release 1.2 signs off.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 7a0992e (run `signoff_sixth`, `runs/signoff_sixth.rst`) ended SIGNOFF PASS with 30 checks passed, the lock comparison, the record and the standard-cell power goal among them, in both modes at SS, TT and FF with the release bars applied.
+The project's own checks passed with their failing cases (12 passed, 0 failed, 2 open), the two open ones standing in `signoff/pending`: the share of registers behind a clock gate, 74.0% against the aim of 80%, and the timing views' agreement with the flat timing.
 
-**Release 1.1 signs off.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 44f1513 (run `signoff_fifth`, `runs/signoff_fifth.rst`) ended SIGNOFF PASS with 30 checks passed, the lock comparison and the standard-cell power goal among them, in both modes at SS, TT and FF with the release bars applied.
-The project's own checks passed with their failing cases (12 passed, 0 failed, 2 open), the two open ones standing in `signoff/pending`: the share of registers behind a clock gate, 73.8% against the aim of 80%, and the timing views' agreement with the flat timing.
-
-Release 1.1 adds clock gating for power: synthesis turns every load enable shared by four register bits or more into one of the kit's ICG cells, with its test enable on `scan_en` (`doc/spec.rst`, *Clock gating*).
-The RTL did not change for it, and the outline is the one frozen at RTL freeze: 70,169 standard cells after synthesis, 1,009 clock gates, in a core of 188.136 x 244.620 um (46,021.8 um2) and a die of 190.296 x 246.780 um (46,961.2 um2), which the specification's outline goal holds to 46,962 um2.
-Standard-cell power on the workload at TT fell from 39.0 mW to 26.4 mW against the release's goal of 30 mW.
+Release 1.2 repairs five faults that release 1.1 showed at its ports (`runs/port_faults.rst`): fabric credit lost after a core reset released in `div_phase` 0, grant resends used up by a stall of `ll_tx_ready`, received grant groups of 16 and up taken for low paths, fill while packets wait, and one data start a slot.
+The packer now starts packets back to back, up to four a slot, 6 cycles from a bank read to its slot register.
+Each fault has a test of the top-level testbench that fails on release 1.1 and passes now, at 24 paths in the sign-off and at 48 paths in `make bench-paths48`.
+The outline is the one frozen at RTL freeze: 76,488 standard cells after synthesis and 1,045 clock gates in the final netlist, in a core of 188.136 x 244.620 um (46,021.8 um2) and a die of 190.296 x 246.780 um (46,961.2 um2), which the specification's outline goal holds to 46,962 um2.
+Standard-cell power on the workload at TT is 26.9 mW against the goal of 30 mW.
 
 Open residues of the design, each listed in `doc/design_review.rst` with its reason: the lost-grant case M4 and the count after the count-reset procedure (I7), both of which wait for a fill slot on a link that carries none; descriptor-queue room against a link partner that overspends credit (I3); reads past the transmit lists' end at path indexes the design never presents (I4); and capture on `scan_clk` with no mode timing a capture at the functional clocks (C5).
 On the first edge of a divided clock after power-up its port still holds its power-up state, as any register does before its first edge (`doc/interface.rst`, *Assertion timing*).
-The mutant that holds `q_cont == CONT_G` at 1 for the store's grant count survives the top-level runs and is proved equivalent to the RTL where the unpacker meets the scheduler (`make equiv-survivor`, `doc/verification.rst`).
-The sign-off's RTL check proves 62,030 of its 62,044 compare points, and the other 14 (six bits of the grant packet's check byte, `u_scheduler.u_grants.gpkt_data[88]` and others, and the eight bits of the store's grant check remainder) rest on 20,000 random cycles. `make equiv` does not prove them one by one: it proves the placed netlist equal to the RTL at the outputs and the macros' pins, which both reach (`doc/verification.rst`, *Not run*).
+Four mutants survive the top-level runs: `q_cont == CONT_G` held at 1 for the store's grant count is proved equivalent to the RTL where the unpacker meets the scheduler (`make equiv-survivor`), and the receive free list's lowest-block search, the rotation of urgent grant groups and the packer's room test for a further start in a slot are caught only by unit testbenches, which the sign-off does not count (`doc/verification.rst`, *Mutants and coverage*).
+The sign-off's RTL check proves every output, clock, reset and macro input and the next state of 20,871 of the 20,884 registers; the other 13 (five bits of the grant packet's check byte, `u_scheduler.u_grants.gpkt_data[89]` and others, and the eight bits of the store's grant check remainder) rest on 64 random runs of 20,000 cycles. `make equiv` does not prove them one by one: it proves the placed netlist equal to the RTL at the outputs and the macros' pins, which both reach (`doc/verification.rst`, *Not run*).
 No ATPG or fault coverage figure exists for the scan chains.
 Metal density is neither filled nor checked, because the kit's set-up has no fill rules (`doc/spec.rst`, *Floorplan*).
 
 ## Targets and results
 
-The figures are those of run `signoff_fifth` (commit 44f1513, `runs/signoff_fifth.rst`), at SS with extracted parasitics unless a corner is named.
+The figures are those of run `signoff_sixth` (commit 7a0992e, `runs/signoff_sixth.rst`), at SS with extracted parasitics unless a corner is named.
 Figures that involve the banks and queues rest on their typical-only Liberty views and on the stated 6 mW and 3 mW, so they are estimates: every timing path through a macro, the clock insertion and skew (the macros' clock pins are clk_core sinks), power and IR drop.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| setup, every clock, both modes, SS/TT/FF | met | +99.8 ps (func, SS); +5.11 ns in shift | sign-off slack |
-| hold, both modes, SS/TT/FF | met | +8.4 ps (func, FF), +12.3 ps (shift, FF) | sign-off slack |
-| standard-cell power on the workload, TT (release 1.1) | at most 30 mW | 26.4 mW: sequential 12.1, clock network 7.9, combinational 6.4 (leakage 1.4 inside them); 114.5 mW with the macros | sign-off power and goals |
-| registers behind a clock gate with a live enable (release 1.1) | aim 80% | 73.8%, 14,701 of 19,919 behind 1,009 gates (open, `signoff/pending`) | `make clock-gating` on the final netlist |
-| fanout and clock transition, both modes, SS/TT/FF | 32; 80 ps on clock paths | met; worst clock pin 37.9 ps at TT against the sign-off's 60 ps | sign-off electrical and clocks |
+| setup, every clock, both modes, SS/TT/FF | met | +64.7 ps (func, SS); +5.12 ns in shift | sign-off slack |
+| hold, both modes, SS/TT/FF | met | +11.1 ps (func, FF), +11.1 ps (shift, FF) | sign-off slack |
+| standard-cell power on the workload, TT (from release 1.1) | at most 30 mW | 26.9 mW: sequential 12.1, clock network 8.0, combinational 6.9; 115.1 mW with the macros | sign-off power and goals |
+| registers behind a clock gate with a live enable (from release 1.1) | aim 80% | 74.0%, 15,448 of 20,884 behind 1,045 gates (open, `signoff/pending`) | `make clock-gating` on the final netlist |
+| fanout and clock transition, both modes, SS/TT/FF | 32; 80 ps on clock paths | met; worst clock pin 35.3 ps at TT against the sign-off's 60 ps | sign-off electrical and clocks |
 | clock root muxes and dividers | top of the clock gap between the south bank pairs | held within 10 um of the gap top | `make check-floorplan-final` |
-| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 316, 285, 339 ps | `make clock-skew-ss` |
-| insertion delay at FF | 350, 420, 420 ps | 194, 178, 215 ps | `make clock-skew-ff` |
-| skew within each domain, SS (FF) | 80 ps | 45 (29), 5 (5), 8 (9) ps | `make clock-skew-ss`, `-ff` |
-| skew between clk_core and clk_div2 at the crossing registers, SS (FF) | 80 ps | 17 (14) ps | `make clock-skew-ss`, `-ff` |
-| skew between clk_core and clk_div4 at the crossing registers, SS (FF) | 80 ps | 63 (41) ps | `make clock-skew-ss`, `-ff` |
+| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 322, 296, 327 ps | `make clock-skew-ss` |
+| insertion delay at FF | 350, 420, 420 ps | 209, 187, 212 ps | `make clock-skew-ff` |
+| skew within each domain, SS (FF) | 80 ps | 62 (48), 6 (3), 7 (7) ps | `make clock-skew-ss`, `-ff` |
+| skew between clk_core and clk_div2 at the crossing registers, SS (FF) | 80 ps | 22 (14) ps | `make clock-skew-ss`, `-ff` |
+| skew between clk_core and clk_div4 at the crossing registers, SS (FF) | 80 ps | 56 (39) ps | `make clock-skew-ss`, `-ff` |
 | transmit and receive, 256-byte packets | 16.25 cycles a packet | 16.25, 16.25 | sign-off bench, workload run |
 | transmit and receive, 12-byte packets | 1.0 cycle a packet | 1.0, 1.0 | sign-off bench, workload run |
-| packer latency, bank read to slot output register | 7 cycles | 5 cycles | `make latency` |
-| static IR drop per rail, 6 mW a bank, 3 mW a queue | 3% | VDD 1.76%, VSS 1.73% | sign-off ir, fed at the top's M8 crossings |
-| SLVT share of cells | at most 28% | 3.83% of 91,544 | `make slvt` on the final netlist |
-| starting utilization | 56%, at most at the frozen outline | 53.49% entering placement, 54.52% after placement; the final layout is at 57.58% | `make check-floorplan-final`, `make utilization`, sign-off placement |
+| transmit, 16-byte and 13- to 15-byte packets on every path | no fill or grant in place of waiting data | 1,600 packets in 2,000 slots (1.25 cycles a packet), no fill, no grant packet, both sizes | sign-off bench, banks run |
+| packer latency, bank read to slot output register | 7 cycles | 6 cycles | `make latency` |
+| static IR drop per rail, 6 mW a bank, 3 mW a queue | 3% | VDD 1.77%, VSS 1.72% | sign-off ir, fed at the top's M8 crossings |
+| SLVT share of cells | at most 28% | 5.10% of 98,873 | `make slvt` on the final netlist |
+| starting utilization | 56%, at most at the frozen outline | 55.65% entering placement, 56.87% after placement; the final layout is at 60.01% | `make check-floorplan-final`, `make utilization`, sign-off placement |
 | outline | 1.3:1, long side west; die at most 46,962 um2 | core 188.136 x 244.620 um, die 46,961.2 um2 | sign-off placement and goals |
 | layers | M1 to M7 | signals M2 to M7, supply pins M7 | sign-off routing |
-| cells after synthesis | about 50,000 (ceiling 100,000) | 70,169 standard cells at NUM_PATHS = 24 | sign-off size |
+| cells after synthesis | about 50,000 (ceiling 100,000) | 76,488 standard cells at NUM_PATHS = 24 | sign-off size |
 | routing | clean | 0 opens, shorts or router markers | sign-off routing |
 | DRC | no class beyond a stock block's | 0 markers in judged rules on the default draw; markers in rules that stock blocks break too are not judged | sign-off drc |
 | LVS | clean | metal and vias traced to the cells' pins with no open or short; the kit has no LVS deck, so no device was extracted, and the macros are black boxes | sign-off lvs |
 | antennas | no violation | not judged: the kit's LEFs give no antenna rules, so the flow's repair finds nothing and the sign-off's check is N/A | flow, sign-off antenna |
-| coverage of lines and branches | 90% | 99.2%, 98.5% | sign-off coverage |
+| coverage of lines and branches | 90% | 99.3%, 98.6% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 28 of 30, 18 of 20; the control survivor 104 proved equivalent | sign-off mutants, `make equiv-survivor` |
-| scan shift through every chain, final netlist | every chain | 16 chains of 113 to 1,327 flops, every clock gate open through `scan_en` | `make scan-shift` |
+| the testbench's runs at 48 paths, the top of the accepted range | every run | 12 of 12 | `make bench-paths48` in CI |
+| scan shift through every chain, final netlist | every chain | 16 chains of 113 to 1,389 flops, every clock gate open through `scan_en` | `make scan-shift` |
 | control outputs known after reset, final netlist, four-state | none unknown | none unknown from cycle 7, the first after the block leaves reset | `make fourstate` |
 | equivalence of the placed netlist with the RTL | proved | equivalent, gated netlist | `make equiv` in CI |
 | divided domains reset from every power-up state of the clock unit | every state | 4,194,304 of 4,194,304 start states; the clock unit is unchanged since release 1.0 | `make clkgen-start-states` in CI |
 | planted faults of the specification's hazards | each caught | 3 of 3 caught by the top-level bench | sign-off faults |
-| timing views against the flat timing, func, SS/TT/FF | within 10 ps or 5% of the arc | 46 of 66 port group checks; 20 misses, all with the view pessimistic: 12 at the fab_ and axil_ inputs, 8 at rst_div_n, timed against each clock of its registers (open, `signoff/pending`) | `make check-views` |
+| timing views against the flat timing, func, SS/TT/FF | within 10 ps or 5% of the arc | 50 of 66 port group checks; 16 misses, all with the view pessimistic: 10 at the fab_ and axil_ inputs, 6 at rst_div_n, timed against each divided clock (open, `signoff/pending`) | `make check-views` |
 | LEF abstract and pin order against the final DEF | every pin | 1,748 of 1,748 signal pins and both supply nets | `make check-pins` |
-| CI from a fresh clone | 20 minutes | 14.0 minutes, all 14 steps passed, beside run `signoff_fifth` | `.ci/run` on commit 44f1513 |
+| CI from a fresh clone | 20 minutes | 8.2 minutes, all 15 steps passed, on eight cores beside run `signoff_sixth` | `.ci/run` on commit 1ba4e0d |
 
 The block is one flat level, so the sign-off's timing is the flat timing of the whole block.
 
+## Release 1.2
+
+Release 1.2 is commit 7a0992e, signed off by run `signoff_sixth` (`runs/signoff_sixth.rst`).
+A CI dry run from a fresh clone of commit 1ba4e0d, which adds only documents to it, passed all 15 steps.
+The commits after it change only documents, run records, the layout pictures drawn from that run and the figures quoted in the rows of `signoff/pending`.
+
+Closed for this release (`runs/port_faults.rst`):
+
+- After `rst_core_n` is released in `div_phase` 0, every path's fabric credit comes back: the transmit gearbox takes a return set only while the `clk_div4` side is out of reset. The receive gearbox's beat and the control port were read for the same hazard and have none.
+- Grant resends survive a stall of `ll_tx_ready`: the grant ages count only cycles in which the link takes slots, and the interface's rule 2 says so.
+- Received grant packets for groups at or above NUM_PATHS / 4 are ignored, with the whole 8-bit group kept.
+- No fill or grant packet stands in place of waiting data: 16-byte and 13- to 15-byte packets on every path go at 4 every 5 slots, and packets of 13 to 256 bytes leave no fill in 3,000 slots.
+- Packets start back to back, up to four a slot, so one slot can end a packet, hold a short one and start another; the interface states it.
+- The top-level testbench's twelve runs pass at 48 paths as well (`make bench-paths48`, in CI); the three failures first seen there were defects of the bench.
+- Every release 1.1 target is still met at the frozen outline, and the packer latency is 6 cycles against 7.
+
+Open, each with its reason and figure:
+
+- The gated share is 74.0% against the aim of 80%, and the timing views miss the flat timing at 16 of 66 group checks, all pessimistic (`signoff/pending`).
+- The new survivor among the mutants, the packer's room test for a further start in a slot held at 0, is caught by `packer_tb` but by no top-level run, because the top-level runs do not require a slot with three or four starts.
+- At 48 paths the mix of short and medium packets sends 667 grant packets in 2,000 slots where fill would stand; the reading that the reset allocation of 2 credits a path leaves the link short of credit there was not checked further.
+- The residues of releases 1.0 and 1.1 below stand as they were.
+
+No ECO or metal-change script falls out of use with the new layout: the routed repair stages of the flow ran in it as in release 1.1, and neither release has a hand patch.
+
 ## Release 1.1
 
-Release 1.1 is commit 44f1513, signed off by run `signoff_fifth`, on which CI passed.
-The commits after it change only documents and run records.
+Release 1.1 is commit 44f1513, signed off by run `signoff_fifth` (`runs/signoff_fifth.rst`), on which CI passed: SIGNOFF PASS with 30 checks, own checks 12 passed and 2 open.
+It added clock gating for power: synthesis turns every load enable shared by four register bits or more into one of the kit's ICG cells, with its test enable on `scan_en` (`doc/spec.rst`, *Clock gating*), and took standard-cell power at TT from 39.0 mW to 26.4 mW, with 70,169 standard cells after synthesis and 1,009 clock gates.
+To rebuild it, check out that commit in a folder of its own, link its `build/` to an empty folder and run `make signoff SIGNOFF_ARGS=--release` there.
 
 Closed for this release:
 
@@ -113,6 +141,7 @@ Everything rebuilds from this checkout and the installed tools with make; `build
 | `make clkgen-start-states` | runs the clock unit from each of the 4,194,304 start states of its 22 flops, with `rst_div_n` low from power-up |
 | `make bench` | runs the sign-off's lock, design and bench checks |
 | `make mutants`, `make coverage` | runs the sign-off's mutant or coverage check on the RTL |
+| `make bench-paths48` | runs the top-level testbench's twelve runs in the simulator with the block built at 48 paths, on a copy of the bench that differs only in its instance's parameter |
 | `make synth`, `make place` | synthesis, then floorplan, macros, pins, grid, scan, placement |
 | `make cts`, `make hold`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | clock trees, hold at FF in both modes, global and detailed routing, repair of the routed design at SS and FF, the final DEF, netlist and SDC, and the GDS |
 | `make handoff` | the GDS and the hand-off views: LEF abstract, SPEF, Liberty at SS, TT and FF, the SDC of both modes and the pin order (`build/flow/views`), and the scan enable report |
