@@ -475,6 +475,7 @@ module moonstone_tl_tb;
   int shape_waiting_fill = 0;
   int shape_multi_start = 0;
   int shape_end_hold_start = 0;
+  int shape_four_start = 0;
   int shape_fill_errors = 0;
   int shape_waiting_floor = 24;
 
@@ -554,6 +555,7 @@ module moonstone_tl_tb;
       shape_waiting_fill += fill;
     end
     if (starts >= 2) shape_multi_start++;
+    if (starts == 4) shape_four_start++;
     if (shape_found) shape_end_hold_start++;
   endfunction
 
@@ -3290,6 +3292,25 @@ module moonstone_tl_tb;
     if (share >= 0.05) error($sformatf("fill is %0.1f%% of the dwords while packets wait, expected below 5%%", 100.0 * share));
     if (shape_multi_start == 0) error("no slot starts two data packets");
     if (shape_end_hold_start == 0) error("no slot ends a packet, holds a short one and starts another");
+    wait_idle(20000);
+
+    // header-only packets on every path: while ll_tx_ready is held low the packer's window fills, and
+    // once it rises the window's backlog goes four packets a slot
+    step = "header-only packets after a stall";
+    queue_every_path(0, 0, 40);
+    shape_four_start = 0;
+    for (int round = 0; round < 4; round++) begin
+      tx_hold = 1'b1;
+      wait_cycles(400);
+      clear_shapes();
+      shape_on = 1'b1;
+      tx_hold = 1'b0;
+      wait_cycles(16);
+      shape_on = 1'b0;
+      $display("header-only packets after a stall, round %0d: %0d data packets in the first %0d slots", round, shape_starts, shape_slots);
+    end
+    $display("slots with four data starts %0d", shape_four_start);
+    if (shape_four_start == 0) error("no slot starts four header-only packets after a stall, with packets waiting");
     wait_idle(20000);
   endtask
 
