@@ -163,7 +163,7 @@ The wrapper takes the late arrival for the setup budgets and the early one for t
      - 249.4, 214.2 ps
      - 208.7, 180.1 ps
 
-The own checks of run ``signoff_sixth`` (commit 7a0992e, release 1.2) checked the views of the final layout against the run's parasitics. The arrivals above and the table below are that run's.
+The own checks of run ``signoff_sixth``, run 2 (commit 5fa8ed3, release 1.2; run 1 on 7a0992e gave the same lines), checked the views of the final layout against the run's parasitics. The arrivals above and the table below are that run's.
 The LEF abstract and the pin order agreed with the final DEF in all 1,748 signal pins and both supply nets.
 The timing views gave the slacks below, where the difference is the view's slack less the flat slack and the allowed difference is the larger of 10 ps and 5% of the arc, all in ps.
 

@@ -152,9 +152,9 @@ Runs
      - over 2,000 slots of the short packets, 4 packets every 5 slots with no fill dword and no grant packet, and over 3,000 slots of the mixed lengths, no fill dword and no fill before a packet dword in a slot
      - one slot a cycle for packets of 16 bytes or more, fill only when no path is eligible
    * - ``short_mix``, first phase of ``+test=short``
-     - every path full of an even mix of 0- to 4-byte and 13- to 40-byte packets with credit to spare, measured in rounds after ``ll_tx_ready`` has been held low for 400 cycles
-     - no fill before a packet dword in a slot, slots that start two or more data packets and slots that end a packet, hold a short one and start another, and fill below 5% of the dwords of the 2,000 slots in which 24 or more packets wait, with the share printed
-     - several packet starts in a slot
+     - every path full of an even mix of 0- to 4-byte and 13- to 40-byte packets with credit to spare, measured in rounds after ``ll_tx_ready`` has been held low for 400 cycles; then 40 header-only packets a path, with ``ll_tx_ready`` held low for 400 cycles four times and the first 16 cycles after each release counted
+     - no fill before a packet dword in a slot, slots that start two or more data packets and slots that end a packet, hold a short one and start another, and fill below 5% of the dwords of the 2,000 slots in which 24 or more packets wait, with the share printed; after the stalls, at least one slot that starts four header-only packets
+     - several packet starts in a slot, up to four
 
 Allocation after reset is an equal share on every path.
 The sign-off's design check allows twelve runs, so each of the last five tests above runs as the first phase of an existing run, with its own watchdog, and each can also be run alone as ``+test=`` its name.
@@ -570,7 +570,7 @@ Mutants and coverage
 
 ``make mutants`` and ``make coverage`` run the sign-off's mutant and coverage checks with the top-level runs on the RTL, and both are steps of ``make ci``.
 Mutants are drawn from the RTL as Yosys reads it and built in Verilator, so a construct that the two read differently fails every run with no mutant on (``runs/mutants_second.rst``).
-The figures below are those of the release 1.2 RTL in the sign-off of run ``signoff_sixth`` (``runs/signoff_sixth.rst``).
+The figures below are those of the release 1.2 RTL and bench in the sign-off of run ``signoff_sixth``, run 2 (``runs/signoff_sixth.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -583,7 +583,7 @@ The figures below are those of the release 1.2 RTL in the sign-off of run ``sign
      - 93.3% (28 of 30; one more proved equivalent by the sign-off, one set aside)
    * - mutants caught, control logic
      - 70%
-     - 90% (18 of 20)
+     - 95% (19 of 20)
    * - lines covered
      - 90%
      - 99.31% (2,152 of 2,167)
@@ -591,11 +591,12 @@ The figures below are those of the release 1.2 RTL in the sign-off of run ``sign
      - 90%
      - 98.62% (856 of 868)
 
-Four mutants survive the top-level runs, and three of them are answered by unit testbenches, which the sign-off does not count: the receive free list's lowest-block search (mutant 11, ``rx_freelist_tb``), the rotation of urgent grant groups (mutant 14, ``grant_rotation_tb``) and the packer's room test for a further packet start in the slot, ``at < 4'd4``, held at 0 (mutant 102, ``packer_tb``).
-The first two need states that the top-level runs do not reach.
-Mutant 102 names one copy of the test in the slot plan's loop over up to four new packets without saying which; held at 0 in the copy for the second, third or fourth start of a slot, each in turn in a copy of the RTL, ``packer_tb`` fails with fill in a slot while a packet was ready and its bank free, and passes on the RTL.
-At the ports the block starts at most one packet a cycle on average, because the scheduler grants one a cycle, so a slot with three or four starts comes only after a backlog in the packer's window, which the top-level runs do not require.
-The fourth, ``q_cont == CONT_G`` held at 1 for the grant count of the store, is proved equivalent to the RTL by ``make equiv-survivor`` (``runs/survivor_proof.rst``).
+Three mutants survive the top-level runs, and two of them are answered by unit testbenches, which the sign-off does not count: the receive free list's lowest-block search (mutant 11, ``rx_freelist_tb``) and the rotation of urgent grant groups (mutant 14, ``grant_rotation_tb``).
+Each needs a state that the top-level runs do not reach.
+In run 1 of ``signoff_sixth``, on commit 7a0992e, a fourth survived: the packer's room test for a further packet start in the slot, ``at < 4'd4``, held at 0 (control mutant 102), which names one copy of the test in the slot plan's loop over up to four new packets without saying which.
+Held at 0 in the copy for the second, third or fourth start, each in turn in a copy of the RTL, ``packer_tb`` failed with fill in a slot while a packet was ready and its bank free; the top-level runs then required no slot with three or four starts.
+The short run's first phase now ends with header-only packets released after stalls of ``ll_tx_ready`` and requires a slot with four starts; with the third or the fourth start's copy held at 0 it fails, and run 2 counts mutant 102 as caught by ``test=short``.
+The third, ``q_cont == CONT_G`` held at 1 for the grant count of the store, is proved equivalent to the RTL by ``make equiv-survivor`` (``runs/survivor_proof.rst``).
 The equivalence checker compares the mutated RTL with a netlist of ``tests/cases/survivor/grant_pair.sv``, the unpacker and the scheduler joined only by the grant report, synthesized from the unchanged RTL, and a second proof shows that netlist equal to the unchanged RTL.
 Both proofs start from one cycle of reset with every other input of the pair free and no x of the RTL let off, and took 11 s and 19 s on four threads.
 The pair is the smallest boundary that holds, because the store alone is refuted once its passes are free, and the unpacker alone differs on ``rgrant_counts`` while ``rgrant_valid`` is low, which the scheduler, the report's only reader, ignores.
@@ -647,7 +648,7 @@ The bench at 48 paths
 
 The sign-off runs the bench on the design as built, at 24 paths, and rejects a bench that overrides the design's parameters.
 ``make bench-paths48`` (a CI step) therefore runs the twelve runs on a copy of the bench whose instance sets ``NUM_PATHS`` to 48, the top of the accepted range, in the simulator.
-All twelve pass on commit 7a0992e.
+All twelve pass on commits 7a0992e and 5fa8ed3.
 On the RTL of commit 44f1513 the same copy fails ``resets``, ``grants``, ``realloc``, ``banks``, ``short`` and ``sizes`` (transmit of 4-byte packets at 0.855 of the link), the first five on the faults that their new tests target (``runs/port_faults.rst``).
 The copy found three defects of the bench, mended in commit d5fbfef; ``runs/port_faults.rst`` lists them.
 

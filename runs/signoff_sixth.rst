@@ -14,13 +14,14 @@ Changes since release 1.1
 * Five bench tests, each the first phase of an existing run, fail on the RTL of 44f1513 and pass now; the planted packer fault was moved to the new slot plan.
 * Three bench defects seen only at 48 paths were mended, and ``make bench-paths48`` runs the twelve runs at 48 paths in CI.
 * The floorplan check traces a clock through up to 16 cells, and the latency check's failing case expects 9 cycles.
+* After run 1, the short run's first phase also requires a slot that starts four header-only packets after a stall of ``ll_tx_ready``, which catches the control mutant that survived run 1 (commit 5fa8ed3).
 
 No ECO or metal-change script of release 1.1 falls out of use: the routed repair stages of the flow (``flow/eco.tcl``, ``flow/eco_fast.tcl``, ``flow/eco_shift.tcl``) ran in this layout as in release 1.1, and no hand patch was made to either layout.
 
-Run
----
+Runs
+----
 
-One ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit ``7a0992e``, with ``build/`` linked to an empty folder, rebuilt the layout from the sources and passed every check, in 36 minutes from the start of the sign-off command:
+Run 1: one ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit ``7a0992e``, with ``build/`` linked to an empty folder, rebuilt the layout from the sources and passed every check, in 36 minutes from the start of the sign-off command:
 
 .. code-block:: text
 
@@ -37,8 +38,9 @@ One ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit ``7a099
 
 Its final DEF has the same checksum as that of a release run of commit 74347a3, whose bench lacked the 48-path mends; that run also ended SIGNOFF PASS with 30 checks, but its own checks were stopped and it is not the release.
 The figures equal those of the trial run ``port_faults`` on the working tree of 1edad76 within the record's 2%, most of them exactly.
+Its mutant check caught 28 of 30 and 18 of 20 in control logic; the control survivor 102, the packer's room test for a further start in a slot held at 0, was caught by ``packer_tb`` alone, so the bench gained the check for four starts in a slot (``doc/verification.rst``, *Mutants and coverage*).
 
-The own checks then ran on the same build and ended with 12 passed, 0 failed and 2 open (``clock-gating`` and ``check-views``, both in ``signoff/pending`` with this run's figures):
+The own checks of run 1 then ran on the same build and ended with 12 passed, 0 failed and 2 open (``clock-gating`` and ``check-views``, both in ``signoff/pending`` with this run's figures):
 
 .. code-block:: text
 
@@ -56,10 +58,25 @@ The own checks then ran on the same build and ended with 12 passed, 0 failed and
    view_timing: 6 of 22 group checks miss at SS, 6 at TT, 4 at FF, all with the view more pessimistic
    own checks: 12 passed, 0 failed, 2 open
 
+Run 2, the release: the same command from a clean clone of commit ``5fa8ed3``, which adds to ``7a0992e`` only the bench's check for four starts in a slot, ended SIGNOFF PASS with the same 30 checks in about 36 minutes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+           all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+           control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   PASS  gatesim      24 of 24 items passed, 685 s
+   PASS  slack        36 of 36 items passed, 715 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS moonstone_tl: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its final DEF has the same checksum as run 1's, and every figure of the sign-off's report line equals run 1's.
+Its own checks then printed the same verdict lines as run 1's, word for word: 12 passed, 0 failed and 2 open.
+
 Before and after
 ----------------
 
-Release 1.1 is run ``signoff_fifth`` on commit ``44f1513``; release 1.2 is this run.
+Release 1.1 is run ``signoff_fifth`` on commit ``44f1513``; release 1.2 is run 2 of this record, whose figures equal run 1's but for the control mutants.
 Power is at TT on the sign-off's workload, and the macros' figure includes the 6 mW and 3 mW that the specification states for each bank and queue.
 Timing, insertion and skew come from the sign-off's extracted parasitics.
 
@@ -140,7 +157,7 @@ Timing, insertion and skew come from the sign-off's extracted parasitics.
      - 99.3%, 98.6%
    * - mutants caught, all and control
      - 28 of 30, 18 of 20
-     - 28 of 30, 18 of 20
+     - 28 of 30, 19 of 20 (run 1: 18 of 20)
    * - SLVT share of the final netlist
      - 3.83% of 91,544
      - 5.10% of 98,873
@@ -162,10 +179,10 @@ Not met or not run
 
 * The gated share is 74.0% against the aim of 80% (``signoff/pending``, ``runs/clock_gating.rst``).
 * The timing views' agreement with the flat timing misses at 16 of 66 group checks, all with the view the more pessimistic, and stays open (``signoff/pending``, ``doc/integration.rst``).
-* Four mutants survive the top-level runs; three are answered by unit testbenches and one is proved equivalent (``doc/verification.rst``, *Mutants and coverage*). The new survivor, the packer's room test for a further start in a slot held at 0 (mutant 102), is caught by ``packer_tb`` but by no top-level run.
+* Three mutants survive the top-level runs of run 2; two are answered by unit testbenches and one is proved equivalent (``doc/verification.rst``, *Mutants and coverage*).
 * The gate-level runs are zero-delay. No simulation with cell or wire delays and no ATPG were run.
 
 CI
 --
 
-``.ci/run`` from a fresh clone of commit ``1ba4e0d``, which adds only documents to ``7a0992e``, with an empty HOME and eight CI cores (``CI_JOBS=8``), beside this run, passed all 15 steps in 494 s (8.2 minutes).
+``.ci/run`` from a fresh clone of commit ``1ba4e0d``, which adds only documents to ``7a0992e``, with an empty HOME and eight CI cores (``CI_JOBS=8``), beside run 1, passed all 15 steps in 494 s (8.2 minutes).

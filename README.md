@@ -8,7 +8,7 @@ It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 divid
 
 The picture is the routed design of run `signoff_sixth`, release 1.2 (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
 
-**Release 1.2 signs off.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 7a0992e (run `signoff_sixth`, `runs/signoff_sixth.rst`) ended SIGNOFF PASS with 30 checks passed, the lock comparison, the record and the standard-cell power goal among them, in both modes at SS, TT and FF with the release bars applied.
+**Release 1.2 signs off.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 5fa8ed3 (run `signoff_sixth`, run 2, `runs/signoff_sixth.rst`) ended SIGNOFF PASS with 30 checks passed, the lock comparison, the record and the standard-cell power goal among them, in both modes at SS, TT and FF with the release bars applied.
 The project's own checks passed with their failing cases (12 passed, 0 failed, 2 open), the two open ones standing in `signoff/pending`: the share of registers behind a clock gate, 74.0% against the aim of 80%, and the timing views' agreement with the flat timing.
 
 Release 1.2 repairs five faults that release 1.1 showed at its ports (`runs/port_faults.rst`): fabric credit lost after a core reset released in `div_phase` 0, grant resends used up by a stall of `ll_tx_ready`, received grant groups of 16 and up taken for low paths, fill while packets wait, and one data start a slot.
@@ -19,14 +19,14 @@ Standard-cell power on the workload at TT is 26.9 mW against the goal of 30 mW.
 
 Open residues of the design, each listed in `doc/design_review.rst` with its reason: the lost-grant case M4 and the count after the count-reset procedure (I7), both of which wait for a fill slot on a link that carries none; descriptor-queue room against a link partner that overspends credit (I3); reads past the transmit lists' end at path indexes the design never presents (I4); and capture on `scan_clk` with no mode timing a capture at the functional clocks (C5).
 On the first edge of a divided clock after power-up its port still holds its power-up state, as any register does before its first edge (`doc/interface.rst`, *Assertion timing*).
-Four mutants survive the top-level runs: `q_cont == CONT_G` held at 1 for the store's grant count is proved equivalent to the RTL where the unpacker meets the scheduler (`make equiv-survivor`), and the receive free list's lowest-block search, the rotation of urgent grant groups and the packer's room test for a further start in a slot are caught only by unit testbenches, which the sign-off does not count (`doc/verification.rst`, *Mutants and coverage*).
+Three mutants survive the top-level runs: `q_cont == CONT_G` held at 1 for the store's grant count is proved equivalent to the RTL where the unpacker meets the scheduler (`make equiv-survivor`), and the receive free list's lowest-block search and the rotation of urgent grant groups are caught only by unit testbenches, which the sign-off does not count (`doc/verification.rst`, *Mutants and coverage*).
 The sign-off's RTL check proves every output, clock, reset and macro input and the next state of 20,871 of the 20,884 registers; the other 13 (five bits of the grant packet's check byte, `u_scheduler.u_grants.gpkt_data[89]` and others, and the eight bits of the store's grant check remainder) rest on 64 random runs of 20,000 cycles. `make equiv` does not prove them one by one: it proves the placed netlist equal to the RTL at the outputs and the macros' pins, which both reach (`doc/verification.rst`, *Not run*).
 No ATPG or fault coverage figure exists for the scan chains.
 Metal density is neither filled nor checked, because the kit's set-up has no fill rules (`doc/spec.rst`, *Floorplan*).
 
 ## Targets and results
 
-The figures are those of run `signoff_sixth` (commit 7a0992e, `runs/signoff_sixth.rst`), at SS with extracted parasitics unless a corner is named.
+The figures are those of run `signoff_sixth`, run 2 (commit 5fa8ed3, `runs/signoff_sixth.rst`), at SS with extracted parasitics unless a corner is named.
 Figures that involve the banks and queues rest on their typical-only Liberty views and on the stated 6 mW and 3 mW, so they are estimates: every timing path through a macro, the clock insertion and skew (the macros' clock pins are clk_core sinks), power and IR drop.
 
 | target (specification) | limit | measured | from |
@@ -57,7 +57,7 @@ Figures that involve the banks and queues rest on their typical-only Liberty vie
 | LVS | clean | metal and vias traced to the cells' pins with no open or short; the kit has no LVS deck, so no device was extracted, and the macros are black boxes | sign-off lvs |
 | antennas | no violation | not judged: the kit's LEFs give no antenna rules, so the flow's repair finds nothing and the sign-off's check is N/A | flow, sign-off antenna |
 | coverage of lines and branches | 90% | 99.3%, 98.6% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 28 of 30, 18 of 20; the control survivor 104 proved equivalent | sign-off mutants, `make equiv-survivor` |
+| mutants caught, all and control | 85%, 70% | 28 of 30, 19 of 20; the control survivor 104 proved equivalent | sign-off mutants, `make equiv-survivor` |
 | the testbench's runs at 48 paths, the top of the accepted range | every run | 12 of 12 | `make bench-paths48` in CI |
 | scan shift through every chain, final netlist | every chain | 16 chains of 113 to 1,389 flops, every clock gate open through `scan_en` | `make scan-shift` |
 | control outputs known after reset, final netlist, four-state | none unknown | none unknown from cycle 7, the first after the block leaves reset | `make fourstate` |
@@ -72,8 +72,9 @@ The block is one flat level, so the sign-off's timing is the flat timing of the 
 
 ## Release 1.2
 
-Release 1.2 is commit 7a0992e, signed off by run `signoff_sixth` (`runs/signoff_sixth.rst`).
-A CI dry run from a fresh clone of commit 1ba4e0d, which adds only documents to it, passed all 15 steps.
+Release 1.2 is commit 5fa8ed3, signed off by run `signoff_sixth`, run 2 (`runs/signoff_sixth.rst`).
+Run 1 on commit 7a0992e, whose bench lacked only the check for four starts in a slot, also passed, with the same layout and figures and one more surviving mutant.
+A CI dry run from a fresh clone of commit 1ba4e0d, run 1's commit with documents added, passed all 15 steps.
 The commits after it change only documents, run records, the layout pictures drawn from that run and the figures quoted in the rows of `signoff/pending`.
 
 Closed for this release (`runs/port_faults.rst`):
@@ -82,14 +83,13 @@ Closed for this release (`runs/port_faults.rst`):
 - Grant resends survive a stall of `ll_tx_ready`: the grant ages count only cycles in which the link takes slots, and the interface's rule 2 says so.
 - Received grant packets for groups at or above NUM_PATHS / 4 are ignored, with the whole 8-bit group kept.
 - No fill or grant packet stands in place of waiting data: 16-byte and 13- to 15-byte packets on every path go at 4 every 5 slots, and packets of 13 to 256 bytes leave no fill in 3,000 slots.
-- Packets start back to back, up to four a slot, so one slot can end a packet, hold a short one and start another; the interface states it.
+- Packets start back to back, up to four a slot, so one slot can end a packet, hold a short one and start another; the interface states it, and the bench requires slots with two and with four starts.
 - The top-level testbench's twelve runs pass at 48 paths as well (`make bench-paths48`, in CI); the three failures first seen there were defects of the bench.
 - Every release 1.1 target is still met at the frozen outline, and the packer latency is 6 cycles against 7.
 
 Open, each with its reason and figure:
 
 - The gated share is 74.0% against the aim of 80%, and the timing views miss the flat timing at 16 of 66 group checks, all pessimistic (`signoff/pending`).
-- The new survivor among the mutants, the packer's room test for a further start in a slot held at 0, is caught by `packer_tb` but by no top-level run, because the top-level runs do not require a slot with three or four starts.
 - At 48 paths the mix of short and medium packets sends 667 grant packets in 2,000 slots where fill would stand; the reading that the reset allocation of 2 credits a path leaves the link short of credit there was not checked further.
 - The residues of releases 1.0 and 1.1 below stand as they were.
 
