@@ -78,8 +78,18 @@ All three lay in the bench, and were mended in commit d5fbfef:
 The same commit gives the short-and-medium mix 200 packets a path and up to 12 rounds: in the simulator (not in the sign-off's Verilator build, whose random draws differ) its eight rounds ended at 1,936 of the 2,000 waiting slots on commit 74347a3, and the run failed on that count alone.
 After it, all twelve runs pass at 24 paths in both simulators (sign-off bench check, 15 of 15 items) and at 48 paths in the simulator.
 
-At 48 paths the short-and-medium mix sends 1,216 packets in 2,000 slots (1.645 cycles a packet) with 667 grant packets and 40 fill dwords, against 1,527 packets and 97 grant packets at 24 paths.
-The reset allocation at 48 paths is 2 credits a path, 96 in all, about one round trip's worth of one-credit packets, so the link is then short of credit and the grant packets stand where fill would; this reading was not checked further, and the phase's bound (fill below 5% of the dwords while packets wait) passes at 0.5%.
+At 48 paths the short-and-medium mix sends 1,216 packets in 2,000 slots (1.645 cycles a packet) with 667 grant packets and 40 fill dwords, against 1,551 packets, 94 grant packets and 193 fill dwords at 24 paths (the sign-off's bench run of ``signoff_sixth``).
+The phase's bound, fill below 5% of the dwords while packets wait, passes at 0.5%, because grant packets for the block's own counts stand where fill would, and no bound of the bench counts them.
+Two probes in uncommitted copies of the bench, in the simulator, tested the first reading, that the 2 credits a path of the 48-path reset allocation leave the link short of credit:
+
+* the 24-path build with 4 credits a path, 96 in all as at 48 paths: 1,197 packets in 1,595 slots (1.332 cycles a packet), 73 grant packets, fill share 2.05%;
+* the 48-path build with the mix on paths 0 to 23 only, 5 credits each, the rest at 0: 1,189 packets in 2,000 slots (1.682 cycles a packet), 672 grant packets, fill share 1.19%.
+
+The second gives the 24-path build's traffic and credit and still runs about 30% slower with seven times the grant packets, so credit is not the cause; the 48-path build itself feeds the packer less often on this mix.
+The same shows on one path: in the short run, 600 12-byte packets on path 0 with all 128 credits of both kinds go at 1.349 cycles a packet at 48 paths and 1.032 at 24, and a third probe printed 299 grant packets of the block during that phase at 48 paths against 47 at 24, each group in turn, with the counts unchanged, so they are grants in place of fill and the packer was short of data.
+Fabric and link credit of path 0 were full (128 and 128) at the start of the phase in both builds.
+The workload run's goal windows at 48 paths still read 16.25 and 1.0 cycles a packet, in 1,000-packet windows that hold no grant packet, so the block can sustain the rate there; the bench's one-path rate check (at least 0.9 of the link, counting grant dwords as used) passes.
+The cause has not been found, and it is open: the requirements ask for throughput unchanged from 24 to 48 paths, and the sign-off measures throughput only on the 24-path build. The copy on the RTL of 44f1513 gave 1.354 cycles a packet on the same phase, so the repairs did not bring it.
 
 The packer rebuilt
 ------------------
