@@ -186,3 +186,4 @@ CI
 --
 
 ``.ci/run`` from a fresh clone of commit ``1ba4e0d``, which adds only documents to ``7a0992e``, with an empty HOME and eight CI cores (``CI_JOBS=8``), beside run 1, passed all 15 steps in 494 s (8.2 minutes).
+From a fresh clone of commit ``5c8e7a9``, which adds only documents to ``5fa8ed3``, with an empty HOME and the default 15 CI cores, alone on the machine, it passed all 15 steps in 398 s (6.6 minutes); the mutant step, the longest, took 394 s.

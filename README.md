@@ -66,7 +66,7 @@ Figures that involve the banks and queues rest on their typical-only Liberty vie
 | planted faults of the specification's hazards | each caught | 3 of 3 caught by the top-level bench | sign-off faults |
 | timing views against the flat timing, func, SS/TT/FF | within 10 ps or 5% of the arc | 50 of 66 port group checks; 16 misses, all with the view pessimistic: 10 at the fab_ and axil_ inputs, 6 at rst_div_n, timed against each divided clock (open, `signoff/pending`) | `make check-views` |
 | LEF abstract and pin order against the final DEF | every pin | 1,748 of 1,748 signal pins and both supply nets | `make check-pins` |
-| CI from a fresh clone | 20 minutes | 8.2 minutes, all 15 steps passed, on eight cores beside run `signoff_sixth` | `.ci/run` on commit 1ba4e0d |
+| CI from a fresh clone | 20 minutes | 6.6 minutes, all 15 steps passed, alone on the machine | `.ci/run` on commit 5c8e7a9 |
 
 The block is one flat level, so the sign-off's timing is the flat timing of the whole block.
 
@@ -74,7 +74,7 @@ The block is one flat level, so the sign-off's timing is the flat timing of the 
 
 Release 1.2 is commit 5fa8ed3, signed off by run `signoff_sixth`, run 2 (`runs/signoff_sixth.rst`).
 Run 1 on commit 7a0992e, whose bench lacked only the check for four starts in a slot, also passed, with the same layout and figures and one more surviving mutant.
-A CI dry run from a fresh clone of commit 1ba4e0d, run 1's commit with documents added, passed all 15 steps.
+A CI dry run with an empty HOME from a fresh clone of commit 5c8e7a9, which adds only documents to it, passed all 15 steps in 398 s.
 The commits after it change only documents, run records, the layout pictures drawn from that run and the figures quoted in the rows of `signoff/pending`.
 
 Closed for this release (`runs/port_faults.rst`):
