@@ -6,7 +6,7 @@ It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 divid
 
 ![routed layout](doc/layout_final.png)
 
-The picture is the routed design of run `signoff_sixth`, release 1.2 (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
+The picture is the routed design of release 1.2, run `signoff_sixth` (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
 
 **Release 1.2 signs off.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 5fa8ed3 (run `signoff_sixth`, run 2, `runs/signoff_sixth.rst`) ended SIGNOFF PASS with 30 checks passed, the lock comparison, the record and the standard-cell power goal among them, in both modes at SS, TT and FF with the release bars applied.
 The project's own checks passed with their failing cases (12 passed, 0 failed, 2 open), the two open ones standing in `signoff/pending`: the share of registers behind a clock gate, 74.0% against the aim of 80%, and the timing views' agreement with the flat timing.
@@ -74,8 +74,8 @@ The block is one flat level, so the sign-off's timing is the flat timing of the 
 
 Release 1.2 is commit 5fa8ed3, signed off by run `signoff_sixth`, run 2 (`runs/signoff_sixth.rst`).
 Run 1 on commit 7a0992e, whose bench lacked only the check for four starts in a slot, also passed, with the same layout and figures and one more surviving mutant.
-A CI dry run with an empty HOME from a fresh clone of commit 5c8e7a9, which adds only documents to it, passed all 15 steps in 398 s.
-The commits after it change only documents, run records, the layout pictures drawn from that run and the figures quoted in the rows of `signoff/pending`.
+A CI dry run with an empty HOME from a fresh clone of commit 5c8e7a9, which adds only documents to 5fa8ed3, passed all 15 steps in 398 s.
+The commits after 5fa8ed3 change only documents, run records, the layout pictures (drawn from run 1, whose final DEF is the same) and the figures quoted in the rows of `signoff/pending`.
 
 Closed for this release (`runs/port_faults.rst`):
 
