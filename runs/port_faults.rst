@@ -85,11 +85,16 @@ Two probes in uncommitted copies of the bench, in the simulator, tested the firs
 * the 24-path build with 4 credits a path, 96 in all as at 48 paths: 1,197 packets in 1,595 slots (1.332 cycles a packet), 73 grant packets, fill share 2.05%;
 * the 48-path build with the mix on paths 0 to 23 only, 5 credits each, the rest at 0: 1,189 packets in 2,000 slots (1.682 cycles a packet), 672 grant packets, fill share 1.19%.
 
-The second gives the 24-path build's traffic and credit and still runs about 30% slower with seven times the grant packets, so credit is not the cause; the 48-path build itself feeds the packer less often on this mix.
-The same shows on one path: in the short run, 600 12-byte packets on path 0 with all 128 credits of both kinds go at 1.349 cycles a packet at 48 paths and 1.032 at 24, and a third probe printed 299 grant packets of the block during that phase at 48 paths against 47 at 24, each group in turn, with the counts unchanged, so they are grants in place of fill and the packer was short of data.
+The second gives the 24-path build's traffic and credit and still runs about 30% slower with seven times the grant packets, so credit is not the cause.
+The same shows on one path: in the short run, 600 12-byte packets on path 0 with all 128 credits of both kinds go at 1.349 cycles a packet at 48 paths and 1.032 at 24, and a third probe printed 299 grant packets of the block during that phase at 48 paths against 47 at 24, each group in turn, with the counts unchanged.
 Fabric and link credit of path 0 were full (128 and 128) at the start of the phase in both builds.
-The workload run's goal windows at 48 paths still read 16.25 and 1.0 cycles a packet, in 1,000-packet windows that hold no grant packet, so the block can sustain the rate there; the bench's one-path rate check (at least 0.9 of the link, counting grant dwords as used) passes.
-The cause has not been found, and it is open: the requirements ask for throughput unchanged from 24 to 48 paths, and the sign-off measures throughput only on the 24-path build. The copy on the RTL of 44f1513 gave 1.354 cycles a packet on the same phase, so the repairs did not bring it.
+The workload run's goal windows at 48 paths still read 16.25 and 1.0 cycles a packet, in 1,000-packet windows that hold no grant packet; the bench's one-path rate check (at least 0.9 of the link, counting grant dwords as used) passes.
+Probes of the design's own signals in the same phase found the cause. Over 400 cycles the packer took 132 grant packets at 48 paths and 18 at 24, every one of them urgent, and none in place of fill or for a first packet waiting on its bank; ``pkt_room`` was high in 301 and 383 of the cycles.
+All twelve groups were recent, because the allocation written just before the phase changed every count, and each was offered again about 35 cycles after it was last taken.
+A recent group becomes due when 256 - 18 x NUM_PATHS/4 - 16 cycles have passed since it was last taken, and at least 32 (``doc/units/scheduler.rst``): 132 at 24 paths, but 32 at 48, so that behind 256-byte packets, where a grant can start only at a packet's end, the twelfth group's refresh still leaves within 256 cycles.
+Behind short packets the same early offers go out at once, twelve grant packets every 35 cycles, about a quarter of the link for up to 4,352 cycles after a count changes; at 24 paths six every 135 cycles take about 3%.
+The goal windows of the workload run start after that window, which is why they read 1.0 at 48 paths.
+The repair would make the offer age follow what the stream can carry, or offer early only behind long packets; it changes the RTL, and it is not part of this work, so it is open. The requirements ask for throughput unchanged from 24 to 48 paths, and the sign-off measures throughput only on the 24-path build. The copy on the RTL of 44f1513 gave 1.354 cycles a packet on the same phase, so the repairs did not bring it.
 
 The packer rebuilt
 ------------------

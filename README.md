@@ -90,7 +90,7 @@ Closed for this release (`runs/port_faults.rst`):
 Open, each with its reason and figure:
 
 - The gated share is 74.0% against the aim of 80%, and the timing views miss the flat timing at 16 of 66 group checks, all pessimistic (`signoff/pending`).
-- Built at 48 paths, the block sends short packets slower than at 24 paths on some of the bench's phases: 1.645 against 1.289 cycles a packet for the mix of short and medium packets, and 1.349 against 1.032 for 12-byte packets on one path, with grant packets where fill would stand; the workload's goal windows still read 1.0 and 16.25 there. Link and fabric credit are not the cause, which has not been found; release 1.1 behaves the same (`runs/port_faults.rst`). The requirements ask for throughput unchanged from 24 to 48 paths, and the sign-off measures it on the 24-path build only.
+- Built at 48 paths, the block sends short packets slower than at 24 paths for up to 4,352 cycles after its own counts change: 1.645 against 1.289 cycles a packet for the bench's mix of short and medium packets, and 1.349 against 1.032 for 12-byte packets on one path. A recent grant group falls due for its refresh 256 - 18 x NUM_PATHS/4 - 16 cycles after it was last sent, at least 32: 132 cycles at 24 paths but 32 at 48, so that the twelfth refresh still leaves within 256 cycles behind 256-byte packets. Behind short packets the twelve refreshes then take about a quarter of the link until the window ends; the workload's goal windows, which start after it, read 1.0 and 16.25 at 48 paths. Release 1.1 behaves the same. Repairing it changes the RTL and is not part of this release (`runs/port_faults.rst`); the requirements ask for throughput unchanged from 24 to 48 paths, and the sign-off measures it on the 24-path build only.
 - The residues of releases 1.0 and 1.1 below stand as they were.
 
 No ECO or metal-change script falls out of use with the new layout: the routed repair stages of the flow ran in it as in release 1.1, and neither release has a hand patch.
