@@ -37,4 +37,5 @@ gating_trial_layout1,sign-off slack clocks electrical power (gated; macros on ga
 gating_trial_layout3,sign-off (whole; not release; port buffer and record failed),0.081,0.0,0.0109,0,0,26489
 signoff_fifth,sign-off (release 1.1),0.100,0.0,0.0084,0,0,26499
 port_faults,sign-off (whole; not release; goals item and two own checks failed; record written),0.065,0.0,0.0111,0,0,27619
-signoff_sixth,sign-off (release 1.2),0.065,0.0,0.0111,0,0,27619
+signoff_sixth_run1,sign-off (release bars; commit 7a0992e; one control mutant survived),0.065,0.0,0.0111,0,0,27619
+signoff_sixth_run2,sign-off (release 1.2; commit 5fa8ed3),0.065,0.0,0.0111,0,0,27619
