@@ -543,15 +543,8 @@ module mtl_scheduler
   end
 
   // grant packets
-  // a group's refresh can wait behind every other group's at the boundaries
-  // between data packets, one grant start per 256-byte packet, so it is
-  // offered early enough that the last one still leaves within 256 cycles
-  localparam int GROUPS = (NUM_PATHS + 3) / 4;
-  localparam int REFRESH_AGE = (256 - 18 * GROUPS - 16 > 32) ? 256 - 18 * GROUPS - 16 : 32;
-
   mtl_scheduler_grants #(
-    .NUM_PATHS   (NUM_PATHS),
-    .REFRESH_AGE (REFRESH_AGE)
+    .NUM_PATHS (NUM_PATHS)
   ) u_grants (
     .clk          (clk),
     .reset        (reset),

@@ -1774,6 +1774,12 @@ module moonstone_tl_tb;
     return total;
   endfunction
 
+  function automatic int outstanding_rx();
+    int total = partner_src_raw.size();
+    for (int p = 0; p < num_paths; p++) total += partner_src[p].size() + awaited_rx[p].size();
+    return total;
+  endfunction
+
   task automatic wait_idle(int limit);
     int waited = 0;
     while (outstanding() > 0) begin
@@ -3220,7 +3226,7 @@ module moonstone_tl_tb;
   task automatic packing_window(string what, int slots);
     step = what;
     clear_shapes();
-    for (int round = 0; round < 12 && shape_waiting_slots < slots && count_tx_backlog() == num_paths; round++) begin
+    for (int round = 0; round < 24 && shape_waiting_slots < slots && count_tx_backlog() == num_paths; round++) begin
       tx_hold = 1'b1;
       wait_cycles(400);
       tx_hold = 1'b0;
@@ -3314,6 +3320,76 @@ module moonstone_tl_tb;
     wait_idle(20000);
   endtask
 
+  // Transmit of 12-byte packets on every path from 300 to 2,800 cycles after the block's own counts
+  // last changed, header to header, while rule 2 of the link credit resends the changed groups. The
+  // resends may take what one resend of every group in 128 cycles would take, 1.04 cycles a packet at
+  // 24 paths and 1.08 at 48, since every resend is three dwords.
+  task automatic short_after_change(string what);
+    int change;
+    int from_cycle;
+    int to_cycle;
+    int first = -1;
+    int last = -1;
+    int grants;
+    real per_packet;
+    real limit = (num_paths > 24) ? 1.08 : 1.04;
+    step = what;
+    while (cycle < block_last_change + 300) wait_cycles(1);
+    change = block_last_change;
+    from_cycle = change + 300;
+    to_cycle = change + 2800;
+    while (cycle <= to_cycle + 16) begin
+      wait_cycles(1);
+      if (block_last_change != change) begin
+        error($sformatf("%s: the block's counts changed at cycle %0d, inside the window", what, block_last_change));
+        return;
+      end
+    end
+    if (count_tx_backlog() != num_paths)
+      error($sformatf("%s: only %0d paths still had packets waiting at the end of the window", what, count_tx_backlog()));
+    foreach (tx_times[i]) begin
+      if (tx_times[i].hdr_cycle >= from_cycle && tx_times[i].hdr_cycle <= to_cycle) begin
+        if (first < 0) first = i;
+        last = i;
+      end
+    end
+    if (first < 0 || last - first < 1000) begin
+      error($sformatf("%s: only %0d packets in the window", what, first < 0 ? 0 : last - first + 1));
+      return;
+    end
+    per_packet = real'(tx_times[last].hdr_cycle - tx_times[first].hdr_cycle) / real'(last - first);
+    grants = (tx_times[last].grant_dwords_before - tx_times[first].grant_dwords_before) / 3;
+    $display("%s: %0d data packets from cycle %0d to %0d, %0.3f cycles a packet, %0d grant packets between them (last change at cycle %0d)",
+             what, last - first + 1, tx_times[first].hdr_cycle, tx_times[last].hdr_cycle, per_packet, grants, change);
+    if (per_packet > limit)
+      error($sformatf("%s: %0.3f cycles a packet at %0d paths, expected at most %0.2f", what, per_packet, num_paths, limit));
+  endtask
+
+  // 12-byte packets wait on every path, first right after reset, while the start-up grants change
+  // every count, then after 4,600 cycles in which the partner also sent 0- to 12-byte packets on
+  // every path and the fabric took them all
+  task automatic test_short_refresh();
+    int per_path;
+    watchdog_cycles = 60000;
+    bring_up();
+    per_path = 13000 / num_paths + 20;
+    clear_times();
+    queue_every_path(12, 12, per_path);
+    short_after_change("12-byte packets after the start-up grants");
+    step = "12-byte packets while the partner sends short packets";
+    for (int i = 0; i < 4600; i++) begin
+      for (int p = 0; p < num_paths; p++)
+        if (partner_src[p].size() < 2) queue_rx(p, $urandom_range(0, 12), 1);
+      wait_cycles(1);
+    end
+    for (int i = 0; i < 2000 && (outstanding_rx() > 0); i++) wait_cycles(1);
+    if (outstanding_rx() > 0) error("received packets still waiting 2,000 cycles after the partner stopped");
+    wait_cycles(100);
+    short_after_change("12-byte packets after the partner's short packets");
+    for (int p = 0; p < num_paths; p++) fab_src[p].delete();
+    wait_idle(20000);
+  endtask
+
   bit vectors_checked = 1'b0;
 
   initial begin
@@ -3329,7 +3405,7 @@ module moonstone_tl_tb;
     void'($value$plusargs("link_gap=%d", partner_gap_percent));
     check_vectors();
     if (!(test_name inside {"workload", "sizes", "short", "stalls", "resets", "fab_reset", "hec", "axil", "grants", "realloc", "banks", "paths",
-                             "core_release", "stall_refresh", "high_groups", "full_rate", "short_mix"})) fail_now($sformatf("unknown test %s", test_name));
+                             "core_release", "stall_refresh", "high_groups", "full_rate", "short_mix", "short_refresh"})) fail_now($sformatf("unknown test %s", test_name));
     vectors_checked = 1'b1;
   end
 
@@ -3356,6 +3432,8 @@ module moonstone_tl_tb;
       test_short_mix();
       next_phase("short");
       test_short();
+      next_phase("short_refresh");
+      test_short_refresh();
       finish_run();
     end
   end
@@ -3444,6 +3522,14 @@ module moonstone_tl_tb;
     wait (vectors_checked);
     if (test_name == "core_release") begin
       test_core_release();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (vectors_checked);
+    if (test_name == "short_refresh") begin
+      test_short_refresh();
       finish_run();
     end
   end
