@@ -3,9 +3,11 @@
 // The grant engine alone at NUM_PATHS, with a packer model that takes urgent grant packets either at
 // once (short packets) or only once in every 17 cycles with ll_tx_ready high (one grant start between
 // two 256-byte packets, 65 + 3 dwords), and never a non-urgent one (no fill). Checked: link credit
-// rule 2, every group whose count changed is sent again within 256 cycles with ll_tx_ready high, while
-// its last change is less than 3,796 such cycles old; and the number of resends per group behind short
-// packets once the counts are still.
+// rule 2 as the unit keeps it, every group whose count changed is taken again within 250 cycles with
+// ll_tx_ready high while its last change is less than 3,796 such cycles old; and the number of
+// resends per group behind short packets once the counts are still. The unit's bound is the
+// interface's 256 less its margin of 8 cycles for the packer, plus the cycle that registers the
+// candidate and the cycle that loads it.
 module grant_refresh_bench #(
   parameter int NUM_PATHS = 24
 )
@@ -18,7 +20,7 @@ module grant_refresh_bench #(
   import mtl_pkg::*;
 
   localparam int NUM_GROUPS = (NUM_PATHS + 3) / 4;
-  localparam int PERIOD = 256;
+  localparam int PERIOD = 256 - 8 + 2;
   localparam int WINDOW = 4096 - 300;
 
   logic                      reset = 1'b1;
