@@ -107,7 +107,7 @@ An offered slot is held unchanged while ``ll_tx_ready`` is low.
 ``ll_rx_ready`` is a register output.
 It is low in reset.
 It is low for one cycle for each start in a slot beyond the first data start and the first grant start (a header counts by its HopID, whether or not its HEC is good), for one cycle for each packet cut short, and while header errors arrive faster than one a cycle.
-It falls in the fourth cycle after the slot that causes a drop is taken, or later by one cycle for each cycle that earlier slots still cost.
+A drop for a start or a packet cut short falls in the fourth cycle after the slot that causes it is taken, and a drop for header errors, which are counted after the boundary loop, in the seventh; either comes later by one cycle for each cycle that earlier slots still cost.
 ``ll_rx_valid`` and ``ll_rx_ready`` feed only registers.
 
 Framing
