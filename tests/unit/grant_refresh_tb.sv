@@ -5,7 +5,8 @@
 // two 256-byte packets, 65 + 3 dwords), and never a non-urgent one (no fill). Checked: link credit
 // rule 2 as the unit keeps it, every group whose count changed is taken again within 250 cycles with
 // ll_tx_ready high while its last change is less than 3,796 such cycles old; and the number of
-// resends per group behind short packets once the counts are still. The unit's bound is the
+// resends behind short packets once the counts are still, at most one a group in 200 cycles, since
+// the oldest group is due only at 214 and the others follow it one start apart. The unit's bound is the
 // interface's 256 less its margin of 8 cycles for the packer, plus the cycle that registers the
 // candidate and the cycle that loads it.
 module grant_refresh_bench #(
@@ -156,8 +157,8 @@ module grant_refresh_bench #(
     counting = 1'b0;
     $display("%0d paths, short packets after one change of every count: %0d grant packets in 2,500 cycles, one in %0.0f cycles a group",
              NUM_PATHS, resends, resends > 0 ? 2500.0 * NUM_GROUPS / real'(resends) : 0.0);
-    if (resends == 0 || resends > 2500 * NUM_GROUPS / 128)
-      error($sformatf("%0d resends in 2,500 cycles behind short packets, more than one a group in 128 cycles", resends));
+    if (resends == 0 || resends > 2500 * NUM_GROUPS / 200)
+      error($sformatf("%0d resends in 2,500 cycles behind short packets, more than one a group in 200 cycles", resends));
     wait_cycles(2000);
 
     // the same behind 256-byte packets, where every group needs a start between data packets
