@@ -202,11 +202,12 @@ The sender of a path keeps the last count *G* received for it and its own cumula
 It may send a packet of cost *c* only if ``(G - U) mod 256`` is at least *c*.
 Both counts are 0 after reset, so a path sends nothing until the first grant arrives.
 
-Grant packets are sent by these rules, in this order.
+Grant packets are sent by these rules.
+Rules 1 and 2 go before rule 3, and between them the group sent longest ago goes first.
 
-#. A group whose count changed since it was last sent is pending. Pending groups are sent in rotation, each as soon as a grant start is free, beside data if need be.
-#. A group that changed within the last 4,096 cycles with ``ll_tx_ready`` high is sent again at least once in every 256 such cycles, beside data if need be. This repairs a lost last grant when no fill is left in the stream. Cycles with ``ll_tx_ready`` low are not counted, because no grant packet can leave in them.
-#. With nothing pending, every group is sent in rotation in place of fill.
+#. A group whose count changed since it was last sent is pending. Pending groups are sent as soon as a grant start is free, beside data if need be.
+#. A group that changed within the last 4,096 cycles with ``ll_tx_ready`` high is sent again at least once in every 256 such cycles, beside data if need be. This repairs a lost last grant when no fill is left in the stream. Cycles with ``ll_tx_ready`` low are not counted, because no grant packet can leave in them. Each resend goes as late as the other changed groups allow, so that behind short packets a group is resent about once in 214 such cycles.
+#. With nothing pending or due, every group is sent in rotation in place of fill.
 
 The packer starts each packet in the dword after the one before, so a slot can end one packet, hold short ones and start another, up to four starts in all.
 Fill goes into the stream only when no packet can start.

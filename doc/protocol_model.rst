@@ -147,7 +147,7 @@ The committed form keeps losses and 2-credit packets on path 0 only.
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* More than one group of paths, and so the rotation of rules 1 and 3 between groups.
+* More than one group of paths, and so the order of rules 1 to 3 between groups.
 * Rule 3 (grants in place of fill). Only rules 1 and 2 and the slow refresh send grants.
 * Timing. The 256 and 4,096-cycle intervals of rule 2 and the 10 us wait of the count reset are steps, and rule 2 gives one resend.
 * The count reset on path 1, losses of path 1 data packets, and 2-credit packets on path 1.

@@ -124,7 +124,9 @@ A 256-byte packet is 65 dwords, so four of them fill 65 slots exactly and the su
 At one slot a cycle every packet of 16 bytes or more takes at least 1.25 slots, so the slot rate binds.
 Shorter packets take at most four dwords, and the scheduler's one grant a cycle and the unpacker's one data-packet start a cycle bind, so they move at one packet a cycle.
 On the fabric side a beat carries four lane starts every four core cycles, which is the same packet rate, and 16 dwords every four cycles, which matches the slot rate.
-These figures hold with the other direction carrying no data.
+These figures hold with the other direction carrying no data, from 4,352 cycles after the block's own counts last changed.
+In the 4,096 to 4,352 cycles after a change, rule 2 of the link credit (interface, *Link credit*) resends each changed group of four paths, a three-dword grant packet beside data, as late as the other recent groups allow, so behind short packets each group goes about once in 214 cycles.
+12-byte packets on every path then move at 1.021 to 1.022 cycles a packet at 24 paths and 1.043 at 48, both after the start-up grants and after received traffic (top-level bench, phase ``short_refresh``, run ``grant_resends``).
 With both directions busy, the grant packets that return the credit of received packets go beside transmitted data, one three-dword grant for each 256-byte packet received, so two blocks back to back with 256-byte packets each way move one every 17.0 cycles in each direction (``make back-to-back``).
 
 Credits

@@ -155,10 +155,15 @@ Runs
      - every path full of an even mix of 0- to 4-byte and 13- to 40-byte packets with credit to spare, measured in rounds after ``ll_tx_ready`` has been held low for 400 cycles; then 40 header-only packets a path, with ``ll_tx_ready`` held low for 400 cycles four times and the first 16 cycles after each release counted
      - no fill before a packet dword in a slot, slots that start two or more data packets and slots that end a packet, hold a short one and start another, and fill below 5% of the dwords of the 2,000 slots in which 24 or more packets wait, with the share printed; after the stalls, at least one slot that starts four header-only packets
      - several packet starts in a slot, up to four
+   * - ``short_refresh``, last phase of ``+test=short``
+     - 12-byte packets waiting on every path with credit to spare, first right after reset, while the start-up grants change every count of the block, then after 4,600 cycles in which the link partner also sent 0- to 12-byte packets on every path and the fabric took them all
+     - each time, from 300 to 2,800 cycles after the block's counts last changed (as seen on ``ll_tx``), header to header, at most 1.04 cycles a packet at 24 paths and 1.08 at 48, which is what one resend of every group in 128 cycles would cost; the counts must not change inside the window and every path must still have packets waiting at its end
+     - link credit rule 2 resends behind short packets, throughput unchanged from 24 to 48 paths
 
 Allocation after reset is an equal share on every path.
-The sign-off's design check allows twelve runs, so each of the last five tests above runs as the first phase of an existing run, with its own watchdog, and each can also be run alone as ``+test=`` its name.
-Each of the five fails on the RTL of release 1.1 (commit 44f1513) and passes on the repaired RTL (run record ``runs/port_faults.rst``).
+The sign-off's design check allows twelve runs, so each of the last six tests above runs as a phase of an existing run, with its own watchdog, and each can also be run alone as ``+test=`` its name.
+Each of the five before ``short_refresh`` fails on the RTL of release 1.1 (commit 44f1513) and passes on the repaired RTL (run record ``runs/port_faults.rst``).
+``short_refresh`` fails at 48 paths on the RTL of release 1.2 (commit 5fa8ed3), at 1.347 and 1.346 cycles a packet, and passes on the RTL that resends each group as late as its rank allows (run record ``runs/grant_resends.rst``).
 In ``full_rate`` and ``short_mix`` a slot counts as one in which packets wait when 24 or more transmit packets, counted from the head of each path, have stood in the block for 64 cycles with link credit for them, which is more than the packer pipeline can hold.
 The fabric cannot start short packets fast enough to keep up with the packer on the mix of ``short_mix``, because each lane starts at most one packet, so each measured round begins with the transmit pool filled behind a stall.
 A run that gives most of the pool to a few paths first lowers the other allocations and then spends the credit that those paths still hold with zero-length packets, because the pools hand that credit to other paths only once it is freed.
@@ -205,6 +210,9 @@ Unit testbenches
    * - ``tests/unit/grant_rotation_tb.sv``
      - grant engine of the scheduler
      - a pending group sent within eight urgent grant packets, with two groups stepping in every cycle and under random steps, takes and ``ll_tx_ready`` stalls
+   * - ``tests/unit/grant_refresh_tb.sv``
+     - grant engine of the scheduler, at 24 and at 48 paths
+     - a changed group taken again within 250 cycles with ``ll_tx_ready`` high, with urgent offers taken at once or only at a start every 17 cycles (256-byte packets), after steps of every count at once, with short and long packets in turn, and under random steps and stalls; behind short packets with still counts, at most one resend a group in 200 cycles
    * - ``tests/unit/clkgen_tb.sv``
      - clock and reset unit
      - divider phase, assertion and release of ``rst_div_n`` in each phase, reset stretching, shift-mode muxing, and with ``make clkgen-start-states`` every start state of the unit

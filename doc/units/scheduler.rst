@@ -56,11 +56,19 @@ Grant packets
 ^^^^^^^^^^^^^
 
 A group is dirty when any of its four counts has stepped since its last urgent offer was loaded.
-Both ages count only cycles with ``ll_tx_ready`` high, because no grant packet can leave in the others.
+Each group has a recent age and a send age, and both count only cycles with ``ll_tx_ready`` high, because no grant packet can leave in the others.
 A group is recent for at least 4,096 and at most 4,352 such cycles after its last step, counted in ticks of 256.
-A recent group becomes due when 256 - 18 x NUM_PATHS/4 - 16 such cycles (132 at 24 paths, and at least 32) have passed since it was last taken, which leaves room for every other due group's offer to be taken first within the interface's 256.
 
-Every cycle a candidate is registered: the next dirty or due group in round robin, offered urgent, or else the next group of a free-running rotation, offered non-urgent.
+The groups are kept in the order in which they were last taken, in a register of one bit for each pair.
+A group that steps while not recent also moves to the newest place and its send age restarts, because its resends count from its first grant packet; groups that move at the same edge are ordered by index.
+A recent group that is not in the offer register waits for its resend.
+Behind 256-byte packets a grant packet can start only between two data packets, one start in every 17 cycles, so a waiting group with *r* - 1 older waiting groups is taken within 17 x (*r* + 1) cycles, the offer register's packet included.
+It is due once its send age reaches 256 - 8 - 17 x (*r* + 1): 214 for the oldest, 27 for the twelfth at 48 paths, and the 8 cycles are left to the pipeline and the packer.
+While any group is due, the oldest waiting group is asked for.
+A group is due exactly when, for some *k*, *k* waiting groups have reached the age for rank *k*, so the unit counts groups at each of those ages and needs no ranks.
+Behind short packets with still counts the resends thus spread one start apart and each group goes about once in 214 cycles, while behind 256-byte packets the twelfth group can still wait for every other one.
+
+Every cycle a candidate is registered: the oldest of the dirty groups and the group asked for, offered urgent, where a group in the offer register that is dirty again counts as the newest; or else the next group of a free-running rotation, offered non-urgent.
 The offer register (``gpkt_valid``, ``gpkt_urgent`` and ``gpkt_data``) loads the candidate when it is empty, when its packet is taken, or when it holds a non-urgent packet.
 The counts are read and the check code is computed as the candidate is loaded.
 An urgent offer is held until the packer takes it, and a non-urgent one can change in any cycle, so the packer must use the data of the cycle in which it raises ``gpkt_take``.
@@ -158,7 +166,7 @@ Every grant is checked against the model's credit, enable, head and room, every 
    * - count reset
      - PATH_LINK reads 0, PATH_CFG bit 17 reads 0
    * - 5,200 quiet cycles with no fill taken
-     - longest gap between grant packets of a recent group 227 cycles, no urgent offer after the recent time
+     - longest gap between grant packets of a recent group 200 cycles, no urgent offer after the recent time
    * - nothing pending, every non-urgent offer taken
      - groups taken in rotation
    * - registers
@@ -166,7 +174,12 @@ Every grant is checked against the model's credit, enable, head and room, every 
 
 ``make unit-grant_rotation`` drives the grant engine alone with 24 paths.
 While groups 0 and 1 step in every cycle and every offer is taken, and then under random steps and takes, every pending group must be sent within eight urgent grant packets, one for each group and two in the pipeline.
-Over ten seeds the longest wait was five packets in the first part and seven in the second.
+Over seeds 1 to 10 the longest wait was four packets in the first part and six in the second.
+
+``make unit-grant_refresh`` drives two grant engines, at 24 and at 48 paths, with a packer model that takes urgent offers at once (short packets) or only at a start that comes in every 17th cycle with ``ll_tx_ready`` high (256-byte packets), and never a non-urgent one.
+After a step of every count behind short packets it counts the resends over 2,500 still cycles, at most one a group in 200 cycles, since the oldest group is due only at 214; then it drives steps of every count behind long packets, short and long packets in turn, and random steps under stalls.
+A changed group must be taken again within 250 cycles with ``ll_tx_ready`` high while its last change is less than 3,796 such cycles old: the interface's 256 less the unit's 8, plus the cycle that registers the candidate and the cycle that loads it.
+Over seeds 1 to 12 the longest gap was 249 cycles at 48 paths and 249 at 24, and the resends came once in 214 cycles a group at 24 paths and 217 at 48.
 
 A trial synthesis of the scheduler alone at the slow corner, made while the unit was written and not kept as a run record, gave about 14,000 cells, 2,622 of them flops, and met 1.0 GHz by an estimate without layout, with the path from ``head_valid`` through the pick to *U* among the longest.
 The testbench was run with 32 paths only.
@@ -184,10 +197,23 @@ Planted faults
      - ``rtl/mtl_scheduler.sv``, the pool limit of the receive grant engine allows a grant while the sum of *O* and the credit in flight is 128, not only below it
      - ``cycle 65926: 129 credits outstanding``
    * - ``grant_rotation_tb``
-     - ``rtl/mtl_scheduler_grants.sv``, the urgent rotation mask keeps the group just loaded, so a group that steps again is picked again ahead of the others
-     - ``group 5 pending for 9 urgent grant packets``
+     - ``rtl/mtl_scheduler_grants.sv``, a group taken keeps its place in the order, so a group that steps again is picked again ahead of the others
+     - ``group 3 pending for 9 urgent grant packets``
+   * - ``grant_refresh_tb``
+     - ``rtl/mtl_scheduler_grants.sv``, the due age leaves out the offer in flight, 256 - 8 - 17 x *r*
+     - ``group 2 changed 2043 ready cycles before its last grant packet and was not sent again for 251`` (48 paths)
+   * - ``grant_refresh_tb``
+     - ``rtl/mtl_scheduler_grants.sv``, every rank is given the due age of the lowest
+     - ``114 resends in 2,500 cycles behind short packets, more than one a group in 200 cycles`` (24 paths; 999 at 48)
+   * - ``grant_refresh_tb``
+     - ``rtl/mtl_scheduler_grants.sv``, a group in the offer register that is dirty again keeps its place in the order
+     - ``group 8 changed 82 ready cycles before its last grant packet and was not sent again for 251`` (48 paths)
+   * - ``grant_refresh_tb``
+     - ``rtl/mtl_scheduler_grants.sv``, every waiting group counts as the oldest, so in the cycle that loads a resend the next one is asked for too (a mutant that survived the top-level runs)
+     - ``76 resends in 2,500 cycles behind short packets, more than one a group in 200 cycles`` (24 paths; 160 at 48)
    * - ``axil_tb``
      - ``rtl/mtl_axil_slave.sv``, a read starts without waiting for a held write half, so a read that arrives with a whole write starts beside it and is never answered
      - ``watchdog: axil_tb did not finish``
 
-The faults were planted in scratch copies of the RTL at commit 36c61e9, and each testbench passed on the unmodified RTL.
+The faults of ``scheduler_tb`` and ``axil_tb`` were planted in scratch copies of the RTL at commit 36c61e9, and those of ``grant_rotation_tb`` and ``grant_refresh_tb`` at commit 37f6294; each testbench passed on the unmodified RTL.
+The last fault of ``grant_refresh_tb`` gave gaps of 255 cycles, within the interface's 256, which is why that bench holds the unit to its own 250.
