@@ -52,7 +52,7 @@ The block's supply pins are its vertical M7 straps, 18 for each of VDD and VSS a
 The top must join every strap at least every 21.6 um along its length, as with horizontal M8 straps at that pitch.
 The sign-off's IR check feeds the block at exactly those crossings (198 points a net, ``scripts/power_sources.py``), with 6 mW for each bank and 3 mW for each descriptor queue.
 The specification allows 3% static drop per rail for the whole chip, and the block's own drop counts against it, so the top's budget is 3% less the block's figure in the hand-off report.
-In run ``signoff_sixth`` (release 1.2) the block dropped 1.77% on VDD and 1.72% on VSS, which leaves the top 1.23% and 1.28%.
+In run ``signoff_seventh`` (release 1.3) the block dropped 1.76% on VDD and 1.73% on VSS, which leaves the top 1.24% and 1.27%.
 Pins are on the edges the interface groups name, in the block's own order.
 That order is written from the final database to ``moonstone_tl_pins.csv`` with the edge, the place along it counted from its lower end, the layer and the pin centre in um.
 Hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, the SDC of both modes and the pin order) are built by ``make handoff`` into ``build/flow`` and ``build/flow/views``.
@@ -133,8 +133,8 @@ The view has one clock pin, ``clk_core``, and its arcs for the fabric and contro
 A top must therefore time the fabric ports against ``clk_div4`` and the control ports against ``clk_div2`` at that pin, as the wrapper does by generating both clocks on ``clk_core`` and keeping each port group to its own clock.
 Timed against ``clk_core`` alone, these ports would get one core period in place of four or two.
 ``rst_div_n`` reaches the ``clk_core`` synchroniser and, directly, the reset registers of both divided domains, so a top must time it against all three clocks at that pin, as the wrapper does.
-Its one setup arc in the view is set by the ``clk_core`` synchroniser ``core_reset_cross``, whose flat slack the view gives to within 3 ps (the ``rst_div_core`` setup rows).
-Against the edges of ``clk_div2`` and ``clk_div4`` and their larger setup uncertainty, the same arc is 85 to 182 ps more pessimistic than the flat paths to ``axil_reset`` and ``fab_reset_div4``, since the view cannot tell that those registers see their clocks later than the synchroniser sees ``clk_core``.
+Its one setup arc in the view is set by the ``clk_core`` synchroniser ``core_reset_cross``, and the view gives the flat slack of the pin at the ``clk_core`` registers to within 6.5 ps (the ``rst_div_core`` setup rows).
+Against the edges of ``clk_div2`` and ``clk_div4`` and their larger setup uncertainty, the same arc is 90 to 192 ps more pessimistic than the flat paths to ``axil_reset`` and ``fab_reset_div4``, since the view cannot tell that those registers see their clocks later than the synchroniser sees ``clk_core``.
 Timed against ``clk_core`` alone, as the wrapper of ``signoff_fourth`` runs 1 and 2 timed both resets, the view showed the synchroniser's slack and missed the flat timing's worst ``rst_div_n`` path, to ``fab_reset_div4`` under the 120 ps setup uncertainty of ``clk_div4``, which looked like an optimism of 31 and 39 ps at TT and FF.
 The arcs are written without the block's derates, so the top must derate the block's cell as it derates its own cells (5% early and late on cell and net delay).
 Without that derate the clock-to-output arcs at SS came out 14 to 37 ps optimistic.
@@ -151,101 +151,101 @@ The wrapper takes the late arrival for the setup budgets and the early one for t
      - TT
      - FF
    * - ``clk_core``
-     - 277.0, 234.3 ps
-     - 210.2, 179.3 ps
-     - 173.2, 150.7 ps
+     - 276.2, 232.2 ps
+     - 209.6, 176.5 ps
+     - 173.4, 147.3 ps
    * - ``clk_div2``
-     - 294.1, 251.7 ps
-     - 224.1, 193.3 ps
-     - 186.0, 161.1 ps
+     - 282.8, 241.8 ps
+     - 215.8, 185.7 ps
+     - 179.0, 154.9 ps
    * - ``clk_div4``
-     - 324.7, 277.0 ps
-     - 249.4, 214.2 ps
-     - 208.7, 180.1 ps
+     - 334.2, 285.9 ps
+     - 254.0, 219.2 ps
+     - 211.1, 182.7 ps
 
-The own checks of run ``signoff_sixth``, run 2 (commit 5fa8ed3, release 1.2; run 1 on 7a0992e gave the same lines), checked the views of the final layout against the run's parasitics. The arrivals above and the table below are that run's.
+The own checks of run ``signoff_seventh``, run 2 (commit eb33eaa, release 1.3; run 1 on 37f6294 gave the same lines), checked the views of the final layout against the run's parasitics. The arrivals above and the table below are that run's.
 The LEF abstract and the pin order agreed with the final DEF in all 1,748 signal pins and both supply nets.
 The timing views gave the slacks below, where the difference is the view's slack less the flat slack and the allowed difference is the larger of 10 ps and 5% of the arc, all in ps.
 
 ============  =====  ======  ==========  ==========  ==========  =======  =========
 group         check  corner  view        flat        difference  allowed  agreement
 ============  =====  ======  ==========  ==========  ==========  =======  =========
-ll_in         setup  SS      64.1        65.8        -1.6        19.8     agrees
-ll_in         setup  TT      205.7       208.7       -3.0        13.2     agrees
-ll_in         setup  FF      280.0       283.0       -3.0        10.0     agrees
-ll_in         hold   SS      78.7        78.4        +0.3        10.0     agrees
-ll_in         hold   TT      45.9        45.0        +0.9        10.0     agrees
-ll_in         hold   FF      27.0        24.3        +2.7        10.0     agrees
-ll_out        setup  SS      234.4       241.5       -7.1        30.3     agrees
-ll_out        setup  TT      345.8       349.7       -3.8        21.5     agrees
-ll_out        setup  FF      408.2       409.9       -1.6        16.7     agrees
-ll_out        hold   SS      125.6       129.2       -3.6        18.7     agrees
-ll_out        hold   TT      81.5        84.6        -3.1        13.7     agrees
-ll_out        hold   FF      55.0        57.9        -2.9        10.9     agrees
-fab_in        setup  SS      1412.8      1448.6      -35.8       19.1     misses
-fab_in        setup  TT      1566.7      1592.6      -25.9       12.6     misses
-fab_in        setup  FF      1652.8      1673.5      -20.8       10.0     misses
-fab_in        hold   SS      55.2        73.2        -18.1       10.0     misses
-fab_in        hold   TT      27.9        40.3        -12.3       10.0     misses
-fab_in        hold   FF      15.4        24.9        -9.6        10.0     agrees
-fab_out       setup  SS      1448.6      1444.9      +3.8        38.0     agrees
-fab_out       setup  TT      1595.5      1591.5      +4.0        26.9     agrees
-fab_out       setup  FF      1677.5      1673.4      +4.1        20.8     agrees
-fab_out       hold   SS      132.3       131.9       +0.4        20.9     agrees
-fab_out       hold   TT      84.3        85.5        -1.2        15.5     agrees
-fab_out       hold   FF      56.1        57.9        -1.8        12.4     agrees
-axil_in       setup  SS      625.4       657.4       -32.0       16.7     misses
-axil_in       setup  TT      760.0       783.5       -23.5       11.2     misses
-axil_in       setup  FF      830.4       849.2       -18.8       10.0     misses
-axil_in       hold   SS      57.0        77.3        -20.3       10.0     misses
-axil_in       hold   TT      29.2        42.9        -13.7       10.0     misses
-axil_in       hold   FF      14.2        24.1        -9.9        10.0     agrees
-axil_out      setup  SS      683.0       679.7       +3.3        32.7     agrees
-axil_out      setup  TT      805.0       801.7       +3.3        23.1     agrees
-axil_out      setup  FF      872.5       869.2       +3.4        17.8     agrees
-axil_out      hold   SS      177.9       176.2       +1.7        21.9     agrees
-axil_out      hold   TT      113.5       113.7       -0.2        15.9     agrees
-axil_out      hold   FF      76.8        78.2        -1.4        12.5     agrees
-rst_core      setup  SS      110.0       114.6       -4.6        17.2     agrees
-rst_core      setup  TT      237.4       241.3       -3.9        11.8     agrees
-rst_core      setup  FF      309.7       313.1       -3.5        10.0     agrees
-rst_core      hold   SS      103.5       97.7        +5.8        10.0     agrees
-rst_core      hold   TT      60.0        55.3        +4.7        10.0     agrees
-rst_core      hold   FF      36.2        31.8        +4.4        10.0     agrees
-rst_div_core  setup  SS      124.5       121.9       +2.6        16.7     agrees
-rst_div_core  setup  TT      239.7       237.9       +1.8        11.9     agrees
-rst_div_core  setup  FF      304.3       303.3       +1.0        10.0     agrees
-rst_div_core  hold   SS      66.5        64.1        +2.4        10.0     agrees
-rst_div_core  hold   TT      41.9        40.1        +1.8        10.0     agrees
-rst_div_core  hold   FF      25.5        27.0        -1.5        10.0     agrees
-rst_div_div2  setup  SS      94.5        276.4       -181.9      10.0     misses
-rst_div_div2  setup  TT      209.7       346.0       -136.3      10.0     misses
-rst_div_div2  setup  FF      274.3       383.6       -109.3      10.0     misses
-rst_div_div2  hold   SS      66.5        70.6        -4.1        10.0     agrees
-rst_div_div2  hold   TT      41.9        39.6        +2.2        10.0     agrees
-rst_div_div2  hold   FF      25.5        22.9        +2.7        10.0     agrees
-rst_div_div4  setup  SS      34.5        184.5       -149.9      10.2     misses
-rst_div_div4  setup  TT      149.7       258.1       -108.4      10.0     misses
-rst_div_div4  setup  FF      214.3       298.8       -84.5       10.0     misses
-rst_div_div4  hold   SS      66.5        67.8        -1.3        10.0     agrees
-rst_div_div4  hold   TT      41.9        44.9        -3.0        10.0     agrees
-rst_div_div4  hold   FF      25.5        28.0        -2.5        10.0     agrees
-div_phase     setup  SS      297.6       299.9       -2.3        27.4     agrees
-div_phase     setup  TT      384.4       384.6       -0.3        19.8     agrees
-div_phase     setup  FF      431.4       430.3       +1.1        15.6     agrees
-div_phase     hold   SS      160.6       158.2       +2.4        20.1     agrees
-div_phase     hold   TT      108.5       108.0       +0.5        14.9     agrees
-div_phase     hold   FF      77.7        78.3        -0.6        12.0     agrees
+ll_in         setup  SS      76.1        80.9        -4.8        19.1     agrees
+ll_in         setup  TT      215.6       219.9       -4.2        13.2     agrees
+ll_in         setup  FF      290.2       293.8       -3.7        10.0     agrees
+ll_in         hold   SS      62.1        60.6        +1.4        10.0     agrees
+ll_in         hold   TT      40.6        38.7        +1.9        10.0     agrees
+ll_in         hold   FF      20.9        18.4        +2.5        10.0     agrees
+ll_out        setup  SS      335.6       333.8       +1.8        25.6     agrees
+ll_out        setup  TT      416.3       414.2       +2.1        18.3     agrees
+ll_out        setup  FF      461.1       458.6       +2.4        14.2     agrees
+ll_out        hold   SS      114.3       115.0       -0.6        17.9     agrees
+ll_out        hold   TT      75.6        76.8        -1.2        13.2     agrees
+ll_out        hold   FF      52.4        53.9        -1.4        10.6     agrees
+fab_in        setup  SS      1405.8      1438.2      -32.4       19.7     misses
+fab_in        setup  TT      1562.4      1585.5      -23.1       13.0     misses
+fab_in        setup  FF      1645.4      1664.6      -19.1       10.0     misses
+fab_in        hold   SS      56.4        73.0        -16.7       10.0     misses
+fab_in        hold   TT      29.7        42.6        -12.9       10.0     misses
+fab_in        hold   FF      15.5        25.3        -9.9        10.0     agrees
+fab_out       setup  SS      1450.5      1454.6      -4.1        38.0     agrees
+fab_out       setup  TT      1596.6      1600.1      -3.5        26.7     agrees
+fab_out       setup  FF      1675.3      1677.0      -1.7        20.7     agrees
+fab_out       hold   SS      131.0       132.7       -1.7        21.4     agrees
+fab_out       hold   TT      82.4        84.9        -2.5        15.7     agrees
+fab_out       hold   FF      54.8        57.6        -2.8        12.5     agrees
+axil_in       setup  SS      661.3       688.4       -27.1       14.9     misses
+axil_in       setup  TT      786.6       806.0       -19.4       10.0     misses
+axil_in       setup  FF      852.7       868.5       -15.7       10.0     misses
+axil_in       hold   SS      51.8        69.8        -18.0       10.0     misses
+axil_in       hold   TT      24.5        39.9        -15.4       10.0     misses
+axil_in       hold   FF      12.1        23.8        -11.7       10.0     misses
+axil_out      setup  SS      659.0       660.0       -1.0        33.1     agrees
+axil_out      setup  TT      788.9       789.3       -0.4        23.3     agrees
+axil_out      setup  FF      860.6       860.4       +0.3        17.9     agrees
+axil_out      hold   SS      194.0       190.8       +3.2        22.1     agrees
+axil_out      hold   TT      125.8       124.4       +1.4        16.0     agrees
+axil_out      hold   FF      86.9        86.6        +0.3        12.6     agrees
+rst_core      setup  SS      111.9       117.9       -6.0        16.5     agrees
+rst_core      setup  TT      226.0       230.8       -4.8        11.8     agrees
+rst_core      setup  FF      290.3       294.6       -4.3        10.0     agrees
+rst_core      hold   SS      90.5        88.4        +2.1        10.0     agrees
+rst_core      hold   TT      51.9        49.5        +2.4        10.0     agrees
+rst_core      hold   FF      32.6        29.7        +2.9        10.0     agrees
+rst_div_core  setup  SS      122.8       129.3       -6.5        15.9     agrees
+rst_div_core  setup  TT      229.2       234.0       -4.8        11.6     agrees
+rst_div_core  setup  FF      289.3       293.2       -3.9        10.0     agrees
+rst_div_core  hold   SS      65.2        69.6        -4.4        10.0     agrees
+rst_div_core  hold   TT      39.4        37.6        +1.8        10.0     agrees
+rst_div_core  hold   FF      22.3        19.4        +2.9        10.0     agrees
+rst_div_div2  setup  SS      92.8        285.1       -192.4      10.0     misses
+rst_div_div2  setup  TT      199.2       349.8       -150.7      10.0     misses
+rst_div_div2  setup  FF      259.3       383.9       -124.6      10.0     misses
+rst_div_div2  hold   SS      65.2        60.8        +4.4        10.0     agrees
+rst_div_div2  hold   TT      39.4        36.2        +3.2        10.0     agrees
+rst_div_div2  hold   FF      22.3        20.7        +1.6        10.0     agrees
+rst_div_div4  setup  SS      32.8        179.2       -146.5      11.2     misses
+rst_div_div4  setup  TT      139.2       249.6       -110.4      10.0     misses
+rst_div_div4  setup  FF      199.3       289.3       -90.0       10.0     misses
+rst_div_div4  hold   SS      65.2        78.6        -13.4       10.0     misses
+rst_div_div4  hold   TT      39.4        48.4        -9.0        10.0     agrees
+rst_div_div4  hold   FF      22.3        31.6        -9.2        10.0     agrees
+div_phase     setup  SS      199.9       204.8       -4.9        32.1     agrees
+div_phase     setup  TT      306.6       309.2       -2.6        23.5     agrees
+div_phase     setup  FF      364.2       365.0       -0.7        18.9     agrees
+div_phase     hold   SS      174.9       171.4       +3.5        20.7     agrees
+div_phase     hold   TT      119.9       118.2       +1.7        15.2     agrees
+div_phase     hold   FF      86.4        86.5        -0.1        12.2     agrees
 ============  =====  ======  ==========  ==========  ==========  =======  =========
 
-The timing views missed the agreement at 16 of 66 group checks, in every case with the view more pessimistic than the flat timing.
-Ten are at the ``fab_`` and ``axil_`` inputs: setup at every corner and hold at SS and TT.
-There the flat timing takes back the clock pessimism of the path that the reference register shares with the capturing register inside the block (23.6, 16.9 and 13.5 ps at SS, TT and FF).
+The timing views missed the agreement at 18 of 66 group checks, in every case with the view more pessimistic than the flat timing.
+Eleven are at the ``fab_`` and ``axil_`` inputs: setup at every corner, hold at SS and TT, and the ``axil_`` hold at FF as well.
+There the flat timing takes back the clock pessimism of the path that the reference register shares with the capturing register inside the block (23.8 to 24.1, 16.8 to 17.0 and 13.4 to 13.6 ps at SS, TT and FF).
 A view cannot carry that credit, and a top's own register shares none of that path.
-Six are the setup of ``rst_div_n`` at the divided reset registers, 85 to 182 ps pessimistic for the reason given above.
-No port group misses on the optimistic side; the most optimistic view arc is the ``rst_core_n`` hold at SS, 5.8 ps above the flat slack, inside its allowance of 10 ps.
-The block's own worst hold at FF is +11.1 ps in the func mode (run ``signoff_sixth``), below the 12 ps that its routed repair aims at, so a top whose flat timing reads hold inside the block 4 to 6 ps worse than the block alone should expect about +5 to +7 ps there.
-In release 1.1 (run ``signoff_fifth``) 20 checks missed, the same groups and the ``rst_div_n`` hold at the ``clk_core`` register ``divider_reset`` at SS and TT, and in release 1.0 (run ``signoff_fourth``) 19.
+Six are the setup of ``rst_div_n`` at the divided reset registers, 90 to 192 ps pessimistic for the reason given above, and one its hold at the ``clk_div4`` register ``div4_reset`` at SS, 13.4 ps pessimistic, because the view's one hold arc for the pin is also the ``clk_core`` synchroniser's.
+No port group misses on the optimistic side; the most optimistic view arc is the ``rst_div_n`` hold at the ``clk_div2`` register at SS, 4.4 ps above the flat slack, inside its allowance of 10 ps.
+The block's own worst hold at FF is +13.1 ps in the func mode (run ``signoff_seventh``), just above the 12 ps that its routed repair aims at, so a top whose flat timing reads hold inside the block 4 to 6 ps worse than the block alone should expect about +7 to +9 ps there.
+In release 1.2 (run ``signoff_sixth``) 16 checks missed, the same groups without the ``axil_`` hold at FF and the ``rst_div_n`` hold at ``clk_div4``; in release 1.1 (run ``signoff_fifth``) 20, and in release 1.0 (run ``signoff_fourth``) 19.
 The misses stand in ``signoff/pending``.
 
 Test

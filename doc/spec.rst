@@ -323,7 +323,7 @@ Trial synthesis gates about three quarters of the registers.
 If their enables are on in a quarter of the workload's cycles or fewer, sequential power falls to about 10 mW, the clock network loses the leaf nets behind closed gates and falls to about 6 mW, and the removed multiplexers take about 1.5 mW of the combinational power.
 The gates' latches switch every cycle and add to the sequential group, so the estimate of about 21.5 mW before them has room for about a thousand gates within the release 1.1 target of 30 mW.
 Run ``signoff_fifth`` measured 26.4 mW: sequential 12.1 mW, clock network 7.9 mW and combinational 6.4 mW, with 1.4 mW in the gates (``runs/signoff_fifth.rst``).
-Run ``signoff_sixth`` (release 1.2, with the rebuilt packer) measured 26.9 mW: sequential 12.1 mW, clock network 8.0 mW and combinational 6.9 mW (``runs/signoff_sixth.rst``).
+Run ``signoff_sixth`` (release 1.2, with the rebuilt packer) measured 26.9 mW: sequential 12.1 mW, clock network 8.0 mW and combinational 6.9 mW (``runs/signoff_sixth.rst``), and run ``signoff_seventh`` (release 1.3) 26.6 mW: 12.2, 7.8 and 6.7 mW (``runs/signoff_seventh.rst``).
 The clock network fell less than estimated, because the tree above the gates still switches every cycle.
 
 Design rules
@@ -415,24 +415,29 @@ With clock gating (release 1.1) the feedback multiplexers of the gated registers
      - release 1.0
      - release 1.1
      - release 1.2
+     - release 1.3
    * - standard cells after synthesis
      - 84,414
      - 70,169
      - 76,488
+     - 76,423
    * - standard-cell area after synthesis
      - 11,991 um2
      - 10,867 um2
      - 11,794 um2
+     - 11,815 um2
    * - clock gates
      - 8
      - 1,009
+     - 1,037 (synthesis log), 1,045 in the final netlist
      - 1,037 (synthesis log), 1,045 in the final netlist
    * - utilization entering placement (cells, taps and macros over the core)
      - 55.93%
      - 53.49%
      - 55.65%
+     - 55.70%
 
-The release 1.0 figures are those of run ``signoff_fourth``, the release 1.1 figures those of run ``signoff_fifth`` and the release 1.2 figures, with the rebuilt packer, those of run ``signoff_sixth`` (synthesis log and ``make check-floorplan-final``; the final netlist's gates from ``make clock-gating``).
+The release 1.0 figures are those of run ``signoff_fourth``, the release 1.1 figures those of run ``signoff_fifth``, the release 1.2 figures, with the rebuilt packer, those of run ``signoff_sixth`` and the release 1.3 figures, with the ranked grant resends, those of run ``signoff_seventh`` (synthesis log and ``make check-floorplan-final``; the final netlist's gates from ``make clock-gating``).
 The core is no longer filled to the sizing target of 56%, and the floorplan check holds utilization to at most that target from here on.
 
 Units

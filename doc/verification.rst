@@ -262,7 +262,7 @@ After edge *e*, ``scan_out[i]`` must equal the bit driven before edge *e* − *L
 Because every flop starts unknown, ``scan_out[i]`` must also become known first at edge *L*, which measures the length a second time.
 A failing chain is reported with its first wrong edge, and the first three failing chains also with the delay and parity that fit their output best.
 
-On the final netlist of run ``signoff_sixth`` every chain passes: 16 chains of 113 to 1,389 cells shift 2,810 bits.
+On the final netlist of run ``signoff_seventh`` every chain passes: 16 chains of 113 to 1,390 cells shift 2,812 bits.
 Chains 0 to 13 hold the core tree's flops, chain 14 the ``clk_div2`` tree's and chain 15 the ``clk_div4`` tree's, because a chain never leaves its clock tree.
 
 .. list-table::
@@ -435,7 +435,7 @@ Utilization counts standard cells with taps and macros, but not fill or decap, o
 
 The floorplan check holds that netlist to 56% within one point.
 ``make utilization`` holds a later layout to a bound, 60% by default.
-In run ``signoff_sixth`` placement repair added 1.2 points (55.65% to 56.87%), and the clock trees, hold repair and routing repair took the final layout to 60.01%, as the sign-off's placement check reports it.
+In run ``signoff_seventh`` placement repair added 1.35 points (55.70% to 57.05%), and the clock trees, hold repair and routing repair took the final layout to 59.92%, as the sign-off reports it.
 
 Clock skew
 ~~~~~~~~~~
@@ -515,7 +515,7 @@ With the packer at 6 cycles, one extra stage gives 7, still within the limit, an
 Results
 ~~~~~~~
 
-The own checks of run ``signoff_sixth`` (``runs/signoff_sixth.rst``, release 1.2) gave these figures.
+The own checks of run ``signoff_seventh`` (``runs/signoff_seventh.rst``, release 1.3) gave these figures.
 
 .. list-table::
    :header-rows: 1
@@ -528,16 +528,16 @@ The own checks of run ``signoff_sixth`` (``runs/signoff_sixth.rst``, release 1.2
      - 6 cycles over 709 packets and 5,594 segments, 594 packets under load
    * - SLVT share
      - final netlist
-     - 5.10% of 98,873 cells
+     - 4.91% of 98,086 cells
    * - utilization
      - placed DEF (DEF entering global placement)
-     - 56.87% (55.65%)
+     - 57.05% (55.70%)
 
 Before the freeze, a run of the clock-tree stage by hand on an older RTL, which was not kept as a run record, missed the insertion and crossing limits at both corners, as that RTL's trees did, and the check failed it.
 On that database the stage's own report read 20 to 30 ps below the check on the DEF that the stage wrote, because clock-net loads estimated from a DEF are about 20% higher than the stage's own (21.9 fF against 17.8 fF on the first core buffer).
 The check therefore takes the sign-off's extracted parasitics on the final layout.
 
-On the final layout of run ``signoff_sixth``, with the sign-off's extracted parasitics (``make clock-skew-ss`` and ``make clock-skew-ff``), every figure is met at both corners.
+On the final layout of run ``signoff_seventh``, with the sign-off's extracted parasitics (``make clock-skew-ss`` and ``make clock-skew-ff``), every figure is met at both corners.
 On the layout of run 4 of ``signoff_first`` the clock-tree stage's placement estimate (clk_core latest at 324 ps) lay 18 ps above the extracted figure.
 
 .. list-table::
@@ -549,27 +549,27 @@ On the layout of run 4 of ``signoff_first`` the clock-tree stage's placement est
      - FF
    * - clk_core insertion, skew
      - 350, 80 ps
-     - 322, 62 ps
-     - 209, 48 ps
+     - 302, 46 ps
+     - 191, 34 ps
    * - clk_div2 insertion, skew
      - 420, 80 ps
-     - 296, 6 ps
-     - 187, 3 ps
+     - 288, 8 ps
+     - 180, 5 ps
    * - clk_div4 insertion, skew
      - 420, 80 ps
-     - 327, 7 ps
-     - 212, 7 ps
+     - 338, 14 ps
+     - 215, 17 ps
    * - skew clk_core to clk_div2, clk_div2 to clk_core
      - 80 ps
-     - +7 to +17, -22 to -11 ps
-     - +5 to +14, -12 to -5 ps
+     - +1.4 to +27.0, -23.6 to +6.9 ps
+     - -1.4 to +19.0, -11.8 to +5.8 ps
    * - skew clk_core to clk_div4, clk_div4 to clk_core
      - 80 ps
-     - +39 to +57, -55 to -34 ps
-     - +27 to +39, -37 to -22 ps
+     - +33.9 to +64.3, -61.3 to -26.6 ps
+     - +14.0 to +42.4, -36.7 to -11.4 ps
    * - SLVT share, final netlist
      - 28%
-     - 5.10% of 98,873 cells
+     - 4.91% of 98,086 cells
      -
 
 
@@ -578,7 +578,7 @@ Mutants and coverage
 
 ``make mutants`` and ``make coverage`` run the sign-off's mutant and coverage checks with the top-level runs on the RTL, and both are steps of ``make ci``.
 Mutants are drawn from the RTL as Yosys reads it and built in Verilator, so a construct that the two read differently fails every run with no mutant on (``runs/mutants_second.rst``).
-The figures below are those of the release 1.2 RTL and bench in the sign-off of run ``signoff_sixth``, run 2 (``runs/signoff_sixth.rst``).
+The figures below are those of the release 1.3 RTL and bench in the sign-off of run ``signoff_seventh`` (``runs/signoff_seventh.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -588,29 +588,34 @@ The figures below are those of the release 1.2 RTL and bench in the sign-off of 
      - result
    * - mutants caught, all draws
      - 85%
-     - 93.3% (28 of 30; one more proved equivalent by the sign-off, one set aside)
+     - 90% (27 of 30; two more proved equivalent by the sign-off, one set aside)
    * - mutants caught, control logic
      - 70%
      - 95% (19 of 20)
    * - lines covered
      - 90%
-     - 99.31% (2,152 of 2,167)
+     - 99.32% (2,181 of 2,196)
    * - branches covered
      - 90%
-     - 98.62% (856 of 868)
+     - 98.74% (861 of 872)
 
-Three mutants survive the top-level runs, and two of them are answered by unit testbenches, which the sign-off does not count: the receive free list's lowest-block search (mutant 11, ``rx_freelist_tb``) and the rotation of urgent grant groups (mutant 14, ``grant_rotation_tb``).
-Each needs a state that the top-level runs do not reach.
-In run 1 of ``signoff_sixth``, on commit 7a0992e, a fourth survived: the packer's room test for a further packet start in the slot, ``at < 4'd4``, held at 0 (control mutant 102), which names one copy of the test in the slot plan's loop over up to four new packets without saying which.
+Four mutants survive the top-level runs, and three of them are answered by unit testbenches, which the sign-off does not count; each was held in a scratch copy of the RTL of commit 37f6294 and the named bench failed:
+
+* the receive free list's lowest-block search, ``free_map[241]`` held at 0 in the test of block 246 (mutant 12): ``rx_freelist_tb``, ``block 247 offered while it is held``;
+* the receive lane register's load while it is empty, ``!lane_valid`` held at 0 (mutant 32): ``bufmgr_rx_tb``, ``a complete lane waited while the lane register was empty``;
+* the grant unit's choice of the oldest waiting group, ``oldest_waiting[g] = 1'b0`` held at 1 (mutant 6), which asks for a second resend in the cycle that loads one: ``grant_refresh_tb``, ``76 resends in 2,500 cycles behind short packets, more than one a group in 200 cycles``. Its resends, once in 197 cycles a group at 24 paths, stay inside the top-level bound of the phase ``short_refresh``, and the unit bench's bound was tightened to catch it (commit ca7a713).
+
+The first two need states that the top-level runs do not reach.
+In run 1 of ``signoff_sixth``, on commit 7a0992e, the packer's room test for a further packet start in the slot, ``at < 4'd4``, held at 0 (control mutant 102), survived; it names one copy of the test in the slot plan's loop over up to four new packets without saying which.
 Held at 0 in the copy for the second, third or fourth start, each in turn in a copy of the RTL, ``packer_tb`` failed with fill in a slot while a packet was ready and its bank free; the top-level runs then required no slot with three or four starts.
-The short run's first phase now ends with header-only packets released after stalls of ``ll_tx_ready`` and requires a slot with four starts; with the third or the fourth start's copy held at 0 it fails, and run 2 counts mutant 102 as caught by ``test=short``.
-The third, ``q_cont == CONT_G`` held at 1 for the grant count of the store, is proved equivalent to the RTL by ``make equiv-survivor`` (``runs/survivor_proof.rst``).
+The short run's first phase now ends with header-only packets released after stalls of ``ll_tx_ready`` and requires a slot with four starts; with the third or the fourth start's copy held at 0 it fails, and run 2 of ``signoff_sixth`` counted mutant 102 as caught by ``test=short``.
+The fourth, ``q_cont == CONT_G`` held at 1 for the grant count of the store (control mutant 104), is proved equivalent to the RTL by ``make equiv-survivor`` (``runs/survivor_proof.rst``).
 The equivalence checker compares the mutated RTL with a netlist of ``tests/cases/survivor/grant_pair.sv``, the unpacker and the scheduler joined only by the grant report, synthesized from the unchanged RTL, and a second proof shows that netlist equal to the unchanged RTL.
 Both proofs start from one cycle of reset with every other input of the pair free and no x of the RTL let off, and took 11 s and 19 s on four threads.
 The pair is the smallest boundary that holds, because the store alone is refuted once its passes are free, and the unpacker alone differs on ``rgrant_counts`` while ``rgrant_valid`` is low, which the scheduler, the report's only reader, ignores.
 The checker is given a relation, which it checks, stating that an 8-byte grant opened in one pass ends in the next and that the count and the grant words agree with the RTL's while such a grant reads them.
 The same line held at 0 is refuted at the store alone, and at the pair the checker gave no answer in 900 s.
-The earlier survivors that loaded a lane register a cycle late while ``lane_ready`` was low, and that stalled the store on the descriptor table or ``desc_room``, are not among this run's draws; ``bufmgr_rx_tb`` and ``unpacker_tb`` still check them.
+The earlier survivors that stalled the store on the descriptor table or ``desc_room`` and the rotation of urgent grant groups of release 1.2 are not among this run's draws (the rotation is gone from the RTL); ``unpacker_tb`` still checks the first two.
 
 Sign-off
 --------
@@ -670,10 +675,10 @@ A run ends with BENCH PASS, or with BENCH FAIL and the number of errors, and a w
 Not run
 -------
 
-Every run of the top-level testbench passes on the sources, on the RTL as the mutant tool reads it, and in the sign-off's gate-level simulation on the synthesized and final netlists from three random starts and from all ones (runs ``signoff_fifth`` and ``signoff_sixth``, 24 of 24 items).
+Every run of the top-level testbench passes on the sources, on the RTL as the mutant tool reads it, and in the sign-off's gate-level simulation on the synthesized and final netlists from three random starts and from all ones (runs ``signoff_fifth``, ``signoff_sixth`` and ``signoff_seventh``, 24 of 24 items).
 The scan shift and the four-state run pass on the final netlists of those runs.
 No simulation with cell or wire delays has been run; timing rests on static analysis alone.
-The sign-off's RTL check of run ``signoff_sixth`` proves every output (883), every register's clock and reset, every macro input (1,404) and the next state of 20,871 of the 20,884 registers equal to the RTL. The other 13 rest on 64 random runs of 20,000 cycles and not on a proof: five bits of the check byte of the grant packet that the scheduler sends (``u_scheduler.u_grants.gpkt_data[89]``, ``[90]`` and ``[93]`` to ``[95]``) and the eight bits of the remainder with which the unpacker's store checks a received grant (``u_unpacker.u_store.check_remainder``). Release 1.1 had 14 such points (run ``signoff_fifth``), with six bits of the check byte.
+The sign-off's RTL check of run ``signoff_seventh`` proves every output (883), every register's clock and reset, every macro input (1,404) and the next state of 20,879 of the 20,893 registers equal to the RTL. The other 14 rest on 64 random runs of 20,000 cycles and not on a proof: six bits of the check byte of the grant packet that the scheduler sends (``u_scheduler.u_grants.gpkt_data[88]`` to ``[90]`` and ``[93]`` to ``[95]``) and the eight bits of the remainder with which the unpacker's store checks a received grant (``u_unpacker.u_store.check_remainder``). Release 1.2 had 13 such points (run ``signoff_sixth``), with five bits of the check byte.
 ``make equiv`` does not prove these points one by one: its proof of the placed netlist holds at the outputs and the macros' pins from reset with the registers free, so it covers them as far as they reach an output. The check byte goes out on ``ll_tx_data`` in every grant packet, and the remainder decides whether a received grant counts, which reaches ``ll_tx`` through the scheduler.
 The scan chains were shifted but no test patterns were generated or graded, so fault coverage is not known.
 The bench's link partner never spends more credit than it was granted, so the descriptor-queue room case I3 of the design review is not exercised.

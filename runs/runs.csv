@@ -39,3 +39,6 @@ signoff_fifth,sign-off (release 1.1),0.100,0.0,0.0084,0,0,26499
 port_faults,sign-off (whole; not release; goals item and two own checks failed; record written),0.065,0.0,0.0111,0,0,27619
 signoff_sixth_run1,sign-off (release bars; commit 7a0992e; one control mutant survived),0.065,0.0,0.0111,0,0,27619
 signoff_sixth_run2,sign-off (release 1.2; commit 5fa8ed3),0.065,0.0,0.0111,0,0,27619
+grant_resends,final (working tree of 8f1317a; the flow's own report at SS),0.051,0.0,0.0322,0,0,27578
+signoff_seventh_run1,sign-off (not release; commit 37f6294; no locked limits beside the clone),0.067,0.0,0.0131,0,0,27578
+signoff_seventh_run2,sign-off (release 1.3; commit eb33eaa),0.067,0.0,0.0131,0,0,27578

@@ -6,69 +6,91 @@ It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 divid
 
 ![routed layout](doc/layout_final.png)
 
-The picture is the routed design of release 1.2, run `signoff_sixth` (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
+The picture is the routed design of release 1.3, run `signoff_seventh` (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
 
-**Release 1.2 signs off.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 5fa8ed3 (run `signoff_sixth`, run 2, `runs/signoff_sixth.rst`) ended SIGNOFF PASS with 30 checks passed, the lock comparison, the record and the standard-cell power goal among them, in both modes at SS, TT and FF with the release bars applied.
-The project's own checks passed with their failing cases (12 passed, 0 failed, 2 open), the two open ones standing in `signoff/pending`: the share of registers behind a clock gate, 74.0% against the aim of 80%, and the timing views' agreement with the flat timing.
+**Release 1.3 signs off.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit eb33eaa (run `signoff_seventh`, run 2, `runs/signoff_seventh.rst`) ended SIGNOFF PASS with 30 checks passed, the lock comparison, the record and the standard-cell power goal among them, in both modes at SS, TT and FF with the release bars applied.
+The project's own checks passed with their failing cases (12 passed, 0 failed, 2 open), the two open ones standing in `signoff/pending`: the share of registers behind a clock gate, 73.9% against the aim of 80%, and the timing views' agreement with the flat timing.
 
-Release 1.2 repairs five faults that release 1.1 showed at its ports (`runs/port_faults.rst`): fabric credit lost after a core reset released in `div_phase` 0, grant resends used up by a stall of `ll_tx_ready`, received grant groups of 16 and up taken for low paths, fill while packets wait, and one data start a slot.
-The packer now starts packets back to back, up to four a slot, 6 cycles from a bank read to its slot register.
-Each fault has a test of the top-level testbench that fails on release 1.1 and passes now, at 24 paths in the sign-off and at 48 paths in `make bench-paths48`.
-The outline is the one frozen at RTL freeze: 76,488 standard cells after synthesis and 1,045 clock gates in the final netlist, in a core of 188.136 x 244.620 um (46,021.8 um2) and a die of 190.296 x 246.780 um (46,961.2 um2), which the specification's outline goal holds to 46,962 um2.
-Standard-cell power on the workload at TT is 26.9 mW against the goal of 30 mW.
+Release 1.3 mends the grant resends of link credit rule 2 (`runs/grant_resends.rst`): a recent group is resent as late as the other recent groups allow, so that behind short packets each group goes about once in 214 cycles, where release 1.2 resent each of the twelve groups of a 48-path build every 35 cycles or so.
+In the 4,352 cycles after the block's own counts change, 12-byte packets now move at 1.021 to 1.022 cycles a packet at 24 paths and 1.043 at 48, where release 1.2 gave 1.033 and 1.346 at the two sizes; the bench's phase `short_refresh` holds them to 1.04 and 1.08.
+The outline is the one frozen at RTL freeze: 76,423 standard cells after synthesis and 1,045 clock gates in the final netlist, in a core of 188.136 x 244.620 um (46,021.8 um2) and a die of 190.296 x 246.780 um (46,961.2 um2), which the specification's outline goal holds to 46,962 um2.
+Standard-cell power on the workload at TT is 26.6 mW against the goal of 30 mW.
 
 Open residues of the design, each listed in `doc/design_review.rst` with its reason: the lost-grant case M4 and the count after the count-reset procedure (I7), both of which wait for a fill slot on a link that carries none; descriptor-queue room against a link partner that overspends credit (I3); reads past the transmit lists' end at path indexes the design never presents (I4); and capture on `scan_clk` with no mode timing a capture at the functional clocks (C5).
 On the first edge of a divided clock after power-up its port still holds its power-up state, as any register does before its first edge (`doc/interface.rst`, *Assertion timing*).
-Three mutants survive the top-level runs: `q_cont == CONT_G` held at 1 for the store's grant count is proved equivalent to the RTL where the unpacker meets the scheduler (`make equiv-survivor`), and the receive free list's lowest-block search and the rotation of urgent grant groups are caught only by unit testbenches, which the sign-off does not count (`doc/verification.rst`, *Mutants and coverage*).
-The sign-off's RTL check proves every output, clock, reset and macro input and the next state of 20,871 of the 20,884 registers; the other 13 (five bits of the grant packet's check byte, `u_scheduler.u_grants.gpkt_data[89]` and others, and the eight bits of the store's grant check remainder) rest on 64 random runs of 20,000 cycles. `make equiv` does not prove them one by one: it proves the placed netlist equal to the RTL at the outputs and the macros' pins, which both reach (`doc/verification.rst`, *Not run*).
+Four mutants survive the top-level runs: `q_cont == CONT_G` held at 1 for the store's grant count is proved equivalent to the RTL where the unpacker meets the scheduler (`make equiv-survivor`), and the receive free list's lowest-block search, the receive lane register's load while empty, and the grant unit's choice of the oldest waiting group are caught only by unit testbenches, which the sign-off does not count (`doc/verification.rst`, *Mutants and coverage*).
+The sign-off's RTL check proves every output, clock, reset and macro input and the next state of 20,879 of the 20,893 registers; the other 14 (six bits of the grant packet's check byte, `u_scheduler.u_grants.gpkt_data[88]` and others, and the eight bits of the store's grant check remainder) rest on 64 random runs of 20,000 cycles. `make equiv` does not prove them one by one: it proves the placed netlist equal to the RTL at the outputs and the macros' pins, which both reach (`doc/verification.rst`, *Not run*).
 No ATPG or fault coverage figure exists for the scan chains.
 Metal density is neither filled nor checked, because the kit's set-up has no fill rules (`doc/spec.rst`, *Floorplan*).
 
 ## Targets and results
 
-The figures are those of run `signoff_sixth`, run 2 (commit 5fa8ed3, `runs/signoff_sixth.rst`), at SS with extracted parasitics unless a corner is named.
+The figures are those of run `signoff_seventh`, run 2 (commit eb33eaa, `runs/signoff_seventh.rst`), at SS with extracted parasitics unless a corner is named.
 Figures that involve the banks and queues rest on their typical-only Liberty views and on the stated 6 mW and 3 mW, so they are estimates: every timing path through a macro, the clock insertion and skew (the macros' clock pins are clk_core sinks), power and IR drop.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| setup, every clock, both modes, SS/TT/FF | met | +64.7 ps (func, SS); +5.12 ns in shift | sign-off slack |
-| hold, both modes, SS/TT/FF | met | +11.1 ps (func, FF), +11.1 ps (shift, FF) | sign-off slack |
-| standard-cell power on the workload, TT (from release 1.1) | at most 30 mW | 26.9 mW: sequential 12.1, clock network 8.0, combinational 6.9; 115.1 mW with the macros | sign-off power and goals |
-| registers behind a clock gate with a live enable (from release 1.1) | aim 80% | 74.0%, 15,448 of 20,884 behind 1,045 gates (open, `signoff/pending`) | `make clock-gating` on the final netlist |
-| fanout and clock transition, both modes, SS/TT/FF | 32; 80 ps on clock paths | met; worst clock pin 35.3 ps at TT against the sign-off's 60 ps | sign-off electrical and clocks |
+| setup, every clock, both modes, SS/TT/FF | met | +67.4 ps (func, SS); +5.22 ns in shift | sign-off slack |
+| hold, both modes, SS/TT/FF | met | +13.1 ps (func, FF), +13.1 ps (shift, FF) | sign-off slack |
+| standard-cell power on the workload, TT (from release 1.1) | at most 30 mW | 26.6 mW: sequential 12.2, clock network 7.8, combinational 6.7; 115.0 mW with the macros | sign-off power and goals |
+| registers behind a clock gate with a live enable (from release 1.1) | aim 80% | 73.9%, 15,442 of 20,893 behind 1,045 gates (open, `signoff/pending`) | `make clock-gating` on the final netlist |
+| fanout and clock transition, both modes, SS/TT/FF | 32; 80 ps on clock paths | met; worst clock pin 59.4 ps at TT against the sign-off's 60 ps | sign-off electrical and clocks |
 | clock root muxes and dividers | top of the clock gap between the south bank pairs | held within 10 um of the gap top | `make check-floorplan-final` |
-| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 322, 296, 327 ps | `make clock-skew-ss` |
-| insertion delay at FF | 350, 420, 420 ps | 209, 187, 212 ps | `make clock-skew-ff` |
-| skew within each domain, SS (FF) | 80 ps | 62 (48), 6 (3), 7 (7) ps | `make clock-skew-ss`, `-ff` |
-| skew between clk_core and clk_div2 at the crossing registers, SS (FF) | 80 ps | 22 (14) ps | `make clock-skew-ss`, `-ff` |
-| skew between clk_core and clk_div4 at the crossing registers, SS (FF) | 80 ps | 56 (39) ps | `make clock-skew-ss`, `-ff` |
+| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 302, 288, 338 ps | `make clock-skew-ss` |
+| insertion delay at FF | 350, 420, 420 ps | 191, 180, 215 ps | `make clock-skew-ff` |
+| skew within each domain, SS (FF) | 80 ps | 46 (34), 8 (5), 14 (17) ps | `make clock-skew-ss`, `-ff` |
+| skew between clk_core and clk_div2 at the crossing registers, SS (FF) | 80 ps | 27 (19) ps | `make clock-skew-ss`, `-ff` |
+| skew between clk_core and clk_div4 at the crossing registers, SS (FF) | 80 ps | 64 (42) ps | `make clock-skew-ss`, `-ff` |
 | transmit and receive, 256-byte packets | 16.25 cycles a packet | 16.25, 16.25 | sign-off bench, workload run |
 | transmit and receive, 12-byte packets | 1.0 cycle a packet | 1.0, 1.0 | sign-off bench, workload run |
 | transmit, 16-byte and 13- to 15-byte packets on every path | no fill or grant in place of waiting data | 1,600 packets in 2,000 slots (1.25 cycles a packet), no fill, no grant packet, both sizes | sign-off bench, banks run |
+| transmit, 12-byte packets on every path in the 4,352 cycles after the block's counts change | one a cycle, less what rule 2's resends need; at most 1.04 (24 paths) and 1.08 (48 paths) | 1.021 and 1.022 at 24 paths; 1.043 and 1.043 at 48 | sign-off bench, short run; `make bench-paths48` |
 | packer latency, bank read to slot output register | 7 cycles | 6 cycles | `make latency` |
-| static IR drop per rail, 6 mW a bank, 3 mW a queue | 3% | VDD 1.77%, VSS 1.72% | sign-off ir, fed at the top's M8 crossings |
-| SLVT share of cells | at most 28% | 5.10% of 98,873 | `make slvt` on the final netlist |
-| starting utilization | 56%, at most at the frozen outline | 55.65% entering placement, 56.87% after placement; the final layout is at 60.01% | `make check-floorplan-final`, `make utilization`, sign-off placement |
+| static IR drop per rail, 6 mW a bank, 3 mW a queue | 3% | VDD 1.76%, VSS 1.73% | sign-off ir, fed at the top's M8 crossings |
+| SLVT share of cells | at most 28% | 4.91% of 98,086 | `make slvt` on the final netlist |
+| starting utilization | 56%, at most at the frozen outline | 55.70% entering placement, 57.05% after placement; the final layout is at 59.92% | `make check-floorplan-final`, `make utilization`, sign-off placement |
 | outline | 1.3:1, long side west; die at most 46,962 um2 | core 188.136 x 244.620 um, die 46,961.2 um2 | sign-off placement and goals |
 | layers | M1 to M7 | signals M2 to M7, supply pins M7 | sign-off routing |
-| cells after synthesis | about 50,000 (ceiling 100,000) | 76,488 standard cells at NUM_PATHS = 24 | sign-off size |
+| cells after synthesis | about 50,000 (ceiling 100,000) | 76,423 standard cells at NUM_PATHS = 24 | sign-off size |
 | routing | clean | 0 opens, shorts or router markers | sign-off routing |
 | DRC | no class beyond a stock block's | 0 markers in judged rules on the default draw; markers in rules that stock blocks break too are not judged | sign-off drc |
 | LVS | clean | metal and vias traced to the cells' pins with no open or short; the kit has no LVS deck, so no device was extracted, and the macros are black boxes | sign-off lvs |
 | antennas | no violation | not judged: the kit's LEFs give no antenna rules, so the flow's repair finds nothing and the sign-off's check is N/A | flow, sign-off antenna |
-| coverage of lines and branches | 90% | 99.3%, 98.6% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 28 of 30, 19 of 20; the control survivor 104 proved equivalent | sign-off mutants, `make equiv-survivor` |
+| coverage of lines and branches | 90% | 99.3%, 98.7% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 27 of 30, 19 of 20; the control survivor 104 proved equivalent | sign-off mutants, `make equiv-survivor` |
 | the testbench's runs at 48 paths, the top of the accepted range | every run | 12 of 12 | `make bench-paths48` in CI |
 | scan shift through every chain, final netlist | every chain | 16 chains of 113 to 1,389 flops, every clock gate open through `scan_en` | `make scan-shift` |
 | control outputs known after reset, final netlist, four-state | none unknown | none unknown from cycle 7, the first after the block leaves reset | `make fourstate` |
 | equivalence of the placed netlist with the RTL | proved | equivalent, gated netlist | `make equiv` in CI |
 | divided domains reset from every power-up state of the clock unit | every state | 4,194,304 of 4,194,304 start states; the clock unit is unchanged since release 1.0 | `make clkgen-start-states` in CI |
 | planted faults of the specification's hazards | each caught | 3 of 3 caught by the top-level bench | sign-off faults |
-| timing views against the flat timing, func, SS/TT/FF | within 10 ps or 5% of the arc | 50 of 66 port group checks; 16 misses, all with the view pessimistic: 10 at the fab_ and axil_ inputs, 6 at rst_div_n, timed against each divided clock (open, `signoff/pending`) | `make check-views` |
+| timing views against the flat timing, func, SS/TT/FF | within 10 ps or 5% of the arc | 48 of 66 port group checks; 18 misses, all with the view pessimistic: 11 at the fab_ and axil_ inputs, 7 at rst_div_n, timed against each divided clock (open, `signoff/pending`) | `make check-views` |
 | LEF abstract and pin order against the final DEF | every pin | 1,748 of 1,748 signal pins and both supply nets | `make check-pins` |
-| CI from a fresh clone | 20 minutes | 6.6 minutes, all 15 steps passed, alone on the machine | `.ci/run` on commit 5c8e7a9 |
+| CI from a fresh clone | 20 minutes | 10.3 minutes, all 15 steps passed, on eight cores beside the release sign-off | `.ci/run` on commit eb33eaa |
 
 The block is one flat level, so the sign-off's timing is the flat timing of the whole block.
+
+## Release 1.3
+
+Release 1.3 is commit eb33eaa, signed off by run `signoff_seventh`, run 2 (`runs/signoff_seventh.rst`).
+A CI dry run with an empty HOME from a fresh clone of eb33eaa passed all 15 steps in 619 s on eight cores beside the release run.
+The commits after eb33eaa change only documents, run records and the layout pictures.
+
+Closed for this release (`runs/grant_resends.rst`):
+
+- Short packets keep the link after the block's own counts change, at 24 and at 48 paths: the grant unit keeps its groups in the order of their last grant packet, serves pending groups and resends oldest first, and resends a group only when its age reaches what its rank among the recent groups allows (256 - 8 - 17 x (rank + 1) cycles with `ll_tx_ready` high). Behind short packets each group then goes about once in 214 cycles; behind 256-byte packets the twelfth group of a 48-path build still goes within rule 2's 256 cycles (at most 249 in the unit bench, whose bound is 250).
+- The bench's run `short` gained the phase `short_refresh`, which fails at 48 paths on release 1.2 (1.346 cycles a packet) and passes now (1.043), and the unit bench `grant_refresh_tb` checks rule 2 and the resend rate of the grant unit at 24 and 48 paths.
+- The interface states in which cycle `ll_rx_ready` falls for header errors (the seventh after the slot), as the RTL does it.
+- Every release 1.2 target is still met at the frozen outline, and the twelve bench runs pass at 48 paths as well.
+
+Open, each with its reason and figure:
+
+- The gated share is 73.9% against the aim of 80%, and the timing views miss the flat timing at 18 of 66 group checks, all pessimistic (`signoff/pending`).
+- The residues of releases 1.0 to 1.2 below stand as they were.
+
+The worst clock pin transition at TT, 59.4 ps at `u_bufmgr_tx.carry[61]`, meets the sign-off's 60 ps with little margin (release 1.2: 35.3 ps); why this layout's tree drives that pin so slowly was not looked into.
+
+No ECO or metal-change script falls out of use with the new layout: the routed repair stages of the flow ran in it as in release 1.2, and neither release has a hand patch.
 
 ## Release 1.2
 
@@ -90,7 +112,7 @@ Closed for this release (`runs/port_faults.rst`):
 Open, each with its reason and figure:
 
 - The gated share is 74.0% against the aim of 80%, and the timing views miss the flat timing at 16 of 66 group checks, all pessimistic (`signoff/pending`).
-- Built at 48 paths, the block sends short packets slower than at 24 paths for up to 4,352 cycles after its own counts change: 1.645 against 1.289 cycles a packet for the bench's mix of short and medium packets, and 1.349 against 1.032 for 12-byte packets on one path. A recent grant group falls due for its refresh 256 - 18 x NUM_PATHS/4 - 16 cycles after it was last sent, at least 32: 132 cycles at 24 paths but 32 at 48, so that the twelfth refresh still leaves within 256 cycles behind 256-byte packets. Behind short packets the twelve refreshes then take about a quarter of the link until the window ends; the workload's goal windows, which start after it, read 1.0 and 16.25 at 48 paths. Release 1.1 behaves the same. Repairing it changes the RTL and is not part of this release (`runs/port_faults.rst`); the requirements ask for throughput unchanged from 24 to 48 paths, and the sign-off measures it on the 24-path build only.
+- Built at 48 paths, the block sent short packets about a quarter slower than at 24 paths for up to 4,352 cycles after its own counts changed, because of the fixed age at which it resent grant groups; release 1.3 mends it (below, and `runs/grant_resends.rst`).
 - The residues of releases 1.0 and 1.1 below stand as they were.
 
 No ECO or metal-change script falls out of use with the new layout: the routed repair stages of the flow ran in it as in release 1.1, and neither release has a hand patch.
