@@ -203,7 +203,7 @@ It may send a packet of cost *c* only if ``(G - U) mod 256`` is at least *c*.
 Both counts are 0 after reset, so a path sends nothing until the first grant arrives.
 
 Grant packets are sent by these rules.
-Rules 1 and 2 go before rule 3, and between them the group sent longest ago goes first.
+Rules 1 and 2 go before rule 3, and between them the group sent longest ago goes first, where a group whose count changes after rule 2 has stopped covering it (4,096 to 4,352 cycles with ``ll_tx_ready`` high after its last change) counts as sent at that change.
 
 #. A group whose count changed since it was last sent is pending. Pending groups are sent as soon as a grant start is free, beside data if need be.
 #. A group that changed within the last 4,096 cycles with ``ll_tx_ready`` high is sent again at least once in every 256 such cycles, beside data if need be. This repairs a lost last grant when no fill is left in the stream. Cycles with ``ll_tx_ready`` low are not counted, because no grant packet can leave in them. Each resend goes as late as the other changed groups allow, so that behind short packets a group is resent about once in 214 such cycles.

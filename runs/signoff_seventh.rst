@@ -7,7 +7,7 @@ The fault, the repair and its tests are in ``runs/grant_resends.rst``; this reco
 Changes since release 1.2
 -------------------------
 
-* ``mtl_scheduler_grants`` keeps the groups in the order of their last grant packet, serves pending groups and resends oldest first, and makes a waiting group due at a send age of 256 - 8 - 17 x (*r* + 1) for its rank *r*; the scheduler's fixed refresh age and the unit's parameter for it are gone.
+* ``mtl_scheduler_grants`` keeps the groups in the order of their last grant packet (a group whose count changes after rule 2 has stopped covering it counts as sent at that change), serves pending groups and resends oldest first, and makes a waiting group due at a send age of 256 - 8 - 17 x (*r* + 1) for its rank *r*; the scheduler's fixed refresh age and the unit's parameter for it are gone.
 * The top-level bench's run ``short`` has a last phase ``short_refresh`` (12-byte packets measured after the start-up grants and after received traffic, at most 1.04 cycles a packet at 24 paths and 1.08 at 48), which fails at 48 paths on the RTL of 5fa8ed3; its short mix may take up to 24 rounds.
 * A new unit bench, ``grant_refresh_tb``, drives the grant unit at 24 and 48 paths.
 * ``doc/interface.rst`` gives the cycle of a drop of ``ll_rx_ready`` for header errors (the seventh after the slot); the RTL of the unpacker is unchanged.

@@ -78,7 +78,7 @@ The commits after eb33eaa change only documents, run records and the layout pict
 
 Closed for this release (`runs/grant_resends.rst`):
 
-- Short packets keep the link after the block's own counts change, at 24 and at 48 paths: the grant unit keeps its groups in the order of their last grant packet, serves pending groups and resends oldest first, and resends a group only when its age reaches what its rank among the recent groups allows (256 - 8 - 17 x (rank + 1) cycles with `ll_tx_ready` high). Behind short packets each group then goes about once in 214 cycles; behind 256-byte packets the twelfth group of a 48-path build still goes within rule 2's 256 cycles (at most 249 in the unit bench, whose bound is 250).
+- Short packets keep the link after the block's own counts change, at 24 and at 48 paths: the grant unit keeps its groups in the order of their last grant packet (a group whose count changes after rule 2 has stopped covering it counts as sent at that change), serves pending groups and resends oldest first, and resends a group only when its age reaches what its rank among the recent groups allows (256 - 8 - 17 x (rank + 1) cycles with `ll_tx_ready` high). Behind short packets each group then goes about once in 214 cycles; behind 256-byte packets the twelfth group of a 48-path build still goes within rule 2's 256 cycles (at most 249 in the unit bench, whose bound is 250).
 - The bench's run `short` gained the phase `short_refresh`, which fails at 48 paths on release 1.2 (1.346 cycles a packet) and passes now (1.043), and the unit bench `grant_refresh_tb` checks rule 2 and the resend rate of the grant unit at 24 and 48 paths.
 - The interface states in which cycle `ll_rx_ready` falls for header errors (the seventh after the slot), as the RTL does it.
 - Every release 1.2 target is still met at the frozen outline, and the twelve bench runs pass at 48 paths as well.
