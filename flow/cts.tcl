@@ -65,6 +65,42 @@ foreach inst $divider_flops {
     puts "divider [$inst getName] as $cts_divider_master"
 }
 
+# scan_clk is no clock in mode func, so placement gives its pin the port buffer of a data input, and
+# in mode shift that buffer drives the root muxes' scan inputs from the south pins, about 85 um away
+# up the gap, with no tree in between. It is set to the root buffer of the trees, so that the edge
+# at the muxes keeps to the 80 ps clock-path limit of mode shift at the slow corner, and kept from
+# sizing, since the repairs of mode func see no path through it and size it down to the smallest
+# buffer with the cells of paths that meet.
+set scan_nets {}
+foreach mux {u_mux_core u_mux_div2 u_mux_div4} {
+    set scan_input [get_pins -hierarchical *u_clkgen?${mux}?u_out/B1]
+    lappend scan_nets [get_full_name [get_nets -of_objects $scan_input]]
+}
+if {[llength [lsort -unique $scan_nets]] != 1} {
+    error "clock tree: the root muxes' scan inputs are on [llength [lsort -unique $scan_nets]] nets, not one"
+}
+set scan_driver [[$block findNet [lindex $scan_nets 0]] getFirstOutput]
+if {$scan_driver eq "NULL"} {
+    error "clock tree: the root muxes' scan input net has no driver"
+}
+set scan_buffer [$scan_driver getInst]
+set scan_buffer_input ""
+foreach term [$scan_buffer getITerms] {
+    if {[$term isInputSignal]} {
+        set scan_buffer_input [$term getNet]
+    }
+}
+set scan_buffer_ports {}
+if {$scan_buffer_input ne ""} {
+    set scan_buffer_ports [lmap bterm [$scan_buffer_input getBTerms] {$bterm getName}]
+}
+if {![string match BUF* [[$scan_buffer getMaster] getName]] || $scan_buffer_ports ne {scan_clk}} {
+    error "clock tree: the root muxes' scan input is driven by [$scan_buffer getName], not by the scan_clk port buffer"
+}
+puts "scan_clk port buffer [$scan_buffer getName] from [[$scan_buffer getMaster] getName] to $cts_root_buffer"
+$scan_buffer swapMaster [$db findMaster $cts_root_buffer]
+set_dont_touch [get_cells [$scan_buffer getName]]
+
 # The root muxes, their select inverters and the divider flops are placed together at the top of
 # the clock gap between the south bank pairs, where the clock pins enter. The dividers load the core
 # root, so a long wire there delays the core and the divided trees alike, and the select inverter

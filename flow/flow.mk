@@ -190,7 +190,7 @@ hold: $(FLOW_DIR)/10_hold_shift.odb
 grt: $(FLOW_DIR)/11_grt.odb
 route: $(FLOW_DIR)/12_route.odb
 eco: $(FLOW_DIR)/15_eco_shift.odb
-final: $(FLOW_DIR)/final.odb
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/reports/final_shift_summary.rpt
 gds: $(FLOW_DIR)/final.gds
 
 $(STAMP_DIR)/9_cts.hash: flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/8_placed.odb
@@ -210,6 +210,8 @@ $(STAMP_DIR)/14_eco_fast.hash: flow/eco_fast.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FL
 $(STAMP_DIR)/15_eco_shift.hash: flow/eco_shift.tcl $(FLOW_COMMON) constraints/shift.sdc $(FLOW_DIR)/14_eco_fast.odb
 	$(hash_stamp)
 $(STAMP_DIR)/final.hash: flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/15_eco_shift.odb
+	$(hash_stamp)
+$(STAMP_DIR)/final_shift.hash: flow/final_shift.tcl $(FLOW_COMMON) constraints/shift.sdc $(FLOW_DIR)/final.odb
 	$(hash_stamp)
 $(STAMP_DIR)/gds.hash: flow/gds.py $(FLOW_DIR)/final.odb
 	$(hash_stamp)
@@ -236,6 +238,9 @@ $(FLOW_DIR)/15_eco_shift.odb: $(STAMP_DIR)/15_eco_shift.hash
 	CELL_LIBS="$(FAST_LIB_FILES)" $(call pnr_run,flow/eco_shift.tcl,$(FLOW_DIR)/logs/15_eco_shift.log)
 $(FLOW_DIR)/final.odb: $(STAMP_DIR)/final.hash
 	$(call pnr_run,flow/finish.tcl,$(FLOW_DIR)/logs/final.log)
+# mode shift on the final layout at the slow corner, reported only
+$(FLOW_DIR)/reports/final_shift_summary.rpt: $(STAMP_DIR)/final_shift.hash
+	$(call pnr_run,flow/final_shift.tcl,$(FLOW_DIR)/logs/final_shift.log)
 
 # the GDS is merged from the final DEF and the kit's cell layouts by KLayout
 $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.hash
@@ -247,7 +252,7 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.hash
 # its own; the views' SDC leaves out the port driving cell, which a timing view would count into
 # every arc
 .PHONY: views handoff
-handoff: gds views $(FLOW_DIR)/reports/scan_enable.rpt
+handoff: gds views $(FLOW_DIR)/reports/scan_enable.rpt $(FLOW_DIR)/reports/final_shift_summary.rpt
 TYPICAL_LIB_FILES := $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
 VIEW_DIR := $(FLOW_DIR)/views
 

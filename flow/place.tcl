@@ -18,8 +18,9 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split" -setup_
 
 # Fanout repair can leave a load straight on an input port's net beside the buffers that it built
 # there (a scan enable pin on scan_en), so such loads get a buffer of their own. Ports without any
-# buffer are left alone: the clock pins and scan_mode meet the root muxes directly, and a buffer
-# there delays every tree.
+# buffer are left alone: clk_core, a clock in mode func, meets the tree that the clock tree stage
+# builds from its pin, and scan_mode meets the root muxes directly. scan_clk, no clock in mode func,
+# has its port buffer, which the clock tree stage sets to the trees' root buffer.
 set block [ord::get_db_block]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
