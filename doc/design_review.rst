@@ -275,8 +275,8 @@ C9 was found afterwards, by the sign-off's gate-level workload run on the first 
    * - C7
      - The fanout derivation counts data pins only. A clock net of 32 gate clock pins carries 70 fF.
      - minor
-     - The derivation now covers data nets, and clock nets are bounded by the tree builder's clusters and the clock transition limit, which the flow repairs.
-     - Sign-off electrical check, fanout and slew in both modes at every corner.
+     - The derivation now covers data nets, and clock nets are bounded by the tree builder's clusters and the clock transition limit, which the flow repairs in mode func. The one clock net of mode shift outside the trees, from scan_clk's port buffer to the root muxes, is driven by the trees' root buffer, which the clock tree stage keeps from sizing.
+     - Sign-off electrical check, fanout and slew in both modes at every corner; the flow's report of mode shift at SS on the final layout (``reports/final_shift_summary.rpt``), 39.3 to 39.4 ps at the root muxes' scan inputs against 80 ps in run ``signoff_eighth`` (``runs/signoff_eighth.rst``).
    * - C8
      - The baseline groups summed to 40.4 mW with leakage, not 39.0 mW, the four-bit break-even rested on pin load alone, and the gates' own power was left out of the estimate.
      - minor

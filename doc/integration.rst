@@ -52,7 +52,7 @@ The block's supply pins are its vertical M7 straps, 18 for each of VDD and VSS a
 The top must join every strap at least every 21.6 um along its length, as with horizontal M8 straps at that pitch.
 The sign-off's IR check feeds the block at exactly those crossings (198 points a net, ``scripts/power_sources.py``), with 6 mW for each bank and 3 mW for each descriptor queue.
 The specification allows 3% static drop per rail for the whole chip, and the block's own drop counts against it, so the top's budget is 3% less the block's figure in the hand-off report.
-In run ``signoff_seventh`` (release 1.3) the block dropped 1.76% on VDD and 1.73% on VSS, which leaves the top 1.24% and 1.27%.
+In run ``signoff_eighth`` (release 1.4) the block dropped 1.76% on VDD and 1.73% on VSS, which leaves the top 1.24% and 1.27%.
 Pins are on the edges the interface groups name, in the block's own order.
 That order is written from the final database to ``moonstone_tl_pins.csv`` with the edge, the place along it counted from its lower end, the layer and the pin centre in um.
 Hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, the SDC of both modes and the pin order) are built by ``make handoff`` into ``build/flow`` and ``build/flow/views``.
@@ -133,8 +133,8 @@ The view has one clock pin, ``clk_core``, and its arcs for the fabric and contro
 A top must therefore time the fabric ports against ``clk_div4`` and the control ports against ``clk_div2`` at that pin, as the wrapper does by generating both clocks on ``clk_core`` and keeping each port group to its own clock.
 Timed against ``clk_core`` alone, these ports would get one core period in place of four or two.
 ``rst_div_n`` reaches the ``clk_core`` synchroniser and, directly, the reset registers of both divided domains, so a top must time it against all three clocks at that pin, as the wrapper does.
-Its one setup arc in the view is set by the ``clk_core`` synchroniser ``core_reset_cross``, and the view gives the flat slack of the pin at the ``clk_core`` registers to within 6.5 ps (the ``rst_div_core`` setup rows).
-Against the edges of ``clk_div2`` and ``clk_div4`` and their larger setup uncertainty, the same arc is 90 to 192 ps more pessimistic than the flat paths to ``axil_reset`` and ``fab_reset_div4``, since the view cannot tell that those registers see their clocks later than the synchroniser sees ``clk_core``.
+Its one setup arc in the view is set by the ``clk_core`` synchroniser ``core_reset_cross``, and the view gives the flat slack of the pin at the ``clk_core`` registers to within 10.8 ps (the ``rst_div_core`` setup rows).
+Against the edges of ``clk_div2`` and ``clk_div4`` and their larger setup uncertainty, the same arc is 81 to 181 ps more pessimistic than the flat paths to ``axil_reset`` and ``fab_reset_div4``, since the view cannot tell that those registers see their clocks later than the synchroniser sees ``clk_core``.
 Timed against ``clk_core`` alone, as the wrapper of ``signoff_fourth`` runs 1 and 2 timed both resets, the view showed the synchroniser's slack and missed the flat timing's worst ``rst_div_n`` path, to ``fab_reset_div4`` under the 120 ps setup uncertainty of ``clk_div4``, which looked like an optimism of 31 and 39 ps at TT and FF.
 The arcs are written without the block's derates, so the top must derate the block's cell as it derates its own cells (5% early and late on cell and net delay).
 Without that derate the clock-to-output arcs at SS came out 14 to 37 ps optimistic.
@@ -151,101 +151,102 @@ The wrapper takes the late arrival for the setup budgets and the early one for t
      - TT
      - FF
    * - ``clk_core``
-     - 276.2, 232.2 ps
-     - 209.6, 176.5 ps
-     - 173.4, 147.3 ps
+     - 276.5, 231.7 ps
+     - 208.9, 177.0 ps
+     - 172.6, 147.8 ps
    * - ``clk_div2``
-     - 282.8, 241.8 ps
-     - 215.8, 185.7 ps
-     - 179.0, 154.9 ps
+     - 283.3, 242.1 ps
+     - 216.0, 186.2 ps
+     - 179.5, 155.3 ps
    * - ``clk_div4``
-     - 334.2, 285.9 ps
-     - 254.0, 219.2 ps
-     - 211.1, 182.7 ps
+     - 334.8, 286.3 ps
+     - 254.2, 219.5 ps
+     - 211.1, 182.9 ps
 
-The own checks of run ``signoff_seventh``, run 2 (commit eb33eaa, release 1.3; run 1 on 37f6294 gave the same lines), checked the views of the final layout against the run's parasitics. The arrivals above and the table below are that run's.
+The own checks of run ``signoff_eighth``, run 1 (commit 980d589, whose layout release 1.4 keeps), checked the views of the final layout against the run's parasitics. The arrivals above and the table below are that run's.
 The LEF abstract and the pin order agreed with the final DEF in all 1,748 signal pins and both supply nets.
 The timing views gave the slacks below, where the difference is the view's slack less the flat slack and the allowed difference is the larger of 10 ps and 5% of the arc, all in ps.
 
 ============  =====  ======  ==========  ==========  ==========  =======  =========
 group         check  corner  view        flat        difference  allowed  agreement
 ============  =====  ======  ==========  ==========  ==========  =======  =========
-ll_in         setup  SS      76.1        80.9        -4.8        19.1     agrees
-ll_in         setup  TT      215.6       219.9       -4.2        13.2     agrees
-ll_in         setup  FF      290.2       293.8       -3.7        10.0     agrees
-ll_in         hold   SS      62.1        60.6        +1.4        10.0     agrees
-ll_in         hold   TT      40.6        38.7        +1.9        10.0     agrees
-ll_in         hold   FF      20.9        18.4        +2.5        10.0     agrees
-ll_out        setup  SS      335.6       333.8       +1.8        25.6     agrees
-ll_out        setup  TT      416.3       414.2       +2.1        18.3     agrees
-ll_out        setup  FF      461.1       458.6       +2.4        14.2     agrees
-ll_out        hold   SS      114.3       115.0       -0.6        17.9     agrees
-ll_out        hold   TT      75.6        76.8        -1.2        13.2     agrees
-ll_out        hold   FF      52.4        53.9        -1.4        10.6     agrees
-fab_in        setup  SS      1405.8      1438.2      -32.4       19.7     misses
-fab_in        setup  TT      1562.4      1585.5      -23.1       13.0     misses
-fab_in        setup  FF      1645.4      1664.6      -19.1       10.0     misses
-fab_in        hold   SS      56.4        73.0        -16.7       10.0     misses
-fab_in        hold   TT      29.7        42.6        -12.9       10.0     misses
-fab_in        hold   FF      15.5        25.3        -9.9        10.0     agrees
-fab_out       setup  SS      1450.5      1454.6      -4.1        38.0     agrees
-fab_out       setup  TT      1596.6      1600.1      -3.5        26.7     agrees
-fab_out       setup  FF      1675.3      1677.0      -1.7        20.7     agrees
-fab_out       hold   SS      131.0       132.7       -1.7        21.4     agrees
-fab_out       hold   TT      82.4        84.9        -2.5        15.7     agrees
-fab_out       hold   FF      54.8        57.6        -2.8        12.5     agrees
-axil_in       setup  SS      661.3       688.4       -27.1       14.9     misses
-axil_in       setup  TT      786.6       806.0       -19.4       10.0     misses
-axil_in       setup  FF      852.7       868.5       -15.7       10.0     misses
-axil_in       hold   SS      51.8        69.8        -18.0       10.0     misses
-axil_in       hold   TT      24.5        39.9        -15.4       10.0     misses
-axil_in       hold   FF      12.1        23.8        -11.7       10.0     misses
-axil_out      setup  SS      659.0       660.0       -1.0        33.1     agrees
-axil_out      setup  TT      788.9       789.3       -0.4        23.3     agrees
-axil_out      setup  FF      860.6       860.4       +0.3        17.9     agrees
-axil_out      hold   SS      194.0       190.8       +3.2        22.1     agrees
-axil_out      hold   TT      125.8       124.4       +1.4        16.0     agrees
-axil_out      hold   FF      86.9        86.6        +0.3        12.6     agrees
-rst_core      setup  SS      111.9       117.9       -6.0        16.5     agrees
-rst_core      setup  TT      226.0       230.8       -4.8        11.8     agrees
-rst_core      setup  FF      290.3       294.6       -4.3        10.0     agrees
-rst_core      hold   SS      90.5        88.4        +2.1        10.0     agrees
-rst_core      hold   TT      51.9        49.5        +2.4        10.0     agrees
-rst_core      hold   FF      32.6        29.7        +2.9        10.0     agrees
-rst_div_core  setup  SS      122.8       129.3       -6.5        15.9     agrees
-rst_div_core  setup  TT      229.2       234.0       -4.8        11.6     agrees
-rst_div_core  setup  FF      289.3       293.2       -3.9        10.0     agrees
-rst_div_core  hold   SS      65.2        69.6        -4.4        10.0     agrees
-rst_div_core  hold   TT      39.4        37.6        +1.8        10.0     agrees
-rst_div_core  hold   FF      22.3        19.4        +2.9        10.0     agrees
-rst_div_div2  setup  SS      92.8        285.1       -192.4      10.0     misses
-rst_div_div2  setup  TT      199.2       349.8       -150.7      10.0     misses
-rst_div_div2  setup  FF      259.3       383.9       -124.6      10.0     misses
-rst_div_div2  hold   SS      65.2        60.8        +4.4        10.0     agrees
-rst_div_div2  hold   TT      39.4        36.2        +3.2        10.0     agrees
-rst_div_div2  hold   FF      22.3        20.7        +1.6        10.0     agrees
-rst_div_div4  setup  SS      32.8        179.2       -146.5      11.2     misses
-rst_div_div4  setup  TT      139.2       249.6       -110.4      10.0     misses
-rst_div_div4  setup  FF      199.3       289.3       -90.0       10.0     misses
-rst_div_div4  hold   SS      65.2        78.6        -13.4       10.0     misses
-rst_div_div4  hold   TT      39.4        48.4        -9.0        10.0     agrees
-rst_div_div4  hold   FF      22.3        31.6        -9.2        10.0     agrees
-div_phase     setup  SS      199.9       204.8       -4.9        32.1     agrees
-div_phase     setup  TT      306.6       309.2       -2.6        23.5     agrees
-div_phase     setup  FF      364.2       365.0       -0.7        18.9     agrees
-div_phase     hold   SS      174.9       171.4       +3.5        20.7     agrees
-div_phase     hold   TT      119.9       118.2       +1.7        15.2     agrees
-div_phase     hold   FF      86.4        86.5        -0.1        12.2     agrees
+ll_in         setup  SS      111.0       111.4       -0.4        17.2     agrees
+ll_in         setup  TT      235.7       236.6       -0.9        12.1     agrees
+ll_in         setup  FF      299.0       300.0       -1.1        10.0     agrees
+ll_in         hold   SS      74.9        73.3        +1.7        10.0     agrees
+ll_in         hold   TT      42.0        44.1        -2.1        10.0     agrees
+ll_in         hold   FF      23.7        21.7        +2.0        10.0     agrees
+ll_out        setup  SS      318.7       316.6       +2.1        26.5     agrees
+ll_out        setup  TT      403.5       402.0       +1.6        18.8     agrees
+ll_out        setup  FF      451.6       449.8       +1.9        14.6     agrees
+ll_out        hold   SS      121.8       121.7       +0.0        18.2     agrees
+ll_out        hold   TT      78.9        79.5        -0.6        13.3     agrees
+ll_out        hold   FF      53.9        54.7        -0.9        10.6     agrees
+fab_in        setup  SS      1431.1      1461.4      -30.3       18.6     misses
+fab_in        setup  TT      1580.1      1601.9      -21.8       12.2     misses
+fab_in        setup  FF      1657.1      1675.2      -18.1       10.0     misses
+fab_in        hold   SS      45.7        65.7        -20.0       10.0     misses
+fab_in        hold   TT      28.3        42.4        -14.1       10.0     misses
+fab_in        hold   FF      14.3        25.2        -10.9       10.0     misses
+fab_out       setup  SS      1484.8      1485.5      -0.7        36.5     agrees
+fab_out       setup  TT      1621.8      1621.8      +0.0        25.6     agrees
+fab_out       setup  FF      1700.4      1699.3      +1.2        19.6     agrees
+fab_out       hold   SS      123.9       125.6       -1.7        21.1     agrees
+fab_out       hold   TT      77.6        78.6        -0.9        15.4     agrees
+fab_out       hold   FF      48.7        50.2        -1.6        12.2     agrees
+axil_in       setup  SS      656.7       684.6       -27.9       15.1     misses
+axil_in       setup  TT      783.9       803.7       -19.8       10.1     misses
+axil_in       setup  FF      850.9       866.8       -15.9       10.0     misses
+axil_in       hold   SS      51.6        73.7        -22.0       10.0     misses
+axil_in       hold   TT      24.6        40.1        -15.4       10.0     misses
+axil_in       hold   FF      12.2        24.4        -12.2       10.0     misses
+axil_out      setup  SS      706.9       708.3       -1.4        30.7     agrees
+axil_out      setup  TT      819.4       820.4       -1.0        21.8     agrees
+axil_out      setup  FF      881.4       881.4       -0.0        16.9     agrees
+axil_out      hold   SS      174.2       171.9       +2.4        21.2     agrees
+axil_out      hold   TT      112.5       111.7       +0.8        15.4     agrees
+axil_out      hold   FF      77.2        77.4        -0.2        12.1     agrees
+rst_core      setup  SS      102.2       116.1       -13.9       17.0     agrees
+rst_core      setup  TT      229.8       240.9       -11.1       11.9     agrees
+rst_core      setup  FF      303.7       312.4       -8.7        10.0     agrees
+rst_core      hold   SS      85.2        78.3        +6.9        10.0     agrees
+rst_core      hold   TT      49.5        43.7        +5.8        10.0     agrees
+rst_core      hold   FF      28.1        23.1        +4.9        10.0     agrees
+rst_div_core  setup  SS      94.4        105.2       -10.8       16.7     agrees
+rst_div_core  setup  TT      224.4       232.2       -7.8        11.8     agrees
+rst_div_core  setup  FF      298.6       304.5       -5.9        10.0     agrees
+rst_div_core  hold   SS      64.0        74.4        -10.4       10.0     misses
+rst_div_core  hold   TT      42.2        43.7        -1.6        10.0     agrees
+rst_div_core  hold   FF      27.7        26.1        +1.6        10.0     agrees
+rst_div_div2  setup  SS      64.4        245.2       -180.8      10.0     misses
+rst_div_div2  setup  TT      194.4       326.2       -131.8      10.0     misses
+rst_div_div2  setup  FF      268.6       369.3       -100.7      10.0     misses
+rst_div_div2  hold   SS      64.0        97.0        -33.0       10.0     misses
+rst_div_div2  hold   TT      42.2        56.9        -14.7       10.0     misses
+rst_div_div2  hold   FF      27.7        34.3        -6.6        10.0     agrees
+rst_div_div4  setup  SS      4.4         178.5       -174.1      10.8     misses
+rst_div_div4  setup  TT      134.4       251.9       -117.4      10.0     misses
+rst_div_div4  setup  FF      208.6       289.9       -81.3       10.0     misses
+rst_div_div4  hold   SS      64.0        59.2        +4.8        10.0     agrees
+rst_div_div4  hold   TT      42.2        38.7        +3.4        10.0     agrees
+rst_div_div4  hold   FF      27.7        27.8        -0.1        10.0     agrees
+div_phase     setup  SS      185.0       186.1       -1.1        33.0     agrees
+div_phase     setup  TT      290.9       290.7       +0.2        24.4     agrees
+div_phase     setup  FF      349.5       348.1       +1.4        19.7     agrees
+div_phase     hold   SS      169.9       169.9       -0.1        20.6     agrees
+div_phase     hold   TT      114.4       115.2       -0.8        15.1     agrees
+div_phase     hold   FF      81.6        83.2        -1.5        12.0     agrees
 ============  =====  ======  ==========  ==========  ==========  =======  =========
 
-The timing views missed the agreement at 18 of 66 group checks, in every case with the view more pessimistic than the flat timing.
-Eleven are at the ``fab_`` and ``axil_`` inputs: setup at every corner, hold at SS and TT, and the ``axil_`` hold at FF as well.
-There the flat timing takes back the clock pessimism of the path that the reference register shares with the capturing register inside the block (23.8 to 24.1, 16.8 to 17.0 and 13.4 to 13.6 ps at SS, TT and FF).
+The timing views missed the agreement at 21 of 66 group checks, in every case with the view more pessimistic than the flat timing.
+Twelve are at the ``fab_`` and ``axil_`` inputs: setup and hold at every corner.
+There the flat timing takes back the clock pessimism of the path that the reference register shares with the capturing register inside the block (23.9 to 24.1, 16.8 to 17.0 and 13.4 to 13.6 ps at SS, TT and FF).
 A view cannot carry that credit, and a top's own register shares none of that path.
-Six are the setup of ``rst_div_n`` at the divided reset registers, 90 to 192 ps pessimistic for the reason given above, and one its hold at the ``clk_div4`` register ``div4_reset`` at SS, 13.4 ps pessimistic, because the view's one hold arc for the pin is also the ``clk_core`` synchroniser's.
-No port group misses on the optimistic side; the most optimistic view arc is the ``rst_div_n`` hold at the ``clk_div2`` register at SS, 4.4 ps above the flat slack, inside its allowance of 10 ps.
-The block's own worst hold at FF is +13.1 ps in the func mode (run ``signoff_seventh``), just above the 12 ps that its routed repair aims at, so a top whose flat timing reads hold inside the block 4 to 6 ps worse than the block alone should expect about +7 to +9 ps there.
-In release 1.2 (run ``signoff_sixth``) 16 checks missed, the same groups without the ``axil_`` hold at FF and the ``rst_div_n`` hold at ``clk_div4``; in release 1.1 (run ``signoff_fifth``) 20, and in release 1.0 (run ``signoff_fourth``) 19.
+Six are the setup of ``rst_div_n`` at the divided reset registers, 81 to 181 ps pessimistic for the reason given above.
+Three are its hold: at the ``clk_div2`` register ``axil_reset`` at SS and TT, 33.0 and 14.7 ps pessimistic, and at the ``clk_core`` register ``div_low_history[0]`` at SS, 10.4 ps against an allowance of 10 ps, because the view gives the pin one hold arc (64.0 ps at SS) for registers whose flat slacks at SS are 74.4, 97.0 and 59.2 ps at ``clk_core``, ``clk_div2`` and ``clk_div4``.
+No port group misses on the optimistic side; the most optimistic view arc is the ``rst_core_n`` hold at SS, 6.9 ps above the flat slack, inside its allowance of 10 ps.
+The block's own worst hold at FF is +11.2 ps in the func mode and +8.3 ps in the shift mode (run ``signoff_eighth``), against the 12 ps that its routed repair aims at on the flow's extraction, so a top whose flat timing reads hold inside the block 4 to 6 ps worse than the block alone should expect about +5 to +7 ps in func and +2 to +4 ps in shift there.
+In release 1.3 (run ``signoff_seventh``) 18 checks missed, the same groups without the ``fab_`` hold at FF and with the ``rst_div_n`` hold at ``clk_div4`` in place of those at ``clk_div2`` and ``clk_core``; in release 1.2 (run ``signoff_sixth``) 16, in release 1.1 (run ``signoff_fifth``) 20, and in release 1.0 (run ``signoff_fourth``) 19.
 The misses stand in ``signoff/pending``.
 
 Test

@@ -323,13 +323,16 @@ Trial synthesis gates about three quarters of the registers.
 If their enables are on in a quarter of the workload's cycles or fewer, sequential power falls to about 10 mW, the clock network loses the leaf nets behind closed gates and falls to about 6 mW, and the removed multiplexers take about 1.5 mW of the combinational power.
 The gates' latches switch every cycle and add to the sequential group, so the estimate of about 21.5 mW before them has room for about a thousand gates within the release 1.1 target of 30 mW.
 Run ``signoff_fifth`` measured 26.4 mW: sequential 12.1 mW, clock network 7.9 mW and combinational 6.4 mW, with 1.4 mW in the gates (``runs/signoff_fifth.rst``).
-Run ``signoff_sixth`` (release 1.2, with the rebuilt packer) measured 26.9 mW: sequential 12.1 mW, clock network 8.0 mW and combinational 6.9 mW (``runs/signoff_sixth.rst``), and run ``signoff_seventh`` (release 1.3) 26.6 mW: 12.2, 7.8 and 6.7 mW (``runs/signoff_seventh.rst``).
+Run ``signoff_sixth`` (release 1.2, with the rebuilt packer) measured 26.9 mW: sequential 12.1 mW, clock network 8.0 mW and combinational 6.9 mW (``runs/signoff_sixth.rst``), run ``signoff_seventh`` (release 1.3) 26.6 mW: 12.2, 7.8 and 6.7 mW (``runs/signoff_seventh.rst``), and run ``signoff_eighth`` (release 1.4, the same RTL in a new layout) 26.7 mW: 12.1, 7.8 and 6.8 mW (``runs/signoff_eighth.rst``).
 The clock network fell less than estimated, because the tree above the gates still switches every cycle.
 
 Design rules
 ------------
 
-Both modes carry the block's own design rules in their constraints, and the flow repairs to them at placement, after global routing and on the routed design.
+Both modes carry the block's own design rules in their constraints.
+The flow repairs to them in mode func at SS at placement, after global routing and on the routed design; the routed repair of mode shift runs at FF.
+From the root muxes on, the clock paths of mode shift are the trees of mode func; before the muxes, scan_clk's port buffer alone drives their scan inputs, about 85 um up the clock gap from the south pins, so the clock tree stage sets it to the trees' root buffer and keeps it from sizing (``flow/cts.tcl``).
+The flow reports mode shift at SS on the final layout in ``reports/final_shift_summary.rpt`` (``flow/final_shift.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +345,7 @@ Both modes carry the block's own design rules in their constraints, and the flow
      - On data nets, 32 loads of 0.5 to 0.7 fF (the kit's Liberty) make about 20 fF of pin load, which the buffers that repair uses drive well inside the transition limit. The final netlist of release 1.0 had 1,314 nets of 32 to 65 loads, and repair now splits such nets near their loads. Clock nets are built by the tree builder in clusters of at most 20 sinks, and a gate's clock pin (2.19 fF) loads a tree net as four or five flops do, so on clock nets the transition limit binds first.
    * - clock transition
      - 80 ps on clock paths
-     - The sign-off holds the registers' and macros' clock pins to 60 ps at TT, and this limit binds every pin of the clock paths at every corner, which the flow repairs at SS. On the gated layout the worst clock pin is 1.37 times as slow at SS as at TT (56.5 ps against 41.2 ps at the registers and macros, 66.2 ps against 52.1 ps at the gates, run ``gating_trial``, layout 3), so 82 ps at SS stands for 60 ps at TT, and the limit is 80 ps.
+     - The sign-off holds the registers' and macros' clock pins to 60 ps at TT, and this limit binds every pin of the clock paths at every corner in both modes, which the flow repairs at SS in mode func. On the gated layout the worst clock pin is 1.37 times as slow at SS as at TT (56.5 ps against 41.2 ps at the registers and macros, 66.2 ps against 52.1 ps at the gates, run ``gating_trial``, layout 3), so 82 ps at SS stands for 60 ps at TT, and the limit is 80 ps.
    * - data transition
      - the library's 320 ps
      - Setup repair at 1 GHz already bounds the slew on every path that matters, and the worst data pin of release 1.0 stood at 295 ps at SS.
@@ -437,7 +440,7 @@ With clock gating (release 1.1) the feedback multiplexers of the gated registers
      - 55.65%
      - 55.70%
 
-The release 1.0 figures are those of run ``signoff_fourth``, the release 1.1 figures those of run ``signoff_fifth``, the release 1.2 figures, with the rebuilt packer, those of run ``signoff_sixth`` and the release 1.3 figures, with the ranked grant resends, those of run ``signoff_seventh`` (synthesis log and ``make check-floorplan-final``; the final netlist's gates from ``make clock-gating``).
+The release 1.0 figures are those of run ``signoff_fourth``, the release 1.1 figures those of run ``signoff_fifth``, the release 1.2 figures, with the rebuilt packer, those of run ``signoff_sixth`` and the release 1.3 figures, with the ranked grant resends, those of run ``signoff_seventh``, which run ``signoff_eighth`` of release 1.4 gave again from the same synthesis (synthesis log and ``make check-floorplan-final``; the final netlist's gates from ``make clock-gating``).
 The core is no longer filled to the sizing target of 56%, and the floorplan check holds utilization to at most that target from here on.
 
 Units

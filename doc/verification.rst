@@ -262,7 +262,7 @@ After edge *e*, ``scan_out[i]`` must equal the bit driven before edge *e* − *L
 Because every flop starts unknown, ``scan_out[i]`` must also become known first at edge *L*, which measures the length a second time.
 A failing chain is reported with its first wrong edge, and the first three failing chains also with the delay and parity that fit their output best.
 
-On the final netlist of run ``signoff_seventh`` every chain passes: 16 chains of 113 to 1,390 cells shift 2,812 bits.
+On the final netlist of run ``signoff_eighth`` every chain passes: 16 chains of 113 to 1,390 cells shift 2,812 bits.
 Chains 0 to 13 hold the core tree's flops, chain 14 the ``clk_div2`` tree's and chain 15 the ``clk_div4`` tree's, because a chain never leaves its clock tree.
 
 .. list-table::
@@ -435,7 +435,7 @@ Utilization counts standard cells with taps and macros, but not fill or decap, o
 
 The floorplan check holds that netlist to 56% within one point.
 ``make utilization`` holds a later layout to a bound, 60% by default.
-In run ``signoff_seventh`` placement repair added 1.35 points (55.70% to 57.05%), and the clock trees, hold repair and routing repair took the final layout to 59.92%, as the sign-off reports it.
+In run ``signoff_eighth`` placement repair added 1.35 points (55.70% to 57.05%), and the clock trees, hold repair and routing repair took the final layout to 59.60%, as the sign-off reports it.
 
 Clock skew
 ~~~~~~~~~~
@@ -515,7 +515,7 @@ With the packer at 6 cycles, one extra stage gives 7, still within the limit, an
 Results
 ~~~~~~~
 
-The own checks of run ``signoff_seventh`` (``runs/signoff_seventh.rst``, release 1.3) gave these figures.
+The own checks of run ``signoff_eighth``, run 1 (``runs/signoff_eighth.rst``, the layout of release 1.4) gave these figures.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +528,7 @@ The own checks of run ``signoff_seventh`` (``runs/signoff_seventh.rst``, release
      - 6 cycles over 709 packets and 5,594 segments, 594 packets under load
    * - SLVT share
      - final netlist
-     - 4.91% of 98,086 cells
+     - 5.13% of 95,956 cells
    * - utilization
      - placed DEF (DEF entering global placement)
      - 57.05% (55.70%)
@@ -537,7 +537,7 @@ Before the freeze, a run of the clock-tree stage by hand on an older RTL, which 
 On that database the stage's own report read 20 to 30 ps below the check on the DEF that the stage wrote, because clock-net loads estimated from a DEF are about 20% higher than the stage's own (21.9 fF against 17.8 fF on the first core buffer).
 The check therefore takes the sign-off's extracted parasitics on the final layout.
 
-On the final layout of run ``signoff_seventh``, with the sign-off's extracted parasitics (``make clock-skew-ss`` and ``make clock-skew-ff``), every figure is met at both corners.
+On the final layout of run ``signoff_eighth``, run 1, with the sign-off's extracted parasitics (``make clock-skew-ss`` and ``make clock-skew-ff``), every figure is met at both corners.
 On the layout of run 4 of ``signoff_first`` the clock-tree stage's placement estimate (clk_core latest at 324 ps) lay 18 ps above the extracted figure.
 
 .. list-table::
@@ -549,27 +549,27 @@ On the layout of run 4 of ``signoff_first`` the clock-tree stage's placement est
      - FF
    * - clk_core insertion, skew
      - 350, 80 ps
-     - 302, 46 ps
-     - 191, 34 ps
+     - 302, 48 ps
+     - 192, 35 ps
    * - clk_div2 insertion, skew
      - 420, 80 ps
-     - 288, 8 ps
-     - 180, 5 ps
+     - 289, 8 ps
+     - 181, 5 ps
    * - clk_div4 insertion, skew
      - 420, 80 ps
-     - 338, 14 ps
-     - 215, 17 ps
+     - 338, 15 ps
+     - 215, 18 ps
    * - skew clk_core to clk_div2, clk_div2 to clk_core
      - 80 ps
-     - +1.4 to +27.0, -23.6 to +6.9 ps
-     - -1.4 to +19.0, -11.8 to +5.8 ps
+     - +0.2 to +26.8, -24.5 to +1.1 ps
+     - -1.9 to +18.2, -10.8 to +6.7 ps
    * - skew clk_core to clk_div4, clk_div4 to clk_core
      - 80 ps
-     - +33.9 to +64.3, -61.3 to -26.6 ps
-     - +14.0 to +42.4, -36.7 to -11.4 ps
+     - +35.9 to +64.3, -59.9 to -26.2 ps
+     - +15.7 to +42.0, -35.6 to -9.8 ps
    * - SLVT share, final netlist
      - 28%
-     - 4.91% of 98,086 cells
+     - 5.13% of 95,956 cells
      -
 
 
@@ -578,7 +578,7 @@ Mutants and coverage
 
 ``make mutants`` and ``make coverage`` run the sign-off's mutant and coverage checks with the top-level runs on the RTL, and both are steps of ``make ci``.
 Mutants are drawn from the RTL as Yosys reads it and built in Verilator, so a construct that the two read differently fails every run with no mutant on (``runs/mutants_second.rst``).
-The figures below are those of the release 1.3 RTL and bench in the sign-off of run ``signoff_seventh`` (``runs/signoff_seventh.rst``).
+The figures below are those of the release 1.3 and 1.4 RTL and bench in the sign-off of run ``signoff_eighth`` (``runs/signoff_eighth.rst``), the same as in run ``signoff_seventh``.
 
 .. list-table::
    :header-rows: 1
@@ -675,10 +675,10 @@ A run ends with BENCH PASS, or with BENCH FAIL and the number of errors, and a w
 Not run
 -------
 
-Every run of the top-level testbench passes on the sources, on the RTL as the mutant tool reads it, and in the sign-off's gate-level simulation on the synthesized and final netlists from three random starts and from all ones (runs ``signoff_fifth``, ``signoff_sixth`` and ``signoff_seventh``, 24 of 24 items).
+Every run of the top-level testbench passes on the sources, on the RTL as the mutant tool reads it, and in the sign-off's gate-level simulation on the synthesized and final netlists from three random starts and from all ones (runs ``signoff_fifth``, ``signoff_sixth``, ``signoff_seventh`` and ``signoff_eighth``, 24 of 24 items).
 The scan shift and the four-state run pass on the final netlists of those runs.
 No simulation with cell or wire delays has been run; timing rests on static analysis alone.
-The sign-off's RTL check of run ``signoff_seventh`` proves every output (883), every register's clock and reset, every macro input (1,404) and the next state of 20,879 of the 20,893 registers equal to the RTL. The other 14 rest on 64 random runs of 20,000 cycles and not on a proof: six bits of the check byte of the grant packet that the scheduler sends (``u_scheduler.u_grants.gpkt_data[88]`` to ``[90]`` and ``[93]`` to ``[95]``) and the eight bits of the remainder with which the unpacker's store checks a received grant (``u_unpacker.u_store.check_remainder``). Release 1.2 had 13 such points (run ``signoff_sixth``), with five bits of the check byte.
+The sign-off's RTL check of run ``signoff_eighth`` proves every output (883), every register's clock and reset, every macro input (1,404) and the next state of 20,881 of the 20,893 registers equal to the RTL. The other 12 rest on 64 random runs of 20,000 cycles and not on a proof: four bits of the check byte of the grant packet that the scheduler sends (``u_scheduler.u_grants.gpkt_data[88]`` to ``[90]`` and ``[95]``) and the eight bits of the remainder with which the unpacker's store checks a received grant (``u_unpacker.u_store.check_remainder``). Release 1.3 had 14 such points (run ``signoff_seventh``), with six bits of the check byte, and release 1.2 had 13 (run ``signoff_sixth``), with five.
 ``make equiv`` does not prove these points one by one: its proof of the placed netlist holds at the outputs and the macros' pins from reset with the registers free, so it covers them as far as they reach an output. The check byte goes out on ``ll_tx_data`` in every grant packet, and the remainder decides whether a received grant counts, which reaches ``ll_tx`` through the scheduler.
 The scan chains were shifted but no test patterns were generated or graded, so fault coverage is not known.
 The bench's link partner never spends more credit than it was granted, so the descriptor-queue room case I3 of the design review is not exercised.

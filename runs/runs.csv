@@ -42,3 +42,5 @@ signoff_sixth_run2,sign-off (release 1.2; commit 5fa8ed3),0.065,0.0,0.0111,0,0,2
 grant_resends,final (working tree of 8f1317a; the flow's own report at SS),0.051,0.0,0.0322,0,0,27578
 signoff_seventh_run1,sign-off (not release; commit 37f6294; no locked limits beside the clone),0.067,0.0,0.0131,0,0,27578
 signoff_seventh_run2,sign-off (release 1.3; commit eb33eaa),0.067,0.0,0.0131,0,0,27578
+signoff_eighth_run1,sign-off (release bars; commit 980d589; failed the record only),0.041,0.0,0.0083,0,0,27430
+signoff_eighth_run2,sign-off (release 1.4; commit 936ee66),0.041,0.0,0.0083,0,0,27430

@@ -6,40 +6,41 @@ It is one flat ASAP7 block with a 1.0 GHz core clock, on-block 2:1 and 4:1 divid
 
 ![routed layout](doc/layout_final.png)
 
-The picture is the routed design of release 1.3, run `signoff_seventh` (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
+The picture is the routed design of release 1.4, run `signoff_eighth` (`make picture`, which also draws the placed design in `doc/layout_placed.png`): transmit banks along the north edge, receive banks along the south edge, descriptor queues in the middle band, the clock root and dividers at the top of the gap between the south bank pairs, fabric pins on the west edge, logical-layer pins on the east edge, and clock, reset, scan and control pins on the south edge.
 
-**Release 1.3 signs off.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit eb33eaa (run `signoff_seventh`, run 2, `runs/signoff_seventh.rst`) ended SIGNOFF PASS with 30 checks passed, the lock comparison, the record and the standard-cell power goal among them, in both modes at SS, TT and FF with the release bars applied.
+**Release 1.4 signs off.** One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 936ee66 (run `signoff_eighth`, run 2, `runs/signoff_eighth.rst`) ended SIGNOFF PASS with 30 checks passed, the lock comparison, the record and the standard-cell power goal among them, in both modes at SS, TT and FF with the release bars applied.
 The project's own checks passed with their failing cases (12 passed, 0 failed, 2 open), the two open ones standing in `signoff/pending`: the share of registers behind a clock gate, 73.9% against the aim of 80%, and the timing views' agreement with the flat timing.
 
-Release 1.3 mends the grant resends of link credit rule 2 (`runs/grant_resends.rst`): a recent group is resent as late as the other recent groups allow, so that behind short packets each group goes about once in 214 cycles, where release 1.2 resent each of the twelve groups of a 48-path build every 35 cycles or so.
-In the 4,352 cycles after the block's own counts change, 12-byte packets now move at 1.021 to 1.022 cycles a packet at 24 paths and 1.043 at 48, where release 1.2 gave 1.033 and 1.346 at the two sizes; the bench's phase `short_refresh` holds them to 1.04 and 1.08.
+Release 1.4 holds the clock paths of mode shift to the constraints' 80 ps at SS: the buffer on the `scan_clk` pin, which alone drives the root muxes' scan inputs about 85 um up the clock gap, is the trees' root buffer, and the edge at the muxes is 39.3 to 39.4 ps on the flow's extraction (44.4 to 44.5 ps on the sign-off's SS parasitics).
+The RTL, the constraints and the bench are those of release 1.3.
 The outline is the one frozen at RTL freeze: 76,423 standard cells after synthesis and 1,045 clock gates in the final netlist, in a core of 188.136 x 244.620 um (46,021.8 um2) and a die of 190.296 x 246.780 um (46,961.2 um2), which the specification's outline goal holds to 46,962 um2.
-Standard-cell power on the workload at TT is 26.6 mW against the goal of 30 mW.
+Standard-cell power on the workload at TT is 26.7 mW against the goal of 30 mW.
 
 Open residues of the design, each listed in `doc/design_review.rst` with its reason: the lost-grant case M4 and the count after the count-reset procedure (I7), both of which wait for a fill slot on a link that carries none; descriptor-queue room against a link partner that overspends credit (I3); reads past the transmit lists' end at path indexes the design never presents (I4); and capture on `scan_clk` with no mode timing a capture at the functional clocks (C5).
 On the first edge of a divided clock after power-up its port still holds its power-up state, as any register does before its first edge (`doc/interface.rst`, *Assertion timing*).
 Four mutants survive the top-level runs: `q_cont == CONT_G` held at 1 for the store's grant count is proved equivalent to the RTL where the unpacker meets the scheduler (`make equiv-survivor`), and the receive free list's lowest-block search, the receive lane register's load while empty, and the grant unit's choice of the oldest waiting group are caught only by unit testbenches, which the sign-off does not count (`doc/verification.rst`, *Mutants and coverage*).
-The sign-off's RTL check proves every output, clock, reset and macro input and the next state of 20,879 of the 20,893 registers; the other 14 (six bits of the grant packet's check byte, `u_scheduler.u_grants.gpkt_data[88]` and others, and the eight bits of the store's grant check remainder) rest on 64 random runs of 20,000 cycles. `make equiv` does not prove them one by one: it proves the placed netlist equal to the RTL at the outputs and the macros' pins, which both reach (`doc/verification.rst`, *Not run*).
+The sign-off's RTL check proves every output, clock, reset and macro input and the next state of 20,881 of the 20,893 registers; the other 12 (four bits of the grant packet's check byte, `u_scheduler.u_grants.gpkt_data[88]` and others, and the eight bits of the store's grant check remainder) rest on 64 random runs of 20,000 cycles. `make equiv` does not prove them one by one: it proves the placed netlist equal to the RTL at the outputs and the macros' pins, which both reach (`doc/verification.rst`, *Not run*).
 No ATPG or fault coverage figure exists for the scan chains.
 Metal density is neither filled nor checked, because the kit's set-up has no fill rules (`doc/spec.rst`, *Floorplan*).
+The sign-off command does not judge the constraints' 80 ps on clock paths: its electrical check holds slew to the Liberty's 320 ps, and its clocks check holds the registers' and macros' clock pins to 60 ps at TT. The flow's reports stand in at SS, for mode func in `reports/final_summary.rpt` and for mode shift in `reports/final_shift_summary.rpt`; no committed report covers TT or FF.
 
 ## Targets and results
 
-The figures are those of run `signoff_seventh`, run 2 (commit eb33eaa, `runs/signoff_seventh.rst`), at SS with extracted parasitics unless a corner is named.
+The figures are those of run `signoff_eighth`, run 2 (commit 936ee66, `runs/signoff_eighth.rst`), at SS with extracted parasitics unless a corner is named.
 Figures that involve the banks and queues rest on their typical-only Liberty views and on the stated 6 mW and 3 mW, so they are estimates: every timing path through a macro, the clock insertion and skew (the macros' clock pins are clk_core sinks), power and IR drop.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| setup, every clock, both modes, SS/TT/FF | met | +67.4 ps (func, SS); +5.22 ns in shift | sign-off slack |
-| hold, both modes, SS/TT/FF | met | +13.1 ps (func, FF), +13.1 ps (shift, FF) | sign-off slack |
-| standard-cell power on the workload, TT (from release 1.1) | at most 30 mW | 26.6 mW: sequential 12.2, clock network 7.8, combinational 6.7; 115.0 mW with the macros | sign-off power and goals |
+| setup, every clock, both modes, SS/TT/FF | met | +40.7 ps (func, SS); +5.21 ns in shift | sign-off slack |
+| hold, both modes, SS/TT/FF | met | +11.2 ps (func, FF), +8.3 ps (shift, FF) | sign-off slack |
+| standard-cell power on the workload, TT (from release 1.1) | at most 30 mW | 26.7 mW: sequential 12.1, clock network 7.8, combinational 6.8; 115.0 mW with the macros | sign-off power and goals |
 | registers behind a clock gate with a live enable (from release 1.1) | aim 80% | 73.9%, 15,442 of 20,893 behind 1,045 gates (open, `signoff/pending`) | `make clock-gating` on the final netlist |
-| fanout and clock transition, both modes, SS/TT/FF | 32; 80 ps on clock paths | met; worst clock pin 59.4 ps at TT against the sign-off's 60 ps | sign-off electrical and clocks |
+| fanout and clock transition, both modes, SS/TT/FF | 32; 80 ps on clock paths | fanout met; no clock-path pin over 80 ps at SS in either mode, `scan_clk` at the root muxes 39.3 to 39.4 ps in shift; worst clock pin 45.0 ps at TT against the sign-off's 60 ps; at TT and FF the 80 ps was read by a probe only | sign-off electrical and clocks; the flow's reports at SS, `reports/final_summary.rpt` and `reports/final_shift_summary.rpt` |
 | clock root muxes and dividers | top of the clock gap between the south bank pairs | held within 10 um of the gap top | `make check-floorplan-final` |
-| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 302, 288, 338 ps | `make clock-skew-ss` |
-| insertion delay at FF | 350, 420, 420 ps | 191, 180, 215 ps | `make clock-skew-ff` |
-| skew within each domain, SS (FF) | 80 ps | 46 (34), 8 (5), 14 (17) ps | `make clock-skew-ss`, `-ff` |
-| skew between clk_core and clk_div2 at the crossing registers, SS (FF) | 80 ps | 27 (19) ps | `make clock-skew-ss`, `-ff` |
+| insertion delay at SS (clk_core, clk_div2, clk_div4) | 350, 420, 420 ps | 302, 289, 338 ps | `make clock-skew-ss` |
+| insertion delay at FF | 350, 420, 420 ps | 192, 181, 215 ps | `make clock-skew-ff` |
+| skew within each domain, SS (FF) | 80 ps | 48 (35), 8 (5), 15 (18) ps | `make clock-skew-ss`, `-ff` |
+| skew between clk_core and clk_div2 at the crossing registers, SS (FF) | 80 ps | 27 (18) ps | `make clock-skew-ss`, `-ff` |
 | skew between clk_core and clk_div4 at the crossing registers, SS (FF) | 80 ps | 64 (42) ps | `make clock-skew-ss`, `-ff` |
 | transmit and receive, 256-byte packets | 16.25 cycles a packet | 16.25, 16.25 | sign-off bench, workload run |
 | transmit and receive, 12-byte packets | 1.0 cycle a packet | 1.0, 1.0 | sign-off bench, workload run |
@@ -47,8 +48,8 @@ Figures that involve the banks and queues rest on their typical-only Liberty vie
 | transmit, 12-byte packets on every path in the 4,352 cycles after the block's counts change | one a cycle, less what rule 2's resends need; at most 1.04 (24 paths) and 1.08 (48 paths) | 1.021 and 1.022 at 24 paths; 1.043 and 1.043 at 48 | sign-off bench, short run; `make bench-paths48` |
 | packer latency, bank read to slot output register | 7 cycles | 6 cycles | `make latency` |
 | static IR drop per rail, 6 mW a bank, 3 mW a queue | 3% | VDD 1.76%, VSS 1.73% | sign-off ir, fed at the top's M8 crossings |
-| SLVT share of cells | at most 28% | 4.91% of 98,086 | `make slvt` on the final netlist |
-| starting utilization | 56%, at most at the frozen outline | 55.70% entering placement, 57.05% after placement; the final layout is at 59.92% | `make check-floorplan-final`, `make utilization`, sign-off placement |
+| SLVT share of cells | at most 28% | 5.13% of 95,956 | `make slvt` on the final netlist |
+| starting utilization | 56%, at most at the frozen outline | 55.70% entering placement, 57.05% after placement; the final layout is at 59.60% | `make check-floorplan-final`, `make utilization`, sign-off placement |
 | outline | 1.3:1, long side west; die at most 46,962 um2 | core 188.136 x 244.620 um, die 46,961.2 um2 | sign-off placement and goals |
 | layers | M1 to M7 | signals M2 to M7, supply pins M7 | sign-off routing |
 | cells after synthesis | about 50,000 (ceiling 100,000) | 76,423 standard cells at NUM_PATHS = 24 | sign-off size |
@@ -64,17 +65,40 @@ Figures that involve the banks and queues rest on their typical-only Liberty vie
 | equivalence of the placed netlist with the RTL | proved | equivalent, gated netlist | `make equiv` in CI |
 | divided domains reset from every power-up state of the clock unit | every state | 4,194,304 of 4,194,304 start states; the clock unit is unchanged since release 1.0 | `make clkgen-start-states` in CI |
 | planted faults of the specification's hazards | each caught | 3 of 3 caught by the top-level bench | sign-off faults |
-| timing views against the flat timing, func, SS/TT/FF | within 10 ps or 5% of the arc | 48 of 66 port group checks; 18 misses, all with the view pessimistic: 11 at the fab_ and axil_ inputs, 7 at rst_div_n, timed against each divided clock (open, `signoff/pending`) | `make check-views` |
+| timing views against the flat timing, func, SS/TT/FF | within 10 ps or 5% of the arc | 45 of 66 port group checks; 21 misses, all with the view pessimistic: 12 at the fab_ and axil_ inputs, 9 at rst_div_n, timed against each of its clocks (open, `signoff/pending`) | `make check-views` |
 | LEF abstract and pin order against the final DEF | every pin | 1,748 of 1,748 signal pins and both supply nets | `make check-pins` |
-| CI from a fresh clone | 20 minutes | 10.3 minutes, all 15 steps passed, on eight cores beside the release sign-off | `.ci/run` on commit eb33eaa |
+| CI from a fresh clone | 20 minutes | 12.2 minutes, all 15 steps passed, on eight cores beside the release sign-off | `.ci/run` on commit 936ee66 |
 
 The block is one flat level, so the sign-off's timing is the flat timing of the whole block.
+
+## Release 1.4
+
+Release 1.4 is commit 936ee66, signed off by run `signoff_eighth`, run 2 (`runs/signoff_eighth.rst`).
+A CI dry run with an empty HOME from a fresh clone of 936ee66 passed all 15 steps in 731 s on eight cores beside the release run.
+The commits after 936ee66 change only documents, run records and the layout pictures.
+
+Closed for this release (`runs/signoff_eighth.rst`):
+
+- `moonstone_tl:electrical:slew/shift/SS`, four pins over the constraints' 80 ps on clock paths in release 1.3 (worst `u_clkgen.u_mux_div4.u_out/B1`, 97.7 ps on the flow's extraction): the clock tree stage sets the `scan_clk` pin's buffer to the trees' root buffer, BUFx12f, and keeps it from sizing, since the repairs of mode func time no path through it. The three scan inputs of the root muxes now see 39.3 to 39.4 ps at SS on the flow's extraction, and OpenSTA on the sign-off's parasitics read 44.4 to 44.5, 40.4 to 40.5 and 38.9 to 39.0 ps at SS, TT and FF, with no pin over a limit of the shift constraints.
+- The flow writes mode shift at SS on the final layout (`reports/final_shift_summary.rpt`), beside its report of mode func at SS.
+- Every release 1.3 target is still met at the frozen outline. The changed cell at the clock stage moved the whole layout: setup at SS fell from +67.4 to +40.7 ps, the wiring grew 2.0%, and the record (`runs/signoff.csv`) was renewed from run 1.
+
+Open, each with its reason and figure:
+
+- The gated share is 73.9% against the aim of 80%, and the timing views miss the flat timing at 21 of 66 group checks, all pessimistic (`signoff/pending`).
+- The worst hold in mode shift at FF is +8.3 ps, under the 10 ps that the flow keeps for a top's flat timing, on a path from the clk_div2 tree to the clk_core tree, which in mode shift starts with no divider in front; it meets the hold target.
+- The sign-off command does not judge the constraints' 80 ps on clock paths, and the flow reports it at SS only.
+- The residues of releases 1.0 to 1.3 below stand as they were.
+
+The worst clock pin transition at TT is 45.0 ps at `u_gearbox_rx.skid[55]` (release 1.3: 59.4 ps); nothing was changed for it.
+
+No ECO or metal-change script falls out of use with the new layout: the routed repair stages of the flow ran in it as in release 1.3, and neither release has a hand patch.
 
 ## Release 1.3
 
 Release 1.3 is commit eb33eaa, signed off by run `signoff_seventh`, run 2 (`runs/signoff_seventh.rst`).
 A CI dry run with an empty HOME from a fresh clone of eb33eaa passed all 15 steps in 619 s on eight cores beside the release run.
-The commits after eb33eaa change only documents, run records and the layout pictures.
+The commits from eb33eaa to 1a3bb02 change only documents, run records and the layout pictures; release 1.3's picture is `runs/layout_release_1_3.png`.
 
 Closed for this release (`runs/grant_resends.rst`):
 
@@ -165,7 +189,7 @@ Everything rebuilds from this checkout and the installed tools with make; `build
 | `make mutants`, `make coverage` | runs the sign-off's mutant or coverage check on the RTL |
 | `make bench-paths48` | runs the top-level testbench's twelve runs in the simulator with the block built at 48 paths, on a copy of the bench that differs only in its instance's parameter |
 | `make synth`, `make place` | synthesis, then floorplan, macros, pins, grid, scan, placement |
-| `make cts`, `make hold`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | clock trees, hold at FF in both modes, global and detailed routing, repair of the routed design at SS and FF, the final DEF, netlist and SDC, and the GDS |
+| `make cts`, `make hold`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | clock trees, hold at FF in both modes, global and detailed routing, repair of the routed design at SS and FF, the final DEF, netlist and SDC with the reports of both modes at SS, and the GDS |
 | `make handoff` | the GDS and the hand-off views: LEF abstract, SPEF, Liberty at SS, TT and FF, the SDC of both modes and the pin order (`build/flow/views`), and the scan enable report |
 | `make signoff` | the layout and hand-off views from the sources, the sign-off command on it, then `make own-checks`; `SIGNOFF_ARGS=--release` adds the release bars |
 | `make own-checks` | utilization, SLVT share, packer latency, the share of registers behind a clock gate, scan shift, four-state run, clock skew and insertion at SS and FF, the floorplan targets on the final layout, the timing views against the flat timing and the pins of the views against the final DEF, and the failing cases of all of them |
